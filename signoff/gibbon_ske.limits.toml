@@ -84,3 +84,9 @@ max = 0
 [[goal]]
 figure = "bench_passthrough_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 2.4:1 at 52% utilization, a die of
+# 271.512 x 113.130 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 30716.2
