@@ -47,6 +47,14 @@ foreach file [lsort [glob $option(rtl)/*.sv]] {
 }
 read_rtl -top gibbon_ske -parameter LANES=$option(lanes) {*}$sources
 
+# The reset bypass keeps its two cells, so that raw rst_n is not merged into the
+# functional reset logic and reaches nothing in front of clk registers in func mode
+set reset_mux_cells [get_cells {u_reset_mux.u_inv u_reset_mux.u_ao22}]
+if {[llength $reset_mux_cells] != 2} {
+  error "u_reset_mux.u_inv and u_reset_mux.u_ao22 are not both in the design"
+}
+set_dont_touch $reset_mux_cells
+
 read_sdc -read_dir /opt/signoff constraints/gibbon_ske_flow.sdc
 
 file delete -force $out/stages
