@@ -3,6 +3,7 @@
   "files": [
     "rtl/ske_pkg.sv",
     "rtl/ske_sync.sv",
+    "rtl/ske_reset_mux.sv",
     "rtl/ske_clock_gate.sv",
     "rtl/ske_sram_sp256x32.sv",
     "rtl/ske_sram_1r1w128x64.sv",

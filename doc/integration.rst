@@ -12,9 +12,11 @@ Parameters and views
 
 The block is built with ``LANES`` = 2, which gives a frame pair every 5,632
 ``clk`` cycles (5.0 us at 1.125 GHz). ``ID[7:0]`` reports it, so software never
-assumes the value. ``LANES`` = 1 also runs. ``LANES`` = 4 needs the mirror
-phase to start one cycle earlier than the specification's throughput rule
-gives, and is not built.
+assumes the value. The supported values are 1 and 2. ``LANES`` = 1 gives a
+frame pair every 6,656 cycles and about 42,000 cells. Elaboration stops with
+the message ``LANES must be 1 or 2`` for any other value, because at 4 the
+mirror phase would have to start one cycle earlier than the specification's
+throughput rule gives.
 
 The hand-off views are the routed database and DEF, the GDS, the netlist, a
 LEF abstract, Liberty timing views for each corner, SPEF and the SDC of both

@@ -9,7 +9,7 @@ The arithmetic behind the results is in the specification, section
 Ports
 =====
 
-``L`` below is the module parameter ``LANES`` (1, 2 or 4, default 2).
+``L`` below is the module parameter ``LANES`` (1 or 2, default 2).
 
 .. list-table::
    :header-rows: 1

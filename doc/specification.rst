@@ -21,10 +21,14 @@ floorplan.
 Sizing parameter
 ================
 
-``LANES`` (``L``) is the number of product lanes, 1, 2 or 4. A bin pair takes
-``8/L`` cycles in the mirror phase, so a frame pair takes
-``P = 4608 + 2048/L`` cycles. ``L`` is set to 2 from the cell count of the
-first synthesis (see the run records).
+``LANES`` (``L``) is the number of product lanes. A bin pair takes ``8/L``
+cycles in the mirror phase, so a frame pair takes ``P = 4608 + 2048/L``
+cycles. ``L`` is set to 2 from the cell count of the first synthesis (see the
+run records). The design supports 1 and 2, and elaboration stops with the
+message ``LANES must be 1 or 2`` for any other value. At 4 the last lane read
+of a mirror phase meets the next frame pair's first spectra write at the bank
+array, so that value needs the mirror phase to start one cycle earlier and is
+not built.
 
 Clocks, resets and modes
 ========================
@@ -70,7 +74,11 @@ a run by itself, whatever the lengths.
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, both are 1 and both clocks run at 100 MHz. ``scan_en`` drives the
 test enable of every clock gate and ``test_mode`` selects the raw ``rst_n``
-in place of the synchronizer's output. Chains 0 to 6 hold the ``clk``
+in place of the synchronizer's output. That selection is one instantiated
+cell pair (``u_reset_mux``, an inverter and an ``AO22x2``) placed beside the
+synchronizer, so in ``func`` the raw ``rst_n`` reaches no logic but the
+synchronizer and a select input held off by ``test_mode``, and the
+synchronized reset fans out from that one cell through a buffered tree. Chains 0 to 6 hold the ``clk``
 registers and chain 7 the ``hclk`` registers, so no chain crosses a domain.
 
 Data flow and schedule
@@ -475,6 +483,9 @@ so every memory access starts from a register.
        ``scan_en``
    * - ``ske_sync``
      - two-stage synchronizer
+   * - ``ske_reset_mux``
+     - test-mode reset bypass of ``clk`` (``INVx1_ASAP7_75t_R`` and
+       ``AO22x2_ASAP7_75t_R``), kept as written through synthesis
    * - ``ske_pkg``
      - shared constants
 
@@ -495,7 +506,9 @@ The requesters are the capture (writes to banks 4 to 7), the FFT (two read
 ports over all eight banks, two write ports over banks 0 to 3) and the lanes
 (one port each, a point address that selects the same word in a transmit and
 a receive spectrum bank). The schedule guarantees at most one request per
-bank per cycle, and an assertion checks it in every simulation.
+bank per cycle. A checker bound to the bank array in every testbench
+(``tb/``) counts the requests to each bank in each cycle and keeps a shadow of
+the banks against which it checks every read at ``t + 3``.
 
 The accumulator's macros follow the same pattern: a request presented in
 cycle ``t`` is registered next to the macro, captured by it at the end of

@@ -46,10 +46,12 @@ module gibbon_ske #(
   output logic [7:0]  scan_out
 );
 
-  // Chains are stitched by the flow after synthesis.
-  logic unused_scan_in;
+  // Only one and two lanes fit the bank array's schedule
+  if (LANES != 1 && LANES != 2) begin : g_lanes_unsupported
+    $fatal(1, "gibbon_ske: LANES must be 1 or 2, not %0d", LANES);
+  end
 
-  assign unused_scan_in = ^scan_in;
+  // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
   // clk reset
@@ -63,7 +65,12 @@ module gibbon_ske #(
     .q     (rst_sync_n)
   );
 
-  assign clk_rst_n = test_mode ? rst_n : rst_sync_n;
+  ske_reset_mux u_reset_mux (
+    .test_mode    (test_mode),
+    .test_reset_n (rst_n),
+    .func_reset_n (rst_sync_n),
+    .reset_n      (clk_rst_n)
+  );
 
   // Crossings into clk
   logic hreset_sync_n;
@@ -101,7 +108,6 @@ module gibbon_ske #(
 
   ske_passthrough u_passthrough (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
     .tx_tap_data  (tx_tap_data),
     .tx_tap_valid (tx_tap_valid),
     .tx_tap_frame (tx_tap_frame),

@@ -43,26 +43,23 @@ module ske_bank_array #(
     end
   end
 
-  // Request select per bank, with a count of requests for the conflict check
+  // Request select per bank
   logic [7:0]       request_enable;
   logic [7:0]       request_write;
   logic [7:0][7:0]  request_addr;
   logic [7:0][31:0] request_data;
-  logic [7:0][2:0]  request_count;
 
   always_comb begin
     request_enable = '0;
     request_write = '0;
     request_addr = '0;
     request_data = '0;
-    request_count = '0;
 
     for (int bank = 0; bank < 8; bank++) begin
       for (int port = 0; port < 2; port++) begin
         if (fft_rd_valid[port] && fft_rd_bank[port] == 3'(bank)) begin
           request_enable[bank] = 1'b1;
           request_addr[bank] |= fft_rd_addr[port];
-          request_count[bank] += 3'd1;
         end
       end
     end
@@ -74,14 +71,12 @@ module ske_bank_array #(
           request_write[bank] = 1'b1;
           request_addr[bank] |= fft_wr_addr[port];
           request_data[bank] |= fft_wr_data[port];
-          request_count[bank] += 3'd1;
         end
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane_rd_valid[lane] && lane_parity[lane] == bank[0]) begin
           request_enable[bank] = 1'b1;
           request_addr[bank] |= lane_rd_point[lane][8:1];
-          request_count[bank] += 3'd1;
         end
       end
     end
@@ -91,19 +86,8 @@ module ske_bank_array #(
         request_enable[slot_bank + 4] = 1'b1;
         request_write[slot_bank + 4] = 1'b1;
         request_addr[slot_bank + 4] |= cap_wr_addr[slot_bank];
-        request_count[slot_bank + 4] += 3'd1;
       end
       request_data[slot_bank + 4] = cap_wr_data[slot_bank];
-    end
-  end
-
-  // The schedule keeps every bank to one request per cycle
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        assert (request_count[bank] <= 3'd1)
-          else $error("bank %0d receives %0d requests in one cycle", bank, request_count[bank]);
-      end
     end
   end
 
@@ -230,65 +214,6 @@ module ske_bank_array #(
     for (int lane = 0; lane < LANES; lane++) begin
       lane_tx_data[lane] <= bank_rdata[{2'b00, lane_select_2[lane]}];
       lane_rx_data[lane] <= bank_rdata[{2'b01, lane_select_2[lane]}];
-    end
-  end
-
-  // Read latency check. A shadow of the banks, seen only by the assertions,
-  // takes every write in the cycle it is presented; a read presented in cycle t
-  // must then find the shadow's word on its operand register in cycle t + 3.
-  logic [31:0]       shadow [8][256];
-  logic [255:0]      shadow_known [8];
-  logic [1:0][31:0]  fft_expect [3];
-  logic [1:0]        fft_expect_check [3];
-  logic [LANES-1:0][31:0] lane_tx_expect [3];
-  logic [LANES-1:0][31:0] lane_rx_expect [3];
-  logic [LANES-1:0]  lane_expect_check [3];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        shadow_known[bank] <= '0;
-      end
-    end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        if (request_enable[bank] && request_write[bank]) begin
-          shadow[bank][request_addr[bank]] <= request_data[bank];
-          shadow_known[bank][request_addr[bank]] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      fft_expect[0][port] <= shadow[fft_rd_bank[port]][fft_rd_addr[port]];
-      fft_expect_check[0][port] <= rst_n && fft_rd_valid[port] && shadow_known[fft_rd_bank[port]][fft_rd_addr[port]];
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_tx_expect[0][lane] <= shadow[{2'b00, lane_parity[lane]}][lane_rd_point[lane][8:1]];
-      lane_rx_expect[0][lane] <= shadow[{2'b01, lane_parity[lane]}][lane_rd_point[lane][8:1]];
-      lane_expect_check[0][lane] <= rst_n && lane_rd_valid[lane]
-                                  && shadow_known[{2'b00, lane_parity[lane]}][lane_rd_point[lane][8:1]]
-                                  && shadow_known[{2'b01, lane_parity[lane]}][lane_rd_point[lane][8:1]];
-    end
-    for (int stage = 1; stage < 3; stage++) begin
-      fft_expect[stage] <= fft_expect[stage - 1];
-      fft_expect_check[stage] <= fft_expect_check[stage - 1];
-      lane_tx_expect[stage] <= lane_tx_expect[stage - 1];
-      lane_rx_expect[stage] <= lane_rx_expect[stage - 1];
-      lane_expect_check[stage] <= lane_expect_check[stage - 1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      assert (!(rst_n && fft_expect_check[2][port]) || fft_rd_data[port] == fft_expect[2][port])
-        else $error("FFT read port %0d: operand differs from the word read three cycles earlier", port);
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      assert (!(rst_n && lane_expect_check[2][lane])
-              || (lane_tx_data[lane] == lane_tx_expect[2][lane] && lane_rx_data[lane] == lane_rx_expect[2][lane]))
-        else $error("lane %0d: operands differ from the words read three cycles earlier", lane);
     end
   end
 

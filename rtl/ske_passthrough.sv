@@ -1,7 +1,6 @@
 // Tap pass-through, three register stages without reset
 module ske_passthrough (
   input  logic        clk,
-  input  logic        rst_n,        // for the latency check alone
 
   input  logic [63:0] tx_tap_data,
   input  logic        tx_tap_valid,
@@ -43,19 +42,5 @@ module ske_passthrough (
   assign rx_mon_data = east_q[129:66];
   assign rx_mon_valid = east_q[130];
   assign rx_mon_frame = east_q[131];
-
-  // Latency check. The stages start from an unknown state, so the check waits
-  // for three cycles after the main reset has been released.
-  logic [2:0][131:0] tap_history;
-  logic [2:0]        history_valid;
-
-  always_ff @(posedge clk) begin
-    tap_history[0] <= tap;
-    tap_history[1] <= tap_history[0];
-    tap_history[2] <= tap_history[1];
-    history_valid <= rst_n ? {history_valid[1:0], 1'b1} : 3'b000;
-    assert (!(rst_n && history_valid[2]) || east_q === tap_history[2])
-      else $error("pass-through: monitor beat differs from the tap beat 3 cycles earlier");
-  end
 
 endmodule

@@ -66,10 +66,6 @@ module ske_regs #(
   localparam logic [9:0] ADDR_PATH_DELAY2 = 10'h012;
   localparam logic [9:0] ADDR_PATH_DELAY3 = 10'h013;
 
-  logic unused_inputs;
-
-  assign unused_inputs = ^{hsize, hburst, hprot, hmastlock, haddr[1:0], htrans[0], hwdata[31:9]};
-
   // Crossings from clk
   logic clk_reset_n_sync;
   logic start_ack_sync;
@@ -347,17 +343,11 @@ module ske_regs #(
   end
 
   // Checks
-  logic start_req_previous;
-  logic result_req_sync_previous;
-
   always_ff @(posedge hclk) begin
-    start_req_previous <= start_req;
-    result_req_sync_previous <= result_req_sync;
-
     if (hresetn) begin
-      assert (!(result_req_sync && !result_req_sync_previous && result_ack))
+      assert (!(result_req_sync && !$past(result_req_sync) && result_ack))
         else $error("regs: result request raised while the acknowledge is high");
-      if (start_req && start_req_previous) begin
+      if (start_req && $past(start_req)) begin
         assert (start_frames == $past(start_frames) && start_tag == $past(start_tag))
           else $error("regs: start data changed while the request is high");
       end

@@ -318,27 +318,19 @@ module ske_sequencer
   end
 
   // Checks
-  logic result_req_previous;
-  logic start_req_previous;
-  logic mirror_start_previous;
-
   always_ff @(posedge clk) begin
-    result_req_previous <= result_req;
-    start_req_previous <= start_req;
-    mirror_start_previous <= mirror_start;
-
     if (rst_n) begin
-      assert (!(request_seen_low && start_req && !start_req_previous && start_ack))
+      assert (!(request_seen_low && start_req && !$past(start_req) && start_ack))
         else $error("sequencer: start request raised while the acknowledge is high");
       assert (!(fft_start && fft_busy))
         else $error("sequencer: FFT started while busy");
-      assert (!(result_req && !result_req_previous && result_ack))
+      assert (!(result_req && !$past(result_req) && result_ack))
         else $error("sequencer: result request raised while the acknowledge is high");
-      assert (!(mirror_start_previous && accumulate_idle))
+      assert (!($past(mirror_start) && accumulate_idle))
         else $error("sequencer: accumulator idle in the cycle after its start");
       assert (!(solver_active && fit_active))
         else $error("sequencer: solver and fit active together");
-      if (result_req && result_req_previous) begin
+      if (result_req && $past(result_req)) begin
         assert (result_tag == $past(result_tag)
                 && result_lane_delay == $past(result_lane_delay)
                 && result_path_delay == $past(result_path_delay)

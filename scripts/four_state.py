@@ -17,7 +17,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "tests/four_state/reset_x_tb.sv"
 MODELS = [
+    "tb/models/AO22x2_ASAP7_75t_R.sv",
     "tb/models/ICGx1_ASAP7_75t_R.sv",
+    "tb/models/INVx1_ASAP7_75t_R.sv",
     "tb/models/fakeram7_256x32.sv",
     "tb/models/fakeram_256x64.sv",
     "tb/models/fakeregfile_128x64.sv",

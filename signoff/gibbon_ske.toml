@@ -68,12 +68,6 @@ modes = ["func"]
 reason = "the main reset is asserted asynchronously into its two-stage synchronizer and released through it"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the test-mode bypass mux was merged into an AO222 whose consensus term ANDs raw rst_n with the synchronized reset; with test_mode at 0 the output equals the synchronized reset, so raw rst_n changes no register"
-
-[[crossing]]
 scheme = "reset"
 from = ["u_reset_sync.sync"]
 reason = "the synchronized main reset enters the slave's two-stage synchronizer as the main-clock-in-reset flag"
