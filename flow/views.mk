@@ -3,21 +3,22 @@
 VIEWS_DIR := build/views
 VIEWS_CORNERS := SS TT FF
 VIEWS_STA ?= sta -no_init -exit
-VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) NUM_THREADS=$(TOOL_THREADS) VIEWS_DIR=$(VIEWS_DIR)
-
-# The views follow the routed database as it stands and never rebuild it, so
-# run `make final` first after a change to the layout.
-VIEWS_LAYOUT := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
+VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(VIEWS_DIR) NUM_THREADS=$(TOOL_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_TOOLS='$(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)'
 VIEWS_SCRIPTS := flow/views.tcl flow/platform.tcl
+
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/gibbon_ske.,odb def gds v)
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).spef)
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).lib)
-VIEWS_HANDOFF := $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef constraints/gibbon_ske_func.sdc constraints/gibbon_ske_shift.sdc
+VIEWS_HANDOFF_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/sdc/%,$(filter-out %_flow.sdc,$(wildcard constraints/*.sdc)))
+VIEWS_COMMITTED := views/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,views/%,$(VIEWS_MODELS))
 
-.PHONY: views views_fails
+.PHONY: views views_fails views-commit pin-table pin-table-check
 
-views: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_DIR)/check/models.txt
-	@ls -l $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS)
-	@echo "hand off with these, as they stand:"
-	@ls -l $(VIEWS_HANDOFF)
+views: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) \
+  $(VIEWS_DIR)/check/models_passed $(VIEWS_DIR)/pin_table.rst
+	@ls -l $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_DIR)/pin_table.rst
+	@echo "constraints of both modes in $(VIEWS_DIR)/sdc, model check in $(VIEWS_DIR)/model_check.rst"
 
 # $(1) step name in the log, $(2) command. A failed step leaves no result.
 define views_step
@@ -28,48 +29,98 @@ define views_step
 	  echo "views $(1) $$(( $$(date +%s) - start )) s"
 endef
 
-# Functional constraints without set_driving_cell. The timing model would
-# otherwise count the clock port's driving cell into every arc, and the chip
-# adds its own driver at the top.
-VIEWS_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/constraints/%,$(wildcard constraints/*.sdc))
+# Routed layout
+# The views follow the routed layout as it stands and never rebuild it, so
+# run `make gds` first after a change. A copy keeps its date while the layout
+# is unchanged, so the views behind it are not written again.
+$(VIEWS_LAYOUT): $(VIEWS_DIR)/gibbon_ske.%: FORCE
+	@test -f $(FLOW_DIR)/final.$* || { echo "no $(FLOW_DIR)/final.$*: run make gds first"; exit 1; }
+	@mkdir -p $(@D)
+	@cmp -s $(FLOW_DIR)/final.$* $@ || cp $(FLOW_DIR)/final.$* $@
 
-$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
+# Constraints of both modes, as signed off
+$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Functional constraints without set_driving_cell, for the models and their
+# check. The chip puts its own drivers at the block's inputs, so a model must
+# not count the clock port's driving cell into its arcs.
+VIEWS_MODEL_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/model_sdc/%,$(wildcard constraints/*.sdc))
+
+$(VIEWS_DIR)/model_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@if grep -q set_driving_cell $@; then echo "set_driving_cell left in $@"; rm -f $@; exit 1; fi
 
-$(VIEWS_DIR)/gibbon_ske.lef: $(FLOW_DIR)/final.odb $(VIEWS_SCRIPTS)
+# Parasitics and timing models, one session a corner with only that
+# corner's Liberty, because with several loaded every model gets the slow
+# clock-to-output. The corners run one after another, so that make -j keeps
+# to the thread count.
+$(VIEWS_DIR)/gibbon_ske_%.spef: $(VIEWS_DIR)/gibbon_ske.odb $(VIEWS_SCRIPTS)
+	$(call views_step,spef_$*,$(VIEWS_ENV) VIEWS_STEP=spef VIEWS_CORNER=$* $(FLOW_PNR) flow/views.tcl)
+
+$(VIEWS_DIR)/gibbon_ske_%.lib: $(VIEWS_DIR)/gibbon_ske.odb $(VIEWS_DIR)/gibbon_ske_%.spef $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS)
+	$(call views_step,model_$*,$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* $(FLOW_PNR) flow/views.tcl)
+
+$(VIEWS_DIR)/gibbon_ske_TT.spef: | $(VIEWS_DIR)/gibbon_ske_SS.spef
+$(VIEWS_DIR)/gibbon_ske_FF.spef: | $(VIEWS_DIR)/gibbon_ske_TT.spef
+$(VIEWS_DIR)/gibbon_ske_SS.lib: | $(VIEWS_DIR)/gibbon_ske_FF.spef
+$(VIEWS_DIR)/gibbon_ske_TT.lib: | $(VIEWS_DIR)/gibbon_ske_SS.lib
+$(VIEWS_DIR)/gibbon_ske_FF.lib: | $(VIEWS_DIR)/gibbon_ske_TT.lib
+
+# LEF abstract, with every pin checked against the pin order
+$(VIEWS_DIR)/gibbon_ske.lef: $(VIEWS_DIR)/gibbon_ske.odb $(VIEWS_SCRIPTS)
 	$(call views_step,abstract,$(VIEWS_ENV) VIEWS_STEP=abstract $(FLOW_PNR) flow/views.tcl)
 	$(call views_step,abstract_check,$(VIEWS_ENV) VIEWS_STEP=abstract_check $(FLOW_PNR) flow/views.tcl)
 	@tail -1 $(VIEWS_DIR)/logs/abstract_check.log
 
-# One session a corner with only that corner's Liberty, because with several
-# loaded every model gets the slow clock-to-output. The corners run one
-# after another, so that make -j keeps to the thread count.
-$(VIEWS_DIR)/gibbon_ske_%.lib: $(VIEWS_LAYOUT) $(VIEWS_SDC) $(VIEWS_SCRIPTS)
-	$(call views_step,model_$*,$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* $(FLOW_PNR) flow/views.tcl)
+# Model check: boundary arcs of each model against the routed netlist at the
+# same corner, into a table for the release record
+VIEWS_MODEL_ARCS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/arcs_model_$(corner).txt)
+VIEWS_BLOCK_ARCS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/arcs_block_$(corner).txt)
 
-$(VIEWS_DIR)/gibbon_ske_TT.lib: | $(VIEWS_DIR)/gibbon_ske_SS.lib
-$(VIEWS_DIR)/gibbon_ske_FF.lib: | $(VIEWS_DIR)/gibbon_ske_TT.lib
+$(VIEWS_DIR)/check/arcs_model_%.txt: $(VIEWS_DIR)/gibbon_ske_%.lib $(VIEWS_MODEL_SDC) flow/views.tcl
+	$(call views_step,arcs_model_$*,$(VIEWS_ENV) VIEWS_STEP=arcs_model VIEWS_CORNER=$* $(VIEWS_STA) flow/views.tcl)
 
-# Each model read back alone, with one clock-to-output and one setup arc
-# printed, and the clock-to-output at FF below that at SS
-$(VIEWS_DIR)/check/clock_to_output_%.txt: $(VIEWS_DIR)/gibbon_ske_%.lib flow/views.tcl
-	$(call views_step,check_$*,$(VIEWS_ENV) VIEWS_STEP=check VIEWS_CORNER=$* $(VIEWS_STA) flow/views.tcl)
-	@sed -n '/^$*, /,$$p' $(VIEWS_DIR)/logs/check_$*.log
+$(VIEWS_DIR)/check/arcs_block_%.txt: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_DIR)/gibbon_ske_%.spef $(VIEWS_MODEL_SDC) flow/views.tcl
+	$(call views_step,arcs_block_$*,$(VIEWS_ENV) VIEWS_STEP=arcs_block VIEWS_CORNER=$* $(VIEWS_STA) flow/views.tcl)
 
-$(VIEWS_DIR)/check/models.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/clock_to_output_$(corner).txt)
-	$(call views_step,compare,$(VIEWS_ENV) VIEWS_STEP=compare $(VIEWS_STA) flow/views.tcl)
-	@tail -1 $(VIEWS_DIR)/logs/compare.log | tee $@
+$(VIEWS_DIR)/check/models_passed: $(VIEWS_MODEL_ARCS) $(VIEWS_BLOCK_ARCS)
+	$(call views_step,arcs_table,$(VIEWS_ENV) VIEWS_STEP=arcs_table VIEWS_CORNERS='$(VIEWS_CORNERS)' tclsh flow/views.tcl)
+	@tail -1 $(VIEWS_DIR)/logs/arcs_table.log | tee $@
 
-# Both checks on bad inputs: a tap pin moved to M3 in a copy of the abstract,
-# and the SS and FF models swapped
+# Committed views: the abstract and the models, once the model check passed
+views-commit: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_DIR)/check/models_passed
+	@mkdir -p views
+	@cp $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) views/
+	@echo "copied into views/: $(notdir $(VIEWS_COMMITTED))"
+
+# Pin table of the release DEF, for the neighbors
+PIN_TABLE := doc/pin_table.rst
+
+$(VIEWS_DIR)/pin_table.rst: $(VIEWS_DIR)/gibbon_ske.def scripts/pin_table.py
+	@python3 scripts/pin_table.py --def $< --out $@
+
+pin-table: $(VIEWS_DIR)/pin_table.rst
+	@cp $< $(PIN_TABLE)
+	@echo "$(PIN_TABLE) written from $(VIEWS_DIR)/gibbon_ske.def"
+
+pin-table-check: $(VIEWS_DIR)/gibbon_ske.def scripts/pin_table.py
+	@python3 scripts/pin_table.py --def $(VIEWS_DIR)/gibbon_ske.def --check $(PIN_TABLE)
+
+# Every check on a bad input: a tap pin moved to M3 in a copy of the
+# abstract, the SS and FF models swapped, the SS setup of tx_tap_data[0]
+# 30 ps longer, and a DEF with that pin one track further north
 VIEWS_BAD_DIR := $(VIEWS_DIR)/fails
 VIEWS_BAD_ENV = $(VIEWS_ENV) VIEWS_DIR=$(VIEWS_BAD_DIR)
 
-views_fails: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS)
+views_fails: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_BLOCK_ARCS) $(VIEWS_DIR)/gibbon_ske.def
 	@rm -rf $(VIEWS_BAD_DIR)
 	@mkdir -p $(VIEWS_BAD_DIR)/check
+	@ln -s ../gibbon_ske.odb $(VIEWS_BAD_DIR)/gibbon_ske.odb
+	@ln -s ../model_sdc $(VIEWS_BAD_DIR)/model_sdc
+	@cp $(VIEWS_BLOCK_ARCS) $(VIEWS_BAD_DIR)/check/
 	@awk '/PIN tx_tap_data\[0\]$$/ { pin = 1 } pin && /LAYER M4/ { sub("M4", "M3"); pin = 0 } { print }' \
 	  $(VIEWS_DIR)/gibbon_ske.lef > $(VIEWS_BAD_DIR)/gibbon_ske.lef
 	$(call expect_failure,abstract check,$(VIEWS_BAD_DIR)/abstract_check.log,env $(VIEWS_BAD_ENV) VIEWS_STEP=abstract_check \
@@ -77,7 +128,21 @@ views_fails: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS)
 	@cp $(VIEWS_DIR)/gibbon_ske_SS.lib $(VIEWS_BAD_DIR)/gibbon_ske_FF.lib
 	@cp $(VIEWS_DIR)/gibbon_ske_FF.lib $(VIEWS_BAD_DIR)/gibbon_ske_SS.lib
 	@for corner in SS FF; do \
-	  $(VIEWS_BAD_ENV) VIEWS_STEP=check VIEWS_CORNER=$$corner $(VIEWS_STA) flow/views.tcl \
-	    > $(VIEWS_BAD_DIR)/check_$$corner.log 2>&1 || { tail -5 $(VIEWS_BAD_DIR)/check_$$corner.log; exit 1; }; done
-	$(call expect_failure,model check,$(VIEWS_BAD_DIR)/compare.log,env $(VIEWS_BAD_ENV) VIEWS_STEP=compare \
-	  $(VIEWS_STA) flow/views.tcl,clock-to-output at FF .* is not below SS)
+	  $(VIEWS_BAD_ENV) VIEWS_STEP=arcs_model VIEWS_CORNER=$$corner $(VIEWS_STA) flow/views.tcl \
+	    > $(VIEWS_BAD_DIR)/arcs_model_$$corner.log 2>&1 || { tail -5 $(VIEWS_BAD_DIR)/arcs_model_$$corner.log; exit 1; }; done
+	$(call expect_failure,model check,$(VIEWS_BAD_DIR)/swapped.log,env $(VIEWS_BAD_ENV) VIEWS_STEP=arcs_table \
+	  VIEWS_CORNERS='SS FF' tclsh flow/views.tcl,model check: [0-9]+ of 20 figures beyond the tolerance)
+	@awk '/pin\("tx_tap_data\[0\]"\)/ { pin = 1 } pin && /timing_type/ { setup = /setup_rising/ } \
+	  pin && setup && /"-?[0-9]/ { rest = $$0; edited = ""; \
+	    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	      edited = edited substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 30); rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = edited rest } \
+	  pin && /^    }$$/ { pin = 0 } { print }' $(VIEWS_DIR)/gibbon_ske_SS.lib > $(VIEWS_BAD_DIR)/gibbon_ske_SS.lib
+	@$(VIEWS_BAD_ENV) VIEWS_STEP=arcs_model VIEWS_CORNER=SS $(VIEWS_STA) flow/views.tcl \
+	  > $(VIEWS_BAD_DIR)/arcs_model_setup.log 2>&1 || { tail -5 $(VIEWS_BAD_DIR)/arcs_model_setup.log; exit 1; }
+	$(call expect_failure,model check,$(VIEWS_BAD_DIR)/setup.log,env $(VIEWS_BAD_ENV) VIEWS_STEP=arcs_table \
+	  VIEWS_CORNERS=SS tclsh flow/views.tcl,model check: 1 of 10 figures beyond the tolerance.*tx_tap_data\[0\] setup at SS)
+	@awk '/^END PINS/ { print; print "END DESIGN"; exit } /^    - tx_tap_data\[0\] / { pin = 1 } \
+	  pin && /FIXED/ { $$5 = $$5 + 48; pin = 0 } { print }' $(VIEWS_DIR)/gibbon_ske.def > $(VIEWS_BAD_DIR)/moved_pin.def
+	$(call expect_failure,pin table check,$(VIEWS_BAD_DIR)/pin_table.log,python3 scripts/pin_table.py \
+	  --def $(VIEWS_BAD_DIR)/moved_pin.def --check $(PIN_TABLE),^FAIL $(PIN_TABLE) differs)

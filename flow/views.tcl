@@ -1,14 +1,20 @@
-# Hand-off views of the routed block: LEF abstract, one Liberty model a corner, and their checks
+# Hand-off views of the routed block and their checks
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set top gibbon_ske
 
-# The model checks run in OpenSTA alone, which lacks the layout commands of
-# the platform script.
-if {$step in {check compare}} {
+# The timing checks run in OpenSTA alone and the table in tclsh, which lack
+# the layout commands of the platform script. The macros are the platform
+# script's.
+if {[info commands read_db] eq ""} {
   proc fail {message} {
     puts "FLOW-ERROR: $message"
     exit 1
+  }
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set macro_masters {fakeram7_256x32 fakeregfile_128x64 fakeram_256x64}
+  if {[info commands suppress_message] ne ""} {
+    source $platform/liberty_suppressions.tcl
   }
 } else {
   source [file dirname [info script]]/platform.tcl
@@ -34,6 +40,46 @@ proc read_file_text {name} {
   set text [read $file]
   close $file
   return $text
+}
+
+proc write_file_text {name text} {
+  set file [open $name w]
+  puts -nonewline $file $text
+  close $file
+}
+
+# The writer's own first line gives way to the project's header, so that two
+# builds from one layout give the same bytes and a committed view names no tool.
+proc stamp_view {written view comment_format} {
+  set lines [split [read_file_text $written] \n]
+  if {[string match "*generated-by*" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set header [format $comment_format "Generated from the routed layout by flow/views.tcl (make views). Do not edit."]
+  set text "$header\n[join $lines \n]"
+  foreach tool $::env(VIEWS_TOOLS) {
+    if {[string match -nocase "*$tool*" $text]} {
+      fail "[file tail $view] names $tool"
+    }
+  }
+  write_file_text $view $text
+  file delete $written
+}
+
+# Constraints read without a warning, but for the XOR and XNOR arcs that the
+# FF view of the RVT simple cells lacks (STA-1122)
+proc read_constraints {sdc} {
+  if {[info commands tee] ne ""} {
+    tee -variable log [list read_sdc $sdc]
+  } else {
+    with_output_to_variable log [list read_sdc $sdc]
+    puts -nonewline $log
+  }
+  foreach line [split $log \n] {
+    if {[regexp {WARNING|ERROR} $line] && ![string match *STA-1122* $line]} {
+      fail "constraints: $line"
+    }
+  }
 }
 
 # Expected edge and layer of a signal pin, from the pin order of the integration notes
@@ -146,14 +192,115 @@ proc check_abstract {lef_file ports} {
   puts "abstract: $signals signal pins on their edges and layers, VDD and VSS on M8 and M9, $width x $height um"
 }
 
+# Boundary arcs that the model check compares: a label, the kind of figure
+# and the port or clock
+set arcs {
+  {{tx_tap_data[0] setup} setup tx_tap_data[0]}
+  {{tx_tap_data[0] hold} hold tx_tap_data[0]}
+  {{rx_tap_valid setup} setup rx_tap_valid}
+  {{rx_tap_valid hold} hold rx_tap_valid}
+  {{clk to tx_mon_data[0], max} output_max tx_mon_data[0]}
+  {{clk to tx_mon_data[0], min} output_min tx_mon_data[0]}
+  {{hclk to hrdata[0], max} output_max hrdata[0]}
+  {{hclk to hrdata[0], min} output_min hrdata[0]}
+  {{clk insertion, max} insertion_max clk}
+  {{clk insertion, min} insertion_min clk}
+}
+
+proc worst_path {args} {
+  set ends [find_timing_paths {*}$args]
+  if {![llength $ends]} {
+    fail "model check: no path for find_timing_paths $args"
+  }
+  return [lindex $ends 0]
+}
+
+# Setup or hold at an input, as a model states it: the data path and the
+# register's own constraint against the clock's arrival at the register, so
+# that input delays, uncertainty and the clock's period drop out
+proc input_constraint {port side} {
+  set end [worst_path -from [get_ports $port] -path_delay $side]
+  set points [get_property $end points]
+  set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  set margin [sta::time_sta_ui [$end margin]]
+  set clock [sta::time_sta_ui [$end target_clk_delay]]
+  if {$side eq "max"} {
+    return [expr {$data + $margin - $clock}]
+  }
+  return [expr {$clock + $margin - $data}]
+}
+
+# Clock edge to an output, clock tree included
+proc clock_to_output {port side} {
+  set end [worst_path -to [get_ports $port] -path_delay $side]
+  return [get_property [lindex [get_property $end points] end] arrival]
+}
+
+# Rising-edge latency of a clock from its port to the registers, inside the
+# model included
+proc clock_insertion {clock} {
+  with_output_to_variable report [list report_clock_latency -clock $clock -include_internal_latency]
+  set start [string first "rise -> rise" $report]
+  set rising [string range $report $start end]
+  if {$start < 0 || ![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $rising -> early late]} {
+    fail "model check: no latency of $clock in\n$report"
+  }
+  return [list $early $late]
+}
+
+# Every figure of the list, one line each (label, then ps). The model carries
+# its tree delays without derates, so the insertion comes last, with the
+# derates removed.
+proc write_arcs {file_name} {
+  set lines {}
+  foreach arc $::arcs {
+    lassign $arc label kind name
+    switch -- $kind {
+      setup { set value [input_constraint $name max] }
+      hold { set value [input_constraint $name min] }
+      output_max { set value [clock_to_output $name max] }
+      output_min { set value [clock_to_output $name min] }
+      insertion_max - insertion_min { continue }
+    }
+    lappend lines [list $label [format %.2f $value]]
+  }
+  unset_timing_derate
+  foreach arc $::arcs {
+    lassign $arc label kind name
+    switch -- $kind {
+      insertion_max { lappend lines [list $label [format %.2f [lindex [clock_insertion $name] 1]]] }
+      insertion_min { lappend lines [list $label [format %.2f [lindex [clock_insertion $name] 0]]] }
+    }
+  }
+  file mkdir [file dirname $file_name]
+  write_file_text $file_name "[join $lines \n]\n"
+  puts [join $lines \n]
+}
+
+proc read_arcs {file_name} {
+  if {![file readable $file_name]} {
+    fail "model check: no $file_name"
+  }
+  set figures {}
+  foreach line [split [string trim [read_file_text $file_name]] \n] {
+    lassign $line label value
+    if {[llength $line] != 2 || ![string is double -strict $value]} {
+      fail "model check: unread line '$line' in $file_name"
+    }
+    dict set figures $label $value
+  }
+  return $figures
+}
+
 switch -- $step {
   abstract {
-    read_db $build/final.odb
-    write_abstract_lef $views/$top.lef
+    read_db $views/$top.odb
+    write_abstract_lef $views/$top.lef.written
+    stamp_view $views/$top.lef.written $views/$top.lef "# %s"
   }
 
   abstract_check {
-    read_db $build/final.odb
+    read_db $views/$top.odb
     set ports {}
     foreach term [[ord::get_db_block] getBTerms] {
       if {[$term getSigType] ni {POWER GROUND}} {
@@ -163,6 +310,20 @@ switch -- $step {
     check_abstract $views/$top.lef $ports
   }
 
+  spef {
+    # One extraction a corner, in a session that holds only that corner's
+    # Liberty, as for its model. The kit's rules have one process corner, but
+    # the extraction reads the loaded cells, and a few coupling values differ.
+    set corner $::env(VIEWS_CORNER)
+    foreach file [corner_liberty $corner] {
+      read_liberty $file
+    }
+    read_db $views/$top.odb
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/${top}_$corner.spef
+  }
+
   model {
     # One corner a session: with several corners loaded, every model takes
     # the slow corner's clock-to-output.
@@ -170,27 +331,23 @@ switch -- $step {
     foreach file [corner_liberty $corner] {
       read_liberty $file
     }
-    read_db $build/final.odb
-    read_spef $build/final.spef
+    read_db $views/$top.odb
+    read_spef $views/${top}_$corner.spef
 
     # Budgets from the built tree, as at sign-off. The constraints are the
     # functional ones without set_driving_cell, so that no input driver is
     # counted into the arcs ahead of the chip's own.
     set ::clock_tree_built 1
-    tee -variable log [list read_sdc $views/constraints/gibbon_ske_func.sdc]
-    foreach line [split $log \n] {
-      if {[regexp {WARNING|ERROR} $line] && ![string match *STA-1122* $line]} {
-        fail "constraints: $line"
-      }
-    }
-    write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
+    read_constraints $views/model_sdc/gibbon_ske_func.sdc
+    write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib.written
+    stamp_view $views/${top}_$corner.lib.written $views/${top}_$corner.lib "/* %s */"
   }
 
-  check {
-    # One model a session, since every corner names the same cell. It is
-    # instantiated in a small wrapper with the clock, one tap input bus and
-    # one monitor output bus. The clock is propagated, because an ideal clock
-    # takes the model's own tree delay off its clock-to-output arcs.
+  arcs_model {
+    # One model a session, since every corner names the same cell. The
+    # wrapper's ports carry the block's names, so that both sides of the
+    # check ask for the same ports. The clocks are propagated, because an
+    # ideal clock takes the model's own tree delay off its clock-to-output.
     set corner $::env(VIEWS_CORNER)
     set lib_file $views/${top}_$corner.lib
     if {![file readable $lib_file]} {
@@ -198,50 +355,111 @@ switch -- $step {
     }
     read_liberty $lib_file
 
+    # The macros' Liberty only lets the derates find their cells.
+    foreach master $macro_masters {
+      read_liberty $platform/lib/NLDM/$master.lib
+    }
+
     set wrapper $views/check/views_check_$corner.v
     file mkdir [file dirname $wrapper]
-    set file [open $wrapper w]
-    puts $file "module views_check (clk, tap, mon);
-  input clk;
-  input \[63:0\] tap;
-  output \[63:0\] mon;
-  $top block (.clk(clk), .tx_tap_data(tap), .tx_mon_data(mon));
-endmodule"
-    close $file
+    write_file_text $wrapper "module views_check (clk, hclk, tx_tap_data, rx_tap_valid, tx_mon_data, hrdata);
+  input clk, hclk, rx_tap_valid;
+  input \[63:0\] tx_tap_data;
+  output \[63:0\] tx_mon_data;
+  output \[31:0\] hrdata;
+  $top block (.clk(clk), .hclk(hclk), .tx_tap_data(tx_tap_data), .rx_tap_valid(rx_tap_valid),
+    .tx_mon_data(tx_mon_data), .hrdata(hrdata));
+endmodule
+"
     read_verilog $wrapper
     link_design views_check
 
-    create_clock -name clk -period 888.9 [get_ports clk]
-    set_propagated_clock [all_clocks]
-    set_input_delay 0 -clock clk [get_ports tap*]
-    set_output_delay 0 -clock clk [get_ports mon*]
-    set_load 4 [get_ports mon*]
-
-    set output {block/tx_mon_data[0]}
-    set input {block/tx_tap_data[0]}
-    puts "$corner, [file tail $lib_file]"
-    with_output_to_variable clock_to_output [list report_edges -from block/clk -to $output]
-    with_output_to_variable setup_hold [list report_edges -from block/clk -to $input]
-    puts -nonewline "$clock_to_output$setup_hold"
-    if {![string match "*Clk to Q*" $clock_to_output] || ![string match "*setup*" $setup_hold]} {
-      fail "model check: $corner lacks the clk to $output or the $input setup arc"
+    # The block's own clocks, derates and output load
+    foreach part {clocks_func derates boundary} {
+      source $views/model_sdc/$part.sdc
     }
-    set delay [expr {max([get_property [get_pins $output] arrival_max_rise], \
-      [get_property [get_pins $output] arrival_max_fall])}]
-    puts [format "%s clk to %s at 4 fF: %.1f ps" $corner $output $delay]
-    set file [open $views/check/clock_to_output_$corner.txt w]
-    puts $file $delay
-    close $file
+    set_propagated_clock [all_clocks]
+    set_input_delay 0 -clock clk [get_ports {tx_tap_data* rx_tap_valid}]
+    set_output_delay 0 -clock clk [get_ports tx_mon_data*]
+    set_output_delay 0 -clock hclk [get_ports hrdata*]
+    write_arcs $views/check/arcs_model_$corner.txt
   }
 
-  compare {
-    foreach corner {SS FF} {
-      set delay($corner) [string trim [read_file_text $views/check/clock_to_output_$corner.txt]]
+  arcs_block {
+    # The routed netlist with the corner's SPEF and the model's constraints
+    set corner $::env(VIEWS_CORNER)
+    foreach file [corner_liberty $corner] {
+      read_liberty $file
     }
-    if {!($delay(FF) < $delay(SS))} {
-      fail "model check: clock-to-output at FF ($delay(FF) ps) is not below SS ($delay(SS) ps)"
+    read_verilog $views/$top.v
+    link_design $top
+    read_spef $views/${top}_$corner.spef
+    set ::clock_tree_built 1
+    read_constraints $views/model_sdc/gibbon_ske_func.sdc
+    write_arcs $views/check/arcs_block_$corner.txt
+  }
+
+  arcs_table {
+    # 5 ps lies below the 8 ps hold uncertainty and is a fifth of the clock
+    # driver that a model must not count. 1% covers the table lookups of the
+    # longest arcs, which are about 500 ps at SS.
+    set tolerance_ps 5.0
+    set tolerance_share 0.01
+
+    set rows {}
+    set faults {}
+    foreach corner $::env(VIEWS_CORNERS) {
+      set model [read_arcs $views/check/arcs_model_$corner.txt]
+      set block [read_arcs $views/check/arcs_block_$corner.txt]
+      foreach arc $arcs {
+        set label [lindex $arc 0]
+        if {![dict exists $model $label] || ![dict exists $block $label]} {
+          fail "model check: $label at $corner missing"
+        }
+        set model_ps [dict get $model $label]
+        set block_ps [dict get $block $label]
+        set difference [expr {$model_ps - $block_ps}]
+        set limit [expr {max($tolerance_ps, $tolerance_share * abs($block_ps))}]
+        set verdict ok
+        if {abs($difference) > $limit} {
+          set verdict "over $limit"
+          lappend faults [format "%s at %s (model %.2f ps, block %.2f ps)" $label $corner $model_ps $block_ps]
+        }
+        lappend rows [format "%-30s %-6s %9.2f %9.2f %10.2f  %s" $label $corner $model_ps $block_ps $difference $verdict]
+      }
     }
-    puts [format "model check: clock-to-output %.1f ps at SS, %.1f ps at FF" $delay(SS) $delay(FF)]
+
+    set rule [format "%-30s %-6s %9s %9s %10s  %s" [string repeat = 30] ====== \
+      [string repeat = 9] [string repeat = 9] [string repeat = 10] ========]
+    set heading [format "%-30s %-6s %9s %9s %10s  %s" arc corner "model ps" "block ps" difference verdict]
+    set checked [llength $rows]
+    if {[llength $faults]} {
+      set summary "[llength $faults] of $checked figures differ by more than $tolerance_ps ps or [expr {100 * $tolerance_share}]%."
+    } else {
+      set summary "All $checked figures agree within $tolerance_ps ps or [expr {100 * $tolerance_share}]%, whichever is larger."
+    }
+    write_file_text $views/model_check.rst "Timing models against the routed block
+======================================
+
+Each Liberty model is read in OpenSTA inside a wrapper, and the routed netlist
+with the same corner's SPEF is timed with the functional constraints, without
+the driving cell at the inputs. Both sides take the derates of the
+constraints, but for the insertion of clk, which the model carries without
+derates. Setup and hold are the data path and the register's constraint less
+the clock's arrival at the register, and the outputs drive 4 fF.
+
+$rule
+$heading
+$rule
+[join $rows \n]
+$rule
+
+$summary
+"
+    if {[llength $faults]} {
+      fail "model check: [llength $faults] of $checked figures beyond the tolerance, such as [lindex $faults 0]"
+    }
+    puts "model check: $summary"
   }
 
   default {
