@@ -57,6 +57,77 @@ Checks in every run
      - a marked beat is timed from the tap ports to the monitor ports and
        printed as ``FIGURE passthrough_cycles``
 
+Unit checkers
+=============
+
+Two checkers watch interfaces inside the design, at the bank array and at the
+pass-through. They are bound to their units (``bind`` in
+``tb/gibbon_ske_binds.sv``) rather than placed by the testbench, because the
+sign-off bench must not reach inside the design. The project's latency check
+(``make latency``) builds the testbench with these binds and repeats every run
+of the table below on it. The bank array and FFT unit benches bind the bank
+array checker themselves. Each assertion stops a Verilator run with its own
+``$error`` message, which no comparison of the benches prints, and each
+checker prints at the end how many reads or beats it judged, so a checker that
+saw no traffic is noticed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - checker
+     - rule
+     - message begins
+   * - bank conflict
+     - Out of reset, every bank takes at most one request per cycle. The
+       requests are counted from the unit's inputs: capture writes go to banks
+       4 to 7, FFT reads to any bank, FFT writes to banks 0 to 3, and a lane
+       read of a point with address parity ``p`` to banks ``p`` and ``2 + p``.
+     - ``bank conflict:``
+   * - bank read latency
+     - A shadow of the eight 256 x 32 banks takes every write in the cycle it
+       is presented. An FFT or lane read presented in cycle ``t`` must find
+       the shadow's word on its operand register in cycle ``t + 3``. Words not
+       written since reset are not judged. FFT ports and lanes have their own
+       assertions.
+     - ``bank read latency: FFT port``, ``bank read latency: lane``
+   * - pass-through latency
+     - From the third ``clk`` cycle after the main reset is first released,
+       every monitor beat equals the tap beat of three cycles earlier, also
+       during later resets, since the stages have none.
+     - ``pass-through latency:``
+
+``make latency_fails`` shows every assertion firing on a bad input. The faulty
+RTL is a copy in the build folder, never a change to ``rtl/``, and each run
+passes only if the log holds the message of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - fault
+     - run
+     - caught by
+   * - pass-through one stage short (middle stage loads the taps)
+     - top level, ``+test=regs``
+     - pass-through latency
+   * - pass-through one stage long (an extra stage before the east one)
+     - top level, ``+test=regs``
+     - pass-through latency
+   * - bank 2 accessed a cycle early, so its words return after 2 cycles
+     - bank array unit bench
+     - bank read latency, lane
+   * - bank 5 output through one more register, so its words return after
+       4 cycles
+     - bank array unit bench
+     - bank read latency, FFT port
+   * - both FFT read ports on bank 5 in one cycle (``+conflict``)
+     - bank array unit bench
+     - bank conflict
+   * - design at two lanes where one is expected
+     - top level, ``+test=workload``
+     - ``FIGURE lanes 2, expected 1``
+
 Predicted stage-1 starts
 ========================
 
@@ -172,6 +243,14 @@ Runs
        flags and the first run's results stay until the new ones arrive.
      - R7, R8; Registers, Run control
 
+The design is signed off at ``LANES`` = 2, and the runs above see only that
+build. ``make bench_lanes1`` builds the testbench, with the unit checkers, on
+a copy of the RTL whose ``LANES`` default is 1, since the testbench passes no
+parameter to the design. Its ``workload`` run must pass and print ``FIGURE
+lanes 1`` and ``FIGURE frame_pair_cycles`` equal to 6,656 (4,608 + 2,048,
+against 5,632 at two lanes). The bench prints the interval with two decimals,
+as ``6656.00``.
+
 Mutants
 =======
 
@@ -197,12 +276,6 @@ ports can show it. The table covers the survivors of seeds 1 to 3.
        reads. Every point that a stage reads is rewritten by that stage
        before the next read, and the only point read twice in between is
        bin 0, in bin pair 0, which is never valid.
-   * - 1, 3
-     - ``gibbon_ske.sv:66``, ``test_mode`` stuck at 1 in the reset of lane 0
-     - Not observable. Lane 0 then leaves reset two cycles before the other
-       units, when no mirror start can reach it, and the only register that
-       moves in those cycles (its operand index) is reloaded by the first
-       operand.
    * - 1
      - bit 5 of the reset value of ``RE_RT``
      - Not observable. The first frame pair of every run overwrites the run
@@ -234,10 +307,12 @@ ports can show it. The table covers the survivors of seeds 1 to 3.
      - Not observable. The slot value at rest only decides which datapath
        registers reload while the solver waits for its first start, and the
        run reloads each of them before pair 1 uses it.
-   * - 2
-     - ``gibbon_ske.sv:66``, raw ``rst_n`` stuck at 0 in the reset of lane 0
-     - ``+test=resets +reset=main``, run with ``test_mode`` high. Lane 0
-       stays in reset and the run never returns its result.
+   * - 1, 2
+     - ``ske_reset_mux.sv:19``, raw ``rst_n`` stuck at 0 or inverted at the
+       reset mux
+     - ``+test=resets +reset=main``, run with ``test_mode`` high. The ``clk``
+       domain stays in reset, or is reset while ``rst_n`` is high, and the run
+       never returns its result.
    * - 2
      - ``ske_accumulate.sv:98``, ``exponent_update`` inverted for the run
        exponents
@@ -249,7 +324,7 @@ ports can show it. The table covers the survivors of seeds 1 to 3.
      - Not observable. It first differs when the weight total is cleared in
        ``IDLE``, one cycle after the sequencer has collected the residual.
    * - 2
-     - ``ske_regs.sv:126``, ``data_addr`` loaded in every cycle
+     - ``ske_regs.sv:122``, ``data_addr`` loaded in every cycle
      - Not observable. A read data phase always begins at the edge that
        sampled its address, so ``hrdata`` changes only outside read data
        phases, where AHB-Lite leaves it undefined.
@@ -263,7 +338,7 @@ ports can show it. The table covers the survivors of seeds 1 to 3.
        ``COLLECT``
      - ``+test=resets +reset=main``, result-return sweep, as for seed 1.
    * - 3
-     - ``ske_regs.sv:300``, ``IRQ`` clear taken without a data phase
+     - ``ske_regs.sv:296``, ``IRQ`` clear taken without a data phase
      - Every run with busy checks. They end with the ``IRQ`` clear, and
        ``IRQ[0]`` must still read 1 after the result.
    * - 3

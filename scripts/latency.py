@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pass-through and bank read latency: the bank array bench and a top-level run with the RTL assertions."""
+"""Bank read and pass-through latency: the bank array bench and the top-level runs, with the bound checkers."""
 
 import argparse
 import json
@@ -10,7 +10,21 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 MODELS = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "tb/models").glob("*.sv"))
-ASSERTION = "pass-through: monitor beat differs"
+
+# Sign-off's bench may not reach inside the design, so the binds are added here
+CHECKER_FILES = ["tb/ske_bank_array_checker.sv", "tb/ske_passthrough_checker.sv", "tb/gibbon_ske_binds.sv"]
+MESSAGES = ("bank conflict:", "bank read latency:", "pass-through latency:")
+
+
+def fired(output):
+    """Checker messages in a simulation log, one line each."""
+    return [line.strip() for line in output.splitlines() if any(message in line for message in MESSAGES)]
+
+
+def report(output, checker):
+    """What a checker says it checked, from its last line, or None."""
+    line = next((line for line in output.splitlines() if line.startswith(checker)), None)
+    return line.split(": ", 1)[-1].strip() if line else None
 
 
 def run(command, log, timeout):
@@ -28,58 +42,94 @@ def run(command, log, timeout):
 
 
 def verilate(name, top, sources, folder, timeout, threads):
+    missing = [str(path) for path in sources if not path.exists()]
+    if missing:
+        return None, f"missing {', '.join(missing)}"
     build = folder / name
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-j", str(threads), "--top-module", top, "--Mdir", str(build)] + \
               [str(path) for path in sources]
     status, _ = run(command, folder / f"{name}.build.log", timeout)
-    return status == 0, build / f"V{top}"
+    if status != 0:
+        return None, f"the bench does not build, see {folder / f'{name}.build.log'}"
+    return build / f"V{top}", ""
 
 
-def bank_array(rtl, folder, timeout, threads):
+def bank_array(rtl, folder, timeout, threads, plusargs):
     sources = [rtl / "ske_bank_array.sv", rtl / "ske_sram_sp256x32.sv", rtl / "ske_clock_gate.sv",
                ROOT / "tb/models/fakeram7_256x32.sv", ROOT / "tb/models/ICGx1_ASAP7_75t_R.sv",
-               ROOT / "tests/unit/bank_array_tb.sv"]
-    missing = [str(path) for path in sources if not path.exists()]
-    if missing:
-        return False, f"missing {', '.join(missing)}"
-    built, binary = verilate("bank_array_tb", "bank_array_tb", sources, folder, timeout, threads)
-    if not built:
-        return False, f"the bench does not build, see {folder / 'bank_array_tb.build.log'}"
-    status, output = run([str(binary)], folder / "bank_array_tb.log", timeout)
+               ROOT / "tb/ske_bank_array_checker.sv", ROOT / "tests/unit/bank_array_tb.sv"]
+    binary, problem = verilate("bank_array_tb", "bank_array_tb", sources, folder, timeout, threads)
+    if binary is None:
+        return False, problem
+    status, output = run([str(binary)] + plusargs.split(), folder / "bank_array_tb.log", timeout)
     if status is None:
         return False, f"no end within {timeout} s"
+    messages = fired(output)
+    if messages:
+        return False, f"a checker fired: {messages[0]}"
     if status != 0 or "PASS bank_array_tb" not in output:
         first = next((line for line in output.splitlines() if any(word in line for word in ("expected", "FAIL", "Error"))), "no verdict")
         return False, f"exit {status}: {first.strip()}"
-    return True, "every word of the eight banks read back in exactly the third cycle"
+    checked = report(output, "bank array checker")
+    if checked is None:
+        return False, "the bank array checker did not report"
+    return True, f"every word of the eight banks read back in exactly the third cycle, {checked}"
 
 
-def top_level(rtl, folder, timeout, threads, plusargs):
+def top_level(rtl, folder, timeout, threads, runs, figures):
     design = json.loads((ROOT / "design.json").read_text())
     sources = [rtl / Path(name).relative_to("rtl") for name in design["files"]]
-    sources += [ROOT / path for path in MODELS + design["bench"]["files"]]
-    missing = [str(path) for path in sources if not path.exists()]
-    if missing:
-        return False, f"missing {', '.join(missing)}"
-    built, binary = verilate("bench", design["bench"]["top"], sources, folder, timeout, threads)
-    if not built:
-        return False, f"the bench does not build, see {folder / 'bench.build.log'}"
+    sources += [ROOT / path for path in MODELS + design["bench"]["files"] + CHECKER_FILES]
+    start = time.time()
+    binary, problem = verilate("bench", design["bench"]["top"], sources, folder, timeout, threads)
+    if binary is None:
+        return [(False, "bench build", problem, time.time() - start)]
+    print(f"latency: top-level bench built in {time.time() - start:.0f} s")
     period = design["clocks"][0]["period_ns"]
-    status, output = run([str(binary)] + plusargs.split() + [f"+period_ns={period}"], folder / "bench.log", timeout)
+    results = []
+    for plusargs in runs or design["bench"]["plusargs"]:
+        start = time.time()
+        name = plusargs.replace("+", "").replace(" ", ",")
+        status, output = run([str(binary)] + plusargs.split() + [f"+period_ns={period}"],
+                             folder / f"bench.{name}.log", timeout)
+        passed, detail = judge(status, output, figures, timeout)
+        results.append((passed, plusargs, detail, time.time() - start))
+    return results
+
+
+def judge(status, output, figures, timeout):
+    """Verdict and detail of one top-level run."""
     if status is None:
         return False, f"no end within {timeout} s"
     lines = output.splitlines()
-    fired = [line for line in lines if ASSERTION in line]
-    figure = [line for line in lines if line.startswith("FIGURE passthrough_cycles")]
-    verdict = [line for line in lines if line.startswith("BENCH ")]
-    if fired:
-        return False, f"the pass-through assertion fired: {fired[0].strip()}"
-    if status != 0 or not verdict or verdict[-1].strip() != "BENCH PASS":
-        return False, f"exit {status}, {verdict[-1].strip() if verdict else 'no BENCH verdict'}"
-    if figure != ["FIGURE passthrough_cycles 3"]:
-        return False, f"the bench measured {figure or 'no pass-through latency'}"
-    return True, f"{plusargs} passes, pass-through of 3 cycles, assertion checked on every clk edge"
+    messages = fired(output)
+    if messages:
+        return False, f"a checker fired: {messages[0]}"
+    verdict = [line.strip() for line in lines if line.startswith("BENCH ")]
+    if status != 0 or not verdict or verdict[-1] != "BENCH PASS":
+        return False, f"exit {status}, {verdict[-1] if verdict else 'no BENCH verdict'}"
+
+    printed = {}
+    for line in lines:
+        words = line.split()
+        if len(words) == 3 and words[0] == "FIGURE":
+            printed[words[1]] = words[2]
+    for name, value in [("passthrough_cycles", "3")] + figures:
+        if name not in printed:
+            return False, f"no FIGURE {name} printed"
+        try:
+            same = float(printed[name]) == float(value)
+        except ValueError:
+            return False, f"FIGURE {name} {printed[name]} is no number"
+        if not same:
+            return False, f"FIGURE {name} {printed[name]}, expected {value}"
+
+    checked = [report(output, checker) for checker in ("bank array checker", "pass-through checker")]
+    if None in checked:
+        return False, "a bound checker did not report"
+    shown = "".join(f", FIGURE {name} {printed[name]}" for name, _ in figures)
+    return True, f"pass-through of 3 cycles{shown}, {'; '.join(checked)}"
 
 
 def main():
@@ -87,30 +137,39 @@ def main():
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", choices=["bank_array", "top"], default=None)
-    parser.add_argument("--plusargs", default="+test=regs")
+    parser.add_argument("--plusargs", action="append", default=[],
+                        help="one top-level run; default: every run of the bench in design.json")
+    parser.add_argument("--bank-plusargs", default="", help="of the bank array bench")
+    parser.add_argument("--figure", action="append", default=[], metavar="NAME=VALUE",
+                        help="a figure that every top-level run must print")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    figures = []
+    for figure in args.figure:
+        name, _, value = figure.partition("=")
+        if not name or not value:
+            parser.error(f"--figure {figure} is not NAME=VALUE")
+        figures.append((name, value))
     rtl = Path(args.rtl).resolve()
     folder = Path(args.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     print(f"latency: RTL from {rtl}")
 
-    parts = []
+    results = []
     if args.only in (None, "bank_array"):
-        parts.append(("bank read", bank_array))
-    if args.only in (None, "top"):
-        parts.append(("pass-through", lambda *common: top_level(*common, args.plusargs)))
-    failures = 0
-    for name, check in parts:
         start = time.time()
-        passed, detail = check(rtl, folder, args.timeout, args.threads)
-        print(f"{'PASS' if passed else 'FAIL'} {name:12s} {detail} ({time.time() - start:.0f} s)")
-        failures += not passed
+        passed, detail = bank_array(rtl, folder, args.timeout, args.threads, args.bank_plusargs)
+        results.append((passed, "bank array", detail, time.time() - start))
+    if args.only in (None, "top"):
+        results += top_level(rtl, folder, args.timeout, args.threads, args.plusargs, figures)
+    for passed, name, detail, seconds in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail} ({seconds:.0f} s)")
+    failures = sum(not passed for passed, *_ in results)
     if failures:
-        print(f"latency: {failures} of {len(parts)} parts failed")
+        print(f"latency: {failures} of {len(results)} runs failed")
         sys.exit(1)
-    print(f"latency: {len(parts)} parts passed")
+    print(f"latency: {len(results)} runs passed")
 
 
 if __name__ == "__main__":

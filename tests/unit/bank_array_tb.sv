@@ -47,6 +47,8 @@ module bank_array_tb;
     .lane_rx_data  (lane_rx_data)
   );
 
+  bind ske_bank_array ske_bank_array_checker #(.LANES(LANES)) u_checker (.*);
+
   // Contents as the testbench wrote them
   logic [31:0] contents [8][256];
 

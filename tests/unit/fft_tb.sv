@@ -64,6 +64,8 @@ module fft_tb;
     .lane_rx_data  (lane_rx_data)
   );
 
+  bind ske_bank_array ske_bank_array_checker #(.LANES(LANES)) u_checker (.*);
+
   ske_fft u_fft (
     .clk          (clk),
     .rst_n        (rst_n),
