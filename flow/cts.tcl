@@ -93,5 +93,6 @@ report_tns >> $report
 report_worst_slack -min >> $report
 report_tns -min >> $report
 puts [exec cat $report]
+report_reset_tree $reports/9_reset_tree.txt
 
 write_db $build/9_cts.odb

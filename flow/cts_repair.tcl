@@ -96,5 +96,6 @@ estimate_parasitics -placement
 report_stage $reports/10_cts_repair_timing.txt
 report_clock_skew >> $reports/10_cts_repair_timing.txt
 puts [exec head -4 $reports/10_cts_repair_timing.txt]
+report_reset_tree $reports/10_reset_tree.txt {slow fast}
 
 write_db $build/10_cts_repair.odb

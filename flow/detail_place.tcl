@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 check_constraints $reports/8_check_setup.txt
 estimate_parasitics -placement
 report_timing_stage $reports/8_detail_place_timing.txt
+report_reset_tree $reports/8_reset_tree.txt
 
 # Area, utilization and threshold voltages
 # Utilization counts cells, taps and macros over the core, as the plan does.

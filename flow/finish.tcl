@@ -83,3 +83,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 report_clock_skew >> $file
 report_clock_latency >> $file
 puts [exec head -2 $file]
+report_reset_tree $reports/12_reset_tree.txt {slow fast}

@@ -5,6 +5,11 @@ load_stage $build/5_scan_swap.odb
 global_connect
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The reset mux cells are kept as they are from here on. Timed placement
+# would otherwise size them or fold the inverter into the AO22.
+lassign [reset_cells] reset_mux reset_inverter reset_sync
+set_dont_touch [list [$reset_mux getName] [$reset_inverter getName]]
+
 # The free area is about 40% full. A target density of 0.6 lets the datapath
 # fill to its 57% without pulling cells into the channels.
 global_placement -timing_driven -routability_driven -density 0.6
@@ -42,6 +47,104 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Reset mux beside the reset synchronizer
+# The sync flop of u_reset_sync, the AO22 and the test_mode inverter go side
+# by side into the nearest row with room, on legal sites, and stay there as
+# FIRM cells. The synchronized reset then leaves from one place, and every
+# later repair buffers it from there.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc free_span {x0 y0 x1 y1} {
+  foreach box $::fixed_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set reset_group [list $reset_sync $reset_mux $reset_inverter]
+set group_width 0
+foreach inst $reset_group {
+  incr group_width [[$inst getMaster] getWidth]
+}
+lassign [$reset_sync getLocation] sync_x sync_y
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+  list [expr {abs([[$row getBBox] yMin] - $sync_y)}] $row
+}]]
+set spot ""
+foreach entry [lrange $rows 0 19] {
+  set row [lindex $entry 1]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set start [expr {[$box xMin] + round(double($sync_x - [$box xMin]) / $site) * $site}]
+  for {set step 0} {$step < 400 && $spot eq ""} {incr step} {
+    set x [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+    if {$x >= [$box xMin] && $x + $group_width <= [$box xMax] &&
+        [free_span $x [$box yMin] [expr {$x + $group_width}] [$box yMax]]} {
+      set spot [list $x [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$spot ne ""} {
+    break
+  }
+}
+if {$spot eq ""} {
+  fail "reset mux: no free row span near [$reset_sync getName]"
+}
+lassign $spot x y orient
+foreach inst $reset_group {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr x [[$inst getMaster] getWidth]
+}
+
+# Synthesis buffered the mux output for a placement it did not know. Its
+# buffers and inverters come out, the loads that took the inverted reset move
+# to one new inverter beside the mux, and repair_design builds both trees
+# from there.
+set reset_net [[$reset_mux findITerm Y] getNet]
+lassign [tree_loads $reset_net] reset_loads reset_repeaters
+foreach load $reset_loads {
+  [lindex $load 0] disconnect
+}
+foreach inst $reset_repeaters {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+set inverted_loads {}
+foreach load $reset_loads {
+  lassign $load iterm inverted
+  if {$inverted} {
+    lappend inverted_loads $iterm
+  } else {
+    $iterm connect $reset_net
+  }
+}
+if {[llength $inverted_loads]} {
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx3_ASAP7_75t_R] reset_inverter]
+  set inverted_net [odb::dbNet_create $block reset_inverted]
+  [$inverter findITerm A] connect $reset_net
+  [$inverter findITerm Y] connect $inverted_net
+  foreach iterm $inverted_loads {
+    $iterm connect $inverted_net
+  }
+  lassign [$reset_mux getLocation] x y
+  $inverter setLocation $x [expr {$y + [[$reset_mux getMaster] getHeight]}]
+  $inverter setPlacementStatus PLACED
+}
+puts "reset mux: [llength $reset_loads] loads ([llength $inverted_loads] inverted), [llength $reset_repeaters] buffers and inverters of synthesis removed"
 
 estimate_parasitics -placement
 repair_design
@@ -120,6 +223,7 @@ close $summary
 
 # Timing at the slow corner
 report_timing_stage $reports/6_global_place_timing.txt
+report_reset_tree $reports/6_reset_tree.txt
 
 # Density by region
 # The regions of the floorplan, scaled to the core width as the macro stage

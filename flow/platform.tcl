@@ -124,6 +124,117 @@ proc scan_twin {master_name} {
   return ""
 }
 
+# Reset synchronizer and test-mode reset mux
+# The mux is an inverter on test_mode and an AO22 in u_reset_mux, whose output
+# is the synchronous reset of the clk domain. Each cell is found by its master
+# and name, and anything but exactly one of each stops the flow.
+proc reset_cells {} {
+  set found {mux {} inverter {} sync {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_reset_mux[./]} $name]} {
+      if {[string match AO22x* $master]} {
+        dict lappend found mux $inst
+      } elseif {[string match INVx* $master]} {
+        dict lappend found inverter $inst
+      }
+    } elseif {[regexp {^u_reset_sync[./]sync\M} $name] && [string match DFF* $master]} {
+      dict lappend found sync $inst
+    }
+  }
+  foreach {role description} {
+    mux "AO22 cell named u_reset_mux.*"
+    inverter "inverter named u_reset_mux.*"
+    sync "flip-flop named u_reset_sync.sync*"
+  } {
+    set count [llength [dict get $found $role]]
+    if {$count != 1} {
+      fail "reset mux: expected one $description, found $count"
+    }
+  }
+  return [list [dict get $found mux] [dict get $found inverter] [dict get $found sync]]
+}
+
+# Loads of a net behind its buffers and inverters, as {iterm inverted depth},
+# and the buffers and inverters on the way
+proc tree_loads {net {inverted 0} {depth 0}} {
+  set loads {}
+  set repeaters {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {[regexp {^(BUF|INV|HB)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend repeaters $inst
+      lassign [tree_loads [$output getNet] [expr {$inverted ^ [string match INV* $master]}] [expr {$depth + 1}]] more others
+      lappend loads {*}$more
+      lappend repeaters {*}$others
+    } else {
+      lappend loads [list $iterm $inverted $depth]
+    }
+  }
+  return [list $loads $repeaters]
+}
+
+# The reset tree from the mux output: its repeaters, loads by depth, where its
+# cells stand, and the worst paths through the mux output from the sync flop
+# and from the two ports. Scenes are given in sessions with both corners.
+proc report_reset_tree {file {scenes {}}} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  lassign [reset_cells] mux inverter sync
+  lassign [tree_loads [[$mux findITerm Y] getNet]] loads repeaters
+  set buffers 0
+  set inverters 0
+  foreach inst $repeaters {
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      incr inverters
+    } else {
+      incr buffers
+    }
+  }
+  set inverted 0
+  array set by_depth {}
+  foreach load $loads {
+    lassign $load -> polarity depth
+    incr inverted $polarity
+    incr by_depth($depth)
+  }
+  set out [open $file w]
+  puts $out [format "reset tree: %d loads (%d inverted), %d buffers, %d inverters, depth %d" \
+    [llength $loads] $inverted $buffers $inverters [tcl::mathfunc::max {*}[array names by_depth]]]
+  puts $out "loads by depth: [join [lmap depth [lsort -integer [array names by_depth]] {format %d:%d $depth $by_depth($depth)}]]"
+  foreach inst [list $sync $mux $inverter] {
+    lassign [$inst getLocation] x y
+    puts $out [format "  %-34s %-24s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getPlacementStatus]]
+  }
+  close $out
+
+  set pin [get_pins "[$mux getName]/Y"]
+  lassign $scenes slow fast
+  set sources [list "sync flop" [get_cells [$sync getName]] rst_n [get_ports rst_n] test_mode [get_ports test_mode]]
+  set out [open $file a]
+  foreach {side scene} [list max $slow min $fast] {
+    set options [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+    foreach {label source} $sources {
+      set ends [find_timing_paths -path_delay $side -from $source -through $pin {*}$options]
+      set slack [expr {[llength $ends] ? [format %.2f [get_property [lindex $ends 0] slack]] : "none"}]
+      puts $out [format "%-5s from %-9s  worst slack %s" [expr {$side eq "max" ? "setup" : "hold"}] $label $slack]
+    }
+  }
+  close $out
+  foreach {side scene} [list max $slow min $fast] {
+    set options [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+    report_checks -path_delay $side -from [get_cells [$sync getName]] -through $pin {*}$options \
+      -format full -fields {input_pins fanout} -digits 2 >> $file
+  }
+  puts [exec head -8 $file]
+}
+
 # Setup and hold at the slow corner with ideal clocks, the end of the worst
 # path of each group and the ten worst paths of each group in full
 proc report_timing_stage {file} {

@@ -104,6 +104,7 @@ route_globally 11_global_route_repair
 estimate_parasitics -global_routing
 report_stage $reports/11_global_route_repair_timing.txt
 puts [exec head -4 $reports/11_global_route_repair_timing.txt]
+report_reset_tree $reports/11_reset_tree.txt {slow fast}
 
 # Detailed routing needs timing nearly met, because setup moves by tens of ps
 # at most from here and a miss beyond that calls for a new placement instead

@@ -301,5 +301,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
 puts $summary "scan enable: [llength $flop_enables] flop pins behind $flop_levels levels, [llength $gate_enables] clock gates behind $gate_levels"
 close $summary
 puts [exec cat $reports/7_scan_stitch.txt]
+report_reset_tree $reports/7_reset_tree.txt
 
 write_db $build/7_scan_stitch.odb
