@@ -16,10 +16,12 @@ CHECK_FINAL_DEF ?= build/flow/final.def
 CHECK_SPEF ?= build/flow/final.spef
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
-  cell_share cell_share_fails latency latency_fails clock_slew clock_slew_fails
+  cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
+  clock_slew clock_slew_fails lanes_guard_fails paths_record paths_record_fails
 
-checks: scan_shift four_state cell_share latency clock_slew
-checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails clock_slew_fails
+checks: scan_shift four_state cell_share latency bench_lanes1 clock_slew paths_record
+checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails bench_lanes1_fails clock_slew_fails \
+  lanes_guard_fails paths_record_fails
 
 # $(1) check, $(2) log, $(3) command, $(4) extended regular expression that the log must hold
 define expect_failure
@@ -76,25 +78,76 @@ cell_share_fails:
 	$(call expect_failure,cell_share,$(CHECK_DIR)/cell_share_bad/slvt.log,$(cell_share_slvt),^FAIL slvt_share)
 	$(call expect_failure,cell_share,$(CHECK_DIR)/cell_share_bad/no_macros.log,$(cell_share_sparse),^FAIL utilization)
 
-# Pass-through and bank read latency
+# Pass-through and bank read latency, with the unit checkers bound in the bank
+# array bench and in every run of the top-level bench
 
 latency:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS)
 
-# A pass-through of two stages must trip the RTL assertion in the top-level run,
-# and a read select one cycle early must fail the bank array bench
-latency_short = $(PYTHON) scripts/latency.py --only top --rtl $(CHECK_DIR)/latency_bad/passthrough/rtl \
-  --out $(CHECK_DIR)/latency_bad/passthrough --threads $(CHECK_THREADS)
-latency_early = $(PYTHON) scripts/latency.py --only bank_array --rtl $(CHECK_DIR)/latency_bad/bank_array/rtl \
-  --out $(CHECK_DIR)/latency_bad/bank_array --threads $(CHECK_THREADS)
+# Each checker message must appear: the pass-through one stage short and one
+# stage long in the top-level run, bank 2 read at two cycles and bank 5 at four
+# in the bank array bench, and the bench's own double request on bank 5
+LATENCY_BAD := $(CHECK_DIR)/latency_bad
+latency_bad_top = $(PYTHON) scripts/latency.py --only top --plusargs +test=regs --rtl $(LATENCY_BAD)/$(1)/rtl \
+  --out $(LATENCY_BAD)/$(1) --threads $(CHECK_THREADS)
+latency_bad_bank = $(PYTHON) scripts/latency.py --only bank_array --rtl $(LATENCY_BAD)/$(1)/rtl \
+  --out $(LATENCY_BAD)/$(1) --threads $(CHECK_THREADS)
+latency_conflict = $(PYTHON) scripts/latency.py --only bank_array --bank-plusargs +conflict \
+  --out $(LATENCY_BAD)/conflict --threads $(CHECK_THREADS)
+
+# The late bank's macro output passes one more register
+late_sram = module ske_sram_sp256x32_late (input logic clk, input logic test_enable, input logic enable, \
+  input logic write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata); \
+  logic [31:0] early_rdata; ske_sram_sp256x32 u_sram (.clk, .test_enable, .enable, .write, .addr, .wdata, \
+  .rdata (early_rdata)); always_ff @(posedge clk) rdata <= early_rdata; endmodule
 
 latency_fails:
-	@$(PYTHON) tests/checks/make_bad.py line rtl $(CHECK_DIR)/latency_bad/passthrough/rtl ske_passthrough.sv \
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(LATENCY_BAD)/short/rtl ske_passthrough.sv \
 	  "middle_q <= west_q;" "middle_q <= tap;"
-	$(call expect_failure,latency,$(CHECK_DIR)/latency_bad/passthrough.log,$(latency_short),pass-through assertion fired)
-	@$(PYTHON) tests/checks/make_bad.py line rtl $(CHECK_DIR)/latency_bad/bank_array/rtl ske_bank_array.sv \
-	  "fft_select_2 <= fft_select_1;" "fft_select_2 <= fft_rd_bank;"
-	$(call expect_failure,latency,$(CHECK_DIR)/latency_bad/bank_array.log,$(latency_early),^FAIL bank read)
+	$(call expect_failure,latency,$(LATENCY_BAD)/short.log,$(call latency_bad_top,short),pass-through latency: monitor beat)
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(LATENCY_BAD)/long/step ske_passthrough.sv \
+	  "^  logic \[131:0\] east_q;" "  logic [131:0] east_q;  logic [131:0] extra_q;"
+	@$(PYTHON) tests/checks/make_bad.py line $(LATENCY_BAD)/long/step $(LATENCY_BAD)/long/rtl ske_passthrough.sv \
+	  "east_q <= middle_q;" "extra_q <= middle_q;  east_q <= extra_q;"
+	$(call expect_failure,latency,$(LATENCY_BAD)/long.log,$(call latency_bad_top,long),pass-through latency: monitor beat)
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(LATENCY_BAD)/early/step1 ske_bank_array.sv \
+	  "\(bank_enable\[2\]\)" "(request_enable[2])"
+	@$(PYTHON) tests/checks/make_bad.py line $(LATENCY_BAD)/early/step1 $(LATENCY_BAD)/early/step2 ske_bank_array.sv \
+	  "\(bank_write\[2\]\)" "(request_write[2])"
+	@$(PYTHON) tests/checks/make_bad.py line $(LATENCY_BAD)/early/step2 $(LATENCY_BAD)/early/step3 ske_bank_array.sv \
+	  "\(bank_addr\[2\]\)" "(request_addr[2])"
+	@$(PYTHON) tests/checks/make_bad.py line $(LATENCY_BAD)/early/step3 $(LATENCY_BAD)/early/rtl ske_bank_array.sv \
+	  "\(bank_data\[2\]\)" "(request_data[2])"
+	$(call expect_failure,latency,$(LATENCY_BAD)/early.log,$(call latency_bad_bank,early),bank read latency: lane [0-9]+ holds)
+	@$(PYTHON) tests/checks/make_bad.py append rtl $(LATENCY_BAD)/late/step ske_sram_sp256x32.sv "$(late_sram)"
+	@$(PYTHON) tests/checks/make_bad.py line $(LATENCY_BAD)/late/step $(LATENCY_BAD)/late/rtl ske_bank_array.sv \
+	  "ske_sram_sp256x32 u_bank5" "ske_sram_sp256x32_late u_bank5"
+	$(call expect_failure,latency,$(LATENCY_BAD)/late.log,$(call latency_bad_bank,late),bank read latency: FFT port [01] holds)
+	$(call expect_failure,latency,$(LATENCY_BAD)/conflict.log,$(latency_conflict),bank conflict: bank 5 has 2 requests in one cycle)
+
+# Top-level bench with the design at one lane, from a copy of the RTL whose
+# LANES default is 1, because the bench passes no parameter to the design.
+# P is then 4608 + 2048 cycles.
+LANES1_DIR := $(CHECK_DIR)/bench_lanes1
+bench_lanes1_run = $(PYTHON) scripts/latency.py --only top --plusargs +test=workload \
+  --figure lanes=1 --figure frame_pair_cycles=6656 --threads $(CHECK_THREADS)
+
+bench_lanes1:
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(LANES1_DIR)/rtl gibbon_ske.sv \
+	  "parameter int LANES = 2$$" "parameter int LANES = 1"
+	@timeout $(CHECK_TIMEOUT) $(bench_lanes1_run) --rtl $(LANES1_DIR)/rtl --out $(LANES1_DIR)
+
+# The same requirements on the design at its default of two lanes
+bench_lanes1_fails:
+	$(call expect_failure,bench_lanes1,$(CHECK_DIR)/bench_lanes1_bad/check.log,$(bench_lanes1_run) --rtl rtl \
+	  --out $(CHECK_DIR)/bench_lanes1_bad,FIGURE lanes 2. expected 1)
+
+# Elaboration at four lanes must stop at the design's own parameter check
+lanes_guard_elaborate = verilator --lint-only -Wno-lint -Wno-style -GLANES=4 --top-module gibbon_ske \
+  $(sort $(wildcard tb/models/*.sv)) $(SYNTH_SOURCES)
+
+lanes_guard_fails:
+	$(call expect_failure,lanes_guard,$(CHECK_DIR)/lanes_guard_bad/check.log,$(lanes_guard_elaborate),LANES must be 1 or 2.+not 4)
 
 # Clock-pin slew, where the SDC limits it
 
@@ -112,3 +165,22 @@ clock_slew_fails:
 	@$(PYTHON) tests/checks/make_bad.py append constraints $(CHECK_DIR)/clock_slew_bad/constraints clocks_func.sdc \
 	  "set_max_transition -clock_path 60 [all_clocks]"
 	$(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew_bad/check.log,$(clock_slew_limited),^FAIL func +SS clk .* over)
+
+# Worst paths of the last whole sign-off run, as a table for the run record
+
+PATHS_RUN ?= $(SIGNOFF_FULL_DIR)
+
+paths_record:
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/paths_record.py $(PATHS_RUN) --out $(CHECK_DIR)/paths_record
+
+# A copy of the run folder, linked file by file, without the setup report at SS
+# in functional mode
+PATHS_BAD := $(CHECK_DIR)/paths_record_bad
+paths_record_bad = $(PYTHON) scripts/paths_record.py $(PATHS_BAD)/run --out $(PATHS_BAD)/out
+
+paths_record_fails:
+	@rm -rf $(PATHS_BAD)
+	@mkdir -p $(PATHS_BAD)/run
+	@cp -rs $(abspath $(PATHS_RUN))/timing $(abspath $(PATHS_RUN))/layout $(abspath $(PATHS_RUN))/parasitics $(PATHS_BAD)/run/
+	@rm $(PATHS_BAD)/run/timing/func/SS/setup.rpt
+	$(call expect_failure,paths_record,$(PATHS_BAD)/check.log,$(paths_record_bad),^FAIL paths_record: missing .*timing/func/SS/setup.rpt)
