@@ -49,14 +49,34 @@ Until the routed netlist and layout exist (``build/flow/final.v`` and
        of the core, which is the box around the rows.
      - every RVT cell renamed to SLVT, and the DEF without its macros
    * - ``latency``
-     - RTL, in Verilator
-     - The bank array bench reads every word of the eight banks in exactly
-       the third cycle after its request. The top-level bench's ``regs`` run
-       must pass with a measured pass-through of 3 cycles, while the
-       pass-through assertion compares the monitor beat with the tap beat of
-       3 cycles before on every edge.
-     - a pass-through of two stages (the assertion must fire), and a bank
-       read select one cycle early
+     - RTL, in Verilator, with the checkers of ``tb/`` bound to the bank
+       array and the pass-through
+     - The bank array bench and all nine top-level runs pass while the
+       checkers compare every FFT and lane operand with a shadow of the banks
+       three cycles after its read, count the requests to each bank in each
+       cycle, and compare every monitor beat with the tap beat of three cycles
+       before. A run fails unless each checker reports what it judged.
+     - the pass-through one stage short and one stage long, bank 2 accessed
+       one cycle early, bank 5 read through one more register, and the bank
+       bench's double request on bank 5; each must print its checker's own
+       message
+   * - ``bench_lanes1``
+     - RTL with ``LANES`` = 1, in Verilator
+     - The testbench's ``workload`` run must pass and print
+       ``FIGURE frame_pair_cycles 6656`` and ``FIGURE lanes 1``.
+     - the same build at two lanes
+   * - ``lanes_guard_fails``
+     - RTL with ``LANES`` = 4
+     - (failing run only) Elaboration must stop with
+       ``LANES must be 1 or 2``.
+     - the value 4 itself
+   * - ``paths_record``
+     - the last whole sign-off run (``build/signoff/full``)
+     - Writes the table of the worst setup and hold paths of the run record.
+       It picks the paths from the sign-off reports and re-times the run's own
+       netlist, SPEF and constraints to split cell from wire delay, and fails
+       unless every slack it lists equals the report's.
+     - a run folder without ``timing/func/SS/setup.rpt``
    * - ``clock_slew``
      - constraints, and the final layout with the flow's extracted
        parasitics (ASAP7 has one set of RC rules, which serves all three
@@ -69,8 +89,11 @@ Until the routed netlist and layout exist (``build/flow/final.v`` and
      - a copy of the constraints with a 60 ps limit, timed on the placed
        design, whose clocks have no tree yet
 
-``make checks`` runs the five checks and ``make checks_fails`` the five
-failing runs.
+``make checks`` runs the checks and ``make checks_fails`` their failing
+runs. The hand-off views have checks of their own in ``make views`` and
+``make views_fails``: the abstract's pins on their edges and layers, each
+timing model against the routed block's own timing, and the committed pin
+table against the release DEF.
 
 What sign-off covers
 ====================

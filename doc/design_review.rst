@@ -6,7 +6,8 @@ The plan was reviewed before design work by readers who had no part in it and
 worked from the statement of work and the plan alone. One followed normal
 operation cycle by cycle, one the limits, errors, resets and mode changes, and
 one the area, timing and power budgets. A second reading of the plan and the
-statement of work later added rows S1 to S5. Each row gives the failing case,
+statement of work later added rows S1 to S5, and a reading of the
+repository after the first sign-off added S6 to S10. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
 their file under ``runs/``.
@@ -29,14 +30,15 @@ Findings
        stages collide and the FFT doubles to about 8,700 cycles.
      - blocking
      - Bank is the XOR of all nine address bits, word is bits 8 to 1.
-     - Bank-conflict assertion in the bank array, live in every run; FFT unit
-       bench over full frame pairs against the model.
+     - Bank-conflict checker bound to the bank array in the unit benches and
+       in the latency check's nine top-level runs; FFT unit bench over full
+       frame pairs against the model.
    * - R2
      - Stage 1 reads old and new sample ``i`` from one bank (word 0 of both
        slots in bank 4), so every stage-1 butterfly collides.
      - blocking
      - The two slots map words to banks the opposite way.
-     - Same assertion during stage 1; bench results equal the model.
+     - Same checker during stage 1; bench results equal the model.
    * - R3
      - Stage-9 writes land in banks 0 to 3 for ``D`` cycles after the last
        read while the mirror reads need them; holding the lanes stretches
@@ -46,7 +48,8 @@ Findings
        next stage 1, which reads banks 4 to 7 only, overlaps it by ``D``
        cycles (specification, Throughput).
      - ``workload``: ``FIGURE frame_pair_cycles`` at most ``4608 + 2048/L``
-       with no drop and the bank assertion live.
+       with no drop; the latency check repeats the run with the bank
+       checkers bound.
    * - R4
      - A block pair still being written when stage 1 of its frame pair reads
        banks 4 to 7.
@@ -196,6 +199,62 @@ Findings
        the synchronized request low; ``rst_n`` lasts 10 ``clk`` and 4 ``hclk``
        cycles.
      - ``resets``: start pending when ``rst_n`` falls; no run after it.
+   * - S6
+     - The test-mode reset bypass is inferred, and synthesis merges it into
+       AO222 cells whose consensus term ANDs raw ``rst_n`` with the
+       synchronized reset, so raw ``rst_n`` reaches logic in front of ``clk``
+       registers in ``func`` and only a redundant term keeps it from
+       glitching them.
+     - medium
+     - ``ske_reset_mux`` instantiates an inverter and an ``AO22x2``, kept
+       through synthesis and placed beside the synchronizer, and the
+       synchronized reset fans out from that cell through a buffered tree.
+       The waiver of that crossing in the sign-off configuration is gone.
+     - ``crossings`` in run 205 without the waiver; equivalence of the
+       synthesized and placed netlists; the flow's reset tree reports.
+   * - S7
+     - The bank array's read-latency and one-request-per-bank assertions
+       have never been seen to fire: the failing runs match a message that
+       the bench's own comparison also prints, and the ``+conflict`` run is
+       run by no target.
+     - medium
+     - Each checker has its own message, and ``latency_fails`` requires it
+       for a bank read back at two and at four cycles, a double request on
+       one bank and a pass-through one stage short and long.
+     - ``latency_fails`` in ``make signoff``; test plan, section Unit
+       checkers.
+   * - S8
+     - Verification logic sits in ``rtl/``: a shadow of the banks with its
+       expect pipes, a pass-through ``rst_n`` port used only by a check,
+       XOR sinks of unread inputs and history registers of assertions, all
+       counted by coverage and mutants as design.
+     - low to medium
+     - The shadow, request counter and pass-through check are checker
+       modules under ``tb/`` bound to the units, the port and the sinks are
+       gone, and the history registers became ``$past``. Sign-off's own
+       testbench accepts no bind, so the checkers run in the unit benches
+       and in the latency check's nine top-level runs.
+     - Equivalence of the netlists before and after; coverage 99.6% of
+       lines and 98.4% of branches, mutants 90.0% and 80.0% (test plan,
+       section Mutants).
+   * - S9
+     - ``LANES`` is accepted from 1 to 4, but 4 collides at the bank array,
+       and nothing stops a user from building it.
+     - medium
+     - Elaboration stops with ``LANES must be 1 or 2`` for any other value
+       in synthesis and every simulator. The specification, the interface
+       document, the integration notes and the README state the supported
+       values.
+     - ``bench_lanes1`` (``frame_pair_cycles`` 6656, ``lanes`` 1) and
+       ``lanes_guard_fails``.
+   * - S10
+     - The sign-off record names no path: run 204 gives slacks but not the
+       paths behind them.
+     - low
+     - The run record of the closing sign-off lists the worst setup and hold
+       paths of each clock and mode with their cell and wire delay, what they
+       compute, what would buy margin, and the scan chain lengths.
+     - ``paths_record``; run record 205.
 
 Items found sound
 =================
