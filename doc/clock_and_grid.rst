@@ -103,6 +103,14 @@ Liberty (typical only) loaded at both. Hold is repaired to a margin of 20 ps, be
 the macros ask for 50 ps of hold at every input and extraction takes about 10 ps of
 the margin that the estimates show.
 
+That loss lands mostly on the macro write pins, where the global routes overstate the
+launch clock and the data wire. So after detailed routing the block is extracted and
+hold at FF is read again, and only the ends still under 20 ps get a buffer. Every
+other cell is locked while the new ones are legalized, and only the nets of new or
+resized cells are routed again. On the layout of run 205 this took 53 buffers and
+raised hold at FF from 10.7 to 17.5 ps, where a margin of 25 ps at global route had
+cost 1,819 buffers for 15.2 ps.
+
 Power grid
 ==========
 

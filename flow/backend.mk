@@ -8,23 +8,26 @@ SIGNOFF_FULL_DIR ?= build/signoff/full
 ROUTE_SLACK_FLOOR ?= -45
 ROUTE_TIME_LIMIT ?= 3600
 
-BACKEND_ENV = $(FLOW_ENV) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) CTS_TOOL_OPTIONS='$(CTS_TOOL_OPTIONS)'
-BACKEND_SETTINGS = $(FLOW_PNR) $(CTS_TOOL_OPTIONS) $(FLOW_SDC) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT)
-BACKEND_STAGES := 9_cts 10_cts_repair 11_route 12_finish 13_gds
+BACKEND_ENV = $(FLOW_ENV) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) CTS_TOOL_OPTIONS='$(CTS_TOOL_OPTIONS)' \
+  HOLD_TOOL_OPTIONS='$(HOLD_TOOL_OPTIONS)'
+BACKEND_SETTINGS = $(FLOW_PNR) $(CTS_TOOL_OPTIONS) $(HOLD_TOOL_OPTIONS) $(FLOW_SDC) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT)
+BACKEND_STAGES := 9_cts 10_cts_repair 11_route 12_hold_eco 13_finish 14_gds
 
 # Inputs of each stage, the stamp of the stage before included, so that a
 # change upstream reaches every later stage
 backend_inputs.9_cts := flow/cts.tcl $(FLOW_DIR)/8_detail_place.sha256
 backend_inputs.10_cts_repair := flow/cts_repair.tcl $(FLOW_DIR)/9_cts.sha256
 backend_inputs.11_route := flow/route.tcl $(FLOW_DIR)/10_cts_repair.sha256
-backend_inputs.12_finish := flow/finish.tcl $(FLOW_DIR)/11_route.sha256
-backend_inputs.13_gds := flow/gds.py $(FLOW_DIR)/12_finish.sha256
+backend_inputs.12_hold_eco := flow/hold_eco.tcl $(FLOW_DIR)/11_route.sha256
+backend_inputs.13_finish := flow/finish.tcl $(FLOW_DIR)/12_hold_eco.sha256
+backend_inputs.14_gds := flow/gds.py $(FLOW_DIR)/13_finish.sha256
 
 $(FLOW_DIR)/9_cts.sha256: $(FLOW_DIR)/8_detail_place.sha256
 $(FLOW_DIR)/10_cts_repair.sha256: $(FLOW_DIR)/9_cts.sha256
 $(FLOW_DIR)/11_route.sha256: $(FLOW_DIR)/10_cts_repair.sha256
-$(FLOW_DIR)/12_finish.sha256: $(FLOW_DIR)/11_route.sha256
-$(FLOW_DIR)/13_gds.sha256: $(FLOW_DIR)/12_finish.sha256
+$(FLOW_DIR)/12_hold_eco.sha256: $(FLOW_DIR)/11_route.sha256
+$(FLOW_DIR)/13_finish.sha256: $(FLOW_DIR)/12_hold_eco.sha256
+$(FLOW_DIR)/14_gds.sha256: $(FLOW_DIR)/13_finish.sha256
 
 # A stamp holds the hash of its inputs' content and the settings, and is only
 # replaced when that hash changes. A missing input fails it.
@@ -52,19 +55,23 @@ $(FLOW_DIR)/10_cts_repair.odb: $(FLOW_DIR)/10_cts_repair.sha256 | $(FLOW_DIR)/9_
 $(FLOW_DIR)/11_route.odb: $(FLOW_DIR)/11_route.sha256 | $(FLOW_DIR)/10_cts_repair.odb
 	$(call backend_stage,11_route,$(BACKEND_ENV) timeout $(ROUTE_TIME_LIMIT) $(FLOW_PNR) flow/route.tcl)
 
+$(FLOW_DIR)/12_hold_eco.odb: $(FLOW_DIR)/12_hold_eco.sha256 | $(FLOW_DIR)/11_route.odb
+	$(call backend_stage,12_hold_eco,$(BACKEND_ENV) timeout $(ROUTE_TIME_LIMIT) $(FLOW_PNR) flow/hold_eco.tcl)
+
 # final.def is written last of the final views
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/12_finish.sha256 | $(FLOW_DIR)/11_route.odb
-	$(call backend_stage,12_finish,$(BACKEND_ENV) $(FLOW_PNR) flow/finish.tcl)
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/13_finish.sha256 | $(FLOW_DIR)/12_hold_eco.odb
+	$(call backend_stage,13_finish,$(BACKEND_ENV) $(FLOW_PNR) flow/finish.tcl)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/13_gds.sha256 | $(FLOW_DIR)/final.def
-	$(call backend_stage,13_gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def \
-	  -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 -rd report=$(FLOW_DIR)/reports/13_gds.txt)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/14_gds.sha256 | $(FLOW_DIR)/final.def
+	$(call backend_stage,14_gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def \
+	  -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 -rd report=$(FLOW_DIR)/reports/14_gds.txt)
 
-.PHONY: cts cts_repair route final gds signoff-run
+.PHONY: cts cts_repair route hold_eco final gds signoff-run
 
 cts: $(FLOW_DIR)/9_cts.odb
 cts_repair: $(FLOW_DIR)/10_cts_repair.odb
 route: $(FLOW_DIR)/11_route.odb
+hold_eco: $(FLOW_DIR)/12_hold_eco.odb
 final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 

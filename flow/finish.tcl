@@ -1,4 +1,4 @@
-# Stage 12: fill, final checks, the final views and the routed timing
+# Stage 13: fill, final checks, the final views and the routed timing
 source [file dirname [info script]]/platform.tcl
 
 # Both corners
@@ -13,7 +13,7 @@ foreach master $macro_masters {
   read_liberty -corner slow $platform/lib/NLDM/$master.lib
   read_liberty -corner fast $platform/lib/NLDM/$master.lib
 }
-read_db $build/11_route.odb
+read_db $build/12_hold_eco.odb
 
 # Constraints behind the tree
 # Port budgets count from the mean arrival of the built tree. The FF view of
@@ -39,20 +39,20 @@ if {[catch {check_placement -verbose} message]} {
   fail "placement with fill is not legal: $message"
 }
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -error_file $reports/12_grid_$net.rpt} message]} {
+  if {[catch {check_power_grid -net $net -error_file $reports/13_grid_$net.rpt} message]} {
     fail "power grid $net: $message"
   }
 }
 
 # Final checks
-set antennas [check_antennas -report_file $reports/12_antennas.rpt]
-drt::check_drc -output_file $reports/12_route_check.rpt
-set violations [regexp -all {violation type:} [exec cat $reports/12_route_check.rpt]]
-set summary [open $reports/12_checks.txt w]
+set antennas [check_antennas -report_file $reports/13_antennas.rpt]
+drt::check_drc -output_file $reports/13_route_check.rpt
+set violations [regexp -all {violation type:} [exec cat $reports/13_route_check.rpt]]
+set summary [open $reports/13_checks.txt w]
 puts $summary "router violations $violations"
 puts $summary "antenna violations $antennas"
 close $summary
-puts [exec cat $reports/12_checks.txt]
+puts [exec cat $reports/13_checks.txt]
 if {$violations > 0 || $antennas > 0} {
   fail "$violations router violations and $antennas antenna violations, see $reports"
 }
@@ -67,8 +67,10 @@ write_verilog -remove_cells {FILLER*} $build/final.v
 # Routed timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
-set file $reports/12_final_timing.txt
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
+}
+set file $reports/13_final_timing.txt
 set out [open $file w]
 foreach {corner side} {slow max fast min} {
   puts $out [format "%-5s %-4s worst %9.2f ps  total %12.2f ps" $corner $side \
@@ -83,4 +85,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 report_clock_skew >> $file
 report_clock_latency >> $file
 puts [exec head -2 $file]
-report_reset_tree $reports/12_reset_tree.txt {slow fast}
+report_reset_tree $reports/13_reset_tree.txt {slow fast}
