@@ -13,7 +13,7 @@ include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
 
-.PHONY: all ci test-model cases-check signoff-ci early signoff
+.PHONY: all ci test-model cases-check signoff-ci early signoff release release-run
 
 all: gds views
 
@@ -41,4 +41,12 @@ ci:
 # Everything from the sources to GDS, the whole sign-off run and the project's
 # own checks; every failure is reported, and the run fails if any did
 signoff:
-	scripts/run_steps.sh signoff-run checks checks_fails views views_fails
+	scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails pin-table-check
+
+# The release bars on the same layout, where nothing may be open, in a folder
+# of their own
+release:
+	scripts/run_steps.sh gds views release-run
+
+release-run:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release

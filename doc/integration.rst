@@ -18,20 +18,28 @@ the message ``LANES must be 1 or 2`` for any other value, because at 4 the
 mirror phase would have to start one cycle earlier than the specification's
 throughput rule gives.
 
-The hand-off views are the routed database and DEF, the GDS, the netlist, a
-LEF abstract, Liberty timing views for each corner, SPEF and the SDC of both
-modes. ``make views`` writes the abstract ``build/views/gibbon_ske.lef`` and
-the timing models ``gibbon_ske_SS.lib``, ``gibbon_ske_TT.lib`` and
-``gibbon_ske_FF.lib`` beside it, and lists the netlist, SPEF and mode SDCs
-that go with them. It reads the routed layout as it stands, so run
-``make final`` first after a layout change.
+The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
+for each corner, the SDC of both modes, a LEF abstract and Liberty timing
+models at SS, TT and FF. ``make views`` writes them all into ``build/views``
+from the routed layout as it stands, so run ``make gds`` first after a
+change. The abstract and the three models are also committed under
+``views/``, and sign-off's ``rebuilt`` check holds the committed files equal
+to the ones just built. The database, GDS, netlist and SPEF are built only.
 
 Each model is written in a session that holds only its own corner's
-Liberty, after the SPEF, from the functional constraints without the driving
-cell at the inputs, because the chip puts its own drivers there. The target
-checks that every signal pin of the abstract lies on the edge and layer given
-below and that VDD and VSS are on M8 and M9. It reads each model back and
-fails unless the clock-to-output at FF is below that at SS.
+Liberty, after that corner's SPEF, from the functional constraints without
+the driving cell at the inputs, because the chip puts its own drivers there.
+``make views`` then checks the views against the block. Every signal pin of
+the abstract must lie on the edge and layer given below, with VDD and VSS on
+M8 and M9. Each model must give, within 5 ps or 1% (whichever is larger), the
+block's own figure on the routed netlist with that corner's SPEF for a tap
+input's setup and hold, a monitor output's and ``hrdata``'s
+clock-to-output and the ``clk`` insertion delay. The table of that comparison
+is ``build/views/model_check.rst`` and is quoted in the release notes.
+
+The mode SDCs take their port budgets from the mean clock arrival at the
+registers through a helper that the sign-off installation provides, so they
+are read with it. The models already hold the resulting figures.
 
 Pin order
 =========
@@ -65,7 +73,9 @@ Pin order
 
 The monitor's bit ``i`` leaves at the height at which the tap's bit ``i``
 enters, so two blocks or a block and the monitor abut without crossing
-wires. The exact coordinates are in the DEF of each release.
+wires. The exact layer and position of every pin of the release is in the
+pin table (``doc/pin_table.rst``), which ``make pin-table`` writes from the
+release DEF and ``make pin-table-check`` compares with it.
 
 Boundary timing
 ===============
@@ -94,10 +104,78 @@ block's pin plus the insertion delay that each release reports.
      - ``hclk``
      - 900 ps to the fabric
 
+The port budgets count from the mean clock arrival at the block's
+registers, which in release 1.0 (run 205) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the registers
+     - 213.7 ps
+     - 159.3 ps
+     - 129.5 ps
+   * - ``clk``, latest register (the models' clock tree path)
+     - 220.0 ps
+     - 167.7 ps
+     - 139.0 ps
+   * - ``hclk``, mean arrival at the registers
+     - 88.8 ps
+     - 63.7 ps
+     - 50.5 ps
+
 ``hclk`` is asynchronous to ``clk``. ``rst_n`` may be asserted at any time
-without regard to ``clk``; it must be released cleanly, since the block
+without regard to ``clk``. It must be released cleanly, since the block
 synchronizes the release. ``hresetn`` is an ordinary AHB-Lite input on
 ``hclk``.
+
+Crossing bounds at the top
+--------------------------
+
+Inside the block, ``rst_n`` and ``hresetn`` are bounded to their ``clk``
+synchronizers by ``set_max_delay -ignore_clock_latency`` of one ``clk``
+period (on top of the 900 ps AHB-Lite input budget for ``hresetn``), and
+their hold into ``clk`` is cut. The model writer keeps no exception with
+``-to`` or ``-through``, so the models carry ``rst_n`` only as a setup arc
+against ``clk``, and ``hresetn`` as an ordinary synchronous input of both
+clocks. The chip must therefore add these lines to its functional SDC, with
+its own instance and clock names. The insertion delay is taken off the bound
+because the model's setup arc already counts the data path less the clock's
+arrival at the register. The SS figure is the largest, so the bound holds at
+every corner::
+
+    # Gibbon-SKE instance and the chip's clocks at its clk and hclk pins
+    set ske u_gibbon_ske
+    set ske_clk [get_clocks main_clk]
+    set ske_hclk [get_clocks fabric_clk]
+    set ske_clk_period [get_property $ske_clk period]
+
+    # clk insertion at SS from the release's gibbon_ske_SS.lib
+    # (max_clock_tree_path of pin clk)
+    set ske_clk_insertion 219.99
+    set ske_ahb_input_delay 900
+
+    # rst_n is asserted asynchronously into the reset synchronizer
+    set_max_delay [expr {$ske_clk_period - $ske_clk_insertion}] -ignore_clock_latency \
+      -to [get_pins $ske/rst_n]
+    set_false_path -hold -to [get_pins $ske/rst_n]
+
+    # hresetn also enters a clk synchronizer; its hclk checks stay as they are
+    set_max_delay [expr {$ske_ahb_input_delay + $ske_clk_period - $ske_clk_insertion}] \
+      -ignore_clock_latency -from $ske_hclk -through [get_pins $ske/hresetn] -to $ske_clk
+    set_false_path -hold -from $ske_hclk -through [get_pins $ske/hresetn] -to $ske_clk
+
+With the SS model of run 205 in a wrapper, OpenSTA reads these lines without a
+warning and leaves 691.6 ps for the chip's reset wiring to ``rst_n`` and
+620.2 ps on the ``hresetn`` path to ``clk``, while the ``hclk`` setup and hold
+of ``hresetn`` are still timed. The crossings between the block's own
+registers lie inside the models and need nothing at the top.
+
+The models are functional only (``scan_en`` and ``test_mode`` at 0). A chip
+that signs off shift mode through the block needs the netlist and SPEF.
 
 Reset and start-up
 ==================
@@ -128,8 +206,11 @@ In shift mode both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1,
 and the eight chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 run on ``clk`` and chain 7 on ``hclk``. The scan flip-flops have only an
 inverted output, so a chain inverts its data when it has an odd number of
-flip-flops; each release reports the chain lengths. The two flip-flops of the
-``rst_n`` synchronizer are not on a chain, and ``test_mode`` bypasses them.
+flip-flops; each release reports the chain lengths. In the release, chains 0 and 3 hold
+1,257 flip-flops and invert, chains 1, 2, 4, 5 and 6 hold 1,258 and do not
+invert, and chain 7 holds 273 and inverts (``make scan_shift`` flushes each).
+The two flip-flops of the ``rst_n`` synchronizer are not on a chain, and
+``test_mode`` bypasses them through the reset mux beside them.
 
 Power
 =====
@@ -138,5 +219,21 @@ The block's supply pins are VDD and VSS straps on M8 and M9. Signals use M1
 to M7 only, so the chip may route over the block on M8 and above only where
 the supply straps leave room. The static drop limit inside the block is 3%
 per rail at full activity, with 1.5 mW for each single-port macro and
-2.0 mW for each 1R1W macro; the chip's own drop to the block's pins comes on
+2.0 mW for each 1R1W macro. The chip's own drop to the block's pins comes on
 top of it.
+
+In release 1.0 (run 205) the block takes 70.9 mW at TT over the sustained
+workload, 48.3 mW of it in the macros, and its static drop is 0.26%
+(1.85 mV) of the 0.7 V supply.
+
+Figures that rest on the macros
+===============================
+
+The kit ships the macros without a layout and with typical timing and power
+views only. DRC and LVS therefore see them as black boxes, judged at their
+LEF pins and blockages. Every path that starts or ends at a macro is timed
+with its typical view at all three corners, derated by 10% early and late. This covers
+the worst hold paths of the release, which end at macro pins. The macro
+power is the Liberty's plus the specification's per-macro figure, and it is
+two thirds of the total. The models and the model check inherit all of
+this.

@@ -92,3 +92,17 @@ reason = "held by the slave while the start request is high; the sequencer copie
 scheme = "qualified"
 from = ["u_sequencer.result_*"]
 reason = "held by the sequencer while the result request is high; the slave takes them after its synchronizer has seen the request"
+
+# Committed hand-off views and pin table, as make views writes them from the
+# routed layout
+[[rebuilt]]
+committed = "views/gibbon_ske.lef"
+built = "build/views/gibbon_ske.lef"
+
+[[rebuilt]]
+committed = "views/gibbon_ske_*.lib"
+built = "build/views/gibbon_ske_*.lib"
+
+[[rebuilt]]
+committed = "doc/pin_table.rst"
+built = "build/views/pin_table.rst"
