@@ -238,10 +238,13 @@ def main():
         notes.append(f"{label} ({mode}, {corner}): {found} of {len(paths)} paths also in the sign-off report, "
                      f"same slack")
 
+        # The slack shown is the sign-off report's where it lists the path
         for path in paths:
             cell, wire = split_delay(path, source)
+            other = listed.get((path["start"], path["end_pin"]))
+            slack = other["slack"] if other else path["slack"]
             rows.append([f"{label}, {corner}", literal(path["start"]), literal(path["end_pin"]),
-                         f"{1000 * path['slack']:.1f}", f"{1000 * cell:.1f}", f"{1000 * wire:.1f}", ""])
+                         f"{1000 * slack:.1f}", f"{1000 * cell:.1f}", f"{1000 * wire:.1f}", ""])
 
     header = ["check", "startpoint", "endpoint", "slack (ps)", "cells (ps)", "wires (ps)", "note"]
     table = [".. list-table::", "   :header-rows: 1", ""]
