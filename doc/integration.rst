@@ -35,7 +35,8 @@ M8 and M9. Each model must give, within 5 ps or 1% (whichever is larger), the
 block's own figure on the routed netlist with that corner's SPEF for a tap
 input's setup and hold, a monitor output's and ``hrdata``'s
 clock-to-output and the ``clk`` insertion delay. The table of that comparison
-is ``build/views/model_check.rst`` and is quoted in the release notes.
+is ``build/views/model_check.rst``, and run record 206 quotes it for
+release 1.0.
 
 The mode SDCs take their port budgets from the mean clock arrival at the
 registers through a helper that the sign-off installation provides, so they

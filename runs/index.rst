@@ -240,3 +240,25 @@ that decided something is named after it.
      - 0
      - 8,010
      - 53.1%
+   * - 205_closure
+     - 2026-12-25
+     - 3b5c214
+     - sign-off, SIGNOFF PASS
+     - 34.8
+     - 0
+     - 17.5
+     - 0
+     - 0
+     - 8,061
+     - 53.3%
+   * - 206_release
+     - 2026-12-25
+     - 3b5c214
+     - release sign-off
+     - 34.8
+     - 0
+     - 17.5
+     - 0
+     - 0
+     - 8,061
+     - 53.3%

@@ -9,40 +9,48 @@ fits their phase slopes. Software reads the four lane delays and a fit
 residual over AHB-Lite. Both taps also pass unchanged to the performance
 monitor, exactly 3 cycles later. The block is flat (`gibbon_ske`), in ASAP7
 at 1.125 GHz, with 21 SRAM macros and about 48,000 standard cells at
-`LANES` = 2.
+`LANES` = 2. `LANES` may be 1 or 2, and elaboration stops for any other value.
 
 ![layout](runs/layout.png)
 
-The routed block (run 204): the bank field on the west with the raw banks
-in its west half, the datapath in the middle, the two accumulator sets north
-and south, and the phase macro at the north of the east strip. Nets and fill
-are hidden. The cell placement is in runs/placement.png.
+The routed block of release 1.0 (run 205): the bank field on the west with
+the raw banks in its west half, the datapath in the middle, the two
+accumulator sets north and south, and the phase macro at the north of the
+east strip. Nets and fill are hidden. The cell placement is in
+runs/placement.png.
+
+Release 1.0 is signed off. Its figures come from commit 3b5c214: the whole
+sign-off of run 205 (SIGNOFF PASS, 29 checks), repeated by `make signoff`
+from a clean clone, and the release run 206 (`signoff run --release`,
+SIGNOFF PASS). The release notes are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run record 204 on commit 9d63b4b
-(`signoff run signoff/gibbon_ske.toml`, verdict SIGNOFF PASS, 28 checks
-passed), unless another source is named. RTL froze at commit 9d63b4b.
+Figures come from the whole sign-off run of run record 205 on commit 3b5c214,
+unless another source is named. RTL froze at commit 9d63b4b; the changes
+since then answer review rows S6 to S9.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +23.8 ps | sign-off, func |
-| hold at FF | slack >= 0 | +14.7 ps | sign-off, func and shift |
-| fabric clock | 2.0 ns | met (the worst clk path above binds) | sign-off |
-| scan shift | 100 MHz | +7.39 ns setup at SS | sign-off, shift |
-| frame-pair interval | 4,608 + 2,048/L = 5,632 cycles | 5,632 | sign-off bench, `FIGURE frame_pair_cycles` |
-| pass-through latency | constant, at most 4 cycles | 3 for every beat | sign-off bench, RTL assertion |
-| bank read latency | constant, at most 3 cycles | 3 for every bank and word | RTL assertion in every run, bank array unit bench |
-| standard cells | about 50,000 (bar 100,050) | 48,384 synthesized at L = 2, 54,213 placed | sign-off size and placement |
+| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +34.8 ps | sign-off, func |
+| hold at FF | slack >= 0 | +17.5 ps | sign-off, func and shift |
+| fabric clock | 2.0 ns | met, +483 ps at the worst hclk path | sign-off |
+| scan shift | 100 MHz | +7.38 ns setup at SS | sign-off, shift |
+| frame-pair interval | 4,608 + 2,048/L = 5,632 cycles | 5,632; 6,656 at L = 1 | sign-off bench; `make bench_lanes1` |
+| pass-through latency | constant, at most 4 cycles | 3 for every beat | sign-off bench; checker in `make latency` |
+| bank read latency | constant, at most 3 cycles | 3 for every bank and word | checker in `make latency`, bank array unit bench |
+| standard cells | about 50,000 (bar 100,050) | 47,785 synthesized at L = 2, 54,693 placed | sign-off size and placement |
 | SLVT share | at most 25% | 0% | `make cell_share` |
-| utilization | 52% at freeze | 53.1% routed (cells, taps and macros) | sign-off placement |
-| outline | 2.4:1, long side east-west | core 261.144 x 108.810 um, die 271.512 x 113.130 um (30,716 um2) | sign-off placement |
+| utilization | 52% at freeze | 53.3% routed (cells, taps and macros) | sign-off placement |
+| outline | 2.4:1, long side east-west, die at most 30,716.2 um2 | core 261.144 x 108.810 um, die 271.512 x 113.130 um (30,716.2 um2) | sign-off placement, goals |
+| clock skew, port register skew | | 19.7 ps, 8.9 ps | sign-off clocks |
 | signal and supply layers | signals through M7, power on M8 and M9 | as stated | sign-off routing |
-| static IR drop | at most 3% per rail | 0.21% (1.45 mV) | sign-off ir |
-| power | | 71.1 mW at TT, 48.3 mW of it in macros | sign-off power |
+| static IR drop | at most 3% per rail | 0.26% (1.85 mV) | sign-off ir |
+| power | | 70.9 mW at TT, 48.3 mW of it in macros | sign-off power |
 | DRC, LVS | clean | 0 violations; LVS traced to cell pins, macros as black boxes | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.6% and 98.4% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 80.0% | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | 90.0% and 80.0% | sign-off mutants |
+| hand-off views | equal to a fresh build | LEF and three models within 5 ps or 1% of the block | sign-off rebuilt; `make views` |
 
 Figures that rest on the macros' typical-only timing views and on their
 stated power are estimates, as the sign-off notes say.
@@ -52,32 +60,35 @@ stated power are estimates, as the sign-off notes say.
 Closed:
 
 - Specification, interface document, integration notes, review table (R1 to
-  R16, S1 to S5), clock and grid plan, test plan and project checks in `doc/`.
+  R16, S1 to S10), clock and grid plan, test plan, project checks and
+  release notes in `doc/`, with the pin table that `make pin-table` writes.
 - Bit-exact reference model (`model/`) and its generated cases
   (`tests/cases/`, made by `model/make_cases.py`, checked in CI).
-- Full RTL at `LANES` = 2, bit-exact against the model on every case.
-  RTL freeze is declared at commit 9d63b4b: later RTL changes need a reason
-  from a report, a review or a failing test.
-- Testbench of nine runs, coverage and mutants.
+- Full RTL at `LANES` = 2, bit-exact against the model on every case, and
+  the testbench's workload at `LANES` = 1.
+- Testbench of nine runs, coverage and mutants, and checkers bound to the
+  bank array and the pass-through.
 - Constraints for `func` and `shift`, synthesis, floorplan, macro and pin
-  placement, power grid, scan, placement, clock trees, routing, fill and the
-  GDS merge, with `make signoff` running everything from the sources.
-- Hand-off views: `make views` writes the LEF abstract and Liberty models at
-  SS, TT and FF beside the routed database, DEF, GDS, netlist, SPEF and the
-  SDC of both modes.
-- A whole sign-off run gives SIGNOFF PASS (run record 204), and the project's
-  own checks (`make checks`: scan shift through all eight chains, four-state
-  simulation, SLVT share and utilization, latency constancy, clock-pin slew)
+  placement, power grid, scan, placement, reset tree, clock trees, routing,
+  hold repair on the extracted routes, fill and the GDS merge, with
+  `make signoff` running everything from the sources.
+- Hand-off views from the routed layout, the LEF abstract and the three
+  timing models committed under `views/` and held equal to a fresh build.
+- Release 1.0: SIGNOFF PASS in the whole run (run 205), again from a clean
+  clone, and with the release bars (run 206), and the project's own checks
   pass on that layout.
 
 Open:
 
-- The Liberty models leave out the crossings' `set_max_delay -to` bounds,
-  which the model writer cannot carry, so a top must keep its own bound on
-  those paths.
-- `LANES` = 4 does not run: the last lane read of a mirror phase falls in the
-  cycle of the next frame pair's first spectra write (bank assertion). The
-  design is set to 2.
+- The timing models leave out the crossings' `set_max_delay -to` bounds,
+  which the model writer cannot carry. The integration notes give the SDC
+  lines that the chip adds for `rst_n` and `hresetn`.
+- `LANES` = 4 is refused at elaboration: the last lane read of a mirror
+  phase would fall in the cycle of the next frame pair's first spectra
+  write, and the mirror phase would have to start one cycle earlier.
+- Sign-off's own testbench accepts no bind, so the bank and pass-through
+  checkers run in the unit benches and in `make latency`, not in the
+  sign-off bench, gate-level or mutant runs.
 - Mutant survivors that no test can reach are listed with their reasons in
   the test plan, section Mutants.
 - The weighting of the specification leaves out-of-band pairs of a
@@ -86,6 +97,8 @@ Open:
   filled. The cases use a full-band signal.
 - The macros have no layout in the kit, so DRC and LVS see them as black
   boxes, and their timing and power are estimates.
+- The mode SDCs read the port budgets through a helper of the sign-off
+  installation.
 
 The design is flat, so no flat-timing script across levels is needed.
 
@@ -103,14 +116,19 @@ synthesizes, places (stopping on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), checks the
 floorplan and scan settings, proves the placed netlist equal to the RTL and
 runs `signoff run --early` on the placed DEF. It ends with a line
-`N passed, M failed`. A clean clone takes about 15 minutes.
+`N passed, M failed`. A clean clone takes about 10 minutes.
 
-`make signoff` builds everything from the sources to GDS, runs the whole
-sign-off and the project's own checks, and lists every failure; it takes
-about 30 minutes and 30 GB.
+`make signoff` builds everything from the sources to GDS, writes the
+hand-off views, runs the whole sign-off and the project's own checks with
+their failing runs, and lists every failure. It takes about 30 minutes and
+30 GB. `make release` then runs the release bars on the same layout
+(`signoff run --release`, about 20 minutes).
 
-Other targets: `make synth`, `make place`, `make check_floorplan`,
-`make equiv-placed`, `make early`, `make test-model`, `make cases-check`.
+`make views` writes the hand-off set into `build/views`, `make views-commit`
+copies the abstract and the models into `views/`, and `make pin-table`
+writes `doc/pin_table.rst`. Other targets: `make synth`, `make place`,
+`make gds`, `make check_floorplan`, `make equiv-placed`, `make early`,
+`make checks`, `make test-model`, `make cases-check`.
 
 ## Tools
 
@@ -127,13 +145,14 @@ files.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and macro and clock-gate simulation models |
+| `tb/` | top-level testbench, bound checkers, and simulation models of the macros and instantiated cells |
 | `tests/` | model tests, generated cases, unit benches, check inputs |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, pins, power grid, scan and placement scripts |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, views |
 | `tools/` | synthesis script, tool make include, equivalence job |
-| `scripts/` | floorplan and scan check, CI step runner |
+| `scripts/` | project checks, pin table, CI step runner |
 | `signoff/` | sign-off configuration and the locked limits |
+| `views/` | committed LEF abstract and timing models (generated by `make views`) |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, review, test plan |
