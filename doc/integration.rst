@@ -39,7 +39,7 @@ is ``build/views/model_check.rst``, and run record 206 quotes it for
 release 1.0.
 
 The mode SDCs take their port budgets from the mean clock arrival at the
-registers through a helper that the sign-off installation provides, so they
+registers through a Tcl procedure file of the sign-off installation, so they
 are read with it. The models already hold the resulting figures.
 
 Pin order

@@ -97,7 +97,7 @@ Open:
   filled. The cases use a full-band signal.
 - The macros have no layout in the kit, so DRC and LVS see them as black
   boxes, and their timing and power are estimates.
-- The mode SDCs read the port budgets through a helper of the sign-off
+- The mode SDCs read the port budgets through a Tcl procedure file of the sign-off
   installation.
 
 The design is flat, so no flat-timing script across levels is needed.
