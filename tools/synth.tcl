@@ -57,6 +57,10 @@ set_dont_touch $reset_mux_cells
 
 read_sdc -read_dir /opt/signoff constraints/gibbon_ske_flow.sdc
 
+# Register enables become clock gates, one ICGx1 for each enable. Their test
+# enable is tied low here, and the scan stage of the layout moves it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
 file delete -force $out/stages
 synthesize -stages $out/stages
 
