@@ -137,6 +137,7 @@ module gibbon_ske #(
   ske_capture u_capture (
     .clk          (clk),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en),
     .tx_data      (west[63:0]),
     .tx_valid     (west[64]),
     .tx_frame     (west[65]),
@@ -197,6 +198,7 @@ module gibbon_ske #(
   ske_fft u_fft (
     .clk          (clk),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en),
     .start        (fft_start),
     .old_slot     (old_slot),
     .stage1_start (stage1_start),
@@ -226,6 +228,7 @@ module gibbon_ske #(
     ske_lane #(.LANES(LANES), .INDEX(j)) u_lane (
       .clk          (clk),
       .rst_n        (clk_rst_n),
+      .scan_en      (scan_en),
       .start        (mirror_start),
       .rd_valid     (lane_rd_valid[j]),
       .rd_point     (lane_rd_point[j]),
@@ -297,6 +300,7 @@ module gibbon_ske #(
   ske_solver u_solver (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
     .start      (solver_start),
     .done       (solver_done),
     .run_exp_tt (run_exp_tt),
@@ -314,6 +318,7 @@ module gibbon_ske #(
   ske_fit u_fit (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
     .start      (fit_start),
     .done       (fit_done),
     .rd_valid   (fit_rd_valid),

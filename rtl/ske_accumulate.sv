@@ -4,6 +4,8 @@
 // fourteen sums go through seven aligners and adders in two halves on consecutive cycles, which
 // the lanes allow because results come at least two cycles apart and hold for two cycles.
 // Between mirror phases the solver and the fit reach the same macros through their own ports.
+// The registers sit behind one clock gate that is open for a frame pair's read-modify-write and
+// while the solver or the fit is active, and the macros keep their own gates on the root clock.
 module ske_accumulate #(
   parameter int LANES = 2
 ) (
@@ -47,6 +49,8 @@ module ske_accumulate #(
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int SCHEDULE_CYCLES = 8 * FRAMES;
 
+  logic gated_clk;
+
   // Lane 0 presents its first result 16 cycles after start (see ske_lane). The schedule counter
   // starts 12 below zero so that it reaches zero in the first read request cycle, three cycles
   // ahead of that result.
@@ -72,7 +76,7 @@ module ske_accumulate #(
   logic [5:0] sum_shift [3];
   logic [5:0] increment_shift [3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       frame_exp[0] <= {exp_tx, 1'b0};
       frame_exp[1] <= 6'(exp_tx) + 6'(exp_rx);
@@ -80,7 +84,7 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       first_frame <= 1'b0;
       exponent_update <= 1'b0;
@@ -150,7 +154,7 @@ module ske_accumulate #(
   logic                 finish_valid;
   logic [7:0]           finish_pair;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       position <= '0;
@@ -172,18 +176,28 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     request_pair <= 8'(next_position[10:3] * LANES) + 8'(next_position[2:1]);
     request_lane <= LANE_BITS'(next_position[2:1]);
-    access_pair <= request_pair;
-    access_lane <= request_lane;
-    fetch_pair <= access_pair;
-    fetch_lane <= access_lane;
-    align_pair <= fetch_pair;
-    align_lane <= fetch_lane;
-    add_pair <= align_pair;
-    add_lane <= align_lane;
-    finish_pair <= add_pair;
+    if (request_valid) begin
+      access_pair <= request_pair;
+      access_lane <= request_lane;
+    end
+    if (access_valid) begin
+      fetch_pair <= access_pair;
+      fetch_lane <= access_lane;
+    end
+    if (fetch_valid) begin
+      align_pair <= fetch_pair;
+      align_lane <= fetch_lane;
+    end
+    if (align_valid) begin
+      add_pair <= align_pair;
+      add_lane <= align_lane;
+    end
+    if (add_valid) begin
+      finish_pair <= add_pair;
+    end
   end
 
   // Accumulator macro requests
@@ -199,7 +213,7 @@ module ske_accumulate #(
     read_pair = solver_active ? solver_rd_pair : request_pair;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       acc_read <= '0;
       acc_write <= '0;
@@ -211,7 +225,7 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 2; s++) begin
       if (read_request && read_pair[0] == 1'(s)) begin
         acc_read_address[s] <= read_pair[7:1];
@@ -247,7 +261,7 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       phase_enable <= 1'b0;
       phase_write <= 1'b0;
@@ -257,7 +271,7 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (phase_read_request || phase_write_request) begin
       phase_address <= phase_request_pair;
     end
@@ -419,7 +433,7 @@ module ske_accumulate #(
   logic [31:0] acc_data [12];
   logic [63:0] phase_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       acc_fetch <= 1'b0;
       phase_fetch <= 1'b0;
@@ -429,7 +443,7 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     fetch_set <= acc_read[1];
     if (acc_fetch) begin
       for (int i = 0; i < 12; i++) begin
@@ -488,7 +502,7 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (align_valid || add_valid) begin
       for (int k = 0; k < 7; k++) begin
         aligned[k] <= first_frame ? 32'd0 : 32'($signed(selected_old[k]) >>> selected_sum_shift[k]);
@@ -506,7 +520,7 @@ module ske_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 7; k++) begin
       if (add_valid) begin
         sum[FIRST_HALF[k]] <= total[k];
@@ -519,6 +533,25 @@ module ske_accumulate #(
 
   assign idle = !running && !request_valid && !access_valid && !fetch_valid && !align_valid
                 && !add_valid && !finish_valid && !(|acc_write) && !phase_enable;
+
+  // Unit clock gate
+  // The solver's and the fit's requests count only while their active flag is set, so the flags
+  // open the gate for them. The enable also holds every pulse register, so the gate closes only
+  // once each one is back at 0. The request pair and lane follow the schedule counter and are
+  // read only under request_valid.
+  logic accumulate_enable;
+
+  assign accumulate_enable = start || exponent_update || running || request_valid || access_valid
+                             || fetch_valid || align_valid || add_valid || finish_valid
+                             || (|acc_read) || (|acc_write) || phase_enable || acc_fetch
+                             || phase_fetch || solver_active || fit_active || !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (accumulate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // Schedule checks
   always_ff @(posedge clk) begin

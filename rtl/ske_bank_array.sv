@@ -194,26 +194,54 @@ module ske_bank_array #(
   );
 
   // Read select, delayed to the access cycle
-  logic [1:0][2:0]  fft_select_1;
-  logic [1:0][2:0]  fft_select_2;
-  logic [LANES-1:0] lane_select_1;
-  logic [LANES-1:0] lane_select_2;
+  // The second select stage and the operand registers load only behind the
+  // registered valid of the stage before, so synthesis gates them per port. The
+  // first stage stays free because its valid is the far request itself. An operand
+  // register holds its last read, which no port uses outside the third cycle.
+  logic [1:0]             fft_valid_1;
+  logic [1:0]             fft_valid_2;
+  logic [LANES-1:0]       lane_valid_1;
+  logic [LANES-1:0]       lane_valid_2;
+  logic [1:0][2:0]        fft_select_1;
+  logic [1:0][2:0]        fft_select_2;
+  logic [LANES-1:0]       lane_select_1;
+  logic [LANES-1:0]       lane_select_2;
+
+  // A read in flight returns across a reset, as the bank-side registers have already taken it
+  always_ff @(posedge clk) begin
+    fft_valid_1 <= fft_rd_valid;
+    fft_valid_2 <= fft_valid_1;
+    lane_valid_1 <= lane_rd_valid;
+    lane_valid_2 <= lane_valid_1;
+  end
 
   always_ff @(posedge clk) begin
     fft_select_1 <= fft_rd_bank;
-    fft_select_2 <= fft_select_1;
     lane_select_1 <= lane_parity;
-    lane_select_2 <= lane_select_1;
+    for (int port = 0; port < 2; port++) begin
+      if (fft_valid_1[port]) begin
+        fft_select_2[port] <= fft_select_1[port];
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_valid_1[lane]) begin
+        lane_select_2[lane] <= lane_select_1[lane];
+      end
+    end
   end
 
   // Operand registers
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      fft_rd_data[port] <= bank_rdata[fft_select_2[port]];
+      if (fft_valid_2[port]) begin
+        fft_rd_data[port] <= bank_rdata[fft_select_2[port]];
+      end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_tx_data[lane] <= bank_rdata[{2'b00, lane_select_2[lane]}];
-      lane_rx_data[lane] <= bank_rdata[{2'b01, lane_select_2[lane]}];
+      if (lane_valid_2[lane]) begin
+        lane_tx_data[lane] <= bank_rdata[{2'b00, lane_select_2[lane]}];
+        lane_rx_data[lane] <= bank_rdata[{2'b01, lane_select_2[lane]}];
+      end
     end
   end
 

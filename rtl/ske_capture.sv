@@ -6,6 +6,7 @@
 module ske_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // beats from the pass-through's west stage
   input  logic [63:0] tx_data,
@@ -35,6 +36,22 @@ module ske_capture (
   logic       contiguity_lost;
   logic [6:0] tx_count;
   logic [6:0] rx_count;
+
+  // Unit clock gate
+  // The gate stays open for the edge after the arm falls, which clears the pair state,
+  // and for stage 1 of the last frame pair, which the sequencer launches after disarming.
+  logic clock_enable;
+  logic gated_clk;
+
+  assign clock_enable = arm | filling | pair_ready | have_previous | contiguity_lost
+                      | reading | stage1_start | stage1_done | drop | (|wr_valid) | ~rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // Frame marks
   logic tx_mark;
@@ -66,13 +83,13 @@ module ske_capture (
   assign rx_count_next = accept ? 7'd1 : rx_count + {6'd0, rx_beat};
   assign completed = filling & ~dropped & tx_count_next[6] & rx_count_next[6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     tx_count <= tx_count_next;
     rx_count <= rx_count_next;
   end
 
   // Pair and slot state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       filling <= 1'b0;
       pair_ready <= 1'b0;
@@ -116,7 +133,7 @@ module ske_capture (
 
   // The new block of a frame pair becomes the previous block of the next one once stage 1
   // has read both slots, and a first block becomes the previous block as soon as it is complete.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       old_slot <= 1'b0;
@@ -133,7 +150,7 @@ module ske_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       drop <= 1'b0;
     end else begin
@@ -156,7 +173,7 @@ module ske_capture (
   assign tx_write = accept | tx_beat;
   assign rx_write = accept | rx_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       wr_valid <= '0;
     end else begin
@@ -164,15 +181,19 @@ module ske_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    wr_addr[0] <= {1'b0, new_slot, tx_index};
-    wr_addr[1] <= {1'b0, new_slot, tx_index};
-    wr_addr[2] <= {1'b0, new_slot, rx_index};
-    wr_addr[3] <= {1'b0, new_slot, rx_index};
-    wr_data[0] <= new_slot ? tx_data[63:32] : tx_data[31:0];
-    wr_data[1] <= new_slot ? tx_data[31:0] : tx_data[63:32];
-    wr_data[2] <= new_slot ? rx_data[63:32] : rx_data[31:0];
-    wr_data[3] <= new_slot ? rx_data[31:0] : rx_data[63:32];
+  always_ff @(posedge gated_clk) begin
+    if (tx_write) begin
+      wr_addr[0] <= {1'b0, new_slot, tx_index};
+      wr_addr[1] <= {1'b0, new_slot, tx_index};
+      wr_data[0] <= new_slot ? tx_data[63:32] : tx_data[31:0];
+      wr_data[1] <= new_slot ? tx_data[31:0] : tx_data[63:32];
+    end
+    if (rx_write) begin
+      wr_addr[2] <= {1'b0, new_slot, rx_index};
+      wr_addr[3] <= {1'b0, new_slot, rx_index};
+      wr_data[2] <= new_slot ? rx_data[63:32] : rx_data[31:0];
+      wr_data[3] <= new_slot ? rx_data[31:0] : rx_data[63:32];
+    end
   end
 
   // Checks

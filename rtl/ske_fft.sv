@@ -7,6 +7,7 @@
 module ske_fft (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              start,        // pulse: stage 1 of a frame pair begins next cycle
   input  logic              old_slot,     // held from start to stage1_done
@@ -194,14 +195,33 @@ module ske_fft (
     endcase
   endfunction
 
-  // Slot counter
+  // Unit clock gate
+  // Every pulse and valid of the unit is in the enable, so the gate closes only
+  // once the last write, the block scaling and mirror_go have all returned to rest.
   logic        reading;
   logic [12:0] slot_count;
   logic        issue;
+  logic [9:0]  slot_valid;
+  logic        scale_valid;
+  logic        final_valid;
+  logic        clock_enable;
+  logic        gated_clk;
 
+  assign clock_enable = start | busy | reading | stage1_start | stage1_done | mirror_go
+                      | (|rd_valid) | (|slot_valid) | (|wr_valid) | scale_valid | final_valid
+                      | ~rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // Slot counter
   assign issue = start | reading;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       slot_count <= '0;
@@ -211,7 +231,7 @@ module ske_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       stage1_start <= 1'b0;
       stage1_done <= 1'b0;
@@ -236,7 +256,7 @@ module ske_fft (
   assign issue_lower = issue_upper | span_bit(issue_stage);
   assign issue_parity = ^issue_upper;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rd_valid <= '0;
     end else begin
@@ -245,25 +265,26 @@ module ske_fft (
   end
 
   // Stage 1 reads word n/2 of the old slot on port A and of the new slot on port B
-  always_ff @(posedge clk) begin
-    if (issue_stage == 4'd0) begin
-      rd_bank[0] <= {1'b1, issue_stream, issue_index[1] ^ old_slot};
-      rd_bank[1] <= {1'b1, issue_stream, issue_index[1] ^ ~old_slot};
-      rd_addr[0] <= {1'b0, old_slot, issue_index[7:2]};
-      rd_addr[1] <= {1'b0, ~old_slot, issue_index[7:2]};
-    end else begin
-      rd_bank[0] <= {1'b0, issue_stream, issue_parity};
-      rd_bank[1] <= {1'b0, issue_stream, ~issue_parity};
-      rd_addr[0] <= issue_upper[8:1];
-      rd_addr[1] <= issue_lower[8:1];
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      if (issue_stage == 4'd0) begin
+        rd_bank[0] <= {1'b1, issue_stream, issue_index[1] ^ old_slot};
+        rd_bank[1] <= {1'b1, issue_stream, issue_index[1] ^ ~old_slot};
+        rd_addr[0] <= {1'b0, old_slot, issue_index[7:2]};
+        rd_addr[1] <= {1'b0, ~old_slot, issue_index[7:2]};
+      end else begin
+        rd_bank[0] <= {1'b0, issue_stream, issue_parity};
+        rd_bank[1] <= {1'b0, issue_stream, ~issue_parity};
+        rd_addr[0] <= issue_upper[8:1];
+        rd_addr[1] <= issue_lower[8:1];
+      end
     end
   end
 
   // Slot pipeline, index = cycles after the read request
-  logic [9:0]       slot_valid;
   logic [9:0][12:0] slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
@@ -271,14 +292,14 @@ module ske_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     slot <= {slot[8:0], slot_count};
   end
 
   // Twiddle index, two cycles ahead of the read data
   logic [7:0] twiddle_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     twiddle_index <= slot[1][8:1] << slot[1][12:9];
   end
 
@@ -287,7 +308,7 @@ module ske_fft (
   logic [31:0]      operand_a;
   logic [31:0]      operand_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     raw_hold[0] <= {rd_data[1][31:16], rd_data[0][31:16]};
     raw_hold[1] <= raw_hold[0];
   end
@@ -325,7 +346,7 @@ module ske_fft (
   logic [15:0] twiddle_re_e0;
   logic [15:0] twiddle_im_e0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     twiddle_re_e0 <= twiddle_re;
     twiddle_im_e0 <= twiddle_im;
   end
@@ -338,7 +359,7 @@ module ske_fft (
   logic [7:0][2:0]    cos_digits_e1;
   logic [7:0][2:0]    sin_digits_e1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     sum_re_e1 <= {operand_a[15], operand_a[15:0]} + {operand_b[15], operand_b[15:0]};
     sum_im_e1 <= {operand_a[31], operand_a[31:16]} + {operand_b[31], operand_b[31:16]};
     diff_re_e1 <= {operand_a[15], operand_a[15:0]} - {operand_b[15], operand_b[15:0]};
@@ -359,7 +380,7 @@ module ske_fft (
   logic signed [16:0] sum_re_e2;
   logic signed [16:0] sum_im_e2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     product_rr_high_e2 <= booth_product(diff_re_e1, cos_digits_e1[7:4]);
     product_rr_low_e2 <= booth_product(diff_re_e1, cos_digits_e1[3:0]);
     product_ii_high_e2 <= booth_product(diff_im_e1, sin_digits_e1[7:4]);
@@ -380,7 +401,7 @@ module ske_fft (
   logic signed [16:0] sum_re_e3;
   logic signed [16:0] sum_im_e3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     re_high_e3 <= 27'(product_rr_high_e2) - 27'(product_ii_high_e2);
     re_low_e3 <= 27'(product_rr_low_e2) - 27'(product_ii_low_e2);
     im_high_e3 <= 27'(product_ri_high_e2) + 27'(product_ir_high_e2);
@@ -400,7 +421,7 @@ module ske_fft (
   assign re_full = (35'(re_high_e3) <<< 8) + 35'(re_low_e3);
   assign im_full = (35'(im_high_e3) <<< 8) + 35'(im_low_e3);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     re_e4 <= re_full[34:14];
     im_e4 <= im_full[34:14];
     sum_re_e4 <= sum_re_e3;
@@ -417,7 +438,7 @@ module ske_fft (
 
   assign stage_shift = shift_of(shift_table[slot[7][0]], slot[7][12:9]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     re_e5 <= re_e4 >>> stage_shift;
     im_e5 <= im_e4 >>> stage_shift;
     sum_re_e5 <= sum_re_e4 >>> stage_shift;
@@ -435,7 +456,7 @@ module ske_fft (
   assign write_lower = write_upper | span_bit(write_stage);
   assign write_parity = ^write_upper;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       wr_valid <= '0;
     end else begin
@@ -443,23 +464,24 @@ module ske_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
-    wr_bank[0] <= {slot[8][0], write_parity};
-    wr_bank[1] <= {slot[8][0], ~write_parity};
-    wr_addr[0] <= write_upper[8:1];
-    wr_addr[1] <= write_lower[8:1];
-    wr_data[0] <= {saturate(21'(sum_im_e5)), saturate(21'(sum_re_e5))};
-    wr_data[1] <= {saturate(im_e5), saturate(re_e5)};
+  always_ff @(posedge gated_clk) begin
+    if (slot_valid[8]) begin
+      wr_bank[0] <= {slot[8][0], write_parity};
+      wr_bank[1] <= {slot[8][0], ~write_parity};
+      wr_addr[0] <= write_upper[8:1];
+      wr_addr[1] <= write_lower[8:1];
+      wr_data[0] <= {saturate(21'(sum_im_e5)), saturate(21'(sum_re_e5))};
+      wr_data[1] <= {saturate(im_e5), saturate(re_e5)};
+    end
   end
 
   // Block scaling: OR of the magnitude masks of every output of a stage
-  logic        scale_valid;
   logic        scale_last;
   logic        scale_stream;
   logic [3:0]  scale_stage;
   logic [14:0] scale_mask;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       scale_valid <= 1'b0;
     end else begin
@@ -467,7 +489,7 @@ module ske_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     scale_last <= slot[9][8:1] == 8'hff;
     scale_stream <= slot[9][0];
     scale_stage <= slot[9][12:9];
@@ -476,12 +498,11 @@ module ske_fft (
   end
 
   logic [1:0][14:0] stage_mask;
-  logic             final_valid;
   logic             final_stream;
   logic [3:0]       final_stage;
   logic [14:0]      final_mask;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       stage_mask <= '0;
     end else if (scale_valid) begin
@@ -489,7 +510,7 @@ module ske_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       final_valid <= 1'b0;
     end else begin
@@ -497,7 +518,7 @@ module ske_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     final_stream <= scale_stream;
     final_stage <= scale_stage;
     final_mask <= stage_mask[scale_stream] | scale_mask;
@@ -516,7 +537,7 @@ module ske_fft (
   assign next_shift = (shift_excess < 0) ? 2'd0 : (shift_excess > 2) ? 2'd2 : shift_excess[1:0];
 
   // Stage 1 never shifts and B[0] = 13 fixes the shift of stage 2 at 1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       for (int stream = 0; stream < 2; stream++) begin
         shift_table[stream][0] <= 2'd0;
@@ -538,7 +559,7 @@ module ske_fft (
 
   assign last_write = slot_valid[9] && slot[9] == LAST_SLOT;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       mirror_go <= 1'b0;

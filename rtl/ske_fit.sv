@@ -7,6 +7,7 @@
 module ske_fit (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              start,       // pulse
   output logic              done,        // pulse; results held until the next start
@@ -53,14 +54,32 @@ module ske_fit (
 
   assign sweeping = state == SWEEP_WEIGHTS || state == SWEEP_SUMS || state == SWEEP_ERRORS;
 
+  // Unit clock gate
+  //
+  // The gate stays open for the cycle after done, in which the idle state clears the weight,
+  // error and valid totals. A closed gate with pipeline stages left over from a reset in
+  // mid-run is harmless, because the next start clears the totals itself and the weight sweep
+  // flushes the pipelines before the sums sweep uses them.
+  logic [2:0] read_pipe;
+  logic       field_valid;
+  logic       clock_enable;
+  logic       gated_clk;
+
+  assign clock_enable = start | (state != IDLE) | done | rd_valid | (|read_pipe) | field_valid | !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Reads and the phase field of the current path
 
-  logic [2:0]  read_pipe;
   logic [15:0] field;
-  logic        field_valid;
   logic [7:0]  field_pair;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rd_valid    <= 1'b0;
       read_pipe   <= '0;
@@ -101,7 +120,7 @@ module ske_fit (
     unwrapped    = started ? last_unwrapped + 20'(phase_step) : $signed({8'b0, field_phase});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (sweeping && sweep_cycle == 9'd0) begin
       started <= 1'b0;
     end else if (field_active) begin
@@ -115,7 +134,7 @@ module ske_fit (
   logic [11:0] weight_total [4];
   logic [11:0] weight_max;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
       for (int i = 0; i < 4; i++) begin
         weight_total[i] <= '0;
@@ -172,7 +191,7 @@ module ske_fit (
     error_magnitude = error[22] ? 22'(-error) : 22'(error);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     // Stage 1
     sums_weight[0]  <= field_active ? field_weight : 4'd0;
     sums_wp[0]      <= field_active ? 12'(field_weight * field_pair) : 12'd0;
@@ -221,7 +240,7 @@ module ske_fit (
   logic signed [30:0] sf;
   logic signed [38:0] spf;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (state == SWEEP_SUMS && sweep_cycle == 9'd0) begin
       s0  <= '0;
       s1  <= '0;
@@ -270,7 +289,7 @@ module ske_fit (
     mac_trial = mac_high + (mac_bits_plus[0] ? mac_plus : 42'sd0) - (mac_bits_minus[0] ? mac_minus : 42'sd0);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (forming && step == 6'd0) begin
       mac_high       <= '0;
       mac_low        <= '0;
@@ -305,7 +324,7 @@ module ske_fit (
   assign quotient_rounded  = (div_quotient + 29'd1) >> 1;
   assign path_ok           = fit_d != 39'd0 && ({4'b0, s0} << 4) >= {4'b0, weight_max};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (state == FORM_D && step == 6'd28) begin
       fit_d <= mac_result[39] ? 39'd0 : mac_result[38:0];
     end
@@ -353,7 +372,7 @@ module ske_fit (
   // Per-path results; the ramp starts at the intercept, since p counts from 0
   logic [13:0] weight_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       path_valid <= '0;
       path_delay <= '0;
@@ -363,7 +382,7 @@ module ske_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (state == STORE) begin
       slope            <= slope_negative ? -21'(slope_magnitude) : 21'(slope_magnitude);
       ramp             <= dividend_negative ? -30'(quotient_rounded) : 30'(quotient_rounded);
@@ -383,7 +402,7 @@ module ske_fit (
 
   assign error_sum_next = 38'(error_sum) + 38'(product);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (state == IDLE) begin
       error_sum <= '0;
     end else if (state == SWEEP_ERRORS) begin
@@ -403,7 +422,7 @@ module ske_fit (
 
   assign res_trial = $signed({res_rem, res_bits[31]}) - $signed({2'b0, weight_valid});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       res_zero <= 1'b1;
     end else if (state == NEXT_PATH) begin
@@ -425,7 +444,7 @@ module ske_fit (
   assign residual = res_zero ? 32'd0 : res_bits;
 
   // Sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       done  <= 1'b0;

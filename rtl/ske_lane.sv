@@ -2,13 +2,15 @@
 // of this lane per frame, with T(k) and R(k) read in slot 2*INDEX and T(m) and R(m) in the slot
 // after. One pipelined complex multiplier of four 16x16 multipliers forms the fourteen products
 // of a pair over seven cycles. All fourteen are presented together 16 + 8n + 2*INDEX cycles after
-// start for the lane's n-th pair, and stay unchanged in the next cycle too.
+// start for the lane's n-th pair, and stay unchanged in the next cycle too. All registers sit
+// behind one clock gate, which is open from start until the last result has been presented.
 module ske_lane #(
   parameter int LANES = 2,
   parameter int INDEX = 0
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              start,       // pulse in cycle M: mirror phase begins
   output logic              rd_valid,    // to the bank array, registered
@@ -23,6 +25,8 @@ module ske_lane #(
 );
 
   localparam int PHASE_CYCLES = 2048 / LANES;
+
+  logic gated_clk;
 
   function automatic logic [8:0] bit_reverse(input logic [8:0] value);
     for (int i = 0; i < 9; i++) begin
@@ -46,12 +50,14 @@ module ske_lane #(
     next_bin = next_position[0] ? 9'd0 - {1'b0, next_pair} : {1'b0, next_pair};
   end
 
-  always_ff @(posedge clk) begin
+  // The read point resets to the value that it settles on between mirror phases, so that the
+  // clock can stop right after reset without leaving it different from an ungated lane.
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       position <= '0;
       rd_valid <= 1'b0;
-      rd_point <= '0;
+      rd_point <= bit_reverse(9'(INDEX));
       rd_mirror <= 1'b0;
     end else begin
       reading <= next_reading;
@@ -76,7 +82,7 @@ module ske_lane #(
   logic [31:0] rk;
   logic [31:0] rm;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       near_arrival <= '0;
       mirror_arrival <= '0;
@@ -86,7 +92,7 @@ module ske_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (near_arrival[2]) begin
       tk <= tx_data;
       rk <= rx_data;
@@ -101,7 +107,7 @@ module ske_lane #(
   logic       op_valid;
   logic [2:0] op_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       op_index <= '0;
@@ -198,7 +204,7 @@ module ske_lane #(
   logic               product_subtract;
   logic [1:0]         product_negate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
@@ -210,27 +216,33 @@ module ske_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    operand_index <= op_index;
-    operand_left <= left;
-    operand_right <= right;
-    operand_subtract <= subtract_real;
-    operand_negate <= negate_imag;
-
-    partial_index <= operand_index;
-    partial_subtract <= operand_subtract;
-    partial_negate <= operand_negate;
-    for (int n = 0; n < 4; n++) begin
-      partial_low[n] <= operand_left[n] * $signed({1'b0, operand_right[n][4:0]});
-      partial_middle[n] <= operand_left[n] * $signed({1'b0, operand_right[n][9:5]});
-      partial_high[n] <= operand_left[n] * $signed(operand_right[n][15:10]);
+  always_ff @(posedge gated_clk) begin
+    if (op_valid) begin
+      operand_index <= op_index;
+      operand_left <= left;
+      operand_right <= right;
+      operand_subtract <= subtract_real;
+      operand_negate <= negate_imag;
     end
 
-    product_index <= partial_index;
-    product_subtract <= partial_subtract;
-    product_negate <= partial_negate;
-    for (int n = 0; n < 4; n++) begin
-      product[n] <= (32'(partial_high[n]) << 10) + (32'(partial_middle[n]) << 5) + 32'(partial_low[n]);
+    if (operand_valid) begin
+      partial_index <= operand_index;
+      partial_subtract <= operand_subtract;
+      partial_negate <= operand_negate;
+      for (int n = 0; n < 4; n++) begin
+        partial_low[n] <= operand_left[n] * $signed({1'b0, operand_right[n][4:0]});
+        partial_middle[n] <= operand_left[n] * $signed({1'b0, operand_right[n][9:5]});
+        partial_high[n] <= operand_left[n] * $signed(operand_right[n][15:10]);
+      end
+    end
+
+    if (partial_valid) begin
+      product_index <= partial_index;
+      product_subtract <= partial_subtract;
+      product_negate <= partial_negate;
+      for (int n = 0; n < 4; n++) begin
+        product[n] <= (32'(partial_high[n]) << 10) + (32'(partial_middle[n]) << 5) + 32'(partial_low[n]);
+      end
     end
   end
 
@@ -255,7 +267,7 @@ module ske_lane #(
   logic [32:0] hold_real [7];
   logic [32:0] hold_imag [7];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 7; i++) begin
       if (product_valid && product_index == 3'(i)) begin
         hold_real[i] <= sum_real;
@@ -264,7 +276,7 @@ module ske_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_pair <= 8'(INDEX);
@@ -293,5 +305,22 @@ module ske_lane #(
       result_q[2 * i + 1] = hold_imag[i];
     end
   end
+
+  // Unit clock gate
+  // Every valid and pulse register is in the enable, so the gate closes only once all of them
+  // are back at 0. The operation index keeps counting while the gate is open but is read only
+  // under a valid, and the mirror arrival that raises op_valid also clears it.
+  logic lane_enable;
+
+  assign lane_enable = start || reading || rd_valid || (|near_arrival) || (|mirror_arrival)
+                       || op_valid || operand_valid || partial_valid || product_valid
+                       || result_valid || !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
 endmodule

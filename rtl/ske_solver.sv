@@ -7,6 +7,7 @@
 module ske_solver (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              start,       // pulse
   output logic              done,        // pulse after the last phase word write
@@ -93,11 +94,28 @@ module ske_solver (
   assign stage1_live = running && frame >= 10'd2 && frame <= 10'd257;
   assign stage2_live = running && frame >= 10'd3 && frame <= 10'd258;
 
+  // Unit clock gate
+  //
+  // The gate opens on start and stays open while a run is under way and until the done, read
+  // and write pulses are back at 0. While it is closed the datapath may stop in any state,
+  // because each run reloads every register that it reads before the first phase word write.
+  logic clock_enable;
+  logic gated_clk;
+
+  assign clock_enable = start | running | done | rd_valid | wr_valid | !rst_n;
+
+  ske_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Between runs the slot rests at 62, where the CORDIC and the squarer reload steady values
   // and the multiplier is idle, so the datapath does not toggle.
   localparam logic [5:0] REST_SLOT = 6'd62;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       running  <= 1'b0;
       slot     <= REST_SLOT;
@@ -146,7 +164,7 @@ module ske_solver (
   logic [4:0] rt_shift;
   logic [4:0] rr_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (slot == 6'd63) begin
       logic [31:0] tt_merged;
       logic [31:0] rt_merged;
@@ -299,7 +317,7 @@ module ske_solver (
   logic      [2:0] part_index;
   mac_op_t         issue_op;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     x_index    <= x_index_ahead;
     x_source   <= x_source_ahead;
     y_index    <= y_index_ahead;
@@ -361,7 +379,7 @@ module ske_solver (
   mac_op_t            part_op;
   mac_op_t            product_op;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     mul_x  <= mul_x_next;
     mul_y  <= mul_y_next;
     mul_op <= issue_op;
@@ -378,7 +396,7 @@ module ske_solver (
   assign addend = (product_op == OP_LOAD_HIGH || product_op == OP_ADD_HIGH) ? 52'(product) <<< 16
                                                                             : 52'(product);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     logic               subtract;
     logic signed [51:0] base;
     subtract = product_op == OP_SUB;
@@ -393,7 +411,7 @@ module ske_solver (
   logic signed [50:0] num;
   logic               pair_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (slot == 6'd5) begin
       power_sum <= mac[16:0];
     end
@@ -460,7 +478,7 @@ module ske_solver (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     {g_imaginary, g_negate} <= g_control_ahead;
   end
 
@@ -476,7 +494,7 @@ module ske_solver (
     g_value = term[0] + term[1] + term[2] + term[3] + {33'd0, |g_negate, 1'b0};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     g_sum <= g_value;
   end
 
@@ -490,7 +508,7 @@ module ske_solver (
 
   assign g_scaled = 21'(g_sum >>> path_shift);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (slot >= 6'd36 && slot <= 6'd43) begin
       path_merged <= ((slot == 6'd36) ? 35'd0 : path_merged) | magnitude35(g_sum);
     end
@@ -526,7 +544,7 @@ module ske_solver (
   assign start_im    = (slot == 6'd28) ? last_im : next_im;
   assign cordic_down = cordic_y[22];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (cordic_load) begin
       cordic_step <= '0;
     end else if (cordic_step != 4'd15) begin
@@ -554,7 +572,7 @@ module ske_solver (
   // Phases, cycles 62, 77, 92 and 107
   logic [11:0] phase [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     case (slot)
       6'd62: phase[0] <= phase_of(cordic_angle_acc);
       6'd13: phase[1] <= phase_of(cordic_angle_acc);
@@ -578,7 +596,7 @@ module ske_solver (
                           + (square_low[0] ? 24'(square_base) : 24'd0)
                           + (square_low[1] ? {1'b0, square_base, 1'b0} : 24'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (slot == 6'd62 || slot == 6'd13 || slot == 6'd28 || slot == 6'd43) begin
       square_high <= '0;
       square_low  <= cordic_x[21:0];
@@ -679,7 +697,7 @@ module ske_solver (
     share_shift = den_spare[7] ? 7'd0 : den_spare[6:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     class_shift <= $signed({({2'b0, run_exp_rt} + {3'b0, rt_shift}), 1'b0})
                    - $signed({2'b0, run_exp_tt} + {3'b0, tt_shift})
                    - $signed({2'b0, run_exp_rr} + {3'b0, rr_shift});
@@ -715,7 +733,7 @@ module ske_solver (
   assign trial       = $signed({1'b0, remainder, 1'b0}) - $signed({3'b0, divisor});
   assign divide_load = slot == 6'd31 || slot == 6'd58 || slot == 6'd3 || slot == 6'd12 || slot == 6'd21;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (slot == 6'd30 || slot == 6'd57) begin
       divisor <= shifted[23:0];
     end
@@ -743,7 +761,7 @@ module ske_solver (
   assign weight = power_zero ? 4'd0 : 4'((16'(gamma) * 16'(quotient)) >> 12);
 
   // Phase word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (slot == 6'd56) begin
       for (int i = 0; i < 4; i++) begin
         wr_data[16 * i +: 12] <= phase[i];

@@ -73,6 +73,7 @@ module accumulate_tb;
     ske_lane #(.LANES(LANES), .INDEX(j)) u_lane (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .start        (start && use_lanes),
       .rd_valid     (rd_valid[j]),
       .rd_point     (rd_point[j]),
@@ -82,6 +83,12 @@ module accumulate_tb;
       .result_pair  (real_pair[j]),
       .result_q     (real_q[j])
     );
+
+    initial begin
+      if ($test$plusargs("open_gate")) begin
+        force u_lane.u_clock_gate.enable = 1'b1;
+      end
+    end
   end
 
   ske_accumulate #(.LANES(LANES)) u_dut (
@@ -113,12 +120,36 @@ module accumulate_tb;
     .fit_rd_data     (fit_rd_data)
   );
 
+  // With +open_gate the unit clock gates are held open, for the trace comparison
+  int gated_edges = 0;
+  int cycles = 0;
+
+  initial begin
+    if ($test$plusargs("open_gate")) begin
+      force u_dut.u_clock_gate.enable = 1'b1;
+    end
+  end
+
+  always @(posedge u_dut.gated_clk) gated_edges++;
+  always @(posedge clk) cycles++;
+
+  // Output trace, one line per cycle
+  int trace = 0;
+
+  always @(negedge clk) begin
+    if (trace != 0) begin
+      $fwrite(trace, "%b %b %h %h %h %h %h %h %b %h %b %h %h\n", rst_n, idle, run_exp_tt, run_exp_rt,
+              run_exp_rr, solver_rd_sums, solver_rd_phase, fit_rd_data, rd_valid, rd_point, real_valid,
+              real_pair, real_q);
+    end
+  end
+
   // Stand-in lanes: pair nL + j is presented 16 + 8n + 2j cycles after start
   logic [463:0] products [256];
   int           since_start = -1;
 
   always @(posedge clk) begin
-    automatic int next = start ? 1 : (since_start < 0 ? since_start : since_start + 1);
+    automatic int next = !rst_n ? -1 : (start ? 1 : (since_start < 0 ? since_start : since_start + 1));
     since_start <= next;
     for (int j = 0; j < LANES; j++) begin
       automatic int offset = next - 16 - 2 * j;
@@ -173,8 +204,10 @@ module accumulate_tb;
     end
   endtask
 
-  // One frame pair: products or spectra loaded, start with the exponents
-  task automatic frame_pair(input int number, input bit first_of_run, input int exponent_tx, input int exponent_rx);
+  // One frame pair: products or spectra loaded, start with the exponents. The next start comes
+  // P cycles later, or back to back in the cycle after the accumulator is idle again.
+  task automatic frame_pair(input int number, input bit first_of_run, input int exponent_tx, input int exponent_rx,
+                            input bit back_to_back);
     string path;
     string rx_path;
     read_file($sformatf("acc_f%0d_products.hex", number), path);
@@ -195,7 +228,39 @@ module accumulate_tb;
     exp_tx = 'x;
     exp_rx = 'x;
     check(!idle, "accumulator idle during accumulation");
-    repeat (FRAME_PAIR_CYCLES - 2) @(negedge clk);
+    if (back_to_back) begin
+      while (!idle) begin
+        @(negedge clk);
+      end
+    end else begin
+      repeat (FRAME_PAIR_CYCLES - 2) @(negedge clk);
+    end
+  endtask
+
+  // A first frame pair cut by a reset; the run that follows must not see it
+  task automatic reset_in_frame_pair(input int number, input int cycles_in);
+    string path;
+    string rx_path;
+    read_file($sformatf("acc_f%0d_products.hex", number), path);
+    $readmemh(path, products);
+    read_file($sformatf("acc_f%0d_tx.hex", number), path);
+    read_file($sformatf("acc_f%0d_rx.hex", number), rx_path);
+    u_banks.load(path, rx_path);
+
+    @(negedge clk);
+    start = 1'b1;
+    first = 1'b1;
+    exp_tx = 5'd9;
+    exp_rx = 5'd9;
+    @(negedge clk);
+    start = 1'b0;
+    first = 1'b0;
+    repeat (cycles_in) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+    check(idle, "accumulator not idle after the reset");
   endtask
 
   // Read every pair through the solver port and compare the sums
@@ -210,9 +275,10 @@ module accumulate_tb;
           $sformatf("run %0d exponents %0d %0d %0d, expected %0d %0d %0d", run, run_exp_tt, run_exp_rt, run_exp_rr,
                     expected_exp[0], expected_exp[1], expected_exp[2]));
 
+    // The solver port goes inactive right after its last request, as at the solver's done
     @(negedge clk);
-    solver_active = 1'b1;
     for (int p = 0; p < 256 + 3; p++) begin
+      solver_active = p < 256;
       solver_rd_valid = p < 256;
       solver_rd_pair = 8'(p);
       if (p >= 3) begin
@@ -234,6 +300,7 @@ module accumulate_tb;
     read_file("acc_phase_words.hex", path);
     $readmemh(path, phase_words);
 
+    solver_active = 1'b1;
     for (int p = 0; p < 256; p++) begin
       solver_wr_valid = 1'b1;
       solver_wr_pair = 8'(p);
@@ -244,14 +311,15 @@ module accumulate_tb;
       solver_rd_pair = 8'(p);
       @(negedge clk);
       solver_rd_valid = 1'b0;
+      solver_active = p < 255;
       repeat (2) @(negedge clk);
       check(solver_rd_phase == phase_words[p], $sformatf("solver read of written pair %0d: %h", p, solver_rd_phase));
     end
     solver_active = 1'b0;
     @(negedge clk);
 
-    fit_active = 1'b1;
     for (int n = 0; n < 256 + 3; n++) begin
+      fit_active = n < 256;
       fit_rd_valid = n < 256;
       fit_rd_pair = 8'((n * 37) % 256);
       if (n >= 3) begin
@@ -277,6 +345,12 @@ module accumulate_tb;
     if (!$value$plusargs("dir=%s", folder)) begin
       folder = "build/unit_lanes";
     end
+    if ($value$plusargs("trace=%s", path)) begin
+      trace = $fopen(path, "w");
+      if (trace == 0) begin
+        $fatal(1, "cannot write %s", path);
+      end
+    end
     use_lanes = $test$plusargs("lanes");
     read_file("acc_frames.hex", path);
     $readmemh(path, frame_table);
@@ -292,12 +366,15 @@ module accumulate_tb;
     run = 0;
     frame = 0;
     while (frame < frames) begin
+      if (run == 1) begin
+        reset_in_frame_pair(frame, 400);
+      end
       edges_before = '{acc0_read_edges, acc0_write_edges, acc6_read_edges, phase_edges};
       reading_frames = 0;
-      frame_pair(frame, 1'b1, frame_table[2 + 3 * frame], frame_table[3 + 3 * frame]);
+      frame_pair(frame, 1'b1, frame_table[2 + 3 * frame], frame_table[3 + 3 * frame], run == 1);
       frame++;
       while (frame < frames && frame_table[1 + 3 * frame] == 0) begin
-        frame_pair(frame, 1'b0, frame_table[2 + 3 * frame], frame_table[3 + 3 * frame]);
+        frame_pair(frame, 1'b0, frame_table[2 + 3 * frame], frame_table[3 + 3 * frame], run == 1);
         frame++;
         reading_frames++;
       end
@@ -313,10 +390,15 @@ module accumulate_tb;
     end
 
     mode = use_lanes ? "products from the lanes" : "products from the model";
+    $display("accumulator gated clock ran %0d of %0d cycles", gated_edges, cycles);
+    if (trace != 0) begin
+      $fclose(trace);
+    end
     if (errors != 0) begin
       $fatal(1, "accumulate_tb LANES=%0d, %s: FAIL, %0d errors", LANES, mode, errors);
     end
-    $display("accumulate_tb LANES=%0d, %s: PASS, %0d frame pairs in %0d runs", LANES, mode, frames, run);
+    $display("accumulate_tb LANES=%0d, %s: PASS, %0d frame pairs in %0d runs, the second back to back after a reset",
+             LANES, mode, frames, run);
     $finish;
   end
 

@@ -27,6 +27,7 @@ module capture_tb;
   ske_capture dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .tx_data      (tx_data),
     .tx_valid     (tx_valid),
     .tx_frame     (tx_frame),
@@ -167,6 +168,21 @@ module capture_tb;
     end
   end
 
+  // Unit outputs, one line per cycle, for the gate transparency check
+  int trace_file = 0;
+  int gated_edges = 0;
+
+  always @(posedge clk) begin
+    if (trace_file != 0) begin
+      $fdisplay(trace_file, "%0d %b %b %b %b %b %h %h", cycle, rst_n, pair_ready, old_slot, drop,
+                wr_valid, wr_addr, wr_data);
+    end
+  end
+
+  always @(posedge dut.gated_clk) begin
+    gated_edges++;
+  end
+
   // Beat drivers
   task automatic idle_cycles(input int count);
     repeat (count) begin
@@ -287,12 +303,33 @@ module capture_tb;
     end
   endtask
 
+  // Reset in mid-pair: the pair in progress and the one that waits are lost, and the
+  // next run starts from an empty chain
+  task automatic reset_pulse(input int length);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+    expected_previous.delete();
+    expected_new.delete();
+  endtask
+
+  string trace_path;
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace_file = $fopen(trace_path, "w");
+      if (trace_file == 0) begin
+        $fatal(1, "FAIL capture_tb: cannot write %s", trace_path);
+      end
+    end
+    if ($test$plusargs("open_gate")) begin
+      force dut.u_clock_gate.enable = 1'b1;
+    end
 
     idle_cycles(5);
     rst_n = 1'b1;
@@ -429,6 +466,65 @@ module capture_tb;
     send_pair(73);
     end_run(2, 0);
 
+    // Back-to-back runs: disarm in the cycle after a complete pair and arm again at once
+    begin_run("back-to-back runs");
+    expect_frame(80, 81);
+    send_pair(80, 0);
+    send_pair(81, 0);
+    arm = 1'b0;
+    wait_stage1_idle();
+    arm = 1'b1;
+    expect_frame(82, 83);
+    expect_frame(83, 84);
+    idle_cycles(1);
+    send_pair(82, 0);
+    send_pair(83, 0);
+    wait_stage1_idle();
+    send_pair(84, 0);
+    end_run(3, 0);
+
+    // Reset while a block pair is captured, then a whole run
+    begin_run("reset in a pair");
+    send_pair(90);
+    send_marks(91);
+    send_beats(91, 1, 30, 40, 10);
+    reset_pulse(2);
+    arm = 1'b0;
+    idle_cycles(3);
+    begin_run("run after the reset");
+    expect_frame(92, 93);
+    expect_frame(93, 94);
+    send_pair(92);
+    send_pair(93);
+    wait_stage1_idle();
+    send_pair(94);
+    end_run(2, 0);
+
+    // Reset while a complete pair waits and while stage 1 reads it
+    begin_run("reset with a waiting pair");
+    stage1_enable = 1'b0;
+    send_pair(100);
+    send_pair(101);
+    idle_cycles(5);
+    if (!pair_ready) begin
+      fail("no frame pair ready before the reset");
+    end
+    reset_pulse(1);
+    stage1_enable = 1'b1;
+    idle_cycles(3);
+    if (pair_ready) begin
+      fail("frame pair ready after the reset");
+    end
+    begin_run("run after a waiting pair");
+    expect_frame(102, 103);
+    send_pair(102);
+    send_pair(103);
+    end_run(1, 0);
+
+    if (trace_file != 0) begin
+      $fclose(trace_file);
+    end
+    $display("unit gate open for %0d of %0d edges", gated_edges, cycle);
     if (errors == 0) begin
       $display("PASS capture_tb");
     end else begin

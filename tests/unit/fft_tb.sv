@@ -1,4 +1,4 @@
-// Unit testbench of the FFT engine on the bank array: two frame pairs of a case, P cycles apart
+// Unit testbench of the FFT engine on the bank array: frame pairs of a case P cycles apart and back to back, and resets in mid-transform
 module fft_tb;
 
   import ske_pkg::*;
@@ -69,6 +69,7 @@ module fft_tb;
   ske_fft u_fft (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .start        (start),
     .old_slot     (old_slot),
     .stage1_start (stage1_start),
@@ -180,10 +181,17 @@ module fft_tb;
 
 
   // Frame schedule as seen from the FFT outputs
+  // Each start queues the expected spectra (set 0 or 1 of the case) and whether
+  // the mirror reads take them; a reset drops the frame pair in flight.
   int frame_start [FRAMES];
   int frames_started = 0;
   int frames_mirrored = 0;
+  int frames_aborted = 0;
   int current_start = -1000000;
+  int pending_set [$];
+  bit pending_read [$];
+  int mirror_set = 0;
+  int frame_writes = 0;
 
   task automatic track_start();
     if (stage1_start) begin
@@ -212,11 +220,15 @@ module fft_tb;
         fail($sformatf("write valid %b at %0d cycles after stage 1 start", fft_wr_valid, offset));
       end
       if (mirror_go) begin
-        if (frames_mirrored < FRAMES) begin
-          if (exp_tx != expect_exponent[frames_mirrored][0] || exp_rx != expect_exponent[frames_mirrored][1]) begin
+        if (pending_set.size() == 0) begin
+          fail("mirror_go without a frame pair in flight");
+        end else begin
+          mirror_set = pending_set.pop_front();
+          void'(pending_read.pop_front());
+          if (exp_tx != expect_exponent[mirror_set][0] || exp_rx != expect_exponent[mirror_set][1]) begin
             fail($sformatf("frame %0d exponents %0d %0d, expected %0d %0d", frames_mirrored,
-                           exp_tx, exp_rx, expect_exponent[frames_mirrored][0],
-                           expect_exponent[frames_mirrored][1]));
+                           exp_tx, exp_rx, expect_exponent[mirror_set][0],
+                           expect_exponent[mirror_set][1]));
           end
         end
         frames_mirrored++;
@@ -243,6 +255,7 @@ module fft_tb;
     begin
 
       if (stage1_start) begin
+        frame_writes = 0;
         for (int point_index = 0; point_index < 512; point_index++) begin
           point_stage[0][point_index] = 0;
           point_stage[1][point_index] = 0;
@@ -283,10 +296,14 @@ module fft_tb;
           point_stage[stream][point] = stage;
           point_written[stream][point] = cycle;
           writes_seen++;
+          frame_writes++;
         end
       end
 
       if (mirror_go) begin
+        if (frame_writes != 2 * 4608) begin
+          fail($sformatf("%0d point writes in the frame pair", frame_writes));
+        end
         for (int point_index = 0; point_index < 512; point_index++) begin
           if (point_stage[0][point_index] != 9 || point_stage[1][point_index] != 9) begin
             fail($sformatf("point %0d ends at stages %0d and %0d", point_index,
@@ -302,6 +319,13 @@ module fft_tb;
       track_start();
       check_schedule();
       check_order();
+    end else if (current_start >= 0) begin
+      current_start = -1000000;
+      if (pending_set.size() != 0) begin
+        void'(pending_set.pop_back());
+        void'(pending_read.pop_back());
+        frames_aborted++;
+      end
     end
   end
 
@@ -314,7 +338,7 @@ module fft_tb;
   logic        read_done [512];
   int          points_checked = 0;
 
-  task automatic check_spectrum(input int frame);
+  task automatic check_spectrum(input int frame, input int set);
     int mismatches;
     mismatches = 0;
     for (int point_index = 0; point_index < 512; point_index++) begin
@@ -323,11 +347,11 @@ module fft_tb;
       end
       for (int stream = 0; stream < 2; stream++) begin
         points_checked++;
-        if (read_spectrum[stream][point_index] !== expect_spectrum[frame][stream][point_index]) begin
+        if (read_spectrum[stream][point_index] !== expect_spectrum[set][stream][point_index]) begin
           mismatches++;
           fail($sformatf("frame %0d stream %0d point %0d: %08x, expected %08x", frame, stream,
                          point_index, read_spectrum[stream][point_index],
-                         expect_spectrum[frame][stream][point_index]));
+                         expect_spectrum[set][stream][point_index]));
         end
       end
     end
@@ -351,7 +375,7 @@ module fft_tb;
       requested[lane_index][(cycle + 5) % 8] = 1'b0;
     end
 
-    if (rst_n && mirror_go) begin
+    if (rst_n && mirror_go && pending_read.size() != 0 && pending_read[0]) begin
       mirror_base = cycle + 1;
       mirror_frame++;
       for (int point_index = 0; point_index < 512; point_index++) begin
@@ -361,8 +385,8 @@ module fft_tb;
 
     lane_rd_valid = '0;
     offset = cycle - mirror_base;
-    if (offset == MIRROR + 4 && mirror_frame < FRAMES) begin
-      check_spectrum(mirror_frame);
+    if (offset == MIRROR + 4) begin
+      check_spectrum(mirror_frame, mirror_set);
     end
     if (offset >= 0 && offset < MIRROR) begin
       slot = offset % 8;
@@ -410,14 +434,60 @@ module fft_tb;
     end
   endtask
 
+  // Start pulse in the current cycle
+  task automatic start_frame(input logic slot, input int set, input bit read);
+    old_slot = slot;
+    pending_set.push_back(set);
+    pending_read.push_back(read);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+  endtask
+
+  task automatic reset_at(input int target, input int length);
+    wait_until(target);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Unit outputs, one line per cycle, for the gate transparency check
+  int trace_file = 0;
+
+  always @(posedge clk) begin
+    if (trace_file != 0) begin
+      $fdisplay(trace_file, "%0d %b %b %b %b %b %h %h %b %h %h %b %h %h %h", cycle, rst_n,
+                stage1_start, stage1_done, mirror_go, busy, exp_tx, exp_rx, fft_rd_valid,
+                fft_rd_bank, fft_rd_addr, fft_wr_valid, fft_wr_bank, fft_wr_addr, fft_wr_data);
+    end
+  end
+
+  // Edges that pass the unit gate
+  int gated_edges = 0;
+
+  always @(posedge u_fft.gated_clk) begin
+    gated_edges++;
+  end
+
   string folder;
+  string trace_path;
   logic first_old_slot;
   int first_start;
+  int next_start;
 
   initial begin
     if (!$value$plusargs("case=%s", folder)) begin
       $display("FAIL fft_tb: no +case=FOLDER given");
       $fatal(1, "no case");
+    end
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace_file = $fopen(trace_path, "w");
+      if (trace_file == 0) begin
+        $fatal(1, "FAIL fft_tb: cannot write %s", trace_path);
+      end
+    end
+    if ($test$plusargs("open_gate")) begin
+      force u_fft.u_clock_gate.enable = 1'b1;
     end
     first_old_slot = $test$plusargs("old_slot_0") ? 1'b0 : 1'b1;
     read_case(folder);
@@ -439,9 +509,7 @@ module fft_tb;
     write_block(1, ~first_old_slot);
     @(negedge clk);
     first_start = cycle + 1;
-    start = 1'b1;
-    @(negedge clk);
-    start = 1'b0;
+    start_frame(first_old_slot, 0, 1'b1);
 
     // Block 2 into the slot that stage 1 has just released
     wait_until(first_start + 600);
@@ -452,29 +520,53 @@ module fft_tb;
     if (busy) begin
       fail("FFT still busy one cycle before the next stage 1");
     end
-    old_slot = ~first_old_slot;
-    start = 1'b1;
-    @(negedge clk);
-    start = 1'b0;
+    start_frame(~first_old_slot, 1, 1'b1);
 
-    wait_until(first_start + P + 4608 + D + MIRROR + 10);
-
-    if (frames_started != FRAMES || frames_mirrored != FRAMES) begin
-      fail($sformatf("%0d frame pairs started and %0d finished", frames_started, frames_mirrored));
+    // Frame pair 1 again P cycles later, unread, and once more from the cycle
+    // of its mirror_go, which is the first cycle without busy
+    wait_until(first_start + 2 * P - 1);
+    start_frame(~first_old_slot, 1, 1'b0);
+    wait_until(first_start + 2 * P + 4608 + D);
+    if (busy || !mirror_go) begin
+      fail("no mirror_go without busy at the end of the transform");
     end
-    if (frames_started == FRAMES && frame_start[1] - frame_start[0] != P) begin
+    start_frame(~first_old_slot, 1, 1'b1);
+    next_start = first_start + 2 * P + 4608 + D + 1;
+    wait_until(next_start + P - 1);
+
+    // Resets within stage 1, a later stage and the write pipeline, each followed
+    // by a complete frame pair
+    start_frame(~first_old_slot, 1, 1'b1);
+    reset_at(next_start + P + 300, 3);
+    wait_until(next_start + 2 * P - 1);
+    start_frame(~first_old_slot, 1, 1'b1);
+    reset_at(next_start + 2 * P + 2500, 1);
+    wait_until(next_start + 3 * P - 1);
+    start_frame(~first_old_slot, 1, 1'b1);
+    reset_at(next_start + 3 * P + 4608 + 3, 2);
+    wait_until(next_start + 4 * P - 1);
+    start_frame(~first_old_slot, 1, 1'b1);
+
+    wait_until(next_start + 4 * P + 4608 + D + MIRROR + 10);
+
+    if (frames_started != 8 || frames_mirrored != 5 || frames_aborted != 3) begin
+      fail($sformatf("%0d frame pairs started, %0d finished and %0d reset", frames_started,
+                     frames_mirrored, frames_aborted));
+    end
+    if (frames_started >= FRAMES && frame_start[1] - frame_start[0] != P) begin
       fail($sformatf("stage 1 starts %0d cycles apart", frame_start[1] - frame_start[0]));
-    end
-    if (writes_seen != FRAMES * 2 * 4608) begin
-      fail($sformatf("%0d point writes", writes_seen));
     end
     if (closest < 1) begin
       fail("a read came before the write of its point");
     end
+    if (trace_file != 0) begin
+      $fclose(trace_file);
+    end
 
     $display("case %s: D = %0d, P = %0d, %0d points checked, closest read after write %0d cycles, exponents %0d %0d",
              folder, D, P, points_checked, closest, exp_tx, exp_rx);
-    if (errors == 0 && points_checked == FRAMES * 1024) begin
+    $display("unit gate open for %0d of %0d edges", gated_edges, cycle);
+    if (errors == 0 && points_checked == 4 * 1024) begin
       $display("PASS fft_tb");
       $finish;
     end else begin
@@ -484,7 +576,7 @@ module fft_tb;
   end
 
   initial begin
-    #400000;
+    #1000000;
     $display("FAIL fft_tb: time-out");
     $fatal(1, "time-out");
   end

@@ -27,6 +27,7 @@ module fit_tb;
   ske_fit u_fit (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .start      (start),
     .done       (done),
     .rd_valid   (rd_valid),
@@ -91,6 +92,54 @@ module fit_tb;
     endcase
   endfunction
 
+  // Gate transparency: +open_gate holds the unit gate open and +trace=FILE writes every port in
+  // every cycle
+  int trace_file = 0;
+
+  initial begin
+    string trace_name;
+    if ($test$plusargs("open_gate")) begin
+      force u_fit.u_clock_gate.enable = 1'b1;
+    end
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0) begin
+        $fatal(1, "fit_tb: FAIL, cannot write %s", trace_name);
+      end
+    end
+  end
+
+  int closed_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!u_fit.u_clock_gate.enable) begin
+      closed_cycles++;
+    end
+    if (trace_file != 0) begin
+      $fwrite(trace_file, "%0d %b %b %b %h %h %h %h %h %b %b\n", cycle, rst_n, done, rd_valid, rd_pair,
+              lane_delay, path_delay, path_valid, residual, no_fit, no_sep);
+    end
+  end
+
+  int start_cycle;
+  int next_start_cycle;
+  int set_errors;
+
+  task automatic pulse_start();
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+  endtask
+
+  task automatic clear_counts();
+    reads = 0;
+    dones = 0;
+    foreach (pair_reads[p]) begin
+      pair_reads[p] = 0;
+    end
+    set_errors = errors;
+  endtask
+
   string files [3] = '{"sets.hex", "words.hex", "expected.hex"};
   string names [11] = '{"TX_I_DELAY", "TX_Q_DELAY", "RX_I_DELAY", "RX_Q_DELAY", "RESIDUAL", "PATHS",
                         "PATH_DELAY0", "PATH_DELAY1", "PATH_DELAY2", "PATH_DELAY3", "FLAGS"};
@@ -98,9 +147,12 @@ module fit_tb;
   initial begin
     string folder;
     int    handle;
-    int    start_cycle;
-    int    set_errors;
     int    sweeps;
+    int    seed;
+    int    gap;
+    bit    started;
+    int    resets;
+    int    overlaps;
 
     if (!$value$plusargs("dir=%s", folder)) begin
       folder = "build/unit_solver/fit_vectors";
@@ -120,27 +172,55 @@ module fit_tb;
       $fatal(1, "fit_tb: FAIL, %0d vector sets", set_count[0]);
     end
 
+    resets = 0;
+    overlaps = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
+    // Each set runs once to done. Every third set is first cut off by a reset of 1 to 3 cycles
+    // at a random point and then run again. The next start follows done after a random gap,
+    // which is 0 (start while done is high), 1, 2 or up to 100 cycles.
+    started = 1'b0;
     for (int set = 0; set < int'(set_count[0]); set++) begin
-      set_index = set;
-      reads = 0;
-      dones = 0;
-      foreach (pair_reads[p]) begin
-        pair_reads[p] = 0;
+      if (!started) begin
+        set_index = set;
+        start_cycle = cycle;
+        pulse_start();
       end
-      set_errors = errors;
+      started = 1'b0;
+      clear_counts();
 
-      start = 1'b1;
-      start_cycle = cycle;
-      @(negedge clk);
-      start = 1'b0;
-      while (dones == 0 && cycle - start_cycle < WATCHDOG_CYCLES) begin
+      if (set % 3 == 1) begin
+        repeat ($urandom_range(1, 2500)) @(negedge clk);
+        rst_n = 1'b0;
+        repeat ($urandom_range(1, 3)) @(negedge clk);
+        rst_n = 1'b1;
+        repeat ($urandom_range(0, 3)) @(negedge clk);
+        resets++;
+        clear_counts();
+        start_cycle = cycle;
+        pulse_start();
+      end
+
+      while (done !== 1'b1 && cycle - start_cycle < WATCHDOG_CYCLES) begin
         @(negedge clk);
       end
-      repeat (20) @(negedge clk);
+      gap = $urandom_range(0, 5);
+      if (gap == 0 && set + 1 < int'(set_count[0])) begin
+        next_start_cycle = cycle;
+        pulse_start();
+        started = 1'b1;
+        overlaps++;
+      end else begin
+        @(negedge clk);
+        repeat ((gap <= 2) ? gap - 1 : $urandom_range(3, 100)) @(negedge clk);
+      end
 
       if (dones != 1) begin
         errors++;
@@ -164,12 +244,16 @@ module fit_tb;
       end
       $display("set %0d: %0d cycles from start to done, %0d errors", set, done_cycle - start_cycle,
                errors - set_errors);
+      start_cycle = next_start_cycle;
+      set_index = set + 1;
     end
 
     if (errors != 0) begin
       $fatal(1, "fit_tb: FAIL, %0d errors", errors);
     end
-    $display("fit_tb: PASS, %0d sets", set_count[0]);
+    $display("fit_tb: PASS, %0d sets, %0d resets in a run, %0d starts with done high",
+             set_count[0], resets, overlaps);
+    $display("fit_tb: unit gate closed in %0d of %0d cycles", closed_cycles, cycle);
     $finish;
   end
 

@@ -28,6 +28,7 @@ module solver_tb;
   ske_solver u_solver (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .start      (start),
     .done       (done),
     .run_exp_tt (run_exp_tt),
@@ -112,6 +113,39 @@ module solver_tb;
     end
   end
 
+  // Gate transparency: +open_gate holds the unit gate open and +trace=FILE writes the ports in
+  // every cycle. The read pair, write pair and phase word are written under their valid only,
+  // because the accumulator takes them in no other cycle; +trace_raw writes them always.
+  int trace_file = 0;
+  bit trace_raw = 1'b0;
+
+  initial begin
+    string trace_name;
+    if ($test$plusargs("open_gate")) begin
+      force u_solver.u_clock_gate.enable = 1'b1;
+    end
+    trace_raw = $test$plusargs("trace_raw");
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0) begin
+        $fatal(1, "solver_tb: FAIL, cannot write %s", trace_name);
+      end
+    end
+  end
+
+  int closed_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!u_solver.u_clock_gate.enable) begin
+      closed_cycles++;
+    end
+    if (trace_file != 0) begin
+      $fwrite(trace_file, "%0d %b %b %b %s %b %s\n", cycle, rst_n, done, rd_valid,
+              (rd_valid || trace_raw) ? $sformatf("%h", rd_pair) : "--", wr_valid,
+              (wr_valid || trace_raw) ? $sformatf("%h %h", wr_pair, wr_data) : "-");
+    end
+  end
+
   task automatic load(input string path, output logic ok);
     int handle;
     handle = $fopen(path, "r");
@@ -123,11 +157,41 @@ module solver_tb;
 
   string files [4] = '{"sets.hex", "sums.hex", "run_exp.hex", "expected.hex"};
 
+  int start_cycle;
+  int next_start_cycle;
+  int set_errors;
+
+  task automatic select_set(input int set);
+    set_index = set;
+    run_exp_tt = run_exp[3 * set][5:0];
+    run_exp_rt = run_exp[3 * set + 1][5:0];
+    run_exp_rr = run_exp[3 * set + 2][5:0];
+  endtask
+
+  task automatic pulse_start();
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+  endtask
+
+  task automatic clear_counts();
+    for (int p = 0; p < 256; p++) begin
+      seen[p] = 1'b0;
+    end
+    writes = 0;
+    reads = 0;
+    dones = 0;
+    set_errors = errors;
+  endtask
+
   initial begin
     string folder;
     logic  ok;
-    int    start_cycle;
-    int    set_errors;
+    int    seed;
+    int    gap;
+    bit    started;
+    int    resets;
+    int    overlaps;
 
     if (!$value$plusargs("dir=%s", folder)) begin
       folder = "build/unit_solver/vectors";
@@ -149,31 +213,56 @@ module solver_tb;
       $fatal(1, "solver_tb: FAIL, %0d vector sets", set_count[0]);
     end
 
+    resets = 0;
+    overlaps = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);
 
+    // Each set runs once to done. Every third set is first cut off by a reset of 1 to 3 cycles
+    // at a random point and then run again. The next start follows done after a random gap,
+    // which is 0 (start while done is high), 1, 2 or up to 100 cycles.
+    started = 1'b0;
     for (int set = 0; set < int'(set_count[0]); set++) begin
-      set_index = set;
-      run_exp_tt = run_exp[3 * set][5:0];
-      run_exp_rt = run_exp[3 * set + 1][5:0];
-      run_exp_rr = run_exp[3 * set + 2][5:0];
-      for (int p = 0; p < 256; p++) begin
-        seen[p] = 1'b0;
+      if (!started) begin
+        select_set(set);
+        start_cycle = cycle;
+        pulse_start();
       end
-      writes = 0;
-      reads = 0;
-      dones = 0;
-      set_errors = errors;
+      started = 1'b0;
+      clear_counts();
 
-      start = 1'b1;
-      start_cycle = cycle;
-      @(negedge clk);
-      start = 1'b0;
-      while (dones == 0 && cycle - start_cycle < WATCHDOG_CYCLES) begin
+      if (set % 3 == 1) begin
+        repeat ($urandom_range(1, 16000)) @(negedge clk);
+        rst_n = 1'b0;
+        repeat ($urandom_range(1, 3)) @(negedge clk);
+        rst_n = 1'b1;
+        repeat ($urandom_range(0, 3)) @(negedge clk);
+        resets++;
+        clear_counts();
+        start_cycle = cycle;
+        pulse_start();
+      end
+
+      while (done !== 1'b1 && cycle - start_cycle < WATCHDOG_CYCLES) begin
         @(negedge clk);
       end
-      repeat (40) @(negedge clk);
+      gap = $urandom_range(0, 5);
+      if (gap == 0 && set + 1 < int'(set_count[0])) begin
+        select_set(set + 1);
+        next_start_cycle = cycle;
+        pulse_start();
+        started = 1'b1;
+        overlaps++;
+      end else begin
+        @(negedge clk);
+        repeat ((gap <= 2) ? gap - 1 : $urandom_range(3, 100)) @(negedge clk);
+      end
 
       if (dones != 1) begin
         errors++;
@@ -193,12 +282,15 @@ module solver_tb;
       end
       $display("set %0d: %0d cycles from start to done, %0d errors", set, done_cycle - start_cycle,
                errors - set_errors);
+      start_cycle = next_start_cycle;
     end
 
     if (errors != 0) begin
       $fatal(1, "solver_tb: FAIL, %0d errors", errors);
     end
-    $display("solver_tb: PASS, %0d sets of 256 pairs", set_count[0]);
+    $display("solver_tb: PASS, %0d sets of 256 pairs, %0d resets in a run, %0d starts with done high",
+             set_count[0], resets, overlaps);
+    $display("solver_tb: unit gate closed in %0d of %0d cycles", closed_cycles, cycle);
     $finish;
   end
 
