@@ -35,8 +35,8 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci synth place check_floorplan \
-	  check_floorplan_fails equiv-placed early
+	scripts/run_steps.sh test-model cases-check signoff-ci synth place clock_gating_placed \
+	  clock_gating_fails check_floorplan check_floorplan_fails equiv-placed early
 
 # Everything from the sources to GDS, the whole sign-off run and the project's
 # own checks; every failure is reported, and the run fails if any did

@@ -88,6 +88,25 @@ Until the routed netlist and layout exist (``build/flow/final.v`` and
        limit the check says so and passes, because there is no target.
      - a copy of the constraints with a 60 ps limit, timed on the placed
        design, whose clocks have no tree yet
+   * - ``clock_gating``
+     - netlist, and in CI the placed netlist (``clock_gating_placed``)
+     - The clock pin of every register, clock gate and macro is traced back
+       through buffers, inverters and clock gates to ``clk`` or ``hclk``. A
+       register behind no gate must be named in the table of ungated
+       registers in the specification (Clocks, resets and modes). A clock
+       pin that reaches a constant, an undriven net, another kind of cell or
+       another port fails, as does an odd number of inverters.
+     - every clock gate replaced by a buffer, and one register's clock pin
+       tied low
+
+The clock-gating report (``build/checks/clock_gating/report.txt``) gives for
+each clock the registers, how many sit behind at least one gate, the ungated
+ones that the table names and those it does not, and the gates at each nesting
+level. ``ungated.txt`` beside it lists every ungated register with the pattern
+that names it, which is the starting point when a new netlist needs the table
+edited. A pattern that names no ungated register only gives a warning, because
+it lets nothing through, and so does a macro clock pin behind no gate, because
+the clock tree stage already stops on one.
 
 ``make checks`` runs the checks and ``make checks_fails`` their failing
 runs. The hand-off views have checks of their own in ``make views`` and

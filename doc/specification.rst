@@ -81,6 +81,55 @@ synchronizer and a select input held off by ``test_mode``, and the
 synchronized reset fans out from that one cell through a buffered tree. Chains 0 to 6 hold the ``clk``
 registers and chain 7 the ``hclk`` registers, so no chain crosses a domain.
 
+Ungated registers
+-----------------
+
+Every register sits behind at least one integrated clock gate, either the
+gate of its unit or a gate that synthesis infers from the register's enable.
+The registers in the table below are the exceptions, each with its reason.
+
+The clock-gating check of the project checks reads this table and fails on any
+ungated register that it does not name. Each literal in the first column is a
+pattern for instance names of the netlist, in which ``*`` stands for any run
+of characters and ``?`` for one character. Brackets are literal, because they
+hold bit indices. A pattern that ends in ``*`` also covers the bit index and
+the suffix that synthesis appends to a register's name, so
+``u_sequencer.state*`` names every bit of ``state``. Registers that synthesis
+leaves without a gate, such as an enable shared by too few bits or one that
+arrives too late, are added here by name with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 44
+
+   * - instances
+     - clock
+     - reason
+   * - ``u_reset_sync.*``, ``u_hreset_sync.*``, ``u_start_req_sync.*``,
+       ``u_result_ack_sync.*``
+     - ``clk``
+     - A synchronizer samples an asynchronous input at every edge. The reset
+       synchronizer must also run while the gates' own enables are held in
+       reset.
+   * - ``u_regs.u_clk_reset_sync.*``, ``u_regs.u_start_ack_sync.*``,
+       ``u_regs.u_result_req_sync.*``
+     - ``hclk``
+     - A synchronizer samples an asynchronous input at every edge.
+   * - ``u_passthrough.*``
+     - ``clk``
+     - The tap streams reach the monitor in every cycle, in every state and
+       in reset, so a gate would never close.
+   * - ``u_sequencer.state*``, ``u_sequencer.start_ack*``,
+       ``u_sequencer.request_seen_low*``
+     - ``clk``
+     - The run state, the start acknowledge and the request-seen flag watch
+       the start request and the abort in every cycle.
+   * - ``u_regs.data_phase*``, ``u_regs.config_end*``,
+       ``u_regs.error_second*``
+     - ``hclk``
+     - The data-phase flag, the end of the wait state and the second cycle of
+       the error response follow every AHB-Lite transfer.
+
 Data flow and schedule
 ======================
 

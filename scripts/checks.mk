@@ -11,17 +11,19 @@ CHECK_TIMEOUT ?= 1800
 CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/placed.v)
 CHECK_PLACED_DEF ?= build/flow/placed.def
 CHECK_FINAL_DEF ?= build/flow/final.def
+CHECK_PLACED_NETLIST ?= build/flow/placed.v
 
 # ASAP7 has one set of RC rules, so the flow's own extraction serves all three corners
 CHECK_SPEF ?= build/flow/final.spef
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
   cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
-  clock_slew clock_slew_fails lanes_guard_fails paths_record paths_record_fails
+  clock_slew clock_slew_fails lanes_guard_fails paths_record paths_record_fails \
+  clock_gating clock_gating_placed clock_gating_fails
 
-checks: scan_shift four_state cell_share latency bench_lanes1 clock_slew paths_record
+checks: scan_shift four_state cell_share latency bench_lanes1 clock_slew paths_record gate_trace clock_gating
 checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails bench_lanes1_fails clock_slew_fails \
-  lanes_guard_fails paths_record_fails
+  lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails
 
 # $(1) check, $(2) log, $(3) command, $(4) extended regular expression that the log must hold
 define expect_failure
@@ -184,3 +186,56 @@ paths_record_fails:
 	@cp -rs $(abspath $(PATHS_RUN))/timing $(abspath $(PATHS_RUN))/layout $(abspath $(PATHS_RUN))/parasitics $(PATHS_BAD)/run/
 	@rm $(PATHS_BAD)/run/timing/func/SS/setup.rpt
 	$(call expect_failure,paths_record,$(PATHS_BAD)/check.log,$(paths_record_bad),^FAIL paths_record: missing .*timing/func/SS/setup.rpt)
+
+# Unit gate transparency: every unit bench with its gate as built and forced open
+.PHONY: gate_trace gate_trace_fails
+
+GATE_TRACE_BAD := $(CHECK_DIR)/gate_trace_bad
+
+gate_trace:
+	@timeout $(CHECK_TIMEOUT) scripts/gate_trace.sh rtl $(CHECK_DIR)/gate_trace
+	@timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -f tests/unit/gate_trace.mk gate_trace \
+	  GATE_TRACE_DIR=$(CHECK_DIR)/gate_trace THREADS=$(CHECK_THREADS)
+	@TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace.sh --out $(CHECK_DIR)/gate_trace/lanes
+
+# Pulse terms taken out of the FFT enable, the pair state out of the capture enable,
+# and capture write data loaded in every open cycle, which only the trace comparison sees
+gate_trace_fails:
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/fft/step ske_fft.sv \
+	  "stage1_done \| mirror_go$$" "stage1_done"
+	@$(PYTHON) tests/checks/make_bad.py line $(GATE_TRACE_BAD)/fft/step $(GATE_TRACE_BAD)/fft/rtl ske_fft.sv \
+	  "\| scale_valid \| final_valid$$" ""
+	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/fft.log,scripts/gate_trace.sh $(GATE_TRACE_BAD)/fft/rtl $(GATE_TRACE_BAD)/fft/out,FAIL fft_workload)
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/capture/rtl ske_capture.sv \
+	  "filling \| pair_ready \| have_previous \|" "filling |"
+	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/capture.log,scripts/gate_trace.sh $(GATE_TRACE_BAD)/capture/rtl $(GATE_TRACE_BAD)/capture/out,FAIL capture_seed1)
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/data/rtl ske_capture.sv \
+	  "if \(tx_write\) begin" "if (1) begin"
+	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/data.log,scripts/gate_trace.sh $(GATE_TRACE_BAD)/data/rtl $(GATE_TRACE_BAD)/data/out,FAIL capture_seed1: outputs differ)
+	@timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -f tests/unit/gate_trace.mk gate_trace_fails \
+	  GATE_TRACE_DIR=$(GATE_TRACE_BAD) THREADS=$(CHECK_THREADS)
+	@TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace.sh --fails --out $(GATE_TRACE_BAD)/lanes
+
+# Clock gating of every register, and in CI on the placed netlist alone
+
+clock_gating:
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_gating.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)/clock_gating
+
+clock_gating_placed:
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_gating.py --netlist $(CHECK_PLACED_NETLIST) \
+	  --out $(CHECK_DIR)/clock_gating_placed
+
+# Every clock gate replaced by a buffer, one register's clock pin tied low, and
+# one gate's test enable tied low
+GATING_BAD := $(CHECK_DIR)/clock_gating_bad
+clock_gating_ungated = $(PYTHON) scripts/clock_gating.py --netlist $(GATING_BAD)/ungated.v --out $(GATING_BAD)/ungated
+clock_gating_tied = $(PYTHON) scripts/clock_gating.py --netlist $(GATING_BAD)/tied.v --out $(GATING_BAD)/tied
+clock_gating_test_enable = $(PYTHON) scripts/clock_gating.py --netlist $(GATING_BAD)/test_enable.v --out $(GATING_BAD)/test_enable
+
+clock_gating_fails:
+	@$(PYTHON) tests/checks/make_bad.py ungate $(CHECK_NETLIST) $(GATING_BAD)/ungated.v
+	@$(PYTHON) tests/checks/make_bad.py clock_tie $(CHECK_NETLIST) $(GATING_BAD)/tied.v
+	$(call expect_failure,clock_gating,$(GATING_BAD)/ungated.log,$(clock_gating_ungated),^FAIL clk: [0-9]+ ungated registers? not in the list)
+	$(call expect_failure,clock_gating,$(GATING_BAD)/tied.log,$(clock_gating_tied),^FAIL trace: .*/CLK reaches the constant 1.b0)
+	@$(PYTHON) tests/checks/make_bad.py test_enable_tie $(CHECK_NETLIST) $(GATING_BAD)/test_enable.v
+	$(call expect_failure,clock_gating,$(GATING_BAD)/test_enable.log,$(clock_gating_test_enable),^FAIL trace: .*/SE is .1.b0., not scan_en)

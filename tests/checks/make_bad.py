@@ -70,6 +70,57 @@ def without_macros(definition, copy):
     print(f"make_bad: {removed} macros taken out of {copy}")
 
 
+# Every clock gate becomes a buffer from its clock input to its output
+def without_gates(netlist, copy):
+    text = read(netlist)
+
+    def bypass(match):
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(3)))
+        if "CLK" not in pins or "GCLK" not in pins:
+            stop(f"clock gate {match.group(2).strip()} has no CLK or GCLK connection")
+        return f"{match.group(1)}BUFx2_ASAP7_75t_R {match.group(2)}(.A({pins['CLK']}), .Y({pins['GCLK']}));"
+
+    text, count = re.subn(r"^(\s*)ICG\w+\s+(\\\S+\s+|[A-Za-z_][\w$]*\s*)\(([^;]*)\)\s*;", bypass, text, flags=re.M)
+    if count == 0:
+        stop(f"no clock gate in {netlist}")
+    write(copy, text)
+    print(f"make_bad: {count} clock gates replaced by buffers in {copy}")
+
+
+# The register in the middle of the netlist gets its clock pin tied low
+def tied_clock(netlist, copy):
+    text = read(netlist)
+    registers = list(re.finditer(r"^\s*(?:DFF|SDF)\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M))
+    if not registers:
+        stop(f"no register in {netlist}")
+    register = registers[len(registers) // 2]
+    end = text.index(";", register.end())
+    statement = text[register.end():end]
+    pin = re.search(r"\.CLK\((\\\S+\s|[^()\s]+)\s*\)", statement)
+    if not pin:
+        stop(f"{register.group(1)} has no CLK connection")
+    statement = statement[:pin.start()] + ".CLK(1'b0)" + statement[pin.end():]
+    write(copy, text[:register.end()] + statement + text[end:])
+    print(f"make_bad: CLK of {register.group(1).strip()} tied low (was {pin.group(1).strip()}) in {copy}")
+
+
+# The clock gate in the middle of the netlist gets its test enable tied low
+def tied_test_enable(netlist, copy):
+    text = read(netlist)
+    gates = list(re.finditer(r"^\s*ICG\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M))
+    if not gates:
+        stop(f"no clock gate in {netlist}")
+    gate = gates[len(gates) // 2]
+    end = text.index(";", gate.end())
+    statement = text[gate.end():end]
+    pin = re.search(r"\.SE\((\\\S+\s|[^()\s]+)\s*\)", statement)
+    if not pin:
+        stop(f"{gate.group(1)} has no SE connection")
+    statement = statement[:pin.start()] + ".SE(1'b0)" + statement[pin.end():]
+    write(copy, text[:gate.end()] + statement + text[end:])
+    print(f"make_bad: SE of {gate.group(1).strip()} tied low (was {pin.group(1).strip()}) in {copy}")
+
+
 # A copy of a source folder with exactly one line changed
 def changed_line(folder, copy, file_name, pattern, replacement):
     folder, copy = Path(folder), Path(copy)
@@ -101,9 +152,9 @@ def added_text(folder, copy, file_name, text):
     print(f"make_bad: '{text}' added to {file_name} in {copy}")
 
 
-commands = {"chain": (broken_chain, 2), "slvt": (all_slvt, 2), "macros": (without_macros, 2), "line": (changed_line, 5),
-            "append": (added_text, 4)}
+commands = {"chain": (broken_chain, 2), "slvt": (all_slvt, 2), "macros": (without_macros, 2), "ungate": (without_gates, 2),
+            "clock_tie": (tied_clock, 2), "test_enable_tie": (tied_test_enable, 2), "line": (changed_line, 5), "append": (added_text, 4)}
 if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) - 2 != commands[sys.argv[1]][1]:
-    stop("usage: make_bad.py chain|slvt NETLIST COPY, macros DEF COPY, "
+    stop("usage: make_bad.py chain|slvt|ungate|clock_tie|test_enable_tie NETLIST COPY, macros DEF COPY, "
          "line FOLDER COPY FILE PATTERN REPLACEMENT, append FOLDER COPY FILE TEXT")
 commands[sys.argv[1]][0](*sys.argv[2:])

@@ -113,8 +113,10 @@ make ci
 It runs the model tests, regenerates the cases and compares them, runs
 `signoff run signoff/gibbon_ske.toml --only lock,design,bench,coverage,mutants`,
 synthesizes, places (stopping on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), checks the
-floorplan and scan settings, proves the placed netlist equal to the RTL and
+that matches nothing, an illegal macro or an unconnected supply), checks that
+every register of the placed netlist is behind a clock gate or on the
+specification's list of ungated registers, checks the floorplan and scan
+settings, proves the placed netlist equal to the RTL and
 runs `signoff run --early` on the placed DEF. It ends with a line
 `N passed, M failed`. A clean clone takes about 10 minutes.
 
