@@ -58,6 +58,66 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins behind clock gates: $gated_macros"
 
+# Clock gates beside their registers
+# The placer leaves out nets of high fanout, so a unit gate with a thousand
+# registers lands wherever its enable pulls it. Each gate with more than one
+# load is moved to the centroid of its loads and legalized from there, so
+# that its branch of the tree starts where its registers are.
+proc gate_loads_centroid {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    fail "clock gate [$inst getName] drives nothing"
+  }
+  set loads 0
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr loads
+  }
+  return [list $loads [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]]
+}
+
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+set moved_gates 0
+foreach inst $clock_gates {
+  lassign [gate_loads_centroid $inst] loads x y
+  if {$loads > 1} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    incr moved_gates
+  }
+}
+detailed_placement
+puts "clock gates moved to the centroid of their loads: $moved_gates"
+
+set units [$block getDbUnitsPerMicron]
+set gate_report [open $reports/9_clock_gates.txt w]
+puts $gate_report [format "%-60s %6s %9s" gate loads "distance_um"]
+set distance_sum 0.0
+set distance_worst 0.0
+foreach inst $clock_gates {
+  lassign [gate_loads_centroid $inst] loads x y
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr {(abs($gate_x - $x) + abs($gate_y - $y)) / $units}]
+  puts $gate_report [format "%-60s %6d %9.1f" [$inst getName] $loads $distance]
+  set distance_sum [expr {$distance_sum + $distance}]
+  set distance_worst [expr {max($distance_worst, $distance)}]
+}
+puts $gate_report [format "gates %d, mean distance from the loads' centroid %.1f um, largest %.1f um" \
+  [llength $clock_gates] [expr {[llength $clock_gates] ? $distance_sum / [llength $clock_gates] : 0}] $distance_worst]
+close $gate_report
+puts [exec tail -1 $reports/9_clock_gates.txt]
+
 # Tree
 # LVT buffers from x4 to x16 only. The skew bound keeps the builder from
 # spending skew on data paths, which would move the port registers away from

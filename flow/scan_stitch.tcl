@@ -203,11 +203,11 @@ proc collect_loads {net inverted} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       lappend ::scan_en_buffers $inst
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL"} {
-        collect_loads $next [expr {$inverted ^ [string match INV* $master]}]
+        collect_loads $next [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
       }
     } elseif {$inverted} {
       fail "scan_en reaches [$inst getName] inverted"
