@@ -81,22 +81,136 @@ synchronizer and a select input held off by ``test_mode``, and the
 synchronized reset fans out from that one cell through a buffered tree. Chains 0 to 6 hold the ``clk``
 registers and chain 7 the ``hclk`` registers, so no chain crosses a domain.
 
+Clock gating
+============
+
+Every register is clocked through at least one integrated clock gate
+(``ICGx1_ASAP7_75t_R``), with the exceptions listed at the end of this section.
+A gate's test enable is ``scan_en``, so in ``shift`` every gate is open and the
+chains shift at every edge, and in ``func`` only the functional enable opens it.
+The gate latches its enable while the clock is low, so it passes only whole
+pulses. There are four kinds of gate.
+
+Unit gates. A unit that works only in its phase of the frame pair has one gate,
+``u_clock_gate``, in front of all its registers. Its enable holds the gate open
+in the cycle that any trigger of the unit arrives, while the unit is busy, while
+any pulse, valid or request register of the unit is away from its rest value,
+and while the synchronous reset is asserted. So a gate closes only in a cycle in
+which no register behind it would change, or in which the only registers that
+would change are data registers that are read under a valid that stays 0 until
+they are loaded again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - gate
+     - registers behind it
+     - enable
+   * - ``u_capture.u_clock_gate``
+     - all of ``u_capture``
+     - ``arm | filling | pair_ready | have_previous | contiguity_lost |
+       reading | stage1_start | stage1_done | drop | (|wr_valid) | ~rst_n``
+   * - ``u_fft.u_clock_gate``
+     - all of ``u_fft``
+     - ``start | busy | reading | stage1_start | stage1_done | mirror_go |
+       (|rd_valid) | (|slot_valid) | (|wr_valid) | scale_valid |
+       final_valid | ~rst_n``
+   * - ``g_lane[j].u_lane.u_clock_gate``
+     - all of the lane
+     - ``start | reading | rd_valid | (|near_arrival) | (|mirror_arrival) |
+       op_valid | operand_valid | partial_valid | product_valid |
+       result_valid | ~rst_n``
+   * - ``u_accumulate.u_clock_gate``
+     - all of ``u_accumulate`` (its 13 macro clock gates stay on ``clk``)
+     - ``start | exponent_update | running | request_valid | access_valid |
+       fetch_valid | align_valid | add_valid | finish_valid | (|acc_read) |
+       (|acc_write) | phase_enable | acc_fetch | phase_fetch |
+       solver_active | fit_active | ~rst_n``
+   * - ``u_solver.u_clock_gate``
+     - all of ``u_solver``
+     - ``start | running | done | rd_valid | wr_valid | ~rst_n``
+   * - ``u_fit.u_clock_gate``
+     - all of ``u_fit``
+     - ``start | (state != IDLE) | done | rd_valid | (|read_pipe) |
+       field_valid | ~rst_n``
+
+``start`` and ``arm`` are the sequencer's ``fft_start``, ``mirror_start``,
+``solver_start``, ``fit_start`` and ``capture_arm``. Every term is a register
+output except ``mirror_start`` (the AND of the FFT's ``mirror_go`` and the
+sequencer's ``fft_stale``) and the synchronized reset, which reaches the enables
+through the reset bypass. The capture needs the FFT's stage-1 pulses in its
+enable, because the sequencer drops ``arm`` at the last launch of a run, before
+that frame pair's stage 1 has read the raw slots. The lane's read point resets
+to the bit-reversed lane index, the value it settles on between mirror phases,
+so the gate can close right after reset. The solver's divider never settles
+between runs, and it simply stops while the gate is closed: a run reloads every
+register that a pair reads before the pair's first phase word write, and the
+accumulator takes the solver's write data only under ``wr_valid``.
+
+Register group gates. The sequencer and the AHB-Lite slave watch their inputs in
+every cycle, so they have no unit gate. Their registers with a synchronous
+reset and an enable are split into groups by load condition, each behind a gate
+of its own, and they keep their own enables behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - gate
+     - registers behind it
+     - enable
+   * - ``u_regs.u_config_gate``
+     - ``irq_enable``, ``frames``, ``run_tag``
+     - ``config_end | ~hresetn``
+   * - ``u_regs.u_status_gate``
+     - ``done``, ``no_fit``, ``no_sep``, ``irq_pending``
+     - ``config_end | result_check | (data_phase & data_write & data_irq) |
+       ~hresetn``
+   * - ``u_regs.u_result_gate``
+     - the result registers
+     - ``result_check | ~hresetn``
+   * - ``u_sequencer.u_run_gate``
+     - ``state``, ``capture_arm``, the solver and fit flags, ``result_req``
+     - ``start_req | (state != IDLE) | solver_active | fit_active | ~rst_n``
+   * - ``u_sequencer.u_launch_gate``
+     - ``result_tag``, ``frames_left``, ``first_launch``, the FFT start
+       flags, ``interval``, ``mirror_first``, ``elapsed``
+     - ``start_req | (state == CAPTURE) | fft_pending | fft_mirror_go |
+       (interval != 0) | elapsed_carry | ~rst_n``
+   * - ``u_sequencer.u_dropped_gate``
+     - ``dropped``, ``dropped_full``
+     - ``start_req | drop | ~rst_n``
+
+A run is accepted in the cycle in which the synchronized start request
+arrives, so ``start_req`` opens the sequencer's gates directly. The interval
+counter keeps counting after the last launch and across an abort, which its own
+term allows.
+
+Register enable gates. Synthesis turns every other register enable of the RTL
+that has no synchronous reset into a gate of its own, nested behind the unit
+gate where there is one, and removes the register's hold multiplexer. The FFT,
+the capture, the lanes and the accumulator write their pipeline stages with the
+stage valid as enable for this reason, and the bank array's read pipeline loads
+its second select stage and operand registers under the registered valid of the
+stage before. An enable that lies on a path with a timing exception (the
+crossings from ``hclk``) keeps its multiplexer. Synthesis ties the test enable
+of the gates that it infers low, and the scan stage of the layout connects each
+of them to ``scan_en``.
+
+Macro clock gates. Each macro clock pin has its own gate, as described under
+Memories, driven from ``clk`` itself.
+
 Ungated registers
 -----------------
 
-Every register sits behind at least one integrated clock gate, either the
-gate of its unit or a gate that synthesis infers from the register's enable.
-The registers in the table below are the exceptions, each with its reason.
-
-The clock-gating check of the project checks reads this table and fails on any
-ungated register that it does not name. Each literal in the first column is a
-pattern for instance names of the netlist, in which ``*`` stands for any run
-of characters and ``?`` for one character. Brackets are literal, because they
-hold bit indices. A pattern that ends in ``*`` also covers the bit index and
-the suffix that synthesis appends to a register's name, so
-``u_sequencer.state*`` names every bit of ``state``. Registers that synthesis
-leaves without a gate, such as an enable shared by too few bits or one that
-arrives too late, are added here by name with that reason.
+The registers in the table below stay on a free branch of their clock. The
+clock-gating check of the project reads this table and fails on any ungated
+register of the final netlist that it does not name. Each literal in the first
+column is a pattern for instance names, in which ``*`` stands for any run of
+characters and ``?`` for one character. Brackets are literal, because they hold
+bit indices, and a pattern that ends in ``*`` also covers the suffix that
+synthesis appends to a register's name.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +225,42 @@ arrives too late, are added here by name with that reason.
      - A synchronizer samples an asynchronous input at every edge. The reset
        synchronizer must also run while the gates' own enables are held in
        reset.
-   * - ``u_regs.u_clk_reset_sync.*``, ``u_regs.u_start_ack_sync.*``,
-       ``u_regs.u_result_req_sync.*``
-     - ``hclk``
-     - A synchronizer samples an asynchronous input at every edge.
    * - ``u_passthrough.*``
      - ``clk``
      - The tap streams reach the monitor in every cycle, in every state and
        in reset, so a gate would never close.
-   * - ``u_sequencer.state*``, ``u_sequencer.start_ack*``,
-       ``u_sequencer.request_seen_low*``
+   * - ``u_bank_array.bank_enable*``, ``u_bank_array.bank_write*``,
+       ``u_bank_array.bank_addr*``, ``u_bank_array.bank_data*``
      - ``clk``
-     - The run state, the start acknowledge and the request-seen flag watch
-       the start request and the abort in every cycle.
-   * - ``u_regs.data_phase*``, ``u_regs.config_end*``,
-       ``u_regs.error_second*``
+     - The bank-side request registers take a request from the capture, the
+       FFT or a lane in any cycle, and their enable would be that request,
+       which arrives late from across the macro field.
+   * - ``u_bank_array.fft_valid_*``, ``u_bank_array.lane_valid_*``,
+       ``u_bank_array.fft_select_1*``, ``u_bank_array.lane_select_1*``,
+       ``u_bank_array.lane_select_2*``
+     - ``clk``
+     - The valid pipeline and the first select stage of the read data follow
+       every request. The second lane select stage keeps its multiplexer,
+       since one bit per lane is too small a set for a gate.
+   * - ``u_sequencer.start_ack*``, ``u_sequencer.request_seen_low*``
+     - ``clk``
+     - Start acceptance watches the synchronized start request in every
+       cycle.
+   * - ``u_regs.u_clk_reset_sync.*``, ``u_regs.u_start_ack_sync.*``,
+       ``u_regs.u_result_req_sync.*``
      - ``hclk``
-     - The data-phase flag, the end of the wait state and the second cycle of
-       the error response follow every AHB-Lite transfer.
+     - A synchronizer samples an asynchronous input at every edge.
+   * - ``u_regs.data_*``, ``u_regs.config_end*``, ``u_regs.error_second*``
+     - ``hclk``
+     - The data-phase registers sample every address phase, and the end of
+       the wait state and the second cycle of the ERROR response follow every
+       CONTROL or FRAMES write.
+   * - ``u_regs.start_pending*``, ``u_regs.start_req*``,
+       ``u_regs.result_check*``, ``u_regs.result_ack*``, ``u_regs.busy*``
+     - ``hclk``
+     - The start and result handshakes watch their synchronized
+       acknowledge and request in every cycle, and ``busy`` falls with the
+       ``clk`` reset flag in any cycle.
 
 Data flow and schedule
 ======================

@@ -349,6 +349,7 @@ module gibbon_ske #(
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .hreset_n          (hreset_sync_n),
+    .scan_en           (scan_en),
     .start_req         (start_req_sync),
     .start_frames      (start_frames),
     .start_tag         (start_tag),
@@ -391,6 +392,7 @@ module gibbon_ske #(
   ske_regs #(.LANES(LANES)) u_regs (
     .hclk              (hclk),
     .hresetn           (hresetn),
+    .scan_en           (scan_en),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),

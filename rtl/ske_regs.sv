@@ -3,11 +3,13 @@
 // written data is checked, and then end with OKAY or ERROR. A start write sets busy and raises the
 // start request to clk once the synchronized acknowledge is low. Results come back through the
 // result handshake and are only taken when their tag matches the current run while busy is set.
+// The configuration, status and result registers sit behind clock gates that open for their loads.
 module ske_regs #(
   parameter int LANES = 2
 ) (
   input  logic              hclk,
   input  logic              hresetn,
+  input  logic              scan_en,
 
   // AHB-Lite slave
   input  logic              hsel,
@@ -176,14 +178,54 @@ module ske_regs #(
   assign hreadyout = ~(config_wait | error_first);
   assign hresp = error_first | error_second;
 
+  // Register clock gates
+  // Each gate is open in every cycle in which its group can load, and while hresetn is low. The
+  // enables come from the data-phase and handshake registers, never from hwdata or a synchronizer.
+  logic result_check;
+  logic irq_write;
+  logic config_enable;
+  logic status_enable;
+  logic result_enable;
+  logic config_clk;
+  logic status_clk;
+  logic result_clk;
+
+  assign irq_write = data_phase & data_write & data_irq;
+  assign config_enable = config_end | ~hresetn;
+  assign status_enable = config_end | result_check | irq_write | ~hresetn;
+  assign result_enable = result_check | ~hresetn;
+
+  ske_clock_gate u_config_gate (
+    .clk         (hclk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  ske_clock_gate u_status_gate (
+    .clk         (hclk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  ske_clock_gate u_result_gate (
+    .clk         (hclk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // Configuration
   logic       irq_enable;
   logic [8:0] frames;
+  logic [2:0] run_tag;
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge config_clk) begin
     if (!hresetn) begin
       irq_enable <= 1'b0;
       frames <= 9'd3;
+      run_tag <= '0;
     end else begin
       if (config_ok && config_control) begin
         irq_enable <= config_data[1];
@@ -191,23 +233,20 @@ module ske_regs #(
       if (config_ok && config_frames) begin
         frames <= config_data;
       end
+      if (start_write) begin
+        run_tag <= run_tag + 3'd1;
+      end
     end
   end
 
   // Start handshake
-  logic       start_pending;
-  logic [2:0] run_tag;
+  logic start_pending;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      run_tag <= '0;
       start_pending <= 1'b0;
       start_req <= 1'b0;
     end else begin
-      if (start_write) begin
-        run_tag <= run_tag + 3'd1;
-      end
-
       if (clk_in_reset) begin
         start_pending <= 1'b0;
         start_req <= 1'b0;
@@ -229,7 +268,6 @@ module ske_regs #(
   // The tag is compared a cycle after it is taken, so that no held bit reaches the enable
   // of the result registers in the cycle it is sampled.
   logic       result_arrived;
-  logic       result_check;
   logic [2:0] result_tag_held;
   logic       result_take;
 
@@ -269,37 +307,43 @@ module ske_regs #(
   logic [31:0]      residual;
   logic [31:0]      run_cycles;
 
+  // busy also follows the clk reset flag in every cycle, so it stays on hclk.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       busy <= 1'b0;
+    end else if (start_write) begin
+      busy <= 1'b1;
+    end else if (result_take || clk_in_reset) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge status_clk) begin
+    if (!hresetn) begin
       done <= 1'b0;
       no_fit <= 1'b0;
       no_sep <= 1'b0;
       irq_pending <= 1'b0;
     end else begin
       if (start_write) begin
-        busy <= 1'b1;
         done <= 1'b0;
         no_fit <= 1'b0;
         no_sep <= 1'b0;
       end else if (result_take) begin
-        busy <= 1'b0;
         done <= 1'b1;
         no_fit <= result_no_fit;
         no_sep <= result_no_sep;
-      end else if (clk_in_reset) begin
-        busy <= 1'b0;
       end
 
       if (result_take) begin
         irq_pending <= 1'b1;
-      end else if (data_phase && data_write && data_irq && hwdata[0]) begin
+      end else if (irq_write && hwdata[0]) begin
         irq_pending <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge hclk) begin
+  always_ff @(posedge result_clk) begin
     if (!hresetn) begin
       dropped <= '0;
       lane_delay <= '0;

@@ -2,7 +2,8 @@
 // and each frame pair's stage 1 starts once its block pair is ready and P cycles after the
 // previous one. After the last frame pair the solver and the fit run, and the results go back
 // to hclk with the run's tag. A low hreset_n aborts the run at once, and the next run keeps clear
-// of any frame pair, solve or fit that is still under way.
+// of any frame pair, solve or fit that is still under way. Between runs only the start
+// acceptance is clocked, and the other registers sit behind clock gates.
 module ske_sequencer
   import ske_pkg::*;
 #(
@@ -11,6 +12,7 @@ module ske_sequencer
   input  logic              clk,
   input  logic              rst_n,         // synchronized clk reset
   input  logic              hreset_n,      // hresetn synchronized into clk, active low
+  input  logic              scan_en,
 
   // start handshake from hclk
   input  logic              start_req,     // synchronized
@@ -81,7 +83,44 @@ module ske_sequencer
   logic [8:0]  frames_left;
   logic [31:0] elapsed;
   logic        first_launch;
+  logic        elapsed_carry;
   logic [15:0] dropped;
+
+  // Register clock gates
+  // The run state and the launch, run-cycle and dropped counters are idle between runs. The
+  // start request opens every gate directly, because a run is accepted in the cycle it arrives.
+  logic run_enable;
+  logic launch_enable;
+  logic dropped_enable;
+  logic run_clk;
+  logic launch_clk;
+  logic dropped_clk;
+
+  assign run_enable = start_req | (state != IDLE) | solver_active | fit_active | ~rst_n;
+  assign launch_enable = start_req | (state == CAPTURE) | fft_pending | fft_mirror_go
+                       | (interval != 13'd0) | elapsed_carry | ~rst_n;
+  assign dropped_enable = start_req | drop | ~rst_n;
+
+  ske_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_enable),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  ske_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  ske_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (dropped_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
 
   // Start acceptance
   logic accept;
@@ -105,7 +144,7 @@ module ske_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge launch_clk) begin
     if (accept) begin
       result_tag <= start_tag;
     end
@@ -122,7 +161,7 @@ module ske_sequencer
                 & ~solver_active & ~fit_active;
   assign last_launch = launch & (frames_left == 9'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge launch_clk) begin
     if (!rst_n) begin
       fft_start <= 1'b0;
       fft_pending <= 1'b0;
@@ -152,7 +191,7 @@ module ske_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge launch_clk) begin
     if (accept) begin
       frames_left <= start_frames;
     end else if (launch) begin
@@ -164,9 +203,7 @@ module ske_sequencer
   // The count runs in CAPTURE only, so it stops at the last launch and is read with the results.
   // Its upper half takes the carry a cycle late, which keeps each adder at 16 bits and has
   // settled long before the read.
-  logic elapsed_carry;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge launch_clk) begin
     if (accept) begin
       first_launch <= 1'b1;
     end else if (launch) begin
@@ -190,7 +227,7 @@ module ske_sequencer
   // Mirror phase
   assign mirror_start = fft_mirror_go & ~fft_stale;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge launch_clk) begin
     if (!rst_n) begin
       mirror_first <= 1'b0;
     end else begin
@@ -206,7 +243,7 @@ module ske_sequencer
   // The full flag is set one count ahead, which keeps the compare out of the counter's path.
   logic dropped_full;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dropped_clk) begin
     if (accept) begin
       dropped <= '0;
       dropped_full <= 1'b0;
@@ -221,7 +258,7 @@ module ske_sequencer
 
   assign solve_go = (state == FINISH) & ~fft_pending & accumulate_idle;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       capture_arm <= 1'b0;

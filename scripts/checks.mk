@@ -197,6 +197,9 @@ gate_trace:
 	@timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -f tests/unit/gate_trace.mk gate_trace \
 	  GATE_TRACE_DIR=$(CHECK_DIR)/gate_trace THREADS=$(CHECK_THREADS)
 	@TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace.sh --out $(CHECK_DIR)/gate_trace/lanes
+	@for run in "control +seed=1" "control +seed=2" "top +case=frames_min" "top +case=workload"; do \
+	  TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace_control.sh $$run \
+	    --out $(CHECK_DIR)/gate_trace/$${run%% *} || exit 1; done
 
 # Pulse terms taken out of the FFT enable, the pair state out of the capture enable,
 # and capture write data loaded in every open cycle, which only the trace comparison sees
@@ -215,6 +218,10 @@ gate_trace_fails:
 	@timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -f tests/unit/gate_trace.mk gate_trace_fails \
 	  GATE_TRACE_DIR=$(GATE_TRACE_BAD) THREADS=$(CHECK_THREADS)
 	@TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace.sh --fails --out $(GATE_TRACE_BAD)/lanes
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/control/rtl ske_sequencer.sv \
+	  "\(interval != 13'd0\) \| " ""
+	@TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace_control.sh control \
+	  --rtl $(GATE_TRACE_BAD)/control/rtl --out $(GATE_TRACE_BAD)/control --must-differ +seed=1
 
 # Clock gating of every register, and in CI on the placed netlist alone
 

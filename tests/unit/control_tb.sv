@@ -123,6 +123,7 @@ module control_tb;
   ske_regs #(.LANES(LANES)) u_regs (
     .hclk              (hclk),
     .hresetn           (hresetn),
+    .scan_en           (1'b0),
     .hsel              (hsel),
     .haddr             (haddr),
     .htrans            (htrans),
@@ -159,6 +160,7 @@ module control_tb;
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .hreset_n          (hreset_sync_n),
+    .scan_en           (1'b0),
     .start_req         (start_req_sync),
     .start_frames      (start_frames),
     .start_tag         (start_tag),
@@ -210,6 +212,51 @@ module control_tb;
 
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  // Gate transparency
+  // With +open_gate every register clock gate of both units is held open, and with +trace=FILE
+  // the outputs of both units are written in every cycle of their clock. The two traces of a
+  // seed must be identical.
+  initial begin
+    if ($test$plusargs("open_gate")) begin
+      force u_regs.u_config_gate.enable = 1'b1;
+      force u_regs.u_status_gate.enable = 1'b1;
+      force u_regs.u_result_gate.enable = 1'b1;
+      force u_sequencer.u_run_gate.enable = 1'b1;
+      force u_sequencer.u_launch_gate.enable = 1'b1;
+      force u_sequencer.u_dropped_gate.enable = 1'b1;
+    end
+  end
+
+  int    trace_file = 0;
+  string trace_name;
+
+  initial begin
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0) begin
+        $display("FAIL control_tb: cannot write %s", trace_name);
+        $fatal(1);
+      end
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (trace_file != 0) begin
+      $fwrite(trace_file, "hclk %0d %h %b %b %b %b %h %h %b\n", hclk_cycle, hrdata, hreadyout,
+              hresp, irq, start_req, start_frames, start_tag, result_ack);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (trace_file != 0) begin
+      $fwrite(trace_file, "clk %0d %b %b %h %h %h %h %h %b %b %h %h %b %b %b %b %b %b %b %b\n",
+              clk_cycle, start_ack, result_req, result_tag, result_lane_delay, result_path_delay,
+              result_path_valid, result_residual, result_no_fit, result_no_sep, result_dropped,
+              result_run_cycles, capture_arm, fft_start, mirror_start, mirror_first,
+              solver_active, solver_start, fit_active, fit_start);
+    end
+  end
 
   // FFT stand-in: stage 1 in the cycle after start, busy until the last write request,
   // spectra complete D cycles after the last read
@@ -621,6 +668,7 @@ module control_tb;
     int seed;
     int previous_run;
     int armed_before;
+    int drops_before;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -872,6 +920,35 @@ module control_tb;
     end
     check_results(fit_runs, 3, 0, 1'b1, "run after hresetn during the solve");
 
+    // hresetn while the solver runs, and the next start only after the solver has finished
+    $display("case hresetn during the solve, next start after the solver's done");
+    solver_length = 3000;
+    start_run(3);
+    @(posedge solver_start);
+    repeat (100) @(posedge hclk);
+    fabric_reset();
+    repeat (2000) @(posedge hclk);
+    if (solver_active) begin
+      fail("solver still active long after its done");
+    end
+    solver_length = 100;
+    start_run(3);
+    wait_done(60000);
+    check_results(fit_runs, 3, 0, 1'b1, "run started after the aborted solve");
+
+    // The same with the fit
+    $display("case hresetn during the fit, next start after the fit's done");
+    start_run(3);
+    @(posedge fit_start);
+    fabric_reset();
+    repeat (200) @(posedge hclk);
+    if (fit_active) begin
+      fail("fit still active long after its done");
+    end
+    start_run(3);
+    wait_done(60000);
+    check_results(fit_runs, 3, 0, 1'b1, "run started after the aborted fit");
+
     // A start request waits until the acknowledge of the previous one has fallen
     $display("case start request behind a late acknowledge");
     force u_regs.u_start_ack_sync.d = 1'b1;
@@ -939,6 +1016,16 @@ module control_tb;
       end
     end
 
+    // A drop in every armed cycle, the last one in the cycle after the capture is disarmed
+    $display("case drops up to the end of the capture");
+    drops_before = drops_injected;
+    drops_to_inject = 1000000;
+    start_run(3);
+    @(negedge capture_arm);
+    drops_to_inject = 0;
+    wait_done(40000);
+    check_results(fit_runs, 3, drops_injected - drops_before, 1'b1, "drops up to the end");
+
     // Late frame pairs and a saturating dropped count
     $display("case late pairs and many drops");
     pair_gap = P + 37;
@@ -949,6 +1036,9 @@ module control_tb;
     check_results(fit_runs, 12, 65535, 1'b1, "late pairs");
     drops_to_inject = 0;
 
+    if (trace_file != 0) begin
+      $fclose(trace_file);
+    end
     if (errors == 0) begin
       $display("PASS control_tb");
     end else begin

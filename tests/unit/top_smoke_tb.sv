@@ -80,6 +80,63 @@ module top_smoke_tb;
     .scan_out     (scan_out)
   );
 
+  // Gate transparency
+  // With +open_gate the register clock gates of the sequencer and the AHB-Lite slave are held
+  // open, and with +trace=FILE the outputs of both units are written in every cycle of their
+  // clock. The two traces of a case must be identical.
+  initial begin
+    if ($test$plusargs("open_gate")) begin
+      force dut.u_regs.u_config_gate.enable = 1'b1;
+      force dut.u_regs.u_status_gate.enable = 1'b1;
+      force dut.u_regs.u_result_gate.enable = 1'b1;
+      force dut.u_sequencer.u_run_gate.enable = 1'b1;
+      force dut.u_sequencer.u_launch_gate.enable = 1'b1;
+      force dut.u_sequencer.u_dropped_gate.enable = 1'b1;
+    end
+  end
+
+  int     trace_file = 0;
+  string  trace_name;
+  longint clk_cycle = 0;
+  longint hclk_cycle = 0;
+
+  initial begin
+    if ($value$plusargs("trace=%s", trace_name)) begin
+      trace_file = $fopen(trace_name, "w");
+      if (trace_file == 0) begin
+        $display("FAIL top_smoke_tb: cannot write %s", trace_name);
+        $fatal(1);
+      end
+    end
+  end
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  always @(negedge hclk) begin
+    if (trace_file != 0) begin
+      $fwrite(trace_file, "hclk %0d %h %b %b %b %b %h %h %b\n", hclk_cycle, hrdata, hreadyout,
+              hresp, irq, dut.u_regs.start_req, dut.u_regs.start_frames, dut.u_regs.start_tag,
+              dut.u_regs.result_ack);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (trace_file != 0) begin
+      $fwrite(trace_file, "clk %0d %b %b %h %h %h %h %h %b %b %h %h %b %b %b %b %b %b %b %b\n",
+              clk_cycle, dut.u_sequencer.start_ack, dut.u_sequencer.result_req,
+              dut.u_sequencer.result_tag, dut.u_sequencer.result_lane_delay,
+              dut.u_sequencer.result_path_delay, dut.u_sequencer.result_path_valid,
+              dut.u_sequencer.result_residual, dut.u_sequencer.result_no_fit,
+              dut.u_sequencer.result_no_sep, dut.u_sequencer.result_dropped,
+              dut.u_sequencer.result_run_cycles, dut.u_sequencer.capture_arm,
+              dut.u_sequencer.fft_start, dut.u_sequencer.mirror_start,
+              dut.u_sequencer.mirror_first, dut.u_sequencer.solver_active,
+              dut.u_sequencer.solver_start, dut.u_sequencer.fit_active,
+              dut.u_sequencer.fit_start);
+    end
+  end
+
   int errors = 0;
 
   task automatic fail(input string message);
@@ -204,6 +261,9 @@ module top_smoke_tb;
       fail($sformatf("RUN_CYCLES %0d, expected %0d", data, (frames - 1) * P));
     end
 
+    if (trace_file != 0) begin
+      $fclose(trace_file);
+    end
     if (errors == 0) begin
       $display("PASS top_smoke_tb");
     end else begin
