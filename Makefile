@@ -41,7 +41,8 @@ ci:
 # Everything from the sources to GDS, the whole sign-off run and the project's
 # own checks; every failure is reported, and the run fails if any did
 signoff:
-	scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails pin-table-check
+	scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
+	  handoff-sdc-check_fails pin-table-check
 
 # The release bars on the same layout, where nothing may be open, in a folder
 # of their own

@@ -111,8 +111,27 @@ the clock tree stage already stops on one.
 ``make checks`` runs the checks and ``make checks_fails`` their failing
 runs. The hand-off views have checks of their own in ``make views`` and
 ``make views_fails``: the abstract's pins on their edges and layers, each
-timing model against the routed block's own timing, and the committed pin
-table against the release DEF.
+timing model against the routed block's own timing and die area, and the
+committed pin table against the release DEF.
+
+``make handoff-sdc-check`` (in ``flow/views.mk``) checks the plain SDC file
+that ``make views`` writes for each mode. The file must hold SDC commands
+alone, with no ``source``, procedure, variable or second command on a line,
+and only object queries inside brackets. Each file is then read in a clean
+OpenSTA session with the routed netlist, one corner's SPEF and that corner's
+cell and macro Liberty, and so is the mode's own SDC, which reads the sign-off
+procedures. Every port of the tap inputs, monitor outputs, AHB-Lite inputs
+and outputs and scan inputs and outputs gets its worst setup and hold slack
+from both sessions, in both modes at SS, TT and FF, and any difference over
+1 ps fails the check, as does a missing file, an unread line or a group
+without a path. Sign-off's own reports are not the reference. They give one
+slack for each endpoint, which names an input port only where its path is
+that endpoint's worst, and sign-off times its own extraction rather than the
+hand-off SPEF. The table of group worst slacks is
+``build/views/handoff_sdc_check.rst``. ``make handoff-sdc-check_fails``
+feeds it the functional file at SS with every reference pin removed, so that
+the port delays count from the ideal clock edge, and a copy that sources a
+file. Both must fail.
 
 What sign-off covers
 ====================

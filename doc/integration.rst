@@ -19,28 +19,51 @@ mirror phase would have to start one cycle earlier than the specification's
 throughput rule gives.
 
 The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
-for each corner, the SDC of both modes, a LEF abstract and Liberty timing
-models at SS, TT and FF. ``make views`` writes them all into ``build/views``
-from the routed layout as it stands, so run ``make gds`` first after a
-change. The abstract and the three models are also committed under
+for each corner, a plain SDC file for each mode, a LEF abstract and Liberty
+timing models at SS, TT and FF. ``make views`` writes them all into
+``build/views`` from the routed layout as it stands, so run ``make gds`` first
+after a change. The abstract and the three models are also committed under
 ``views/``, and sign-off's ``rebuilt`` check holds the committed files equal
 to the ones just built. The database, GDS, netlist and SPEF are built only.
 
 Each model is written in a session that holds only its own corner's
 Liberty, after that corner's SPEF, from the functional constraints without
 the driving cell at the inputs, because the chip puts its own drivers there.
+Its area is the die area of the routed layout (271.512 by 113.130 um, or
+30,716.2 um2) rather than the area of the cells inside, so that the chip's
+floorplan and utilization count the whole footprint.
 ``make views`` then checks the views against the block. Every signal pin of
 the abstract must lie on the edge and layer given below, with VDD and VSS on
 M8 and M9. Each model must give, within 5 ps or 1% (whichever is larger), the
 block's own figure on the routed netlist with that corner's SPEF for a tap
 input's setup and hold, a monitor output's and ``hrdata``'s
-clock-to-output and the ``clk`` insertion delay. The table of that comparison
-is ``build/views/model_check.rst``, and run record 206 quotes it for
+clock-to-output and the ``clk`` insertion delay, and its area must equal the
+die area within 0.1 um2. The table of that comparison is
+``build/views/model_check.rst``, and run record 206 quotes it for
 release 1.0.
 
-The mode SDCs take their port budgets from the mean clock arrival at the
-registers through a Tcl procedure file of the sign-off installation, so they
-are read with it. The models already hold the resulting figures.
+The constraints in ``constraints/`` take their port budgets from the mean
+clock arrival at the registers through a Tcl procedure file of the sign-off
+installation, which is not part of the hand-off. The hand-off SDC files
+(``build/views/gibbon_ske_func.sdc`` and ``gibbon_ske_shift.sdc``) therefore
+hold the constraints as the timer resolved them on the routed layout. Each
+mode's SDC is read once in an OpenSTA session with the routed netlist and the
+SPEF and Liberty of all three corners, and written back with ``write_sdc``.
+The files contain SDC commands alone, in ps and fF, with literal values and
+plain object queries. Every port delay names its reference register
+explicitly, for example::
+
+    set_input_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay \
+      -reference_pin [get_pins {u_bank_array.lane_tx_data[17]$_DFF_P_/CLK}] [get_ports {tx_tap_data[0]}]
+
+so a timer that reads the netlist and SPEF counts the budget from that
+register's clock arrival at whatever corner it runs. The register is the
+one nearest the mean arrival at SS, TT and FF together. Sign-off picks one
+for each corner, and the two differ by less than a picosecond of latency.
+The crossing bounds carry the clock periods as numbers, and the synchronizer
+first stages are listed by instance name. ``make handoff-sdc-check`` holds
+every port slack of the hand-off files within 1 ps of the mode's own SDC at
+every corner.
 
 Pin order
 =========
@@ -176,7 +199,8 @@ of ``hresetn`` are still timed. The crossings between the block's own
 registers lie inside the models and need nothing at the top.
 
 The models are functional only (``scan_en`` and ``test_mode`` at 0). A chip
-that signs off shift mode through the block needs the netlist and SPEF.
+that signs off shift mode through the block needs the netlist, the SPEF and
+``gibbon_ske_shift.sdc``.
 
 Reset and start-up
 ==================

@@ -2,6 +2,7 @@
 
 VIEWS_DIR := build/views
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
 VIEWS_STA ?= sta -no_init -exit
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(VIEWS_DIR) NUM_THREADS=$(TOOL_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
   VIEWS_TOOLS='$(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)'
@@ -10,15 +11,16 @@ VIEWS_SCRIPTS := flow/views.tcl flow/platform.tcl
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/gibbon_ske.,odb def gds v)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).spef)
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).lib)
-VIEWS_HANDOFF_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/sdc/%,$(filter-out %_flow.sdc,$(wildcard constraints/*.sdc)))
+VIEWS_HANDOFF_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/gibbon_ske_$(mode).sdc)
 VIEWS_COMMITTED := views/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,views/%,$(VIEWS_MODELS))
 
-.PHONY: views views_fails views-commit pin-table pin-table-check
+.PHONY: views views_fails views-commit pin-table pin-table-check handoff-sdc-check handoff-sdc-check_fails
 
 views: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) \
   $(VIEWS_DIR)/check/models_passed $(VIEWS_DIR)/pin_table.rst
-	@ls -l $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_DIR)/pin_table.rst
-	@echo "constraints of both modes in $(VIEWS_DIR)/sdc, model check in $(VIEWS_DIR)/model_check.rst"
+	@ls -l $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) \
+	  $(VIEWS_DIR)/pin_table.rst
+	@echo "model check in $(VIEWS_DIR)/model_check.rst"
 
 # $(1) step name in the log, $(2) command. A failed step leaves no result.
 define views_step
@@ -38,10 +40,11 @@ $(VIEWS_LAYOUT): $(VIEWS_DIR)/gibbon_ske.%: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(FLOW_DIR)/final.$* $@ || cp $(FLOW_DIR)/final.$* $@
 
-# Constraints of both modes, as signed off
-$(VIEWS_DIR)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	@cp $< $@
+# Hand-off constraints of each mode in plain SDC, with the reference pins of
+# the port budgets written out, one session a mode with all three corners
+$(VIEWS_DIR)/gibbon_ske_%.sdc: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(filter-out %_flow.sdc,$(wildcard constraints/*.sdc)) \
+  flow/views.tcl
+	$(call views_step,sdc_$*,$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_CORNERS='$(VIEWS_CORNERS)' $(VIEWS_STA) flow/views.tcl)
 
 # Functional constraints without set_driving_cell, for the models and their
 # check. The chip puts its own drivers at the block's inputs, so a model must
@@ -90,6 +93,51 @@ $(VIEWS_DIR)/check/models_passed: $(VIEWS_MODEL_ARCS) $(VIEWS_BLOCK_ARCS)
 	$(call views_step,arcs_table,$(VIEWS_ENV) VIEWS_STEP=arcs_table VIEWS_CORNERS='$(VIEWS_CORNERS)' tclsh flow/views.tcl)
 	@tail -1 $(VIEWS_DIR)/logs/arcs_table.log | tee $@
 
+# Hand-off SDC check: every port's setup and hold slack from each hand-off
+# SDC against the mode's own SDC, each read in a clean session at each
+# corner. The sessions run on one thread each, so four go side by side.
+VIEWS_PORT_SLACKS := $(foreach kind,handoff signed,$(foreach mode,$(VIEWS_MODES),\
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/ports_$(kind)_$(mode)_$(corner).txt)))
+
+# $(1) handoff or signed, $(2) mode and corner (func_SS), $(3) SDC, after the environment
+mode_of = $(word 1,$(subst _, ,$(1)))
+port_slacks_run = VIEWS_STEP=port_slacks VIEWS_SDC_KIND=$(1) VIEWS_MODE=$(call mode_of,$(2)) \
+  VIEWS_CORNER=$(word 2,$(subst _, ,$(2))) VIEWS_SDC=$(3) $(VIEWS_STA) flow/views.tcl
+
+$(VIEWS_DIR)/check/ports_handoff_%.txt: $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) flow/views.tcl
+	$(call views_step,ports_handoff_$*,$(VIEWS_ENV) $(call port_slacks_run,handoff,$*,$(VIEWS_DIR)/gibbon_ske_$(call mode_of,$*).sdc))
+
+$(VIEWS_DIR)/check/ports_signed_%.txt: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(wildcard constraints/*.sdc) flow/views.tcl
+	$(call views_step,ports_signed_$*,$(VIEWS_ENV) $(call port_slacks_run,signed,$*,constraints/gibbon_ske_$(call mode_of,$*).sdc))
+
+handoff-sdc-check: $(VIEWS_HANDOFF_SDC)
+	@$(MAKE) --no-print-directory -j$(TOOL_THREADS) $(VIEWS_PORT_SLACKS)
+	$(call views_step,ports_table,$(VIEWS_ENV) VIEWS_STEP=ports_table VIEWS_MODES='$(VIEWS_MODES)' \
+	  VIEWS_CORNERS='$(VIEWS_CORNERS)' tclsh flow/views.tcl)
+	@tail -1 $(VIEWS_DIR)/logs/ports_table.log
+
+# The check on bad input: the functional hand-off SDC at SS with its port
+# delays moved to the ideal clock edge (reference pins removed), and a copy
+# that sources a file
+HANDOFF_BAD_DIR := $(VIEWS_DIR)/fails_handoff_sdc
+HANDOFF_BAD_ENV = $(VIEWS_ENV) VIEWS_DIR=$(HANDOFF_BAD_DIR)
+
+handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func.sdc $(VIEWS_DIR)/check/ports_signed_func_SS.txt
+	@rm -rf $(HANDOFF_BAD_DIR)
+	@mkdir -p $(HANDOFF_BAD_DIR)/check
+	@ln -s ../gibbon_ske.v ../gibbon_ske_SS.spef $(HANDOFF_BAD_DIR)/
+	@cp $(VIEWS_DIR)/check/ports_signed_func_SS.txt $(HANDOFF_BAD_DIR)/check/
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/gibbon_ske_func.sdc > $(HANDOFF_BAD_DIR)/ideal_edge.sdc
+	@if grep -q reference_pin $(HANDOFF_BAD_DIR)/ideal_edge.sdc; then echo "reference pins left in the bad SDC"; exit 1; fi
+	@$(HANDOFF_BAD_ENV) $(call port_slacks_run,handoff,func_SS,$(HANDOFF_BAD_DIR)/ideal_edge.sdc) \
+	  > $(HANDOFF_BAD_DIR)/ports_ideal_edge.log 2>&1 || { tail -5 $(HANDOFF_BAD_DIR)/ports_ideal_edge.log; exit 1; }
+	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/ideal_edge.log,env $(HANDOFF_BAD_ENV) VIEWS_STEP=ports_table \
+	  VIEWS_MODES=func VIEWS_CORNERS=SS tclsh flow/views.tcl,hand-off SDC check: [0-9]+ of [0-9]+ port slacks differ by more than 1.0 ps)
+	@{ sed -n 1p $(VIEWS_DIR)/gibbon_ske_func.sdc; echo "source constraints/ports_func.sdc"; \
+	  sed 1d $(VIEWS_DIR)/gibbon_ske_func.sdc; } > $(HANDOFF_BAD_DIR)/sourcing.sdc
+	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/sourcing.log,env $(HANDOFF_BAD_ENV) \
+	  $(call port_slacks_run,handoff,func_SS,$(HANDOFF_BAD_DIR)/sourcing.sdc),is not plain SDC. line 2 runs source)
+
 # Committed views: the abstract and the models, once the model check passed
 views-commit: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_DIR)/check/models_passed
 	@mkdir -p views
@@ -111,7 +159,8 @@ pin-table-check: $(VIEWS_DIR)/gibbon_ske.def scripts/pin_table.py
 
 # Every check on a bad input: a tap pin moved to M3 in a copy of the
 # abstract, the SS and FF models swapped, the SS setup of tx_tap_data[0]
-# 30 ps longer, and a DEF with that pin one track further north
+# 30 ps longer, the SS model's area 1 um2 short of the die, and a DEF with
+# that pin one track further north
 VIEWS_BAD_DIR := $(VIEWS_DIR)/fails
 VIEWS_BAD_ENV = $(VIEWS_ENV) VIEWS_DIR=$(VIEWS_BAD_DIR)
 
@@ -131,7 +180,7 @@ views_fails: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_BLOCK_ARCS) $(V
 	  $(VIEWS_BAD_ENV) VIEWS_STEP=arcs_model VIEWS_CORNER=$$corner $(VIEWS_STA) flow/views.tcl \
 	    > $(VIEWS_BAD_DIR)/arcs_model_$$corner.log 2>&1 || { tail -5 $(VIEWS_BAD_DIR)/arcs_model_$$corner.log; exit 1; }; done
 	$(call expect_failure,model check,$(VIEWS_BAD_DIR)/swapped.log,env $(VIEWS_BAD_ENV) VIEWS_STEP=arcs_table \
-	  VIEWS_CORNERS='SS FF' tclsh flow/views.tcl,model check: [0-9]+ of 20 figures beyond the tolerance)
+	  VIEWS_CORNERS='SS FF' tclsh flow/views.tcl,model check: [0-9]+ of 22 figures beyond the tolerance)
 	@awk '/pin\("tx_tap_data\[0\]"\)/ { pin = 1 } pin && /timing_type/ { setup = /setup_rising/ } \
 	  pin && setup && /"-?[0-9]/ { rest = $$0; edited = ""; \
 	    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
@@ -141,7 +190,13 @@ views_fails: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_BLOCK_ARCS) $(V
 	@$(VIEWS_BAD_ENV) VIEWS_STEP=arcs_model VIEWS_CORNER=SS $(VIEWS_STA) flow/views.tcl \
 	  > $(VIEWS_BAD_DIR)/arcs_model_setup.log 2>&1 || { tail -5 $(VIEWS_BAD_DIR)/arcs_model_setup.log; exit 1; }
 	$(call expect_failure,model check,$(VIEWS_BAD_DIR)/setup.log,env $(VIEWS_BAD_ENV) VIEWS_STEP=arcs_table \
-	  VIEWS_CORNERS=SS tclsh flow/views.tcl,model check: 1 of 10 figures beyond the tolerance.*tx_tap_data\[0\] setup at SS)
+	  VIEWS_CORNERS=SS tclsh flow/views.tcl,model check: 1 of 11 figures beyond the tolerance.*tx_tap_data\[0\] setup at SS)
+	@awk '/^    area : / { sub(/[-+.0-9eE]+;/, sprintf("%.3f;", $$3 - 1)) } { print }' $(VIEWS_DIR)/gibbon_ske_SS.lib \
+	  > $(VIEWS_BAD_DIR)/gibbon_ske_SS.lib
+	@$(VIEWS_BAD_ENV) VIEWS_STEP=arcs_model VIEWS_CORNER=SS $(VIEWS_STA) flow/views.tcl \
+	  > $(VIEWS_BAD_DIR)/arcs_model_area.log 2>&1 || { tail -5 $(VIEWS_BAD_DIR)/arcs_model_area.log; exit 1; }
+	$(call expect_failure,model check,$(VIEWS_BAD_DIR)/area.log,env $(VIEWS_BAD_ENV) VIEWS_STEP=arcs_table \
+	  VIEWS_CORNERS=SS tclsh flow/views.tcl,model check: 1 of 11 figures beyond the tolerance.*area at SS)
 	@awk '/^END PINS/ { print; print "END DESIGN"; exit } /^    - tx_tap_data\[0\] / { pin = 1 } \
 	  pin && /FIXED/ { $$5 = $$5 + 48; pin = 0 } { print }' $(VIEWS_DIR)/gibbon_ske.def > $(VIEWS_BAD_DIR)/moved_pin.def
 	$(call expect_failure,pin table check,$(VIEWS_BAD_DIR)/pin_table.log,python3 scripts/pin_table.py \

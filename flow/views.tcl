@@ -248,11 +248,11 @@ proc clock_insertion {clock} {
   return [list $early $late]
 }
 
-# Every figure of the list, one line each (label, then ps). The model carries
-# its tree delays without derates, so the insertion comes last, with the
-# derates removed.
-proc write_arcs {file_name} {
-  set lines {}
+# Every figure of the list, one line each (label, then ps), and the area in
+# um2. The model carries its tree delays without derates, so the insertion
+# comes last, with the derates removed.
+proc write_arcs {file_name area} {
+  set lines [list [list area [format %.3f $area]]]
   foreach arc $::arcs {
     lassign $arc label kind name
     switch -- $kind {
@@ -290,6 +290,170 @@ proc read_arcs {file_name} {
     dict set figures $label $value
   }
   return $figures
+}
+
+# Die area of a DEF in um2, from its header
+proc def_die_area {def_file} {
+  if {![file readable $def_file]} {
+    fail "no $def_file"
+  }
+  set file [open $def_file]
+  set units 0
+  set area ""
+  while {[gets $file line] >= 0} {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
+    if {[regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> x0 y0 x1 y1]} {
+      if {$units > 0} {
+        set area [expr {double($x1 - $x0) * ($y1 - $y0) / $units / $units}]
+      }
+      break
+    }
+  }
+  close $file
+  if {$area eq ""} {
+    fail "no UNITS and rectangular DIEAREA in $def_file"
+  }
+  return $area
+}
+
+# Port groups of the hand-off SDC check, as the constraints name them
+set port_groups {
+  {tap inputs} {tx_tap_* rx_tap_*}
+  {monitor outputs} {tx_mon_* rx_mon_*}
+  {AHB inputs} {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata*}
+  {AHB outputs} {hrdata* hreadyout hresp irq}
+  {scan inputs} {scan_in*}
+  {scan outputs} {scan_out*}
+}
+
+# Commands that a hand-off SDC may hold, and the object queries inside them
+set sdc_commands {
+  current_design set_units create_clock create_generated_clock set_propagated_clock
+  set_clock_uncertainty set_clock_latency set_clock_transition set_clock_groups set_clock_sense
+  set_input_delay set_output_delay set_case_analysis set_logic_zero set_logic_one
+  set_false_path set_max_delay set_min_delay set_multicycle_path set_disable_timing
+  set_timing_derate set_load set_driving_cell set_input_transition
+  set_max_transition set_max_capacitance set_max_fanout
+}
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins list
+  all_inputs all_outputs all_clocks all_registers}
+
+# Commands of an SDC file, each joined from its continued lines, with their line numbers
+proc sdc_commands_of {text} {
+  set commands {}
+  set command ""
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    if {$command eq ""} {
+      set first $number
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+    }
+    if {[regexp {^(.*)\\$} $line -> head]} {
+      append command "$head "
+      continue
+    }
+    append command $line
+    lappend commands $first [string trim [regsub -all {\s+} $command " "]]
+    set command ""
+  }
+  if {$command ne ""} {
+    lappend commands $first [string trim [regsub -all {\s+} $command " "]]
+  }
+  return $commands
+}
+
+# A plain SDC: SDC commands with literal values and object queries alone,
+# so that any timer reads it without the sign-off installation
+proc plain_sdc_faults {sdc_file} {
+  set faults {}
+  foreach {number command} [sdc_commands_of [read_file_text $sdc_file]] {
+    set name [lindex [regexp -inline {^\S+} $command] 0]
+    if {$name ni $::sdc_commands} {
+      lappend faults "line $number runs $name"
+      continue
+    }
+    # Names in braces may hold $ and brackets of their own
+    set bare $command
+    while {[regsub -all {\{[^{}]*\}} $bare {} bare]} {}
+    if {[regexp {[$;]} $bare]} {
+      lappend faults "line $number holds a variable or a second command"
+    }
+    foreach {-> query} [regexp -all -inline {\[\s*(\S+)} $bare] {
+      if {$query ni $::sdc_queries} {
+        lappend faults "line $number runs $query"
+      }
+    }
+  }
+  return $faults
+}
+
+# The mode's constraints as the timer holds them, written with literal values:
+# write_sdc's banner gives way to the project's header, and a command that the
+# three corners' copies of a macro library repeat is kept once.
+proc write_handoff_sdc {written sdc_file} {
+  set seen {}
+  set lines {}
+  foreach {number command} [sdc_commands_of [read_file_text $written]] {
+    if {[dict exists $seen $command]} {
+      continue
+    }
+    dict set seen $command 1
+    lappend lines $command
+  }
+  write_file_text $written "set_units -time ps -capacitance fF\n[join $lines \n]\n"
+  stamp_view $written $sdc_file "# %s"
+  set faults [plain_sdc_faults $sdc_file]
+  if {[llength $faults]} {
+    fail "[file tail $sdc_file] is not plain SDC: [lindex $faults 0]"
+  }
+}
+
+# Worst setup and hold slack of every port of the groups, one line each
+# (group, port, setup, hold), with - where no path starts or ends there
+proc write_port_slacks {file_name} {
+  set lines {}
+  foreach {group patterns} $::port_groups {
+    foreach port [get_ports $patterns] {
+      set name [get_full_name $port]
+      set direction [get_property $port direction]
+      set key [expr {$direction eq "input" ? "-from" : "-to"}]
+      set slacks {}
+      foreach side {max min} {
+        set ends [find_timing_paths $key $port -path_delay $side -sort_by_slack]
+        if {[llength $ends]} {
+          lappend slacks [format %.4f [get_property [lindex $ends 0] slack]]
+        } else {
+          lappend slacks -
+        }
+      }
+      lappend lines [list $group $name {*}$slacks]
+    }
+  }
+  file mkdir [file dirname $file_name]
+  write_file_text $file_name "[join $lines \n]\n"
+}
+
+proc read_port_slacks {file_name} {
+  if {![file readable $file_name]} {
+    fail "hand-off SDC check: no $file_name"
+  }
+  set slacks {}
+  foreach line [split [string trim [read_file_text $file_name]] \n] {
+    if {[catch {llength $line} count] || $count != 4} {
+      fail "hand-off SDC check: unread line '$line' in $file_name"
+    }
+    lassign $line group port setup hold
+    foreach value [list $setup $hold] {
+      if {$value ne "-" && ![string is double -strict $value]} {
+        fail "hand-off SDC check: unread line '$line' in $file_name"
+      }
+    }
+    dict set slacks $port [list $group $setup $hold]
+  }
+  return $slacks
 }
 
 switch -- $step {
@@ -340,7 +504,158 @@ switch -- $step {
     set ::clock_tree_built 1
     read_constraints $views/model_sdc/gibbon_ske_func.sdc
     write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib.written
+
+    # The writer gives the cells' area. The chip places the block by its
+    # footprint, so the model takes the die area instead.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set microns [$block getDefUnits]
+    set die_area [expr {double([$die dx]) * [$die dy] / $microns / $microns}]
+    set model_text [read_file_text $views/${top}_$corner.lib.written]
+    if {[regsub -all -line {^(\s*area : )[-+.0-9eE]+;} $model_text [format {\1%.3f;} $die_area] model_text] != 1} {
+      fail "model: not exactly one area in $views/${top}_$corner.lib.written"
+    }
+    write_file_text $views/${top}_$corner.lib.written $model_text
     stamp_view $views/${top}_$corner.lib.written $views/${top}_$corner.lib "/* %s */"
+  }
+
+  sdc {
+    # Hand-off SDC of one mode. All three corners share one session, so that
+    # each budget's reference pin is the register nearest the mean clock
+    # arrival at every corner at once. Sign-off picks one a corner, and that
+    # register's latency lies within a picosecond of this one's.
+    set mode $::env(VIEWS_MODE)
+    set corners $::env(VIEWS_CORNERS)
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [corner_liberty $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+    read_verilog $views/$top.v
+    link_design $top
+    foreach corner $corners {
+      read_spef -corner $corner $views/${top}_$corner.spef
+    }
+    set ::clock_tree_built 1
+    read_constraints constraints/${top}_$mode.sdc
+    write_sdc -no_timestamp -digits 4 $views/${top}_$mode.sdc.written
+    write_handoff_sdc $views/${top}_$mode.sdc.written $views/${top}_$mode.sdc
+  }
+
+  port_slacks {
+    # Port slacks of one mode and corner in a clean session, from the hand-off
+    # SDC or, for reference, from the mode's own SDC as signed off
+    set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
+    set kind $::env(VIEWS_SDC_KIND)
+    set sdc_file $::env(VIEWS_SDC)
+    if {![file readable $sdc_file]} {
+      fail "hand-off SDC check: no $sdc_file"
+    }
+    if {$kind eq "handoff"} {
+      set faults [plain_sdc_faults $sdc_file]
+      if {[llength $faults]} {
+        fail "hand-off SDC check: $sdc_file is not plain SDC, [join $faults {, }]"
+      }
+    }
+    foreach file [corner_liberty $corner] {
+      read_liberty $file
+    }
+    read_verilog $views/$top.v
+    link_design $top
+    read_spef $views/${top}_$corner.spef
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
+    write_port_slacks $views/check/ports_${kind}_${mode}_$corner.txt
+  }
+
+  ports_table {
+    set tolerance_ps 1.0
+    set rows {}
+    set faults {}
+    set compared 0
+    set worst_difference 0.0
+    foreach mode $::env(VIEWS_MODES) {
+      foreach corner $::env(VIEWS_CORNERS) {
+        set handoff [read_port_slacks $views/check/ports_handoff_${mode}_$corner.txt]
+        set signed [read_port_slacks $views/check/ports_signed_${mode}_$corner.txt]
+        if {[lsort [dict keys $handoff]] ne [lsort [dict keys $signed]]} {
+          fail "hand-off SDC check: the ports of $mode at $corner differ between the two files"
+        }
+        set worst {}
+        dict for {port figures} $signed {
+          lassign $figures group signed_setup signed_hold
+          lassign [dict get $handoff $port] - handoff_setup handoff_hold
+          foreach side {setup hold} reference [list $signed_setup $signed_hold] value [list $handoff_setup $handoff_hold] {
+            if {$reference eq "-" && $value eq "-"} {
+              continue
+            }
+            if {$reference eq "-" || $value eq "-"} {
+              lappend faults "$port $side in $mode at $corner timed on one side only"
+              continue
+            }
+            incr compared
+            set difference [expr {$value - $reference}]
+            set worst_difference [expr {max($worst_difference, abs($difference))}]
+            if {abs($difference) > $tolerance_ps} {
+              lappend faults [format "%s %s in %s at %s (hand-off %.2f ps, signed off %.2f ps)" \
+                $port $side $mode $corner $value $reference]
+            }
+            foreach key [list [list $group $side handoff] [list $group $side signed]] figure [list $value $reference] {
+              if {![dict exists $worst $key] || $figure < [dict get $worst $key]} {
+                dict set worst $key $figure
+              }
+            }
+          }
+        }
+        foreach {group patterns} $port_groups {
+          foreach side {setup hold} {
+            if {![dict exists $worst [list $group $side signed]]} {
+              fail "hand-off SDC check: no $side path at the $group in $mode at $corner"
+            }
+            set reference [dict get $worst [list $group $side signed]]
+            if {![dict exists $worst [list $group $side handoff]]} {
+              lappend rows [format "%-16s %-6s %-6s %-6s %10s %10.2f %10s" $group $side $mode $corner - $reference -]
+              continue
+            }
+            set value [dict get $worst [list $group $side handoff]]
+            lappend rows [format "%-16s %-6s %-6s %-6s %10.2f %10.2f %10.2f" $group $side $mode $corner \
+              $value $reference [expr {$value - $reference}]]
+          }
+        }
+      }
+    }
+
+    set rule [format "%-16s %-6s %-6s %-6s %10s %10s %10s" [string repeat = 16] ====== ====== ====== \
+      [string repeat = 10] [string repeat = 10] [string repeat = 10]]
+    set heading [format "%-16s %-6s %-6s %-6s %10s %10s %10s" ports check mode corner hand-off "signed off" difference]
+    if {[llength $faults]} {
+      set summary "[llength $faults] of $compared port slacks differ by more than $tolerance_ps ps."
+    } else {
+      set summary [format "All %d port slacks agree within %.1f ps, the largest difference being %.2f ps." \
+        $compared $tolerance_ps $worst_difference]
+    }
+    write_file_text $views/handoff_sdc_check.rst "Hand-off SDC against the signed-off constraints
+===============================================
+
+Each hand-off SDC and each mode's own SDC, which reads the sign-off
+procedures, is read in a clean OpenSTA session with the routed netlist, one
+corner's SPEF and that corner's Liberty. The table gives each port group's
+worst slack in ps, and every port's setup and hold slack is compared.
+
+$rule
+$heading
+$rule
+[join $rows \n]
+$rule
+
+$summary
+"
+    if {[llength $faults]} {
+      fail "hand-off SDC check: [llength $faults] of $compared port slacks differ by more than $tolerance_ps ps, such as [lindex $faults 0]"
+    }
+    puts "hand-off SDC check: $summary"
   }
 
   arcs_model {
@@ -382,7 +697,7 @@ endmodule
     set_input_delay 0 -clock clk [get_ports {tx_tap_data* rx_tap_valid}]
     set_output_delay 0 -clock clk [get_ports tx_mon_data*]
     set_output_delay 0 -clock hclk [get_ports hrdata*]
-    write_arcs $views/check/arcs_model_$corner.txt
+    write_arcs $views/check/arcs_model_$corner.txt [get_property [lindex [get_lib_cells */$top] 0] area]
   }
 
   arcs_block {
@@ -396,47 +711,53 @@ endmodule
     read_spef $views/${top}_$corner.spef
     set ::clock_tree_built 1
     read_constraints $views/model_sdc/gibbon_ske_func.sdc
-    write_arcs $views/check/arcs_block_$corner.txt
+    write_arcs $views/check/arcs_block_$corner.txt [def_die_area $views/$top.def]
   }
 
   arcs_table {
     # 5 ps lies below the 8 ps hold uncertainty and is a fifth of the clock
     # driver that a model must not count. 1% covers the table lookups of the
-    # longest arcs, which are about 500 ps at SS.
+    # longest arcs, which are about 500 ps at SS. The area is the die's, to
+    # the model's three decimals.
     set tolerance_ps 5.0
     set tolerance_share 0.01
+    set tolerance_area 0.1
 
     set rows {}
     set faults {}
     foreach corner $::env(VIEWS_CORNERS) {
       set model [read_arcs $views/check/arcs_model_$corner.txt]
       set block [read_arcs $views/check/arcs_block_$corner.txt]
-      foreach arc $arcs {
-        set label [lindex $arc 0]
+      foreach label [concat area [lmap arc $arcs {lindex $arc 0}]] {
         if {![dict exists $model $label] || ![dict exists $block $label]} {
           fail "model check: $label at $corner missing"
         }
-        set model_ps [dict get $model $label]
-        set block_ps [dict get $block $label]
-        set difference [expr {$model_ps - $block_ps}]
-        set limit [expr {max($tolerance_ps, $tolerance_share * abs($block_ps))}]
+        set model_figure [dict get $model $label]
+        set block_figure [dict get $block $label]
+        set difference [expr {$model_figure - $block_figure}]
+        set unit ps
+        set limit [expr {max($tolerance_ps, $tolerance_share * abs($block_figure))}]
+        if {$label eq "area"} {
+          set unit um2
+          set limit $tolerance_area
+        }
         set verdict ok
         if {abs($difference) > $limit} {
           set verdict "over $limit"
-          lappend faults [format "%s at %s (model %.2f ps, block %.2f ps)" $label $corner $model_ps $block_ps]
+          lappend faults [format "%s at %s (model %.2f %s, block %.2f %s)" $label $corner $model_figure $unit $block_figure $unit]
         }
-        lappend rows [format "%-30s %-6s %9.2f %9.2f %10.2f  %s" $label $corner $model_ps $block_ps $difference $verdict]
+        lappend rows [format "%-30s %-6s %9.2f %9.2f %10.2f  %s" $label $corner $model_figure $block_figure $difference $verdict]
       }
     }
 
     set rule [format "%-30s %-6s %9s %9s %10s  %s" [string repeat = 30] ====== \
       [string repeat = 9] [string repeat = 9] [string repeat = 10] ========]
-    set heading [format "%-30s %-6s %9s %9s %10s  %s" arc corner "model ps" "block ps" difference verdict]
+    set heading [format "%-30s %-6s %9s %9s %10s  %s" figure corner model block difference verdict]
     set checked [llength $rows]
     if {[llength $faults]} {
-      set summary "[llength $faults] of $checked figures differ by more than $tolerance_ps ps or [expr {100 * $tolerance_share}]%."
+      set summary "[llength $faults] of $checked figures differ by more than $tolerance_ps ps or [expr {100 * $tolerance_share}]%, or $tolerance_area um2 for the area."
     } else {
-      set summary "All $checked figures agree within $tolerance_ps ps or [expr {100 * $tolerance_share}]%, whichever is larger."
+      set summary "All $checked figures agree within $tolerance_ps ps or [expr {100 * $tolerance_share}]%, whichever is larger, and the area within $tolerance_area um2."
     }
     write_file_text $views/model_check.rst "Timing models against the routed block
 ======================================
@@ -446,7 +767,9 @@ with the same corner's SPEF is timed with the functional constraints, without
 the driving cell at the inputs. Both sides take the derates of the
 constraints, but for the insertion of clk, which the model carries without
 derates. Setup and hold are the data path and the register's constraint less
-the clock's arrival at the register, and the outputs drive 4 fF.
+the clock's arrival at the register, and the outputs drive 4 fF. Times are
+in ps. The model's area, in um2, is compared with the die area of the
+routed layout.
 
 $rule
 $heading
