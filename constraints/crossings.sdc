@@ -3,6 +3,7 @@
 # Every crossing is bounded by one period of the clock that captures it. A synchronizer
 # first stage then keeps a whole period to resolve, and held handshake data, which is
 # taken two edges after its request reaches the first stage, has settled long before.
+# Any other path between the clocks is timed as an ordinary one, and fails.
 set clk_period [get_property [get_clocks clk] period]
 set hclk_period [get_property [get_clocks hclk] period]
 
@@ -39,12 +40,37 @@ set_max_delay [expr {$ahb_input_delay + $clk_period}] -ignore_clock_latency -fro
 set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to $hclk_first_stages
 set_false_path -hold -from [get_clocks clk] -to $hclk_first_stages
 
+# Registers held across a handshake, by name. Synthesis appends a cell suffix
+# ($_SDFFE_PP0P_ and the like) and may add _q, so each pattern ends in a wildcard.
+# A pattern that matches nothing stops here, because its crossing would then be
+# timed as an ordinary single-cycle path between unrelated clocks.
+proc held_registers {clock patterns {except {}}} {
+  set held {}
+  foreach pattern $patterns {
+    set matched 0
+    foreach cell [all_registers -clock $clock -cells] {
+      set name [get_full_name $cell]
+      if {[string match $pattern $name] && ![string match $except $name]} {
+        lappend held $cell
+        incr matched
+      }
+    }
+    if {!$matched} {
+      error "crossings.sdc: no $clock register matches $pattern"
+    }
+  }
+  return $held
+}
+
 # Frame count and run tag are held by hclk while the start request is high, and the
 # sequencer copies them only after its synchronizer has seen the request.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set start_words [held_registers hclk {u_regs.frames* u_regs.run_tag*}]
+set_max_delay $clk_period -ignore_clock_latency -from $start_words -to [get_clocks clk]
+set_false_path -hold -from $start_words -to [get_clocks clk]
 
 # Results and their tag are held by clk while the result request is high, and the
-# slave takes them only after its synchronizer has seen the request.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# slave takes them only after its synchronizer has seen the request. The request
+# itself goes to its first stage above.
+set result_words [held_registers clk {u_sequencer.result_*} u_sequencer.result_req*]
+set_max_delay $hclk_period -ignore_clock_latency -from $result_words -to [get_clocks hclk]
+set_false_path -hold -from $result_words -to [get_clocks hclk]

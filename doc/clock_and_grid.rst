@@ -93,15 +93,16 @@ mean arrival.
 
 The clock gates sit about 100 ps ahead of the last registers, since the gate adds
 that much before the macro pin. The macros are clocked 40 to 60 ps before the latest
-registers, which gives the read path (about 240 ps of macro clock to output) a little
-more of the access cycle and costs the capture of the address at the macro the same.
+registers, which gives the read path (349 ps of macro clock to output at SS, with the
+derate below) a little more of the access cycle and costs the capture of the address
+at the macro the same.
 
 After the tree is built, the constraints are read again with ``::clock_tree_built``
 set, so the port budgets count from the mean arrival of the built tree. Timing repair
 then works at both corners at once: setup at SS and hold at FF, with the macro
 Liberty (typical only) loaded at both. Hold is repaired to a margin of 20 ps, because
-the macros ask for 50 ps of hold at every input and extraction takes about 10 ps of
-the margin that the estimates show.
+the macros ask for 50 ps of hold at every input (55 ps at FF with the derate below)
+and extraction takes about 10 ps of the margin that the estimates show.
 
 That loss lands mostly on the macro write pins, where the global routes overstate the
 launch clock and the data wire. So after detailed routing the block is extracted and
@@ -110,6 +111,113 @@ other cell is locked while the new ones are legalized, and only the nets of new 
 resized cells are routed again. On the layout of run 205 this took 53 buffers and
 raised hold at FF from 10.7 to 17.5 ps, where a margin of 25 ps at global route had
 cost 1,819 buffers for 15.2 ps.
+
+Macro derates
+-------------
+
+The three SRAM macros come with a typical Liberty view only, which the timer reads
+at every corner. We scale their delays and checks to each corner by the spread that
+the kit's own registers show from TT to SS and FF. ``make macro_derates`` reads the
+clock-to-output, setup and hold tables of ``DFFHQNx1``, ``DFFHQNx2`` and ``SDFHx1``
+to ``SDFHx4``, in RVT and LVT, at 40 ps of clock and data slew and 2.88 fF of load,
+and compares the constraints with what it derives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS/TT median
+     - SS/TT range
+     - FF/TT median
+     - FF/TT range
+   * - clock to output (24 arcs)
+     - 1.43
+     - 1.36 to 1.50 (1.35 to 1.59 over the table)
+     - 0.74
+     - 0.71 to 0.77 (0.67 to 0.79 over the table)
+   * - setup (52 arcs)
+     - 1.43
+     - 1.14 to 1.71
+     - 0.77
+     - 0.62 to 1.00
+   * - hold (18 arcs)
+     - 1.43
+     - 1.26 to 1.91
+     - 0.98
+     - 0.75 to 1.24
+
+Setup and hold entries are a few ps, rounded in the tables, so single arcs scatter
+widely, and over a whole table their ratios run from below zero to 3.7. We therefore
+take the median for the checks and leave out entries under 5 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - late delay
+     - early delay
+     - setup check
+     - hold check
+   * - SS
+     - 1.60
+     - 0.90
+     - 1.60
+     - 1.60
+   * - TT
+     - 1.10
+     - 0.90
+     - 1.10
+     - 1.10
+   * - FF
+     - 1.10
+     - 0.67
+     - 1.10
+     - 1.10
+
+At SS the late delay covers the largest clock-to-output ratio of the whole table
+(1.585), and the largest at the reading point with the cells' own 5% on top (1.57).
+The checks take the median with the 10% that a typical-only view gets (1.57), and
+share the rounded 1.60. At FF the early delay covers the smallest ratio of the table
+(0.673) and the smallest at the reading point less 5% (0.672). The other side of
+each corner keeps the 10% that sign-off asks of a typical-only view, which is
+pessimistic there, since a macro is slower than typical at SS and faster at FF. The
+kit's hold at FF is close to its hold at TT (median 0.98), so the FF hold check also
+keeps 10%.
+
+Note that OpenSTA scales a setup check by the late ``-cell_check`` derate and a hold
+check by the early one, so the hold factor is above 1. A derate on the cell delays
+alone leaves the macros' 50 ps checks unscaled.
+
+The constraints take the corner from the names of the Liberty files read. Where a
+session holds several, as in timing repair, setup takes the slowest corner's factors
+and hold the fastest corner's, so repair sees the 55 ps hold check of FF at the
+macro pins. The 80 ps check at SS is seen at sign-off only. It grows with the
+registers and wires around it, and kept 58 ps on the release 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.0 layout, functional mode
+     - 10% on delays
+     - derived factors
+   * - setup at SS, worst (not at a macro)
+     - 34.8 ps
+     - 34.8 ps
+   * - setup at SS, bank read from ``u_bank0``, the worst bank
+     - 430.4 ps
+     - 321.4 ps
+   * - setup at SS, worst at a macro input
+     - 382.3 ps
+     - 352.3 ps
+   * - hold at SS, worst at a macro input
+     - 88.0 ps
+     - 58.0 ps
+   * - hold at TT, worst at a macro input
+     - 44.4 ps
+     - 39.4 ps
+   * - hold at FF, worst at a macro input (``u_acc5`` write address)
+     - 17.5 ps
+     - 12.5 ps
 
 Power grid
 ==========

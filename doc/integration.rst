@@ -257,8 +257,14 @@ Figures that rest on the macros
 The kit ships the macros without a layout and with typical timing and power
 views only. DRC and LVS therefore see them as black boxes, judged at their
 LEF pins and blockages. Every path that starts or ends at a macro is timed
-with its typical view at all three corners, derated by 10% early and late. This covers
-the worst hold paths of the release, which end at macro pins. The macro
-power is the Liberty's plus the specification's per-macro figure, and it is
-two thirds of the total. The models and the model check inherit all of
-this.
+with its typical view at all three corners, scaled to the corner by the
+spread of the kit's own registers (clock trees and power grid, section Macro
+derates). At SS the macro's clock-to-output, setup and hold take a factor of
+1.60, at FF its early clock-to-output takes 0.67 and its checks 1.10, and at
+TT every figure takes 10%. With these factors the release keeps 12.5 ps of
+hold at FF at its worst macro pin (a write address of ``u_acc5``, against a
+55 ps check) and 321 ps of setup at SS in the bank-read access cycle. A
+compiled memory may spread differently from the kit's registers, so these
+figures remain estimates. The macro power is the Liberty's plus the
+specification's per-macro figure, and it is two thirds of the total. The
+models and the model check inherit all of this.

@@ -19,11 +19,14 @@ CHECK_SPEF ?= build/flow/final.spef
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
   cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
   clock_slew clock_slew_fails lanes_guard_fails paths_record paths_record_fails \
-  clock_gating clock_gating_placed clock_gating_fails
+  clock_gating clock_gating_placed clock_gating_fails \
+  macro_derates macro_derates_fails crossing_paths crossing_paths_fails bank_read bank_read_fails
 
-checks: scan_shift four_state cell_share latency bench_lanes1 clock_slew paths_record gate_trace clock_gating
+checks: scan_shift four_state cell_share latency bench_lanes1 clock_slew paths_record gate_trace clock_gating bank_read \
+  macro_derates crossing_paths
 checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails bench_lanes1_fails clock_slew_fails \
-  lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails
+  lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails macro_derates_fails crossing_paths_fails \
+  bank_read_fails
 
 # $(1) check, $(2) log, $(3) command, $(4) extended regular expression that the log must hold
 define expect_failure
@@ -246,3 +249,66 @@ clock_gating_fails:
 	$(call expect_failure,clock_gating,$(GATING_BAD)/tied.log,$(clock_gating_tied),^FAIL trace: .*/CLK reaches the constant 1.b0)
 	@$(PYTHON) tests/checks/make_bad.py test_enable_tie $(CHECK_NETLIST) $(GATING_BAD)/test_enable.v
 	$(call expect_failure,clock_gating,$(GATING_BAD)/test_enable.log,$(clock_gating_test_enable),^FAIL trace: .*/SE is .1.b0., not scan_en)
+
+# Macro derates against the spread of the kit's registers
+
+MACRO_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_SEQ_FILES := $(foreach vt,RVT LVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+macro_derates_run = $(PYTHON) scripts/macro_derates.py --lib-dir $(1) --sdc $(2)/derates.sdc --out $(3)
+
+macro_derates:
+	@timeout $(CHECK_TIMEOUT) $(call macro_derates_run,$(MACRO_LIB_DIR),constraints,$(CHECK_DIR)/macro_derates)
+
+# The kit's folder without one corner, with one table value unreadable, and
+# constraints whose slow factor is the old 10%
+MACRO_BAD := $(CHECK_DIR)/macro_derates_bad
+
+macro_derates_fails:
+	@rm -rf $(MACRO_BAD)
+	@mkdir -p $(MACRO_BAD)/missing $(MACRO_BAD)/garbled
+	@for file in $(MACRO_SEQ_FILES); do \
+	  ln -s $(abspath $(MACRO_LIB_DIR))/$$file $(MACRO_BAD)/missing/$$file; \
+	  ln -s $(abspath $(MACRO_LIB_DIR))/$$file $(MACRO_BAD)/garbled/$$file; done
+	@rm $(MACRO_BAD)/missing/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $(MACRO_BAD)/garbled/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	@$(PYTHON) tests/checks/make_bad.py garble $(MACRO_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  $(MACRO_BAD)/garbled/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib DFFHQNx1_ASAP7_75t_R
+	@$(PYTHON) tests/checks/make_bad.py line constraints $(MACRO_BAD)/constraints derates.sdc \
+	  "^  SS \{late [0-9.]+" "  SS {late 1.10"
+	$(call expect_failure,macro_derates,$(MACRO_BAD)/missing.log,$(call macro_derates_run,$(MACRO_BAD)/missing,constraints,$(MACRO_BAD)/out),^FAIL macro_derates: missing library .*SEQ_LVT_FF)
+	$(call expect_failure,macro_derates,$(MACRO_BAD)/garbled.log,$(call macro_derates_run,$(MACRO_BAD)/garbled,constraints,$(MACRO_BAD)/out),^FAIL macro_derates: .*unreadable numbers)
+	$(call expect_failure,macro_derates,$(MACRO_BAD)/short.log,$(call macro_derates_run,$(MACRO_LIB_DIR),$(MACRO_BAD)/constraints,$(MACRO_BAD)/out),^FAIL macro_derates: .*late at SS is 1.1)
+
+# Paths between clk and hclk, each under a crossing bound, in both modes and in the
+# flow's constraints
+
+crossing_paths_run = $(PYTHON) scripts/crossing_paths.py --constraints $(1) --def $(CHECK_FINAL_DEF) \
+  --spef $(CHECK_SPEF) --out $(2) --threads $(CHECK_THREADS)
+
+crossing_paths:
+	@timeout $(CHECK_TIMEOUT) $(call crossing_paths_run,constraints,$(CHECK_DIR)/crossing_paths)
+
+# The run tag left out of the held start words: its paths into clk are then timed
+# by the clocks' own relation
+CROSS_BAD := $(CHECK_DIR)/crossing_paths_bad
+
+crossing_paths_fails:
+	@$(PYTHON) tests/checks/make_bad.py line constraints $(CROSS_BAD)/constraints crossings.sdc \
+	  "\{u_regs.frames\* u_regs.run_tag\*\}" "{u_regs.frames*}"
+	$(call expect_failure,crossing_paths,$(CROSS_BAD)/check.log,$(call crossing_paths_run,$(CROSS_BAD)/constraints,$(CROSS_BAD)) --modes func,^func +ORDINARY max hclk->clk u_regs.run_tag)
+
+# Bank-read access cycle at SS: the worst path from each bank's macro clock to the
+# operand registers, with sign-off's extraction where a whole run has left one
+
+BANK_SPEF ?= $(firstword $(wildcard $(SIGNOFF_FULL_DIR)/parasitics/SS.spef) $(CHECK_SPEF))
+bank_read_run = env FLOW_HOME=$(FLOW_HOME) BANK_DEF=$(abspath $(CHECK_FINAL_DEF)) BANK_SPEF=$(abspath $(1)) \
+  BANK_SDC=$(abspath constraints/gibbon_ske_func.sdc) BANK_CORNER=SS BANK_OUT=$(abspath $(2)) \
+  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/bank_read.tcl
+
+bank_read:
+	@mkdir -p $(CHECK_DIR)/bank_read
+	@timeout $(CHECK_TIMEOUT) $(call bank_read_run,$(BANK_SPEF),$(CHECK_DIR)/bank_read) > $(CHECK_DIR)/bank_read/openroad.log 2>&1; \
+	  status=$$?; grep -E '^(#|u_bank|select|farthest|FAIL)' $(CHECK_DIR)/bank_read/openroad.log; exit $$status
+
+# Parasitics that are not there
+bank_read_fails:
+	$(call expect_failure,bank_read,$(CHECK_DIR)/bank_read_bad/check.log,$(call bank_read_run,$(CHECK_DIR)/bank_read_bad/none.spef,$(CHECK_DIR)/bank_read_bad),^FAIL bank_read: no file at .*none.spef)

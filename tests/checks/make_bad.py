@@ -152,9 +152,23 @@ def added_text(folder, copy, file_name, text):
     print(f"make_bad: '{text}' added to {file_name} in {copy}")
 
 
+# A copy of a Liberty file with the first table value of one cell made unreadable
+def garbled_table(library, copy, cell):
+    text = read(library)
+    start = text.find(f"cell ({cell})")
+    if start < 0:
+        stop(f"no cell {cell} in {library}")
+    value = re.compile(r'values \(\s*\\?\s*"\s*(-?[0-9.]+)').search(text, start)
+    if not value:
+        stop(f"no table in {cell} of {library}")
+    write(copy, text[:value.start(1)] + "1.2.3" + text[value.end(1):])
+    print(f"make_bad: {value.group(1)} became 1.2.3 in the first table of {cell} in {copy}")
+
+
 commands = {"chain": (broken_chain, 2), "slvt": (all_slvt, 2), "macros": (without_macros, 2), "ungate": (without_gates, 2),
-            "clock_tie": (tied_clock, 2), "test_enable_tie": (tied_test_enable, 2), "line": (changed_line, 5), "append": (added_text, 4)}
+            "clock_tie": (tied_clock, 2), "test_enable_tie": (tied_test_enable, 2), "line": (changed_line, 5),
+            "append": (added_text, 4), "garble": (garbled_table, 3)}
 if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) - 2 != commands[sys.argv[1]][1]:
     stop("usage: make_bad.py chain|slvt|ungate|clock_tie|test_enable_tie NETLIST COPY, macros DEF COPY, "
-         "line FOLDER COPY FILE PATTERN REPLACEMENT, append FOLDER COPY FILE TEXT")
+         "line FOLDER COPY FILE PATTERN REPLACEMENT, append FOLDER COPY FILE TEXT, garble LIBERTY COPY CELL")
 commands[sys.argv[1]][0](*sys.argv[2:])
