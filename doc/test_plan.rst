@@ -257,46 +257,58 @@ Mutants
 The sign-off mutant check draws single-bit changes of the RTL and runs every
 bench run on each. A mutant that no run catches is answered here, either by
 the test that now catches it or by the reason why no input sequence at the
-ports can show it. The table covers the survivors of seeds 1 to 3.
+ports can show it. The table covers the survivors of seeds 1 to 3 on the RTL
+before the clock gates were added, and those of the default seed's draw of the
+gated RTL (``gated`` in the first column). Line numbers are those of the gated
+RTL where the change survived there too.
+
+A clock enable stuck at 1 changes only power, so no bench run can catch it.
+Such a mutant is answered by the gate-trace check (``make gate_trace``), which
+requires every unit and register gate as designed to close in some cycle of
+its run besides comparing the traces with the gate held open.
+``make gate_trace_fails`` shows this on copies of the RTL with the FFT, solver,
+lane and dropped-count enables held at 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 60
+   :widths: 8 34 58
 
-   * - seed
+   * - draw
      - change
      - answer
-   * - 1
-     - ``ske_fit.sv:206``, zero-weight test of ``mul_y`` stuck at 0
+   * - 1, gated
+     - ``ske_fit.sv:225``, zero-weight test of ``mul_y`` stuck at 0
      - Not observable. For a zero weight ``mul_x`` is already 0, so the
        product stays 0 whatever ``mul_y`` holds.
-   * - 1
+   * - 1, gated
      - write enable of bank 2 stuck at 1
      - Not observable. A read of bank 2 then also overwrites the word it
        reads. Every point that a stage reads is rewritten by that stage
        before the next read, and the only point read twice in between is
        bin 0, in bin pair 0, which is never valid.
-   * - 1
-     - bit 5 of the reset value of ``RE_RT``
+   * - 1, gated
+     - bit 5 of the reset value of a run exponent (``RE_RT`` in seed 1)
      - Not observable. The first frame pair of every run overwrites the run
        exponents before the solver reads them.
-   * - 1
-     - ``ske_accumulate.sv:216``, read address of one macro set also loaded
+   * - 1, gated
+     - ``ske_accumulate.sv:230``, read address of one macro set also loaded
        on reads of the other set
      - Not observable. A set reads only with its own enable, so the change
        reaches only the address pins of an idle macro.
-   * - 1
-     - ``ske_solver.sv:113``, ``start`` ignored in the read request logic
+   * - 1, gated
+     - ``ske_solver.sv:131``, ``start`` ignored in the read request logic
      - Not observable. The sequencer never starts the solver while it runs,
        and an idle solver makes no read in the running branch either.
-   * - 1
-     - ``ske_solver.sv:117``, ``running`` never cleared
-     - No practical test. The solver then repeats its done pulse every
-       65,506 cycles, which the accumulator and the sequencer ignore except
-       in the one cycle between the sequencer entering the solve and the
-       solver taking its start. Nothing at the ports gives a handle on that
-       cycle, and a sweep would cost a run of more than 65,000 cycles for
-       every cycle tried.
+   * - 1, gated
+     - ``ske_solver.sv:135``, ``running`` never cleared
+     - No practical test at the ports. The solver then repeats its done pulse
+       every 65,506 cycles, which the accumulator and the sequencer ignore
+       except in the one cycle between the sequencer entering the solve and
+       the solver taking its start. Nothing at the ports gives a handle on
+       that cycle, and a sweep would cost a run of more than 65,000 cycles
+       for every cycle tried. The solver unit bench catches it. After its
+       last run it waits 70,000 cycles without a start and fails on the 256
+       reads, 256 writes and done pulse of the repeated run.
    * - 1
      - ``ske_sequencer.sv:308``, result registers loaded in every cycle
      - ``+test=resets +reset=main``, result-return sweep. At one offset the
@@ -348,3 +360,28 @@ ports can show it. The table covers the survivors of seeds 1 to 3.
    * - 3
      - bit 4 of ``E_T + E_R`` stuck at 0
      - Case ``tone_full`` in ``+test=results``.
+   * - gated
+     - ``ske_solver.sv:414``, bit 27 of the register ``num`` inverted
+     - Solver unit bench, on the final sums of the cases ``no_rotation``,
+       ``tone`` and ``tone_full`` and on the synthetic sets, where 1 to 43
+       phase words per set differ. In these cases the numerator of gamma is
+       small enough for bit 27 to move the quotient. At the top level the
+       same three cases give an exact phase ramp, for which the weighted fit
+       returns the same delays and residual whatever the weights, and in the
+       noisy cases the numerator is so large that bit 27 falls below the
+       eight bits of gamma. A case with a weak pair off the ramp could show
+       it at the ports, but none of the locked cases has one.
+   * - gated
+     - ``ske_solver.sv:118``, ``rd_valid`` stuck at 1
+     - Not observable at the ports. The accumulator takes solver reads only
+       while ``solver_active`` is high. During the solve the extra reads
+       return the words of the pair already being read, and a phase word
+       write wins over a read in the same cycle and leaves the read data
+       registers as they were. The solver unit bench catches it, because it
+       requires exactly 256 reads per run and the solver's own assertion
+       forbids a read and a write of the phase macro in one cycle.
+   * - gated
+     - ``ske_fft.sv:210``, FFT clock enable stuck at 1
+     - Power only. The gate-trace check fails on it, because the FFT gate as
+       designed must close in some cycle of each run (``FAIL fft_workload:
+       the unit gate never closes as designed``).

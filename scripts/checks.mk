@@ -194,6 +194,8 @@ paths_record_fails:
 .PHONY: gate_trace gate_trace_fails
 
 GATE_TRACE_BAD := $(CHECK_DIR)/gate_trace_bad
+gate_trace_control_open = tests/unit/gate_trace_control.sh control --rtl $(GATE_TRACE_BAD)/control_open/rtl \
+  --out $(GATE_TRACE_BAD)/control_open +seed=1
 
 gate_trace:
 	@timeout $(CHECK_TIMEOUT) scripts/gate_trace.sh rtl $(CHECK_DIR)/gate_trace
@@ -205,7 +207,9 @@ gate_trace:
 	    --out $(CHECK_DIR)/gate_trace/$${run%% *} || exit 1; done
 
 # Pulse terms taken out of the FFT enable, the pair state out of the capture enable,
-# and capture write data loaded in every open cycle, which only the trace comparison sees
+# and capture write data loaded in every open cycle, which only the trace comparison sees.
+# The FFT enable and the sequencer's dropped-count enable held at 1 leave equal traces and
+# must fail because the gate never closes.
 gate_trace_fails:
 	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/fft/step ske_fft.sv \
 	  "stage1_done \| mirror_go$$" "stage1_done"
@@ -218,6 +222,9 @@ gate_trace_fails:
 	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/data/rtl ske_capture.sv \
 	  "if \(tx_write\) begin" "if (1) begin"
 	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/data.log,scripts/gate_trace.sh $(GATE_TRACE_BAD)/data/rtl $(GATE_TRACE_BAD)/data/out,FAIL capture_seed1: outputs differ)
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/fft_open/rtl ske_fft.sv \
+	  "assign clock_enable = start" "assign clock_enable = 1'b1 | start"
+	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/fft_open.log,scripts/gate_trace.sh $(GATE_TRACE_BAD)/fft_open/rtl $(GATE_TRACE_BAD)/fft_open/out,FAIL fft_workload: the unit gate never closes)
 	@timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory -f tests/unit/gate_trace.mk gate_trace_fails \
 	  GATE_TRACE_DIR=$(GATE_TRACE_BAD) THREADS=$(CHECK_THREADS)
 	@TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace.sh --fails --out $(GATE_TRACE_BAD)/lanes
@@ -225,6 +232,9 @@ gate_trace_fails:
 	  "\(interval != 13'd0\) \| " ""
 	@TOOL_THREADS=$(CHECK_THREADS) timeout $(CHECK_TIMEOUT) tests/unit/gate_trace_control.sh control \
 	  --rtl $(GATE_TRACE_BAD)/control/rtl --out $(GATE_TRACE_BAD)/control --must-differ +seed=1
+	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/control_open/rtl ske_sequencer.sv \
+	  "assign dropped_enable = start_req" "assign dropped_enable = 1'b1 | start_req"
+	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/control_open.log,$(gate_trace_control_open),FAIL gate_trace: u_sequencer.u_dropped_gate never closes)
 
 # Clock gating of every register, and in CI on the placed netlist alone
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Unit gate transparency: the FFT and capture benches run with their unit gate as
-# designed and forced open, and the two traces of the unit outputs must be equal.
+# designed and forced open, and the two traces of the unit outputs must be equal. The
+# gate as designed must close in some cycle.
 # Usage: scripts/gate_trace.sh RTL_FOLDER OUT_FOLDER
 set -eu
 
@@ -41,6 +42,19 @@ compare() {
       return
     fi
   done
+  # An enable stuck at 1 leaves the traces equal, so the gate as designed must also close
+  opened=$(sed -n 's/.*unit gate open for \([0-9]*\) of \([0-9]*\) edges.*/\1 \2/p' "$out/$name.gated.log")
+  if [ -z "$opened" ]; then
+    echo "FAIL $name: no gate count in $out/$name.gated.log"
+    status=1
+    return
+  fi
+  set -- $opened
+  if [ "$1" -ge "$2" ]; then
+    echo "FAIL $name: the unit gate never closes as designed (open for $1 of $2 edges)"
+    status=1
+    return
+  fi
   if ! cmp -s "$out/$name.gated.trace" "$out/$name.open.trace"; then
     echo "FAIL $name: outputs differ with the unit gate forced open, first difference:"
     diff "$out/$name.gated.trace" "$out/$name.open.trace" | head -4

@@ -213,6 +213,25 @@ module control_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
+  // Edges that pass each register gate, against the edges of its clock
+  longint gate_edges [6];
+
+  always @(posedge u_regs.u_config_gate.gated_clk) gate_edges[0]++;
+  always @(posedge u_regs.u_status_gate.gated_clk) gate_edges[1]++;
+  always @(posedge u_regs.u_result_gate.gated_clk) gate_edges[2]++;
+  always @(posedge u_sequencer.u_run_gate.gated_clk) gate_edges[3]++;
+  always @(posedge u_sequencer.u_launch_gate.gated_clk) gate_edges[4]++;
+  always @(posedge u_sequencer.u_dropped_gate.gated_clk) gate_edges[5]++;
+
+  task automatic report_gates();
+    $display("register gate u_regs.u_config_gate open for %0d of %0d edges", gate_edges[0], hclk_cycle);
+    $display("register gate u_regs.u_status_gate open for %0d of %0d edges", gate_edges[1], hclk_cycle);
+    $display("register gate u_regs.u_result_gate open for %0d of %0d edges", gate_edges[2], hclk_cycle);
+    $display("register gate u_sequencer.u_run_gate open for %0d of %0d edges", gate_edges[3], clk_cycle);
+    $display("register gate u_sequencer.u_launch_gate open for %0d of %0d edges", gate_edges[4], clk_cycle);
+    $display("register gate u_sequencer.u_dropped_gate open for %0d of %0d edges", gate_edges[5], clk_cycle);
+  endtask
+
   // Gate transparency
   // With +open_gate every register clock gate of both units is held open, and with +trace=FILE
   // the outputs of both units are written in every cycle of their clock. The two traces of a
@@ -1036,6 +1055,7 @@ module control_tb;
     check_results(fit_runs, 12, 65535, 1'b1, "late pairs");
     drops_to_inject = 0;
 
+    report_gates();
     if (trace_file != 0) begin
       $fclose(trace_file);
     end

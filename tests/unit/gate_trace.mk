@@ -12,6 +12,7 @@ gate_trace: solver_gate_trace fit_gate_trace
 
 # $(1) unit, $(2) RTL folder, $(3) output folder. The bench runs with the gate as designed and
 # with its enable forced high, for each seed, and every pair of port traces must be identical.
+# The gate as designed must also close in some cycle.
 define gate_trace_run
 	@rm -rf $(3)
 	@mkdir -p $(3)
@@ -27,6 +28,11 @@ define gate_trace_run
 	    $(3)/bench/V$(1)_tb $$plusargs > $(3)/$$gate.$$seed.log 2>&1 || status=1; \
 	    grep -h -E "PASS|FAIL|closed" $(3)/$$gate.$$seed.log || { echo "$(1) seed $$seed, gate $$gate: no verdict"; status=1; }; \
 	  done; \
+	  closed=$$(sed -n 's/.*unit gate closed in \([0-9]*\) of .*/\1/p' $(3)/designed.$$seed.log); \
+	  if [ -z "$$closed" ] || [ "$$closed" -eq 0 ]; then \
+	    echo "FAIL $(1) seed $$seed: the unit gate never closes as designed (closed in $${closed:-no} cycles)"; \
+	    status=1; \
+	  fi; \
 	  if cmp -s $(3)/designed.$$seed.trace $(3)/open.$$seed.trace \
 	     && [ -s $(3)/designed.$$seed.trace ]; then \
 	    echo "$(1) seed $$seed: traces identical"; \
@@ -46,7 +52,8 @@ fit_gate_trace:
 	$(call gate_trace_run,fit,$(GATE_TRACE_RTL),$(GATE_TRACE_DIR)/fit)
 
 # The same runs on copies of the RTL whose unit enable lacks its done term, so the gate
-# closes with done still high. Both must end with differing traces.
+# closes with done still high. Both must end with differing traces. A third copy holds the
+# solver's enable at 1, which leaves the traces equal and must fail for the gate that never closes.
 GATE_TRACE_BAD := $(GATE_TRACE_DIR)/bad
 
 gate_trace_fails:
@@ -64,3 +71,13 @@ gate_trace_fails:
 	    echo "$$unit gate trace did not fail without the done term (exit $$status)"; exit 1; \
 	  fi; \
 	done
+	@python3 tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/open_rtl ske_solver.sv \
+	  "assign clock_enable = start" "assign clock_enable = 1'b1 | start"
+	@$(MAKE) --no-print-directory -f tests/unit/gate_trace.mk solver_gate_trace GATE_TRACE_SEEDS=1 \
+	  GATE_TRACE_RTL=$(GATE_TRACE_BAD)/open_rtl GATE_TRACE_DIR=$(GATE_TRACE_BAD)/open \
+	  > $(GATE_TRACE_BAD)/open.log 2>&1; status=$$?; cat $(GATE_TRACE_BAD)/open.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL solver seed 1: the unit gate never closes" $(GATE_TRACE_BAD)/open.log; then \
+	  echo "solver gate trace fails with the enable held at 1, as it must"; \
+	else \
+	  echo "solver gate trace did not fail with the enable held at 1 (exit $$status)"; exit 1; \
+	fi

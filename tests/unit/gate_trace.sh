@@ -5,9 +5,10 @@
 #   tests/unit/gate_trace.sh --fails [--out DIR]
 #
 # Each bench runs twice, with the unit clock gates as built and with their enables forced
-# high (+open_gate), and the two output traces must be identical. With --fails the lane's
-# enable loses its result_valid term and the accumulator's its phase_fetch term, and both
-# comparisons must then fail.
+# high (+open_gate), and the two output traces must be identical. Every gate as built must
+# also close in some cycle. With --fails the lane's enable loses its result_valid term and
+# the accumulator's its phase_fetch term, and both comparisons must then fail, as must a
+# lane whose enable is held at 1.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -36,16 +37,22 @@ if [ $fails -eq 1 ]; then
     '\|\| result_valid \|\| !rst_n;' '|| !rst_n;' || exit 2
   python3 tests/checks/make_bad.py line rtl "$out/bad_accumulate/rtl" ske_accumulate.sv \
     '\|\| phase_fetch \|\| solver_active' '|| solver_active' || exit 2
+  python3 tests/checks/make_bad.py line rtl "$out/bad_lane_open/rtl" ske_lane.sv \
+    'assign lane_enable = start' "assign lane_enable = 1'b1 || start" || exit 2
   status=0
-  for unit in lane accumulate; do
-    log="$out/bad_$unit/check.log"
-    "$0" --rtl "$out/bad_$unit/rtl" --out "$out/bad_$unit" --lanes 2 --only "$unit" > "$log" 2>&1
+  for bad in lane:lane:differ accumulate:accumulate:differ lane_open:lane:"never closes"; do
+    name=${bad%%:*}
+    unit=${bad#*:}
+    unit=${unit%%:*}
+    reason=${bad##*:}
+    log="$out/bad_$name/check.log"
+    "$0" --rtl "$out/bad_$name/rtl" --out "$out/bad_$name" --lanes 2 --only "$unit" > "$log" 2>&1
     result=$?
     cat "$log"
-    if [ $result -eq 1 ] && grep -q "^FAIL gate trace .*differ" "$log"; then
-      echo "gate_trace fails without the $unit term, as it must"
+    if [ $result -eq 1 ] && grep -q "^FAIL gate trace .*$reason" "$log"; then
+      echo "gate_trace fails on bad copy $name, as it must"
     else
-      echo "gate_trace did not fail without the $unit term (exit $result)"
+      echo "gate_trace did not fail on bad copy $name for the expected reason (exit $result)"
       status=1
     fi
   done
@@ -84,11 +91,25 @@ compare() {
     grep -h -m 1 'FAIL' "$out/$name.gated.log"
     return 1
   fi
+  # Each gate as designed must close in some cycle, else an enable stuck at 1 would pass
+  local counts
+  counts=$(sed -n 's/.*gated clock ran \([0-9]*\) of \([0-9]*\) cycles.*/\1 \2/p' "$out/$name.gated.log")
+  if [ -z "$counts" ]; then
+    echo "FAIL gate trace $name: no gate count in $out/$name.gated.log"
+    return 1
+  fi
+  local ran total
+  while read -r ran total; do
+    if [ "$ran" -ge "$total" ]; then
+      echo "FAIL gate trace $name: a unit gate never closes as designed (ran $ran of $total cycles)"
+      return 1
+    fi
+  done <<< "$counts"
   if [ $gated_status -ne 0 ] || [ $open_status -ne 0 ]; then
     echo "FAIL gate trace $name: bench failed (exit $gated_status gated, $open_status open)"
     return 1
   fi
-  echo "PASS gate trace $name, $(wc -l < "$gated") cycles"
+  echo "PASS gate trace $name, $(wc -l < "$gated") cycles, gated clock ran $(echo "$counts" | sed 's/ / of /' | paste -s -d ';' - | sed 's/;/, /g') cycles"
 }
 
 status=0

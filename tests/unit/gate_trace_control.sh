@@ -4,7 +4,8 @@
 #   tests/unit/gate_trace_control.sh control|top [--rtl DIR] [--out DIR] [--must-differ] [+PLUSARG ...]
 #
 # The bench runs once with the register clock gates as designed and once with +open_gate,
-# each writing its trace, and the two traces must be identical. Both runs must also pass.
+# each writing its trace, and the two traces must be identical. Both runs must also pass, and
+# every gate must close in some cycle of the run as designed.
 # With --must-differ the traces of a bad copy of the RTL must differ instead.
 set -u -o pipefail
 
@@ -87,6 +88,21 @@ for run in gated open; do
     exit 2
   fi
 done
+
+# Every gate as designed must close at least once, else an enable stuck at 1 would pass
+closing=$(grep -c "^register gate .* open for [0-9]* of [0-9]* edges" "$out/run_gated.log")
+if [ "$closing" -ne 6 ]; then
+  echo "FAIL gate_trace: $closing of 6 register gates reported in $out/run_gated.log"
+  status=1
+fi
+while read -r gate open total; do
+  if [ "$open" -ge "$total" ]; then
+    echo "FAIL gate_trace: $gate never closes as designed (open for $open of $total edges)"
+    status=1
+  else
+    echo "$gate open for $open of $total edges"
+  fi
+done < <(sed -n 's/^register gate \([^ ]*\) open for \([0-9]*\) of \([0-9]*\) edges.*/\1 \2 \3/p' "$out/run_gated.log")
 
 # Comparison
 lines=$(wc -l < "$out/trace_gated.txt")

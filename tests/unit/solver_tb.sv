@@ -6,6 +6,7 @@ module solver_tb;
 
   localparam int MAX_SETS = 64;
   localparam int WATCHDOG_CYCLES = 20000;
+  localparam int IDLE_CYCLES = 70000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -283,6 +284,17 @@ module solver_tb;
       $display("set %0d: %0d cycles from start to done, %0d errors", set, done_cycle - start_cycle,
                errors - set_errors);
       start_cycle = next_start_cycle;
+    end
+
+    // Idle after the last run
+    // A solver that missed its stop would start over from frame 258 and read again after about
+    // 49,000 cycles, so the bench waits longer than a whole frame count with start low.
+    clear_counts();
+    repeat (IDLE_CYCLES) @(negedge clk);
+    if (reads != 0 || writes != 0 || dones != 0) begin
+      errors++;
+      $display("idle: %0d reads, %0d writes and %0d done pulses in %0d cycles without a start", reads, writes,
+               dones, IDLE_CYCLES);
     end
 
     if (errors != 0) begin

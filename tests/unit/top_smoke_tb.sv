@@ -113,6 +113,25 @@ module top_smoke_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
+  // Edges that pass each register gate, against the edges of its clock
+  longint gate_edges [6];
+
+  always @(posedge dut.u_regs.u_config_gate.gated_clk) gate_edges[0]++;
+  always @(posedge dut.u_regs.u_status_gate.gated_clk) gate_edges[1]++;
+  always @(posedge dut.u_regs.u_result_gate.gated_clk) gate_edges[2]++;
+  always @(posedge dut.u_sequencer.u_run_gate.gated_clk) gate_edges[3]++;
+  always @(posedge dut.u_sequencer.u_launch_gate.gated_clk) gate_edges[4]++;
+  always @(posedge dut.u_sequencer.u_dropped_gate.gated_clk) gate_edges[5]++;
+
+  task automatic report_gates();
+    $display("register gate u_regs.u_config_gate open for %0d of %0d edges", gate_edges[0], hclk_cycle);
+    $display("register gate u_regs.u_status_gate open for %0d of %0d edges", gate_edges[1], hclk_cycle);
+    $display("register gate u_regs.u_result_gate open for %0d of %0d edges", gate_edges[2], hclk_cycle);
+    $display("register gate u_sequencer.u_run_gate open for %0d of %0d edges", gate_edges[3], clk_cycle);
+    $display("register gate u_sequencer.u_launch_gate open for %0d of %0d edges", gate_edges[4], clk_cycle);
+    $display("register gate u_sequencer.u_dropped_gate open for %0d of %0d edges", gate_edges[5], clk_cycle);
+  endtask
+
   always @(negedge hclk) begin
     if (trace_file != 0) begin
       $fwrite(trace_file, "hclk %0d %h %b %b %b %b %h %h %b\n", hclk_cycle, hrdata, hreadyout,
@@ -261,6 +280,7 @@ module top_smoke_tb;
       fail($sformatf("RUN_CYCLES %0d, expected %0d", data, (frames - 1) * P));
     end
 
+    report_gates();
     if (trace_file != 0) begin
       $fclose(trace_file);
     end
