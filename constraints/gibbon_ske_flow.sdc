@@ -3,16 +3,23 @@
 set constraints [file dirname [info script]]
 source $constraints/clocks_func.sdc
 
-# scan_en and test_mode are left free, so the functional clocks also time the shift
-# paths and the reset bypass, and repair fixes their hold.
+# scan_en and test_mode have no case analysis here, so the functional clocks also
+# time the scan chains and the reset bypass, and repair fixes their hold.
 source $constraints/derates.sdc
 source $constraints/boundary.sdc
 source $constraints/ports_func.sdc
 source $constraints/scan.sdc
 source $constraints/crossings.sdc
 
-# scan_en counts from clk and also reaches the scan enables of the hclk registers.
-# The mode files hold it still, but here it would be timed against the unrelated hclk
-# edges, so it gets the crossing bound of one hclk period, with hold cut.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+# Test controls bounded by the shift period
+# scan_en and test_mode are held in functional operation and change only while
+# shifting, at 100 MHz. Their paths are bounded by the shift period less the
+# tester's 20% rather than by a clk cycle, so that repair sizes their trees for
+# the electrical limits alone. The bound replaces the crossing bounds on these
+# paths too, and their hold checks stay.
+set shift_period 10000
+set_max_delay [expr {0.8 * $shift_period}] -from [get_ports {scan_en test_mode}]
+
+# scan_en also reaches the scan enables of the hclk registers. It counts from clk,
+# so its hold against the unrelated hclk edges is cut.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks hclk]

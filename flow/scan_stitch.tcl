@@ -292,6 +292,30 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# Tree kept from the timing repairs
+# The constraints bound scan_en by the shift period, so the later timing
+# repairs have nothing to gain on it, and left free they rebuilt the tree into
+# chains up to 16 buffers deep with a third more buffers. Every net below the
+# port is marked dont_touch once repair_design has met the electrical limits.
+# The buffers can still be resized, and the port net stays free.
+proc mark_tree {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set next [[$inst findITerm Y] getNet]
+    if {$next ne "NULL"} {
+      $next setDoNotTouch 1
+      incr count [expr {1 + [mark_tree $next]}]
+    }
+  }
+  return $count
+}
+set kept_nets [mark_tree [[$block findBTerm scan_en] getNet]]
+puts "scan enable nets kept from the timing repairs: $kept_nets"
+
 # Chain summary
 set summary [open $reports/7_scan_stitch.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
