@@ -26,6 +26,16 @@ after a change. The abstract and the three models are also committed under
 ``views/``, and sign-off's ``rebuilt`` check holds the committed files equal
 to the ones just built. The database, GDS, netlist and SPEF are built only.
 
+The SPEF is extracted the way sign-off extracts it. OpenROAD reads the
+technology, cell and macro LEF and the routed DEF, gives each via layer the
+resistance of the platform's ``set_layer_rc -via`` lines (converted from
+kohm to ohm, because the technology LEF leaves the cut layers at zero) and
+runs ``extract_parasitics`` with the platform's RC rules. On release 1.0 the
+file equals sign-off's own apart from its date line. ASAP7 has one set of RC
+rules and the extraction reads no Liberty, so the SS, TT and FF files hold
+the same parasitics. The router's own extraction, which the views used
+before, left the output ports up to 12 ps away from sign-off's slacks.
+
 Each model is written in a session that holds only its own corner's
 Liberty, after that corner's SPEF, from the functional constraints without
 the driving cell at the inputs, because the chip puts its own drivers there.
@@ -61,9 +71,10 @@ register's clock arrival at whatever corner it runs. The register is the
 one nearest the mean arrival at SS, TT and FF together. Sign-off picks one
 for each corner, and the two differ by less than a picosecond of latency.
 The crossing bounds carry the clock periods as numbers, and the synchronizer
-first stages are listed by instance name. ``make handoff-sdc-check`` holds
-every port slack of the hand-off files within 1 ps of the mode's own SDC at
-every corner.
+first stages are listed by instance name. With the hand-off SPEF,
+``make handoff-sdc-check`` holds every output port slack of the hand-off
+files within 1 ps of sign-off's own report and every input port slack within
+1 ps of the mode's own SDC, at every corner.
 
 Pin order
 =========

@@ -56,12 +56,13 @@ $(VIEWS_DIR)/model_sdc/%.sdc: constraints/%.sdc
 	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@if grep -q set_driving_cell $@; then echo "set_driving_cell left in $@"; rm -f $@; exit 1; fi
 
-# Parasitics and timing models, one session a corner with only that
-# corner's Liberty, because with several loaded every model gets the slow
+# Parasitics from the routed DEF in OpenROAD, extracted as sign-off extracts
+# them, and timing models, one session a corner with only that corner's
+# Liberty, because with several loaded every model gets the slow
 # clock-to-output. The corners run one after another, so that make -j keeps
 # to the thread count.
-$(VIEWS_DIR)/gibbon_ske_%.spef: $(VIEWS_DIR)/gibbon_ske.odb $(VIEWS_SCRIPTS)
-	$(call views_step,spef_$*,$(VIEWS_ENV) VIEWS_STEP=spef VIEWS_CORNER=$* $(FLOW_PNR) flow/views.tcl)
+$(VIEWS_DIR)/gibbon_ske_%.spef: $(VIEWS_DIR)/gibbon_ske.def $(VIEWS_SCRIPTS)
+	$(call views_step,spef_$*,$(VIEWS_ENV) VIEWS_STEP=spef VIEWS_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl)
 
 $(VIEWS_DIR)/gibbon_ske_%.lib: $(VIEWS_DIR)/gibbon_ske.odb $(VIEWS_DIR)/gibbon_ske_%.spef $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPTS)
 	$(call views_step,model_$*,$(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$* $(FLOW_PNR) flow/views.tcl)
@@ -94,8 +95,10 @@ $(VIEWS_DIR)/check/models_passed: $(VIEWS_MODEL_ARCS) $(VIEWS_BLOCK_ARCS)
 	@tail -1 $(VIEWS_DIR)/logs/arcs_table.log | tee $@
 
 # Hand-off SDC check: every port's setup and hold slack from each hand-off
-# SDC against the mode's own SDC, each read in a clean session at each
-# corner. The sessions run on one thread each, so four go side by side.
+# SDC with the hand-off SPEF, in a clean session at each corner, against
+# the sign-off run's timing tables for the outputs and against the mode's own
+# SDC in a like session for the inputs. The sessions run on one thread each,
+# so four go side by side.
 VIEWS_PORT_SLACKS := $(foreach kind,handoff signed,$(foreach mode,$(VIEWS_MODES),\
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/ports_$(kind)_$(mode)_$(corner).txt)))
 
@@ -113,16 +116,21 @@ $(VIEWS_DIR)/check/ports_signed_%.txt: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $
 handoff-sdc-check: $(VIEWS_HANDOFF_SDC)
 	@$(MAKE) --no-print-directory -j$(TOOL_THREADS) $(VIEWS_PORT_SLACKS)
 	$(call views_step,ports_table,$(VIEWS_ENV) VIEWS_STEP=ports_table VIEWS_MODES='$(VIEWS_MODES)' \
-	  VIEWS_CORNERS='$(VIEWS_CORNERS)' tclsh flow/views.tcl)
+	  VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_SIGNOFF_DIR=$(SIGNOFF_FULL_DIR) tclsh flow/views.tcl)
 	@tail -1 $(VIEWS_DIR)/logs/ports_table.log
 
 # The check on bad input: the functional hand-off SDC at SS with its port
-# delays moved to the ideal clock edge (reference pins removed), and a copy
-# that sources a file
+# delays moved to the ideal clock edge (reference pins removed), a copy that
+# sources a file, no sign-off run, and a sign-off table with one output
+# slack cut short
 HANDOFF_BAD_DIR := $(VIEWS_DIR)/fails_handoff_sdc
 HANDOFF_BAD_ENV = $(VIEWS_ENV) VIEWS_DIR=$(HANDOFF_BAD_DIR)
+HANDOFF_SIGNOFF_TABLE := $(SIGNOFF_FULL_DIR)/timing/func/SS/sta.tsv
+handoff_table_run = $(HANDOFF_BAD_ENV) VIEWS_STEP=ports_table VIEWS_MODES=func VIEWS_CORNERS=SS \
+  VIEWS_SIGNOFF_DIR=$(1) tclsh flow/views.tcl
 
 handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func.sdc $(VIEWS_DIR)/check/ports_signed_func_SS.txt
+	@test -f $(HANDOFF_SIGNOFF_TABLE) || { echo "no $(HANDOFF_SIGNOFF_TABLE): run the sign-off run first"; exit 1; }
 	@rm -rf $(HANDOFF_BAD_DIR)
 	@mkdir -p $(HANDOFF_BAD_DIR)/check
 	@ln -s ../gibbon_ske.v ../gibbon_ske_SS.spef $(HANDOFF_BAD_DIR)/
@@ -131,8 +139,15 @@ handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func.sdc $(VIEWS_DIR)/check/por
 	@if grep -q reference_pin $(HANDOFF_BAD_DIR)/ideal_edge.sdc; then echo "reference pins left in the bad SDC"; exit 1; fi
 	@$(HANDOFF_BAD_ENV) $(call port_slacks_run,handoff,func_SS,$(HANDOFF_BAD_DIR)/ideal_edge.sdc) \
 	  > $(HANDOFF_BAD_DIR)/ports_ideal_edge.log 2>&1 || { tail -5 $(HANDOFF_BAD_DIR)/ports_ideal_edge.log; exit 1; }
-	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/ideal_edge.log,env $(HANDOFF_BAD_ENV) VIEWS_STEP=ports_table \
-	  VIEWS_MODES=func VIEWS_CORNERS=SS tclsh flow/views.tcl,hand-off SDC check: [0-9]+ of [0-9]+ port slacks differ by more than 1.0 ps)
+	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/ideal_edge.log,env \
+	  $(call handoff_table_run,$(SIGNOFF_FULL_DIR)),hand-off SDC check: [0-9]+ of [0-9]+ port slacks differ by more than 1.0 ps)
+	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/no_signoff.log,env \
+	  $(call handoff_table_run,$(HANDOFF_BAD_DIR)/signoff_none),hand-off SDC check: no $(HANDOFF_BAD_DIR)/signoff_none/timing/func/SS/sta.tsv)
+	@mkdir -p $(HANDOFF_BAD_DIR)/signoff_cut/timing/func/SS
+	@awk -F '\t' '!cut && $$1 == "slack" && $$3 == "output setup" { NF = 5; cut = 1 } { print }' OFS='\t' \
+	  $(HANDOFF_SIGNOFF_TABLE) > $(HANDOFF_BAD_DIR)/signoff_cut/timing/func/SS/sta.tsv
+	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/signoff_cut.log,env \
+	  $(call handoff_table_run,$(HANDOFF_BAD_DIR)/signoff_cut),hand-off SDC check: unread line .slack.max.output setup.1.[0-9.]+. in)
 	@{ sed -n 1p $(VIEWS_DIR)/gibbon_ske_func.sdc; echo "source constraints/ports_func.sdc"; \
 	  sed 1d $(VIEWS_DIR)/gibbon_ske_func.sdc; } > $(HANDOFF_BAD_DIR)/sourcing.sdc
 	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/sourcing.log,env $(HANDOFF_BAD_ENV) \

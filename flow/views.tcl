@@ -82,6 +82,31 @@ proc read_constraints {sdc} {
   }
 }
 
+# Resistance of each via layer in ohm, from the platform's set_layer_rc lines,
+# which give kohm
+proc via_resistances {rc_file} {
+  set cuts {}
+  foreach line [split [read_file_text $rc_file] \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] ne "set_layer_rc" || [llength $words] % 2 != 1} {
+      continue
+    }
+    set options [lrange $words 1 end]
+    if {![dict exists $options -via] || ![dict exists $options -resistance]} {
+      continue
+    }
+    set kohms [dict get $options -resistance]
+    if {![string is double -strict $kohms]} {
+      fail "spef: unread resistance in '$line' of $rc_file"
+    }
+    dict set cuts [dict get $options -via] [expr {1000.0 * $kohms}]
+  }
+  if {![dict size $cuts]} {
+    fail "spef: no via resistance in $rc_file"
+  }
+  return $cuts
+}
+
 # Expected edge and layer of a signal pin, from the pin order of the integration notes
 proc pin_place {name} {
   switch -glob -- $name {
@@ -456,6 +481,48 @@ proc read_port_slacks {file_name} {
   return $slacks
 }
 
+proc output_group {group} {
+  string match "* outputs" $group
+}
+
+# Setup and hold slack in ps of every output port that a sign-off timing table
+# lists as an endpoint, as a dict of port to {setup hold}
+proc signoff_output_slacks {file_name} {
+  if {![file readable $file_name]} {
+    fail "hand-off SDC check: no $file_name"
+  }
+  set slacks {}
+  foreach line [split [read_file_text $file_name] \n] {
+    if {![string match "slack\t*" $line]} {
+      continue
+    }
+    set fields [split $line \t]
+    lassign $fields - side check - slack port
+    if {[llength $fields] != 7 || ![string is double -strict $slack] || $side ni {max min}} {
+      fail "hand-off SDC check: unread line '$line' in $file_name"
+    }
+    if {![string match "output *" $check]} {
+      continue
+    }
+    if {"$side $check" ni {{max output setup} {min output hold}}} {
+      fail "hand-off SDC check: unread line '$line' in $file_name"
+    }
+    if {![dict exists $slacks $port]} {
+      dict set slacks $port {- -}
+    }
+    set index [expr {$side eq "max" ? 0 : 1}]
+    set picoseconds [expr {1000.0 * $slack}]
+    set known [lindex [dict get $slacks $port] $index]
+    if {$known eq "-" || $picoseconds < $known} {
+      dict set slacks $port [lreplace [dict get $slacks $port] $index $index $picoseconds]
+    }
+  }
+  if {![dict size $slacks]} {
+    fail "hand-off SDC check: no output slack in $file_name"
+  }
+  return $slacks
+}
+
 switch -- $step {
   abstract {
     read_db $views/$top.odb
@@ -475,15 +542,23 @@ switch -- $step {
   }
 
   spef {
-    # One extraction a corner, in a session that holds only that corner's
-    # Liberty, as for its model. The kit's rules have one process corner, but
-    # the extraction reads the loaded cells, and a few coupling values differ.
+    # The routed DEF in OpenROAD, extracted as at sign-off, because the
+    # router's own extraction put the output ports up to 12 ps away from
+    # sign-off's slacks. The technology LEF leaves the via layers at zero
+    # ohm. No Liberty is read, so the three corners' files are the same.
     set corner $::env(VIEWS_CORNER)
-    foreach file [corner_liberty $corner] {
-      read_liberty $file
+    foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs] {
+      read_lef $lef
     }
-    read_db $views/$top.odb
-    source $platform/setRC.tcl
+    read_def $views/$top.def
+    dict for {layer ohms} [via_resistances $platform/setRC.tcl] {
+      set cut [[ord::get_db_tech] findLayer $layer]
+      if {$cut eq "NULL" || [$cut getType] ne "CUT"} {
+        fail "spef: no cut layer $layer in the technology LEF"
+      }
+      $cut setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $views/${top}_$corner.spef
   }
@@ -571,7 +646,11 @@ switch -- $step {
   }
 
   ports_table {
+    # Outputs against sign-off's own slack of each endpoint, inputs against
+    # the mode's SDC in a session like the hand-off one. Sign-off lists the
+    # register behind an input port as its endpoint, never the port.
     set tolerance_ps 1.0
+    set signoff_dir $::env(VIEWS_SIGNOFF_DIR)
     set rows {}
     set faults {}
     set compared 0
@@ -580,14 +659,29 @@ switch -- $step {
       foreach corner $::env(VIEWS_CORNERS) {
         set handoff [read_port_slacks $views/check/ports_handoff_${mode}_$corner.txt]
         set signed [read_port_slacks $views/check/ports_signed_${mode}_$corner.txt]
+        set signoff [signoff_output_slacks $signoff_dir/timing/$mode/$corner/sta.tsv]
         if {[lsort [dict keys $handoff]] ne [lsort [dict keys $signed]]} {
           fail "hand-off SDC check: the ports of $mode at $corner differ between the two files"
         }
+        set outputs [dict keys [dict filter $handoff script {port figures} {output_group [lindex $figures 0]}]]
+        if {[lsort $outputs] ne [lsort [dict keys $signoff]]} {
+          set unmatched {}
+          foreach port [lsort -unique [concat $outputs [dict keys $signoff]]] {
+            if {$port ni $outputs || ![dict exists $signoff $port]} {
+              lappend unmatched $port
+            }
+          }
+          fail "hand-off SDC check: [llength $unmatched] output ports of $mode at $corner on one side only, such as [lindex $unmatched 0]"
+        }
         set worst {}
-        dict for {port figures} $signed {
-          lassign $figures group signed_setup signed_hold
-          lassign [dict get $handoff $port] - handoff_setup handoff_hold
-          foreach side {setup hold} reference [list $signed_setup $signed_hold] value [list $handoff_setup $handoff_hold] {
+        dict for {port figures} $handoff {
+          lassign $figures group handoff_setup handoff_hold
+          if {[output_group $group]} {
+            lassign [dict get $signoff $port] reference_setup reference_hold
+          } else {
+            lassign [dict get $signed $port] - reference_setup reference_hold
+          }
+          foreach side {setup hold} reference [list $reference_setup $reference_hold] value [list $handoff_setup $handoff_hold] {
             if {$reference eq "-" && $value eq "-"} {
               continue
             }
@@ -599,10 +693,10 @@ switch -- $step {
             set difference [expr {$value - $reference}]
             set worst_difference [expr {max($worst_difference, abs($difference))}]
             if {abs($difference) > $tolerance_ps} {
-              lappend faults [format "%s %s in %s at %s (hand-off %.2f ps, signed off %.2f ps)" \
+              lappend faults [format "%s %s in %s at %s (hand-off %.2f ps, reference %.2f ps)" \
                 $port $side $mode $corner $value $reference]
             }
-            foreach key [list [list $group $side handoff] [list $group $side signed]] figure [list $value $reference] {
+            foreach key [list [list $group $side handoff] [list $group $side reference]] figure [list $value $reference] {
               if {![dict exists $worst $key] || $figure < [dict get $worst $key]} {
                 dict set worst $key $figure
               }
@@ -610,39 +704,46 @@ switch -- $step {
           }
         }
         foreach {group patterns} $port_groups {
+          set source [expr {[output_group $group] ? "sign-off" : "mode SDC"}]
           foreach side {setup hold} {
-            if {![dict exists $worst [list $group $side signed]]} {
+            if {![dict exists $worst [list $group $side reference]]} {
               fail "hand-off SDC check: no $side path at the $group in $mode at $corner"
             }
-            set reference [dict get $worst [list $group $side signed]]
+            set reference [dict get $worst [list $group $side reference]]
             if {![dict exists $worst [list $group $side handoff]]} {
-              lappend rows [format "%-16s %-6s %-6s %-6s %10s %10.2f %10s" $group $side $mode $corner - $reference -]
+              lappend rows [format "%-16s %-6s %-6s %-6s %10s %10.2f %10s  %s" $group $side $mode $corner \
+                - $reference - $source]
               continue
             }
             set value [dict get $worst [list $group $side handoff]]
-            lappend rows [format "%-16s %-6s %-6s %-6s %10.2f %10.2f %10.2f" $group $side $mode $corner \
-              $value $reference [expr {$value - $reference}]]
+            lappend rows [format "%-16s %-6s %-6s %-6s %10.2f %10.2f %10.2f  %s" $group $side $mode $corner \
+              $value $reference [expr {$value - $reference}] $source]
           }
         }
       }
     }
 
-    set rule [format "%-16s %-6s %-6s %-6s %10s %10s %10s" [string repeat = 16] ====== ====== ====== \
-      [string repeat = 10] [string repeat = 10] [string repeat = 10]]
-    set heading [format "%-16s %-6s %-6s %-6s %10s %10s %10s" ports check mode corner hand-off "signed off" difference]
+    set rule [format "%-16s %-6s %-6s %-6s %10s %10s %10s  %s" [string repeat = 16] ====== ====== ====== \
+      [string repeat = 10] [string repeat = 10] [string repeat = 10] [string repeat = 10]]
+    set heading [format "%-16s %-6s %-6s %-6s %10s %10s %10s  %s" ports check mode corner hand-off reference \
+      difference "taken from"]
     if {[llength $faults]} {
       set summary "[llength $faults] of $compared port slacks differ by more than $tolerance_ps ps."
     } else {
       set summary [format "All %d port slacks agree within %.1f ps, the largest difference being %.2f ps." \
         $compared $tolerance_ps $worst_difference]
     }
-    write_file_text $views/handoff_sdc_check.rst "Hand-off SDC against the signed-off constraints
-===============================================
+    write_file_text $views/handoff_sdc_check.rst "Hand-off SDC against sign-off
+=============================
 
-Each hand-off SDC and each mode's own SDC, which reads the sign-off
-procedures, is read in a clean OpenSTA session with the routed netlist, one
-corner's SPEF and that corner's Liberty. The table gives each port group's
-worst slack in ps, and every port's setup and hold slack is compared.
+Each hand-off SDC is read in a clean OpenSTA session with the routed netlist,
+one corner's hand-off SPEF and that corner's Liberty. Every output port's
+setup and hold slack is compared with the slack that the sign-off run in
+$signoff_dir reports for that port as an endpoint. Sign-off reports input
+ports only through the registers behind them, so every input port is
+compared with the mode's own SDC, which reads the sign-off procedures, in a
+session like the hand-off one. The table gives each port group's worst slack
+in ps.
 
 $rule
 $heading
