@@ -3,8 +3,8 @@ Project checks
 ==============
 
 Sign-off judges the function, timing, layout and physical verification of the
-block, but it does not trace scan chains, look for unknown values after reset
-or count threshold voltages. The project covers those targets with the short
+block, but it does not trace scan chains, look for unknown values after reset,
+count threshold voltages or measure the power while no run is active. The project covers those targets with the short
 checks below. Each one is a make target in ``scripts/checks.mk``, prints what
 it checked and exits non-zero when a target is missed or when it cannot run.
 Each also has a ``<name>_fails`` target, which builds a bad input in
@@ -93,11 +93,21 @@ Until the routed netlist and layout exist (``build/flow/final.v`` and
      - The clock pin of every register, clock gate and macro is traced back
        through buffers, inverters and clock gates to ``clk`` or ``hclk``. A
        register behind no gate must be named in the table of ungated
-       registers in the specification (Clocks, resets and modes). A clock
+       registers in the specification (Clock gating), and every clock gate's
+       test enable must be driven by ``scan_en``. A clock
        pin that reaches a constant, an undriven net, another kind of cell or
        another port fails, as does an odd number of inverters.
-     - every clock gate replaced by a buffer, and one register's clock pin
-       tied low
+     - every clock gate replaced by a buffer, one register's clock pin tied
+       low, and one gate's test enable tied low
+   * - ``idle_power``
+     - the final netlist in the simulator, and OpenROAD at TT with the
+       flow's extracted parasitics
+     - Measures the power with no run active (see Idle power below). The
+       idle testbench must pass, its activity file must cover the window,
+       the report must have every group, and at least 95% of the pins must
+       have activity.
+     - a short idle run whose activity is read at the scope of the top-level
+       testbench, where none of its pins is found
 
 The clock-gating report (``build/checks/clock_gating/report.txt``) gives for
 each clock the registers, how many sit behind at least one gate, the ungated
@@ -145,6 +155,117 @@ every reference pin removed, so that the port delays count from the ideal
 clock edge, a copy that sources a file, a sign-off folder without a timing
 table, and a table whose first ``output setup`` line is cut short. All four
 must fail.
+
+Idle power
+==========
+
+Sign-off gives the power of the sustained workload. We also need the power of
+a block that is powered and clocked between estimation runs, which
+``make idle_power`` measures on the final netlist.
+
+The testbench ``tb/ske_idle_tb.sv`` holds both resets for 20 ``clk`` cycles,
+waits until ``STATUS`` shows the main clock out of reset, and checks ``ID`` and
+that ``STATUS`` is neither busy nor done. From then on the bus stays idle
+(``hsel`` low, ``htrans`` IDLE) and ``CONTROL`` is never written. The taps carry
+what the DSP sends in operation: one block pair of random samples every frame-pair
+interval (5,632 cycles at two lanes), 64 valid beats with the frame marks on the
+first, and valid low with the data held in between (``+gaps=random`` puts random
+words on those beats instead). The testbench compares every monitor beat with
+the tap beat of three cycles before and watches that ``irq`` stays low. The
+window opens at 2,000 ns and lasts 20,000 ``clk`` cycles (17.8 us), with
+``clk`` at 888.9 ps and ``hclk`` at 2.0 ns.
+
+The netlist runs in the simulator without delays, with cell models written from
+the TT Liberty at run time and the project's own models of the clock gate and the
+macros. Registers and memories start from random contents in two states, as
+they do in the sign-off runs. From an unknown start most registers that have no
+reset stay unknown through the whole window (6,431 of 9,079 on release 1.0),
+and logic that runs freely on them looks idle (18.2 mW instead of 24.1 mW
+without the specified macro power). The simulator writes the activity of every
+pin of ``dut`` over the window as SAIF.
+
+OpenROAD then reads the TT Liberty of all three threshold voltages and of the
+macros, the final netlist, the flow's SPEF and the functional SDC, takes the
+SAIF at scope ``ske_idle_tb/dut`` and reports the power by group. Two details
+matter:
+
+* OpenSTA takes no activity from the file for an output with a rising-edge
+  arc, which the macros' read data have. The script therefore reads copies of
+  the macro Liberty in which that arc is combinational. Its delay and slew
+  tables are unchanged, and nothing is timed here.
+* The simulator escapes the brackets, dots and dollar signs of instance names
+  in the SAIF, which OpenSTA's reader does not match, so the script reads a
+  copy with plain instance names.
+
+Pins of the ungated clock tree take the clock's own rate, which is what the
+simulation gives them. Pins behind a clock gate take their activity from the
+file, as the macro clock pins show. The specification's macro power at full
+activity (1.5 mW for each single-port and 2.0 mW for each 1R1W macro, 37.5 mW
+in all) is added to each instance, as sign-off adds it. Note that this figure
+does not depend on activity, so it dominates the idle total. The report gives
+the total both with and without it.
+
+``make idle_power_workload`` runs the same method on the top-level testbench's
+workload over the whole run, which is the interval of sign-off's power figure.
+The results are in ``build/checks/idle_power`` and ``idle_power_workload``
+(``figures.json``, ``power.log``).
+
+Release 1.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW at TT)
+     - idle
+     - workload, this method
+     - workload, sign-off
+   * - total
+     - 61.55
+     - 71.62
+     - 70.92
+   * - cells and macro Liberty
+     - 24.05
+     - 34.12
+     - 33.42
+   * - clock tree
+     - 4.72
+     - 4.89
+     - 4.65
+   * - registers
+     - 13.13
+     - 13.47
+     - 13.35
+   * - combinational
+     - 3.49
+     - 4.94
+     - 4.61
+   * - macros, specified 37.5 included
+     - 40.21
+     - 48.32
+     - 48.32
+   * - leakage
+     - 2.73
+     - 2.73
+     - 2.73
+
+On the workload the method is 0.70 mW (1.0%) above sign-off. With sign-off's own
+extraction instead of the flow's SPEF it is 0.45 mW above, and the rest comes
+from the random start: the registers toggle as often as in sign-off's run
+except in the lanes and the solver's divider, which run on whatever their
+registers held. A second seed gave 71.84 mW on the workload, and on the idle
+interval 60.67 mW (23.17 mW without the specified macro power) against 61.55 mW.
+
+At idle the clock tree (4.7 mW) and the registers (13.1 mW) take about three
+quarters of the 24.1 mW, because every register is clocked in every cycle and
+only the macros sit behind clock gates. The lanes' multiplier pipeline gives
+96% of the register toggles, because its operand index counts freely and the
+operands hold whatever the last run, or the power-up, left. The pass-through
+adds little with the data held between block pairs. With random words on every
+beat (``+gaps=random``) the idle total rises by 2.6 mW to 64.1 mW.
+
+With four threads the idle measurement takes about four minutes (two in the
+simulator) and the workload about nine.
 
 What sign-off covers
 ====================

@@ -353,4 +353,8 @@ Sign-off measures the drop at the power of the sustained workload, fed over the 
 pin shapes of each net. On the first routed block that power was 70.9 mW at the
 typical corner (48.3 mW of it in the macros, the specification's 37.5 mW included),
 and the worst drop was 1.7 mV, 0.24% of the supply. A static drop grows in proportion
-to the current, so the bound of 0.37 W would give about 1.3%, within the limit.
+to the current, so the bound of 0.37 W would give about 1.3%, within the limit. With
+no run active the same layout draws 61.6 mW by the project's idle measurement, of which
+24.1 mW is left without the specification's fixed 37.5 mW for the macros, three
+quarters of that in the clock tree and the registers (Project checks, section "Idle
+power").

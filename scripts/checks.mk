@@ -20,13 +20,14 @@ CHECK_SPEF ?= build/flow/final.spef
   cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
   clock_slew clock_slew_fails lanes_guard_fails paths_record paths_record_fails \
   clock_gating clock_gating_placed clock_gating_fails \
-  macro_derates macro_derates_fails crossing_paths crossing_paths_fails bank_read bank_read_fails
+  macro_derates macro_derates_fails crossing_paths crossing_paths_fails bank_read bank_read_fails \
+  idle_power idle_power_fails idle_power_workload
 
 checks: scan_shift four_state cell_share latency bench_lanes1 clock_slew paths_record gate_trace clock_gating bank_read \
-  macro_derates crossing_paths
+  macro_derates crossing_paths idle_power
 checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails bench_lanes1_fails clock_slew_fails \
   lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails macro_derates_fails crossing_paths_fails \
-  bank_read_fails
+  bank_read_fails idle_power_fails
 
 # $(1) check, $(2) log, $(3) command, $(4) extended regular expression that the log must hold
 define expect_failure
@@ -322,3 +323,24 @@ bank_read:
 # Parasitics that are not there
 bank_read_fails:
 	$(call expect_failure,bank_read,$(CHECK_DIR)/bank_read_bad/check.log,$(call bank_read_run,$(CHECK_DIR)/bank_read_bad/none.spef,$(CHECK_DIR)/bank_read_bad),^FAIL bank_read: no file at .*none.spef)
+
+# Idle power: taps streaming, bus idle, no run, over 20,000 clk cycles of the
+# final netlist at TT
+
+IDLE_POWER_CYCLES ?= 20000
+idle_power_run = env GATE_POWER_SIM='$(GATE_POWER_SIM)' $(PYTHON) scripts/idle_power.py --netlist $(CHECK_NETLIST) \
+  --spef $(CHECK_SPEF) --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+
+idle_power:
+	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --out $(CHECK_DIR)/idle_power
+
+# The same method on the sustained workload of the top-level testbench, over
+# the whole run, to set beside the power figure of sign-off
+idle_power_workload:
+	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --run workload --out $(CHECK_DIR)/idle_power_workload
+
+# A short idle run whose activity is read at the top-level testbench's scope,
+# where no pin of this run is found
+idle_power_fails:
+	$(call expect_failure,idle_power,$(CHECK_DIR)/idle_power_bad/check.log,$(idle_power_run) --cycles 2000 \
+	  --read-scope gibbon_ske_tb/dut --out $(CHECK_DIR)/idle_power_bad,^FAIL idle_power: only .* of the pins have activity)
