@@ -181,9 +181,15 @@ of its own, and they keep their own enables behind it.
    * - ``u_sequencer.u_dropped_gate``
      - ``dropped``, ``dropped_full``
      - ``start_req | drop | ~rst_n``
+   * - ``u_sequencer.u_result_gate``
+     - the held results (``result_lane_delay`` to ``result_run_cycles``)
+     - ``state == COLLECT``
 
 A run is accepted in the cycle in which the synchronized start request
-arrives, so ``start_req`` opens the sequencer's gates directly. The interval
+arrives, so ``start_req`` opens the sequencer's gates directly. The held
+results have no reset and load only in ``COLLECT``. They start the crossing
+bound into ``hclk``, and synthesis leaves the enable of a register that an
+exception names as a multiplexer, so they get a gate in the RTL. The interval
 counter keeps counting after the last launch and across an abort, which its own
 term allows.
 

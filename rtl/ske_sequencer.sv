@@ -89,17 +89,22 @@ module ske_sequencer
   // Register clock gates
   // The run state and the launch, run-cycle and dropped counters are idle between runs. The
   // start request opens every gate directly, because a run is accepted in the cycle it arrives.
+  // The held results load only in COLLECT. They start the crossing bound into hclk, so
+  // synthesis gives their enable no gate of its own, and they get this one.
   logic run_enable;
   logic launch_enable;
   logic dropped_enable;
+  logic result_enable;
   logic run_clk;
   logic launch_clk;
   logic dropped_clk;
+  logic result_clk;
 
   assign run_enable = start_req | (state != IDLE) | solver_active | fit_active | ~rst_n;
   assign launch_enable = start_req | (state == CAPTURE) | fft_pending | fft_mirror_go
                        | (interval != 13'd0) | elapsed_carry | ~rst_n;
   assign dropped_enable = start_req | drop | ~rst_n;
+  assign result_enable = state == COLLECT;
 
   ske_clock_gate u_run_gate (
     .clk         (clk),
@@ -120,6 +125,13 @@ module ske_sequencer
     .enable      (dropped_enable),
     .test_enable (scan_en),
     .gated_clk   (dropped_clk)
+  );
+
+  ske_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   // Start acceptance
@@ -341,7 +353,7 @@ module ske_sequencer
   end
 
   // Results, held while result_req is high
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (state == COLLECT) begin
       result_lane_delay <= fit_lane_delay;
       result_path_delay <= fit_path_delay;

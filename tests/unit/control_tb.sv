@@ -214,7 +214,7 @@ module control_tb;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   // Edges that pass each register gate, against the edges of its clock
-  longint gate_edges [6];
+  longint gate_edges [7];
 
   always @(posedge u_regs.u_config_gate.gated_clk) gate_edges[0]++;
   always @(posedge u_regs.u_status_gate.gated_clk) gate_edges[1]++;
@@ -222,6 +222,7 @@ module control_tb;
   always @(posedge u_sequencer.u_run_gate.gated_clk) gate_edges[3]++;
   always @(posedge u_sequencer.u_launch_gate.gated_clk) gate_edges[4]++;
   always @(posedge u_sequencer.u_dropped_gate.gated_clk) gate_edges[5]++;
+  always @(posedge u_sequencer.u_result_gate.gated_clk) gate_edges[6]++;
 
   task automatic report_gates();
     $display("register gate u_regs.u_config_gate open for %0d of %0d edges", gate_edges[0], hclk_cycle);
@@ -230,6 +231,7 @@ module control_tb;
     $display("register gate u_sequencer.u_run_gate open for %0d of %0d edges", gate_edges[3], clk_cycle);
     $display("register gate u_sequencer.u_launch_gate open for %0d of %0d edges", gate_edges[4], clk_cycle);
     $display("register gate u_sequencer.u_dropped_gate open for %0d of %0d edges", gate_edges[5], clk_cycle);
+    $display("register gate u_sequencer.u_result_gate open for %0d of %0d edges", gate_edges[6], clk_cycle);
   endtask
 
   // Gate transparency
@@ -244,6 +246,7 @@ module control_tb;
       force u_sequencer.u_run_gate.enable = 1'b1;
       force u_sequencer.u_launch_gate.enable = 1'b1;
       force u_sequencer.u_dropped_gate.enable = 1'b1;
+      force u_sequencer.u_result_gate.enable = 1'b1;
     end
   end
 

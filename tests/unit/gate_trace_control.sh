@@ -91,8 +91,8 @@ done
 
 # Every gate as designed must close at least once, else an enable stuck at 1 would pass
 closing=$(grep -c "^register gate .* open for [0-9]* of [0-9]* edges" "$out/run_gated.log")
-if [ "$closing" -ne 6 ]; then
-  echo "FAIL gate_trace: $closing of 6 register gates reported in $out/run_gated.log"
+if [ "$closing" -ne 7 ]; then
+  echo "FAIL gate_trace: $closing of 7 register gates reported in $out/run_gated.log"
   status=1
 fi
 while read -r gate open total; do

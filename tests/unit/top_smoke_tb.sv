@@ -92,6 +92,7 @@ module top_smoke_tb;
       force dut.u_sequencer.u_run_gate.enable = 1'b1;
       force dut.u_sequencer.u_launch_gate.enable = 1'b1;
       force dut.u_sequencer.u_dropped_gate.enable = 1'b1;
+      force dut.u_sequencer.u_result_gate.enable = 1'b1;
     end
   end
 
@@ -114,7 +115,7 @@ module top_smoke_tb;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   // Edges that pass each register gate, against the edges of its clock
-  longint gate_edges [6];
+  longint gate_edges [7];
 
   always @(posedge dut.u_regs.u_config_gate.gated_clk) gate_edges[0]++;
   always @(posedge dut.u_regs.u_status_gate.gated_clk) gate_edges[1]++;
@@ -122,6 +123,7 @@ module top_smoke_tb;
   always @(posedge dut.u_sequencer.u_run_gate.gated_clk) gate_edges[3]++;
   always @(posedge dut.u_sequencer.u_launch_gate.gated_clk) gate_edges[4]++;
   always @(posedge dut.u_sequencer.u_dropped_gate.gated_clk) gate_edges[5]++;
+  always @(posedge dut.u_sequencer.u_result_gate.gated_clk) gate_edges[6]++;
 
   task automatic report_gates();
     $display("register gate u_regs.u_config_gate open for %0d of %0d edges", gate_edges[0], hclk_cycle);
@@ -130,6 +132,7 @@ module top_smoke_tb;
     $display("register gate u_sequencer.u_run_gate open for %0d of %0d edges", gate_edges[3], clk_cycle);
     $display("register gate u_sequencer.u_launch_gate open for %0d of %0d edges", gate_edges[4], clk_cycle);
     $display("register gate u_sequencer.u_dropped_gate open for %0d of %0d edges", gate_edges[5], clk_cycle);
+    $display("register gate u_sequencer.u_result_gate open for %0d of %0d edges", gate_edges[6], clk_cycle);
   endtask
 
   always @(negedge hclk) begin
