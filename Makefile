@@ -42,7 +42,7 @@ ci:
 # own checks; every failure is reported, and the run fails if any did
 signoff:
 	scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
-	  handoff-sdc-check_fails pin-table-check
+	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check
 
 # The release bars on the same layout, where nothing may be open, in a folder
 # of their own

@@ -156,6 +156,27 @@ clock edge, a copy that sources a file, a sign-off folder without a timing
 table, and a table whose first ``output setup`` line is cut short. All four
 must fail.
 
+``make integration-sdc-check`` (also in ``flow/views.mk``) times the lines
+that the integration notes give the chip for ``rst_n`` and ``hresetn``
+(section Crossing bounds at the top). It takes them from the notes' own
+literal block, so the notes and the check cannot drift apart, and fails
+unless the insertion value in them equals the first entry of the
+``max_clock_tree_path`` table of ``clk`` in the committed SS model. It then
+writes a chip wrapper from the model's ports, with the block as
+``u_gibbon_ske``, reads the model and the wrapper, creates ``main_clk`` and
+``fabric_clk`` at the chip's ``clk`` and ``hclk`` ports and sources the lines.
+Any warning in these steps fails the check, because the timer only warns
+about a pin it cannot find and drops the constraint. ``rst_n`` arrives at
+the ``main_clk`` edge and ``hresetn`` 900 ps after the ``fabric_clk`` edge.
+The check fails unless both reach the block under their maximum delay
+bounds with positive slack, the ``hclk`` setup and hold of ``hresetn`` are
+still timed and its hold into ``clk`` is cut. The figures are in
+``build/views/integration_sdc/figures.txt``, and the notes quote them.
+``make integration-sdc-check_fails`` feeds it the notes with the
+insertion of an older model (219.99 ps), the notes with another instance
+name, a missing model and a model without the ``clk`` tree path. All four
+must fail.
+
 Idle power
 ==========
 

@@ -190,7 +190,7 @@ every corner::
 
     # clk insertion at SS from the release's gibbon_ske_SS.lib
     # (max_clock_tree_path of pin clk)
-    set ske_clk_insertion 219.99
+    set ske_clk_insertion 350.45
     set ske_ahb_input_delay 900
 
     # rst_n is asserted asynchronously into the reset synchronizer
@@ -203,11 +203,41 @@ every corner::
       -ignore_clock_latency -from $ske_hclk -through [get_pins $ske/hresetn] -to $ske_clk
     set_false_path -hold -from $ske_hclk -through [get_pins $ske/hresetn] -to $ske_clk
 
-With the SS model of run 205 in a wrapper, OpenSTA reads these lines without a
-warning and leaves 691.6 ps for the chip's reset wiring to ``rst_n`` and
-620.2 ps on the ``hresetn`` path to ``clk``, while the ``hclk`` setup and hold
-of ``hresetn`` are still timed. The crossings between the block's own
-registers lie inside the models and need nothing at the top.
+``make integration-sdc-check`` takes these lines from this section as they
+stand and times them on the committed SS model, instantiated as
+``u_gibbon_ske`` in a chip wrapper whose ports connect straight to the
+block's. The chip's clocks are propagated, with ``main_clk`` at 888.9 ps and
+``fabric_clk`` at 2,000 ps. The check also holds ``ske_clk_insertion`` equal
+to the model's ``clk`` clock tree path at the smallest slew. On the release
+models OpenSTA reads the lines without a warning, and the check reports the
+following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - arrival at the chip port
+     - bound
+     - model's setup arc
+     - slack
+   * - ``rst_n`` to the block
+     - at the ``main_clk`` edge
+     - 538.45 ps
+     - -226.17 ps
+     - 764.62 ps
+   * - ``hresetn`` to ``clk``
+     - 900 ps after the ``fabric_clk`` edge
+     - 1,438.45 ps
+     - -113.59 ps
+     - 652.04 ps
+
+The slack is what the chip's reset wiring may take on each path. The
+``hclk`` setup and hold of ``hresetn`` are still timed, and its hold into
+``clk`` is cut. Note that a chip SDC which declares the two clocks
+asynchronous with ``set_clock_groups -asynchronous`` drops the ``hresetn``
+bound without a warning (seen in a trial copy of the check), so these lines
+need the clocks left out of such groups. The crossings between the block's
+own registers lie inside the models and need nothing at the top.
 
 The models are functional only (``scan_en`` and ``test_mode`` at 0). A chip
 that signs off shift mode through the block needs the netlist, the SPEF and

@@ -14,7 +14,8 @@ VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corn
 VIEWS_HANDOFF_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/gibbon_ske_$(mode).sdc)
 VIEWS_COMMITTED := views/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,views/%,$(VIEWS_MODELS))
 
-.PHONY: views views_fails views-commit pin-table pin-table-check handoff-sdc-check handoff-sdc-check_fails
+.PHONY: views views_fails views-commit pin-table pin-table-check handoff-sdc-check handoff-sdc-check_fails \
+  integration-sdc-check integration-sdc-check_fails
 
 views: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) \
   $(VIEWS_DIR)/check/models_passed $(VIEWS_DIR)/pin_table.rst
@@ -216,3 +217,43 @@ views_fails: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_BLOCK_ARCS) $(V
 	  pin && /FIXED/ { $$5 = $$5 + 48; pin = 0 } { print }' $(VIEWS_DIR)/gibbon_ske.def > $(VIEWS_BAD_DIR)/moved_pin.def
 	$(call expect_failure,pin table check,$(VIEWS_BAD_DIR)/pin_table.log,python3 scripts/pin_table.py \
 	  --def $(VIEWS_BAD_DIR)/moved_pin.def --check $(PIN_TABLE),^FAIL $(PIN_TABLE) differs)
+
+# Crossing bounds of the integration notes (section Crossing bounds at the
+# top), read from the notes' own literal block and timed on the committed SS
+# model in a chip wrapper
+INTEG_SDC_DIR := $(VIEWS_DIR)/integration_sdc
+INTEG_SDC_STA = $(VIEWS_STA) -no_splash -threads 1 scripts/integration_sdc.tcl
+INTEG_SDC_DOC := doc/integration.rst
+INTEG_SDC_MODEL := views/gibbon_ske_SS.lib
+
+integration-sdc-check:
+	@mkdir -p $(INTEG_SDC_DIR)
+	@INTEG_DOC=$(INTEG_SDC_DOC) INTEG_MODEL=$(INTEG_SDC_MODEL) INTEG_OUT=$(INTEG_SDC_DIR) \
+	  timeout $(CHECK_TIMEOUT) $(INTEG_SDC_STA) > $(INTEG_SDC_DIR)/check.log 2>&1; status=$$?; \
+	  cat $(INTEG_SDC_DIR)/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^integration SDC check: PASS' $(INTEG_SDC_DIR)/check.log; then exit 1; fi
+
+# The check on bad input: the notes with the insertion of an older model
+# (219.99 ps), the notes with another instance name, so that the lines find
+# no pins, a missing model, and a model without the clk tree path
+INTEG_SDC_BAD_DIR := $(VIEWS_DIR)/integration_sdc_fails
+integ_sdc_bad_run = env INTEG_DOC=$(1) INTEG_MODEL=$(2) INTEG_OUT=$(INTEG_SDC_BAD_DIR)/$(3) $(INTEG_SDC_STA)
+INTEG_SDC_OLD_INSERTION = $(call integ_sdc_bad_run,$(INTEG_SDC_BAD_DIR)/old_insertion.rst,$(INTEG_SDC_MODEL),old_insertion)
+INTEG_SDC_INSTANCE = $(call integ_sdc_bad_run,$(INTEG_SDC_BAD_DIR)/instance.rst,$(INTEG_SDC_MODEL),instance)
+INTEG_SDC_NO_MODEL = $(call integ_sdc_bad_run,$(INTEG_SDC_DOC),$(INTEG_SDC_BAD_DIR)/gibbon_ske_SS.lib,no_model)
+INTEG_SDC_NO_TREE = $(call integ_sdc_bad_run,$(INTEG_SDC_DOC),$(INTEG_SDC_BAD_DIR)/no_tree_path.lib,no_tree_path)
+
+integration-sdc-check_fails:
+	@rm -rf $(INTEG_SDC_BAD_DIR)
+	@mkdir -p $(INTEG_SDC_BAD_DIR)
+	@sed -E 's/^( +set ske_clk_insertion ).*$$/\1219.99/' $(INTEG_SDC_DOC) > $(INTEG_SDC_BAD_DIR)/old_insertion.rst
+	@grep -q '^ *set ske_clk_insertion 219.99$$' $(INTEG_SDC_BAD_DIR)/old_insertion.rst \
+	  || { echo "no insertion line to replace in $(INTEG_SDC_DOC)"; exit 1; }
+	$(call expect_failure,integration SDC check,$(INTEG_SDC_BAD_DIR)/old_insertion.log,$(INTEG_SDC_OLD_INSERTION),FAIL ske_clk_insertion 219.99 in the notes differs from the model)
+	@sed -E 's/^( +set ske )u_gibbon_ske$$/\1u_ske/' $(INTEG_SDC_DOC) > $(INTEG_SDC_BAD_DIR)/instance.rst
+	@grep -q '^ *set ske u_ske$$' $(INTEG_SDC_BAD_DIR)/instance.rst \
+	  || { echo "no instance line to replace in $(INTEG_SDC_DOC)"; exit 1; }
+	$(call expect_failure,integration SDC check,$(INTEG_SDC_BAD_DIR)/instance.log,$(INTEG_SDC_INSTANCE),FAIL lines of the notes: Warning .*u_ske/rst_n. not found)
+	$(call expect_failure,integration SDC check,$(INTEG_SDC_BAD_DIR)/no_model.log,$(INTEG_SDC_NO_MODEL),FAIL no $(INTEG_SDC_BAD_DIR)/gibbon_ske_SS.lib)
+	@sed '/max_clock_tree_path/d' $(INTEG_SDC_MODEL) > $(INTEG_SDC_BAD_DIR)/no_tree_path.lib
+	$(call expect_failure,integration SDC check,$(INTEG_SDC_BAD_DIR)/no_tree_path.log,$(INTEG_SDC_NO_TREE),FAIL no max_clock_tree_path cell_rise of pin clk)
