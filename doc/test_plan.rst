@@ -314,8 +314,9 @@ lane and dropped-count enables held at 1.
      - ``+test=resets +reset=main``, result-return sweep. At one offset the
        slave takes the results after ``rst_n`` has cleared the fit, and
        ``done`` then reads 1 with zero results.
-   * - 1
-     - ``ske_solver.sv:101``, bit 1 of the reset value of ``slot``
+   * - 1, gated
+     - ``ske_solver.sv:119`` (101 before the gates), bit 1 of the reset
+       value of ``slot``
      - Not observable. The slot value at rest only decides which datapath
        registers reload while the solver waits for its first start, and the
        run reloads each of them before pair 1 uses it.

@@ -2,17 +2,17 @@ name,figure,value
 gibbon_ske,bench_frame_pair_cycles,5632
 gibbon_ske,bench_lanes,2
 gibbon_ske,bench_passthrough_cycles,3
-gibbon_ske,cell_area_um2,8060.61
+gibbon_ske,cell_area_um2,8358.25
 gibbon_ske,core_area_um2,28415.1
 gibbon_ske,die_area_um2,30716.2
 gibbon_ske,excepted_endpoints,1724
 gibbon_ske,exceptions,15
 gibbon_ske,frame_pair_excess_cycles,0
-gibbon_ske,hold_slack_ns,0.017526
+gibbon_ske,hold_slack_ns,0.018676
 gibbon_ske,max_delays_ns,26.6778
 gibbon_ske,period_ns,0.8889
-gibbon_ske,power_mw,70.9192
-gibbon_ske,setup_slack_ns,0.034846
-gibbon_ske,synth_cells,47785
-gibbon_ske,timed_endpoints,39455
-gibbon_ske,wire_length_um,401342
+gibbon_ske,power_mw,57.0115
+gibbon_ske,setup_slack_ns,0.041817
+gibbon_ske,synth_cells,44226
+gibbon_ske,timed_endpoints,41481
+gibbon_ske,wire_length_um,413888
