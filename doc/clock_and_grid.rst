@@ -53,11 +53,39 @@ macro clock pin is not behind a clock gate.
      - none
      - the tree is short and the clock nets route on M4 to M7 with no crowding
 
+Clock gates
+-----------
+
+Besides the 33 macro gates, every register sits behind at least one clock gate,
+except those that the specification lists (section Clock gating): a unit gate for
+each of the capture, the FFT, the two lanes, the accumulator, the solver and the
+fit, seven group gates in the sequencer and the AHB-Lite slave, and a gate that
+synthesis infers for each register enable, nested behind the unit gate where there
+is one. On the layout of run 207 that is 1,032 gates on ``clk`` (80 at the first
+level, 952 behind a unit gate) and 7 on ``hclk``, and 8,057 of the 8,817 ``clk``
+registers and 245 of the 273 ``hclk`` registers are gated. Of the 760 ungated
+``clk`` registers, 396 are the pass-through and 354 the bank array's request and
+read-select registers.
+
+The placer leaves out nets of high fanout, so it put the FFT's unit gate 110 um
+from its 1,011 loads. Before the tree is built, each gate with more than one load is
+therefore moved to the centroid of its loads and legalized there, which leaves a mean
+distance of 1.6 um (report ``9_clock_gates.txt``). The gate's branch of the tree
+then starts where its registers are, and its enable, which comes from registers of
+the same unit, stays short.
+
+The tree builder builds through the gates and balances the gated branches against
+the free ones within the same 30 ps bound. A gate reaches its registers after its
+own delay and its subtree, so the gates are clocked about 200 ps before the latest
+registers on ``clk`` and 100 ps on ``hclk``, and their enables have that much less
+of the cycle. Sign-off times each gate's enable against its clock (the gate cell's
+setup and hold checks) in both modes at every corner.
+
 Results
 -------
 
-The tree builder reports these figures at the slow corner on placement estimates.
-The timer's figures after routing include the 5% derates.
+The tree builder reports these figures at the slow corner on placement estimates
+(run 207). The timer's figures after routing include the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -65,37 +93,57 @@ The timer's figures after routing include the 5% derates.
    * - figure
      - ``clk``
      - ``hclk``
-   * - sinks (registers and clock gates)
-     - 8,839
+   * - sinks (registers, clock gates and macro pins)
+     - 8,850
      - 273
-   * - buffers
-     - 404
-     - 9
-   * - levels
-     - 6
-     - 2
+   * - buffers (release 1.0)
+     - 1,009 (404)
+     - 40 (9)
    * - insertion delay, builder (ps)
-     - 236 to 252
-     - 100 to 102
+     - 365 to 384
+     - 163 to 173
    * - skew, builder (ps)
-     - 16
-     - 1.3
+     - 18.3
+     - 9.7
    * - largest slew at a register (ps)
-     - 60
-     - 30
-   * - register latency after routing at SS, derated (ps)
-     - 201 (earliest macro pin) to 261
-     - 82 to 101
+     - 61
+     - 50
 
-On the routed block, sign-off read a clock skew of 18 ps, a clock pin slew of at most
-41 ps at the typical corner (limit 60 ps), and port registers within 7.3 ps of the
-mean arrival.
+The gates add about 120 ps of insertion delay on ``clk`` against release 1.0 (236
+to 252 ps), since most registers now sit behind two gates.
 
-The clock gates sit about 100 ps ahead of the last registers, since the gate adds
-that much before the macro pin. The macros are clocked 40 to 60 ps before the latest
-registers, which gives the read path (349 ps of macro clock to output at SS, with the
-derate below) a little more of the access cycle and costs the capture of the address
-at the macro the same.
+On the routed block of run 207, sign-off read a clock skew of 31.5 ps, a
+clock-pin slew of at most 40.4 ps at the typical corner (limit 60 ps), and port
+registers within 18.5 ps of the mean arrival (limit 30 ps). Release 1.0 (run 205)
+read 19.7 ps, 43.7 ps and 8.9 ps. The port registers of the taps and the monitor
+are the pass-through's, which stay ungated, so the gated branches pull the mean
+away from them, and the port skew doubled while staying within its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean arrival at the registers, run 207
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (ps)
+     - 350.4
+     - 258.4
+     - 207.6
+   * - ``hclk`` (ps)
+     - 160.7
+     - 114.6
+     - 89.1
+
+At SS the ``clk`` mean was 213.7 ps in release 1.0 (run 205), so the two levels of
+gates add about 137 ps there.
+
+The bank macros' clock pins are reached 377 to 388 ps after the ``clk`` pin at SS
+(``make bank_read`` on run 207), 27 to 38 ps after the mean register, since each
+macro gate adds its own delay on a branch of its own. The read path (349 ps of macro
+clock to output at SS, with the derate below) loses that much of the access cycle,
+and the bank-read access cycle keeps 294.3 ps of slack at its farthest bank
+(``u_bank6``).
 
 After the tree is built, the constraints are read again with ``::clock_tree_built``
 set, so the port budgets count from the mean arrival of the built tree. Timing repair
@@ -110,7 +158,9 @@ hold at FF is read again, and only the ends still under 20 ps get a buffer. Ever
 other cell is locked while the new ones are legalized, and only the nets of new or
 resized cells are routed again. On the layout of run 205 this took 53 buffers and
 raised hold at FF from 10.7 to 17.5 ps, where a margin of 25 ps at global route had
-cost 1,819 buffers for 15.2 ps.
+cost 1,819 buffers for 15.2 ps. On the gated layout of run 207 it took 41 buffers
+and 5 resized cells for 42 ends, and raised the flow's hold at FF from 17.4 to
+20.1 ps (sign-off read 18.7 ps).
 
 Macro derates
 -------------
@@ -350,11 +400,33 @@ pairs per macro and joins to the M6 mesh at every crossing. A 1R1W macro draws a
 little to the drop of the core mesh.
 
 Sign-off measures the drop at the power of the sustained workload, fed over the 24 M9
-pin shapes of each net. On the first routed block that power was 70.9 mW at the
-typical corner (48.3 mW of it in the macros, the specification's 37.5 mW included),
-and the worst drop was 1.7 mV, 0.24% of the supply. A static drop grows in proportion
-to the current, so the bound of 0.37 W would give about 1.3%, within the limit. With
-no run active the same layout draws 61.6 mW by the project's idle measurement, of which
-24.1 mW is left without the specification's fixed 37.5 mW for the macros, three
-quarters of that in the clock tree and the registers (Project checks, section "Idle
-power").
+pin shapes of each net. On the first routed block (run 204) that power was 71.1 mW at
+the typical corner (48.3 mW of it in the macros, the specification's 37.5 mW
+included), and the worst drop was 1.45 mV, 0.21% of the supply. A static drop grows
+in proportion to the current, so the bound of 0.37 W would give about 1.3%, within the
+limit.
+
+Clock gating took the standard cells' share of that power from 22.6 to 8.7 mW, and
+more still while no run is active, where the project's own idle measurement (Project
+checks, section Idle power) applies to both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT (mW)
+     - release 1.0 (run 205)
+     - gated (run 207)
+   * - sustained workload, sign-off
+     - 70.9
+     - 57.0
+   * - of which clock tree, registers, logic, leakage
+     - 4.6, 13.4, 4.6, 2.7
+     - 2.9, 3.4, 2.5, 2.7
+   * - idle, own measurement
+     - 61.6
+     - 42.4
+   * - idle without the specification's 37.5 mW for the macros
+     - 24.1
+     - 4.9
+
+The drop of run 207 is 1.25 mV, 0.18% of the supply.

@@ -6,8 +6,11 @@ The plan was reviewed before design work by readers who had no part in it and
 worked from the statement of work and the plan alone. One followed normal
 operation cycle by cycle, one the limits, errors, resets and mode changes, and
 one the area, timing and power budgets. A second reading of the plan and the
-statement of work later added rows S1 to S5, and a reading of the
-repository after the first sign-off added S6 to S10. Each row gives the failing case,
+statement of work later added rows S1 to S5, a reading of the
+repository after the first sign-off added S6 to S10, and a reading of release
+1.0 as a chip integrator would read it added S11 to S18. The clock gating plan
+of S11 was reviewed before its RTL by one reader who had no part in it and
+worked from the statement of work and the plan alone, which added G1 to G11. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
 their file under ``runs/``.
@@ -255,6 +258,178 @@ Findings
        paths of each clock and mode with their cell and wire delay, what they
        compute, what would buy margin, and the scan chain lengths.
      - ``paths_record``; run record 205.
+   * - S11
+     - Release 1.0 gates only the 33 macro clocks. All 9,077 scan registers
+       sit on free branches, 4,841 of them reload their own value through a
+       hold multiplexer at every edge, and every unit is clocked outside its
+       phase of the frame pair and between runs, against the statement of
+       work's clock gating throughout.
+     - high
+     - Gates of four kinds (specification, Clock gating): a unit gate in
+       front of each of six units, open only on its triggers, while busy and
+       until its pulses are back at rest; group gates in the sequencer and
+       the AHB-Lite slave; a gate that synthesis infers for each register
+       enable, its test enable moved to ``scan_en`` by the scan stage; and
+       the macro gates. The specification lists every ungated register with
+       its reason. Gates sit at the centroid of their loads, and the tree is
+       built through them.
+     - ``clock_gating`` and ``clock_gating_fails`` (final netlist in ``make
+       signoff``, placed netlist in ``make ci``); ``gate_trace`` and
+       ``gate_trace_fails``; the locked testbench, gate-level simulation,
+       coverage and mutants; ``scan_shift``, ``four_state``; run record 207
+       (gated share, power before and after, idle power).
+   * - S12
+     - The macros are derated by 10% on cell delay only, so their 50 ps setup
+       and hold checks take no margin, although every worst hold path of
+       release 1.0 ends at a macro pin, and 10% is below the kit's own spread
+       from TT to SS.
+     - medium-high
+     - Derates derived from the kit's registers (clock and grid notes, Macro
+       derates): SS 1.60 on late delays and on both checks, FF 0.67 on early
+       delays, 1.10 elsewhere, applied to delays and checks. Integration notes
+       corrected.
+     - ``macro_derates`` and ``macro_derates_fails``; ``bank_read`` (the
+       bank-read access cycle at SS and its farthest bank); run record 207.
+   * - S13
+     - The hand-off SDC sources the sign-off installation's Tcl file, so an
+       integrator's timer stops there, and a stub moves every port budget to
+       the ideal clock edge.
+     - medium-high
+     - ``make views`` writes each mode's SDC in plain SDC, with the port
+       budgets' reference resolved to the register clock pin at the mean
+       arrival.
+     - ``handoff-sdc-check`` and ``handoff-sdc-check_fails`` in ``make
+       signoff``.
+   * - S14
+     - Two crossing exceptions cover all of ``hclk`` to all of ``clk`` and
+       back, so any other path between the clocks is timed at one period with
+       its hold cut and nothing reports it.
+     - medium
+     - The bound and the hold cut start only at the held start words
+       (``u_regs.frames``, ``u_regs.run_tag``) and the held results
+       (``u_sequencer.result_*``), beside the synchronizer first stages. A
+       pattern that matches nothing stops the constraints.
+     - ``crossing_paths`` and ``crossing_paths_fails``; sign-off's
+       ``crossings``, ``exceptions`` and ``constrained``.
+   * - S15
+     - The flow times ``scan_en`` and ``test_mode`` at the functional clock,
+       so repair could build full-speed trees for signals that are held in
+       ``func`` and change at 10 ns in ``shift``.
+     - medium
+     - Both are bounded by the shift period less 20% in the flow
+       constraints, and the stitch stage keeps the scan enable tree that it
+       builds for the electrical limits. The tree went from 421 cells in 9
+       levels to 406 in 7. The finding's premise held only in part: the
+       stitch stage, not repair, had built most of the tree.
+     - ``scripts/test_control_trees.tcl``; sign-off's ``electrical`` and
+       shift-mode ``slack``; clock and grid notes, Scan enable tree.
+   * - S16
+     - The README and the release notes say "0 violations" for DRC, where the
+       deck ran on part of the die and markers of rules that stock blocks also
+       break were left unjudged.
+     - low-medium
+     - The README and the run records say what the deck ran on, on how much
+       of the die, and what it left unjudged.
+     - Run record 207; README.
+   * - S17
+     - Figures with no run behind them: ``clk`` arrivals at TT and FF quoted
+       as run 205, whose record gives only SS, and old skew, slew and port
+       skew figures in the clock and grid notes.
+     - low
+     - Every figure in the documents names its run, and run record 207 gives
+       the arrivals at each corner.
+     - Run record 207; clock and grid notes; integration notes.
+   * - S18
+     - The timing models give the cells' area (14,802.7 um2), so an area
+       roll-up from them comes out at half the block's footprint.
+     - low
+     - ``make views`` writes the die area of the routed layout into each
+       model.
+     - The model check in ``make views`` compares the area, and
+       ``views_fails`` shows it failing on a model 1 um2 short.
+   * - G1
+     - A unit gate that closes at ``done`` freezes a pulse or valid that is
+       set on that edge, so it never returns to 0.
+     - high
+     - Every unit enable holds the gate open while any pulse, valid or request
+       register of the unit is away from its rest value.
+     - ``gate_trace``: each unit bench as designed and with its gate forced
+       open gives identical traces; ``gate_trace_fails`` drops enable terms.
+   * - G2
+     - Units that run once per frame pair could stay closed for the next one
+       if only the run start opens them.
+     - high
+     - Each enable names every trigger of its unit (``fft_start``, the
+       stage-1 pulses, ``mirror_start``, ``solver_start``, ``fit_start``,
+       ``capture_arm``).
+     - ``gate_trace`` with several frame pairs and back-to-back starts; the
+       locked testbench's multi-pair runs.
+   * - G3
+     - A bank array gate would take a combinational enable from requesters
+       across the macro field.
+     - high
+     - The bank array has no unit gate. Its request registers stay ungated
+       and listed; its read pipeline loads under registered valids, which
+       synthesis gates.
+     - ``clock_gating``; ``bank_read``; sign-off's ``slack``.
+   * - G4
+     - Handshake registers behind a closed gate would miss a late
+       acknowledge.
+     - medium
+     - Registers that take a synchronizer output are in the sequencer and
+       the slave, whose gates open on the synchronized request and whose
+       acceptance registers stay ungated.
+     - ``control_tb`` aborts during solve and fit; the locked testbench's
+       reset runs.
+   * - G5
+     - A gate enable from another clock could make a runt clock pulse.
+     - medium
+     - Synthesis keeps the multiplexer of an enable on a path with a timing
+       exception, and no RTL gate takes an enable from another clock.
+     - Sign-off's ``crossings``; ``crossing_paths``.
+   * - G6
+     - Test enables connected after synthesis could be missed.
+     - medium
+     - The scan stage stops on a gate whose test enable is neither tied low
+       nor ``scan_en``, and the clock-gating check fails on any gate whose
+       test enable is not driven by ``scan_en``.
+     - ``clock_gating_fails`` (one test enable tied low); ``scan_shift``.
+   * - G7
+     - Enable timing at the gate's early clock, nested gates and skew between
+       gated and free branches.
+     - medium
+     - Gates are placed at the centroid of their loads, enables start at
+       registers, and the tree is built through the gates with the 30 ps
+       skew bound.
+     - Sign-off's ``slack`` (gating checks at every corner) and ``clocks``;
+       run record 207.
+   * - G8
+     - The capture's tap registers would be port registers behind a gate.
+     - medium
+     - The capture samples the pass-through's registers, which stay ungated,
+       so no gated register is on a port path of the taps.
+     - Sign-off's ``clocks`` (port skew).
+   * - G9
+     - The plan's counts did not add up, and an approximate list cannot feed
+       a check.
+     - medium
+     - The specification lists exact name patterns, which the check reads.
+     - ``clock_gating``.
+   * - G10
+     - Idle and sustained power by different methods cannot show the gain.
+     - medium
+     - The sustained figure is sign-off's power check before and after, and
+       the idle figure is the project's own method applied to both layouts,
+       with its method written down.
+     - Run record 207; ``idle_power``.
+   * - G11
+     - Equivalence against the gated RTL proves a wrong gate equal to
+       itself.
+     - low
+     - Each unit gate is compared with the same unit with its gate forced
+       open, in its unit bench. No formal proof was made, which stays a
+       listed weakness.
+     - ``gate_trace``.
 
 Items found sound
 =================

@@ -30,8 +30,9 @@ The SPEF is extracted the way sign-off extracts it. OpenROAD reads the
 technology, cell and macro LEF and the routed DEF, gives each via layer the
 resistance of the platform's ``set_layer_rc -via`` lines (converted from
 kohm to ohm, because the technology LEF leaves the cut layers at zero) and
-runs ``extract_parasitics`` with the platform's RC rules. On release 1.0 the
-file equals sign-off's own apart from its date line. ASAP7 has one set of RC
+runs ``extract_parasitics`` with the platform's RC rules. The file then
+equals sign-off's own apart from its date line (checked on the layouts of
+runs 205 and 207). ASAP7 has one set of RC
 rules and the extraction reads no Liberty, so the SS, TT and FF files hold
 the same parasitics. The router's own extraction, which the views used
 before, left the output ports up to 12 ps away from sign-off's slacks.
@@ -49,8 +50,8 @@ block's own figure on the routed netlist with that corner's SPEF for a tap
 input's setup and hold, a monitor output's and ``hrdata``'s
 clock-to-output and the ``clk`` insertion delay, and its area must equal the
 die area within 0.1 um2. The table of that comparison is
-``build/views/model_check.rst``, and run record 206 quotes it for
-release 1.0.
+``build/views/model_check.rst``, and run record 207 quotes it for
+release 1.1.
 
 The constraints in ``constraints/`` take their port budgets from the mean
 clock arrival at the registers through a Tcl procedure file of the sign-off
@@ -140,7 +141,8 @@ block's pin plus the insertion delay that each release reports.
      - 900 ps to the fabric
 
 The port budgets count from the mean clock arrival at the block's
-registers, which in release 1.0 (run 205) is:
+registers, which in release 1.1 (run 207) is given below with the models'
+clock tree path of pin ``clk`` at the smallest input slew.
 
 .. list-table::
    :header-rows: 1
@@ -150,17 +152,17 @@ registers, which in release 1.0 (run 205) is:
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 213.7 ps
-     - 159.3 ps
-     - 129.5 ps
-   * - ``clk``, latest register (the models' clock tree path)
-     - 220.0 ps
-     - 167.7 ps
-     - 139.0 ps
+     - 350.4 ps
+     - 258.4 ps
+     - 207.6 ps
+   * - ``clk``, the models' clock tree path
+     - 350.5 ps
+     - 262.5 ps
+     - 218.6 ps
    * - ``hclk``, mean arrival at the registers
-     - 88.8 ps
-     - 63.7 ps
-     - 50.5 ps
+     - 160.7 ps
+     - 114.6 ps
+     - 89.1 ps
 
 ``hclk`` is asynchronous to ``clk``. ``rst_n`` may be asserted at any time
 without regard to ``clk``. It must be released cleanly, since the block
@@ -288,9 +290,11 @@ per rail at full activity, with 1.5 mW for each single-port macro and
 2.0 mW for each 1R1W macro. The chip's own drop to the block's pins comes on
 top of it.
 
-In release 1.0 (run 205) the block takes 70.9 mW at TT over the sustained
-workload, 48.3 mW of it in the macros, and its static drop is 0.26%
-(1.85 mV) of the 0.7 V supply.
+In release 1.1 (run 207) the block takes 57.0 mW at TT over the sustained
+workload, 48.3 mW of it in the macros, and its static drop is 0.18%
+(1.25 mV) of the 0.7 V supply. With no run active it takes 42.4 mW by the
+project's idle measurement, 37.5 mW of which is the specification's fixed
+macro figure.
 
 Figures that rest on the macros
 ===============================
@@ -302,9 +306,10 @@ with its typical view at all three corners, scaled to the corner by the
 spread of the kit's own registers (clock trees and power grid, section Macro
 derates). At SS the macro's clock-to-output, setup and hold take a factor of
 1.60, at FF its early clock-to-output takes 0.67 and its checks 1.10, and at
-TT every figure takes 10%. With these factors the release keeps 12.5 ps of
-hold at FF at its worst macro pin (a write address of ``u_acc5``, against a
-55 ps check) and 321 ps of setup at SS in the bank-read access cycle. A
+TT every figure takes 10%. With these factors release 1.1 (run 207) keeps
+18.7 ps of hold at FF at its worst macro pin (a write data pin of
+``u_bank5``, against a 55 ps check) and 294.3 ps of setup at SS in the
+bank-read access cycle, at its farthest bank (``u_bank6``). A
 compiled memory may spread differently from the kit's registers, so these
 figures remain estimates. The macro power is the Liberty's plus the
 specification's per-macro figure, and it is two thirds of the total. The

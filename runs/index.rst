@@ -262,3 +262,14 @@ that decided something is named after it.
      - 0
      - 8,061
      - 53.3%
+   * - 207_release_1_1
+     - 2026-12-25
+     - 677b0a5
+     - sign-off, SIGNOFF PASS
+     - 41.8
+     - 0
+     - 18.7
+     - 0
+     - 0
+     - 8,358
+     - 54.3%
