@@ -148,7 +148,7 @@ output port that only one side times, or a group without a path. The check
 needs a sign-off run of the same layout, and ``make signoff`` runs one
 before it. The table of group worst slacks is
 ``build/views/handoff_sdc_check.rst``. On release 1.0 the largest
-difference is 0.44 ps on the outputs and 0.45 ps on the inputs.
+difference was 0.44 ps on the outputs and 0.45 ps on the inputs.
 
 ``make handoff-sdc-check_fails`` feeds it the functional file at SS with
 every reference pin removed, so that the port delays count from the ideal
@@ -287,6 +287,17 @@ beat (``+gaps=random``) the idle total rises by 2.6 mW to 64.1 mW.
 
 With four threads the idle measurement takes about four minutes (two in the
 simulator) and the workload about nine.
+
+Release 1.1
+-----------
+
+On the gated layout of run 207 the same idle interval gives 42.41 mW, of
+which 4.91 mW is cells and macro Liberty: 1.15 mW in the clock tree, 1.03 mW
+in the registers, 0.03 mW in the logic and 2.73 mW of leakage. 2.7% of the
+pins toggle in the window, against 20.7% on release 1.0. Only 1,077 clock
+pins take the clock's own rate, those of the tree ahead of the gates; every
+pin behind a gate takes the activity of the simulation, so the gates are
+seen.
 
 What sign-off covers
 ====================

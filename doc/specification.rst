@@ -728,8 +728,10 @@ Memories
      - receive power sums during accumulation, then per-pair phases and
        weights
 
-The Liberty of these macros is typical only. Sign-off derates it by 10%, and
-every figure that rests on it is an estimate. The 1R1W macro ships a model
+The Liberty of these macros is typical only. The constraints scale it to
+each corner by the spread of the kit's own registers (1.60 at SS on the late
+delays and on the setup and hold checks, 0.67 at FF on the early delays,
+1.10 elsewhere), and every figure that rests on it is an estimate. The 1R1W macro ships a model
 with the wrong ports, so the project has its own simulation model of it, and
 of the two single-port macros too, since their shipped models OR a write into
 the old word.
@@ -754,8 +756,8 @@ register. The access cycle carries:
 
    * - item
      - ps
-   * - macro clock to output, 218 ps typical derated by 10%
-     - 240
+   * - macro clock to output, 218 ps typical derated by 1.60 at SS
+     - 349
    * - setup of the operand register, two select levels, OCV on unshared
        clock branches
      - 130
@@ -763,7 +765,7 @@ register. The access cycle carries:
      - 27
    * - wire to the farthest bank (about 110 um) and skew between the macro
        and the register
-     - 490
+     - 383
    * - period
      - 889
 
