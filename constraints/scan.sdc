@@ -26,11 +26,10 @@ set_output_delay {*}$hclk_edge -max $hclk_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_edge -min 0 [get_ports {scan_out[7]}]
 
 # Scan enable and test mode reach both domains. The mode files hold them by case
-# analysis, and the flow file leaves them free so that repair sees their paths.
-# They count from clk alone, and the flow file bounds the paths of scan_en into hclk
-# registers by one hclk period, which a shift-mode signal meets easily. Counted from
-# hclk, the paths into clk registers would leave the buffer tree across the die only
-# about 400 ps.
+# analysis. They count from clk alone, and the flow file bounds all their paths by
+# the shift period less the tester's share and cuts the hold of scan_en into hclk
+# registers. Counted from hclk, the paths into clk registers would leave the buffer
+# tree across the die only about 400 ps.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_edge -max $clk_budget $test_controls
 set_input_delay {*}$clk_edge -min 0 $test_controls
