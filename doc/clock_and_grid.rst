@@ -244,25 +244,9 @@ and hold the fastest corner's, so repair sees the 55 ps hold check of FF at the
 macro pins. The 80 ps check at SS is seen at sign-off only. It grows with the
 registers and wires around it, and kept 58 ps on the release 1.0 layout.
 
-Scan enable tree
-----------------
-
-``scan_en`` reaches nearly every register too, as the SE pin of the 9,077 scan
-flops and the test enable of the 33 clock gates, but it is held in functional
-operation and changes only while the chains shift at 100 MHz. The flow constraints
-bound it by the shift period (see "Constraints", section "Test controls in the
-flow"), so its tree only has to meet the electrical limits. The scan stitch
-stage hangs the SE pins on ``BUFx4f`` buffers, 24 to a buffer, and the gate enables
-6 to a buffer, with a second level of ``BUFx12f``. repair_design then sizes the
-tree and may string some leaf buffers behind one another, and after that the nets
-below the ``scan_en`` port are marked dont_touch. The later timing repairs gain
-nothing on this tree, and when it was left to them they rebuilt it into chains up
-to 16 buffers deep, with a third more buffers.
-
 .. list-table::
    :header-rows: 1
 
-<<<<<<< ours
    * - release 1.0 layout, functional mode
      - 10% on delays
      - derived factors
@@ -284,38 +268,64 @@ to 16 buffers deep, with a third more buffers.
    * - hold at FF, worst at a macro input (``u_acc5`` write address)
      - 17.5 ps
      - 12.5 ps
-=======
+
+Scan enable tree
+----------------
+
+``scan_en`` reaches nearly every register too, as the SE pin of the 9,088 scan
+flops and the test enable of the 1,039 clock gates, but it is held in functional
+operation and changes only while the chains shift at 100 MHz. The flow constraints
+bound it by the shift period (see "Constraints", section "Test controls in the
+flow"), so its tree only has to meet the electrical limits. The scan stitch
+stage hangs the SE pins on ``BUFx4f`` buffers, 24 to a buffer, and the gate enables
+6 to a buffer, with a second level of ``BUFx12f``. repair_design then sizes the
+tree and may string some leaf buffers behind one another, and after that the nets
+below the ``scan_en`` port are marked dont_touch. The later timing repairs gain
+nothing on this tree, and when it was left to them they rebuilt it into chains up
+to 16 buffers deep, with a third more buffers.
+
+.. list-table::
+   :header-rows: 1
+
    * - ``scan_en`` tree
      - release 1.0, ``clk`` budget
-     - shift bound, tree kept
+     - shift bound, tree kept, before the gates
+     - run 207, with 1,039 gate enables
    * - buffers and inverters
      - 421
      - 406
+     - 607
    * - area (um2)
      - 43.0
      - 42.5
+     - 57.1
    * - LVT cells
      - 143
      - 2
+     - 0
    * - levels
      - 9
+     - 7
      - 7
    * - latest arrival at an SE pin, SS (ps)
      - 792
      - 1,189
+     - not read
    * - worst slew in the tree, SS (ps)
      - 183
      - 141
+     - not read
    * - leakage at TT (uW)
      - 0.40
      - 0.10
+     - 0.1
 
-The area is about 0.5% of the standard-cell area in both cases. It is set by the
-load, about 9.3 pF of SE pins alone, which has to be driven within the Liberty
+The area is about 0.5% of the standard-cell area before the gates and 0.7% with
+them (``scripts/test_control_trees.tcl``). It is set by the load, about 9.3 pF
+of SE pins alone before the gates, which has to be driven within the Liberty
 slew limit of 320 ps, and not by timing. Since ``scan_en`` does not switch in
 functional operation, the tree draws leakage only. ``test_mode`` drives just the
 reset mux (``u_reset_mux``), behind one port buffer.
->>>>>>> theirs
 
 Power grid
 ==========

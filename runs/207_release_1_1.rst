@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 207: closing sign-off of release 1.1, clock gating throughout
-==========================================================
+=============================================================
 
 Commit 677b0a5 brings review rows S11 to S18 into the layout. Every unit that
 works only in its phase of the frame pair has a unit gate, the sequencer and
