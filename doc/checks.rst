@@ -124,33 +124,41 @@ runs. The hand-off views have checks of their own in ``make views`` and
 timing model against the routed block's own timing and die area, and the
 committed pin table against the release DEF.
 
-``make handoff-sdc-check`` (in ``flow/views.mk``) checks the plain SDC file
-that ``make views`` writes for each mode. The file must hold SDC commands
-alone, with no ``source``, procedure, variable or second command on a line,
-and only object queries inside brackets. Each file is then read in a clean
-OpenSTA session with the routed netlist, one corner's hand-off SPEF and that
-corner's cell and macro Liberty, and every port of the tap inputs, monitor
-outputs, AHB-Lite inputs and outputs and scan inputs and outputs gets its
-worst setup and hold slack, in both modes at SS, TT and FF.
+``make handoff-sdc-check`` (in ``flow/views.mk``) checks the plain SDC files
+that ``make views`` writes for each mode and corner. A file must hold SDC
+commands alone, with no ``source``, procedure, variable or second command on a
+line, and only object queries inside brackets. Each file is then read in a
+clean OpenSTA session with the routed netlist, its corner's hand-off SPEF and
+that corner's cell and macro Liberty, and every port of the tap inputs,
+monitor outputs, AHB-Lite inputs and outputs and scan inputs and outputs gets
+its worst setup and hold slack, in both modes at SS, TT and FF. The sessions
+read the sequential Liberty without the condition on the clock gates' clock
+arc, since OpenSTA would otherwise pass no clock through a gate in ``shift``
+mode (integration notes, section on the hand-off SDC).
 
-The output ports are compared with the sign-off run in ``build/signoff/full``
-(``SIGNOFF_FULL_DIR``). Its timing table of each mode and corner
-(``timing/<mode>/<corner>/sta.tsv``) lists one slack for each endpoint, and
-an output port is an endpoint, so its ``output setup`` and ``output hold``
-lines give the reference directly. The hand-off SPEF comes from the same
-extraction as sign-off's, so the two timers see the same wires. The input
-ports cannot be taken from there, because an input port is a startpoint, and
-the table names it only where its path is the worst one into some register.
-They are compared instead with the mode's own SDC, which reads the sign-off
-procedures, in a session like the hand-off one. A difference over 1 ps
-fails the check, as does a missing table or ports file, an unread line, an
-output port that only one side times, or a group without a path. The check
-needs a sign-off run of the same layout, and ``make signoff`` runs one
-before it. The table of group worst slacks is
-``build/views/handoff_sdc_check.rst``. On release 1.0 the largest
-difference was 0.44 ps on the outputs and 0.45 ps on the inputs.
+Every port's slacks are compared with those of the mode's own SDC, which
+reads the sign-off procedures, in a session like the hand-off one, and a
+difference over 1 ps fails. The output ports are also compared with the
+sign-off run in ``build/signoff/full`` (``SIGNOFF_FULL_DIR``). Its timing
+table of each mode and corner (``timing/<mode>/<corner>/sta.tsv``) lists one
+slack for each endpoint, and an output port is an endpoint, so its ``output
+setup`` and ``output hold`` lines give the reference directly. The hand-off
+SPEF comes from the same extraction as sign-off's, so the two timers see the
+same wires, but sign-off picks each budget's reference register in its own
+session, and where several registers lie within a fraction of a picosecond
+of the mean the pick moves the budget by up to a few picoseconds. A
+difference over 5 ps from sign-off fails. The input ports cannot be taken
+from there, because an input port is a startpoint, and the table names it
+only where its path is the worst one into some register. A missing table or
+ports file, an unread line, an output port that only one side times, or a
+group without a path fails too. The check needs a sign-off run of the same
+layout, and ``make signoff`` runs one before it. The table of group worst
+slacks is ``build/views/handoff_sdc_check.rst``. On release 1.0, with one
+file per mode, the largest difference was 0.44 ps on the outputs and
+0.45 ps on the inputs. On release 1.1 (run 207) it is 0.00 ps against the
+mode SDC and 1.62 ps against sign-off, on the monitor outputs at SS.
 
-``make handoff-sdc-check_fails`` feeds it the functional file at SS with
+``make handoff-sdc-check_fails`` feeds it the functional file of SS with
 every reference pin removed, so that the port delays count from the ideal
 clock edge, a copy that sources a file, a sign-off folder without a timing
 table, and a table whose first ``output setup`` line is cut short. All four

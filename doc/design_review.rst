@@ -295,7 +295,7 @@ Findings
        integrator's timer stops there, and a stub moves every port budget to
        the ideal clock edge.
      - medium-high
-     - ``make views`` writes each mode's SDC in plain SDC, with the port
+     - ``make views`` writes each mode's SDC at each corner in plain SDC, with the port
        budgets' reference resolved to the register clock pin at the mean
        arrival.
      - ``handoff-sdc-check`` and ``handoff-sdc-check_fails`` in ``make

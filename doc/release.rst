@@ -23,7 +23,7 @@ Changes from release 1.0
 - The macros are derated from the kit's own corner spread on their delays
   and on their setup and hold checks (S12). The integration notes say what
   rests on that.
-- ``make views`` writes a plain SDC per mode with the port budgets' reference
+- ``make views`` writes a plain SDC per mode and corner with the port budgets' reference
   resolved, and a SPEF extracted as sign-off extracts (S13). The models give
   the die area (S18).
 - The crossing exceptions name only the held registers (S14), and the flow
@@ -46,7 +46,7 @@ Contents
    * - pin table
      - ``doc/pin_table.rst``, written from the release DEF
    * - routed database, DEF, GDS, netlist, SPEF for SS, TT and FF, plain SDC
-       of ``func`` and ``shift``
+       of ``func`` and ``shift`` at each corner
      - ``build/views/`` after ``make views``, built and not committed
    * - integration notes, interface document, specification
      - ``doc/``

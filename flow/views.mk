@@ -11,7 +11,7 @@ VIEWS_SCRIPTS := flow/views.tcl flow/platform.tcl
 VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/gibbon_ske.,odb def gds v)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).spef)
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).lib)
-VIEWS_HANDOFF_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/gibbon_ske_$(mode).sdc)
+VIEWS_HANDOFF_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(mode)_$(corner).sdc))
 VIEWS_COMMITTED := views/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,views/%,$(VIEWS_MODELS))
 
 .PHONY: views views_fails views-commit pin-table pin-table-check handoff-sdc-check handoff-sdc-check_fails \
@@ -41,11 +41,14 @@ $(VIEWS_LAYOUT): $(VIEWS_DIR)/gibbon_ske.%: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(FLOW_DIR)/final.$* $@ || cp $(FLOW_DIR)/final.$* $@
 
-# Hand-off constraints of each mode in plain SDC, with the reference pins of
-# the port budgets written out, one session a mode with all three corners
+# Hand-off constraints of each mode and corner in plain SDC, with the
+# reference pins of the port budgets written out, one session each. The
+# register nearest the mean clock arrival differs from corner to corner, so
+# one file for all three would move the budgets by some picoseconds.
 $(VIEWS_DIR)/gibbon_ske_%.sdc: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(filter-out %_flow.sdc,$(wildcard constraints/*.sdc)) \
   flow/views.tcl
-	$(call views_step,sdc_$*,$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_CORNERS='$(VIEWS_CORNERS)' $(VIEWS_STA) flow/views.tcl)
+	$(call views_step,sdc_$*,$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$(word 1,$(subst _, ,$*)) \
+	  VIEWS_CORNERS=$(word 2,$(subst _, ,$*)) $(VIEWS_STA) flow/views.tcl)
 
 # Functional constraints without set_driving_cell, for the models and their
 # check. The chip puts its own drivers at the block's inputs, so a model must
@@ -109,7 +112,7 @@ port_slacks_run = VIEWS_STEP=port_slacks VIEWS_SDC_KIND=$(1) VIEWS_MODE=$(call m
   VIEWS_CORNER=$(word 2,$(subst _, ,$(2))) VIEWS_SDC=$(3) $(VIEWS_STA) flow/views.tcl
 
 $(VIEWS_DIR)/check/ports_handoff_%.txt: $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) flow/views.tcl
-	$(call views_step,ports_handoff_$*,$(VIEWS_ENV) $(call port_slacks_run,handoff,$*,$(VIEWS_DIR)/gibbon_ske_$(call mode_of,$*).sdc))
+	$(call views_step,ports_handoff_$*,$(VIEWS_ENV) $(call port_slacks_run,handoff,$*,$(VIEWS_DIR)/gibbon_ske_$*.sdc))
 
 $(VIEWS_DIR)/check/ports_signed_%.txt: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(wildcard constraints/*.sdc) flow/views.tcl
 	$(call views_step,ports_signed_$*,$(VIEWS_ENV) $(call port_slacks_run,signed,$*,constraints/gibbon_ske_$(call mode_of,$*).sdc))
@@ -130,13 +133,13 @@ HANDOFF_SIGNOFF_TABLE := $(SIGNOFF_FULL_DIR)/timing/func/SS/sta.tsv
 handoff_table_run = $(HANDOFF_BAD_ENV) VIEWS_STEP=ports_table VIEWS_MODES=func VIEWS_CORNERS=SS \
   VIEWS_SIGNOFF_DIR=$(1) tclsh flow/views.tcl
 
-handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func.sdc $(VIEWS_DIR)/check/ports_signed_func_SS.txt
+handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func_SS.sdc $(VIEWS_DIR)/check/ports_signed_func_SS.txt
 	@test -f $(HANDOFF_SIGNOFF_TABLE) || { echo "no $(HANDOFF_SIGNOFF_TABLE): run the sign-off run first"; exit 1; }
 	@rm -rf $(HANDOFF_BAD_DIR)
 	@mkdir -p $(HANDOFF_BAD_DIR)/check
 	@ln -s ../gibbon_ske.v ../gibbon_ske_SS.spef $(HANDOFF_BAD_DIR)/
 	@cp $(VIEWS_DIR)/check/ports_signed_func_SS.txt $(HANDOFF_BAD_DIR)/check/
-	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/gibbon_ske_func.sdc > $(HANDOFF_BAD_DIR)/ideal_edge.sdc
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS_DIR)/gibbon_ske_func_SS.sdc > $(HANDOFF_BAD_DIR)/ideal_edge.sdc
 	@if grep -q reference_pin $(HANDOFF_BAD_DIR)/ideal_edge.sdc; then echo "reference pins left in the bad SDC"; exit 1; fi
 	@$(HANDOFF_BAD_ENV) $(call port_slacks_run,handoff,func_SS,$(HANDOFF_BAD_DIR)/ideal_edge.sdc) \
 	  > $(HANDOFF_BAD_DIR)/ports_ideal_edge.log 2>&1 || { tail -5 $(HANDOFF_BAD_DIR)/ports_ideal_edge.log; exit 1; }
@@ -149,8 +152,8 @@ handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func.sdc $(VIEWS_DIR)/check/por
 	  $(HANDOFF_SIGNOFF_TABLE) > $(HANDOFF_BAD_DIR)/signoff_cut/timing/func/SS/sta.tsv
 	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/signoff_cut.log,env \
 	  $(call handoff_table_run,$(HANDOFF_BAD_DIR)/signoff_cut),hand-off SDC check: unread line .slack.max.output setup.1.[0-9.]+. in)
-	@{ sed -n 1p $(VIEWS_DIR)/gibbon_ske_func.sdc; echo "source constraints/ports_func.sdc"; \
-	  sed 1d $(VIEWS_DIR)/gibbon_ske_func.sdc; } > $(HANDOFF_BAD_DIR)/sourcing.sdc
+	@{ sed -n 1p $(VIEWS_DIR)/gibbon_ske_func_SS.sdc; echo "source constraints/ports_func.sdc"; \
+	  sed 1d $(VIEWS_DIR)/gibbon_ske_func_SS.sdc; } > $(HANDOFF_BAD_DIR)/sourcing.sdc
 	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/sourcing.log,env $(HANDOFF_BAD_ENV) \
 	  $(call port_slacks_run,handoff,func_SS,$(HANDOFF_BAD_DIR)/sourcing.sdc),is not plain SDC. line 2 runs source)
 

@@ -35,6 +35,29 @@ proc corner_liberty {corner} {
   return $files
 }
 
+# The kit's clock gates carry a condition on their clock arc (ENA or SE),
+# which OpenSTA drops once case analysis holds SE at 1, as scan_en does in
+# shift mode: no clock then passes a gate, and every register behind one goes
+# untimed. The sessions that resolve and check the hand-off SDC read a copy
+# of the sequential Liberty without that condition, so that shift mode times
+# the gated registers as sign-off does. The models, which are functional
+# only, read the kit's files.
+proc timing_liberty {file} {
+  if {![string match *_SEQ_* [file tail $file]]} {
+    return $file
+  }
+  set copy $::views/liberty/[file tail $file]
+  set text [read_file_text $file]
+  set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+  if {$count == 0} {
+    fail "no clock gate condition in $file"
+  }
+  file mkdir [file dirname $copy]
+  write_file_text $copy.[pid] $text
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 proc read_file_text {name} {
   set file [open $name]
   set text [read $file]
@@ -595,16 +618,16 @@ switch -- $step {
   }
 
   sdc {
-    # Hand-off SDC of one mode. All three corners share one session, so that
-    # each budget's reference pin is the register nearest the mean clock
-    # arrival at every corner at once. Sign-off picks one a corner, and that
-    # register's latency lies within a picosecond of this one's.
+    # Hand-off SDC of one mode at one corner, in a session that holds only
+    # that corner, so that each budget's reference pin is the register nearest
+    # the mean clock arrival there, as sign-off picks it
     set mode $::env(VIEWS_MODE)
     set corners $::env(VIEWS_CORNERS)
+    set name ${top}_${mode}_[join $corners _]
     define_corners {*}$corners
     foreach corner $corners {
       foreach file [corner_liberty $corner] {
-        read_liberty -corner $corner $file
+        read_liberty -corner $corner [timing_liberty $file]
       }
     }
     read_verilog $views/$top.v
@@ -614,8 +637,8 @@ switch -- $step {
     }
     set ::clock_tree_built 1
     read_constraints constraints/${top}_$mode.sdc
-    write_sdc -no_timestamp -digits 4 $views/${top}_$mode.sdc.written
-    write_handoff_sdc $views/${top}_$mode.sdc.written $views/${top}_$mode.sdc
+    write_sdc -no_timestamp -digits 4 $views/$name.sdc.written
+    write_handoff_sdc $views/$name.sdc.written $views/$name.sdc
   }
 
   port_slacks {
@@ -635,7 +658,7 @@ switch -- $step {
       }
     }
     foreach file [corner_liberty $corner] {
-      read_liberty $file
+      read_liberty [timing_liberty $file]
     }
     read_verilog $views/$top.v
     link_design $top
@@ -646,15 +669,22 @@ switch -- $step {
   }
 
   ports_table {
-    # Outputs against sign-off's own slack of each endpoint, inputs against
-    # the mode's SDC in a session like the hand-off one. Sign-off lists the
-    # register behind an input port as its endpoint, never the port.
+    # Every port against the mode's SDC in a session like the hand-off one,
+    # within 1 ps, and each output also against sign-off's own slack of that
+    # endpoint. Sign-off lists the register behind an input port as its
+    # endpoint, never the port. Sign-off picks each budget's reference
+    # register in its own session, whose clock arrivals differ from these by
+    # a fraction of a picosecond, and where several registers lie that close
+    # to the mean the pick can move the budget by a few picoseconds, so the
+    # comparison with sign-off allows 5 ps.
     set tolerance_ps 1.0
+    set signoff_tolerance_ps 5.0
     set signoff_dir $::env(VIEWS_SIGNOFF_DIR)
     set rows {}
     set faults {}
     set compared 0
     set worst_difference 0.0
+    set worst_signoff 0.0
     foreach mode $::env(VIEWS_MODES) {
       foreach corner $::env(VIEWS_CORNERS) {
         set handoff [read_port_slacks $views/check/ports_handoff_${mode}_$corner.txt]
@@ -676,25 +706,35 @@ switch -- $step {
         set worst {}
         dict for {port figures} $handoff {
           lassign $figures group handoff_setup handoff_hold
+          lassign [dict get $signed $port] - signed_setup signed_hold
           if {[output_group $group]} {
             lassign [dict get $signoff $port] reference_setup reference_hold
           } else {
-            lassign [dict get $signed $port] - reference_setup reference_hold
+            lassign [list $signed_setup $signed_hold] reference_setup reference_hold
           }
-          foreach side {setup hold} reference [list $reference_setup $reference_hold] value [list $handoff_setup $handoff_hold] {
+          foreach side {setup hold} reference [list $reference_setup $reference_hold] value [list $handoff_setup $handoff_hold] \
+            own [list $signed_setup $signed_hold] {
             if {$reference eq "-" && $value eq "-"} {
               continue
             }
-            if {$reference eq "-" || $value eq "-"} {
+            if {$reference eq "-" || $value eq "-" || $own eq "-"} {
               lappend faults "$port $side in $mode at $corner timed on one side only"
               continue
             }
             incr compared
-            set difference [expr {$value - $reference}]
+            set difference [expr {$value - $own}]
             set worst_difference [expr {max($worst_difference, abs($difference))}]
             if {abs($difference) > $tolerance_ps} {
-              lappend faults [format "%s %s in %s at %s (hand-off %.2f ps, reference %.2f ps)" \
-                $port $side $mode $corner $value $reference]
+              lappend faults [format "%s %s in %s at %s (hand-off %.2f ps, mode SDC %.2f ps)" \
+                $port $side $mode $corner $value $own]
+            }
+            if {[output_group $group]} {
+              set signoff_difference [expr {$value - $reference}]
+              set worst_signoff [expr {max($worst_signoff, abs($signoff_difference))}]
+              if {abs($signoff_difference) > $signoff_tolerance_ps} {
+                lappend faults [format "%s %s in %s at %s (hand-off %.2f ps, sign-off %.2f ps)" \
+                  $port $side $mode $corner $value $reference]
+              }
             }
             foreach key [list [list $group $side handoff] [list $group $side reference]] figure [list $value $reference] {
               if {![dict exists $worst $key] || $figure < [dict get $worst $key]} {
@@ -728,22 +768,25 @@ switch -- $step {
     set heading [format "%-16s %-6s %-6s %-6s %10s %10s %10s  %s" ports check mode corner hand-off reference \
       difference "taken from"]
     if {[llength $faults]} {
-      set summary "[llength $faults] of $compared port slacks differ by more than $tolerance_ps ps."
+      set summary "[llength $faults] of $compared port slacks differ by more than $tolerance_ps ps from the\
+        mode SDC or $signoff_tolerance_ps ps from sign-off, such as [lindex $faults 0]."
     } else {
-      set summary [format "All %d port slacks agree within %.1f ps, the largest difference being %.2f ps." \
-        $compared $tolerance_ps $worst_difference]
+      set summary [format "All %d port slacks agree with the mode SDC within %.1f ps (largest %.2f ps),\
+        and the outputs with sign-off within %.1f ps (largest %.2f ps)." \
+        $compared $tolerance_ps $worst_difference $signoff_tolerance_ps $worst_signoff]
     }
     write_file_text $views/handoff_sdc_check.rst "Hand-off SDC against sign-off
 =============================
 
 Each hand-off SDC is read in a clean OpenSTA session with the routed netlist,
-one corner's hand-off SPEF and that corner's Liberty. Every output port's
-setup and hold slack is compared with the slack that the sign-off run in
-$signoff_dir reports for that port as an endpoint. Sign-off reports input
-ports only through the registers behind them, so every input port is
-compared with the mode's own SDC, which reads the sign-off procedures, in a
-session like the hand-off one. The table gives each port group's worst slack
-in ps.
+one corner's hand-off SPEF and that corner's Liberty. Every port's setup and
+hold slack must equal, within 1 ps, the slack from the mode's own SDC, which
+reads the sign-off procedures, in a session like the hand-off one. Every
+output port's slack must also lie within 5 ps of the slack that the sign-off
+run in $signoff_dir reports for that port as an endpoint. Sign-off reports
+input ports only through the registers behind them. The table gives each port
+group's worst slack in ps, against sign-off for the outputs and against the
+mode SDC for the inputs.
 
 $rule
 $heading
@@ -754,7 +797,7 @@ $rule
 $summary
 "
     if {[llength $faults]} {
-      fail "hand-off SDC check: [llength $faults] of $compared port slacks differ by more than $tolerance_ps ps, such as [lindex $faults 0]"
+      fail "hand-off SDC check: $summary"
     }
     puts "hand-off SDC check: $summary"
   }

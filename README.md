@@ -53,7 +53,7 @@ unless another source is named.
 | DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, with 121,087 markers in 13 rules that stock blocks also break left unjudged; LVS traced to cell pins, macros as black boxes | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.6% and 98.3% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 70.0% | sign-off mutants |
-| hand-off views | equal to a fresh build | LEF and three models within 5 ps or 1% of the block, area equal to the die; plain SDC per mode, port slacks within 1 ps of sign-off's | sign-off rebuilt; `make views`, `make handoff-sdc-check` |
+| hand-off views | equal to a fresh build | LEF and three models within 5 ps or 1% of the block, area equal to the die; plain SDC per mode and corner, port slacks within 1 ps of the mode SDC's and outputs within 1.62 ps of sign-off's | sign-off rebuilt; `make views`, `make handoff-sdc-check` |
 
 Figures that rest on the macros' typical-only timing views, scaled to each
 corner by the kit's register spread, and on their stated power are
@@ -85,7 +85,7 @@ Closed:
   everything from the sources.
 - Hand-off views from the routed layout: the LEF abstract and the three
   timing models committed under `views/` and held equal to a fresh build,
-  a plain SDC per mode, SPEF extracted as sign-off extracts, and a check of
+  a plain SDC per mode and corner, SPEF extracted as sign-off extracts, and a check of
   the chip-level reset lines of the integration notes.
 - Release 1.1: SIGNOFF PASS in the whole run (run 207), and the
   project's own checks pass on that layout.
