@@ -4,7 +4,8 @@ Release 1.1
 
 Release 1.1 is the signed-off layout of ``gibbon_ske`` at ``LANES`` = 2,
 handed to chip integration. It is built from commit 677b0a5. The whole
-sign-off of that layout is run record 207. Every figure below
+sign-off of that layout is run record 207, ``make signoff`` in a clean clone
+repeated it, and the release bars are run record 208. Every figure below
 comes from those runs unless another source is named. Release 1.0 is commit
 3b5c214 (runs 205 and 206), and it still builds from that commit.
 
@@ -125,7 +126,8 @@ In a clean clone, with ``build/`` empty::
     make release
 
 The first builds synthesis, the layout, the GDS and the views, runs the whole
-sign-off and the project's checks with their failing runs. The second
+sign-off and the project's checks with their failing runs, and takes about
+an hour and 30 GB. The second
 runs the release bars on the same layout. The flow runs at a fixed thread
 count, so the layout and the committed views come out the same.
 

@@ -398,3 +398,11 @@ those rules unjudged. The drop is read with ideal supplies at the 24 pin
 shapes of each rail on M9. No formal proof shows that a gate closes only when
 its registers would hold; the gate-trace comparisons in the unit benches
 stand for it.
+
+Repeat from a clean checkout
+============================
+
+``make signoff`` in a fresh clone with an empty build folder gave SIGNOFF
+PASS with 30 checks, ``record`` and ``rebuilt`` among them, and the figures
+of this run to the last digit. Run record 208 gives that repeat, the one
+project check that failed in it and its fix, and the release run.

@@ -273,3 +273,14 @@ that decided something is named after it.
      - 0
      - 8,358
      - 54.3%
+   * - 208_release_1_1
+     - 2026-12-25
+     - 677b0a5
+     - release sign-off
+     - 41.8
+     - 0
+     - 18.7
+     - 0
+     - 0
+     - 8,358
+     - 54.3%

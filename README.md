@@ -22,8 +22,10 @@ runs/placement.png.
 Release 1.1 is signed off. It gates the clock of every register but a listed
 few, derives the macro derates from the kit, hands off an SDC that stands
 alone and answers review rows S11 to S18. Its figures come from commit
-677b0a5: the whole sign-off of run 207 (SIGNOFF PASS, 29 checks).
-The release notes are in `doc/release.rst`. Release 1.0 is commit
+677b0a5: the whole sign-off of run 207 (SIGNOFF PASS, 29 checks), repeated
+by `make signoff` from a clean clone (SIGNOFF PASS, 30 checks, `record` and
+`rebuilt` among them), and the release run 208 (`signoff run --release`,
+SIGNOFF PASS, nothing open). The release notes are in `doc/release.rst`. Release 1.0 is commit
 3b5c214 (runs 205 and 206), and it still builds from that commit.
 
 ## Targets and results
@@ -87,8 +89,12 @@ Closed:
   timing models committed under `views/` and held equal to a fresh build,
   a plain SDC per mode and corner, SPEF extracted as sign-off extracts, and a check of
   the chip-level reset lines of the integration notes.
-- Release 1.1: SIGNOFF PASS in the whole run (run 207), and the
-  project's own checks pass on that layout.
+- Release 1.1: SIGNOFF PASS in the whole run (run 207), again from a clean
+  clone, and with the release bars (run 208), and the project's own checks
+  pass on that layout. In the clean clone the hand-off SDC check failed
+  once, with one file per mode for all three corners; the files are now per
+  mode and corner, and that step, rerun in the same clone on the fixed
+  commit, passes (run record 208).
 
 Open:
 
