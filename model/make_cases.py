@@ -74,6 +74,31 @@ CASES = {
     },
 }
 
+# Pulse-shaped transmit taps for the BAND field, each with the estimate also
+# for BAND = 0 and the injected lane delays
+BAND_CASES = {
+    "band_50": {
+        "frames": 8, "seed": 113, "band": 4, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.5),
+        "text": "16-QAM at level 30 shaped to 50% of the band, SNR 20 dB, BAND = 4",
+    },
+    "band_65": {
+        "frames": 8, "seed": 114, "band": 4, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.65),
+        "text": "16-QAM at level 30 shaped to 65% of the band, SNR 20 dB, BAND = 4",
+    },
+    "band_80": {
+        "frames": 8, "seed": 115, "band": 4, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.8),
+        "text": "16-QAM at level 30 shaped to 80% of the band, SNR 20 dB, BAND = 4",
+    },
+    "band_90": {
+        "frames": 8, "seed": 116, "band": 4, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.9),
+        "text": "16-QAM at level 30 shaped to 90% of the band, SNR 20 dB, BAND = 4",
+    },
+}
+CASES.update(BAND_CASES)
+
+# Lane delays of the SKEWED line in 1/256 sample, transmit delays summing to 0
+SKEWED_LANES = [-64, 64, 192, 128]
+
 
 def write_lines(path, lines):
     with open(path, "w") as handle:
@@ -116,8 +141,9 @@ def make_case(name, case, out_dir):
     tx_blocks = signals.blocks_of(tx)
     rx_blocks = signals.blocks_of(rx)
     tx_beats, rx_beats = model.beats_from_blocks(tx_blocks, rx_blocks)
+    band = case.get("band", 0)
     result, estimate = model.run(tx_beats, rx_beats, frames, dropped=drops,
-                                 keep=UNIT_FRAMES, detail=True)
+                                 keep=UNIT_FRAMES, detail=True, band=band)
 
     folder = os.path.join(out_dir, name)
     units = os.path.join(folder, "units")
@@ -126,8 +152,15 @@ def make_case(name, case, out_dir):
     # case files
     write_lines(os.path.join(folder, "tx.hex"), [f"{beat[0]:016x}" for beat in tx_beats])
     write_lines(os.path.join(folder, "rx.hex"), [f"{beat[0]:016x}" for beat in rx_beats])
-    write_lines(os.path.join(folder, "config.hex"), [f"{frames:03x}"])
+    if band:
+        write_lines(os.path.join(folder, "config.hex"), [f"{(band << 16) | frames:05x}"])
+    else:
+        write_lines(os.path.join(folder, "config.hex"), [f"{frames:03x}"])
     write_lines(os.path.join(folder, "expect.hex"), expect_lines(result))
+    if band:
+        result_off = model.run(tx_beats, rx_beats, frames, dropped=drops)
+        write_lines(os.path.join(folder, "expect_off.hex"), expect_lines(result_off))
+        write_lines(os.path.join(folder, "truth.hex"), [f"{model.to_u32(v):08x}" for v in SKEWED_LANES])
     if drops:
         write_lines(os.path.join(folder, "drops.hex"), [f"{index:x}" for index in drops])
     write_lines(os.path.join(folder, "README"), [

@@ -324,6 +324,16 @@ class Accumulator:
         self.array = np.where(updated >= 1 << 31, updated - (1 << 32), updated)
         self.frames += 1
 
+    @property
+    def peak(self):
+        """Largest transmit power q0 + q1 over pairs 1 to 255."""
+        return int(max(self.array[p, 0] + self.array[p, 1] for p in range(1, PAIRS)))
+
+
+def power_floor(peak, band):
+    """Transmit power below which a pair is out of band (0 while BAND is 0)."""
+    return peak >> band if band else 0
+
 
 # Solver
 
@@ -378,13 +388,15 @@ def _times_j(a):
     return (-a[1], a[0])
 
 
-def solve_pair(sums14, RE, p):
+def solve_pair(sums14, RE, p, floor=0):
     """Phase word of pair p from its fourteen sums and the run exponents.
 
     RE is a dict (TT, RT, RR) or a tuple (RE_TT, RE_RT, RE_RR). Pair 0 is
-    never valid, so p must be given.
+    never valid, so p must be given. A pair whose transmit power q0 + q1 lies
+    below floor is out of band and not valid (see power_floor).
     """
     sums = [wrap32(v) for v in sums14]
+    in_band = sums[0] + sums[1] >= floor
     re_tt, re_rt, re_rr = _run_exponents(RE)
 
     (a, b, cr, ci), z_tt = _mantissas(sums[0:4])
@@ -393,7 +405,7 @@ def solve_pair(sums14, RE, p):
 
     det = a * b - cr * cr - ci * ci
     trace = a + b
-    valid = p != 0 and det * 256 > trace * trace and y1 + y2 > 0
+    valid = p != 0 and det * 256 > trace * trace and y1 + y2 > 0 and in_band
 
     c = (cr, ci)
     s11 = (rt[0], rt[1])
@@ -446,6 +458,7 @@ def solve_pair(sums14, RE, p):
 
     details = {
         "valid": valid,
+        "in_band": in_band,
         "phi": phases,
         "w": weights,
         "gamma": gamma,
@@ -461,8 +474,8 @@ def solve_pair(sums14, RE, p):
     return word, details
 
 
-def solve_all(sums, RE):
-    return [solve_pair(sums[p], RE, p)[0] for p in range(PAIRS)]
+def solve_all(sums, RE, floor=0):
+    return [solve_pair(sums[p], RE, p, floor)[0] for p in range(PAIRS)]
 
 
 # Fit
@@ -599,8 +612,9 @@ class Estimate:
     """One run over a sequence of frame pairs, keeping the intermediate data
     of the first ``keep`` frame pairs for unit tests."""
 
-    def __init__(self, keep=0):
+    def __init__(self, keep=0, band=0):
         self.keep = keep
+        self.band = band
         self.accumulator = Accumulator()
         self.frames = []
         self.exponents = []
@@ -621,7 +635,8 @@ class Estimate:
 
     def finish(self):
         sums = self.accumulator.sums
-        self.phase_words = solve_all(sums, self.accumulator.RE)
+        self.floor = power_floor(self.accumulator.peak, self.band)
+        self.phase_words = solve_all(sums, self.accumulator.RE, self.floor)
         self.fit = fit(self.phase_words)
         return self.fit
 
@@ -637,7 +652,7 @@ def split_beats(beats):
     return result
 
 
-def run(tx_beats, rx_beats, frames, dropped=None, keep=0, detail=False):
+def run(tx_beats, rx_beats, frames, dropped=None, keep=0, detail=False, band=0):
     """Registers of one run over per-cycle tap beats.
 
     tx_beats and rx_beats are lists of (data64, valid, frame), one entry per
@@ -647,13 +662,16 @@ def run(tx_beats, rx_beats, frames, dropped=None, keep=0, detail=False):
     with no free slot) cannot be seen in the beats, so the testbench's
     schedule decides them: ``dropped`` lists the block pairs to treat as
     dropped, counted from 0 over every beat that carries both frame marks.
+    ``band`` is the BAND field of the FRAMES register (0 to 15).
     """
     if not 3 <= frames <= 256:
         raise ValueError("frame-pair count must be 3 to 256")
     tx_beats = split_beats(tx_beats)
     rx_beats = split_beats(rx_beats)
     forced = set(dropped or ())
-    estimate = Estimate(keep)
+    if not 0 <= band <= 15:
+        raise ValueError("BAND must be 0 to 15")
+    estimate = Estimate(keep, band)
     idle = (0, 0, 0)
 
     drop_count = 0

@@ -364,10 +364,12 @@ def read_hex(path):
 def test_cases_replay_from_files():
     cases = os.path.join(ROOT, "tests", "cases")
     names = sorted(n for n in os.listdir(cases) if os.path.isdir(os.path.join(cases, n)))
-    assert len(names) == 12, names
+    assert len(names) == 16, names
     for name in names:
         folder = os.path.join(cases, name)
-        frames = read_hex(os.path.join(folder, "config.hex"))[0]
+        frames_register = read_hex(os.path.join(folder, "config.hex"))[0]
+        frames = frames_register & 0x1FF
+        band = (frames_register >> 16) & 0xF
         drops = []
         if os.path.exists(os.path.join(folder, "drops.hex")):
             drops = read_hex(os.path.join(folder, "drops.hex"))
@@ -376,9 +378,36 @@ def test_cases_replay_from_files():
             words = read_hex(os.path.join(folder, f"{stream}.hex"))
             assert len(words) % 64 == 0 and len(words) >= 64 * (frames + 1), name
             beats.append([(word, 1, int(n % 64 == 0)) for n, word in enumerate(words)])
-        result = model.run(beats[0], beats[1], frames, dropped=drops)
+        result = model.run(beats[0], beats[1], frames, dropped=drops, band=band)
         expected = read_hex(os.path.join(folder, "expect.hex"))
         assert [result[r] for r in model.REGISTER_ORDER] == expected, name
+        if band:
+            result = model.run(beats[0], beats[1], frames, dropped=drops)
+            expected = read_hex(os.path.join(folder, "expect_off.hex"))
+            assert [result[r] for r in model.REGISTER_ORDER] == expected, name
+
+
+def test_band_rule():
+    # a pulse-shaped line at 65% of the band: far off without the rule, within a few units with it
+    truth = [-64, 64, 192, 128]
+    line = dict(tx_delay=(0.1, 0.6), rx_delay=(0.4, 0.15), theta=30.0, level=30.0, snr_db=20.0)
+    tx, rx = signals.line_taps(9, 301, bandwidth=0.65, **line)
+    tx_beats, rx_beats = model.beats_from_blocks(signals.blocks_of(tx), signals.blocks_of(rx))
+    errors = {}
+    for band in (0, 4):
+        result = model.run(tx_beats, rx_beats, 8, band=band)
+        lanes = [model.wrap32(result[r]) for r in model.REGISTER_ORDER[:4]]
+        lanes = [v - (1 << 32) if v >= 1 << 31 else v for v in lanes]
+        errors[band] = max(abs(a - b) for a, b in zip(lanes, truth))
+    assert errors[0] > 64 and errors[4] <= 16, errors
+
+    # full band: every pair lies within 12 dB of the peak, so the results do not change
+    tx, rx = signals.line_taps(9, 302, **line)
+    tx_beats, rx_beats = model.beats_from_blocks(signals.blocks_of(tx), signals.blocks_of(rx))
+    assert model.run(tx_beats, rx_beats, 8, band=4) == model.run(tx_beats, rx_beats, 8)
+
+    # the floor is the peak over pairs 1 to 255, shifted by BAND
+    assert model.power_floor(1000, 0) == 0 and model.power_floor(1000, 4) == 62
 
 
 def main():
