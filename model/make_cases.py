@@ -75,7 +75,7 @@ CASES = {
 }
 
 # Pulse-shaped transmit taps for the BAND field, each with the estimate also
-# for BAND = 0 and the injected lane delays
+# for BAND = 0
 BAND_CASES = {
     "band_50": {
         "frames": 8, "seed": 113, "band": 4, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.5),
@@ -92,6 +92,15 @@ BAND_CASES = {
     "band_90": {
         "frames": 8, "seed": 116, "band": 4, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.9),
         "text": "16-QAM at level 30 shaped to 90% of the band, SNR 20 dB, BAND = 4",
+    },
+    "band_pilot": {
+        "frames": 8, "seed": 117, "band": 4,
+        "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.65, pilot_db=-8.0),
+        "text": "16-QAM at level 30 shaped to 65% of the band with a pilot tone 8 dB below it, SNR 20 dB, BAND = 4",
+    },
+    "band_floor": {
+        "frames": 4, "seed": 118, "band": 7, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.8),
+        "text": "16-QAM at level 30 shaped to 80% of the band, SNR 20 dB, F = 4, BAND = 7",
     },
 }
 CASES.update(BAND_CASES)
@@ -160,7 +169,9 @@ def make_case(name, case, out_dir):
     if band:
         result_off = model.run(tx_beats, rx_beats, frames, dropped=drops)
         write_lines(os.path.join(folder, "expect_off.hex"), expect_lines(result_off))
-        write_lines(os.path.join(folder, "truth.hex"), [f"{model.to_u32(v):08x}" for v in SKEWED_LANES])
+        # the injected lane delays, for the cases inside the error bound's conditions
+        if frames >= 8 and band == 4:
+            write_lines(os.path.join(folder, "truth.hex"), [f"{model.to_u32(v):08x}" for v in SKEWED_LANES])
     if drops:
         write_lines(os.path.join(folder, "drops.hex"), [f"{index:x}" for index in drops])
     write_lines(os.path.join(folder, "README"), [

@@ -325,14 +325,15 @@ class Accumulator:
         self.frames += 1
 
     @property
-    def peak(self):
-        """Largest transmit power q0 + q1 over pairs 1 to 255."""
-        return int(max(self.array[p, 0] + self.array[p, 1] for p in range(1, PAIRS)))
+    def total_power(self):
+        """Transmit power q0 + q1 summed over pairs 1 to 255 (39 bits)."""
+        return int(sum(int(self.array[p, 0]) + int(self.array[p, 1]) for p in range(1, PAIRS)))
 
 
-def power_floor(peak, band):
-    """Transmit power below which a pair is out of band (0 while BAND is 0)."""
-    return peak >> band if band else 0
+def power_floor(total_power, band):
+    """Transmit power below which a pair is out of band: the mean over the 256
+    pairs shifted right by BAND, or 0 while BAND is 0."""
+    return total_power >> (8 + band) if band else 0
 
 
 # Solver
@@ -635,7 +636,7 @@ class Estimate:
 
     def finish(self):
         sums = self.accumulator.sums
-        self.floor = power_floor(self.accumulator.peak, self.band)
+        self.floor = power_floor(self.accumulator.total_power, self.band)
         self.phase_words = solve_all(sums, self.accumulator.RE, self.floor)
         self.fit = fit(self.phase_words)
         return self.fit

@@ -364,7 +364,7 @@ def read_hex(path):
 def test_cases_replay_from_files():
     cases = os.path.join(ROOT, "tests", "cases")
     names = sorted(n for n in os.listdir(cases) if os.path.isdir(os.path.join(cases, n)))
-    assert len(names) == 16, names
+    assert len(names) == 18, names
     for name in names:
         folder = os.path.join(cases, name)
         frames_register = read_hex(os.path.join(folder, "config.hex"))[0]
@@ -401,13 +401,13 @@ def test_band_rule():
         errors[band] = max(abs(a - b) for a, b in zip(lanes, truth))
     assert errors[0] > 64 and errors[4] <= 16, errors
 
-    # full band: every pair lies within 12 dB of the peak, so the results do not change
+    # full band: every pair lies within 12 dB of the mean, so the results do not change
     tx, rx = signals.line_taps(9, 302, **line)
     tx_beats, rx_beats = model.beats_from_blocks(signals.blocks_of(tx), signals.blocks_of(rx))
     assert model.run(tx_beats, rx_beats, 8, band=4) == model.run(tx_beats, rx_beats, 8)
 
-    # the floor is the peak over pairs 1 to 255, shifted by BAND
-    assert model.power_floor(1000, 0) == 0 and model.power_floor(1000, 4) == 62
+    # the floor is the total over pairs 1 to 255 divided by 256, shifted by BAND
+    assert model.power_floor(256000, 0) == 0 and model.power_floor(256000, 4) == 62
 
 
 def main():
