@@ -7,7 +7,8 @@ module top_smoke_tb;
 
   parameter int LANES = 2;
   localparam int P = frame_pair_cycles(LANES);
-  localparam int MAX_BEATS = 257 * 64;
+  localparam int MAX_BLOCKS = 257;
+  localparam int MAX_BEATS = MAX_BLOCKS * 64;
 
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
@@ -193,11 +194,19 @@ module top_smoke_tb;
   logic [63:0] rx_beats [MAX_BEATS];
   logic [31:0] config_words [1];
   logic [31:0] expected [11];
+  bit          listed [MAX_BLOCKS];
 
   initial begin
     string name;
     string folder;
     int frames;
+    int drop_file;
+    int block;
+    int listed_count;
+    int drops;
+    int formed;
+    int last_block;
+    bit previous_held;
     logic [31:0] data;
     logic [31:0] flags;
     logic [11:0] result_address [10];
@@ -222,12 +231,48 @@ module top_smoke_tb;
       $display("FAIL top_smoke_tb: case %s not readable", name);
       $fatal(1);
     end
-    if (tx_beats[(frames + 1) * 64 - 1] == 64'hFFFF_FFFF_FFFF_FFFF
-        || rx_beats[(frames + 1) * 64 - 1] == 64'hFFFF_FFFF_FFFF_FFFF) begin
-      $display("FAIL top_smoke_tb: case %s has fewer than %0d block pairs", name, frames + 1);
+
+    // Block pairs to drop
+    listed_count = 0;
+    drop_file = $fopen({folder, "drops.hex"}, "r");
+    if (drop_file != 0) begin
+      while ($fscanf(drop_file, "%h", block) == 1) begin
+        if (block < 0 || block >= MAX_BLOCKS) begin
+          $display("FAIL top_smoke_tb: case %s drops block pair %0d", name, block);
+          $fatal(1);
+        end
+        listed[block] = 1'b1;
+        listed_count++;
+      end
+      $fclose(drop_file);
+    end
+    if (name == "drops" && listed_count == 0) begin
+      $display("FAIL top_smoke_tb: case drops lists no dropped block pair");
       $fatal(1);
     end
-    $display("case %s, F = %0d", name, frames);
+
+    // After a dropped pair the next one only becomes the previous block of a frame pair
+    drops = 0;
+    formed = 0;
+    previous_held = 1'b0;
+    for (last_block = 0; last_block < MAX_BLOCKS; last_block++) begin
+      if (listed[last_block]) begin
+        drops++;
+        previous_held = 1'b0;
+      end else begin
+        formed += int'(previous_held);
+        previous_held = 1'b1;
+      end
+      if (formed == frames) begin
+        break;
+      end
+    end
+    if (last_block == MAX_BLOCKS || tx_beats[(last_block + 1) * 64 - 1] == 64'hFFFF_FFFF_FFFF_FFFF
+        || rx_beats[(last_block + 1) * 64 - 1] == 64'hFFFF_FFFF_FFFF_FFFF) begin
+      $display("FAIL top_smoke_tb: case %s has fewer than %0d block pairs", name, last_block + 1);
+      $fatal(1);
+    end
+    $display("case %s, F = %0d, %0d block pairs, %0d dropped", name, frames, last_block + 1, drops);
 
     repeat (12) @(posedge clk);
     rst_n = 1'b1;
@@ -242,13 +287,16 @@ module top_smoke_tb;
     transfer(1'b1, 12'h008, 32'(frames), data);
     transfer(1'b1, 12'h004, 32'h3, data);
 
-    // Block pairs back to back within a block and P cycles apart
+    // Block pairs back to back within a block and P cycles apart.
+    // A listed pair gets a lone transmit mark in beat 32, which abandons it
+    // and counts one drop. Its start at this spacing falls outside stage 1
+    // and finds a free slot, so nothing else drops it.
     repeat (200) @(negedge clk);
-    for (int pair = 0; pair <= frames; pair++) begin
+    for (int pair = 0; pair <= last_block; pair++) begin
       for (int beat = 0; beat < 64; beat++) begin
         tx_tap_valid = 1'b1;
         rx_tap_valid = 1'b1;
-        tx_tap_frame = beat == 0;
+        tx_tap_frame = beat == 0 || (listed[pair] && beat == 32);
         rx_tap_frame = beat == 0;
         tx_tap_data = tx_beats[pair * 64 + beat];
         rx_tap_data = rx_beats[pair * 64 + beat];
@@ -258,7 +306,7 @@ module top_smoke_tb;
       rx_tap_valid = 1'b0;
       tx_tap_frame = 1'b0;
       rx_tap_frame = 1'b0;
-      if (pair < frames) begin
+      if (pair < last_block) begin
         repeat (P - 64) @(negedge clk);
       end
     end
@@ -274,13 +322,17 @@ module top_smoke_tb;
     end
     transfer(1'b0, 12'h00C, 32'd0, data);
     flags = {28'd0, data[3:2], 2'b00};
-    if (data[1:0] != 2'b10 || data[31:16] != 16'd0 || flags != expected[10]) begin
-      fail($sformatf("STATUS %h, expected flags %h", data, expected[10]));
+    if (data[1:0] != 2'b10 || data[31:16] != 16'(drops) || flags != expected[10]) begin
+      fail($sformatf("STATUS %h, expected flags %h and %0d dropped", data, expected[10], drops));
     end
+
+    // The first frame pair ends with block 1 and the last with last_block.
+    // After a drop the next frame pair starts at its completion, which comes
+    // a whole number of block intervals later.
     transfer(1'b0, 12'h038, 32'd0, data);
-    $display("RUN_CYCLES %0d, %0d per frame pair", data, data / 32'(frames - 1));
-    if (data != 32'((frames - 1) * P)) begin
-      fail($sformatf("RUN_CYCLES %0d, expected %0d", data, (frames - 1) * P));
+    $display("RUN_CYCLES %0d, %0d per block interval", data, data / 32'(last_block - 1));
+    if (data != 32'((last_block - 1) * P)) begin
+      fail($sformatf("RUN_CYCLES %0d, expected %0d", data, (last_block - 1) * P));
     end
 
     report_gates();
