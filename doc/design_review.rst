@@ -10,7 +10,12 @@ statement of work later added rows S1 to S5, a reading of the
 repository after the first sign-off added S6 to S10, and a reading of release
 1.0 as a chip integrator would read it added S11 to S18. The clock gating plan
 of S11 was reviewed before its RTL by one reader who had no part in it and
-worked from the statement of work and the plan alone, which added G1 to G11. Each row gives the failing case,
+worked from the statement of work and the plan alone, which added G1 to G11. A
+reading of release 1.1 as a block owner's reviewer would read it added S19 to
+S22, and the change of release 1.2 (the ``BAND`` floor, made as a functional
+ECO) was reviewed before its patch by one reader who had no part in it and
+worked from the statement of work, the specification's change and the ECO
+plan, which added E1 to E14. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
 their file under ``runs/``.
@@ -430,6 +435,138 @@ Findings
        open, in its unit bench. No formal proof was made, which stays a
        listed weakness.
      - ``gate_trace``.
+   * - S19
+     - Both mutant bars of release 1.1 are met exactly (26 of 30 and 14 of
+       20), so one more survivor fails the release.
+     - medium
+     - The ECO's patched RTL has a draw of its own, run with its testbench.
+       Survivors that an input sequence at the ports can show get a test;
+       the others are answered in the test plan.
+     - ``mutants`` of the ECO configuration; test plan, mutant table.
+   * - S20
+     - ``top_smoke_tb +case=drops`` fails on release 1.0 and 1.1 and was not
+       listed.
+     - low-medium
+     - See the test plan, smoke bench.
+     - ``top_smoke_tb``.
+   * - S21
+     - ``FFT_LATENCY`` and ``READ_LATENCY`` in ``ske_pkg`` are read by nothing.
+     - low
+     - The RTL is frozen; the release notes list both as unused, to go with
+       the next RTL release.
+     - Release notes.
+   * - S22
+     - The README said that run 207 was repeated by ``make signoff`` from a
+       clean clone, where that repeat was of 7e5a071 and one of its steps
+       failed, and gave about an hour for a run that took 93 minutes.
+     - low
+     - The README and the release notes give each run's commit and result,
+       and the time of the clean-clone run.
+     - README, release notes.
+   * - E1
+     - One strong tone sets a floor taken from the strongest pair: 16-QAM at
+       full band with a tone 8 dB under it left one pair and ``no_fit`` in 8
+       of 8 lines; at 65% a fit from 2 to 4 pairs, off by up to 16/256.
+     - high
+     - The floor counts from the mean power over the 256 pairs
+       (``total >> (8 + BAND)``). With the tone, lane errors are 1 to 5/256
+       at 65% and full band.
+     - ``band_pilot`` (65% with a tone 8 dB under it); model test
+       ``test_band_rule``.
+   * - E2
+     - "Results on full-band signals do not change once F >= 3" was false:
+       95 of 200 runs changed at F = 3 with a floor from the strongest pair.
+     - medium
+     - With the mean, 0 of 100 full-band lines change at F = 8 and 1 of 100
+       at F = 3; the specification says so.
+     - Model trial (specification, "Out-of-band pairs").
+   * - E3
+     - The bound does not hold below eight frame pairs: unwrap slips at
+       F = 3 (39 of 2,000 full-band lines over ``e(1, 3)``, the worst
+       386/256, with or without the floor). The derivation used the
+       full-band SNR at 50% fill and reused a symbol of the Arithmetic
+       section.
+     - medium
+     - The bound is stated for F >= 8 only, with the slips named; the
+       derivation says that the full-band SNR makes it conservative and
+       uses ``s`` for the SNR.
+     - Model trial, 400 lines at F = 8 and 50% fill (largest 11/256).
+   * - E4
+     - Revision 0x01 ignored bits 31:9 of ``FRAMES``, so old software that
+       wrote junk there (0x00010008) now sets ``BAND``.
+     - low
+     - ``BAND`` stays in ``FRAMES``, since it is start data held with ``F``
+       under the same rules; the interface document says that results are
+       unchanged for software that writes 0 outside ``F``.
+     - ``+test=band`` (other bits read 0).
+   * - E5
+     - The accumulator cannot know the last frame pair, so a floor register
+       cleared only at the run's start would sum every frame pair.
+     - low
+     - The total is cleared when each frame pair starts, so after the last it
+       holds the final sums' total; the specification says so.
+     - ``band_floor`` (F = 4), ``band_50`` to ``band_90``.
+   * - E6
+     - One entry of the trial table (F = 64, 50%) did not reproduce.
+     - low
+     - The table was made again from ``model/band_trial.py`` with the mean
+       floor.
+     - Specification table.
+   * - E7
+     - The ``[frozen]`` table kept ``clock_tree`` and ``placement`` while the
+       plan adds sinks to leaf clock nets, removes dead cells and takes out
+       fill.
+     - high
+     - See the ECO configuration: the kept items and each ``except`` with
+       its reason follow what sign-off's ``frozen`` check reported.
+     - ``frozen`` of the ECO configuration.
+   * - E8
+     - A clock gate that synthesis infers for a new register has its test
+       enable tied low, so shift stops behind it.
+     - medium
+     - The placement step connects the test enable of every new gate to the
+       scan enable net of the nearest existing gate.
+     - ``clock_gating`` (test enables from ``scan_en``) and ``scan_shift``
+       on the ECO layout.
+   * - E9
+     - Joining each new register to the chain of its nearest neighbour puts
+       the 32-bit registers on one chain and breaks the balance.
+     - medium
+     - Each new register joins the shortest chain of its clock, after that
+       chain's register nearest to it.
+     - ``eco_cells`` report (chain lengths); floorplan and scan check;
+       ``scan_shift``.
+   * - E10
+     - The ECO configuration's qualified crossing lacked ``u_regs.band``.
+     - medium
+     - Added beside ``u_regs.frames`` and ``u_regs.run_tag``.
+     - ``crossings`` of the ECO configuration; ``crossing_paths``.
+   * - E11
+     - The ECO's timing step times the flow's constraints only, not shift
+       mode.
+     - low
+     - Sign-off times both modes at every corner on the ECO layout.
+     - ``slack`` of the ECO configuration.
+   * - E12
+     - New loads land on frozen drivers (``sum[0]``, ``sum[1]``, the
+       solver's held sums), which repair may not touch.
+     - low
+     - New logic reads register outputs rather than nets behind hold
+       buffers; the frozen paths are timed by sign-off as before.
+     - ``slack`` of the ECO configuration; run record.
+   * - E13
+     - The plan's logic list left out the solver's adder, the slave's
+       staging bits and the qualifier, and the gate tables were not updated.
+     - low
+     - The ECO document lists them; the specification's gate table names
+       ``band`` under its gates.
+     - ``clock_gating`` on the ECO layout.
+   * - E14
+     - The band cases used only ``BAND = 4`` and F = 8, so ``>> band`` mutated
+       to ``>> 4`` survives.
+     - low
+     - ``band_floor`` runs ``BAND = 7`` at F = 4; ``band_pilot`` adds a tone.
+     - ``+test=results`` band run; mutants of the ECO configuration.
 
 Items found sound
 =================

@@ -207,7 +207,7 @@ response and the write has no effect.
    * - 0x000
      - ``ID``
      - R
-     - ``[31:16]`` 0x534B, ``[15:8]`` revision 0x01, ``[7:0]`` ``LANES``
+     - ``[31:16]`` 0x534B, ``[15:8]`` revision 0x02, ``[7:0]`` ``LANES``
    * - 0x004
      - ``CONTROL``
      - R/W
@@ -216,8 +216,10 @@ response and the write has no effect.
    * - 0x008
      - ``FRAMES``
      - R/W
-     - ``[8:0]`` frame-pair count ``F``, 3 to 256 (reset 3). A write whose
-       bits 8:0 lie outside this range gets ERROR; bits 31:9 are ignored.
+     - ``[8:0]`` frame-pair count ``F``, 3 to 256 (reset 3), and ``[19:16]``
+       ``BAND``, the out-of-band floor (reset 0). A write sets both fields. One
+       whose bits 8:0 lie outside the range of ``F`` gets ERROR and changes
+       neither. The other bits are ignored and read 0.
    * - 0x00C
      - ``STATUS``
      - R
@@ -262,6 +264,13 @@ response and the write has no effect.
      - R
      - path delays of II, QI, IQ and QQ, signed, 1/256 sample, sign-extended
 
+``BAND = n`` drops from the fit every bin pair whose transmit power lies more
+than ``3n`` dB under the strongest pair of the run (specification, "Out-of-band
+pairs"). Its reset value 0 keeps the function of revision 0x01 exactly, so
+that software written for that revision reads the same results. Software
+should write ``BAND = 4`` for a pulse-shaped transmit signal. A revision 0x01
+block reads ``FRAMES[19:16]`` as 0 whatever was written.
+
 All result registers (0x020 to 0x04C and the dropped count) hold the values of
 the last finished run and are 0 after ``hresetn``. ``irq`` is ``IRQ[0]`` AND
 ``CONTROL[1]``.
@@ -273,7 +282,7 @@ A write of 1 to ``CONTROL[0]`` while busy is 0 and the main clock is out of
 reset starts a run. The slave sets busy, clears done, ``no_fit`` and
 ``no_sep`` in the data phase of that write, so a status read in the next
 transfer already shows busy = 1 and done = 0. The request crosses to ``clk``
-and the main side copies ``F`` when it accepts it. The run then arms capture,
+and the main side copies ``F`` and ``BAND`` when it accepts it. The run then arms capture,
 accumulates ``F`` frame pairs, solves, fits and returns its results. When the
 results arrive in ``hclk``, the slave writes the result registers, clears busy,
 sets done and sets ``IRQ[0]``.

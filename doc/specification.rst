@@ -161,7 +161,7 @@ of its own, and they keep their own enables behind it.
      - registers behind it
      - enable
    * - ``u_regs.u_config_gate``
-     - ``irq_enable``, ``frames``, ``run_tag``
+     - ``irq_enable``, ``frames``, ``band``, ``run_tag``
      - ``config_end | ~hresetn``
    * - ``u_regs.u_status_gate``
      - ``done``, ``no_fit``, ``no_sep``, ``irq_pending``
@@ -174,7 +174,7 @@ of its own, and they keep their own enables behind it.
      - ``state``, ``capture_arm``, the solver and fit flags, ``result_req``
      - ``start_req | (state != IDLE) | solver_active | fit_active | ~rst_n``
    * - ``u_sequencer.u_launch_gate``
-     - ``result_tag``, ``frames_left``, ``first_launch``, the FFT start
+     - ``result_tag``, ``frames_left``, ``band``, ``first_launch``, the FFT start
        flags, ``interval``, ``mirror_first``, ``elapsed``
      - ``start_req | (state == CAPTURE) | fft_pending | fft_mirror_go |
        (interval != 0) | elapsed_carry | ~rst_n``
@@ -539,6 +539,126 @@ exponents and mantissa shifts are folded in by
 Each path's 4-bit weight is ``w_i = (gamma * rho_i) >> 12`` for a valid pair and
 0 otherwise. The phase word of pair ``p`` holds, for path ``i`` = 0 to 3,
 ``phi_i`` in bits ``16i+11:16i`` and ``w_i`` in bits ``16i+15:16i+12``.
+
+Out-of-band pairs
+~~~~~~~~~~~~~~~~~
+
+The transmit tap of a real line is pulse-shaped, so only part of the band
+carries signal. Bins outside it hold only the tap's quantization noise, about
+40 dB below the band at an RMS level of 30. Their coherence is not small,
+because a 2x2 response fitted to ``F`` frame pairs explains about ``2/F`` of
+any output power, and at 30 dB of SNR the FFT's rounding pattern, which is
+the same in both streams, adds more. Under the release 1.1 rule they kept
+weights of 1 to 4 against 5 or 6 in the band. Their phases are random, and
+they lie at the ends of the frequency range, where the fit's leverage is
+largest, so they moved the lane delays by up to 1,253/256 sample at 50% of
+the band and 248/256 at 80% (F = 8, SNR 20 dB, 20 lines each; table below).
+
+The ``BAND`` field of ``FRAMES`` (interface document) removes them. The
+accumulator sums the transmit power ``q0 + q1`` of pairs 1 to 255 over the
+final sums, ``total`` (both sums are never negative and below ``2^30``, so the
+total fits 39 bits). With ``BAND = n > 0`` the floor is the mean power over
+the 256 pairs shifted right by ``n``, ``floor = total >> (8 + n)``, and a pair
+with ``q0 + q1 < floor`` (stored sums, before the mantissa shift) is invalid,
+so all its weights are 0. ``BAND = 0`` sets no floor, which is the release 1.1
+rule exactly. The phase words, every other step and the latencies are
+unchanged. The floor counts from the mean rather than the strongest pair, so
+that a pilot tone or a spur cannot lift it over the band. ``BAND = 4`` (12 dB
+under the mean) is the value for pulse-shaped taps. Every bin of a full-band
+tap lies within a few dB of the mean once eight frame pairs are summed: no
+result changed on 100 full-band lines at ``F = 8``, and one of 100 changed
+at ``F = 3``.
+
+Pulse shape. The transmit tap used for the figures and test cases is 16-QAM
+at one sample per symbol whose spectrum is shaped by a raised cosine: flat
+over ``|f| <= B/2 - 0.02``, zero over ``|f| >= B/2 + 0.02`` and
+``0.5 - 0.5 cos(pi (B/2 + 0.02 - |f|) / 0.04)`` between (``f`` in cycles per
+sample, ``B`` the band fill), at an RMS level of 30 per lane, with noise at
+20 dB SNR over the whole band and the line of the test cases.
+
+Error bound. With ``BAND = 4``, ``F >= 8``, a fill ``B >= 0.5`` and an SNR
+``s`` of at least 20 dB (100), every lane delay lies within 13/256 sample of
+the line's. We derive it for the weakest path. The pairs taken are the
+band's, about ``N = 256 B``. A bin in the band has an SNR of at least ``s / B``,
+since the signal fills ``B`` of the band and the noise all of it. A cross
+path of the test line carries ``sin^2(30) = 1/4`` of that, so its SNR is at
+least ``25 / B``, and we take 25 for every fill. The phase of a response
+estimated from ``F`` frame pairs has a standard deviation of about
+``1 / sqrt(2 F SNR)`` rad, 0.05 rad (33 phase units) at ``F = 8``. A
+least-squares slope over ``N`` equally weighted pairs has the variance
+``12 sigma^2 / N^3``, so 0.078 phase units per pair at ``N = 128``, and the
+path delay (32 units of 1/256 sample per phase unit per pair) 2.5/256 sample.
+Each lane delay is a combination of path delays whose coefficients have
+squares summing to at most 1/2, so its standard deviation is at most that of
+one path. Four standard deviations and 3/256 sample of arithmetic (12-bit
+phases, 4-bit weights and the rounding of the fit, measured on the full-band
+lines) give
+
+``e(B, F) = 10 sqrt(8/F) (0.5/B)^1.5 + 3``
+
+in 1/256 sample, 13 at ``B = 0.5``, ``F = 8``, and smaller for larger fills
+and counts. Taking the full-band SNR for every fill makes it conservative by
+about ``sqrt(1/B)``. Pairs in the raised-cosine edges pass the floor with a
+lower SNR, but there are about ten of them against more than a hundred in
+the band. Below eight frame pairs no bound is given: the unwrapping of the
+fit can slip a turn there, with or without the floor (39 of 2,000 full-band
+lines at ``F = 3`` were off by more than ``e(1, 3)``, the worst by 386/256).
+
+The model's trial (``model/band_trial.py``, level 30, the test line) gives
+the largest lane error in 1/256 sample (20 lines each, 10 at ``F = 64``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - F, SNR
+     - fill 0.50
+     - 0.65
+     - 0.80
+     - 0.90
+     - 1.00
+   * - 8, 20 dB, ``BAND = 0``
+     - 1,253
+     - 580
+     - 248
+     - 73
+     - 2
+   * - 8, 20 dB, ``BAND = 4``
+     - 11
+     - 3
+     - 3
+     - 3
+     - 2
+   * - 16, 20 dB, ``BAND = 4``
+     - 5
+     - 3
+     - 2
+     - 2
+     - 2
+   * - 64, 20 dB, ``BAND = 4``
+     - 3
+     - 2
+     - 1
+     - 1
+     - 1
+   * - 8, 30 dB, ``BAND = 4``
+     - 5
+     - 3
+     - 2
+     - 2
+     - 1
+   * - 3, 20 dB, ``BAND = 4``
+     - 16
+     - 10
+     - 6
+     - 6
+     - 8
+
+Over 400 lines at ``F = 8`` and 50% fill the largest error was 11/256, and
+over 200 lines at 65% and at full band 6 and 4. The test cases ``band_50``
+to ``band_90`` and ``band_pilot`` (65% of the band with a pilot tone 8 dB
+under it) run such lines with ``BAND = 4``, and the testbench prints the
+largest lane error over them. ``band_floor`` runs ``BAND = 7`` at ``F = 4``,
+outside the bound, to show that the field's value is used.
 
 Fit
 ---
