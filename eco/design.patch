@@ -1,0 +1,69 @@
+--- a/design.json
++++ b/design.json
+@@ -1,24 +1,24 @@
+ {
+   "top": "gibbon_ske",
+   "files": [
+-    "rtl/ske_pkg.sv",
+-    "rtl/ske_sync.sv",
+-    "rtl/ske_reset_mux.sv",
+-    "rtl/ske_clock_gate.sv",
+-    "rtl/ske_sram_sp256x32.sv",
+-    "rtl/ske_sram_1r1w128x64.sv",
+-    "rtl/ske_sram_sp256x64.sv",
+-    "rtl/ske_passthrough.sv",
+-    "rtl/ske_capture.sv",
+-    "rtl/ske_bank_array.sv",
+-    "rtl/ske_fft.sv",
+-    "rtl/ske_lane.sv",
+-    "rtl/ske_accumulate.sv",
+-    "rtl/ske_solver.sv",
+-    "rtl/ske_fit.sv",
+-    "rtl/ske_sequencer.sv",
+-    "rtl/ske_regs.sv",
+-    "rtl/gibbon_ske.sv"
++    "build/eco/src/rtl/ske_pkg.sv",
++    "build/eco/src/rtl/ske_sync.sv",
++    "build/eco/src/rtl/ske_reset_mux.sv",
++    "build/eco/src/rtl/ske_clock_gate.sv",
++    "build/eco/src/rtl/ske_sram_sp256x32.sv",
++    "build/eco/src/rtl/ske_sram_1r1w128x64.sv",
++    "build/eco/src/rtl/ske_sram_sp256x64.sv",
++    "build/eco/src/rtl/ske_passthrough.sv",
++    "build/eco/src/rtl/ske_capture.sv",
++    "build/eco/src/rtl/ske_bank_array.sv",
++    "build/eco/src/rtl/ske_fft.sv",
++    "build/eco/src/rtl/ske_lane.sv",
++    "build/eco/src/rtl/ske_accumulate.sv",
++    "build/eco/src/rtl/ske_solver.sv",
++    "build/eco/src/rtl/ske_fit.sv",
++    "build/eco/src/rtl/ske_sequencer.sv",
++    "build/eco/src/rtl/ske_regs.sv",
++    "build/eco/src/rtl/gibbon_ske.sv"
+   ],
+   "inc": [],
+   "clocks": [
+@@ -48,9 +48,9 @@
+   "bench": {
+     "top": "gibbon_ske_tb",
+     "files": [
+-      "tb/gibbon_ske_ahb_checker.sv",
+-      "tb/gibbon_ske_monitor_checker.sv",
+-      "tb/gibbon_ske_tb.sv"
++      "build/eco/src/tb/gibbon_ske_ahb_checker.sv",
++      "build/eco/src/tb/gibbon_ske_monitor_checker.sv",
++      "build/eco/src/tb/gibbon_ske_tb.sv"
+     ],
+     "inc": [],
+     "data": [
+@@ -66,7 +66,9 @@
+       "+test=resets +reset=main",
+       "+test=resets +reset=fabric",
+       "+test=resets +reset=both",
+-      "+test=regs"
++      "+test=regs",
++      "+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor",
++      "+test=band"
+     ]
+   },
+   "spec": "doc/specification.rst",
