@@ -11,6 +11,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
+include flow/eco.mk
+include tools/eco_tools.mk
 include scripts/checks.mk
 
 .PHONY: all ci test-model cases-check signoff-ci early signoff release release-run
