@@ -1,10 +1,17 @@
 # Hand-off views of the routed block, after flow/flow.mk and flow/backend.mk
 
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
+
+# Where the routed layout comes from, the constraints it was signed off with,
+# and the folder of the committed views
+VIEWS_SOURCE ?= $(FLOW_DIR)
+VIEWS_CONSTRAINTS ?= constraints
+VIEWS_COMMIT_DIR ?= views/release_1_1
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_STA ?= sta -no_init -exit
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(VIEWS_DIR) NUM_THREADS=$(TOOL_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) \
   VIEWS_TOOLS='$(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)'
 VIEWS_SCRIPTS := flow/views.tcl flow/platform.tcl
 
@@ -12,7 +19,7 @@ VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/gibbon_ske.,odb def gds v)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).spef)
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).lib)
 VIEWS_HANDOFF_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(mode)_$(corner).sdc))
-VIEWS_COMMITTED := views/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,views/%,$(VIEWS_MODELS))
+VIEWS_COMMITTED := $(VIEWS_COMMIT_DIR)/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,$(VIEWS_COMMIT_DIR)/%,$(VIEWS_MODELS))
 
 .PHONY: views views_fails views-commit pin-table pin-table-check handoff-sdc-check handoff-sdc-check_fails \
   integration-sdc-check integration-sdc-check_fails
@@ -37,15 +44,15 @@ endef
 # run `make gds` first after a change. A copy keeps its date while the layout
 # is unchanged, so the views behind it are not written again.
 $(VIEWS_LAYOUT): $(VIEWS_DIR)/gibbon_ske.%: FORCE
-	@test -f $(FLOW_DIR)/final.$* || { echo "no $(FLOW_DIR)/final.$*: run make gds first"; exit 1; }
+	@test -f $(VIEWS_SOURCE)/final.$* || { echo "no $(VIEWS_SOURCE)/final.$*: run make gds first"; exit 1; }
 	@mkdir -p $(@D)
-	@cmp -s $(FLOW_DIR)/final.$* $@ || cp $(FLOW_DIR)/final.$* $@
+	@cmp -s $(VIEWS_SOURCE)/final.$* $@ || cp $(VIEWS_SOURCE)/final.$* $@
 
 # Hand-off constraints of each mode and corner in plain SDC, with the
 # reference pins of the port budgets written out, one session each. The
 # register nearest the mean clock arrival differs from corner to corner, so
 # one file for all three would move the budgets by some picoseconds.
-$(VIEWS_DIR)/gibbon_ske_%.sdc: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(filter-out %_flow.sdc,$(wildcard constraints/*.sdc)) \
+$(VIEWS_DIR)/gibbon_ske_%.sdc: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(filter-out %_flow.sdc,$(wildcard $(VIEWS_CONSTRAINTS)/*.sdc)) \
   flow/views.tcl
 	$(call views_step,sdc_$*,$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$(word 1,$(subst _, ,$*)) \
 	  VIEWS_CORNERS=$(word 2,$(subst _, ,$*)) $(VIEWS_STA) flow/views.tcl)
@@ -53,9 +60,9 @@ $(VIEWS_DIR)/gibbon_ske_%.sdc: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(filter-
 # Functional constraints without set_driving_cell, for the models and their
 # check. The chip puts its own drivers at the block's inputs, so a model must
 # not count the clock port's driving cell into its arcs.
-VIEWS_MODEL_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/model_sdc/%,$(wildcard constraints/*.sdc))
+VIEWS_MODEL_SDC := $(patsubst $(VIEWS_CONSTRAINTS)/%,$(VIEWS_DIR)/model_sdc/%,$(wildcard $(VIEWS_CONSTRAINTS)/*.sdc))
 
-$(VIEWS_DIR)/model_sdc/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/model_sdc/%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@if grep -q set_driving_cell $@; then echo "set_driving_cell left in $@"; rm -f $@; exit 1; fi
@@ -114,8 +121,8 @@ port_slacks_run = VIEWS_STEP=port_slacks VIEWS_SDC_KIND=$(1) VIEWS_MODE=$(call m
 $(VIEWS_DIR)/check/ports_handoff_%.txt: $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) flow/views.tcl
 	$(call views_step,ports_handoff_$*,$(VIEWS_ENV) $(call port_slacks_run,handoff,$*,$(VIEWS_DIR)/gibbon_ske_$*.sdc))
 
-$(VIEWS_DIR)/check/ports_signed_%.txt: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(wildcard constraints/*.sdc) flow/views.tcl
-	$(call views_step,ports_signed_$*,$(VIEWS_ENV) $(call port_slacks_run,signed,$*,constraints/gibbon_ske_$(call mode_of,$*).sdc))
+$(VIEWS_DIR)/check/ports_signed_%.txt: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $(wildcard $(VIEWS_CONSTRAINTS)/*.sdc) flow/views.tcl
+	$(call views_step,ports_signed_$*,$(VIEWS_ENV) $(call port_slacks_run,signed,$*,$(VIEWS_CONSTRAINTS)/gibbon_ske_$(call mode_of,$*).sdc))
 
 handoff-sdc-check: $(VIEWS_HANDOFF_SDC)
 	@$(MAKE) --no-print-directory -j$(TOOL_THREADS) $(VIEWS_PORT_SLACKS)
@@ -152,16 +159,16 @@ handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func_SS.sdc $(VIEWS_DIR)/check/
 	  $(HANDOFF_SIGNOFF_TABLE) > $(HANDOFF_BAD_DIR)/signoff_cut/timing/func/SS/sta.tsv
 	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/signoff_cut.log,env \
 	  $(call handoff_table_run,$(HANDOFF_BAD_DIR)/signoff_cut),hand-off SDC check: unread line .slack.max.output setup.1.[0-9.]+. in)
-	@{ sed -n 1p $(VIEWS_DIR)/gibbon_ske_func_SS.sdc; echo "source constraints/ports_func.sdc"; \
+	@{ sed -n 1p $(VIEWS_DIR)/gibbon_ske_func_SS.sdc; echo "source $(VIEWS_CONSTRAINTS)/ports_func.sdc"; \
 	  sed 1d $(VIEWS_DIR)/gibbon_ske_func_SS.sdc; } > $(HANDOFF_BAD_DIR)/sourcing.sdc
 	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/sourcing.log,env $(HANDOFF_BAD_ENV) \
 	  $(call port_slacks_run,handoff,func_SS,$(HANDOFF_BAD_DIR)/sourcing.sdc),is not plain SDC. line 2 runs source)
 
 # Committed views: the abstract and the models, once the model check passed
 views-commit: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_DIR)/check/models_passed
-	@mkdir -p views
-	@cp $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) views/
-	@echo "copied into views/: $(notdir $(VIEWS_COMMITTED))"
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	@cp $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_COMMIT_DIR)/
+	@echo "copied into $(VIEWS_COMMIT_DIR)/: $(notdir $(VIEWS_COMMITTED))"
 
 # Pin table of the release DEF, for the neighbors
 PIN_TABLE := doc/pin_table.rst
@@ -227,7 +234,7 @@ views_fails: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_BLOCK_ARCS) $(V
 INTEG_SDC_DIR := $(VIEWS_DIR)/integration_sdc
 INTEG_SDC_STA = $(VIEWS_STA) -no_splash -threads 1 scripts/integration_sdc.tcl
 INTEG_SDC_DOC := doc/integration.rst
-INTEG_SDC_MODEL := views/gibbon_ske_SS.lib
+INTEG_SDC_MODEL := $(VIEWS_COMMIT_DIR)/gibbon_ske_SS.lib
 
 integration-sdc-check:
 	@mkdir -p $(INTEG_SDC_DIR)

@@ -636,7 +636,7 @@ switch -- $step {
       read_spef -corner $corner $views/${top}_$corner.spef
     }
     set ::clock_tree_built 1
-    read_constraints constraints/${top}_$mode.sdc
+    read_constraints $::env(VIEWS_CONSTRAINTS)/${top}_$mode.sdc
     write_sdc -no_timestamp -digits 4 $views/$name.sdc.written
     write_handoff_sdc $views/$name.sdc.written $views/$name.sdc
   }

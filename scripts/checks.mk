@@ -16,6 +16,11 @@ CHECK_PLACED_NETLIST ?= build/flow/placed.v
 # ASAP7 has one set of RC rules, so the flow's own extraction serves all three corners
 CHECK_SPEF ?= build/flow/final.spef
 
+# Sources of the design under check: release 1.1's, or the ECO's patched copy
+CHECK_CONSTRAINTS ?= constraints
+CHECK_RTL ?= rtl
+CHECK_DESIGN ?= design.json
+
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
   cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
   clock_slew clock_slew_fails lanes_guard_fails paths_record paths_record_fails \
@@ -59,7 +64,8 @@ scan_shift_fails:
 # Four-state reset
 
 four_state:
-	@FOUR_STATE_SIM='$(FOUR_STATE_SIM)' timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/four_state.py --out $(CHECK_DIR)/four_state
+	@FOUR_STATE_SIM='$(FOUR_STATE_SIM)' timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/four_state.py --rtl $(CHECK_RTL) \
+	  --out $(CHECK_DIR)/four_state
 
 # The pending interrupt flag loses its reset, so irq is unknown once software enables it
 four_state_bad = env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/four_state.py \
@@ -88,7 +94,8 @@ cell_share_fails:
 # array bench and in every run of the top-level bench
 
 latency:
-	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design $(CHECK_DESIGN) \
+	  --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS)
 
 # Each checker message must appear: the pass-through one stage short and one
 # stage long in the top-level run, bank 2 read at two cycles and bank 5 at four
@@ -158,8 +165,8 @@ lanes_guard_fails:
 # Clock-pin slew, where the SDC limits it
 
 clock_slew:
-	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_slew.py --def $(CHECK_FINAL_DEF) --spef '$(CHECK_SPEF)' \
-	  --out $(CHECK_DIR)/clock_slew --threads $(CHECK_THREADS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_CONSTRAINTS) --def $(CHECK_FINAL_DEF) \
+	  --spef '$(CHECK_SPEF)' --out $(CHECK_DIR)/clock_slew --threads $(CHECK_THREADS)
 
 # A copy of the constraints with a 60 ps clock-path limit, timed on the placed
 # design, whose clock nets have no tree yet
@@ -296,7 +303,7 @@ crossing_paths_run = $(PYTHON) scripts/crossing_paths.py --constraints $(1) --de
   --spef $(CHECK_SPEF) --out $(2) --threads $(CHECK_THREADS)
 
 crossing_paths:
-	@timeout $(CHECK_TIMEOUT) $(call crossing_paths_run,constraints,$(CHECK_DIR)/crossing_paths)
+	@timeout $(CHECK_TIMEOUT) $(call crossing_paths_run,$(CHECK_CONSTRAINTS),$(CHECK_DIR)/crossing_paths)
 
 # The run tag left out of the held start words: its paths into clk are then timed
 # by the clocks' own relation
@@ -312,7 +319,7 @@ crossing_paths_fails:
 
 BANK_SPEF ?= $(firstword $(wildcard $(SIGNOFF_FULL_DIR)/parasitics/SS.spef) $(CHECK_SPEF))
 bank_read_run = env FLOW_HOME=$(FLOW_HOME) BANK_DEF=$(abspath $(CHECK_FINAL_DEF)) BANK_SPEF=$(abspath $(1)) \
-  BANK_SDC=$(abspath constraints/gibbon_ske_func.sdc) BANK_CORNER=SS BANK_OUT=$(abspath $(2)) \
+  BANK_SDC=$(abspath $(CHECK_CONSTRAINTS)/gibbon_ske_func.sdc) BANK_CORNER=SS BANK_OUT=$(abspath $(2)) \
   openroad -no_init -exit -threads $(CHECK_THREADS) scripts/bank_read.tcl
 
 bank_read:

@@ -1,7 +1,7 @@
 # Chip-level crossing bounds of the integration notes, timed on the SS model in a wrapper
 
 set doc_file [expr {[info exists env(INTEG_DOC)] ? $env(INTEG_DOC) : "doc/integration.rst"}]
-set model_file [expr {[info exists env(INTEG_MODEL)] ? $env(INTEG_MODEL) : "views/gibbon_ske_SS.lib"}]
+set model_file [expr {[info exists env(INTEG_MODEL)] ? $env(INTEG_MODEL) : "views/release_1_1/gibbon_ske_SS.lib"}]
 set out_dir [expr {[info exists env(INTEG_OUT)] ? $env(INTEG_OUT) : "build/views/integration_sdc"}]
 
 set main_period 888.9

@@ -77,9 +77,10 @@ def bank_array(rtl, folder, timeout, threads, plusargs):
     return True, f"every word of the eight banks read back in exactly the third cycle, {checked}"
 
 
-def top_level(rtl, folder, timeout, threads, runs, figures):
-    design = json.loads((ROOT / "design.json").read_text())
-    sources = [rtl / Path(name).relative_to("rtl") for name in design["files"]]
+def top_level(rtl, folder, timeout, threads, runs, figures, design_file):
+    design = json.loads((ROOT / design_file).read_text())
+    sources = [rtl / Path(name).relative_to("rtl") if name.startswith("rtl/") else ROOT / name
+               for name in design["files"]]
     sources += [ROOT / path for path in MODELS + design["bench"]["files"] + CHECKER_FILES]
     start = time.time()
     binary, problem = verilate("bench", design["bench"]["top"], sources, folder, timeout, threads)
@@ -135,6 +136,7 @@ def judge(status, output, figures, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--design", default="design.json", help="design file whose bench runs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", choices=["bank_array", "top"], default=None)
     parser.add_argument("--plusargs", action="append", default=[],
@@ -162,7 +164,7 @@ def main():
         passed, detail = bank_array(rtl, folder, args.timeout, args.threads, args.bank_plusargs)
         results.append((passed, "bank array", detail, time.time() - start))
     if args.only in (None, "top"):
-        results += top_level(rtl, folder, args.timeout, args.threads, args.plusargs, figures)
+        results += top_level(rtl, folder, args.timeout, args.threads, args.plusargs, figures, args.design)
     for passed, name, detail, seconds in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail} ({seconds:.0f} s)")
     failures = sum(not passed for passed, *_ in results)

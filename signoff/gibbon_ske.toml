@@ -96,11 +96,11 @@ reason = "held by the sequencer while the result request is high; the slave take
 # Committed hand-off views and pin table, as make views writes them from the
 # routed layout
 [[rebuilt]]
-committed = "views/gibbon_ske.lef"
+committed = "views/release_1_1/gibbon_ske.lef"
 built = "build/views/gibbon_ske.lef"
 
 [[rebuilt]]
-committed = "views/gibbon_ske_*.lib"
+committed = "views/release_1_1/gibbon_ske_*.lib"
 built = "build/views/gibbon_ske_*.lib"
 
 [[rebuilt]]

@@ -199,7 +199,8 @@ module reset_x_tb;
       $error("STATUS[4] still %b after %0d reads", read_data[4], polls);
     end
     transfer(ADDR_ID, 1'b0, 32'd0, read_data);
-    if (read_data[31:8] !== 24'h534B01) begin
+    // any known revision, since release 1.2 reads 0x02 here
+    if (read_data[31:16] !== 16'h534B || $isunknown(read_data)) begin
       $error("ID reads %h", read_data);
     end
     transfer(ADDR_FRAMES, 1'b1, 32'd3, read_data);
