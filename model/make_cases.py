@@ -99,8 +99,9 @@ BAND_CASES = {
         "text": "16-QAM at level 30 shaped to 65% of the band with a pilot tone 8 dB below it, SNR 20 dB, BAND = 4",
     },
     "band_floor": {
-        "frames": 4, "seed": 118, "band": 7, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.8),
-        "text": "16-QAM at level 30 shaped to 80% of the band, SNR 20 dB, F = 4, BAND = 7",
+        "frames": 4, "seed": 118, "band": 1, "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.8),
+        "text": "16-QAM at level 30 shaped to 80% of the band, SNR 20 dB, F = 4, BAND = 1, "
+                "so the floor lies among the band's own pairs",
     },
 }
 CASES.update(BAND_CASES)
