@@ -309,13 +309,13 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
    // Mantissa shifts, cycle -1
    //
    // The accumulator holds the read data until the next read returns, so the sums stay on
-@@ -410,11 +442,25 @@
+@@ -410,11 +442,32 @@
    logic signed [49:0] den;
    logic signed [50:0] num;
    logic               pair_valid;
 +  logic               in_band;
 +  logic        [16:0] pair_power_low;
-+  logic        [15:0] pair_power_high;
++  logic        [16:0] pair_power_high;  // bit 16 is never set
 +  logic               floor_high_below;
 +  logic               floor_high_equal;
 +  logic               floor_low_reached;
@@ -325,22 +325,29 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
        power_sum <= mac[16:0];
      end
 +
-+    // The pair's transmit power q0 + q1 from the held sums, one half a cycle
++    // The pair's transmit power q0 + q1 from the held sums, a byte or two a cycle, since
++    // the sums come straight from the macros
++    if (slot == 6'd31) begin
++      pair_power_low[8:0] <= 9'(rd_sums[0][7:0]) + 9'(rd_sums[1][7:0]);
++    end
++    if (slot == 6'd32) begin
++      pair_power_low[16:8] <= 9'(rd_sums[0][15:8]) + 9'(rd_sums[1][15:8]) + 9'(pair_power_low[8]);
++    end
 +    if (slot == 6'd33) begin
-+      pair_power_low <= 17'(rd_sums[0][15:0]) + 17'(rd_sums[1][15:0]);
++      pair_power_high[8:0] <= 9'(rd_sums[0][23:16]) + 9'(rd_sums[1][23:16]) + 9'(pair_power_low[16]);
 +    end
 +    if (slot == 6'd34) begin
-+      pair_power_high <= rd_sums[0][31:16] + rd_sums[1][31:16] + 16'(pair_power_low[16]);
++      pair_power_high[16:8] <= 9'(rd_sums[0][31:24]) + 9'(rd_sums[1][31:24]) + 9'(pair_power_high[8]);
 +    end
      if (slot == 6'd7) begin
        trace <= mac[16:0];
      end
-@@ -430,6 +476,12 @@
+@@ -430,6 +483,12 @@
        pair_valid <= stage0_pair != 8'd0
                      && $signed({det, 8'b0}) > $signed(41'(mac[33:0]))
                      && power_sum > 17'sd0;
-+      floor_high_below <= pair_power_high > {1'b0, power_floor[30:16]};
-+      floor_high_equal <= pair_power_high == {1'b0, power_floor[30:16]};
++      floor_high_below <= pair_power_high[15:0] > {1'b0, power_floor[30:16]};
++      floor_high_equal <= pair_power_high[15:0] == {1'b0, power_floor[30:16]};
 +      floor_low_reached <= pair_power_low[15:0] >= power_floor[15:0];
 +    end
 +    if (slot == 6'd36) begin
@@ -348,7 +355,7 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
      end
      if (slot == 6'd37) begin
        den <= mac[49:0];
-@@ -748,10 +800,10 @@
+@@ -748,10 +807,10 @@
        quotient  <= {quotient[6:0], 1'b0};
      end
  

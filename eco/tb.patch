@@ -149,7 +149,28 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      end
  
      case_listed.delete();
-@@ -1048,42 +1097,61 @@
+@@ -936,6 +985,10 @@
+     return last_stage1 - first_stage1;
+   endfunction
+ 
++  // With late_block_edge set, the late block pair ends with the beat that the
++  // design samples at that clk edge
++  int late_block_edge;
++
+   // Delivers the loaded case for a run started just before
+   task automatic deliver_case(input int schedule, input int gap_percent, input int late_block);
+     int first_edge;
+@@ -954,7 +1007,8 @@
+         target = last_stage1 + STAGE1_CLEAR;
+       end
+       if (block == late_block) begin
+-        target = last_stage1 + frame_pair_cycles + LATE_CYCLES;
++        target = (late_block_edge > 0) ? late_block_edge - (BLOCK_BEATS - 1)
++                                       : last_stage1 + frame_pair_cycles + LATE_CYCLES;
+       end
+       send_pair(target, block, BLOCK_BEATS, gap_percent, 0, completion);
+       note_complete(completion);
+@@ -1048,42 +1102,61 @@
    end
  
  
@@ -223,7 +244,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      write_refused(ADDRESS_CONTROL, CONTROL_START, "start while busy");
      expect_register(ADDRESS_CONTROL, 32'h3, CONTROL_IRQ_ENABLE, {what, ", CONTROL after a refused start"});
      write_register(ADDRESS_CONTROL, CONTROL_IRQ_ENABLE);
-@@ -1165,7 +1233,9 @@
+@@ -1165,7 +1238,9 @@
      string what;
      what = {"case ", case_name};
      step({what, ": configure and start"}, 20000);
@@ -234,7 +255,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      bookkeeping_reset(case_frames);
      start_run(what);
  
-@@ -1176,7 +1246,7 @@
+@@ -1176,7 +1251,7 @@
          last_delivered_edges = hclk_count - start_hclk_edge;
        end
        if (with_busy_checks) begin
@@ -243,7 +264,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
        end
      join
  
-@@ -1276,8 +1346,8 @@
+@@ -1276,8 +1351,8 @@
      logic [31:0] seen;
      step("ID", 1000);
      read_register(ADDRESS_ID, seen);
@@ -254,7 +275,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      end
      lanes = int'(seen[7:0]);
      if (lanes != 1 && lanes != 2 && lanes != 4) begin
-@@ -1329,14 +1399,14 @@
+@@ -1329,14 +1404,14 @@
      random_idle = 1'b0;
  
      step("workload: configure and start", 20000);
@@ -271,7 +292,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      join
  
      step("workload: wait for the results", 2 * frame_pair_cycles + RESULT_BOUND);
-@@ -1355,6 +1425,24 @@
+@@ -1355,6 +1430,24 @@
      $display("FIGURE lanes %0d", lanes);
    endtask
  
@@ -296,7 +317,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
    string run_names [$];
  
    task automatic test_results();
-@@ -1375,10 +1463,17 @@
+@@ -1375,10 +1468,17 @@
        end
      end
  
@@ -314,7 +335,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      end
    endtask
  
-@@ -1410,7 +1505,7 @@
+@@ -1410,7 +1510,7 @@
      end
  
      step("drops: configure and start", 20000);
@@ -323,7 +344,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      bookkeeping_reset(case_frames);
      start_run("drops");
  
-@@ -1612,7 +1707,7 @@
+@@ -1612,7 +1712,7 @@
        fail($sformatf("%s: first FRAMES write taken at hclk edge %0d, bound %0d (%0d at the start)", what, taken_edge,
                       released_by, asserted_edge));
      end
@@ -332,7 +353,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      expect_register(ADDRESS_STATUS, 32'h11, 32'h0, {what, ", STATUS after rst_n"});
    endtask
  
-@@ -1661,8 +1756,8 @@
+@@ -1661,8 +1761,8 @@
      if (kind == RESET_BOTH && sequence_rdata[1][1:0] !== 2'b10) begin
        fail($sformatf("%s: CONTROL reads 0x%08h after the first write", what, sequence_rdata[1]));
      end
@@ -343,7 +364,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      end
      if (sequence_rdata[sequence_length - 1][0] !== 1'b0) begin
        fail($sformatf("%s: IRQ reads 0x%08h after hresetn", what, sequence_rdata[sequence_length - 1]));
-@@ -1767,7 +1862,7 @@
+@@ -1767,7 +1867,7 @@
      bit  delivered;
      logic [31:0] status;
      load_case(name);
@@ -352,7 +373,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      bookkeeping_reset(case_frames);
      start_run(what);
      reference = (name == "low_receive") ? done_low_receive : done_frames_min;
-@@ -1840,7 +1935,7 @@
+@@ -1840,7 +1940,7 @@
      what = {label, " in mid-run"};
      step(what, 10 * frame_pair_cycles + RESULT_BOUND);
      load_case("no_rotation");
@@ -361,7 +382,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      bookkeeping_reset(case_frames);
      start_run(what);
      fork
-@@ -1934,7 +2029,7 @@
+@@ -1934,7 +2034,7 @@
        expect_register(ADDRESS_STATUS, 32'h11, 32'h10, {what, ", STATUS during rst_n"});
        write_refused(ADDRESS_CONTROL, CONTROL_START | CONTROL_IRQ_ENABLE, "start while the main clock is in reset");
        write_refused(ADDRESS_FRAMES, 32'h7, "FRAMES while the main clock is in reset");
@@ -370,7 +391,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
        wait (rst_n === 1'b1);
        hclk_step();
        follow_main_reset(3, 1'b0, what);
-@@ -1990,7 +2085,7 @@
+@@ -1990,7 +2090,7 @@
      // Reset values
      step("registers: reset values", 20000);
      expect_register(ADDRESS_CONTROL, 32'h3, 32'h0, "CONTROL after reset");
@@ -379,7 +400,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      expect_register(ADDRESS_STATUS, 32'hFFFF_001F, 32'h0, "STATUS after reset");
      expect_register(ADDRESS_IRQ, 32'h1, 32'h0, "IRQ after reset");
      check_held("results after reset", 1'b1);
-@@ -2008,7 +2103,7 @@
+@@ -2008,7 +2108,7 @@
        expect_register(unmapped[index], 32'hFFFF_FFFF, 32'h0, "unmapped read");
      end
      expect_register(ADDRESS_CONTROL, 32'h3, 32'h0, "CONTROL after unmapped writes");
@@ -388,7 +409,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      expect_register(ADDRESS_STATUS, 32'h3, 32'h0, "STATUS after unmapped writes");
  
      // Read-only registers ignore writes
-@@ -2027,8 +2122,8 @@
+@@ -2027,8 +2127,8 @@
      step("registers: address bits and attributes", 20000);
      vary_attributes = 1'b1;
      write_register(ADDRESS_FRAMES | 12'h3, 32'd17);
@@ -399,7 +420,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      vary_attributes = 1'b0;
  
      // Only a selected, active address phase with hready high is a transfer
-@@ -2039,8 +2134,8 @@
+@@ -2039,8 +2139,8 @@
      sequence_add(KIND_BUSY, 1'b1, ADDRESS_FRAMES, 32'd42);
      sequence_read(ADDRESS_FRAMES);
      ahb_sequence(1'b0);
@@ -410,7 +431,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      end
      sequence_clear();
      sequence_add(KIND_OTHER_SLAVE, 1'b0, ADDRESS_ID, 32'h0);
-@@ -2048,7 +2143,7 @@
+@@ -2048,7 +2148,7 @@
      sequence_write_word(ADDRESS_FRAMES, 32'd18);
      sequence_read(ADDRESS_FRAMES);
      ahb_sequence(1'b0);
@@ -419,7 +440,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
        fail("FRAMES write held by another slave's wait states was not taken once");
      end
  
-@@ -2061,7 +2156,7 @@
+@@ -2061,7 +2161,7 @@
        write_refused(ADDRESS_FRAMES, 32'd257, "FRAMES = 257");
        write_refused(ADDRESS_FRAMES, 32'd0, "FRAMES = 0");
        write_refused(ADDRESS_FRAMES, 32'd511, "FRAMES = 511");
@@ -428,7 +449,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
        sequence_clear();
        sequence_write_word(ADDRESS_FRAMES, 32'd1);
        sequence_read(ADDRESS_FRAMES);
-@@ -2072,16 +2167,16 @@
+@@ -2072,16 +2172,16 @@
        sequence_write_word(ADDRESS_FRAMES, 32'd255);
        sequence_read(ADDRESS_FRAMES);
        ahb_sequence(1'b0);
@@ -449,7 +470,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
          fail("FRAMES = 255 not taken");
        end
      end
-@@ -2100,7 +2195,7 @@
+@@ -2100,7 +2200,7 @@
      // states and must be taken once
      step("registers: first run", 20000);
      load_case("zero");
@@ -458,7 +479,7 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
      bookkeeping_reset(case_frames);
      sequence_clear();
      sequence_add(KIND_OTHER_SLAVE, 1'b1, ADDRESS_CONTROL, 32'h0);
-@@ -2125,7 +2220,7 @@
+@@ -2125,7 +2225,7 @@
      fork
        deliver_case(SCHEDULE_EARLY, 10, -1);
        begin
@@ -467,10 +488,59 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
          write_register(ADDRESS_CONTROL, 32'h0);
        end
      join
-@@ -2163,6 +2258,120 @@
-   endtask
- 
-   // ---------------------------------------------------------------------------
+@@ -2160,6 +2260,166 @@
+     run_case(SCHEDULE_EARLY, 0, 1'b1);
+     write_register(ADDRESS_STATUS, 32'h0);
+     check_held("after the second run", 1'b1);
++
++    // Third run, timed against the second
++    solve_restart_run(last_stage1);
++  endtask
++
++  // A solver that went on counting after its done would pass its done cycle
++  // again SOLVE_WRAP_CYCLES later, once its frame count wraps. This run holds
++  // back its last block pair so that its solve starts in exactly that cycle,
++  // where the extra done would end the solve at once and the fit would read
++  // unsolved phase words. Every run takes the same time from its last stage-1
++  // start to its solve, and a solve lasts SOLVE_CYCLES from its start to its done.
++  localparam int SOLVE_CYCLES = 16486;
++  localparam int SOLVE_WRAP_CYCLES = 65506;
++
++  task automatic solve_restart_run(input int previous_stage1);
++    int    target;
++    int    seen_edge;
++    bit    seen;
++    string what;
++    what = "case low_receive, solve started as the previous one would repeat its done";
++    target = previous_stage1 + SOLVE_CYCLES + SOLVE_WRAP_CYCLES;
++
++    step({what, ": configure and start"}, 20000);
++    load_case("low_receive");
++    configure_frames(case_frames_value);
++    bookkeeping_reset(case_frames);
++    start_run(what);
++
++    step({what, ": deliver blocks"}, target - clk_count + frame_pair_cycles);
++    if (target < clk_count + (case_blocks + 1) * frame_pair_cycles) begin
++      fail_now($sformatf("%s: bench started too late for the last block pair at edge %0d", what, target));
++    end
++    late_block_edge = target;
++    deliver_case(SCHEDULE_EARLY, 0, case_blocks - 1);
++    late_block_edge = 0;
++    if (last_stage1 != target) begin
++      fail_now($sformatf("%s: last block pair sampled at edge %0d, expected %0d", what, last_stage1, target));
++    end
++
++    step({what, ": wait for the results"}, 2 * frame_pair_cycles + RESULT_BOUND);
++    wait_irq(2 * frame_pair_cycles + RESULT_BOUND, seen_edge, seen);
++    if (!seen) begin
++      fail_now($sformatf("%s: no irq within %0d clk cycles of the last block pair", what, 2 * frame_pair_cycles + RESULT_BOUND));
++    end
++    step({what, ": check"}, 20000);
++    check_run(what, 0, expected_run_cycles());
++  endtask
++
++  // ---------------------------------------------------------------------------
 +  // BAND field of FRAMES
 +  // ---------------------------------------------------------------------------
 +
@@ -582,21 +652,19 @@ diff -ru a/tb/gibbon_ske_tb.sv b/tb/gibbon_ske_tb.sv
 +    band_run(case_band);
 +    band_run(0);
 +    frames_with_start = 1'b0;
-+  endtask
-+
-+  // ---------------------------------------------------------------------------
-   // Main
-   // ---------------------------------------------------------------------------
+   endtask
  
-@@ -2204,6 +2413,7 @@
+   // ---------------------------------------------------------------------------
+@@ -2204,6 +2464,8 @@
      hclk_stretch_ns = 0.0;
      cancel_after_error = 1'b1;
      vary_attributes = 1'b0;
 +    frames_with_start = 1'b0;
++    late_block_edge = 0;
      random_idle = 1'b0;
      traffic_on = 1'b0;
      traffic_busy = 1'b0;
-@@ -2265,6 +2475,7 @@
+@@ -2265,6 +2527,7 @@
        "drops": test_drops();
        "resets": test_reset(reset_kind);
        "regs": test_registers();
