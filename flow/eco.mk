@@ -101,3 +101,11 @@ eco-handoff-sdc-check: eco-views
 
 eco-pin-table-check: eco-views
 	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) pin-table-check
+
+# Picture of the ECO layout with its cells marked
+$(ECO_FLOW)/reports/eco_layout.png: $(ECO_FLOW)/final.def flow/eco_image.tcl
+	@QT_QPA_PLATFORM=offscreen $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_image.tcl > $(ECO_FLOW)/logs/eco_image.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_image.log; exit 1; }
+
+.PHONY: eco-image
+eco-image: $(ECO_FLOW)/reports/eco_layout.png

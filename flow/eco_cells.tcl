@@ -359,9 +359,42 @@ foreach inst [concat $new_insts $ties] {
 # Clocks of the new registers: the clock net of the nearest register that
 # shares their gates, or the output of a new gate. A new gate hangs on the
 # clock net of the nearest register that shares the gates above it.
+# A leaf of the tree takes few new loads, so that the registers of the start
+# that it clocks keep their arrival: of the sixty nearest registers that
+# share the gates, the one whose clock net has taken the fewest new loads,
+# and of those the one with the strongest driver.
+set leaf_loads [dict create]
+proc clock_peer_for {inst names} {
+  lassign [center_of $inst] x y
+  set ranked {}
+  foreach name $names {
+    set other [find_inst $name]
+    lassign [center_of $other] ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  set best ""
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 59] {
+    set other [lindex $entry 1]
+    set net [[$other findITerm CLK] getNet]
+    set loads [expr {[dict exists $::leaf_loads [$net getName]] ? [dict get $::leaf_loads [$net getName]] : 0}]
+    set drive 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        regexp {x([0-9]+)} [[[$iterm getInst] getMaster] getName] -> drive
+      }
+    }
+    if {$best eq "" || $loads < $best_loads || ($loads == $best_loads && $drive > $best_drive)} {
+      set best $other
+      set best_loads $loads
+      set best_drive $drive
+    }
+  }
+  dict incr ::leaf_loads [[[$best findITerm CLK] getNet] getName]
+  return $best
+}
 dict for {name gate} $new_gates {
   lassign $gate inst net peers
-  set peer [nearest $inst $peers]
+  set peer [clock_peer_for $inst $peers]
   attach [$inst findITerm CLK] [[$peer findITerm CLK] getNet]
   touch [[$peer findITerm CLK] getNet]
 }
@@ -370,7 +403,7 @@ foreach item $new_flops {
   lassign $item inst clock
   lassign $clock kind value
   if {$kind eq "peers"} {
-    set peer [nearest $inst $value]
+    set peer [clock_peer_for $inst $value]
     attach [$inst findITerm CLK] [[$peer findITerm CLK] getNet]
     touch [[$peer findITerm CLK] getNet]
     dict set clock_peer $inst $peer
@@ -648,7 +681,7 @@ global_route -end_incremental
 
 # The router stops once its count no longer falls, and a further call goes on
 # from the wires it left
-for {set round 0} {$round < 4} {incr round} {
+for {set pass 0} {$pass < 4} {incr pass} {
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
   drt::check_drc -output_file $reports/eco_route_check.rpt
   set violations [regexp -all {violation type:} [exec cat $reports/eco_route_check.rpt]]

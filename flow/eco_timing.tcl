@@ -80,10 +80,13 @@ puts [exec cat $reports/eco_timing_own.txt]
 # Every cell of the start is dont_touch, so the repair can only size the
 # ECO's cells and buffer their nets. New buffers go into free sites beside
 # their loads with every other cell locked, and their nets are routed again.
+set report [open $reports/eco_timing.txt w]
+
+# Up to two rounds, the second on the routes and extraction of the first
+for {set round 1} {$round <= 2} {incr round} {
 set setup [worst_slack -max -scene slow]
 set hold [worst_slack -min -scene fast]
-set report [open $reports/eco_timing.txt w]
-puts $report [format "before repair: setup %.2f ps at SS, hold %.2f ps at FF" $setup $hold]
+puts $report [format "round %d, before repair: setup %.2f ps at SS, hold %.2f ps at FF" $round $setup $hold]
 if {$setup < 0 || $hold < 0} {
   set before [dict create]
   set marked {}
@@ -169,7 +172,7 @@ if {$setup < 0 || $hold < 0} {
 
   # The router stops once its count no longer falls, and a further call goes
   # on from the wires it left
-  for {set round 0} {$round < 4} {incr round} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     detailed_route -output_drc $reports/eco_timing_drc.rpt -verbose 1
     drt::check_drc -output_file $reports/eco_timing_check.rpt
     if {[regexp -all {violation type:} [exec cat $reports/eco_timing_check.rpt]] == 0} {
@@ -182,7 +185,9 @@ if {$setup < 0 || $hold < 0} {
   puts $report "repair: $added cells added, [llength $nets] nets routed again"
   extract_and_read
 }
+}
 report_stage $reports/eco_timing_after.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/eco_timing_ends_after.txt
 puts $report [exec head -4 $reports/eco_timing_after.txt]
 drt::check_drc -output_file $reports/eco_timing_check.rpt
 set violations [regexp -all {violation type:} [exec cat $reports/eco_timing_check.rpt]]
