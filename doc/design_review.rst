@@ -565,7 +565,7 @@ Findings
      - The band cases used only ``BAND = 4`` and F = 8, so ``>> band`` mutated
        to ``>> 4`` survives.
      - low
-     - ``band_floor`` runs ``BAND = 7`` at F = 4; ``band_pilot`` adds a tone.
+     - ``band_floor`` runs ``BAND = 1`` at F = 4, with the floor among the band's own pairs; ``band_pilot`` adds a tone.
      - ``+test=results`` band run; mutants of the ECO configuration.
 
 Items found sound

@@ -657,8 +657,9 @@ Over 400 lines at ``F = 8`` and 50% fill the largest error was 11/256, and
 over 200 lines at 65% and at full band 6 and 4. The test cases ``band_50``
 to ``band_90`` and ``band_pilot`` (65% of the band with a pilot tone 8 dB
 under it) run such lines with ``BAND = 4``, and the testbench prints the
-largest lane error over them. ``band_floor`` runs ``BAND = 7`` at ``F = 4``,
-outside the bound, to show that the field's value is used.
+largest lane error over them. ``band_floor`` runs ``BAND = 1`` at ``F = 4``,
+outside the bound, with the floor among the band's own pairs, to show that
+the field's value and the total are used.
 
 Fit
 ---

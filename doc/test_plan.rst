@@ -243,6 +243,48 @@ Runs
        flags and the first run's results stay until the new ones arrive.
      - R7, R8; Registers, Run control
 
+Release 1.2 runs its own copy of the testbench, patched by ``eco/tb.patch``
+(the release 1.1 bench above is locked and stays as it is). The patch reads a
+case's ``config.hex`` as the ``FRAMES`` value with ``BAND``, checks every
+``FRAMES`` read in all 32 bits and the revision 0x02 of ``ID``, and adds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - run
+     - what it covers
+     - review rows, interface rules
+   * - ``+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor``
+     - Pulse-shaped lines at 50 to 90% of the band and one with a pilot tone,
+       with ``BAND = 4``, and ``band_floor`` with ``BAND = 1`` at ``F`` = 4;
+       every result against the model. The run prints ``FIGURE band_error``,
+       the largest lane error against the injected delays over the cases
+       inside the bound's conditions, which the ECO configuration holds to
+       13/256 sample.
+     - E1, E3, E14; specification, Out-of-band pairs
+   * - ``+test=band``
+     - ``FRAMES`` reads 3 after reset, each ``BAND`` bit written and read
+       back alone and with every other bit set, refused writes (``F`` out of
+       range, busy, main clock in reset) change neither field, ``hresetn``
+       returns ``FRAMES`` to 3, and ``band_50`` three times back to back with
+       ``BAND`` = 0, 4 and 0, a refused write between the last two, against
+       ``expect_off.hex`` and ``expect.hex``.
+     - E4; Registers, Run control
+   * - ``+test=regs`` (patched)
+     - As above, and a third run of ``low_receive`` whose last block pair
+       ends exactly 81,992 cycles after the previous run's last stage-1
+       start, the cycle in which a solver that never stopped would repeat
+       its done (16,486 cycles of a solve and 65,506 of a wrapped frame
+       count). The check depends on those two schedule figures.
+     - S19
+
+The smoke bench ``top_smoke_tb`` in ``tests/unit`` runs the release 1.1 cases
+on release 1.1's RTL. Its ``drops`` case failed until the bench read
+``drops.hex``; it now sends the twelve block pairs with a lone mark in each
+listed one, as the testbench's ``drops`` run does, and checks the dropped
+count and the run cycles (S20).
+
 The design is signed off at ``LANES`` = 2, and the runs above see only that
 build. ``make bench_lanes1`` builds the testbench, with the unit checkers, on
 a copy of the RTL whose ``LANES`` default is 1, since the testbench passes no
@@ -269,6 +311,10 @@ its run besides comparing the traces with the gate held open.
 ``make gate_trace_fails`` shows this on copies of the RTL with the FFT, solver,
 lane and dropped-count enables held at 1.
 
+The draw on release 1.2's patched RTL (``eco`` in the first column) caught
+26 of 30 and 15 of 20 in control. Its survivors are the gated draw's, with
+their answers below, except one that a test now catches.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 34 58
@@ -276,6 +322,21 @@ lane and dropped-count enables held at 1.
    * - draw
      - change
      - answer
+   * - eco
+     - ``ske_solver.sv:140``, ``running`` never cleared after the last pair
+     - ``+test=regs`` (patched), third run: the solver's frame count wraps
+       and repeats its done 65,506 cycles after the first, and a solve that
+       starts in that cycle ends at once, so eight result registers are
+       wrong.
+   * - eco
+     - ``ske_solver.sv:124``, bit 1 of the slot's reset value inverted
+     - Not observable. The gate is closed between reset and the first
+       start, start sets the slot, and a whole frame passes before the first
+       pair is in stage 0.
+   * - eco
+     - ``ske_accumulate.sv:234``, the other set's read address loaded on
+       every read
+     - Not observable, as the gated draw's ``ske_accumulate.sv:230``.
    * - 1, gated
      - ``ske_fit.sv:225``, zero-weight test of ``mul_y`` stuck at 0
      - Not observable. For a zero weight ``mul_x`` is already 0, so the
