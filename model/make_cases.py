@@ -103,6 +103,12 @@ BAND_CASES = {
         "text": "16-QAM at level 30 shaped to 80% of the band, SNR 20 dB, F = 4, BAND = 1, "
                 "so the floor lies among the band's own pairs",
     },
+    "band_edge": {
+        "frames": 4, "seed": 119, "band": 1,
+        "line": dict(SKEWED, level=30.0, snr_db=20.0, bandwidth=0.7, rolloff=0.25),
+        "text": "16-QAM at level 30 shaped to 70% of the band with edges 0.5 wide, SNR 20 dB, F = 4, BAND = 1, "
+                "so that many pairs lie close to the floor",
+    },
 }
 CASES.update(BAND_CASES)
 

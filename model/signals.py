@@ -40,7 +40,7 @@ def band_mask(size, low, high, rolloff=0.02):
     return mask
 
 
-def baseband(kind, size, rng, bandwidth=1.0, tone=0.0731, pilot_db=None):
+def baseband(kind, size, rng, bandwidth=1.0, tone=0.0731, pilot_db=None, rolloff=0.02):
     """Unit-power complex baseband: band-limited 16-QAM, a tone or zero. A
     pilot tone at bin 26 of 512, pilot_db against the 16-QAM, may be added."""
     if kind == "zero":
@@ -51,7 +51,7 @@ def baseband(kind, size, rng, bandwidth=1.0, tone=0.0731, pilot_db=None):
     levels = np.array([-3.0, -1.0, 1.0, 3.0])
     symbols = levels[rng.integers(0, 4, size)] + 1j * levels[rng.integers(0, 4, size)]
     if bandwidth < 1.0:
-        symbols = np.fft.ifft(np.fft.fft(symbols) * band_mask(size, -bandwidth / 2, bandwidth / 2))
+        symbols = np.fft.ifft(np.fft.fft(symbols) * band_mask(size, -bandwidth / 2, bandwidth / 2, rolloff))
     symbols = symbols / np.sqrt(np.mean(np.abs(symbols) ** 2))
     if pilot_db is not None:
         symbols = symbols + np.exp(2j * np.pi * 26 / 512 * np.arange(size)) * 10 ** (pilot_db / 20)
@@ -60,7 +60,7 @@ def baseband(kind, size, rng, bandwidth=1.0, tone=0.0731, pilot_db=None):
 
 def line_taps(blocks, seed, kind="qam", tx_delay=(0.0, 0.0), rx_delay=(0.0, 0.0),
               theta=30.0, level=30.0, snr_db=None, noise_band=None, step_db=0.0,
-              rx_gain=1.0, bandwidth=1.0, pilot_db=None):
+              rx_gain=1.0, bandwidth=1.0, pilot_db=None, rolloff=0.02):
     """Transmit and receive taps of one line, each an int64 array (256 blocks, 2).
 
     The transmit tap is the quantized transmit signal as the DSP sends it. The
@@ -75,7 +75,7 @@ def line_taps(blocks, seed, kind="qam", tx_delay=(0.0, 0.0), rx_delay=(0.0, 0.0)
     length = blocks * BLOCK
     size = length + 2 * GUARD
 
-    signal = baseband(kind, size, rng, bandwidth, pilot_db=pilot_db) * level * np.sqrt(2)
+    signal = baseband(kind, size, rng, bandwidth, pilot_db=pilot_db, rolloff=rolloff) * level * np.sqrt(2)
     if step_db:
         gain = np.ones(size)
         gain[GUARD + length // 2:] = 10 ** (step_db / 20)
