@@ -17,7 +17,7 @@ include scripts/checks.mk
 
 .PHONY: all ci test-model cases-check signoff-ci early signoff release release-run
 
-all: gds views
+all: gds views eco eco-views
 
 # Reference model and its generated cases
 test-model:
@@ -37,19 +37,20 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci synth place clock_gating_placed \
+	scripts/run_steps.sh test-model cases-check signoff-ci eco-signoff-function synth place clock_gating_placed \
 	  clock_gating_fails check_floorplan check_floorplan_fails equiv-placed early
 
 # Everything from the sources to GDS, the whole sign-off run and the project's
 # own checks; every failure is reported, and the run fails if any did
 signoff:
-	scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
-	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check
+	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
+	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check \
+	  eco eco-views eco-signoff eco-checks eco-handoff-sdc-check eco-pin-table-check eco-image
 
 # The release bars on the same layout, where nothing may be open, in a folder
 # of their own
 release:
-	scripts/run_steps.sh gds views release-run
+	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views eco eco-views release-run
 
 release-run:
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release
+	signoff run $(ECO_CONFIG) --release --out $(SIGNOFF_DIR)/release

@@ -10,7 +10,8 @@ ECO_BASE = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv constraints/*.sdc))
 ECO_SDC := $(ECO_SRC)/constraints/gibbon_ske_flow.sdc
 ECO_CONFIG := signoff/gibbon_ske_eco1.toml
 ECO_LIBERTY = $(call asap7_liberty,RVT$(comma)LVT$(comma)SLVT) $(MACRO_LIBERTY)
-ECO_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(ECO_SDC) NUM_THREADS=$(NUM_THREADS)
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(ECO_SDC) NUM_THREADS=$(NUM_THREADS) \
+  ECO_REPAIR_SETTINGS='$(ECO_REPAIR_SETTINGS)' 
 
 .PHONY: eco eco-src eco-signoff eco-signoff-function
 
@@ -43,7 +44,7 @@ $(ECO_FLOW)/1_eco_cells.odb: $(ECO_DIR)/plan.tcl flow/eco_cells.tcl flow/platfor
 	@mkdir -p $(ECO_FLOW)/logs
 	$(call eco_stage,eco_cells,$(ECO_ENV) ECO_START=$(FLOW_DIR)/final.odb ECO_PLAN=$(ECO_DIR)/plan.tcl $(FLOW_PNR) flow/eco_cells.tcl)
 
-$(ECO_FLOW)/2_eco_timing.odb: $(ECO_FLOW)/1_eco_cells.odb flow/eco_timing.tcl $(ECO_SRC)/applied
+$(ECO_FLOW)/2_eco_timing.odb: $(ECO_FLOW)/1_eco_cells.odb flow/eco_timing.tcl $(ECO_SRC)/applied tools/eco_tools.mk
 	$(call eco_stage,eco_timing,$(ECO_ENV) $(FLOW_PNR) flow/eco_timing.tcl)
 
 $(ECO_FLOW)/final.def: $(ECO_FLOW)/2_eco_timing.odb flow/eco_finish.tcl

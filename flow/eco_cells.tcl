@@ -108,6 +108,33 @@ proc reference_net {reference} {
     new {
       return [dict get $::new_nets $value]
     }
+    port {
+      # an input port, with a net of its own if nothing read it before
+      set bterm [$::block findBTerm [db_name $value]]
+      if {$bterm eq "NULL"} {
+        set bterm [$::block findBTerm $value]
+      }
+      if {$bterm eq "NULL"} {
+        fail "no port $value in the routed database"
+      }
+      set net [$bterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $value]
+        $bterm connect $net
+      }
+      return $net
+    }
+    pin {
+      # an output pin of a register or macro of the start
+      lassign $value inst_name pin_name
+      set iterm [find_iterm [find_inst $inst_name] $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[[$iterm getInst] getName]_$pin_name"]
+        $iterm connect $net
+      }
+      return $net
+    }
     tie {
       set master [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
       set name "eco_tie_[llength $::ties]"
@@ -151,10 +178,11 @@ foreach entry $eco_flops {
 # Clock gates that the plan adds
 set new_gates [dict create]
 # A new gate drives its registers without a buffer of the tree, so it takes a
-# stronger cell of the same function than synthesis's ICGx1
+# stronger cell of the same function than synthesis's ICGx1 (the clock-pin
+# slew limit is 60 ps at TT)
 foreach entry $eco_gates {
   lassign $entry name master enable peers net_name
-  set inst [odb::dbInst_create $block [find_master [string map {ICGx1_ ICGx3_} $master]] $name]
+  set inst [odb::dbInst_create $block [find_master [string map {ICGx1_ ICGx5_} $master]] $name]
   lappend new_insts $inst
   attach [$inst findITerm ENA] [reference_net $enable]
   set net [odb::dbNet_create $block $net_name]
@@ -225,8 +253,9 @@ foreach entry $eco_rewire {
       attach $iterm $net
       touch $net
     } else {
+      # The port leaves the old net, whose driver then drives nothing and
+      # goes with the dead logic below
       lappend old_nets $port_net
-      attach $driver $net
       $bterm disconnect
       $bterm connect $net
       touch $net
@@ -435,6 +464,43 @@ foreach name [dict keys $new_gates] {
   touch [[$best findITerm SE] getNet]
 }
 
+# Scan enable of a new register: the net of the nearest scan register of the
+# start whose net has taken the fewest new loads, so that no leaf of the scan
+# enable tree takes a whole run of new registers
+set scan_enable_loads [dict create]
+set scan_registers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts $inst] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_registers $inst
+  }
+}
+proc scan_enable_net {inst} {
+  lassign [center_of $inst] x y
+  set ranked {}
+  foreach other $::scan_registers {
+    lassign [center_of $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < 40 * $::dbu} {
+      lappend ranked [list $distance $other]
+    }
+  }
+  set best ""
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 59] {
+    set net [[[lindex $entry 1] findITerm SE] getNet]
+    set loads [expr {[dict exists $::scan_enable_loads [$net getName]] ? [dict get $::scan_enable_loads [$net getName]] : 0}]
+    if {$best eq "" || $loads < $best_loads} {
+      set best $net
+      set best_loads $loads
+    }
+  }
+  if {$best eq ""} {
+    fail "no scan register near [$inst getName]"
+  }
+  dict incr ::scan_enable_loads [$best getName]
+  touch $best
+  return $best
+}
+
 # Scan chains
 # The chains are traced from their scan_in ports. The new registers of a
 # clock are ordered by their clock gate and place and cut into one run for
@@ -577,7 +643,7 @@ dict for {clock entries} $by_clock {
         [$inst findITerm QN] connect $own
       }
       attach [$inst findITerm SI] $previous
-      attach [$inst findITerm SE] [[$after findITerm SE] getNet]
+      attach [$inst findITerm SE] [scan_enable_net $inst]
       touch $own
       set previous $own
       puts $report "scan [$inst getName] chain $chain after [$after getName]"
@@ -625,7 +691,7 @@ foreach inst [$block getInsts] {
 # with every start cell fixed, so that they take free sites where the rows
 # have room instead of piling up beside their loads. The padding then keeps
 # them apart in the legalization.
-global_placement -incremental -density 0.7 -skip_io
+global_placement -incremental -density 0.8 -skip_io
 
 # Each new clock gate goes to the centre of its registers before the
 # legalization, so that its unbuffered output stays short

@@ -6,13 +6,15 @@ routed database by simulation. Every flip-flop, macro pin and input port
 gets the same random values in both, by name, and every net gets a signature
 (its values over all patterns). A flip-flop of the patched netlist is new
 when the routed one has no register of its name, and changed when the
-signature of its D input or the enables of its clock gates differ. The same
-holds for output ports. For each new or changed end we copy its fan-in cone
-from the patched netlist, and stop wherever a net of the routed design has
-the same signature, so the existing logic is used where it already computes
-what the patch needs. The result is a JSON plan that the ECO's placement
-stage carries out. The equivalence check of the final netlist against the
-patched RTL's netlist proves what the signatures only suggest.
+signature of its D input or the enables of its clock gates differ, or when
+its input depends on a new register. The same holds for output ports. For
+each new or changed end we copy its fan-in cone from the patched netlist
+down to registers, macros and ports. A new register shares the gated clock
+of registers of the routed design only where the gates' enables agree and
+are not rare events on the patterns; otherwise its gate is copied too. The
+result is a plan that the ECO's placement stage carries out, and the
+equivalence check of the final netlist against the patched RTL's netlist
+proves it.
 """
 
 import argparse
@@ -26,8 +28,8 @@ from collections import defaultdict
 PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 
-# A reused net must not be a rare event: a decoder that is almost always 0 can
-# match another one that differs from it on a few patterns only.
+# A gate enable that is almost always 0 on the patterns can match another one
+# that differs from it on a few patterns only, so such gates are not shared.
 MIN_DENSITY = 0.03
 
 
@@ -230,7 +232,8 @@ def random_bits(kind, name):
 # Clock structure
 
 def clock_key(simulation, instance, pin):
-    """Clock gates' enable signatures, the inversion and the clock port behind a clock pin."""
+    """Clock gates' enable signatures (with the instance names of the RTL's own
+    gates), the clock port and the inversion behind a clock pin."""
     netlist = simulation.netlist
     key = []
     inverted = 0
@@ -246,7 +249,10 @@ def clock_key(simulation, instance, pin):
         master, pins = netlist.instances[driver]
         cell = simulation.cells[master]
         if cell["kind"] == "clock_gate":
-            key.append(simulation.value(pins["ENA"]))
+            # a gate of the RTL keeps its instance name in both netlists; one
+            # that synthesis inferred is known by its enable alone
+            rtl_gate = None if driver.startswith("clockgate") else driver
+            key.append((simulation.value(pins["ENA"]), rtl_gate))
             net = pins.get("CLK")
         elif "A" in pins and cell["kind"] == "logic" and len(cell["outputs"]) == 1:
             function = list(cell["outputs"].values())[0].replace(" ", "")
@@ -294,30 +300,6 @@ def main():
 
     flops_patched = {register_name(n): n for n, (m, _) in patched.instances.items() if cells[m]["kind"] == "state"}
     flops_start = {register_name(n): n for n, (m, _) in start.instances.items() if cells[m]["kind"] == "state"}
-
-    # Signature index of the routed design's nets. Where several nets carry
-    # one function, the one nearest its source is used: a register output or
-    # logic before buffers, since hold buffers on an existing path would
-    # otherwise sit in front of the new logic.
-    def priority(net):
-        if net not in sim_start.driver:
-            return 0
-        master = start.instances[sim_start.driver[net][0]][0]
-        if cells[master]["kind"] == "state":
-            return 0
-        if re.match(r"^(BUF|HB|INV)", master):
-            return 2
-        return 1
-
-    index = {}
-    rank = {}
-    for net in sorted(list(sim_start.driver) + list(start.inputs), key=priority):
-        value = sim_start.value(net)
-        density = bin(value).count("1") / PATTERNS
-        if MIN_DENSITY <= density <= 1 - MIN_DENSITY:
-            index.setdefault(value, net)
-            index.setdefault(("inverted", (~value) & MASK), net)
-            rank.setdefault(net, priority(net))
 
     # Nets of the patched netlist that depend on a new register. Their
     # function is new whatever their signature shows, so such a net is never
@@ -396,40 +378,47 @@ def main():
         return name
 
     def build(net):
-        """Reference to a net that carries the patched net's function."""
+        """Reference to a net that carries the patched net's function.
+
+        The cone is copied cell by cell from the patched netlist down to
+        registers, macros and ports, which are found in the routed design by
+        name. Internal nets are never matched by signature here: two nets
+        that agree on every pattern can still differ in a rare case (a read
+        of one address, a start acceptance), which the equivalence check
+        then finds.
+        """
         if net in made:
             return made[net]
-        value = sim_patched.value(net)
-        fresh = depends_on_new(net)
-        if (value == 0 or value == MASK) and not fresh:
-            reference = {"tie": 1 if value else 0}
+        if re.fullmatch(r"\d+'b[01]", net):
+            reference = {"tie": int(net[-1])}
             made[net] = reference
             return reference
-        # a net behind buffers or inverters gives way to a new inverter on the
-        # net nearer the source
-        behind = value in index and rank.get(index[value], 0) == 2 \
-            and ("inverted", value) in index and rank.get(index[("inverted", value)], 2) < 2
-        if not fresh and value in index and not behind:
-            reference = {"start": index[value]}
-            made[net] = reference
-            return reference
-        if not fresh and ("inverted", value) in index:
-            # an inverter on an existing net
-            source = index[("inverted", value)]
-            name = new_net(net)
-            plan["cells"].append({"name": f"eco_inverter_{counter[0]}", "master": "INVx1_ASAP7_75t_R",
-                                  "pins": {"A": {"start": source}, "Y": {"new": name}}})
-            reference = {"new": name}
+        if net in patched.inputs:
+            reference = {"port": net}
             made[net] = reference
             return reference
         if net not in sim_patched.driver:
-            sys.exit(f"ECO-ERROR: patched net {net} has no driver and no match in the routed design")
+            sys.exit(f"ECO-ERROR: patched net {net} has no driver")
         instance, pin = sim_patched.driver[net]
         master, pins = patched.instances[instance]
-        if cells[master]["kind"] == "state":
-            # output of a new flop
-            name = new_net(net)
-            reference = {"new": name}
+        kind = cells[master]["kind"]
+        if kind == "state":
+            base = register_name(instance)
+            if base not in flops_start:
+                sys.exit(f"ECO-ERROR: {net} comes from {instance}, which is neither new nor in the routed design")
+            reference = {"pin": [flops_start[base], pin]}
+            made[net] = reference
+            return reference
+        if kind != "logic" or cells[master]["outputs"].get(pin) is None:
+            # a macro output, found by instance and pin
+            if instance not in start.instances:
+                sys.exit(f"ECO-ERROR: {net} comes from {instance} ({master}), which the routed design lacks")
+            reference = {"pin": [instance, pin]}
+            made[net] = reference
+            return reference
+        function = cells[master]["outputs"][pin].strip()
+        if function in ("0", "1"):
+            reference = {"tie": int(function)}
             made[net] = reference
             return reference
         name = new_net(net)
@@ -522,6 +511,8 @@ def tcl_reference(reference):
     kind, value = next(iter(reference.items()))
     if kind == "peers":
         return "{peers {" + " ".join(tcl_word(v) for v in value) + "}}"
+    if kind == "pin":
+        return "{pin {" + tcl_word(value[0]) + " " + value[1] + "}}"
     return "{" + kind + " " + tcl_word(value) + "}"
 
 
@@ -556,10 +547,24 @@ def write_tcl(plan, path):
         handle.write("\n".join(lines) + "\n")
 
 
+def reliable(key):
+    """A clock key whose gate enables are not rare events on the patterns, so
+    that equal signatures mean equal enables."""
+    if len(key) < 2 or not isinstance(key[-2], str) or key[-2] in ("open", "undriven", "deep"):
+        return False
+    for enable, rtl_gate in key[:-2]:
+        if rtl_gate is not None:
+            continue
+        density = bin(enable).count("1") / PATTERNS
+        if not MIN_DENSITY <= density <= 1 - MIN_DENSITY:
+            return False
+    return True
+
+
 def clock_reference(sim_patched, start_keys, name, build, plan):
     """Registers of the routed design on the same gated clock, or a new clock gate."""
     key = clock_key(sim_patched, name, "CLK")
-    if start_keys.get(key):
+    if start_keys.get(key) and reliable(key):
         return {"peers": start_keys[key][:400]}
 
     # One clock gate more, on the clock of the gate's own input
@@ -572,7 +577,7 @@ def clock_reference(sim_patched, start_keys, name, build, plan):
     gate = "eco_" + re.sub(r"[^\w.]", "_", instance)
     if not any(g["name"] == gate for g in plan["clocks"]):
         upper = clock_key(sim_patched, instance, "CLK")
-        if not start_keys.get(upper):
+        if not start_keys.get(upper) or not reliable(upper):
             sys.exit(f"ECO-ERROR: no register of the routed design shares the clock above {instance}")
         plan["clocks"].append({"name": gate, "master": master, "enable": build(pins["ENA"]),
                                "peers": start_keys[upper][:400], "net": f"{gate}_clock"})

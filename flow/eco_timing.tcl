@@ -53,10 +53,14 @@ report_stage $reports/eco_timing_before.txt
 puts [exec head -4 $reports/eco_timing_before.txt]
 
 # Paths through the ECO's cells
-set own [dict create]
-foreach name [split [string trim [exec cat $build/eco_cells.txt]] \n] {
-  dict set own $name 1
+proc own_cells {} {
+  set own [dict create]
+  foreach name [split [string trim [exec cat $::build/eco_cells.txt]] \n] {
+    dict set own $name 1
+  }
+  return $own
 }
+set own [own_cells]
 set out [open $reports/eco_timing_own.txt w]
 foreach {corner side} {slow max fast min} {
   set worst 1e9
@@ -83,7 +87,12 @@ puts [exec cat $reports/eco_timing_own.txt]
 set report [open $reports/eco_timing.txt w]
 
 # Up to two rounds, the second on the routes and extraction of the first
+# The router's own settings for the repair come from the tool settings
+if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne ""} {
+  eval $::env(ECO_REPAIR_SETTINGS)
+}
 for {set round 1} {$round <= 2} {incr round} {
+set own [own_cells]
 set setup [worst_slack -max -scene slow]
 set hold [worst_slack -min -scene fast]
 puts $report [format "round %d, before repair: setup %.2f ps at SS, hold %.2f ps at FF" $round $setup $hold]
