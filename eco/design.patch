@@ -62,7 +62,7 @@
        "+test=resets +reset=both",
 -      "+test=regs"
 +      "+test=regs",
-+      "+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor",
++      "+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor,band_edge",
 +      "+test=band"
      ]
    },

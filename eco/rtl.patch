@@ -277,29 +277,35 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
  
    output logic              rd_valid,
    output logic [7:0]        rd_pair,
-@@ -155,6 +162,31 @@
+@@ -155,6 +162,37 @@
      end
    end
  
 +  // Power floor of the run: the mean over 256 pairs, shifted right by the band. The halves
-+  // take their last carries in the cycle of start, are joined in the next and shifted in the
-+  // one after.
++  // take their last carries in the cycle of start, are joined over the next two, 13 bits a
++  // cycle, and shifted in the one after.
 +  logic [24:0] low_total;
 +  logic [24:0] high_total;
++  logic [13:0] join_low;
 +  logic [41:0] transmit_total;
 +  logic        floor_join;
++  logic        floor_carry;
 +  logic        floor_load;
 +  logic [30:0] power_floor;
 +
 +  always_ff @(posedge gated_clk) begin
 +    floor_join <= start;
-+    floor_load <= floor_join;
++    floor_carry <= floor_join;
++    floor_load <= floor_carry;
 +    if (start) begin
 +      low_total <= {power_low[24:13] + 12'(power_low_carry), power_low[12:0]};
 +      high_total <= {power_high[24:13] + 12'(power_high_carry), power_high[12:0]};
 +    end
 +    if (floor_join) begin
-+      transmit_total <= {26'(high_total) + 26'(low_total[24:16]), low_total[15:0]};
++      join_low <= 14'(high_total[12:0]) + 14'(low_total[24:16]);
++    end
++    if (floor_carry) begin
++      transmit_total <= {13'(high_total[24:13]) + 13'(join_low[13]), join_low[12:0], low_total[15:0]};
 +    end
 +    if (floor_load) begin
 +      power_floor <= (band == 4'd0) ? 31'd0 : 31'(transmit_total >> (6'd8 + 6'(band)));
@@ -309,7 +315,7 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
    // Mantissa shifts, cycle -1
    //
    // The accumulator holds the read data until the next read returns, so the sums stay on
-@@ -410,11 +442,32 @@
+@@ -410,11 +448,32 @@
    logic signed [49:0] den;
    logic signed [50:0] num;
    logic               pair_valid;
@@ -342,7 +348,7 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
      if (slot == 6'd7) begin
        trace <= mac[16:0];
      end
-@@ -430,6 +483,12 @@
+@@ -430,6 +489,12 @@
        pair_valid <= stage0_pair != 8'd0
                      && $signed({det, 8'b0}) > $signed(41'(mac[33:0]))
                      && power_sum > 17'sd0;
@@ -355,7 +361,7 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
      end
      if (slot == 6'd37) begin
        den <= mac[49:0];
-@@ -748,10 +807,10 @@
+@@ -748,10 +813,10 @@
        quotient  <= {quotient[6:0], 1'b0};
      end
  
