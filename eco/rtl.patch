@@ -6,9 +6,9 @@ diff -ruN a/rtl/gibbon_ske.sv b/rtl/gibbon_ske.sv
    logic [5:0]        run_exp_rt;
    logic [5:0]        run_exp_rr;
 +  logic [24:0]       power_low;
-+  logic              power_low_carry;
++  logic [1:0]        power_low_carry;
 +  logic [24:0]       power_high;
-+  logic              power_high_carry;
++  logic [1:0]        power_high_carry;
 +  logic [3:0]        band;
    logic              solver_active;
    logic              solver_start;
@@ -85,22 +85,22 @@ diff -ruN a/rtl/ske_accumulate.sv b/rtl/ske_accumulate.sv
    output logic [5:0]              run_exp_rt,
    output logic [5:0]              run_exp_rr,
 +  output logic [24:0]             power_low,   // sums over pairs 1 to 255 of q0 + q1, bits 15:0,
-+  output logic                    power_low_carry,   // with a carry into bit 13 still to add
++  output logic [1:0]              power_low_carry,   // with carries into bits 9 and 17 still to add
 +  output logic [24:0]             power_high,  // and bits 31:16
-+  output logic                    power_high_carry,
++  output logic [1:0]              power_high_carry,
  
    // lane results
    input  logic [LANES-1:0]              lane_valid,
-@@ -531,6 +537,37 @@
+@@ -531,6 +537,39 @@
      end
    end
  
 +  // Total transmit power
 +  // The registered sums of the first half hold the pair's new q0 and q1 for two cycles from
 +  // finish_valid. The low and high halves of q0 + q1 are added in the first and summed over
-+  // the pairs in the second. Each total is kept in two parts with the carry between them
-+  // held for one update, so that no adder is longer than 17 bits; the solver adds the last
-+  // carries when it joins the totals.
++  // the pairs in the second. Each total is kept in three parts, bits 8:0, 16:9 and 24:17,
++  // with the carries between them held for one update, so that no adder is longer than
++  // nine bits; the solver adds the last carries when it joins the totals.
 +  logic [16:0] pair_low;
 +  logic [16:0] pair_high;
 +  logic        pair_power_valid;
@@ -116,13 +116,15 @@ diff -ruN a/rtl/ske_accumulate.sv b/rtl/ske_accumulate.sv
 +    if (start) begin
 +      power_low <= '0;
 +      power_high <= '0;
-+      power_low_carry <= 1'b0;
-+      power_high_carry <= 1'b0;
++      power_low_carry <= '0;
++      power_high_carry <= '0;
 +    end else if (pair_power_valid) begin
-+      {power_low_carry, power_low[12:0]} <= 14'(power_low[12:0]) + 14'(pair_low[12:0]);
-+      power_low[24:13] <= power_low[24:13] + 12'(pair_low[16:13]) + 12'(power_low_carry);
-+      {power_high_carry, power_high[12:0]} <= 14'(power_high[12:0]) + 14'(pair_high[12:0]);
-+      power_high[24:13] <= power_high[24:13] + 12'(pair_high[16:13]) + 12'(power_high_carry);
++      {power_low_carry[0], power_low[8:0]} <= 10'(power_low[8:0]) + 10'(pair_low[8:0]);
++      {power_low_carry[1], power_low[16:9]} <= 9'(power_low[16:9]) + 9'(pair_low[16:9]) + 9'(power_low_carry[0]);
++      power_low[24:17] <= power_low[24:17] + 8'(power_low_carry[1]);
++      {power_high_carry[0], power_high[8:0]} <= 10'(power_high[8:0]) + 10'(pair_high[8:0]);
++      {power_high_carry[1], power_high[16:9]} <= 9'(power_high[16:9]) + 9'(pair_high[16:9]) + 9'(power_high_carry[0]);
++      power_high[24:17] <= power_high[24:17] + 8'(power_high_carry[1]);
 +    end
 +  end
 +
@@ -271,13 +273,13 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
    input  logic [5:0]        run_exp_rr,
 +  input  logic [3:0]        band,
 +  input  logic [24:0]       power_low,    // q0 + q1 over the pairs, bits 15:0 summed,
-+  input  logic              power_low_carry,   // with a carry into bit 13 still to add
++  input  logic [1:0]        power_low_carry,   // with carries into bits 9 and 17 still to add
 +  input  logic [24:0]       power_high,   // and bits 31:16
-+  input  logic              power_high_carry,
++  input  logic [1:0]        power_high_carry,
  
    output logic              rd_valid,
    output logic [7:0]        rd_pair,
-@@ -155,6 +162,37 @@
+@@ -155,6 +162,44 @@
      end
    end
  
@@ -286,6 +288,12 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
 +  // cycle, and shifted in the one after.
 +  logic [24:0] low_total;
 +  logic [24:0] high_total;
++  logic [8:0]  low_middle;
++  logic [8:0]  high_middle;
++
++  assign low_middle = 9'(power_low[16:9]) + 9'(power_low_carry[0]);
++  assign high_middle = 9'(power_high[16:9]) + 9'(power_high_carry[0]);
++
 +  logic [13:0] join_low;
 +  logic [41:0] transmit_total;
 +  logic        floor_join;
@@ -298,8 +306,9 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
 +    floor_carry <= floor_join;
 +    floor_load <= floor_carry;
 +    if (start) begin
-+      low_total <= {power_low[24:13] + 12'(power_low_carry), power_low[12:0]};
-+      high_total <= {power_high[24:13] + 12'(power_high_carry), power_high[12:0]};
++      low_total <= {power_low[24:17] + 8'(power_low_carry[1]) + 8'(low_middle[8]), low_middle[7:0], power_low[8:0]};
++      high_total <= {power_high[24:17] + 8'(power_high_carry[1]) + 8'(high_middle[8]), high_middle[7:0],
++                     power_high[8:0]};
 +    end
 +    if (floor_join) begin
 +      join_low <= 14'(high_total[12:0]) + 14'(low_total[24:16]);
@@ -315,7 +324,7 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
    // Mantissa shifts, cycle -1
    //
    // The accumulator holds the read data until the next read returns, so the sums stay on
-@@ -410,11 +448,32 @@
+@@ -410,11 +455,32 @@
    logic signed [49:0] den;
    logic signed [50:0] num;
    logic               pair_valid;
@@ -348,7 +357,7 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
      if (slot == 6'd7) begin
        trace <= mac[16:0];
      end
-@@ -430,6 +489,12 @@
+@@ -430,6 +496,12 @@
        pair_valid <= stage0_pair != 8'd0
                      && $signed({det, 8'b0}) > $signed(41'(mac[33:0]))
                      && power_sum > 17'sd0;
@@ -361,7 +370,7 @@ diff -ruN a/rtl/ske_solver.sv b/rtl/ske_solver.sv
      end
      if (slot == 6'd37) begin
        den <= mac[49:0];
-@@ -748,10 +813,10 @@
+@@ -748,10 +820,10 @@
        quotient  <= {quotient[6:0], 1'b0};
      end
  

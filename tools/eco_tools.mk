@@ -2,10 +2,10 @@
 
 ECO_SOURCES = $(ECO_SRC)/rtl/ske_pkg.sv $(filter-out $(ECO_SRC)/rtl/ske_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
-# The router's settings for the ECO's repair: 1% of the period is worth 20% of
+# The router's settings for the ECO's repair: 1% of the period is worth 40% of
 # the ECO's small area, and the repair runs its longer rounds; at its default
 # price it stopped 100 ps short on the ECO's adders
-ECO_REPAIR_SETTINGS ?= set_opt_config -area_per_period 20 -effort high
+ECO_REPAIR_SETTINGS ?= set_opt_config -area_per_period 40 -effort high
 
 .PHONY: eco-synth eco-equiv
 
