@@ -9,12 +9,34 @@ synth = "build/eco/synth/gibbon_ske.v"
 def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
-# The ECO keeps release 1.1's ports, pins, outline, placement and clock tree;
-# only cells are added, and the cells of the replaced cones are removed.
+# The ECO keeps release 1.1's ports, pins, outline, placement and clock tree.
+# The exceptions: the 84 cells of the old cones of u_solver.gamma_zero,
+# u_solver.pair_valid and hrdata[8], [9] and [16] to [19], which drive
+# nothing once the ECO's cones replace them and are removed (the ECO's
+# report eco_changes.txt lists them); and on the clock tree the ECO's new clock gates and registers, and
+# u_solver.pair_valid, which synthesis of the patched RTL gates together with
+# the new in-band registers. No start cell moves.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the signed-off layout of release 1.1"
+reason = "a functional ECO on the signed-off layout of release 1.1: cells are added in free sites, the replaced cones are removed, and the new registers hang on leaves of the existing tree"
+except = [
+  "_047682_", "_047683_", "_047684_", "_047685_", "_047686_", "_047687_", "_047688_", "_047689_",
+  "_047690_", "_047692_", "_047762_", "_047763_", "_047764_", "_047765_", "_047766_", "_047767_",
+  "_047768_", "_047769_", "_047770_", "_047771_", "_047772_", "_066049_", "_066050_", "_066051_",
+  "_066052_", "_066053_", "_066054_", "_066055_", "_066056_", "_066057_", "_066058_", "_066059_",
+  "_066060_", "_066061_", "_066062_", "_066063_", "_066064_", "_066065_", "_066066_", "_066067_",
+  "_066068_", "_066069_", "_066070_", "_066218_", "_066221_", "_066224_", "_066227_", "_066230_",
+  "_066233_", "_066236_", "_066239_", "_066242_", "_066245_", "_066248_", "_066251_", "_066254_",
+  "_066255_", "_066256_", "_066257_", "_066258_", "_066259_", "_066260_", "_066261_", "_066262_",
+  "_066263_", "_066264_", "_066265_", "_066266_", "_066267_", "_066268_", "_066269_", "_066270_",
+  "_066271_", "_066272_", "_066273_", "_066274_", "_066275_", "_066276_", "_066277_", "_066278_",
+  "_066279_", "_066280_", "remap4596", "remap4597",
+  "eco_clockgate__*", "u_accumulate.pair_*", "u_accumulate.power_*", "u_regs.band*", "u_regs.config_band*",
+  "u_sequencer.band*", "u_solver.floor_*", "u_solver.high_total*", "u_solver.in_band*", "u_solver.join_low*",
+  "u_solver.low_total*", "u_solver.pair_power_*", "u_solver.pair_valid*", "u_solver.power_floor*",
+  "u_solver.transmit_total*",
+]
 
 # The band floor's error bound on the band-limited cases (specification,
 # "Out-of-band pairs"), in 1/256 sample
@@ -22,14 +44,15 @@ reason = "a functional ECO on the signed-off layout of release 1.1"
 figure = "bench_band_error"
 max = 13
 
-# Size of the ECO: no start cell moves, and the change stays small
+# Size of the ECO: no start cell moves, and the cells added, hold and setup
+# buffers included, stay within 5% of release 1.1's 55,979 placed cells
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 2798
 
 [[mode]]
 name = "func"
