@@ -41,57 +41,70 @@ cleanly):
 Logic
 =====
 
-The new logic is small and reads only registers: a 32-bit adder, comparator
-and register in the accumulator, a barrel shift of the peak and a 32-bit
-comparator in the solver, a 4-bit register in the slave and one in the
-sequencer, and the read multiplexer and ID bits of the slave.
+The new logic reads only registers, or the solver's held sums straight from
+the macros a byte or two a cycle: the low and high halves of ``q0 + q1`` and
+their totals in the accumulator, kept in two parts with the carry between
+them held for one update, and in the solver the join of the totals over two
+cycles, the shift by ``BAND``, the pair's power, the two halves of the
+compare and the in-band flag; in the slave the staging and held ``BAND``
+registers, the read multiplexer and the ID bits; in the sequencer the copy of
+``BAND``. No new path is longer than a 17-bit adder.
 
 Steps
 =====
 
-#. Synthesis of the patched copy with release 1.1's synthesis script, which
-   gives the netlist that the ECO's equivalence check compares with.
-#. Logic difference. Both netlists are simulated on 4,096 random patterns,
-   with every register, macro output and input port at the same value in
-   both by name. A register of the patched netlist is new when the routed
-   netlist has none of its name, and changed when its D input, or the enable
-   of a clock gate in front of it, has another signature. Output ports are
-   compared the same way. For each new or changed end, the fan-in cone is
-   copied from the patched netlist, and the copy stops at any net of the
-   routed netlist with the same signature (nets that are almost always 0 or 1
-   are never reused). The result is a plan of cells, nets and reconnections.
-#. Placement. The plan's cells and registers are created in the routed
-   database, the changed ends are reconnected, and cells of the old cones
-   that drive nothing any more are removed. New registers become scan
-   flip-flops on the clock net of the nearest register that shares their
-   gates, or behind a new gate where none does. Each new cell starts at the
-   centre of its connected pins; the filler cells around it are taken out,
-   every cell of the start is locked, and the legalizer moves only the new
-   cells into free sites.
-#. Scan. Each new register joins the chain of its nearest scan neighbour of
-   the same clock, so that the chain lengths of a clock stay within one of
-   each other, and its SE pin hangs on the scan enable buffer of that
-   neighbour.
-#. Routing. The wires of every new and reconnected net are routed by the
-   incremental global route and the detailed router. All other wires stay.
-#. Timing. Setup and hold are checked at SS and FF on the extracted routes.
-   Repair may size and buffer only new cells and nets; every cell of the
-   start is marked do-not-touch.
-#. Fill and views. The sites that the change freed or used are filled again,
-   and the database, DEF, netlist and GDS are written.
+#. Synthesis of the patched copy with release 1.1's synthesis script, run in
+   the copy so that it reads the patched RTL and constraints. Its netlist is
+   the one that the ECO's equivalence check compares with.
+#. Logic difference (``flow/eco_logic.py``). Both netlists are simulated on
+   16,384 random patterns, with every register, macro output and input port
+   at the same value in both by name. A register of the patched netlist is
+   new when the routed netlist has none of its name, and changed when its D
+   input, or the enable of a clock gate in front of it, has another
+   signature, or when its input depends on a new register. Output ports are
+   compared the same way. The fan-in cone of each new or changed end is
+   copied cell by cell from the patched netlist down to registers, macros and
+   ports, which are found in the routed design by name. A new register hangs
+   on the gated clock of registers of the routed design where the gates'
+   enables agree and are not rare on the patterns (or the RTL names the
+   gate); otherwise its clock gate is copied too. The result is a plan of
+   cells, nets and reconnections.
+#. Cells (``flow/eco_cells.tcl``). The plan's cells and registers are
+   created in the routed database, the changed ends are reconnected, and
+   cells of the old cones that drive nothing any more are removed. New
+   registers become scan flip-flops. Each new register or gate takes the
+   clock net of one of the sixty nearest registers that share its gates,
+   the leaf that has taken the fewest new loads first. New gates take
+   ICGx5, since they drive their registers without a buffer of the tree.
+   The new registers of a clock are cut into one run for each chain, so that
+   the chains stay within one of each other, and each run goes into its
+   chain after the chain's register nearest to it; their scan enables spread
+   over the leaves of the scan enable tree. The fill gives way, every start
+   cell is locked, the global placer spreads only the new cells around them,
+   and the legalizer puts them into free sites. The wires of the touched
+   nets are routed again by the incremental global router and the detailed
+   router; all other wires stay.
+#. Timing (``flow/eco_timing.tcl``). Setup at SS and hold at FF on the
+   extracted routes, and up to two rounds of repair in which every start
+   cell is dont_touch and locked, so that only the ECO's cells are sized and
+   buffered. Their nets are routed again.
+#. Fill and views (``flow/eco_finish.tcl``). The rows are filled again, the
+   placement, grid, router and antenna checks run, the step stops if a start
+   cell moved, and the database, DEF, netlist and SPEF are written; the GDS
+   is merged as for release 1.1.
 
 Physical plan
 =============
 
-The new cells lie beside their loads: the peak register by the
-accumulator's adders next to the first accumulator pair, the floor and
-in-band logic by the solver's sum registers, the slave's field by its
-configuration registers near the AHB-Lite pins, and the sequencer's copy by
-its start logic. Utilization is 54%, so free sites lie within a few microns
-of every load. The new registers hang on existing leaf clock nets, so they
-add no level to the tree and about 1 ps of load to a leaf buffer. Their data
-paths are at most one adder and one comparator long from a register, about a
-third of the period.
+The new cells lie beside their loads: the totals by the accumulator's
+adders, the floor and in-band logic by the solver's registers, the slave's
+field by its configuration registers and the sequencer's copy by its start
+logic. Utilization is 54%, so the global placer finds free sites within a
+few microns of the loads once the fill gives way; packed by the legalizer
+alone, one cone left more nets than tracks over a few square microns. The
+new registers hang on existing leaf clock nets or on new gates there, so
+they add one gate level at most to the tree, and each leaf takes few new
+loads, so that the start's registers keep their arrival.
 
 Sign-off
 ========

@@ -659,7 +659,8 @@ to ``band_90`` and ``band_pilot`` (65% of the band with a pilot tone 8 dB
 under it) run such lines with ``BAND = 4``, and the testbench prints the
 largest lane error over them. ``band_floor`` runs ``BAND = 1`` at ``F = 4``,
 outside the bound, with the floor among the band's own pairs, to show that
-the field's value and the total are used.
+the field's value and the total are used, and ``band_edge`` does the same
+with band edges 0.5 wide, where many pairs lie near the floor.
 
 Fit
 ---

@@ -255,9 +255,10 @@ case's ``config.hex`` as the ``FRAMES`` value with ``BAND``, checks every
    * - run
      - what it covers
      - review rows, interface rules
-   * - ``+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor``
+   * - ``+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor,band_edge``
      - Pulse-shaped lines at 50 to 90% of the band and one with a pilot tone,
-       with ``BAND = 4``, and ``band_floor`` with ``BAND = 1`` at ``F`` = 4;
+       with ``BAND = 4``, and ``band_floor`` and ``band_edge`` with
+       ``BAND = 1`` at ``F`` = 4, the second with band edges 0.5 wide;
        every result against the model. The run prints ``FIGURE band_error``,
        the largest lane error against the injected delays over the cases
        inside the bound's conditions, which the ECO configuration holds to
@@ -312,8 +313,11 @@ its run besides comparing the traces with the gate held open.
 lane and dropped-count enables held at 1.
 
 The draw on release 1.2's patched RTL (``eco`` in the first column) caught
-26 of 30 and 15 of 20 in control. Its survivors are the gated draw's, with
-their answers below, except one that a test now catches.
+25 of 30, one under the bar of 26, and 15 of 20 in control. Four survivors of
+all modules are the gated draw's (mutant zero-weight test, bank 2 write
+enable, run exponent reset bit, ``num`` bit 27), with their answers below,
+and one is on the ECO's own logic. The miss stands in the ECO
+configuration's pending list.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +326,17 @@ their answers below, except one that a test now catches.
    * - draw
      - change
      - answer
+   * - eco
+     - ``ske_accumulate.sv:563``, the carry between the halves of the high
+       total taken in every cycle, not only with a pair's power
+     - Not observable at the ports. The carry rises only when the high
+       halves of q0 + q1 summed over the pairs pass 8,191, a total above
+       2^29, and the largest over every case, full-scale lines of 256 frame
+       pairs among them, was 2^29.3 with the same total either way.
+   * - eco
+     - ``ske_solver.sv``, bit 1 of the second byte of q0 + q1 inverted
+     - Case ``band_edge`` in the band run: its wide band edges put pairs
+       within a few units of the floor, so the lane delays change.
    * - eco
      - ``ske_solver.sv:140``, ``running`` never cleared after the last pair
      - ``+test=regs`` (patched), third run: the solver's frame count wraps
