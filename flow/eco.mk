@@ -104,9 +104,10 @@ eco-pin-table-check: eco-views
 	@$(MAKE) --no-print-directory $(ECO_VIEWS_VARS) pin-table-check
 
 # Picture of the ECO layout with its cells marked
-$(ECO_FLOW)/reports/eco_layout.png: $(ECO_FLOW)/final.def flow/eco_image.tcl
-	@QT_QPA_PLATFORM=offscreen $(ECO_ENV) $(FLOW_OPENROAD) flow/eco_image.tcl > $(ECO_FLOW)/logs/eco_image.log 2>&1 \
+$(ECO_FLOW)/reports/eco_layout.png: $(ECO_FLOW)/final.def flow/eco_image.tcl flow/eco_image.py
+	@$(ECO_ENV) $(FLOW_PNR) flow/eco_image.tcl > $(ECO_FLOW)/logs/eco_image.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/eco_image.log; exit 1; }
+	@python3 flow/eco_image.py $(ECO_FLOW)/reports/eco_cells_places.txt $@
 
 .PHONY: eco-image
 eco-image: $(ECO_FLOW)/reports/eco_layout.png
