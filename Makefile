@@ -45,7 +45,7 @@ ci:
 signoff:
 	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
 	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check \
-	  eco eco-views eco-signoff eco-checks eco-handoff-sdc-check eco-pin-table-check eco-image
+	  eco eco-views eco-signoff eco-checks eco-check-floorplan eco-handoff-sdc-check eco-pin-table-check eco-image
 
 # The release bars on the same layout, where nothing may be open, in a folder
 # of their own

@@ -77,8 +77,8 @@ ECO_CHECK_VARS = CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_FINAL_DEF=$(ECO_FLOW)/f
 
 .PHONY: eco-checks eco-check-floorplan
 
-eco-checks: $(ECO_FLOW)/final.def eco-check-floorplan
-	@$(MAKE) --no-print-directory $(ECO_CHECK_VARS) scan_shift four_state latency clock_slew clock_gating \
+eco-checks: $(ECO_FLOW)/final.def
+	@$(MAKE) -k --no-print-directory $(ECO_CHECK_VARS) scan_shift four_state latency clock_slew clock_gating \
 	  crossing_paths bank_read
 
 # Floorplan and scan settings of the ECO layout

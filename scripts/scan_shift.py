@@ -176,6 +176,13 @@ def main():
     for path in own_models:
         if not path.exists():
             fail(f"no model {path}")
+    # Clock gates of other drives (the ECO's ICGx5) behave as ICGx1
+    gate_model = (ROOT / OWN_MODELS[0]).read_text()
+    for cell in sorted(cells):
+        if re.fullmatch(r"ICGx\w+_ASAP7_75t_(R|L|SL)", cell) and cell != "ICGx1_ASAP7_75t_R":
+            path = folder / f"{cell}.sv"
+            path.write_text(gate_model.replace("module ICGx1_ASAP7_75t_R", f"module {cell}"))
+            own_models.append(path)
     ports = module_ports([models] + own_models)
 
     # Cells without a model must be physical only (taps, fill), with no pins
