@@ -442,13 +442,17 @@ Findings
      - The ECO's patched RTL has a draw of its own, run with its testbench.
        Survivors that an input sequence at the ports can show get a test;
        the others are answered in the test plan.
-     - ``mutants`` of the ECO configuration; test plan, mutant table.
+     - ``mutants`` of the ECO configuration (run record 209: 25 of 30 and
+       15 of 20, the all-modules bar missed by one and listed as open); test
+       plan, mutant table.
    * - S20
      - ``top_smoke_tb +case=drops`` fails on release 1.0 and 1.1 and was not
        listed.
      - low-medium
-     - See the test plan, smoke bench.
-     - ``top_smoke_tb``.
+     - The smoke bench read no ``drops.hex`` and sent five block pairs
+       without drops; it now sends the twelve with a lone mark in each listed
+       pair and checks the dropped count.
+     - ``top_smoke_tb +case=drops``; test plan, smoke bench.
    * - S21
      - ``FFT_LATENCY`` and ``READ_LATENCY`` in ``ske_pkg`` are read by nothing.
      - low
@@ -517,9 +521,10 @@ Findings
        plan adds sinks to leaf clock nets, removes dead cells and takes out
        fill.
      - high
-     - See the ECO configuration: the kept items and each ``except`` with
-       its reason follow what sign-off's ``frozen`` check reported.
-     - ``frozen`` of the ECO configuration.
+     - The configuration keeps all six items and lists, with the reason, the
+       84 removed cells of the replaced cones and the ECO's registers and
+       gates on the clock tree; no start cell moves.
+     - ``frozen`` of the ECO configuration (run record 209).
    * - E8
      - A clock gate that synthesis infers for a new register has its test
        enable tied low, so shift stops behind it.

@@ -20,11 +20,17 @@ throughput rule gives.
 
 The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
 for each corner, a plain SDC file for each mode, a LEF abstract and Liberty
-timing models at SS, TT and FF. ``make views`` writes them all into
-``build/views`` from the routed layout as it stands, so run ``make gds`` first
-after a change. The abstract and the three models are also committed under
-``views/``, and sign-off's ``rebuilt`` check holds the committed files equal
-to the ones just built. The database, GDS, netlist and SPEF are built only.
+timing models at SS, TT and FF. Release 1.2 is the layout of the functional
+ECO (specification, section Out-of-band pairs): ``make eco-views`` writes its
+views into ``build/eco/views``, and its abstract and three models are
+committed under ``views/``. Release 1.1's layout still builds from the same
+sources, ``make views`` writes its views into ``build/views``, and its
+abstract and models are committed under ``views/release_1_1/``. Sign-off's
+``rebuilt`` check holds each committed set equal to the one just built. The
+database, GDS, netlist and SPEF are built only. Ports, pins, pin order and
+outline are the same in both releases, so the pin table below serves both.
+Release 1.2's crossing bounds of the start words also name ``u_regs.band``,
+the ``BAND`` field held with ``F``.
 
 The SPEF is extracted the way sign-off extracts it. OpenROAD reads the
 technology, cell and macro LEF and the routed DEF, gives each via layer the

@@ -1,16 +1,117 @@
 ===========
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's layout with the ``BAND`` floor of the
+specification (section Out-of-band pairs) added as a functional ECO. The
+RTL, constraints and scripts of release 1.1 are unchanged (release 1.1 is
+commit 4903f47) and ``make`` still builds its routed database; the ECO's
+patches in ``eco/`` and its scripted steps (``doc/eco.rst``) turn that
+database into release 1.2's. Release 1.2 is built from commit 0b75885, and
+its figures come from run record 209, the whole sign-off of
+``signoff/gibbon_ske_eco1.toml`` in the working build, unless another source
+is named.
+
+Release 1.2 is not signed off. The whole run ends SIGNOFF OPEN with three
+items in ``signoff/pending``: the all-modules mutant bar (25 of 30 against
+26), the clock-pin slew at TT of 44 of the ECO's own registers (134.0 ps
+against 60), and the skew of one ECO register against the port registers'
+mean (67.9 ps at SS against 44.4). The project's floorplan check finds the
+utilization at 55.3%, over its band of 50 to 55%. Neither ``make signoff``
+from a clean clone nor ``signoff run --release`` was run on it. Release 1.1
+remains the signed-off release.
+
+Changes from release 1.1
+========================
+
+For software:
+
+- ``FRAMES[19:16]`` is ``BAND`` (reset 0), written with ``F`` under the same
+  rules. With ``BAND = n > 0`` a bin pair whose transmit power lies more than
+  ``3n`` dB under the mean of the run gets no weight in the fit. Write
+  ``BAND = 4`` for a pulse-shaped transmit tap: on the model's lines at 50 to
+  90% of the band (F = 8, SNR 20 dB) the largest lane error falls from up to
+  1,253/256 to at most 11/256 sample, and the specification derives a bound
+  of 13/256 for F >= 8 and fills from 50%. ``BAND = 0`` gives release 1.1's
+  results exactly, for software that writes 0 outside ``F``.
+- ``ID[15:8]`` reads 0x02.
+
+For chip integration:
+
+- Ports, pins, pin order, outline, macro places and every cell of release
+  1.1 are where they were; 2,503 cells are added and the 84 cells of the
+  replaced cones removed, all within the outline (run record 209).
+- New hand-off views in ``views/`` (release 1.1's are in
+  ``views/release_1_1/``). The pin table does not change.
+- The crossing bounds of the start words name ``u_regs.band`` beside
+  ``u_regs.frames`` and ``u_regs.run_tag`` (integration notes).
+- Timing, power and clock figures below.
+
+Unused constants: ``FFT_LATENCY`` and ``READ_LATENCY`` in ``ske_pkg`` are
+read by nothing; the RTL is frozen, and they go with the next RTL release.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.1
+   * - setup slack at SS, ``func`` and ``shift``
+     - +24.1 ps, +7.28 ns
+     - +41.8 ps, +7.38 ns
+   * - hold slack at FF
+     - +17.7 ps
+     - +18.7 ps
+   * - clock-pin slew at TT, port register skew at SS
+     - 134.0 ps, 67.9 ps (open)
+     - 40.4 ps, 18.5 ps
+   * - mean ``clk`` arrival at the registers, SS, TT, FF
+     - 355.1, 261.7, 210.4 ps
+     - 350.4, 258.4, 207.6 ps
+   * - power at TT, sustained workload, of which macros
+     - 57.2 mW, 48.3 mW
+     - 57.0 mW, 48.3 mW
+   * - static drop
+     - 0.18% (1.25 mV)
+     - 0.18% (1.25 mV)
+   * - cells synthesized, placed, utilization
+     - 45,324, 58,398, 55.3%
+     - 44,226, 55,979, 54.3%
+   * - ECO: cells added, removed, resized, moved; nets routed again
+     - 2,503, 84, 0, 0; 7,471
+     -
+   * - DRC deck, router violations
+     - none on 68 of 336 windows, 124,030 markers in 13 rules unjudged; 0
+     - none on 68 of 336 windows, 121,087 markers unjudged; 0
+   * - bank-read access cycle at SS, farthest bank
+     - +290.2 ps, ``u_bank6`` (``make eco-checks``)
+     - +294.3 ps, ``u_bank6``
+   * - coverage (lines, branches), mutants (all, control)
+     - 99.6%, 98.4%; 83.3% (open), 75.0%
+     - 99.6%, 98.3%; 86.7%, 70.0%
+   * - lane error on the band cases (``FIGURE band_error``)
+     - 4/256 sample, bound 13/256
+     - up to 1,253/256 on the model's lines with ``BAND = 0``
+
 Release 1.1
 ===========
 
 Release 1.1 is the signed-off layout of ``gibbon_ske`` at ``LANES`` = 2,
 handed to chip integration. It is built from commit 677b0a5. The whole
-sign-off of that layout is run record 207, ``make signoff`` in a clean clone
-repeated it, and the release bars are run record 208. Every figure below
+sign-off of that layout is run record 207 (on 677b0a5); ``make signoff`` in a
+clean clone of 7e5a071, whose flow inputs equal 677b0a5's, repeated it with
+SIGNOFF PASS and the same figures, and one project step failed there
+(hand-off SDC, fixed in 65ad262); the release bars are run record 208 (on
+65ad262). A later clean clone of 4903f47 ran ``make signoff`` with all 11
+steps passing in 93 minutes. Every figure below
 comes from those runs unless another source is named. Release 1.0 is commit
 3b5c214 (runs 205 and 206), and it still builds from that commit.
 
 Changes from release 1.0
-========================
+------------------------
 
 - Clock gating throughout (review row S11). Six units have a unit gate that
   is open only on their triggers, while they are busy and until their pulses
@@ -33,7 +134,7 @@ Changes from release 1.0
   (S16), and every figure names its run (S17).
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +154,7 @@ Contents
      - ``doc/``
 
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +219,7 @@ earlier, and every FFT and lane operand is the word read three cycles
 earlier from whichever bank.
 
 Rebuilding
-==========
+----------
 
 In a clean clone, with ``build/`` empty::
 
@@ -126,13 +227,13 @@ In a clean clone, with ``build/`` empty::
     make release
 
 The first builds synthesis, the layout, the GDS and the views, runs the whole
-sign-off and the project's checks with their failing runs, and takes about
-an hour and 30 GB. The second
+sign-off and the project's checks with their failing runs, and took 93
+minutes and about 30 GB in a clean clone of 4903f47. The second
 runs the release bars on the same layout. The flow runs at a fixed thread
 count, so the layout and the committed views come out the same.
 
 Open items
-==========
+----------
 
 - ``LANES`` = 4 is refused at elaboration, because the last lane read of a
   mirror phase would meet the next frame pair's first spectra write at the

@@ -284,3 +284,14 @@ that decided something is named after it.
      - 0
      - 8,358
      - 54.3%
+   * - 209_eco_1
+     - 2026-12-25
+     - ECO 1 on 0b75885
+     - sign-off of the ECO layout, SIGNOFF OPEN
+     - 24.1
+     - 0
+     - 17.7
+     - 0
+     - 0
+     - 8,655
+     - 55.3%

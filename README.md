@@ -5,57 +5,60 @@ DSP. It frames a transmit loopback tap and a receive tap into 512-point
 overlap-save frames, transforms both with one shared radix-2 FFT, accumulates
 the 2x2 widely linear cross-spectra of every mirror bin pair over a programmed
 number of frame pairs, solves each pair for the real-lane path responses and
-fits their phase slopes. Software reads the four lane delays and a fit
+fits their phase slopes, leaving out the pairs whose transmit power lies under
+a programmable floor (`BAND`). Software reads the four lane delays and a fit
 residual over AHB-Lite. Both taps also pass unchanged to the performance
 monitor, exactly 3 cycles later. The block is flat (`gibbon_ske`), in ASAP7
-at 1.125 GHz, with 21 SRAM macros and about 44,000 standard cells at
-`LANES` = 2. `LANES` may be 1 or 2, and elaboration stops for any other value.
+at 1.125 GHz, with 21 SRAM macros and about 45,000 standard cells at
+`LANES` = 2.
 
-![layout](runs/layout.png)
+![layout](runs/eco_layout.png)
 
-The routed block of release 1.1 (run 207): the bank field on the west with
-the raw banks in its west half, the datapath in the middle, the two
-accumulator sets north and south, and the phase macro at the north of the
-east strip. Nets and fill are hidden. The cell placement is in
-runs/placement.png.
+Release 1.2: the routed block of release 1.1 with the 2,503 cells of the
+functional ECO in red, beside the accumulator and solver (middle), the slave
+(south-east) and the scan and hold buffers along the bank field (west).
+Macros are grey. The plain picture of release 1.1 is runs/layout.png.
 
-Release 1.1 is signed off. It gates the clock of every register but a listed
-few, derives the macro derates from the kit, hands off an SDC that stands
-alone and answers review rows S11 to S18. Its figures come from commit
-677b0a5: the whole sign-off of run 207 (SIGNOFF PASS, 29 checks), repeated
-by `make signoff` from a clean clone (SIGNOFF PASS, 30 checks, `record` and
-`rebuilt` among them), and the release run 208 (`signoff run --release`,
-SIGNOFF PASS, nothing open). The release notes are in `doc/release.rst`. Release 1.0 is commit
-3b5c214 (runs 205 and 206), and it still builds from that commit.
+Release 1.2 adds the `BAND` floor as a functional ECO on release 1.1's routed
+database (`doc/eco.rst`): release 1.1's RTL, constraints and scripts are
+locked and `make` still builds its database, and the ECO is a scripted stage
+on it with its patches in `eco/`. Its figures come from commit 0b75885,
+whose whole sign-off of `signoff/gibbon_ske_eco1.toml` is run record 209, in
+the working build and not from a clean clone. **Release 1.2 is not signed
+off**: the whole run ends SIGNOFF OPEN, with the mutant bar of all modules
+missed by one (25 of 30) and the clock-pin slew and one port register's
+skew missed at the ECO's own registers, each standing in `signoff/pending`
+with its figure. Release 1.1 is signed off and stays the release: commit
+4903f47 (runs 207 and 208; its whole sign-off was repeated by `make signoff`
+from a clean clone of 7e5a071, with the same flow inputs, where one project
+step failed and was fixed in 65ad262), and the locked scripts still rebuild
+its database. The release notes are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run record 207 on commit 677b0a5,
-unless another source is named.
+Release 1.2's figures come from the whole sign-off of run record 209 on the
+ECO layout, release 1.1's from run 207, unless another source is named.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +41.8 ps | sign-off, func |
-| hold at FF | slack >= 0 | +18.7 ps | sign-off, func and shift |
-| fabric clock | 2.0 ns | met, +478.6 ps at the worst hclk path | sign-off; `make paths_record` |
-| scan shift | 100 MHz | +7.38 ns setup at SS | sign-off, shift |
-| frame-pair interval | 4,608 + 2,048/L = 5,632 cycles | 5,632; 6,656 at L = 1 | sign-off bench; `make bench_lanes1` |
-| pass-through latency | constant, at most 4 cycles | 3 for every beat | sign-off bench; checker in `make latency` |
-| bank read latency | constant, at most 3 cycles | 3 for every bank and word | checker in `make latency`, bank array unit bench |
-| clock gating throughout | every register gated but a listed few | 8,057 of 8,817 `clk` and 245 of 273 `hclk` registers behind a gate; the rest listed in the specification | `make clock_gating` |
-| standard cells | about 50,000 (bar 100,050) | 44,226 synthesized at L = 2, 55,979 placed | sign-off size and placement |
-| SLVT share | at most 25% | 0% | `make cell_share` |
-| utilization | 52% at freeze | 54.3% routed (cells, taps and macros) | sign-off placement |
-| outline | 2.4:1, long side east-west, die at most 30,716.2 um2 | core 261.144 x 108.810 um, die 271.512 x 113.130 um (30,716.2 um2) | sign-off placement, goals |
-| clock skew, port register skew | port registers within 30 ps of the mean | 31.5 ps, 18.5 ps | sign-off clocks |
-| signal and supply layers | signals through M7, power on M8 and M9 | as stated | sign-off routing |
-| static IR drop | at most 3% per rail | 0.18% (1.25 mV) | sign-off ir |
-| power, sustained workload | | 57.0 mW at TT, 48.3 mW of it in macros (70.9 mW in release 1.0) | sign-off power |
-| power, no run active | | 42.4 mW at TT, 4.9 mW without the specification's 37.5 mW for the macros (61.6 and 24.1 mW in release 1.0) | `make idle_power` |
-| DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, with 121,087 markers in 13 rules that stock blocks also break left unjudged; LVS traced to cell pins, macros as black boxes | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.6% and 98.3% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 70.0% | sign-off mutants |
-| hand-off views | equal to a fresh build | LEF and three models within 5 ps or 1% of the block, area equal to the die; plain SDC per mode and corner, port slacks within 1 ps of the mode SDC's and outputs within 1.62 ps of sign-off's | sign-off rebuilt; `make views`, `make handoff-sdc-check` |
+| target | specification | release 1.2 (ECO) | release 1.1 | source |
+|---|---|---|---|---|
+| lane error on pulse-shaped lines, F = 8, SNR 20 dB, 50 to 90% of the band | at most 13/256 sample (derived bound of the ECO) | 4/256 on the band cases; at most 11/256 over 20 lines a fill in the model | up to 1,253/256 | sign-off bench (`FIGURE band_error`), `model/band_trial.py` |
+| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +24.1 ps | +41.8 ps | sign-off, func |
+| hold at FF | slack >= 0 | +17.7 ps | +18.7 ps | sign-off, func and shift |
+| scan shift | 100 MHz | +7.28 ns | +7.38 ns | sign-off, shift |
+| frame-pair interval, pass-through | 5,632 cycles, at most 4 cycles | 5,632, 3 | 5,632, 3 | sign-off bench |
+| clock-pin slew at TT | at most 60 ps | **134.0 ps at 44 of the ECO's registers** (open) | 40.4 ps | sign-off clocks |
+| port-register skew | within 5% of the period (44.4 ps at SS) | **67.9 ps at one ECO register** (open), the other 275 within | 18.5 ps | sign-off clocks |
+| clock gating | every register gated but a listed few | 8,311 of 9,071 `clk`, 253 of 281 `hclk` | 8,057 of 8,817, 245 of 273 | `make clock_gating` |
+| ECO size | no start cell moved, at most 5% of 55,979 cells added | 0 moved, 2,503 added, 84 removed, 0 resized, 7,471 nets routed again | | sign-off frozen, goals |
+| standard cells | about 50,000 (bar 100,050) | 45,324 synthesized, 58,398 placed | 44,226, 55,979 | sign-off size, placement |
+| utilization | 52% at freeze | 55.3% (floorplan band 50 to 55%: open) | 54.3% | sign-off placement, `make eco-check-floorplan` |
+| outline, pins, pin order | unchanged | unchanged (die 30,716.2 um2) | | sign-off frozen |
+| static IR drop | at most 3% per rail | 0.18% (1.25 mV) | 0.18% | sign-off ir |
+| power, sustained workload at TT | | 57.2 mW, 48.3 mW of it in macros | 57.0 mW | sign-off power |
+| DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, 124,030 markers in 13 rules left unjudged; LVS traced, macros as black boxes | same deck, 121,087 markers | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.6%, 98.4% | 99.6%, 98.3% | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | **83.3%** (open), 75.0% | 86.7%, 70.0% | sign-off mutants |
+| hand-off views | equal to a fresh build | LEF and models in `views/`, equal to `make eco-views`; pin table unchanged | `views/release_1_1/` | sign-off rebuilt |
 
 Figures that rest on the macros' typical-only timing views, scaled to each
 corner by the kit's register spread, and on their stated power are
@@ -65,62 +68,53 @@ estimates, as the sign-off notes say.
 
 Closed:
 
-- Specification, interface document, integration notes, review table (R1 to
-  R16, S1 to S18, and G1 to G11 from the review of the clock gating plan),
-  clock and grid plan, test plan, project checks and release notes in
-  `doc/`, with the pin table that `make pin-table` writes.
-- Bit-exact reference model (`model/`) and its generated cases
-  (`tests/cases/`, made by `model/make_cases.py`, checked in CI).
-- Full RTL at `LANES` = 2, bit-exact against the model on every case, and
-  the testbench's workload at `LANES` = 1.
-- Clock gating throughout: unit gates, group gates and a gate for each
-  register enable, every test enable on `scan_en`, the ungated registers
-  listed with their reasons, and a check that fails on any other; each gate
-  compared in its unit bench with the same unit with the gate forced open.
-- Testbench of nine runs, coverage and mutants, checkers bound to the
-  bank array and the pass-through, and an idle testbench for the idle power.
-- Constraints for `func` and `shift` with macro derates from the kit and
-  crossing exceptions on the held registers only, synthesis, floorplan,
-  macro and pin placement, power grid, scan, placement, reset tree, clock
-  gates placed with their registers, clock trees, routing, hold repair on
-  the extracted routes, fill and the GDS merge, with `make signoff` running
-  everything from the sources.
-- Hand-off views from the routed layout: the LEF abstract and the three
-  timing models committed under `views/` and held equal to a fresh build,
-  a plain SDC per mode and corner, SPEF extracted as sign-off extracts, and a check of
-  the chip-level reset lines of the integration notes.
-- Release 1.1: SIGNOFF PASS in the whole run (run 207), again from a clean
-  clone, and with the release bars (run 208), and the project's own checks
-  pass on that layout. In the clean clone the hand-off SDC check failed
-  once, with one file per mode for all three corners; the files are now per
-  mode and corner, and that step, rerun in the same clone on the fixed
-  commit, passes (run record 208).
+- Release 1.1, signed off (runs 207 and 208), and rebuilt unchanged from the
+  locked files as the ECO's start.
+- The weighting of out-of-band pairs: the failing case reproduced in the
+  model at 50 to 100% of the band, the cause found (noise-only pairs keep a
+  coherence of about 2/F and random phases at the ends of the range), the
+  `BAND` floor specified with the rule it replaces and a derived error bound
+  of 13/256 sample (specification, section Out-of-band pairs), and the
+  register field in the interface document.
+- Review of the change and the ECO plan by a reader who had no part in it
+  (rows E1 to E14), and rows S19 to S22 on release 1.1, each answered in
+  `doc/design_review.rst`.
+- The ECO as scripted steps on release 1.1's database: synthesis of the
+  patched copy with the frozen script, the logic difference, cells added in
+  free sites with no start cell moved, the touched nets routed again, repair
+  on the ECO's cells alone, fill, views and GDS. Equivalence of the ECO
+  netlist with the patched RTL's, frozen ports, pins, outline, placement and
+  clock tree (with the ECO's additions listed), setup, hold, routing, DRC,
+  LVS, IR drop, power, crossings and the goals pass in sign-off.
+- The project's checks on the ECO layout: scan shift through all eight
+  chains (9,350 flops, chains of 1,295 or 1,296 and 281), four-state reset,
+  latency, clock gating, crossing paths, bank read (+290.2 ps at
+  `u_bank6`), clock slew constraint check.
+- The smoke bench's `drops` case, which now runs as the case intends.
 
 Open:
 
-- The timing models leave out the crossings' `set_max_delay -to` bounds,
-  which the model writer cannot carry. The integration notes give the SDC
-  lines that the chip adds for `rst_n` and `hresetn`, and
-  `make integration-sdc-check` times them on the models.
-- `LANES` = 4 is refused at elaboration: the last lane read of a mirror
-  phase would fall in the cycle of the next frame pair's first spectra
-  write, and the mirror phase would have to start one cycle earlier.
-- Sign-off's own testbench accepts no bind, so the bank and pass-through
-  checkers run in the unit benches and in `make latency`, not in the
-  sign-off bench, gate-level or mutant runs.
+- Release 1.2 is not signed off (SIGNOFF OPEN): the ECO draw's all-modules
+  mutant bar is missed by one (25 of 30, all five survivors unobservable at
+  the ports), the clock gates that the ECO copies drive their registers
+  without a buffer of the tree (134 ps clock edges at TT against 60), and one
+  register that the ECO hung on a late leaf is 67.9 ps from the port
+  registers' mean at SS. Utilization is 55.3% against the floorplan's band of
+  50 to 55%. `make signoff` from a clean clone with both configurations was
+  not run, nor `signoff run --release` on the ECO configuration.
+- Release 1.1's whole sign-off was not run again after its committed views
+  moved to `views/release_1_1/`; its lock and rebuilt checks were.
+- `LANES` = 4 is refused at elaboration (the mirror phase would have to
+  start one cycle earlier).
+- The timing models leave out the crossings' `set_max_delay -to` bounds
+  (integration notes give the SDC lines, `make integration-sdc-check` times
+  them).
+- The bank and pass-through checkers run in the unit benches and in
+  `make latency`, not in sign-off's bench.
 - No formal proof shows that a gate closes only when its registers would
-  hold. The unit benches' comparisons with each gate forced open stand for
-  it, and they see only what their stimulus reaches.
-- Mutant survivors that no test at the ports can reach are listed with their
-  reasons in the test plan, section Mutants. The control mutants are at the
-  bar (14 of 20).
-- The weighting of the specification leaves out-of-band pairs of a
-  pulse-shaped transmit tap with small non-zero weights, which moved the
-  model's estimate by up to 58/256 sample in a trial with 80% of the band
-  filled. The cases use a full-band signal.
-- The macros have no layout in the kit, so DRC and LVS see them as black
-  boxes, and their timing and power are estimates. Sign-off's DRC deck runs
-  on a drawn fifth of the die's windows.
+  hold.
+- The macros have no layout in the kit and typical-only views; sign-off's
+  DRC deck runs on a drawn fifth of the die's windows.
 
 The design is flat, so no flat-timing script across levels is needed.
 
@@ -134,21 +128,29 @@ make ci
 
 It runs the model tests, regenerates the cases and compares them, runs
 `signoff run signoff/gibbon_ske.toml --only lock,design,bench,coverage,mutants`,
-synthesizes, places (stopping on an unconstrained endpoint, a constraint
+applies the ECO's patches and runs the same four checks of
+`signoff/gibbon_ske_eco1.toml` on the patched copy (SIGNOFF OPEN while the
+mutant miss stands in `signoff/pending`), synthesizes, places (stopping on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), checks that
 every register of the placed netlist is behind a clock gate or on the
 specification's list of ungated registers, checks the floorplan and scan
 settings, proves the placed netlist equal to the RTL and
 runs `signoff run --early` on the placed DEF. It ends with a line
-`N passed, M failed`. A clean clone takes about 10 minutes.
+`N passed, M failed`. A clean clone took 15 minutes.
 
-`make signoff` builds everything from the sources to GDS, writes the
-hand-off views, runs the whole sign-off and the project's own checks with
-their failing runs, and lists every failure. It takes about an hour and 30 GB. `make release` then runs the release bars on the same layout
-(`signoff run --release`, about 20 minutes).
+`make signoff` builds release 1.1 from the sources to GDS, writes its
+hand-off views, runs its whole sign-off and the project's own checks with
+their failing runs, then builds the ECO (`make eco`), its views, runs the
+ECO configuration's whole sign-off with `--record` and the project's checks
+on the ECO layout, and lists every failure. Release 1.1's part took 93
+minutes in a clean clone of 4903f47; the ECO's part adds about 10 minutes of
+flow, 10 of views, 20 of sign-off and 15 of checks in the working build.
+`make release` runs the release bars on the ECO configuration.
 
-`make views` writes the hand-off set into `build/views`, `make views-commit`
-copies the abstract and the models into `views/`, and `make pin-table`
+`make eco` runs the ECO's steps, `make eco-views` writes release 1.2's
+hand-off set into `build/eco/views` and `make eco-views-commit` copies its
+abstract and models into `views/`; `make views` and `make views-commit` do
+the same for release 1.1 (`views/release_1_1/`), and `make pin-table`
 writes `doc/pin_table.rst`. Other targets: `make synth`, `make place`,
 `make gds`, `make check_floorplan`, `make equiv-placed`, `make early`,
 `make checks`, `make test-model`, `make cases-check`.
@@ -176,6 +178,7 @@ files.
 | `tools/` | synthesis script, tool make include, equivalence job |
 | `scripts/` | project checks, pin table, CI step runner |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | committed LEF abstract and timing models (generated by `make views`) |
+| `views/` | committed LEF abstract and timing models of release 1.2 (generated by `make eco-views`), and release 1.1's in `views/release_1_1/` (`make views`) |
+| `eco/` | the ECO's patches against release 1.1's RTL, testbench, design file and constraints |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, review, test plan |
