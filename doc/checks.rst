@@ -14,6 +14,16 @@ reason.
 Until the routed netlist and layout exist (``build/flow/final.v`` and
 ``final.def``), the netlist checks run on the placed design.
 
+Release 1.2's ECO layout gets the same checks: ``make eco-checks`` runs
+``scan_shift``, ``four_state``, ``latency``, ``clock_slew``,
+``clock_gating``, ``crossing_paths`` and ``bank_read`` on
+``build/eco/flow`` with the patched RTL, design file and constraints of
+``build/eco/src`` (through ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
+``CHECK_SPEF``, ``CHECK_RTL``, ``CHECK_DESIGN`` and ``CHECK_CONSTRAINTS``),
+and ``make eco-check-floorplan`` runs the floorplan and scan check on its
+DEF. Their failing runs are those of release 1.1's checks, which test the
+check itself.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 34 30
