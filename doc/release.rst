@@ -19,7 +19,9 @@ against 60), and the skew of one ECO register against the port registers'
 mean (67.9 ps at SS against 44.4). The project's floorplan check finds the
 utilization at 55.3%, over its band of 50 to 55%. Neither ``make signoff``
 from a clean clone nor ``signoff run --release`` was run on it. Release 1.1
-remains the signed-off release.
+remains the signed-off release: its whole sign-off on the same build, after
+its views moved to ``views/release_1_1/``, gives SIGNOFF PASS with 30 checks
+and run 207's figures.
 
 Changes from release 1.1
 ========================

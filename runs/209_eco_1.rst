@@ -151,9 +151,20 @@ What stays open
 - Utilization 55.3% is over the floorplan check's band of 50 to 55%.
 - The all-modules mutant bar is missed by one (test plan, Mutants).
 - Not run: ``make signoff`` from a clean clone with both configurations,
-  ``signoff run --release`` on the ECO configuration, and release 1.1's
-  whole sign-off after its views moved to ``views/release_1_1/`` (its lock
-  and rebuilt checks were run).
+  and ``signoff run --release`` on the ECO configuration.
+
+Release 1.1 on the same build
+=============================
+
+``signoff run signoff/gibbon_ske.toml`` on release 1.1's database, after its
+committed views moved to ``views/release_1_1/``, took 21 minutes::
+
+  SIGNOFF PASS gibbon_ske: 30 passed; not applicable: frozen, antenna, levels, faults
+  figures: synth_cells=44226 cell_area_um2=8358.2 power_mw=57.012
+           setup_slack_ns=0.041817 hold_slack_ns=0.018676
+
+``record`` (against ``runs/signoff.csv``) and ``rebuilt`` pass, so the start
+of the ECO is run 207's layout to the digit.
 
 Project checks on the ECO layout
 ================================

@@ -69,7 +69,10 @@ estimates, as the sign-off notes say.
 Closed:
 
 - Release 1.1, signed off (runs 207 and 208), and rebuilt unchanged from the
-  locked files as the ECO's start.
+  locked files as the ECO's start. Its whole sign-off, run again on commit
+  9a8a1ca's build after its views moved to `views/release_1_1/`, gives
+  SIGNOFF PASS with 30 checks, `record` and `rebuilt` among them, and the
+  figures of run 207 to the digit (run record 209).
 - The weighting of out-of-band pairs: the failing case reproduced in the
   model at 50 to 100% of the band, the cause found (noise-only pairs keep a
   coherence of about 2/F and random phases at the ends of the range), the
@@ -102,8 +105,6 @@ Open:
   registers' mean at SS. Utilization is 55.3% against the floorplan's band of
   50 to 55%. `make signoff` from a clean clone with both configurations was
   not run, nor `signoff run --release` on the ECO configuration.
-- Release 1.1's whole sign-off was not run again after its committed views
-  moved to `views/release_1_1/`; its lock and rebuilt checks were.
 - `LANES` = 4 is refused at elaboration (the mirror phase would have to
   start one cycle earlier).
 - The timing models leave out the crossings' `set_max_delay -to` bounds
