@@ -145,7 +145,10 @@ What stays open
   at TT. A try that hung such registers on leaves of the tree with their
   enable as a multiplexer, and cut each gate's registers into compact groups,
   left the router with 800 to 1,800 violations after the repair and was
-  dropped.
+  dropped. Choosing each new register's leaf after placement, from the eight
+  nearest, met timing (+4.9 ps setup on the router's extraction) but left
+  the worst edge at 91.6 ps with 69 pins over and one port register 92.6 ps
+  from the mean, and was dropped too.
 - ``u_solver.pair_power_low[13]`` takes the held sums straight from the
   macros, so it is a port register, and its leaf is 67.9 ps after the mean.
 - Utilization 55.3% is over the floorplan check's band of 50 to 55%.
