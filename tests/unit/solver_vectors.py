@@ -44,7 +44,14 @@ def case_set(name):
         run_exp = tuple(int(line, 16) for line in handle if line.strip())
     with open(os.path.join(units, "phase_words.hex")) as handle:
         stored = [int(line, 16) for line in handle if line.strip()]
-    words = [model.solve_pair(sums[p], run_exp, p)[0] for p in range(PAIRS)]
+    # The stored words of a band case carry its floor, which this unit (release
+    # 1.1's solver) lacks; they are checked with the floor, and the unit is
+    # then driven with the sums alone
+    with open(os.path.join(CASES, name, "config.hex")) as handle:
+        band = (int(handle.read().split()[0], 16) >> 16) & 0xF
+    total = sum(sums[p][0] + sums[p][1] for p in range(1, PAIRS))
+    floor = model.power_floor(total, band)
+    words = [model.solve_pair(sums[p], run_exp, p, floor)[0] for p in range(PAIRS)]
     if words != stored:
         raise SystemExit(f"{name}: phase_words.hex differs from solve_pair")
     return sums, run_exp
