@@ -660,7 +660,11 @@ under it) run such lines with ``BAND = 4``, and the testbench prints the
 largest lane error over them. ``band_floor`` runs ``BAND = 1`` at ``F = 4``,
 outside the bound, with the floor among the band's own pairs, to show that
 the field's value and the total are used, and ``band_edge`` does the same
-with band edges 0.5 wide, where many pairs lie near the floor.
+with band edges 0.5 wide, where many pairs lie near the floor. ``band_strong``
+runs a line at level 100 with the same wide edges and ``BAND = 2`` at
+``F = 8``. Its total is 2^25.9, so the upper halves of ``q0 + q1`` summed
+over the pairs pass 512 and carry between the accumulator's parts of the
+total, which the other band cases never do.
 
 Fit
 ---

@@ -255,14 +255,16 @@ case's ``config.hex`` as the ``FRAMES`` value with ``BAND``, checks every
    * - run
      - what it covers
      - review rows, interface rules
-   * - ``+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor,band_edge``
+   * - ``+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor,band_edge,band_strong``
      - Pulse-shaped lines at 50 to 90% of the band and one with a pilot tone,
        with ``BAND = 4``, and ``band_floor`` and ``band_edge`` with
-       ``BAND = 1`` at ``F`` = 4, the second with band edges 0.5 wide;
-       every result against the model. The run prints ``FIGURE band_error``,
-       the largest lane error against the injected delays over the cases
-       inside the bound's conditions, which the ECO configuration holds to
-       13/256 sample.
+       ``BAND = 1`` at ``F`` = 4, the second with band edges 0.5 wide.
+       ``band_strong`` is a line at level 100 with ``BAND = 2``, whose
+       transmit total (2^25.9) is large enough for the accumulator's high
+       total to carry. Every result is checked against the model. The run
+       prints ``FIGURE band_error``, the largest lane error against the
+       injected delays over the cases inside the bound's conditions, which
+       the ECO configuration holds to 13/256 sample.
      - E1, E3, E14; specification, Out-of-band pairs
    * - ``+test=band``
      - ``FRAMES`` reads 3 after reset, each ``BAND`` bit written and read
@@ -312,12 +314,19 @@ its run besides comparing the traces with the gate held open.
 ``make gate_trace_fails`` shows this on copies of the RTL with the FFT, solver,
 lane and dropped-count enables held at 1.
 
-The draw on release 1.2's patched RTL (``eco`` in the first column) caught
-25 of 30, one under the bar of 26, and 15 of 20 in control. Four survivors of
-all modules are the gated draw's (mutant zero-weight test, bank 2 write
-enable, run exponent reset bit, ``num`` bit 27), with their answers below,
-and one is on the ECO's own logic. The miss stands in the ECO
-configuration's pending list.
+The draw on release 1.2's patched RTL (``eco`` in the first column) catches
+26 of 30, the bar, and 15 of 20 in control. It caught 25 until case
+``band_strong`` joined the band run. The four survivors of all modules are
+the gated draw's: the fit's zero-weight test of ``mul_y``, the write enable
+of bank 2, the reset value of a run exponent and bit 27 of ``num``. Their
+rows below carry ``eco`` too, with the patched RTL's line in brackets where
+it differs.
+
+A register that the draw inverts is inverted at its output. Where the
+register holds its value through a multiplexer, the hold path takes that
+inverted output, so the bit flips on every edge of the register's clock
+until the next load. Such a mutant must be judged at the cycles in which the
+register is read, and a fixed inversion of the bit is a different fault.
 
 .. list-table::
    :header-rows: 1
@@ -327,12 +336,19 @@ configuration's pending list.
      - change
      - answer
    * - eco
-     - ``ske_accumulate.sv:563``, the carry between the halves of the high
+     - ``ske_accumulate.sv:563``, the carries between the parts of the high
        total taken in every cycle, not only with a pair's power
-     - Not observable at the ports. The carry rises only when the high
-       halves of q0 + q1 summed over the pairs pass 8,191, a total above
-       2^29, and the largest over every case, full-scale lines of 256 frame
-       pairs among them, was 2^29.3 with the same total either way.
+     - Case ``band_strong`` in the band run. Between two pairs the held carry
+       is replaced by the one that the last pair would give if it were added
+       again. The high total (bits 31:16 of ``q0 + q1`` summed over pairs 1
+       to 255) can then end a multiple of 512 off once it passes 512, at a
+       total of 2^25. In ``band_strong`` it reaches 734 and ends 512 low, the
+       floor falls from 62,158 to 29,390 at ``BAND = 2``, 30 pairs rise
+       above it, and eight result registers differ (``RESIDUAL`` 0x14e3
+       against 0x0ebd). The other band cases stay below 512 (323 at most).
+       ``frames_max`` reaches 13,855 but runs with ``BAND = 0``, where no
+       floor is set. The earlier answer put the threshold at 8,191, which
+       belongs to the solver's 13-bit join of the halves, not to this carry.
    * - eco
      - ``ske_solver.sv``, bit 1 of the second byte of q0 + q1 inverted
      - Case ``band_edge`` in the band run: its wide band edges put pairs
@@ -352,20 +368,27 @@ configuration's pending list.
      - ``ske_accumulate.sv:234``, the other set's read address loaded on
        every read
      - Not observable, as the gated draw's ``ske_accumulate.sv:230``.
-   * - 1, gated
+   * - 1, gated, eco
      - ``ske_fit.sv:225``, zero-weight test of ``mul_y`` stuck at 0
-     - Not observable. For a zero weight ``mul_x`` is already 0, so the
-       product stays 0 whatever ``mul_y`` holds.
-   * - 1, gated
-     - write enable of bank 2 stuck at 1
-     - Not observable. A read of bank 2 then also overwrites the word it
-       reads. Every point that a stage reads is rewritten by that stage
-       before the next read, and the only point read twice in between is
-       bin 0, in bin pair 0, which is never valid.
-   * - 1, gated
+     - Not observable. ``mul_y`` is read only by the three partial products
+       of the multiplier, and ``mul_x``, loaded in the same cycle, is 0 for
+       a zero weight, so every partial product stays 0.
+   * - 1, gated, eco
+     - write enable of bank 2 stuck at 1 (``ske_sram_sp256x32.sv:20``)
+     - Not observable. The bank-side data register is 0 for a read, so a
+       read of bank 2 also clears the word it reads. An FFT stage writes
+       back every point that it reads before the next stage reads it, and
+       stage 1 of the next frame pair rewrites every point before the
+       stages and lanes read it. The only word read twice in between is
+       ``R(0)``, which lane 0 reads twice for bin pair 0. That pair is never
+       valid and the fit never reads it.
+   * - 1, gated, eco
      - bit 5 of the reset value of a run exponent (``RE_RT`` in seed 1)
-     - Not observable. The first frame pair of every run overwrites the run
-       exponents before the solver reads them.
+     - Not observable. Only the solver and the accumulator's update of a
+       frame pair that is not the run's first read the run exponents. The
+       first frame pair of every run loads all three from its block
+       exponents, and the solver starts only after the run's last frame
+       pair.
    * - 1, gated
      - ``ske_accumulate.sv:230``, read address of one macro set also loaded
        on reads of the other set
@@ -437,17 +460,17 @@ configuration's pending list.
    * - 3
      - bit 4 of ``E_T + E_R`` stuck at 0
      - Case ``tone_full`` in ``+test=results``.
-   * - gated
-     - ``ske_solver.sv:414``, bit 27 of the register ``num`` inverted
-     - Solver unit bench, on the final sums of the cases ``no_rotation``,
-       ``tone`` and ``tone_full`` and on the synthetic sets, where 1 to 43
-       phase words per set differ. In these cases the numerator of gamma is
-       small enough for bit 27 to move the quotient. At the top level the
-       same three cases give an exact phase ramp, for which the weighted fit
-       returns the same delays and residual whatever the weights, and in the
-       noisy cases the numerator is so large that bit 27 falls below the
-       eight bits of gamma. A case with a weak pair off the ramp could show
-       it at the ports, but none of the locked cases has one.
+   * - gated, eco
+     - ``ske_solver.sv:414`` (465), bit 27 of the register ``num`` inverted
+     - Not observable at the ports. ``num`` loads in cycle 53 and holds
+       through a multiplexer, so the mutant's bit 27 flips on every edge of
+       the solver's clock, whose gate is open for the whole run. The divider
+       and the zero test read ``num`` in cycle 95, 41 edges after the load,
+       and so see the true bit in every pair. A fixed inversion of the bit
+       where it is read is caught at the top level: ``tone`` (``RESIDUAL``
+       and ``PATH_DELAY2``), ``no_rotation`` and ``tone_full``
+       (``RESIDUAL``) and both band runs fail on it, so these cases do not
+       give the same results whatever the weights.
    * - gated
      - ``ske_solver.sv:118``, ``rd_valid`` stuck at 1
      - Not observable at the ports. The accumulator takes solver reads only

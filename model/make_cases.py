@@ -109,6 +109,12 @@ BAND_CASES = {
         "text": "16-QAM at level 30 shaped to 70% of the band with edges 0.5 wide, SNR 20 dB, F = 4, BAND = 1, "
                 "so that many pairs lie close to the floor",
     },
+    "band_strong": {
+        "frames": 8, "seed": 120, "band": 2,
+        "line": dict(SKEWED, level=100.0, snr_db=20.0, bandwidth=0.7, rolloff=0.25),
+        "text": "16-QAM at level 100 shaped to 70% of the band with edges 0.5 wide, SNR 20 dB, BAND = 2, "
+                "so that the transmit power total passes 2^25 and its upper half carries",
+    },
 }
 CASES.update(BAND_CASES)
 

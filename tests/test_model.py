@@ -364,7 +364,7 @@ def read_hex(path):
 def test_cases_replay_from_files():
     cases = os.path.join(ROOT, "tests", "cases")
     names = sorted(n for n in os.listdir(cases) if os.path.isdir(os.path.join(cases, n)))
-    assert len(names) == 19, names
+    assert len(names) == 20, names
     for name in names:
         folder = os.path.join(cases, name)
         frames_register = read_hex(os.path.join(folder, "config.hex"))[0]
