@@ -67,12 +67,17 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for one mode and corner")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--limit", type=float, help="clock-path limit in ps for every clock, in place of the SDC's")
+    parser.add_argument("--pins", action="store_true", help="also write each clock pin's slew and arrival")
+    parser.add_argument("--corner", action="append", default=[], help="corners to time (default SS, TT, FF)")
     args = parser.parse_args()
     modes = dict(entry.split("=", 1) for entry in args.mode) or \
         {"func": "gibbon_ske_func.sdc", "shift": "gibbon_ske_shift.sdc"}
 
     folder = Path(args.constraints)
     files, limits, others = transition_limits(folder)
+    if args.limit is not None:
+        limits = {"*": args.limit}
     print(f"clock_slew: read {len(files)} SDC files in {folder}/, "
           f"{len(limits)} clock-path limits, {others} other set_max_transition lines")
     if not limits:
@@ -93,7 +98,7 @@ def main():
         sdc_path = (folder / sdc).resolve()
         if not sdc_path.exists():
             fail(f"no SDC {sdc_path} for mode {mode}")
-        for corner in CORNERS:
+        for corner in args.corner or CORNERS:
             spef = Path(args.spef.format(corner=corner))
             if not args.estimate and not spef.exists():
                 fail(f"no parasitics at {spef} for corner {corner}")
@@ -102,6 +107,7 @@ def main():
             environment = dict(os.environ, SLEW_DEF=str(definition.resolve()), SLEW_SDC=str(sdc_path),
                                SLEW_CORNER=corner, SLEW_LIMITS=clock_limits, SLEW_SPEF=str(spef.resolve()),
                                SLEW_ESTIMATE="1" if args.estimate else "0",
+                               SLEW_PINS=str((out / f"{mode}_{corner}.pins").resolve()) if args.pins else "",
                                FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
             command = ["openroad", "-no_init", "-exit", "-threads", str(args.threads), str(ROOT / "scripts/clock_slew.tcl")]
             log = out / f"{mode}_{corner}.log"
@@ -128,7 +134,7 @@ def main():
     if failures:
         print(f"FAIL clock_slew: {failures} clock, mode and corner combinations over their limit ({label}, {time.time() - start:.0f} s)")
         sys.exit(1)
-    print(f"PASS clock_slew: every clock pin within its limit in {len(modes)} modes at {len(CORNERS)} corners ({label}, {time.time() - start:.0f} s)")
+    print(f"PASS clock_slew: every clock pin within its limit in {len(modes)} modes at {len(args.corner or CORNERS)} corners ({label}, {time.time() - start:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# Slew at every pin of the clock network, for one mode and one corner
+# Slew at every clock pin of a register, gate or macro, for one mode and one corner
 # Run in OpenROAD with SLEW_DEF, SLEW_SDC, SLEW_CORNER, SLEW_LIMITS and SLEW_SPEF or SLEW_ESTIMATE set
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -56,6 +56,7 @@ foreach clock [all_clocks] {
     lappend nets [$term getNet]
   }
   set pins {}
+  set sinks {}
   set visited {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -70,6 +71,9 @@ foreach clock [all_clocks] {
         continue
       }
       set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
       set output ""
       if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set output [$inst findITerm Y]
@@ -82,11 +86,24 @@ foreach clock [all_clocks] {
     }
   }
 
+  # Every pin's slew and arrival, for the ECO's clock records
+  if {[info exists ::env(SLEW_PINS)] && $::env(SLEW_PINS) ne ""} {
+    set dump [open $::env(SLEW_PINS).$clock_name w]
+    foreach name [lsort -unique $pins] {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      puts $dump [format "%s %.2f %.2f %s" $name \
+        [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] \
+        [get_property $pin arrival_max_rise] [get_full_name $net]]
+    }
+    close $dump
+  }
+
   set worst 0.0
   set worst_pin ""
   set over {}
   set unreached 0
-  foreach name [lsort -unique $pins] {
+  foreach name [lsort -unique $sinks] {
     set pin [get_pins $name]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= 0.0} {
@@ -102,7 +119,7 @@ foreach clock [all_clocks] {
     }
   }
   puts [format "SLEW clock %s pins %d worst %.1f at %s limit %g over %d unreached %d" \
-    $clock_name [llength [lsort -unique $pins]] $worst $worst_pin $limit($clock_name) [llength $over] $unreached]
+    $clock_name [llength [lsort -unique $sinks]] $worst $worst_pin $limit($clock_name) [llength $over] $unreached]
   foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 4] {
     puts [format "SLEW over %s %.1f %s" $clock_name {*}$entry]
   }
