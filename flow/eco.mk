@@ -11,7 +11,7 @@ ECO_SDC := $(ECO_SRC)/constraints/gibbon_ske_flow.sdc
 ECO_CONFIG := signoff/gibbon_ske_eco1.toml
 ECO_LIBERTY = $(call asap7_liberty,RVT$(comma)LVT$(comma)SLVT) $(MACRO_LIBERTY)
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(ECO_FLOW) FLOW_SDC=$(ECO_SDC) NUM_THREADS=$(NUM_THREADS) \
-  ECO_REPAIR_SETTINGS='$(ECO_REPAIR_SETTINGS)' 
+  ECO_REPAIR_SETTINGS='$(ECO_REPAIR_SETTINGS)' HOLD_TOOL_OPTIONS='$(HOLD_TOOL_OPTIONS)'
 
 .PHONY: eco eco-src eco-signoff eco-signoff-function
 
@@ -39,15 +39,31 @@ $(ECO_DIR)/plan.tcl: $(ECO_SYNTH_NETLIST) $(FLOW_DIR)/final.def flow/eco_logic.p
 	  --liberty $(ECO_LIBERTY) --out $(ECO_DIR)/plan.json --tcl $@.next --report $(ECO_DIR)/logic.txt
 	@mv -f $@.next $@
 
-# Cells, placement and routes; timing and repair; fill and views
-$(ECO_FLOW)/1_eco_cells.odb: $(ECO_DIR)/plan.tcl flow/eco_cells.tcl flow/platform.tcl
+# Arrival and slew of every clock pin of release 1.1 at SS, from which the
+# clock step picks the ECO's taps (a table only: the limit is the typical
+# corner's and is judged by sign-off)
+ECO_TREE := $(ECO_DIR)/tree/func_SS.pins
+
+$(ECO_TREE).clk: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(sort $(wildcard constraints/*.sdc)) scripts/clock_slew.py scripts/clock_slew.tcl
+	$(PYTHON) scripts/clock_slew.py --constraints constraints --def $(FLOW_DIR)/final.def \
+	  --spef $(FLOW_DIR)/final.spef --mode func=gibbon_ske_func.sdc --corner SS --limit 1000 --pins \
+	  --out $(ECO_DIR)/tree --threads $(NUM_THREADS) > $(ECO_DIR)/tree.log 2>&1 || { cat $(ECO_DIR)/tree.log; exit 1; }
+
+# Cells and placement; clocks; routes; timing and repair; fill and views
+$(ECO_FLOW)/1_eco_cells.odb: $(ECO_DIR)/plan.tcl flow/eco_cells.tcl flow/eco_procs.tcl flow/platform.tcl
 	@mkdir -p $(ECO_FLOW)/logs
 	$(call eco_stage,eco_cells,$(ECO_ENV) ECO_START=$(FLOW_DIR)/final.odb ECO_PLAN=$(ECO_DIR)/plan.tcl $(FLOW_PNR) flow/eco_cells.tcl)
 
-$(ECO_FLOW)/2_eco_timing.odb: $(ECO_FLOW)/1_eco_cells.odb flow/eco_timing.tcl $(ECO_SRC)/applied tools/eco_tools.mk
+$(ECO_FLOW)/2_eco_clock.odb: $(ECO_FLOW)/1_eco_cells.odb $(ECO_TREE).clk flow/eco_clock.tcl flow/eco_procs.tcl
+	$(call eco_stage,eco_clock,$(ECO_ENV) ECO_PLAN=$(ECO_DIR)/plan.tcl ECO_TREE=$(ECO_TREE) $(FLOW_PNR) flow/eco_clock.tcl)
+
+$(ECO_FLOW)/3_eco_route.odb: $(ECO_FLOW)/2_eco_clock.odb flow/eco_route.tcl
+	$(call eco_stage,eco_route,$(ECO_ENV) $(FLOW_PNR) flow/eco_route.tcl)
+
+$(ECO_FLOW)/4_eco_timing.odb: $(ECO_FLOW)/3_eco_route.odb flow/eco_timing.tcl $(ECO_SRC)/applied tools/eco_tools.mk tools/tools.mk
 	$(call eco_stage,eco_timing,$(ECO_ENV) $(FLOW_PNR) flow/eco_timing.tcl)
 
-$(ECO_FLOW)/final.def: $(ECO_FLOW)/2_eco_timing.odb flow/eco_finish.tcl
+$(ECO_FLOW)/final.def: $(ECO_FLOW)/4_eco_timing.odb flow/eco_finish.tcl
 	$(call eco_stage,eco_finish,$(ECO_ENV) ECO_START=$(FLOW_DIR)/final.odb $(FLOW_PNR) flow/eco_finish.tcl)
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py

@@ -1,6 +1,7 @@
 # ECO step 3: the plan's cells and registers in the routed database, placed in
-# free sites and routed
+# free sites
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
 read_libraries
 read_db $::env(ECO_START)
@@ -10,75 +11,12 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PLAN)
 set report [open $reports/eco_cells.txt w]
 
-# The global router follows every change from here, so that only the nets
-# that change are routed again
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
+# Nets that the step changes, routed again by the route step
 set touched {}
 proc touch {net} {
   if {$net ne "NULL"} {
     lappend ::touched [$net getName]
   }
-}
-
-# Names in the plan are as the netlists print them; the database escapes brackets
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-proc find_net {name} {
-  set net [$::block findNet [db_name $name]]
-  if {$net eq "NULL"} {
-    set net [$::block findNet $name]
-  }
-  if {$net eq "NULL"} {
-    fail "no net $name in the routed database"
-  }
-  return $net
-}
-proc find_inst {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst $name]
-  }
-  if {$inst eq "NULL"} {
-    fail "no instance $name in the routed database"
-  }
-  return $inst
-}
-proc find_iterm {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    fail "[$inst getName] ([[$inst getMaster] getName]) has no pin $pin"
-  }
-  return $iterm
-}
-# Connections through cells and nets that earlier stages marked dont_touch
-# (the port buffers and the scan enable tree); the mark is restored after.
-proc attach {iterm net} {
-  set inst [$iterm getInst]
-  set marks {}
-  foreach object [list $inst $net [$iterm getNet]] {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend marks $object
-    }
-  }
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  if {$net ne "NULL"} {
-    $iterm connect $net
-  }
-  foreach object $marks {
-    $object setDoNotTouch 1
-  }
-}
-proc find_master {name} {
-  set master [$::db findMaster $name]
-  if {$master eq "NULL"} {
-    fail "no master $name"
-  }
-  return $master
 }
 
 # Cells of the start, as they stand; the finish step compares with the list
@@ -190,10 +128,6 @@ foreach entry $eco_gates {
   dict set new_gates $name [list $inst $net $peers]
 }
 
-proc center_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 proc nearest {inst names} {
   lassign [center_of $inst] x y
   set best ""
@@ -724,45 +658,20 @@ if {[catch {check_placement -verbose} message]} {
   fail "placement of the ECO's cells is not legal: $message"
 }
 
-# Routes
-# Every net on a pin of a new or moved cell, and every net that gained or
-# lost a pin, loses its wires and is routed again. All other wires stay.
+# Nets to route again
+# Every net on a pin of a new cell, and every net that gained or lost a pin;
+# the clock step adds its own and the route step routes them
 foreach inst [concat $new_insts $ties] {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
 }
-set routed {}
+set file [open $build/eco_touched.txt w]
 foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend routed [$net getName]
-}
-global_route -end_incremental
-
-# The router stops once its count no longer falls, and a further call goes on
-# from the wires it left
-for {set pass 0} {$pass < 4} {incr pass} {
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-  drt::check_drc -output_file $reports/eco_route_check.rpt
-  set violations [regexp -all {violation type:} [exec cat $reports/eco_route_check.rpt]]
-  if {$violations == 0} {
-    break
-  }
-}
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
-
-set file [open $build/eco_nets.txt w]
-foreach name [lsort $routed] {
   puts $file $name
 }
 close $file
-set file [open $build/eco_cells.txt w]
+set file [open $build/eco_cells_placed.txt w]
 foreach inst [concat $new_insts $ties] {
   puts $file [$inst getName]
 }
@@ -771,12 +680,6 @@ puts $report "cells added [llength $new_insts]"
 puts $report "tie cells added [llength $ties]"
 puts $report "cells removed $removed"
 puts $report "filler cells removed $fillers_removed"
-puts $report "nets routed again [llength $routed]"
-puts $report "router violations $violations"
-puts $report "antenna violations $antennas"
 close $report
-puts [exec tail -7 $reports/eco_cells.txt]
+puts [exec tail -4 $reports/eco_cells.txt]
 write_db $build/1_eco_cells.odb
-if {$violations > 0 || $antennas > 0} {
-  fail "$violations router violations and $antennas antenna violations, see $reports"
-}

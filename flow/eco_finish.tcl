@@ -1,4 +1,4 @@
-# ECO step 5: fill, final checks and the final views of the ECO layout
+# ECO step 7: fill, final checks and the final views of the ECO layout
 source [file dirname [info script]]/platform.tcl
 
 # Both corners
@@ -13,7 +13,7 @@ foreach master $macro_masters {
   read_liberty -corner slow $platform/lib/NLDM/$master.lib
   read_liberty -corner fast $platform/lib/NLDM/$master.lib
 }
-read_db $build/2_eco_timing.odb
+read_db $build/4_eco_timing.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1

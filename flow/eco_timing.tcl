@@ -1,4 +1,4 @@
-# ECO step 4: timing on the extracted routes, repaired on the ECO's own cells and nets
+# ECO step 6: timing on the extracted routes, repaired on the ECO's own cells and nets
 source [file dirname [info script]]/platform.tcl
 
 # Both corners
@@ -13,7 +13,7 @@ foreach master $macro_masters {
   read_liberty -corner slow $platform/lib/NLDM/$master.lib
   read_liberty -corner fast $platform/lib/NLDM/$master.lib
 }
-read_db $build/1_eco_cells.odb
+read_db $build/3_eco_route.odb
 set block [ord::get_db_block]
 
 # Constraints behind the tree, as in the routed flow
@@ -86,12 +86,16 @@ puts [exec cat $reports/eco_timing_own.txt]
 # their loads with every other cell locked, and their nets are routed again.
 set report [open $reports/eco_timing.txt w]
 
-# Up to two rounds, the second on the routes and extraction of the first
+# Up to three rounds, each on the routes and extraction of the one before
 # The router's own settings for the repair come from the tool settings
 if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne ""} {
   eval $::env(ECO_REPAIR_SETTINGS)
 }
-for {set round 1} {$round <= 2} {incr round} {
+set hold_options {}
+if {[info exists ::env(HOLD_TOOL_OPTIONS)]} {
+  set hold_options $::env(HOLD_TOOL_OPTIONS)
+}
+for {set round 1} {$round <= 3} {incr round} {
 set own [own_cells]
 set setup [worst_slack -max -scene slow]
 set hold [worst_slack -min -scene fast]
@@ -124,8 +128,10 @@ if {$setup < 0 || $hold < 0} {
   }
   puts $report "setup repair: [expr {[llength [$block getInsts]] - $count}] cells"
   set count [llength [$block getInsts]]
+  # Only the ends under the margin take buffers; the router's option for that
+  # comes from the tool settings, as in the routed flow's hold stage
   if {[worst_slack -min -scene fast] < 0} {
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin 10 {*}$hold_options
   }
   puts $report "hold repair: [expr {[llength [$block getInsts]] - $count}] cells"
   set fresh {}
@@ -195,6 +201,73 @@ if {$setup < 0 || $hold < 0} {
   extract_and_read
 }
 }
+# Hold buffers by path class: what drives the chain and what it feeds
+set own [own_cells]
+proc cell_class {inst} {
+  set master [[$inst getMaster] getName]
+  set kind [expr {[dict exists $::own [$inst getName]] ? "ECO" : "start"}]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    return "$kind register"
+  }
+  if {[string match fake* $master]} {
+    return "macro"
+  }
+  if {[string match ICG* $master]} {
+    return "$kind clock gate"
+  }
+  return "$kind logic"
+}
+proc is_hold_buffer {inst} {
+  return [string match hold* [$inst getName]]
+}
+set classes [dict create]
+foreach inst [$block getInsts] {
+  if {![is_hold_buffer $inst] || ![dict exists $own [$inst getName]]} {
+    continue
+  }
+  set source ""
+  set current $inst
+  while {$source eq ""} {
+    set net [[$current findITerm A] getNet]
+    set source "port"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {[is_hold_buffer [$iterm getInst]]} {
+          set current [$iterm getInst]
+          set source ""
+        } else {
+          set source [cell_class [$iterm getInst]]
+        }
+      }
+    }
+  }
+  set sinks {}
+  set front [list [[$inst findITerm Y] getNet]]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {[llength [$net getBTerms]]} {
+      lappend sinks port
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_hold_buffer [$iterm getInst]]} {
+        lappend front [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend sinks [cell_class [$iterm getInst]]
+      }
+    }
+  }
+  foreach sink [lsort -unique $sinks] {
+    dict incr classes "$source to $sink"
+  }
+}
+puts $report "hold buffers by path class (a buffer that feeds two classes counts in each):"
+foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
+  puts $report [format "  %5d %s" $count $class]
+}
+
 report_stage $reports/eco_timing_after.txt
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $reports/eco_timing_ends_after.txt
 puts $report [exec head -4 $reports/eco_timing_after.txt]
@@ -203,7 +276,7 @@ set violations [regexp -all {violation type:} [exec cat $reports/eco_timing_chec
 puts $report "router violations $violations"
 close $report
 puts [exec cat $reports/eco_timing.txt]
-write_db $build/2_eco_timing.odb
+write_db $build/4_eco_timing.odb
 if {$violations > 0} {
   fail "$violations router violations, see $reports"
 }

@@ -13,7 +13,7 @@ gds = "build/eco/flow/final.gds"
 # The exceptions: the 84 cells of the old cones of u_solver.gamma_zero,
 # u_solver.pair_valid and hrdata[8], [9] and [16] to [19], which drive
 # nothing once the ECO's cones replace them and are removed (the ECO's
-# report eco_changes.txt lists them); and on the clock tree the ECO's new clock gates and registers, and
+# report eco_changes.txt lists them); and on the clock tree the ECO's new clock gates, leaf buffers and registers, and
 # u_solver.pair_valid, which synthesis of the patched RTL gates together with
 # the new in-band registers. No start cell moves.
 [frozen]
@@ -32,7 +32,7 @@ except = [
   "_066263_", "_066264_", "_066265_", "_066266_", "_066267_", "_066268_", "_066269_", "_066270_",
   "_066271_", "_066272_", "_066273_", "_066274_", "_066275_", "_066276_", "_066277_", "_066278_",
   "_066279_", "_066280_", "remap4596", "remap4597",
-  "eco_clockgate__*", "u_accumulate.pair_*", "u_accumulate.power_*", "u_regs.band*", "u_regs.config_band*",
+  "eco_clockgate__*", "eco_clockbuf_*", "u_accumulate.pair_*", "u_accumulate.power_*", "u_regs.band*", "u_regs.config_band*",
   "u_sequencer.band*", "u_solver.floor_*", "u_solver.high_total*", "u_solver.in_band*", "u_solver.join_low*",
   "u_solver.low_total*", "u_solver.pair_power_*", "u_solver.pair_valid*", "u_solver.power_floor*",
   "u_solver.transmit_total*",
