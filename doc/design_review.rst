@@ -12,8 +12,8 @@ repository after the first sign-off added S6 to S10, and a reading of release
 of S11 was reviewed before its RTL by one reader who had no part in it and
 worked from the statement of work and the plan alone, which added G1 to G11. A
 reading of release 1.1 as a block owner's reviewer would read it added S19 to
-S22, and the change of release 1.2 (the ``BAND`` floor, made as a functional
-ECO) was reviewed before its patch by one reader who had no part in it and
+S22, a reading of the first ECO layout added S23 to S25, and the change of
+release 1.2 (the ``BAND`` floor, made as a functional ECO) was reviewed before its patch by one reader who had no part in it and
 worked from the statement of work, the specification's change and the ECO
 plan, which added E1 to E14. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
@@ -442,9 +442,9 @@ Findings
      - The ECO's patched RTL has a draw of its own, run with its testbench.
        Survivors that an input sequence at the ports can show get a test;
        the others are answered in the test plan.
-     - ``mutants`` of the ECO configuration (run record 209: 25 of 30 and
-       15 of 20, the all-modules bar missed by one and listed as open); test
-       plan, mutant table.
+     - ``mutants`` of the ECO configuration (run record 210: 26 of 30 and
+       15 of 20, the bar met exactly, as in release 1.1); test plan, mutant
+       table.
    * - S20
      - ``top_smoke_tb +case=drops`` fails on release 1.0 and 1.1 and was not
        listed.
@@ -467,6 +467,46 @@ Findings
      - The README and the release notes give each run's commit and result,
        and the time of the clean-clone run.
      - README, release notes.
+   * - S23
+     - The ECO chose each new register's and gate's clock at the cells'
+       starting places, before the placer spread them: 44 clock pins at
+       134.0 ps at TT against 60, one port register 67.9 ps from the mean at
+       SS, clock skew 140.1 ps and 885 hold buffers.
+     - high
+     - A clock step of its own after placement and before routing
+       (``make eco``, ``flow/eco_clock.tcl``): registers grouped by place,
+       at most ten within 30 um (derived in the ECO method document), one
+       gate, copy or new leaf buffer per group, tapped by arrival up to two
+       buffers above a leaf and placed beside the node, new clock nets on the
+       tree's layers. The pins over the limit were on leaves that had taken
+       far ECO loads, not on the copied gates. The hold buffers came from the
+       repair padding ends that met the margin; it now takes the router's
+       option for failing ends only.
+     - Run record 210: SIGNOFF PASS of the ECO configuration, clock-pin
+       slew 42.9 ps, port skew 15.0 ps, 37 hold buffers, per-driver tables
+       before and after.
+   * - S24
+     - The pending reason for the ECO draw's survivors said that no input
+       sequence could show any of them, while the test plan said a case
+       with a weak pair off the ramp could show bit 27 of ``num``.
+     - medium
+     - Each survivor read again. The carry between the parts of the high
+       total is shown by a new case, ``band_strong``, in the band run. Bit
+       27 of ``num`` flips on every edge in the draw's netlist and is read
+       41 edges after its load, so no case can show it, and a fixed
+       inversion of it is caught by four cases. The other three stay
+       unobservable for the reasons in the test plan. The pending row is
+       gone.
+     - ``mutants`` of the ECO configuration: 26 of 30 and 15 of 20 (run
+       record 210); test plan, Mutants.
+   * - S25
+     - Utilization of the ECO layout is 55.3%, over the floorplan band of
+       50 to 55%.
+     - low
+     - The band stays. After S23 it is 55.1%: the ECO's own logic and
+       registers take 194 um2 and the repair of its adder chains 33 um2 of
+       the 242 um2 added.
+     - ``make eco-check-floorplan``; ``signoff/pending``.
    * - E1
      - One strong tone sets a floor taken from the strongest pair: 16-QAM at
        full band with a tone 8 dB under it left one pair and ``no_fit`` in 8

@@ -295,3 +295,14 @@ that decided something is named after it.
      - 0
      - 8,655
      - 55.3%
+   * - 210_eco_clock
+     - 2026-12-26
+     - ECO 1 on 8eda43c
+     - sign-off of the ECO layout with its clock step, SIGNOFF PASS
+     - 27.7
+     - 0
+     - 8.8
+     - 0
+     - 0
+     - 8,591
+     - 55.1%

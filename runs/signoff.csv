@@ -20,17 +20,17 @@ gibbon_ske_eco1,bench_band_error,4
 gibbon_ske_eco1,bench_frame_pair_cycles,5632
 gibbon_ske_eco1,bench_lanes,2
 gibbon_ske_eco1,bench_passthrough_cycles,3
-gibbon_ske_eco1,cell_area_um2,8654.88
+gibbon_ske_eco1,cell_area_um2,8590.54
 gibbon_ske_eco1,core_area_um2,28415.1
 gibbon_ske_eco1,die_area_um2,30716.2
 gibbon_ske_eco1,excepted_endpoints,1744
 gibbon_ske_eco1,exceptions,15
 gibbon_ske_eco1,frame_pair_excess_cycles,0
-gibbon_ske_eco1,hold_slack_ns,0.017704
+gibbon_ske_eco1,hold_slack_ns,0.008796
 gibbon_ske_eco1,max_delays_ns,26.6778
 gibbon_ske_eco1,period_ns,0.8889
-gibbon_ske_eco1,power_mw,57.1766
-gibbon_ske_eco1,setup_slack_ns,0.024087
+gibbon_ske_eco1,power_mw,57.1142
+gibbon_ske_eco1,setup_slack_ns,0.027687
 gibbon_ske_eco1,synth_cells,45324
-gibbon_ske_eco1,timed_endpoints,42614
-gibbon_ske_eco1,wire_length_um,437086
+gibbon_ske_eco1,timed_endpoints,42592
+gibbon_ske_eco1,wire_length_um,434706
