@@ -92,9 +92,12 @@ check itself.
        parasitics (ASAP7 has one set of RC rules, which serves all three
        corners)
      - Only where an SDC in ``constraints/`` sets
-       ``set_max_transition -clock_path``, the slew at every pin of the clock
-       network (buffers, clock gates, register and macro clock pins) must stay
-       within it in each mode at the SS, TT and FF corners. Without such a
+       ``set_max_transition -clock_path``, the slew at every clock pin of a
+       register, clock gate or macro must stay within it in each mode at the
+       SS, TT and FF corners. The tree's own buffer inputs are not judged,
+       as the limit's pins are the loads'. With ``--pins`` it also writes
+       every pin's slew and arrival, which the ECO's clock step and run
+       record 210 read. Without such a
        limit the check says so and passes, because there is no target.
      - a copy of the constraints with a 60 ps limit, timed on the placed
        design, whose clocks have no tree yet

@@ -175,3 +175,6 @@ patched copy, takes the patched RTL's netlist as the synthesized netlist and
 has a ``[frozen]`` table whose start is release 1.1's routed database. It
 keeps ports, pins, pin order, outline, placement and clock tree. Its goals
 are the bound of the specification on the band cases and the ECO's size.
+Its ``except`` list names the 84 removed cells and, on the clock tree, the
+ECO's gates (``eco_clockgate__*``, copies included), its leaf buffers
+(``eco_clockbuf_*``) and its registers, with the reason in the file.
