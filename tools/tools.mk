@@ -6,9 +6,8 @@ PNR_TOOL ?= laypnr
 # Options of laypnr's clock tree builder: skew and slew bounds in ps
 CTS_TOOL_OPTIONS ?= -max_skew 30 -max_slew 60
 
-# Option of laypnr's repair for the hold stage on the routed design and the
-# ECO's timing step: buffers only at ends under the hold margin, nothing in
-# hand at the others
+# Option of laypnr's repair for the hold stage on the routed design: buffers
+# only at ends under the hold margin, nothing in hand at the others
 HOLD_TOOL_OPTIONS ?= -hold_missed_only
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
