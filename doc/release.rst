@@ -7,21 +7,20 @@ specification (section Out-of-band pairs) added as a functional ECO. The
 RTL, constraints and scripts of release 1.1 are unchanged (release 1.1 is
 commit 4903f47) and ``make`` still builds its routed database; the ECO's
 patches in ``eco/`` and its scripted steps (``doc/eco.rst``) turn that
-database into release 1.2's. Release 1.2 is built from commit 0b75885, and
-its figures come from run record 209, the whole sign-off of
-``signoff/gibbon_ske_eco1.toml`` in the working build, unless another source
-is named.
+database into release 1.2's. Release 1.2 is built from commit 8eda43c, and
+its figures come from run record 210, the whole sign-off of
+``signoff/gibbon_ske_eco1.toml`` with ``--record`` in the working build,
+unless another source is named.
 
-Release 1.2 is not signed off. The whole run ends SIGNOFF OPEN with three
-items in ``signoff/pending``: the all-modules mutant bar (25 of 30 against
-26), the clock-pin slew at TT of 44 of the ECO's own registers (134.0 ps
-against 60), and the skew of one ECO register against the port registers'
-mean (67.9 ps at SS against 44.4). The project's floorplan check finds the
-utilization at 55.3%, over its band of 50 to 55%. Neither ``make signoff``
-from a clean clone nor ``signoff run --release`` was run on it. Release 1.1
-remains the signed-off release: its whole sign-off on the same build, after
-its views moved to ``views/release_1_1/``, gives SIGNOFF PASS with 30 checks
-and run 207's figures.
+Release 1.2 is signed off: that run gives SIGNOFF PASS with 30 checks.
+``make signoff`` in a clean clone of commit 860a7a7 repeated both whole
+sign-offs with SIGNOFF PASS and the same figures, and ``signoff run
+--release`` on the ECO configuration passed on that build (run record 211).
+The project's floorplan check finds the utilization at 55.1%, over
+its band of 50 to 55%, which stands in ``signoff/pending`` with its cause.
+The first ECO layout (run record 209) missed the clock-pin slew and port
+skew limits and one mutant; the clock step of run record 210 and case
+``band_strong`` closed them.
 
 Changes from release 1.1
 ========================
@@ -41,8 +40,13 @@ For software:
 For chip integration:
 
 - Ports, pins, pin order, outline, macro places and every cell of release
-  1.1 are where they were; 2,503 cells are added and the 84 cells of the
-  replaced cones removed, all within the outline (run record 209).
+  1.1 are where they were; 1,665 cells are added and the 84 cells of the
+  replaced cones removed, all within the outline (run record 210).
+- The clock tree keeps release 1.1's buffers and gates. The ECO's registers
+  hang on 31 new clock gates and 10 new leaf buffers, each tapped on a node
+  of the tree by its arrival. Their clock arrives within 70 ps of the
+  registers' mean at SS, the port registers within 15 ps, and the clock
+  skew over all registers is 91.7 ps (31.5 ps in release 1.1).
 - New hand-off views in ``views/`` (release 1.1's are in
   ``views/release_1_1/``). The pin table does not change.
 - The crossing bounds of the start words name ``u_regs.band`` beside
@@ -62,37 +66,37 @@ Figures
      - release 1.2
      - release 1.1
    * - setup slack at SS, ``func`` and ``shift``
-     - +24.1 ps, +7.28 ns
+     - +27.7 ps, +7.54 ns
      - +41.8 ps, +7.38 ns
    * - hold slack at FF
-     - +17.7 ps
+     - +8.8 ps
      - +18.7 ps
    * - clock-pin slew at TT, port register skew at SS
-     - 134.0 ps, 67.9 ps (open)
+     - 42.9 ps, 15.0 ps (``hclk`` 31.1 ps against 100)
      - 40.4 ps, 18.5 ps
    * - mean ``clk`` arrival at the registers, SS, TT, FF
-     - 355.1, 261.7, 210.4 ps
+     - 353.1, 260.3, 209.3 ps
      - 350.4, 258.4, 207.6 ps
-   * - power at TT, sustained workload, of which macros
-     - 57.2 mW, 48.3 mW
-     - 57.0 mW, 48.3 mW
+   * - power at TT, sustained workload
+     - 57.1 mW
+     - 57.0 mW
    * - static drop
      - 0.18% (1.25 mV)
      - 0.18% (1.25 mV)
    * - cells synthesized, placed, utilization
-     - 45,324, 58,398, 55.3%
+     - 45,324, 57,560, 55.1%
      - 44,226, 55,979, 54.3%
    * - ECO: cells added, removed, resized, moved; nets routed again
-     - 2,503, 84, 0, 0; 7,471
+     - 1,665, 84, 0, 0; 5,687
      -
    * - DRC deck, router violations
-     - none on 68 of 336 windows, 124,030 markers in 13 rules unjudged; 0
+     - none on 68 of 336 windows, 123,986 markers in 13 rules unjudged; 0
      - none on 68 of 336 windows, 121,087 markers unjudged; 0
    * - bank-read access cycle at SS, farthest bank
-     - +290.2 ps, ``u_bank6`` (``make eco-checks``)
+     - +291.3 ps, ``u_bank6`` (``make eco-checks``)
      - +294.3 ps, ``u_bank6``
    * - coverage (lines, branches), mutants (all, control)
-     - 99.6%, 98.4%; 83.3% (open), 75.0%
+     - 99.6%, 98.4%; 86.7%, 75.0%
      - 99.6%, 98.3%; 86.7%, 70.0%
    * - lane error on the band cases (``FIGURE band_error``)
      - 4/256 sample, bound 13/256

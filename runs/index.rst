@@ -306,3 +306,14 @@ that decided something is named after it.
      - 0
      - 8,591
      - 55.1%
+   * - 211_release_1_2
+     - 2026-12-26
+     - ECO 1 on 860a7a7, clean clone
+     - ``make signoff`` and ``--release`` on the ECO configuration, SIGNOFF PASS
+     - 27.7
+     - 0
+     - 8.8
+     - 0
+     - 0
+     - 8,591
+     - 55.1%

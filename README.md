@@ -14,50 +14,53 @@ at 1.125 GHz, with 21 SRAM macros and about 45,000 standard cells at
 
 ![layout](runs/eco_layout.png)
 
-Release 1.2: the routed block of release 1.1 with the 2,503 cells of the
-functional ECO in red, beside the accumulator and solver (middle), the slave
-(south-east) and the scan and hold buffers along the bank field (west).
-Macros are grey. The plain picture of release 1.1 is runs/layout.png.
+Release 1.2: the routed block of release 1.1 with the 1,665 cells of the
+functional ECO in red, beside the accumulator and solver (middle) and the
+slave (south-east). Macros are grey. The plain picture of release 1.1 is
+runs/layout.png.
 
 Release 1.2 adds the `BAND` floor as a functional ECO on release 1.1's routed
 database (`doc/eco.rst`): release 1.1's RTL, constraints and scripts are
 locked and `make` still builds its database, and the ECO is a scripted stage
-on it with its patches in `eco/`. Its figures come from commit 0b75885,
-whose whole sign-off of `signoff/gibbon_ske_eco1.toml` is run record 209, in
-the working build and not from a clean clone. **Release 1.2 is not signed
-off**: the whole run ends SIGNOFF OPEN, with the mutant bar of all modules
-missed by one (25 of 30) and the clock-pin slew and one port register's
-skew missed at the ECO's own registers, each standing in `signoff/pending`
-with its figure. Release 1.1 is signed off and stays the release: commit
-4903f47 (runs 207 and 208; its whole sign-off was repeated by `make signoff`
-from a clean clone of 7e5a071, with the same flow inputs, where one project
-step failed and was fixed in 65ad262), and the locked scripts still rebuild
-its database. The release notes are in `doc/release.rst`.
+on it with its patches in `eco/`. **Release 1.2 is signed off**: the whole
+sign-off of `signoff/gibbon_ske_eco1.toml` on the layout of commit 8eda43c
+gives SIGNOFF PASS with 30 checks (run record 210, working build), and
+`make signoff` in a clean clone of commit 860a7a7 built both databases,
+gave SIGNOFF PASS on release 1.1 with run 207's figures and on the ECO
+configuration with the same figures, and `signoff run --release` on the ECO
+configuration gave SIGNOFF PASS too (run record 211). The project's floorplan check still finds the utilization at
+55.1%, over its band of 50 to 55%, which stands in `signoff/pending`.
+Release 1.1 stays signed off as commit 4903f47 (runs 207 and 208), and the
+locked scripts still rebuild its database. The release notes are in
+`doc/release.rst`.
 
 ## Targets and results
 
-Release 1.2's figures come from the whole sign-off of run record 209 on the
-ECO layout, release 1.1's from run 207, unless another source is named.
+Release 1.2's figures come from the whole sign-off of run record 210 on the
+ECO layout of commit 8eda43c, repeated to the digit by the clean-clone run
+of run record 211 on commit 860a7a7, and release 1.1's from run 207,
+unless another source is named.
 
 | target | specification | release 1.2 (ECO) | release 1.1 | source |
 |---|---|---|---|---|
 | lane error on pulse-shaped lines, F = 8, SNR 20 dB, 50 to 90% of the band | at most 13/256 sample (derived bound of the ECO) | 4/256 on the band cases; at most 11/256 over 20 lines a fill in the model | up to 1,253/256 | sign-off bench (`FIGURE band_error`), `model/band_trial.py` |
-| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +24.1 ps | +41.8 ps | sign-off, func |
-| hold at FF | slack >= 0 | +17.7 ps | +18.7 ps | sign-off, func and shift |
-| scan shift | 100 MHz | +7.28 ns | +7.38 ns | sign-off, shift |
+| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +27.7 ps | +41.8 ps | sign-off, func |
+| hold at FF | slack >= 0 | +8.8 ps | +18.7 ps | sign-off, func and shift |
+| scan shift | 100 MHz | +7.54 ns | +7.38 ns | sign-off, shift |
 | frame-pair interval, pass-through | 5,632 cycles, at most 4 cycles | 5,632, 3 | 5,632, 3 | sign-off bench |
-| clock-pin slew at TT | at most 60 ps | **134.0 ps at 44 of the ECO's registers** (open) | 40.4 ps | sign-off clocks |
-| port-register skew | within 5% of the period (44.4 ps at SS) | **67.9 ps at one ECO register** (open), the other 275 within | 18.5 ps | sign-off clocks |
+| clock-pin slew at TT | at most 60 ps | 42.9 ps | 40.4 ps | sign-off clocks |
+| port-register skew | within 5% of the period (44.4 ps at SS) | 15.0 ps on `clk`, 31.1 ps on `hclk` (limit 100 ps) | 18.5 ps | sign-off clocks |
+| clock skew | | 91.7 ps | 31.5 ps | sign-off clocks |
 | clock gating | every register gated but a listed few | 8,311 of 9,071 `clk`, 253 of 281 `hclk` | 8,057 of 8,817, 245 of 273 | `make clock_gating` |
-| ECO size | no start cell moved, at most 5% of 55,979 cells added | 0 moved, 2,503 added, 84 removed, 0 resized, 7,471 nets routed again | | sign-off frozen, goals |
-| standard cells | about 50,000 (bar 100,050) | 45,324 synthesized, 58,398 placed | 44,226, 55,979 | sign-off size, placement |
-| utilization | 52% at freeze | 55.3% (floorplan band 50 to 55%: open) | 54.3% | sign-off placement, `make eco-check-floorplan` |
+| ECO size | no start cell moved, at most 5% of 55,979 cells added | 0 moved, 1,665 added, 84 removed, 0 resized, 5,687 nets routed again | | sign-off frozen, goals |
+| standard cells | about 50,000 (bar 100,050) | 45,324 synthesized, 57,560 placed | 44,226, 55,979 | sign-off size, placement |
+| utilization | 52% at freeze | 55.1% (floorplan band 50 to 55%: open) | 54.3% | sign-off placement, `make eco-check-floorplan` |
 | outline, pins, pin order | unchanged | unchanged (die 30,716.2 um2) | | sign-off frozen |
 | static IR drop | at most 3% per rail | 0.18% (1.25 mV) | 0.18% | sign-off ir |
-| power, sustained workload at TT | | 57.2 mW, 48.3 mW of it in macros | 57.0 mW | sign-off power |
-| DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, 124,030 markers in 13 rules left unjudged; LVS traced, macros as black boxes | same deck, 121,087 markers | sign-off drc, lvs |
+| power, sustained workload at TT | | 57.1 mW | 57.0 mW | sign-off power |
+| DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, 123,986 markers in 13 rules left unjudged; LVS traced, macros as black boxes | same deck, 121,087 markers | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.6%, 98.4% | 99.6%, 98.3% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | **83.3%** (open), 75.0% | 86.7%, 70.0% | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% | 86.7%, 70.0% | sign-off mutants |
 | hand-off views | equal to a fresh build | LEF and models in `views/`, equal to `make eco-views`; pin table unchanged | `views/release_1_1/` | sign-off rebuilt |
 
 Figures that rest on the macros' typical-only timing views, scaled to each
@@ -68,11 +71,22 @@ estimates, as the sign-off notes say.
 
 Closed:
 
-- Release 1.1, signed off (runs 207 and 208), and rebuilt unchanged from the
-  locked files as the ECO's start. Its whole sign-off, run again on commit
-  9a8a1ca's build after its views moved to `views/release_1_1/`, gives
-  SIGNOFF PASS with 30 checks, `record` and `rebuilt` among them, and the
-  figures of run 207 to the digit (run record 209).
+- Release 1.2, signed off: the whole sign-off of the ECO configuration on
+  commit 8eda43c's layout gives SIGNOFF PASS with 30 checks (run record
+  210). A clean clone of 860a7a7 repeats it with `make signoff` (18 of 19
+  steps pass, the floorplan check being the one open item) and the release
+  bars pass there with `--release` (run record 211). The README's figures
+  come from those runs; commits after 860a7a7 change only documents and the
+  tool notes.
+- The ECO's clock connection (review row S23): a step of its own after
+  placement groups the new registers by place behind gates, copies or new
+  leaf buffers, each tapped on the tree by arrival. Clock-pin slew 42.9 ps
+  at TT and port skew 15.0 ps at SS, against 134.0 and 67.9 ps on the first
+  ECO layout, with 37 hold buffers instead of 885 (run record 210).
+- The ECO's mutant draw (S24): 26 of 30 and 15 of 20. Case `band_strong`
+  catches the carry between the parts of the high total, and the test plan
+  gives the reason why each of the four other survivors cannot show at the
+  ports.
 - The weighting of out-of-band pairs: the failing case reproduced in the
   model at 50 to 100% of the band, the cause found (noise-only pairs keep a
   coherence of about 2/F and random phases at the ends of the range), the
@@ -80,31 +94,33 @@ Closed:
   of 13/256 sample (specification, section Out-of-band pairs), and the
   register field in the interface document.
 - Review of the change and the ECO plan by a reader who had no part in it
-  (rows E1 to E14), and rows S19 to S22 on release 1.1, each answered in
+  (rows E1 to E14), and rows S19 to S25, each answered in
   `doc/design_review.rst`.
 - The ECO as scripted steps on release 1.1's database: synthesis of the
   patched copy with the frozen script, the logic difference, cells added in
-  free sites with no start cell moved, the touched nets routed again, repair
-  on the ECO's cells alone, fill, views and GDS. Equivalence of the ECO
-  netlist with the patched RTL's, frozen ports, pins, outline, placement and
-  clock tree (with the ECO's additions listed), setup, hold, routing, DRC,
-  LVS, IR drop, power, crossings and the goals pass in sign-off.
-- The project's checks on the ECO layout: scan shift through all eight
-  chains (9,350 flops, chains of 1,295 or 1,296 and 281), four-state reset,
-  latency, clock gating, crossing paths, bank read (+290.2 ps at
-  `u_bank6`), clock slew constraint check.
+  free sites with no start cell moved, the clock step, the touched nets
+  routed again, repair on the ECO's cells alone, fill, views and GDS.
+- The project's checks on the ECO layout (`make eco-checks`): scan shift
+  through all eight chains (9,350 flops, chains of 1,295 or 1,296 and 281),
+  four-state reset, latency, clock gating, crossing paths, bank read
+  (+291.3 ps at `u_bank6`), and the hand-off SDC and pin table checks.
+- Release 1.1, signed off (runs 207 and 208), and rebuilt unchanged from the
+  locked files as the ECO's start: the clean-clone run of run record 211
+  gives SIGNOFF PASS with `record` and `rebuilt` and run 207's figures.
 - The smoke bench's `drops` case, which now runs as the case intends.
 
 Open:
 
-- Release 1.2 is not signed off (SIGNOFF OPEN): the ECO draw's all-modules
-  mutant bar is missed by one (25 of 30, all five survivors unobservable at
-  the ports), the clock gates that the ECO copies drive their registers
-  without a buffer of the tree (134 ps clock edges at TT against 60), and one
-  register that the ECO hung on a late leaf is 67.9 ps from the port
-  registers' mean at SS. Utilization is 55.3% against the floorplan's band of
-  50 to 55%. `make signoff` from a clean clone with both configurations was
-  not run, nor `signoff run --release` on the ECO configuration.
+- Utilization of the ECO layout is 55.1% against the floorplan check's band
+  of 50 to 55% (`signoff/pending`, review row S25). The ECO's own logic and
+  registers take 194 um2 and the repair of its adder chains 33 um2 of the
+  242 um2 that it adds.
+- The ECO moves the clock arrival of 1,334 of release 1.1's 9,089 registers
+  on their own leaves by more than 5 ps at SS, at most 19.3 ps, since its
+  taps add loads to the tree's nets and those nets are routed again. Every
+  path is timed in the whole sign-off; hold is at +8.8 ps at FF.
+- Both mutant bars are met exactly on both configurations, so one more
+  survivor fails the draw.
 - `LANES` = 4 is refused at elaboration (the mirror phase would have to
   start one cycle earlier).
 - The timing models leave out the crossings' `set_max_delay -to` bounds
@@ -130,8 +146,7 @@ make ci
 It runs the model tests, regenerates the cases and compares them, runs
 `signoff run signoff/gibbon_ske.toml --only lock,design,bench,coverage,mutants`,
 applies the ECO's patches and runs the same four checks of
-`signoff/gibbon_ske_eco1.toml` on the patched copy (SIGNOFF OPEN while the
-mutant miss stands in `signoff/pending`), synthesizes, places (stopping on an unconstrained endpoint, a constraint
+`signoff/gibbon_ske_eco1.toml` on the patched copy, synthesizes, places (stopping on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), checks that
 every register of the placed netlist is behind a clock gate or on the
 specification's list of ungated registers, checks the floorplan and scan
@@ -143,10 +158,9 @@ runs `signoff run --early` on the placed DEF. It ends with a line
 hand-off views, runs its whole sign-off and the project's own checks with
 their failing runs, then builds the ECO (`make eco`), its views, runs the
 ECO configuration's whole sign-off with `--record` and the project's checks
-on the ECO layout, and lists every failure. Release 1.1's part took 93
-minutes in a clean clone of 4903f47; the ECO's part adds about 10 minutes of
-flow, 10 of views, 20 of sign-off and 15 of checks in the working build.
-`make release` runs the release bars on the ECO configuration.
+on the ECO layout, and lists every failure. It took 106 minutes in a clean
+clone of 860a7a7 on 8 threads (run record 211). `make release` runs the
+release bars on the ECO configuration (19 minutes there).
 
 `make eco` runs the ECO's steps, `make eco-views` writes release 1.2's
 hand-off set into `build/eco/views` and `make eco-views-commit` copies its
