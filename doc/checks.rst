@@ -92,15 +92,21 @@ check itself.
        parasitics (ASAP7 has one set of RC rules, which serves all three
        corners)
      - Only where an SDC in ``constraints/`` sets
-       ``set_max_transition -clock_path``, the slew at every clock pin of a
-       register, clock gate or macro must stay within it in each mode at the
-       SS, TT and FF corners. The tree's own buffer inputs are not judged,
-       as the limit's pins are the loads'. With ``--pins`` it also writes
-       every pin's slew and arrival, which the ECO's clock step and run
-       record 210 read. Without such a
-       limit the check says so and passes, because there is no target.
-     - a copy of the constraints with a 60 ps limit, timed on the placed
-       design, whose clocks have no tree yet
+       ``set_max_transition -clock_path``, the slew at every input pin of
+       the clock tree must stay within it in each mode at the SS, TT and FF
+       corners. The tree is walked from ``clk`` and ``hclk`` through every
+       cell that is not a register or macro, and the Liberty tells each pin's
+       kind (buffer or inverter input, clock gate, other logic, register or
+       macro clock pin). The output gives the count of each kind judged. On
+       release 1.1 these are 1049 buffer inputs, 1039 clock gates, 9090
+       register clock pins and 33 macro clock pins, with no inverter or other
+       logic on the clock nets. With ``--pins`` it also writes every pin's
+       slew and arrival, which the ECO's clock step and run record 210 read.
+       Without such a limit the check says so and passes, because there is
+       no target.
+     - a copy of the constraints with a 60 ps limit, timed on the final
+       layout in functional mode at TT, where a buffer input must be among
+       the pins over
    * - ``clock_gating``
      - netlist, and in CI the placed netlist (``clock_gating_placed``)
      - The clock pin of every register, clock gate and macro is traced back
@@ -130,6 +136,16 @@ that names it, which is the starting point when a new netlist needs the table
 edited. A pattern that names no ungated register only gives a warning, because
 it lets nothing through, and so does a macro clock pin behind no gate, because
 the clock tree stage already stops on one.
+
+``make clock_tree_slew`` is a report on the walk of ``clock_slew``, not a check. It times
+functional mode at TT and SS on the final layout and writes
+``func_TT.over.tsv`` and ``func_SS.over.tsv`` in
+``build/checks/clock_tree_slew/``, with one line for each clock-tree pin over
+60 ps. A line gives the pin, its kind and its rise and fall slew, and then its
+net: the driver, the driver's master and output slew, the fanout and the routed
+length, summed over the centre lines of the net's DEF paths. Pins over the
+threshold do not fail it, but a run that cannot time does. Shift mode is left
+out because its clock slews are the same as in functional mode.
 
 ``make checks`` runs the checks and ``make checks_fails`` their failing
 runs. The hand-off views have checks of their own in ``make views`` and

@@ -23,7 +23,7 @@ CHECK_DESIGN ?= design.json
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
   cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
-  clock_slew clock_slew_fails lanes_guard_fails paths_record paths_record_fails \
+  clock_slew clock_slew_fails clock_tree_slew lanes_guard_fails paths_record paths_record_fails \
   clock_gating clock_gating_placed clock_gating_fails \
   macro_derates macro_derates_fails crossing_paths crossing_paths_fails bank_read bank_read_fails \
   idle_power idle_power_fails idle_power_workload
@@ -162,22 +162,30 @@ lanes_guard_elaborate = verilator --lint-only -Wno-lint -Wno-style -GLANES=4 --t
 lanes_guard_fails:
 	$(call expect_failure,lanes_guard,$(CHECK_DIR)/lanes_guard_bad/check.log,$(lanes_guard_elaborate),LANES must be 1 or 2.+not 4)
 
-# Clock-pin slew, where the SDC limits it
+# Clock-tree slew, where the SDC limits it
 
 clock_slew:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_CONSTRAINTS) --def $(CHECK_FINAL_DEF) \
 	  --spef '$(CHECK_SPEF)' --out $(CHECK_DIR)/clock_slew --threads $(CHECK_THREADS)
 
-# A copy of the constraints with a 60 ps clock-path limit, timed on the placed
-# design, whose clock nets have no tree yet
+# A copy of the constraints with a 60 ps clock-path limit, timed on the final
+# layout at TT, where the tree's own buffer inputs must be among the pins over
 clock_slew_limited = $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_DIR)/clock_slew_bad/constraints \
-  --mode func=gibbon_ske_func.sdc --def $(CHECK_PLACED_DEF) --estimate --out $(CHECK_DIR)/clock_slew_bad \
-  --threads $(CHECK_THREADS)
+  --mode func=gibbon_ske_func.sdc --corner TT --def $(CHECK_FINAL_DEF) --spef '$(CHECK_SPEF)' \
+  --out $(CHECK_DIR)/clock_slew_bad --threads $(CHECK_THREADS)
+clock_slew_expected = ^FAIL func +TT clk .* over \([^)]*buffer input [1-9]
 
 clock_slew_fails:
-	@$(PYTHON) tests/checks/make_bad.py append constraints $(CHECK_DIR)/clock_slew_bad/constraints clocks_func.sdc \
+	@$(PYTHON) tests/checks/make_bad.py append $(CHECK_CONSTRAINTS) $(CHECK_DIR)/clock_slew_bad/constraints clocks_func.sdc \
 	  "set_max_transition -clock_path 60 [all_clocks]"
-	$(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew_bad/check.log,$(clock_slew_limited),^FAIL func +SS clk .* over)
+	$(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew_bad/check.log,$(clock_slew_limited),$(clock_slew_expected))
+
+# Clock-tree pins over 60 ps in functional mode at TT and SS, with their nets
+# (a report: pins over do not fail it)
+clock_tree_slew:
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_CONSTRAINTS) --def $(CHECK_FINAL_DEF) \
+	  --spef '$(CHECK_SPEF)' --mode func=gibbon_ske_func.sdc --corner TT --corner SS --over 60 \
+	  --out $(CHECK_DIR)/clock_tree_slew --threads $(CHECK_THREADS)
 
 # Worst paths of the last whole sign-off run, as a table for the run record
 

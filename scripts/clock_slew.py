@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock-pin slew against the SDC's clock-path transition limit, at every mode and corner."""
+"""Slew at every input pin of the clock tree against the SDC's clock-path transition limit, at every mode and corner."""
 
 import argparse
 import os
@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--limit", type=float, help="clock-path limit in ps for every clock, in place of the SDC's")
     parser.add_argument("--pins", action="store_true", help="also write each clock pin's slew and arrival")
     parser.add_argument("--corner", action="append", default=[], help="corners to time (default SS, TT, FF)")
+    parser.add_argument("--over", type=float, metavar="PS",
+                        help="report only: write every clock-tree pin above PS ps, with its net, to MODE_CORNER.over.tsv")
     args = parser.parse_args()
     modes = dict(entry.split("=", 1) for entry in args.mode) or \
         {"func": "gibbon_ske_func.sdc", "shift": "gibbon_ske_shift.sdc"}
@@ -80,16 +82,21 @@ def main():
         limits = {"*": args.limit}
     print(f"clock_slew: read {len(files)} SDC files in {folder}/, "
           f"{len(limits)} clock-path limits, {others} other set_max_transition lines")
-    if not limits:
-        print(f"PASS clock_slew: no clock-path slew limit is set (no set_max_transition -clock_path in {folder}/), "
-              "so the clock-pin slew has no target of this kind")
-        return
-    print("clock_slew: limits " + ", ".join(f"{name} {value:g} ps" for name, value in sorted(limits.items())))
 
-    # A limit is set: the final layout must be there, with parasitics for every corner
+    # A report times every clock whatever the SDC sets, and judges nothing
+    if args.over is not None:
+        limits = {"*": args.over}
+    elif not limits:
+        print(f"PASS clock_slew: no clock-path slew limit is set (no set_max_transition -clock_path in {folder}/), "
+              "so the clock-tree slew has no target of this kind")
+        return
+    if args.over is None:
+        print("clock_slew: limits " + ", ".join(f"{name} {value:g} ps" for name, value in sorted(limits.items())))
+
+    # The final layout must be there, with parasitics for every corner
     definition = Path(args.definition)
     if not definition.exists():
-        fail(f"a clock-path limit is set but there is no final layout at {definition}")
+        fail(f"no final layout at {definition}")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     failures = 0
@@ -108,6 +115,8 @@ def main():
                                SLEW_CORNER=corner, SLEW_LIMITS=clock_limits, SLEW_SPEF=str(spef.resolve()),
                                SLEW_ESTIMATE="1" if args.estimate else "0",
                                SLEW_PINS=str((out / f"{mode}_{corner}.pins").resolve()) if args.pins else "",
+                               SLEW_OVER="" if args.over is None else f"{args.over:g}",
+                               SLEW_TABLE=str((out / f"{mode}_{corner}.over.tsv").resolve()),
                                FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
             command = ["openroad", "-no_init", "-exit", "-threads", str(args.threads), str(ROOT / "scripts/clock_slew.tcl")]
             log = out / f"{mode}_{corner}.log"
@@ -120,21 +129,41 @@ def main():
             lines = result.stdout.splitlines()
             if result.returncode != 0 or not any(line.startswith("SLEW done") for line in lines):
                 fail(f"{mode} {corner}: the timer ended with exit {result.returncode}, see {log}")
+            kinds = {}
+            for line in lines:
+                match = re.match(r"SLEW (kinds|over-kinds) (\S+) ?(.*)$", line)
+                if match:
+                    kinds[match.group(1), match.group(2)] = match.group(3) or "none"
             for line in lines:
                 summary = re.match(r"SLEW clock (\S+) pins (\d+) worst ([\d.]+) at (\S*) limit (\S+) over (\d+) unreached (\d+)", line)
                 if summary:
                     clock, pins, worst, pin, limit, over, unreached = summary.groups()
-                    verdict = "FAIL" if int(over) else "PASS"
-                    failures += int(over) > 0
-                    print(f"{verdict} {mode:5s} {corner} {clock:4s} {pins} pins, worst {worst} ps at {pin} "
-                          f"(limit {limit} ps), {over} over, {unreached} without a slew")
-                elif line.startswith("SLEW over"):
+                    if ("kinds", clock) not in kinds:
+                        fail(f"{mode} {corner}: no count of judged pins by kind for {clock}, see {log}")
+                    if args.over is not None:
+                        print(f"REPORT {mode:5s} {corner} {clock:4s} {pins} pins, worst {worst} ps at {pin}, "
+                              f"{over} over {limit} ps ({kinds['over-kinds', clock]}), {unreached} without a slew")
+                    else:
+                        verdict = "FAIL" if int(over) else "PASS"
+                        failures += int(over) > 0
+                        print(f"{verdict} {mode:5s} {corner} {clock:4s} {pins} pins, worst {worst} ps at {pin} "
+                              f"(limit {limit} ps), {over} over ({kinds['over-kinds', clock]}), {unreached} without a slew")
+                    print(f"  judged: {kinds['kinds', clock]}")
+                elif line.startswith("SLEW over "):
                     print(f"  {line[10:]}")
+            if args.over is not None:
+                table = out / f"{mode}_{corner}.over.tsv"
+                if not table.exists():
+                    fail(f"{mode} {corner}: the timer wrote no table at {table}, see {log}")
+                print(f"  table: {table}")
     label = "placement estimate" if args.estimate else "extracted parasitics"
+    if args.over is not None:
+        print(f"clock_slew: report of the pins over {args.over:g} ps written in {out}/ ({label}, {time.time() - start:.0f} s)")
+        return
     if failures:
         print(f"FAIL clock_slew: {failures} clock, mode and corner combinations over their limit ({label}, {time.time() - start:.0f} s)")
         sys.exit(1)
-    print(f"PASS clock_slew: every clock pin within its limit in {len(modes)} modes at {len(args.corner or CORNERS)} corners ({label}, {time.time() - start:.0f} s)")
+    print(f"PASS clock_slew: every clock-tree input pin within its limit in {len(modes)} modes at {len(args.corner or CORNERS)} corners ({label}, {time.time() - start:.0f} s)")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# Slew at every clock pin of a register, gate or macro, for one mode and one corner
+# Slew at every input pin of the clock network, for one mode and one corner
 # Run in OpenROAD with SLEW_DEF, SLEW_SDC, SLEW_CORNER, SLEW_LIMITS and SLEW_SPEF or SLEW_ESTIMATE set
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -37,15 +37,127 @@ if {$::env(SLEW_ESTIMATE)} {
 read_sdc $::env(SLEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Clock network, walked from each clock's port through buffers, inverters and clock gates
 set block [ord::get_db_block]
+set microns [$block getDefUnits]
+
+# What a clock-net input pin is, and whether the clock goes on through its cell.
+# The Liberty decides: a register clock pin ends the walk, a clock pin that is
+# not a register's is a clock gate's, and any other cell without a register
+# clock pin (buffer, inverter, mux or gate) passes the clock to its outputs.
+proc pin_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set key "[$master getName]/[[$iterm getMTerm] getName]"
+  if {[info exists ::kinds($key)]} {
+    return $::kinds($key)
+  }
+  set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if {$cell eq ""} {
+    puts "SLEW-ERROR no Liberty cell for [$master getName]"
+    exit 1
+  }
+  set sequential 0
+  foreach lib_pin [get_lib_pins -of_objects $cell] {
+    if {[get_property $lib_pin is_register_clock]} {
+      set sequential 1
+    }
+  }
+  set lib_pin [get_lib_pins -quiet [get_full_name $cell]/[[$iterm getMTerm] getName]]
+  set clock_pin [expr {$lib_pin ne "" && [get_property $lib_pin is_clock]}]
+  set register_clock [expr {$lib_pin ne "" && [get_property $lib_pin is_register_clock]}]
+  if {[$master isBlock]} {
+    set kind [list [expr {$clock_pin ? "macro clock pin" : "macro input"}] 0]
+  } elseif {$register_clock} {
+    set kind {"register clock pin" 0}
+  } elseif {$sequential} {
+    set kind {"register data pin" 0}
+  } elseif {$clock_pin} {
+    set kind {"clock gate" 1}
+  } elseif {[get_property $cell is_buffer]} {
+    set kind {"buffer input" 1}
+  } elseif {[get_property $cell is_inverter]} {
+    set kind {"inverter input" 1}
+  } else {
+    set kind {"logic input" 1}
+  }
+  set ::kinds($key) $kind
+  return $kind
+}
+
+# Routed length of a net in microns, summed over the centre lines of its DEF paths
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous]} {
+        incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+      set previous [lrange [$decoder getPoint] 0 1]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    }
+  }
+  return [expr {double($length) / $::microns}]
+}
+
+proc worst_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# Driver, fanout and length of a clock net
+proc net_facts {net} {
+  set driver "-"
+  set driver_master "-"
+  set driver_slew 0.0
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set driver [$inst getName]
+      set driver_master [[$inst getMaster] getName]
+      set driver_slew [worst_slew [get_pins "$driver/[[$iterm getMTerm] getName]"]]
+    } elseif {[$iterm isInputSignal]} {
+      incr fanout
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [$bterm getName]
+      set driver_master "port"
+      if {[catch {worst_slew [get_ports [$bterm getName]]} driver_slew]} {
+        set driver_slew 0.0
+      }
+    }
+  }
+  list $driver $driver_master $fanout [wire_length $net] $driver_slew
+}
+
+set kind_order {"buffer input" "inverter input" "clock gate" "logic input" "register clock pin" "register data pin" \
+  "macro clock pin" "macro input"}
 array set limit $::env(SLEW_LIMITS)
+set threshold [expr {[info exists ::env(SLEW_OVER)] ? $::env(SLEW_OVER) : ""}]
+if {$threshold ne ""} {
+  set table [open $::env(SLEW_TABLE) w]
+  puts $table [join {clock pin kind rise_ps fall_ps net driver driver_master fanout wire_um driver_slew_ps} \t]
+}
 set total_over 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   if {![info exists limit($clock_name)]} {
     continue
   }
+
+  # Clock network, walked from the clock's port
   set nets {}
   foreach source [get_property $clock sources] {
     set term [$block findBTerm [get_full_name $source]]
@@ -56,32 +168,30 @@ foreach clock [all_clocks] {
     lappend nets [$term getNet]
   }
   set pins {}
-  set sinks {}
+  set judged {}
   set visited {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
     if {[dict exists $visited [$net getName]]} {
       continue
     }
-    dict set visited [$net getName] 1
+    dict set visited [$net getName] $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend pins $name
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      lassign [pin_kind $iterm] kind through
+      dict set judged $name [list $kind [$net getName]]
+      if {!$through} {
+        continue
       }
-      set output ""
-      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-        set output [$inst findITerm Y]
-      } elseif {[string match ICG* $master]} {
-        set output [$inst findITerm GCLK]
-      }
-      if {$output ne "" && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
     }
   }
@@ -92,20 +202,27 @@ foreach clock [all_clocks] {
     foreach name [lsort -unique $pins] {
       set pin [get_pins $name]
       set net [get_nets -of_objects $pin]
-      puts $dump [format "%s %.2f %.2f %s" $name \
-        [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] \
+      puts $dump [format "%s %.2f %.2f %s" $name [worst_slew $pin] \
         [get_property $pin arrival_max_rise] [get_full_name $net]]
     }
     close $dump
   }
 
+  # Verdict over every judged pin
   set worst 0.0
   set worst_pin ""
   set over {}
+  set reported {}
   set unreached 0
-  foreach name [lsort -unique $sinks] {
+  array unset count
+  array unset over_count
+  foreach name [lsort [dict keys $judged]] {
+    lassign [dict get $judged $name] kind net_name
+    incr count($kind)
     set pin [get_pins $name]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    set slew [expr {max($rise, $fall)}]
     if {$slew <= 0.0} {
       incr unreached
       continue
@@ -115,14 +232,45 @@ foreach clock [all_clocks] {
       set worst_pin $name
     }
     if {$slew > $limit($clock_name)} {
-      lappend over [list $slew $name]
+      lappend over [list $slew $name $kind]
+      incr over_count($kind)
+    }
+    if {$threshold ne "" && $slew > $threshold} {
+      lappend reported [list $slew $name $kind $rise $fall $net_name]
+    }
+  }
+  set counts {}
+  set over_counts {}
+  foreach kind $kind_order {
+    if {[info exists count($kind)]} {
+      lappend counts "$kind $count($kind)"
+    }
+    if {[info exists over_count($kind)]} {
+      lappend over_counts "$kind $over_count($kind)"
     }
   }
   puts [format "SLEW clock %s pins %d worst %.1f at %s limit %g over %d unreached %d" \
-    $clock_name [llength [lsort -unique $sinks]] $worst $worst_pin $limit($clock_name) [llength $over] $unreached]
+    $clock_name [dict size $judged] $worst $worst_pin $limit($clock_name) [llength $over] $unreached]
+  puts "SLEW kinds $clock_name [join $counts {, }]"
+  puts "SLEW over-kinds $clock_name [join $over_counts {, }]"
   foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 4] {
-    puts [format "SLEW over %s %.1f %s" $clock_name {*}$entry]
+    puts [format "SLEW over %s %.1f %s (%s)" $clock_name {*}$entry]
   }
   incr total_over [llength $over]
+
+  # Pins over the report threshold, with the facts of their nets
+  if {$threshold ne ""} {
+    foreach entry [lsort -real -decreasing -index 0 $reported] {
+      lassign $entry slew name kind rise fall net_name
+      set facts [net_facts [dict get $visited $net_name]]
+      lassign $facts driver driver_master fanout length driver_slew
+      puts $table [join [list $clock_name $name $kind [format %.1f $rise] [format %.1f $fall] $net_name \
+        $driver $driver_master $fanout [format %.1f $length] [format %.1f $driver_slew]] \t]
+    }
+    puts "SLEW report $clock_name [llength $reported] pins over $threshold ps"
+  }
+}
+if {$threshold ne ""} {
+  close $table
 }
 puts "SLEW done, $total_over pins over their limit"
