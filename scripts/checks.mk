@@ -20,6 +20,7 @@ CHECK_SPEF ?= build/flow/final.spef
 CHECK_CONSTRAINTS ?= constraints
 CHECK_RTL ?= rtl
 CHECK_DESIGN ?= design.json
+CHECK_SOURCES ?= .
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
   cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
@@ -344,7 +345,7 @@ bank_read_fails:
 
 IDLE_POWER_CYCLES ?= 20000
 idle_power_run = env GATE_POWER_SIM='$(GATE_POWER_SIM)' $(PYTHON) scripts/idle_power.py --netlist $(CHECK_NETLIST) \
-  --spef $(CHECK_SPEF) --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
+  --spef $(CHECK_SPEF) --sources $(CHECK_SOURCES) --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
 idle_power:
 	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --out $(CHECK_DIR)/idle_power

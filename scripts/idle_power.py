@@ -63,6 +63,17 @@ def write_cell_models(netlist_text, folder):
     return models
 
 
+# Clock gates of other drives (the ECO's ICGx5) behave as the ICGx1 model does
+def write_gate_drives(netlist_text, modelled, icg_model, folder):
+    text = icg_model.read_text()
+    copies = []
+    for cell in sorted(set(re.findall(r"^\s*(ICGx\w+_ASAP7_75t_\w+)\s", netlist_text, re.M)) - modelled):
+        path = folder / f"{cell}.sv"
+        path.write_text(text.replace("module ICGx1_ASAP7_75t_R ", f"module {cell} "))
+        copies.append(path)
+    return copies
+
+
 # Cells that no model covers must be physical only (taps), with no pins
 def write_physical_stubs(netlist_text, modelled, folder):
     physical = set()
@@ -165,6 +176,7 @@ def main():
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--spef", default="build/flow/final.spef")
     parser.add_argument("--sdc", default="constraints/gibbon_ske_func.sdc")
+    parser.add_argument("--sources", default=str(ROOT), help="folder of the bench, models and design file (an ECO's patched copy)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cycles", type=int, default=20000, help="clk cycles of the idle window")
     parser.add_argument("--from-ns", type=float, default=2000.0, help="start of the idle window")
@@ -193,18 +205,21 @@ def main():
     # Models and file list
     netlist_text = netlist.read_text()
     models = write_cell_models(netlist_text, folder)
-    own_models = [ROOT / path for path in OWN_MODELS]
+    sources_root = Path(args.sources).resolve()
+    own_models = [sources_root / path for path in OWN_MODELS]
     modelled = set(re.findall(r"^module\s+(\w+)", models.read_text(), re.M))
     for path in own_models:
         if not path.exists():
             fail(f"no model {path}")
         modelled.update(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
+    own_models += write_gate_drives(netlist_text, modelled, own_models[0], folder)
+    modelled.update(re.findall(r"^module\s+(\w+)", "".join(path.read_text() for path in own_models), re.M))
     stubs = write_physical_stubs(netlist_text, modelled, folder)
     if run["files"] is None:
-        bench = json.loads((ROOT / "design.json").read_text())["bench"]["files"]
+        bench = json.loads((sources_root / "design.json").read_text())["bench"]["files"]
     else:
         bench = run["files"]
-    sources = [models, stubs] + own_models + [netlist] + [ROOT / name for name in bench]
+    sources = [models, stubs] + own_models + [netlist] + [sources_root / name for name in bench]
     filelist = folder / "sources.f"
     filelist.write_text("".join(f"{path}\n" for path in sources))
 
