@@ -13,11 +13,12 @@ include flow/backend.mk
 include flow/views.mk
 include flow/eco.mk
 include tools/eco_tools.mk
+include flow/eco2.mk
 include scripts/checks.mk
 
 .PHONY: all ci test-model cases-check signoff-ci early signoff release release-run
 
-all: gds views eco eco-views
+all: gds views eco eco-views eco2 eco2-views
 
 # Reference model and its generated cases
 test-model:
@@ -44,13 +45,16 @@ ci:
 # own checks; every failure is reported, and the run fails if any did
 signoff:
 	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
-	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check \
-	  eco eco-views eco-signoff eco-checks eco-check-floorplan eco-handoff-sdc-check eco-pin-table-check eco-image
+	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check clock_tree_slew \
+	  eco eco-views eco-signoff eco-checks eco-check-floorplan eco-handoff-sdc-check eco-pin-table-check eco-image \
+	  eco-clock-tree-slew \
+	  eco2 eco2-views eco2-signoff eco2-checks eco2-check-floorplan eco2-handoff-sdc-check eco2-pin-table-check \
+	  eco2-image eco2-clock-tree-slew eco2-survey
 
-# The release bars on the same layout, where nothing may be open, in a folder
-# of their own
+# The release bars on the latest release's layout, where nothing may be open,
+# in a folder of their own
 release:
-	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views eco eco-views release-run
+	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views eco eco-views eco2 eco2-views release-run
 
 release-run:
-	signoff run $(ECO_CONFIG) --release --out $(SIGNOFF_DIR)/release
+	signoff run $(ECO2_CONFIG) --release --out $(SIGNOFF_DIR)/release

@@ -144,11 +144,11 @@ reason = "held by the sequencer while the result request is high; the slave take
 # Committed hand-off views of release 1.2 and the pin table, as make eco-views
 # writes them from the ECO layout; the pins do not change
 [[rebuilt]]
-committed = "views/gibbon_ske.lef"
+committed = "views/release_1_2/gibbon_ske.lef"
 built = "build/eco/views/gibbon_ske.lef"
 
 [[rebuilt]]
-committed = "views/gibbon_ske_*.lib"
+committed = "views/release_1_2/gibbon_ske_*.lib"
 built = "build/eco/views/gibbon_ske_*.lib"
 
 [[rebuilt]]
