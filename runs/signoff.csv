@@ -34,3 +34,21 @@ gibbon_ske_eco1,setup_slack_ns,0.027687
 gibbon_ske_eco1,synth_cells,45324
 gibbon_ske_eco1,timed_endpoints,42592
 gibbon_ske_eco1,wire_length_um,434706
+gibbon_ske_eco2,bench_band_error,4
+gibbon_ske_eco2,bench_frame_pair_cycles,5632
+gibbon_ske_eco2,bench_lanes,2
+gibbon_ske_eco2,bench_passthrough_cycles,3
+gibbon_ske_eco2,cell_area_um2,8514.38
+gibbon_ske_eco2,core_area_um2,28415.1
+gibbon_ske_eco2,die_area_um2,30716.2
+gibbon_ske_eco2,excepted_endpoints,1744
+gibbon_ske_eco2,exceptions,15
+gibbon_ske_eco2,frame_pair_excess_cycles,0
+gibbon_ske_eco2,hold_slack_ns,0.009025
+gibbon_ske_eco2,max_delays_ns,26.6778
+gibbon_ske_eco2,period_ns,0.8889
+gibbon_ske_eco2,power_mw,57.0971
+gibbon_ske_eco2,setup_slack_ns,0.028788
+gibbon_ske_eco2,synth_cells,45324
+gibbon_ske_eco2,timed_endpoints,42592
+gibbon_ske_eco2,wire_length_um,434545
