@@ -98,7 +98,7 @@ check itself.
        cell that is not a register or macro, and the Liberty tells each pin's
        kind (buffer or inverter input, clock gate, other logic, register or
        macro clock pin). The output gives the count of each kind judged. On
-       release 1.1 these are 1049 buffer inputs, 1039 clock gates, 9090
+       release 1.1 (run record 212) these are 1049 buffer inputs, 1039 clock gates, 9090
        register clock pins and 33 macro clock pins, with no inverter or other
        logic on the clock nets. With ``--pins`` it also writes every pin's
        slew and arrival, which the ECO's clock step and run record 210 read.

@@ -12,7 +12,8 @@ repository after the first sign-off added S6 to S10, and a reading of release
 of S11 was reviewed before its RTL by one reader who had no part in it and
 worked from the statement of work and the plan alone, which added G1 to G11. A
 reading of release 1.1 as a block owner's reviewer would read it added S19 to
-S22, a reading of the first ECO layout added S23 to S25, and the change of
+S22, a reading of the first ECO layout added S23 to S25, a reading of
+release 1.2's closure added S26 and S27, and the change of
 release 1.2 (the ``BAND`` floor, made as a functional ECO) was reviewed before its patch by one reader who had no part in it and
 worked from the statement of work, the specification's change and the ECO
 plan, which added E1 to E14. Each row gives the failing case,
@@ -507,6 +508,40 @@ Findings
        registers take 194 um2 and the repair of its adder chains 33 um2 of
        the 242 um2 added.
      - ``make eco-check-floorplan``; ``signoff/pending``.
+   * - S26
+     - README and release notes called release 1.2 signed off, while the
+       clean-clone ``make signoff`` of run record 211 ended with 18 steps
+       passed and 1 failed (the floorplan check at 55.1%). By the project's
+       rule a release is signed off when one such run gives SIGNOFF PASS and
+       every project check passes.
+     - medium
+     - README and release notes now say that the sign-off command passes on
+       release 1.2 and that its floorplan check fails, so release 1.2 is not
+       signed off in full. Release 1.3's recovery ECO brings the utilization
+       into the band at its cause (54.85%).
+     - README and release notes against run records 211 and 213;
+       ``make eco-check-floorplan`` and ``make eco2-check-floorplan``.
+   * - S27
+     - The clock-slew check judged only the clock pins of registers, gates
+       and macros, while the statement of work reads the slew at every pin
+       of the clock tree. The constraints set no clock-path limit, so on the
+       design it judged nothing, and the tree buffer inputs of release 1.1
+       at about 105 ps at TT were recorded nowhere.
+     - medium
+     - The check judges every input pin of the tree again, counted by kind,
+       and its failing run (a 60 ps limit on the final layout at TT) must
+       show a buffer input over. ``make clock_tree_slew`` names every tree
+       pin over 60 ps at TT and SS with its net, driver, fanout and length.
+       One net is over at TT on releases 1.1 to 1.3, the top of the
+       ungated ``clk`` tree, where a BUFx8 drives four buffers over 211 um
+       (worst 103.7, 107.6 and 106.4 ps), and ICGx1 gates reach 60 to 69 ps
+       at SS. The root drivers cannot grow in place and the wire is the
+       cause; the gates meet the limit at TT, and growing them would move
+       their registers' clock. So the fix belongs to the next full layout:
+       a clock-path limit in the constraints and a tree built to it at SS.
+       The README lists it as open.
+     - ``clock_slew`` and ``clock_slew_fails``; ``make clock_tree_slew``,
+       ``eco-clock-tree-slew`` and ``eco2-clock-tree-slew``; run record 212.
    * - E1
      - One strong tone sets a floor taken from the strongest pair: 16-QAM at
        full band with a tone 8 dB under it left one pair and ``no_fit`` in 8

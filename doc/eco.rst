@@ -423,6 +423,19 @@ buffers may differ. The exceptions are the hold buffers that the ECO's report
 ``eco2_final_changes.txt`` lists as removed; ``make eco2-except`` prints them
 in the file's form. No cell of the clock tree changes.
 
+Result
+------
+
+Run record 212 has the first build: 3,701 cells resized or swapped and 338
+hold buffers removed, nothing moved or added, 76.2 um2 given back
+(utilization 54.85%), worst setup +28.8 ps and hold +9.0 ps in sign-off.
+Power came to 57.097 mW, 0.007 mW over the goal. The plan's estimate scaled
+a resized cell's whole power with its area, while its switching power
+belongs to the net that it drives, whose load stays. Two attempts with more
+changes lost worst slack where the router moved the wires of untouched
+neighbouring nets, so the goal stands open in ``signoff/pending``, and
+release 1.3 is the first build.
+
 The clock tree's own slew
 -------------------------
 
