@@ -20,15 +20,20 @@ throughput rule gives.
 
 The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
 for each corner, a plain SDC file for each mode, a LEF abstract and Liberty
-timing models at SS, TT and FF. Release 1.2 is the layout of the functional
-ECO (specification, section Out-of-band pairs): ``make eco-views`` writes its
-views into ``build/eco/views``, and its abstract and three models are
-committed under ``views/``. Release 1.1's layout still builds from the same
-sources, ``make views`` writes its views into ``build/views``, and its
-abstract and models are committed under ``views/release_1_1/``. Sign-off's
-``rebuilt`` check holds each committed set equal to the one just built. The
-database, GDS, netlist and SPEF are built only. Ports, pins, pin order and
-outline are the same in both releases, so the pin table below serves both.
+timing models at SS, TT and FF. Release 1.3 is the layout of the recovery
+ECO on release 1.2's: ``make eco2-views`` writes its views into
+``build/eco2/views``, and its abstract and three models are committed under
+``views/``. Release 1.2 is the layout of the functional ECO (specification,
+section Out-of-band pairs), with its views from ``make eco-views`` in
+``build/eco/views`` and committed under ``views/release_1_2/``. Release 1.1's
+layout still builds from the same sources, ``make views`` writes its views
+into ``build/views``, and its abstract and models are committed under
+``views/release_1_1/``. Sign-off's ``rebuilt`` check holds each committed
+set equal to the one just built. The database, GDS, netlist and SPEF are
+built only. Ports, pins, pin order and outline are the same in all three
+releases, so the pin table below serves them all. Release 1.3 has the same
+function and clock tree as release 1.2, and only its timing models and power
+change.
 Release 1.2's crossing bounds of the start words also name ``u_regs.band``,
 the ``BAND`` field held with ``F``.
 

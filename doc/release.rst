@@ -1,4 +1,115 @@
+========
+Releases
+========
+
+Release 1.3
 ===========
+
+Release 1.3 is release 1.2's routed layout after the recovery ECO of the ECO
+document (section Recovery ECO 2): cells with slack take a smaller or
+regular-Vt cell in their own sites, and hold buffers that their paths no
+longer need are removed. Function, pins, outline, placement and clock tree
+are release 1.2's, and ``make`` still builds releases 1.1 and 1.2 exactly.
+The recovery's scripts are those of commit 19dae67, and its figures come
+from run record 212, the whole sign-off of ``signoff/gibbon_ske_eco2.toml``
+in the working build, unless another source is named; ``make signoff`` in a
+clean clone repeats them (run record 213).
+
+Every sign-off check and every project check passes on release 1.3 but one
+goal: power is 57.097 mW at TT against the plan's 57.09 mW. That goal is
+listed in ``signoff/pending``, so sign-off gives SIGNOFF OPEN and the
+release bars fail on it. Release 1.3 is therefore not signed off in full.
+The recovery gave back 76.2 um2 and 0.017 mW, which brings utilization from
+55.12% to 54.85%, inside the floorplan's band. Two attempts at a larger
+recovery lost worst slack where the router moved untouched wires (run
+record 212), so release 1.3 is the first build.
+
+Changes from release 1.2
+------------------------
+
+For software: none. The function is release 1.2's, and ``ID[15:8]`` still
+reads 0x02.
+
+For chip integration:
+
+- Ports, pins, pin order, outline and macro places are unchanged, and no
+  cell has moved. 3,701 cells have another size or flavour in their own
+  sites and 338 hold buffers are gone; no cell was added.
+- The clock tree is release 1.2's. Clock skew is 90.6 ps, port register
+  skew at SS 14.6 ps on ``clk`` and 31.2 ps on ``hclk``, clock-pin slew
+  42.9 ps at TT.
+- New hand-off views in ``views/``: the timing models change with the new
+  cells (worst setup +28.8 ps at SS, hold +9.0 ps at FF), the LEF abstract
+  and the pin table do not.
+- Power at TT on the sustained workload is 57.10 mW (57.11 in release 1.2),
+  and 42.42 mW with no run active, as before.
+- One clock-tree net is over 60 ps at TT on every release, as it was
+  (review row S27, open items).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+     - release 1.1
+   * - setup slack at SS, ``func`` and ``shift``
+     - +28.8 ps, +7.42 ns
+     - +27.7 ps, +7.54 ns
+     - +41.8 ps, +7.38 ns
+   * - hold slack at FF
+     - +9.0 ps
+     - +8.8 ps
+     - +18.7 ps
+   * - clock skew, clock-pin slew at TT
+     - 90.6 ps, 42.9 ps
+     - 91.7 ps, 42.9 ps
+     - 31.5 ps, 40.4 ps
+   * - power at TT, sustained workload; with no run active
+     - 57.097 mW; 42.42 mW
+     - 57.114 mW; 42.42 mW
+     - 57.0 mW; 42.4 mW
+   * - cells placed, cell area, utilization
+     - 57,222, 8,514.4 um2, 54.85%
+     - 57,560, 8,590.5 um2, 55.12%
+     - 55,979, 8,358 um2, 54.3%
+   * - ECO changes: added, removed, resized, moved; nets routed again
+     - 0, 338, 3,701, 0; 6,460
+     - 1,665, 84, 0, 0; 5,687
+     -
+   * - static drop
+     - 0.18%
+     - 0.18%
+     - 0.18%
+   * - DRC deck, router violations
+     - none on 68 of 336 windows, 124,291 markers unjudged; 0
+     - none on 68 of 336 windows, 123,986 markers unjudged; 0
+     - none on 68 of 336 windows, 121,087 markers unjudged; 0
+   * - bank-read access cycle at SS, farthest bank
+     - +291.5 ps, ``u_bank6``
+     - +291.3 ps, ``u_bank6``
+     - +294.3 ps, ``u_bank6``
+   * - coverage, mutants (all, control)
+     - 99.6%, 98.4%; 86.7%, 75.0%
+     - 99.6%, 98.4%; 86.7%, 75.0%
+     - 99.6%, 98.3%; 86.7%, 70.0%
+
+Release 1.2's figures are run record 210's, release 1.1's run record 207's.
+
+Open items
+----------
+
+- Power misses the recovery's goal by 0.007 mW (``signoff/pending``): the
+  plan counted a resized cell's switching power as recoverable.
+- The top net of the ungated ``clk`` tree is over 60 ps at TT at its four
+  loads (106.4 ps worst), and ICGx1 gates reach 69 ps at SS. The next full
+  layout needs a clock-path limit in its constraints and a tree built to it
+  at SS (run record 212).
+- Release 1.2's items below stand, apart from its utilization.
+
 Release 1.2
 ===========
 
@@ -12,18 +123,21 @@ its figures come from run record 210, the whole sign-off of
 ``signoff/gibbon_ske_eco1.toml`` with ``--record`` in the working build,
 unless another source is named.
 
-Release 1.2 is signed off: that run gives SIGNOFF PASS with 30 checks.
-``make signoff`` in a clean clone of commit 860a7a7 repeated both whole
-sign-offs with SIGNOFF PASS and the same figures, and ``signoff run
+The sign-off command passes on release 1.2: that run gives SIGNOFF PASS with
+30 checks, ``make signoff`` in a clean clone of commit 860a7a7 repeated both
+whole sign-offs with SIGNOFF PASS and the same figures, and ``signoff run
 --release`` on the ECO configuration passed on that build (run record 211).
-The project's floorplan check finds the utilization at 55.1%, over
-its band of 50 to 55%, which stands in ``signoff/pending`` with its cause.
+The project's floorplan check fails on it, with the utilization at 55.1%
+over its band of 50 to 55% (listed in ``signoff/pending``), so that
+``make signoff`` ended with 18 steps passed and 1 failed. Release 1.2 is
+therefore not signed off in full; release 1.3 brings the utilization into the
+band.
 The first ECO layout (run record 209) missed the clock-pin slew and port
 skew limits and one mutant; the clock step of run record 210 and case
 ``band_strong`` closed them.
 
 Changes from release 1.1
-========================
+------------------------
 
 For software:
 
@@ -47,8 +161,8 @@ For chip integration:
   of the tree by its arrival. Their clock arrives within 70 ps of the
   registers' mean at SS, the port registers within 15 ps, and the clock
   skew over all registers is 91.7 ps (31.5 ps in release 1.1).
-- New hand-off views in ``views/`` (release 1.1's are in
-  ``views/release_1_1/``). The pin table does not change.
+- New hand-off views, now kept in ``views/release_1_2/`` (release 1.1's are
+  in ``views/release_1_1/``). The pin table does not change.
 - The crossing bounds of the start words name ``u_regs.band`` beside
   ``u_regs.frames`` and ``u_regs.run_tag`` (integration notes).
 - Timing, power and clock figures below.
@@ -57,7 +171,7 @@ Unused constants: ``FFT_LATENCY`` and ``READ_LATENCY`` in ``ske_pkg`` are
 read by nothing; the RTL is frozen, and they go with the next RTL release.
 
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1

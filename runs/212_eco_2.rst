@@ -60,8 +60,8 @@ gives SIGNOFF OPEN (run record 213).
      - release 1.2 (run 210)
      - release 1.3, this run
    * - setup at SS, ``func``; ``shift``
-     - +27.7 ps; +7.29 ns
-     - +28.8 ps; +7.21 ns
+     - +27.7 ps; +7.54 ns
+     - +28.8 ps; +7.42 ns
    * - setup at TT and FF
      - +259.5, +312.4 ps
      - +244.2, +294.1 ps

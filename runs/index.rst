@@ -317,3 +317,25 @@ that decided something is named after it.
      - 0
      - 8,591
      - 55.1%
+   * - 212_eco_2
+     - 2026-12-26
+     - ECO 2 on 19dae67
+     - sign-off of the recovery ECO's layout, SIGNOFF FAIL on the power goal alone (listed since)
+     - 28.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,514
+     - 54.9%
+   * - 213_release_1_3
+     - 2026-12-26
+     - ECO 2 on 0748931, clean clone
+     - ``make signoff`` on all three releases (30 of 31 steps, release 1.2's floorplan check listed; SIGNOFF PASS, PASS, OPEN), ``--release`` on the recovery ECO's configuration FAIL on the listed power goal
+     - 28.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,514
+     - 54.9%
