@@ -66,7 +66,9 @@
       "+test=resets +reset=main",
       "+test=resets +reset=fabric",
       "+test=resets +reset=both",
-      "+test=regs"
+      "+test=regs",
+      "+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor,band_edge,band_strong",
+      "+test=band"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,27 @@ link_design gibbon_ske
 read_constraints
 check_constraints $reports/1_check_setup.txt
 
+# Clock gates that drive nothing
+# Synthesis splits a large enable group over several inferred gates and can
+# leave one of them without registers once equal registers are merged. Such a
+# gate serves no function and would stop the tree builder, so it is removed.
+set block [ord::get_db_block]
+set removed_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+    lappend removed_gates [$inst getName]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "clock gates without loads removed: [llength $removed_gates] $removed_gates"
+
 # Area to be placed
 # Flip-flops are counted at the size of their scan twins, because the swap
 # comes after this stage and would otherwise push the utilization up by

@@ -245,6 +245,11 @@ module gibbon_ske #(
   logic [5:0]        run_exp_tt;
   logic [5:0]        run_exp_rt;
   logic [5:0]        run_exp_rr;
+  logic [24:0]       power_low;
+  logic [1:0]        power_low_carry;
+  logic [24:0]       power_high;
+  logic [1:0]        power_high_carry;
+  logic [3:0]        band;
   logic              solver_active;
   logic              solver_start;
   logic              solver_done;
@@ -280,6 +285,10 @@ module gibbon_ske #(
     .run_exp_tt      (run_exp_tt),
     .run_exp_rt      (run_exp_rt),
     .run_exp_rr      (run_exp_rr),
+    .power_low       (power_low),
+    .power_low_carry (power_low_carry),
+    .power_high      (power_high),
+    .power_high_carry (power_high_carry),
     .lane_valid      (lane_valid),
     .lane_pair       (lane_pair),
     .lane_q          (lane_q),
@@ -306,6 +315,11 @@ module gibbon_ske #(
     .run_exp_tt (run_exp_tt),
     .run_exp_rt (run_exp_rt),
     .run_exp_rr (run_exp_rr),
+    .band       (band),
+    .power_low   (power_low),
+    .power_low_carry (power_low_carry),
+    .power_high  (power_high),
+    .power_high_carry (power_high_carry),
     .rd_valid   (solver_rd_valid),
     .rd_pair    (solver_rd_pair),
     .rd_sums    (solver_rd_sums),
@@ -334,6 +348,7 @@ module gibbon_ske #(
 
   // Run control
   logic [8:0]       start_frames;
+  logic [3:0]       start_band;
   logic [2:0]       start_tag;
   logic [2:0]       result_tag;
   logic [3:0][15:0] result_lane_delay;
@@ -352,6 +367,7 @@ module gibbon_ske #(
     .scan_en           (scan_en),
     .start_req         (start_req_sync),
     .start_frames      (start_frames),
+    .start_band        (start_band),
     .start_tag         (start_tag),
     .start_ack         (start_ack),
     .result_req        (result_req),
@@ -376,6 +392,7 @@ module gibbon_ske #(
     .accumulate_idle   (accumulate_idle),
     .solver_active     (solver_active),
     .solver_start      (solver_start),
+    .band              (band),
     .solver_done       (solver_done),
     .fit_active        (fit_active),
     .fit_start         (fit_start),
@@ -410,6 +427,7 @@ module gibbon_ske #(
     .clk_reset_n       (rst_sync_n),
     .start_req         (start_req),
     .start_frames      (start_frames),
+    .start_band        (start_band),
     .start_tag         (start_tag),
     .start_ack         (start_ack),
     .result_req        (result_req),

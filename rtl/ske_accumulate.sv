@@ -4,6 +4,8 @@
 // fourteen sums go through seven aligners and adders in two halves on consecutive cycles, which
 // the lanes allow because results come at least two cycles apart and hold for two cycles.
 // Between mirror phases the solver and the fit reach the same macros through their own ports.
+// The transmit power q0 + q1 of pairs 1 to 255, summed since the frame pair's start, goes to the
+// solver in two halves.
 // The registers sit behind one clock gate that is open for a frame pair's read-modify-write and
 // while the solver or the fit is active, and the macros keep their own gates on the root clock.
 module ske_accumulate #(
@@ -22,6 +24,10 @@ module ske_accumulate #(
   output logic [5:0]              run_exp_tt,  // RE_TT, RE_RT, RE_RR
   output logic [5:0]              run_exp_rt,
   output logic [5:0]              run_exp_rr,
+  output logic [24:0]             power_low,   // sums over pairs 1 to 255 of q0 + q1, bits 15:0,
+  output logic [1:0]              power_low_carry,   // with carries into bits 9 and 17 still to add
+  output logic [24:0]             power_high,  // and bits 31:16
+  output logic [1:0]              power_high_carry,
 
   // lane results
   input  logic [LANES-1:0]              lane_valid,
@@ -528,6 +534,39 @@ module ske_accumulate #(
       if (finish_valid) begin
         sum[SECOND_HALF[k]] <= total[k];
       end
+    end
+  end
+
+  // Total transmit power
+  // The registered sums of the first half hold the pair's new q0 and q1 for two cycles from
+  // finish_valid. The low and high halves of q0 + q1 are added in the first and summed over
+  // the pairs in the second. Each total is kept in three parts, bits 8:0, 16:9 and 24:17,
+  // with the carries between them held for one update, so that no adder is longer than
+  // nine bits; the solver adds the last carries when it joins the totals.
+  logic [16:0] pair_low;
+  logic [16:0] pair_high;
+  logic        pair_power_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      pair_power_valid <= 1'b0;
+    end else begin
+      pair_power_valid <= finish_valid && finish_pair != 8'd0;
+    end
+    pair_low <= 17'(sum[0][15:0]) + 17'(sum[1][15:0]);
+    pair_high <= 17'(sum[0][31:16]) + 17'(sum[1][31:16]);
+    if (start) begin
+      power_low <= '0;
+      power_high <= '0;
+      power_low_carry <= '0;
+      power_high_carry <= '0;
+    end else if (pair_power_valid) begin
+      {power_low_carry[0], power_low[8:0]} <= 10'(power_low[8:0]) + 10'(pair_low[8:0]);
+      {power_low_carry[1], power_low[16:9]} <= 9'(power_low[16:9]) + 9'(pair_low[16:9]) + 9'(power_low_carry[0]);
+      power_low[24:17] <= power_low[24:17] + 8'(power_low_carry[1]);
+      {power_high_carry[0], power_high[8:0]} <= 10'(power_high[8:0]) + 10'(pair_high[8:0]);
+      {power_high_carry[1], power_high[16:9]} <= 9'(power_high[16:9]) + 9'(pair_high[16:9]) + 9'(power_high_carry[0]);
+      power_high[24:17] <= power_high[24:17] + 8'(power_high_carry[1]);
     end
   end
 

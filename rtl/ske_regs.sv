@@ -33,6 +33,7 @@ module ske_regs #(
   // start handshake
   output logic              start_req,
   output logic [8:0]        start_frames,
+  output logic [3:0]        start_band,
   output logic [2:0]        start_tag,
   input  logic              start_ack,     // raw, synchronized here
 
@@ -142,6 +143,7 @@ module ske_regs #(
   logic       config_locking;
   logic       config_out_of_range;
   logic [8:0] config_data;
+  logic [3:0] config_band;
   logic       error_first;
   logic       config_ok;
   logic       start_write;
@@ -164,6 +166,7 @@ module ske_regs #(
       config_control <= data_control;
       config_frames <= data_frames;
       config_data <= hwdata[8:0];
+      config_band <= hwdata[19:16];
       config_locking <= data_frames | hwdata[0];
       config_out_of_range <= data_frames
                              & (((hwdata[8:2] == 7'd0) & ~(hwdata[1] & hwdata[0]))
@@ -219,12 +222,14 @@ module ske_regs #(
   // Configuration
   logic       irq_enable;
   logic [8:0] frames;
+  logic [3:0] band;
   logic [2:0] run_tag;
 
   always_ff @(posedge config_clk) begin
     if (!hresetn) begin
       irq_enable <= 1'b0;
       frames <= 9'd3;
+      band <= '0;
       run_tag <= '0;
     end else begin
       if (config_ok && config_control) begin
@@ -232,6 +237,7 @@ module ske_regs #(
       end
       if (config_ok && config_frames) begin
         frames <= config_data;
+        band <= config_band;
       end
       if (start_write) begin
         run_tag <= run_tag + 3'd1;
@@ -262,6 +268,7 @@ module ske_regs #(
   end
 
   assign start_frames = frames;
+  assign start_band = band;
   assign start_tag = run_tag;
 
   // Result handshake
@@ -366,9 +373,9 @@ module ske_regs #(
   // Read data
   always_comb begin
     case (data_addr)
-      ADDR_ID:          hrdata = {16'h534B, 8'h01, 8'(LANES)};
+      ADDR_ID:          hrdata = {16'h534B, 8'h02, 8'(LANES)};
       ADDR_CONTROL:     hrdata = {30'd0, irq_enable, 1'b0};
-      ADDR_FRAMES:      hrdata = {23'd0, frames};
+      ADDR_FRAMES:      hrdata = {12'd0, band, 7'd0, frames};
       ADDR_STATUS:      hrdata = {dropped, 11'd0, clk_in_reset, no_sep, no_fit, done, busy & ~clk_in_reset};
       ADDR_IRQ:         hrdata = {31'd0, irq_pending};
       ADDR_TX_I_DELAY:  hrdata = 32'(signed'(lane_delay[0]));
@@ -392,7 +399,8 @@ module ske_regs #(
       assert (!(result_req_sync && !$past(result_req_sync) && result_ack))
         else $error("regs: result request raised while the acknowledge is high");
       if (start_req && $past(start_req)) begin
-        assert (start_frames == $past(start_frames) && start_tag == $past(start_tag))
+        assert (start_frames == $past(start_frames) && start_band == $past(start_band)
+                && start_tag == $past(start_tag))
           else $error("regs: start data changed while the request is high");
       end
       assert (!(result_take && start_write))

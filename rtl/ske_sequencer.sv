@@ -1,6 +1,6 @@
-// Run control on clk. An accepted start copies the frame count and tag and arms the capture,
-// and each frame pair's stage 1 starts once its block pair is ready and P cycles after the
-// previous one. After the last frame pair the solver and the fit run, and the results go back
+// Run control on clk. An accepted start copies the frame count, band and tag and arms the
+// capture, and each frame pair's stage 1 starts once its block pair is ready and P cycles after
+// the previous one. After the last frame pair the solver and the fit run, and the results go back
 // to hclk with the run's tag. A low hreset_n aborts the run at once, and the next run keeps clear
 // of any frame pair, solve or fit that is still under way. Between runs only the start
 // acceptance is clocked, and the other registers sit behind clock gates.
@@ -17,6 +17,7 @@ module ske_sequencer
   // start handshake from hclk
   input  logic              start_req,     // synchronized
   input  logic [8:0]        start_frames,  // held by hclk while start_req
+  input  logic [3:0]        start_band,
   input  logic [2:0]        start_tag,
   output logic              start_ack,
 
@@ -51,6 +52,7 @@ module ske_sequencer
   // solver and fit
   output logic              solver_active,
   output logic              solver_start,
+  output logic [3:0]        band,
   input  logic              solver_done,
   output logic              fit_active,
   output logic              fit_start,
@@ -208,6 +210,12 @@ module ske_sequencer
       frames_left <= start_frames;
     end else if (launch) begin
       frames_left <= frames_left - 9'd1;
+    end
+  end
+
+  always_ff @(posedge launch_clk) begin
+    if (accept) begin
+      band <= start_band;
     end
   end
 

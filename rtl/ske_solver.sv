@@ -3,7 +3,9 @@
 // a pair at a fixed slot of the 64-cycle frame, so each unit is claimed by one pair at a time
 // without arbitration. One multiply-accumulate unit forms the adjugate, determinant and
 // coherence products, one CORDIC unit and a serial squarer handle the four paths in turn, and
-// one restoring divider serves the five shares.
+// one restoring divider serves the five shares. A pair whose transmit power lies below the run's
+// floor, the mean power shifted right by the band, is out of band and gets weight 0 like an
+// invalid one.
 module ske_solver (
   input  logic              clk,
   input  logic              rst_n,
@@ -14,6 +16,11 @@ module ske_solver (
   input  logic [5:0]        run_exp_tt,
   input  logic [5:0]        run_exp_rt,
   input  logic [5:0]        run_exp_rr,
+  input  logic [3:0]        band,
+  input  logic [24:0]       power_low,    // q0 + q1 over the pairs, bits 15:0 summed,
+  input  logic [1:0]        power_low_carry,   // with carries into bits 9 and 17 still to add
+  input  logic [24:0]       power_high,   // and bits 31:16
+  input  logic [1:0]        power_high_carry,
 
   output logic              rd_valid,
   output logic [7:0]        rd_pair,
@@ -152,6 +159,44 @@ module ske_solver (
           slot    <= REST_SLOT;
         end
       end
+    end
+  end
+
+  // Power floor of the run: the mean over 256 pairs, shifted right by the band. The halves
+  // take their last carries in the cycle of start, are joined over the next two, 13 bits a
+  // cycle, and shifted in the one after.
+  logic [24:0] low_total;
+  logic [24:0] high_total;
+  logic [8:0]  low_middle;
+  logic [8:0]  high_middle;
+
+  assign low_middle = 9'(power_low[16:9]) + 9'(power_low_carry[0]);
+  assign high_middle = 9'(power_high[16:9]) + 9'(power_high_carry[0]);
+
+  logic [13:0] join_low;
+  logic [41:0] transmit_total;
+  logic        floor_join;
+  logic        floor_carry;
+  logic        floor_load;
+  logic [30:0] power_floor;
+
+  always_ff @(posedge gated_clk) begin
+    floor_join <= start;
+    floor_carry <= floor_join;
+    floor_load <= floor_carry;
+    if (start) begin
+      low_total <= {power_low[24:17] + 8'(power_low_carry[1]) + 8'(low_middle[8]), low_middle[7:0], power_low[8:0]};
+      high_total <= {power_high[24:17] + 8'(power_high_carry[1]) + 8'(high_middle[8]), high_middle[7:0],
+                     power_high[8:0]};
+    end
+    if (floor_join) begin
+      join_low <= 14'(high_total[12:0]) + 14'(low_total[24:16]);
+    end
+    if (floor_carry) begin
+      transmit_total <= {13'(high_total[24:13]) + 13'(join_low[13]), join_low[12:0], low_total[15:0]};
+    end
+    if (floor_load) begin
+      power_floor <= (band == 4'd0) ? 31'd0 : 31'(transmit_total >> (6'd8 + 6'(band)));
     end
   end
 
@@ -410,10 +455,31 @@ module ske_solver (
   logic signed [49:0] den;
   logic signed [50:0] num;
   logic               pair_valid;
+  logic               in_band;
+  logic        [16:0] pair_power_low;
+  logic        [16:0] pair_power_high;  // bit 16 is never set
+  logic               floor_high_below;
+  logic               floor_high_equal;
+  logic               floor_low_reached;
 
   always_ff @(posedge gated_clk) begin
     if (slot == 6'd5) begin
       power_sum <= mac[16:0];
+    end
+
+    // The pair's transmit power q0 + q1 from the held sums, a byte or two a cycle, since
+    // the sums come straight from the macros
+    if (slot == 6'd31) begin
+      pair_power_low[8:0] <= 9'(rd_sums[0][7:0]) + 9'(rd_sums[1][7:0]);
+    end
+    if (slot == 6'd32) begin
+      pair_power_low[16:8] <= 9'(rd_sums[0][15:8]) + 9'(rd_sums[1][15:8]) + 9'(pair_power_low[8]);
+    end
+    if (slot == 6'd33) begin
+      pair_power_high[8:0] <= 9'(rd_sums[0][23:16]) + 9'(rd_sums[1][23:16]) + 9'(pair_power_low[16]);
+    end
+    if (slot == 6'd34) begin
+      pair_power_high[16:8] <= 9'(rd_sums[0][31:24]) + 9'(rd_sums[1][31:24]) + 9'(pair_power_high[8]);
     end
     if (slot == 6'd7) begin
       trace <= mac[16:0];
@@ -430,6 +496,12 @@ module ske_solver (
       pair_valid <= stage0_pair != 8'd0
                     && $signed({det, 8'b0}) > $signed(41'(mac[33:0]))
                     && power_sum > 17'sd0;
+      floor_high_below <= pair_power_high[15:0] > {1'b0, power_floor[30:16]};
+      floor_high_equal <= pair_power_high[15:0] == {1'b0, power_floor[30:16]};
+      floor_low_reached <= pair_power_low[15:0] >= power_floor[15:0];
+    end
+    if (slot == 6'd36) begin
+      in_band <= floor_high_below || (floor_high_equal && floor_low_reached);
     end
     if (slot == 6'd37) begin
       den <= mac[49:0];
@@ -748,10 +820,10 @@ module ske_solver (
       quotient  <= {quotient[6:0], 1'b0};
     end
 
-    // gamma = share(num', den'); a pair that fails the validity test gets 0
+    // gamma = share(num', den'); a pair that fails the validity test or lies out of band gets 0
     if (slot == 6'd31) begin
       gamma_saturate <= (7'(source_length) > 7'd24 + 7'(num_total_shift)) || ({1'b0, divisor} <= shifted);
-      gamma_zero     <= !pair_valid || num <= 51'sd0 || !den_positive || divisor == 24'd0;
+      gamma_zero     <= !pair_valid || !in_band || num <= 51'sd0 || !den_positive || divisor == 24'd0;
     end
     if (slot == 6'd40) begin
       gamma <= gamma_zero ? 8'd0 : (gamma_saturate ? 8'd255 : quotient);

@@ -1,6 +1,18 @@
 include = "signoff/gibbon_ske.limits.toml"
 design = "design.json"
 
+# The band floor's error bound on the band-limited cases (specification,
+# "Out-of-band pairs"), in 1/256 sample
+[[goal]]
+figure = "bench_band_error"
+max = 13
+
+# Floorplan band of the placed cells and macros over the core
+[[goal]]
+figure = "utilisation_pct"
+min = 50
+max = 55
+
 [files]
 synth = "build/synth/gibbon_ske.v"
 def = "build/flow/final.def"
@@ -49,8 +61,8 @@ reason = "scan flip-flops and chains are inserted by the flow after synthesis"
 
 [[allow]]
 what = "unread_input"
-names = ["hsize", "hburst", "hprot", "hmastlock", "htrans[0]", "haddr[0]", "haddr[1]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "every transfer is a word access, so the size, burst, protection, lock, the low address bits and the upper write data of FRAMES and CONTROL are not used"
+names = ["hsize", "hburst", "hprot", "hmastlock", "htrans[0]", "haddr[0]", "haddr[1]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every transfer is a word access, so the size, burst, protection, lock, the low address bits and the write data of FRAMES and CONTROL outside their fields are not used"
 
 # Clock-domain crossings and asynchronous inputs
 
@@ -85,7 +97,7 @@ reason = "four-phase start and result handshakes, each level through a two-stage
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.frames", "u_regs.run_tag"]
+from = ["u_regs.frames", "u_regs.band", "u_regs.run_tag"]
 reason = "held by the slave while the start request is high; the sequencer copies them after its synchronizer has seen the request"
 
 [[crossing]]
@@ -96,11 +108,11 @@ reason = "held by the sequencer while the result request is high; the slave take
 # Committed hand-off views and pin table, as make views writes them from the
 # routed layout
 [[rebuilt]]
-committed = "views/release_1_1/gibbon_ske.lef"
+committed = "views/gibbon_ske.lef"
 built = "build/views/gibbon_ske.lef"
 
 [[rebuilt]]
-committed = "views/release_1_1/gibbon_ske_*.lib"
+committed = "views/gibbon_ske_*.lib"
 built = "build/views/gibbon_ske_*.lib"
 
 [[rebuilt]]

@@ -1,5 +1,6 @@
 // AHB-Lite response rules of the slave: a write to CONTROL or FRAMES takes one
-// wait state, every other transfer none, and only those writes may get ERROR
+// wait state, every other transfer none, and only those writes may get ERROR.
+// Reads of ID and FRAMES must also fit the register map.
 module gibbon_ske_ahb_checker (
   input  logic        hclk,
   input  logic        hresetn,
@@ -19,9 +20,15 @@ module gibbon_ske_ahb_checker (
   localparam int PHASE_WAITED = 2;
   localparam int PHASE_ERROR = 3;
 
+  localparam logic [9:0] WORD_ID = 10'd0;
+  localparam logic [9:0] WORD_FRAMES = 10'd2;
+  localparam logic [23:0] ID_UPPER = 24'h534B02;
+  localparam logic [31:0] FRAMES_FIELDS = 32'h000F_01FF;
+
   int   phase;
   logic slow_write;
   logic data_read;
+  logic [9:0] data_word;
   int   reset_edges;
   logic started;
 
@@ -30,6 +37,7 @@ module gibbon_ske_ahb_checker (
     phase = PHASE_NONE;
     slow_write = 1'b0;
     data_read = 1'b0;
+    data_word = '0;
     reset_edges = 0;
     started = 1'b0;
   end
@@ -75,6 +83,12 @@ module gibbon_ske_ahb_checker (
                 phase = PHASE_NONE;
                 if (data_read && $isunknown(hrdata)) begin
                   report("unknown read data");
+                end else if (data_read && data_word == WORD_ID && hrdata[31:8] !== ID_UPPER) begin
+                  report($sformatf("ID reads 0x%08h, expected 0x%06hLL", hrdata, ID_UPPER));
+                end else if (data_read && data_word == WORD_FRAMES
+                             && ((hrdata & ~FRAMES_FIELDS) != 0 || hrdata[8:0] < 9'd3 || hrdata[8:0] > 9'd256)) begin
+                  report($sformatf("FRAMES reads 0x%08h, expected F from 3 to 256 in bits 8:0, BAND in 19:16, 0 elsewhere",
+                                   hrdata));
                 end
               end
             end
@@ -109,6 +123,7 @@ module gibbon_ske_ahb_checker (
           phase = PHASE_FIRST;
           slow_write = hwrite && (haddr[11:2] == 10'd1 || haddr[11:2] == 10'd2);
           data_read = !hwrite;
+          data_word = haddr[11:2];
         end
       end
     end
