@@ -11,14 +11,11 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
-include flow/eco.mk
-include tools/eco_tools.mk
-include flow/eco2.mk
 include scripts/checks.mk
 
 .PHONY: all ci test-model cases-check signoff-ci early signoff release release-run
 
-all: gds views eco eco-views eco2 eco2-views
+all: gds views
 
 # Reference model and its generated cases
 test-model:
@@ -38,23 +35,19 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci eco-signoff-function synth place clock_gating_placed \
+	scripts/run_steps.sh test-model cases-check signoff-ci synth place clock_gating_placed \
 	  clock_gating_fails check_floorplan check_floorplan_fails equiv-placed early
 
 # Everything from the sources to GDS, the whole sign-off run and the project's
 # own checks; every failure is reported, and the run fails if any did
 signoff:
 	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
-	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check clock_tree_slew \
-	  eco eco-views eco-signoff eco-checks eco-check-floorplan eco-handoff-sdc-check eco-pin-table-check eco-image \
-	  eco-clock-tree-slew \
-	  eco2 eco2-views eco2-signoff eco2-checks eco2-check-floorplan eco2-handoff-sdc-check eco2-pin-table-check \
-	  eco2-image eco2-clock-tree-slew eco2-survey
+	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check clock_tree_slew
 
-# The release bars on the latest release's layout, where nothing may be open,
-# in a folder of their own
+# The release bars on the layout, where nothing may be open, in a folder of
+# their own
 release:
-	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views eco eco-views eco2 eco2-views release-run
+	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views release-run
 
 release-run:
-	signoff run $(ECO2_CONFIG) --release --out $(SIGNOFF_DIR)/release
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release

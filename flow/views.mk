@@ -6,7 +6,7 @@ VIEWS_DIR ?= build/views
 # and the folder of the committed views
 VIEWS_SOURCE ?= $(FLOW_DIR)
 VIEWS_CONSTRAINTS ?= constraints
-VIEWS_COMMIT_DIR ?= views/release_1_1
+VIEWS_COMMIT_DIR ?= views
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_STA ?= sta -no_init -exit

@@ -16,7 +16,7 @@ CHECK_PLACED_NETLIST ?= build/flow/placed.v
 # ASAP7 has one set of RC rules, so the flow's own extraction serves all three corners
 CHECK_SPEF ?= build/flow/final.spef
 
-# Sources of the design under check: release 1.1's, or the ECO's patched copy
+# Sources of the design under check
 CHECK_CONSTRAINTS ?= constraints
 CHECK_RTL ?= rtl
 CHECK_DESIGN ?= design.json
