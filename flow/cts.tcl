@@ -3,6 +3,7 @@ source [file dirname [info script]]/platform.tcl
 
 load_stage $build/placed.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Clock wires are estimated as M5, where the tree will be routed. The
@@ -57,6 +58,71 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macro clock pins behind clock gates: $gated_macros"
+
+# A macro clock pin loads its gate with 25 fF, as much as 40 register clock
+# pins, so each gate is moved next to its pin, where the wire adds nothing.
+set dbu [$block getDbUnitsPerMicron]
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_gates $inst
+    }
+  }
+}
+foreach gate $macro_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin_box [$iterm getBBox]
+      $gate setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    }
+  }
+}
+detailed_placement
+
+# Macro clocks ahead of the registers
+# Every macro input asks for 50 ps of hold, 80 ps at FF with the derate, and
+# with the macros clocked at the registers' mean arrival 1,173 of their inputs
+# missed hold before repair, by up to 57 ps, so that repair put one or two
+# buffers on each (5,137 hold buffers in all, 54.7% utilization). The macro
+# clock should instead come early by about that much. The tree builder
+# balances the time behind the design's own gates and buffers, so each macro
+# gate is given a chain of buffers to its macro while the tree is built, and
+# the chain is taken out afterwards: the builder feeds the gate earlier by the
+# chain's delay, and the macro clock pin keeps that lead. The reads out of the
+# macros start earlier too, and the writes into them are one short wire from
+# a bank-side register.
+set chain_length 3
+set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set chains {}
+foreach gate $macro_gates {
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gclk_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro_pin $iterm
+    }
+  }
+  lassign [$gate getLocation] x y
+  set previous $gclk_net
+  set cells {}
+  for {set link 0} {$link < $chain_length} {incr link} {
+    set buffer [odb::dbInst_create $block $chain_master macro_delay_[$gate getId]_$link]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block macro_delay_[$gate getId]_$link]
+    [$buffer findITerm Y] connect $previous
+    lappend cells $buffer
+  }
+  $macro_pin disconnect
+  $macro_pin connect $previous
+  lappend chains [list $gate $macro_pin $cells]
+}
+global_connect
+detailed_placement
 
 # Clock gates beside their registers
 # The placer leaves out nets of high fanout, so a unit gate with a thousand
@@ -129,13 +195,82 @@ set tree_options {}
 if {[info exists ::env(CTS_TOOL_OPTIONS)]} {
   set tree_options $::env(CTS_TOOL_OPTIONS)
 }
+# No cell of the tree drives more than 40 um of wire. Release 1.1's top net
+# ran 211 um from one BUFx8 and reached 106 ps at TT.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf BUFx16f_ASAP7_75t_L \
   -apply_ndr none \
+  -distance_between_buffers 40 \
   {*}$tree_options
 
-# Legalize the new buffers
+# Macro chains out
+# The macro pins go back on their gates' outputs. The lead they keep is
+# written to the report of the tree.
+estimate_parasitics -placement
+set chain_delays {}
+foreach chain $chains {
+  lassign $chain gate macro_pin cells
+  set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+  lappend chain_delays [expr {[get_property [get_pins $pin_name] arrival_max_rise] - \
+    [get_property [get_pins "[$gate getName]/GCLK"] arrival_max_rise]}]
+  $macro_pin disconnect
+  $macro_pin connect [[$gate findITerm GCLK] getNet]
+  foreach cell $cells {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+set chain_delays [lsort -real $chain_delays]
+puts [format "macro clock chains removed: %d, delay %.1f to %.1f ps at SS" [llength $chains] \
+  [lindex $chain_delays 0] [lindex $chain_delays end]]
+
+# Clock gates sized to their loads
+# The tree leaves a small group of registers on its gate's own output, and an
+# ICGx1 with six registers brings their clock pins to 62 ps at SS. A gate
+# whose loads see more than 50 ps takes the next size, up to ICGx5, which
+# leaves room under the SDC's limit for the routed wires.
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set gate_sizes {}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICGx([1-4])_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> size vt]} {
+      continue
+    }
+    if {[worst_load_slew $inst] > 50.0} {
+      replace_cell $inst ICGx[expr {$size + 1}]_ASAP7_75t_$vt
+      incr resized
+    }
+  }
+  lappend gate_sizes $resized
+  if {$resized == 0} {
+    break
+  }
+}
+puts "clock gates resized by round: $gate_sizes"
+
+
+# Spare registers are kept as they are from here on
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set_dont_touch $inst
+  }
+}
+
+# Legalize the new buffers and gates
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} {
