@@ -81,11 +81,12 @@ foreach bterm [$block getBTerms] {
 puts "ports buffered: $buffered"
 
 # Repair
-# Setup first, then hold with a margin, because the macros ask for 50 ps of
-# hold at every input and the estimate of a placement is not yet extraction.
+# Setup first, then hold with a margin of 10 ps for what routing and
+# extraction change. A margin of 20 ps took 4,710 buffers here against 2,323,
+# most of them on scan paths that met hold by 10 to 20 ps.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 20
+repair_hold 10
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} {

@@ -61,7 +61,7 @@ report_stage $reports/12_before_hold_eco.txt
 puts [exec head -4 $reports/12_before_hold_eco.txt]
 
 # Ends under the margin
-set hold_margin 20
+set hold_margin 10
 set ends [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
   -group_path_count 100000 -endpoint_path_count 1]
 set out [open $reports/12_hold_ends.txt w]
@@ -85,17 +85,11 @@ proc cell_state {} {
 }
 set before [cell_state]
 
-# The repair keeps to the ends under the margin. The router's own option for
-# that comes from the tool settings in HOLD_TOOL_OPTIONS; without it the
-# repair also pads ends that already meet the margin (1,110 buffers for 53
-# ends against 53).
-set hold_options {}
-if {[info exists ::env(HOLD_TOOL_OPTIONS)]} {
-  set hold_options $::env(HOLD_TOOL_OPTIONS)
-}
+# The repair keeps to the ends under the margin (repair_hold in the
+# platform script).
 global_route -start_incremental
 if {[llength $ends]} {
-  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+  repair_hold $hold_margin
 }
 set changed {}
 foreach inst [$block getInsts] {

@@ -115,6 +115,24 @@ proc load_stage {checkpoint} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 }
 
+# Hold repair
+# Hold buffers add delay and nothing else, so the smallest RVT buffer is the
+# only cell offered: on release 1.2's layout 1,135 of the hold buffers given
+# BUFx4 met hold as BUFx2. Only ends under the margin are buffered, through
+# the router's own option in HOLD_TOOL_OPTIONS. The bars of load_stage come
+# back afterwards for the setup repairs.
+proc repair_hold {margin} {
+  set options {}
+  if {[info exists ::env(HOLD_TOOL_OPTIONS)]} {
+    set options $::env(HOLD_TOOL_OPTIONS)
+  }
+  set_dont_use [get_lib_cells {BUF* HB* INV*}]
+  unset_dont_use [get_lib_cells BUFx2_ASAP7_75t_R]
+  repair_timing -hold -hold_margin $margin {*}$options
+  unset_dont_use [get_lib_cells {BUF* HB* INV*}]
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+}
+
 # Scan twin of a plain flip-flop, such as SDFHx2_ASAP7_75t_R for
 # DFFHQNx2_ASAP7_75t_R, or "" if it has none
 proc scan_twin {master_name} {

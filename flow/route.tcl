@@ -94,7 +94,7 @@ puts [exec head -4 $reports/11_global_route_timing.txt]
 # Repair on the global routes
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 20
+repair_hold 10
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} {
