@@ -3,6 +3,7 @@ source [file dirname [info script]]/platform.tcl
 
 load_stage $build/7_scan_stitch.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Setup repair on the stitched chains
@@ -13,6 +14,102 @@ estimate_parasitics -placement
 set setup_margin [expr {0.05 * [get_property [get_clocks clk] period]}]
 repair_timing -setup -setup_margin $setup_margin
 global_connect
+
+# Spare cells
+# A metal-only fix needs gates of the kinds the logic is made of, close to the
+# logic it changes. One group holds two registers, two inverters, a NAND2, a
+# NOR2, an AO21, an OA21, an AO22, an XOR2, a full adder and a buffer, in
+# about the shares of the synthesized netlist, with a tie cell for their
+# inputs. The groups are laid on a square grid over the standard-cell area,
+# with a pitch that gives about 1% of the synthesized cells in all. The
+# gates and ties are dont_touch. The registers are not, because the tree
+# builder must hang them on clk; they are left out of the scan chains, which
+# are stitched by now, and the clock tree stage marks them once it is built.
+set spare_kinds {
+  flop0 DFFHQNx1_ASAP7_75t_R flop1 DFFHQNx1_ASAP7_75t_R inv0 INVx2_ASAP7_75t_R inv1 INVx2_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R ao21 AO21x1_ASAP7_75t_R oa21 OA21x2_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R adder FAx1_ASAP7_75t_R buffer BUFx2_ASAP7_75t_R
+}
+set synthesized_cells [[odb::dbIntProperty_find $block synthesized_cells] getValue]
+set spare_target [expr {round(0.01 * $synthesized_cells)}]
+set groups_wanted [expr {round(double($spare_target) / ([llength $spare_kinds] / 2))}]
+
+# Free area: the core less every macro and its halo, with 2 um more so that a
+# group is not pressed against a macro edge
+set core [$block getCoreArea]
+set keepouts {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margin [expr {round(2.0 * $dbu)}]
+  lappend keepouts [list [expr {[$box xMin] - [$halo xMin] - $margin}] [expr {[$box yMin] - [$halo yMin] - $margin}] \
+    [expr {[$box xMax] + [$halo xMax] + $margin}] [expr {[$box yMax] + [$halo yMax] + $margin}]]
+  set macro_area [expr {$macro_area + ([$box dx] + [$halo xMin] + [$halo xMax]) * ([$box dy] + [$halo yMin] + [$halo yMax])}]
+}
+set free_area [expr {[$core dx] * [$core dy] - $macro_area}]
+set pitch [expr {round(sqrt($free_area / $groups_wanted))}]
+
+proc in_keepout {x y keepouts} {
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+set clock_net [[$block findBTerm clk] getNet]
+set spare_cells {}
+set spare_flops {}
+set group 0
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    if {[in_keepout $x $y $keepouts]} {
+      continue
+    }
+    set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
+    set tie_net [odb::dbNet_create $block spare_${group}_low]
+    [$tie findITerm L] connect $tie_net
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    lappend spare_cells $tie
+    foreach {kind master_name} $spare_kinds {
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${group}_$kind]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock_net
+        } else {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {[string match flop* $kind]} {
+        lappend spare_flops $inst
+      } else {
+        lappend spare_cells $inst
+      }
+    }
+    set_dont_touch $tie_net
+    incr group
+  }
+}
+foreach inst $spare_cells {
+  set_dont_touch $inst
+}
+global_connect
+puts [format "spare cells: %d groups at a pitch of %.1f um, %d cells and %d ties (target %d cells, 1%% of %d)" \
+  $group [expr {$pitch / $dbu}] [expr {[llength $spare_cells] - $group + [llength $spare_flops]}] $group \
+  $spare_target $synthesized_cells]
 
 detailed_placement
 global_connect

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock gates without loads removed: [llength $removed_gates] $removed_gates"
+odb::dbIntProperty_create $block synthesized_cells [llength [$block getInsts]]
 
 # Area to be placed
 # Flip-flops are counted at the size of their scan twins, because the swap
