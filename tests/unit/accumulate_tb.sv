@@ -24,6 +24,10 @@ module accumulate_tb;
   logic [5:0] run_exp_tt;
   logic [5:0] run_exp_rt;
   logic [5:0] run_exp_rr;
+  logic [24:0] power_low;
+  logic [1:0]  power_low_carry;
+  logic [24:0] power_high;
+  logic [1:0]  power_high_carry;
 
   // Solver and fit ports
   logic              solver_active = 1'b0;
@@ -103,6 +107,10 @@ module accumulate_tb;
     .run_exp_tt      (run_exp_tt),
     .run_exp_rt      (run_exp_rt),
     .run_exp_rr      (run_exp_rr),
+    .power_low       (power_low),
+    .power_low_carry (power_low_carry),
+    .power_high      (power_high),
+    .power_high_carry (power_high_carry),
     .lane_valid      (lane_valid),
     .lane_pair       (lane_pair),
     .lane_q          (lane_q),
@@ -138,9 +146,9 @@ module accumulate_tb;
 
   always @(negedge clk) begin
     if (trace != 0) begin
-      $fwrite(trace, "%b %b %h %h %h %h %h %h %b %h %b %h %h\n", rst_n, idle, run_exp_tt, run_exp_rt,
+      $fwrite(trace, "%b %b %h %h %h %h %h %h %b %h %b %h %h %h %h %h %h\n", rst_n, idle, run_exp_tt, run_exp_rt,
               run_exp_rr, solver_rd_sums, solver_rd_phase, fit_rd_data, rd_valid, rd_point, real_valid,
-              real_pair, real_q);
+              real_pair, real_q, power_low, power_low_carry, power_high, power_high_carry);
     end
   end
 
@@ -266,11 +274,23 @@ module accumulate_tb;
   // Read every pair through the solver port and compare the sums
   task automatic check_sums(input int run);
     string path;
+    longint total;
+    longint joined;
     read_file($sformatf("acc_r%0d_sums.hex", run), path);
     $readmemh(path, expected_sums);
     read_file($sformatf("acc_r%0d_run_exp.hex", run), path);
     $readmemh(path, expected_exp);
     check(idle, "accumulator not idle after the run");
+
+    // Transmit power of pairs 1 to 255, joined with its pending carries as the solver does
+    total = 0;
+    for (int p = 1; p < 256; p++) begin
+      total += longint'(expected_sums[p][31:0]) + longint'(expected_sums[p][63:32]);
+    end
+    joined = longint'(power_low) + (longint'(power_low_carry[0]) << 9) + (longint'(power_low_carry[1]) << 17)
+             + ((longint'(power_high) + (longint'(power_high_carry[0]) << 9) + (longint'(power_high_carry[1]) << 17)) << 16);
+    check(joined == total, $sformatf("run %0d transmit power %0d, expected %0d", run, joined, total));
+
     check(run_exp_tt == expected_exp[0][5:0] && run_exp_rt == expected_exp[1][5:0] && run_exp_rr == expected_exp[2][5:0],
           $sformatf("run %0d exponents %0d %0d %0d, expected %0d %0d %0d", run, run_exp_tt, run_exp_rt, run_exp_rr,
                     expected_exp[0], expected_exp[1], expected_exp[2]));

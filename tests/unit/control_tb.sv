@@ -88,6 +88,7 @@ module control_tb;
 
   // Sequencer and stand-ins
   logic [8:0]       start_frames;
+  logic [3:0]       start_band;
   logic [2:0]       start_tag;
   logic [2:0]       result_tag;
   logic [3:0][15:0] result_lane_delay;
@@ -109,6 +110,7 @@ module control_tb;
   logic             accumulate_idle;
   logic             solver_active;
   logic             solver_start;
+  logic [3:0]       band;
   logic             solver_done;
   logic             fit_active;
   logic             fit_start;
@@ -141,6 +143,7 @@ module control_tb;
     .clk_reset_n       (rst_sync_n),
     .start_req         (start_req),
     .start_frames      (start_frames),
+    .start_band        (start_band),
     .start_tag         (start_tag),
     .start_ack         (start_ack),
     .result_req        (result_req),
@@ -163,6 +166,7 @@ module control_tb;
     .scan_en           (1'b0),
     .start_req         (start_req_sync),
     .start_frames      (start_frames),
+    .start_band        (start_band),
     .start_tag         (start_tag),
     .start_ack         (start_ack),
     .result_req        (result_req),
@@ -187,6 +191,7 @@ module control_tb;
     .accumulate_idle   (accumulate_idle),
     .solver_active     (solver_active),
     .solver_start      (solver_start),
+    .band              (band),
     .solver_done       (solver_done),
     .fit_active        (fit_active),
     .fit_start         (fit_start),
@@ -200,6 +205,9 @@ module control_tb;
   );
 
   int errors = 0;
+
+  // BAND of the last FRAMES write that was taken, which the next run's solver must see
+  logic [3:0] run_band = '0;
 
   task automatic fail(input string message);
     $display("ERROR at %0t: %s", $time, message);
@@ -265,18 +273,18 @@ module control_tb;
 
   always @(negedge hclk) begin
     if (trace_file != 0) begin
-      $fwrite(trace_file, "hclk %0d %h %b %b %b %b %h %h %b\n", hclk_cycle, hrdata, hreadyout,
-              hresp, irq, start_req, start_frames, start_tag, result_ack);
+      $fwrite(trace_file, "hclk %0d %h %b %b %b %b %h %h %h %b\n", hclk_cycle, hrdata, hreadyout,
+              hresp, irq, start_req, start_frames, start_band, start_tag, result_ack);
     end
   end
 
   always @(negedge clk) begin
     if (trace_file != 0) begin
-      $fwrite(trace_file, "clk %0d %b %b %h %h %h %h %h %b %b %h %h %b %b %b %b %b %b %b %b\n",
+      $fwrite(trace_file, "clk %0d %b %b %h %h %h %h %h %b %b %h %h %b %b %b %b %b %b %h %b %b\n",
               clk_cycle, start_ack, result_req, result_tag, result_lane_delay, result_path_delay,
               result_path_valid, result_residual, result_no_fit, result_no_sep, result_dropped,
               result_run_cycles, capture_arm, fft_start, mirror_start, mirror_first,
-              solver_active, solver_start, fit_active, fit_start);
+              solver_active, solver_start, band, fit_active, fit_start);
     end
   end
 
@@ -380,6 +388,9 @@ module control_tb;
         end
         if (!accumulate_idle) begin
           fail("solver started during accumulation");
+        end
+        if (band != run_band) begin
+          fail($sformatf("solver started with band %0d, FRAMES set %0d", band, run_band));
         end
       end else if (solver_timer > 0) begin
         solver_timer <= solver_timer - 1;
@@ -522,6 +533,9 @@ module control_tb;
     logic [31:0] read_data;
     bit error;
     transfer(1'b1, address, data, read_data, error);
+    if (address == FRAMES && !error) begin
+      run_band = data[19:16];
+    end
     if (error != expect_error) begin
       fail($sformatf("write %h to %h: %s, expected %s", data, address,
                      error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
@@ -660,6 +674,7 @@ module control_tb;
   task automatic fabric_reset();
     @(negedge hclk);
     hresetn = 1'b0;
+    run_band = '0;
     repeat (4) @(negedge hclk);
     hresetn = 1'b1;
   endtask
@@ -716,7 +731,7 @@ module control_tb;
     read_expect(FRAMES, 32'd77, "first access");
     fabric_reset();
     check_reset_values("power-up");
-    read_expect(ID, {16'h534B, 8'h01, 8'(LANES)}, "ID");
+    read_expect(ID, {16'h534B, 8'h02, 8'(LANES)}, "ID");
     read_expect(STATUS, 32'd0, "STATUS after reset");
 
     // Registers
@@ -728,6 +743,10 @@ module control_tb;
     read_expect(FRAMES, 32'd3, "FRAMES after refused writes");
     write_expect(FRAMES, 32'd256, 1'b0);
     read_expect(FRAMES, 32'd256, "FRAMES 256");
+    write_expect(FRAMES, 32'h000F_0004, 1'b0);
+    read_expect(FRAMES, 32'h000F_0004, "FRAMES 4 with BAND 15");
+    write_expect(FRAMES, 32'h0005_0002, 1'b1);
+    read_expect(FRAMES, 32'h000F_0004, "BAND after a refused write");
     write_expect(FRAMES, 32'd3, 1'b0);
     read_expect(FRAMES, 32'd3, "FRAMES 3");
     write_expect(CONTROL, 32'h2, 1'b0);
@@ -746,7 +765,7 @@ module control_tb;
     read_expect(CONTROL, 32'd0, "CONTROL after a write to its alias");
     read_expect(FRAMES, 32'd3, "FRAMES after a write to its alias");
     read_expect(STATUS, 32'd0, "STATUS after a write to an alias of CONTROL");
-    read_expect(ID, {16'h534B, 8'h01, 8'(LANES)}, "ID after write");
+    read_expect(ID, {16'h534B, 8'h02, 8'(LANES)}, "ID after write");
     read_expect(12'h100, 32'd0, "unmapped");
     read_expect(12'h03C, 32'd0, "unmapped");
     read_expect(12'hFFC, 32'd0, "unmapped");
@@ -756,7 +775,7 @@ module control_tb;
 
     // A normal run and the orders while busy
     $display("case run and orders while busy");
-    write_expect(FRAMES, 32'd3, 1'b0);
+    write_expect(FRAMES, 32'h0009_0003, 1'b0);
     drops_to_inject = 3;
     write_then_read(CONTROL, 32'h3, STATUS, data);
     if (data[1:0] != 2'b01) begin
@@ -767,7 +786,7 @@ module control_tb;
     write_expect(CONTROL, 32'h3, 1'b1);
     write_expect(CONTROL, 32'h1, 1'b1);
     write_expect(FRAMES, 32'd5, 1'b1);
-    read_expect(FRAMES, 32'd3, "FRAMES while busy");
+    read_expect(FRAMES, 32'h0009_0003, "FRAMES while busy");
     write_expect(CONTROL, 32'h0, 1'b0);
     read_expect(CONTROL, 32'h0, "CONTROL[1] while busy");
     write_expect(CONTROL, 32'h2, 1'b0);

@@ -18,6 +18,11 @@ module solver_tb;
   logic [5:0]        run_exp_tt;
   logic [5:0]        run_exp_rt;
   logic [5:0]        run_exp_rr;
+  logic [3:0]        band;
+  logic [24:0]       power_low;
+  logic [1:0]        power_low_carry;
+  logic [24:0]       power_high;
+  logic [1:0]        power_high_carry;
   logic              rd_valid;
   logic [7:0]        rd_pair;
   logic [11:0][31:0] rd_sums;
@@ -35,6 +40,11 @@ module solver_tb;
     .run_exp_tt (run_exp_tt),
     .run_exp_rt (run_exp_rt),
     .run_exp_rr (run_exp_rr),
+    .band       (band),
+    .power_low  (power_low),
+    .power_low_carry (power_low_carry),
+    .power_high (power_high),
+    .power_high_carry (power_high_carry),
     .rd_valid   (rd_valid),
     .rd_pair    (rd_pair),
     .rd_sums    (rd_sums),
@@ -44,9 +54,11 @@ module solver_tb;
     .wr_data    (wr_data)
   );
 
-  // Vectors: fourteen 32-bit sums per pair (q0 lowest), three run exponents and one phase word
+  // Vectors: fourteen 32-bit sums per pair (q0 lowest), three run exponents and one phase word,
+  // and for each set its band and the two power totals, each with its pending carries
   logic [447:0] sums     [256 * MAX_SETS];
   logic [7:0]   run_exp  [3 * MAX_SETS];
+  logic [24:0]  floor_data [5 * MAX_SETS];
   logic [63:0]  expected [256 * MAX_SETS];
   logic [7:0]   set_count [1];
   int           set_index = 0;
@@ -156,7 +168,7 @@ module solver_tb;
     end
   endtask
 
-  string files [4] = '{"sets.hex", "sums.hex", "run_exp.hex", "expected.hex"};
+  string files [5] = '{"sets.hex", "sums.hex", "run_exp.hex", "expected.hex", "floor.hex"};
 
   int start_cycle;
   int next_start_cycle;
@@ -167,6 +179,11 @@ module solver_tb;
     run_exp_tt = run_exp[3 * set][5:0];
     run_exp_rt = run_exp[3 * set + 1][5:0];
     run_exp_rr = run_exp[3 * set + 2][5:0];
+    band = floor_data[5 * set][3:0];
+    power_low = floor_data[5 * set + 1];
+    power_low_carry = floor_data[5 * set + 2][1:0];
+    power_high = floor_data[5 * set + 3];
+    power_high_carry = floor_data[5 * set + 4][1:0];
   endtask
 
   task automatic pulse_start();
@@ -210,6 +227,7 @@ module solver_tb;
     $readmemh({folder, "/sums.hex"}, sums);
     $readmemh({folder, "/run_exp.hex"}, run_exp);
     $readmemh({folder, "/expected.hex"}, expected);
+    $readmemh({folder, "/floor.hex"}, floor_data);
     if (set_count[0] == 0 || int'(set_count[0]) > MAX_SETS) begin
       $fatal(1, "solver_tb: FAIL, %0d vector sets", set_count[0]);
     end

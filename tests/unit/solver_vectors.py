@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Sums, run exponents and expected phase words for the solver testbench.
+"""Sums, run exponents, band floors and expected phase words for the solver testbench.
 
 Every expected word comes from the reference model's solve_pair. The sets
 cover the model's own cases, random sums at every scale, sums of a real 2x2
 system, singular and zero pairs, and the corner values of the 32-bit sums.
+The model's cases keep their own BAND, and the system sets run at BAND 0, 1,
+4 and 15, so that the solver's power floor is met with and without pairs out
+of band.
 
     python3 tests/unit/solver_vectors.py OUT_DIR
 """
@@ -44,17 +47,28 @@ def case_set(name):
         run_exp = tuple(int(line, 16) for line in handle if line.strip())
     with open(os.path.join(units, "phase_words.hex")) as handle:
         stored = [int(line, 16) for line in handle if line.strip()]
-    # The stored words of a band case carry its floor, which this unit (release
-    # 1.1's solver) lacks; they are checked with the floor, and the unit is
-    # then driven with the sums alone
     with open(os.path.join(CASES, name, "config.hex")) as handle:
         band = (int(handle.read().split()[0], 16) >> 16) & 0xF
-    total = sum(sums[p][0] + sums[p][1] for p in range(1, PAIRS))
-    floor = model.power_floor(total, band)
+    floor = model.power_floor(transmit_power(sums), band)
     words = [model.solve_pair(sums[p], run_exp, p, floor)[0] for p in range(PAIRS)]
     if words != stored:
         raise SystemExit(f"{name}: phase_words.hex differs from solve_pair")
-    return sums, run_exp
+    return sums, run_exp, band
+
+
+def transmit_power(sums):
+    return sum(sums[p][0] + sums[p][1] for p in range(1, PAIRS))
+
+
+def power_ports(rng, sums):
+    """The accumulator's totals as the solver reads them: bits 15:0 and 31:16 of q0 + q1
+    summed over pairs 1 to 255, each with random carries into bits 9 and 17 still pending."""
+    ports = []
+    for shift in (0, 16):
+        total = sum(((sums[p][0] >> shift) & 0xFFFF) + ((sums[p][1] >> shift) & 0xFFFF) for p in range(1, PAIRS))
+        carries = rng.randint(0, 3) if total >= (1 << 17) + (1 << 9) else 0
+        ports.append((total - ((carries & 1) << 9) - ((carries >> 1) << 17), carries))
+    return ports
 
 
 def scaled(rng, bits):
@@ -167,34 +181,46 @@ def main():
     for name in sorted(os.listdir(CASES)):
         if os.path.isfile(os.path.join(CASES, name, "units", "sums_final.hex")):
             sets.append((f"case {name}", *case_set(name)))
-    sets.append(("zero", [[0] * 14 for _ in range(PAIRS)], (0, 0, 0)))
+    sets.append(("zero", [[0] * 14 for _ in range(PAIRS)], (0, 0, 0), 0))
     for low, high in ((1, 16), (10, 24), (20, 32), (30, 32)):
-        sets.append((f"random {low} to {high} bits", *random_set(rng, low, high)))
-    for index in range(4):
-        sets.append((f"system {index}", *system_set(rng)))
+        sets.append((f"random {low} to {high} bits", *random_set(rng, low, high), 0))
+    for index, band in enumerate((0, 1, 4, 15)):
+        sets.append((f"system {index}", *system_set(rng), band))
     for index, spread in enumerate((2, 4, 8, 40)):
-        sets.append((f"exponents {index}", *exponent_set(rng, spread)))
-    sets.append(("singular", *singular_set(rng)))
-    sets.append(("corners", *corner_set(rng)))
+        sets.append((f"exponents {index}", *exponent_set(rng, spread), 0))
+    sets.append(("singular", *singular_set(rng), 0))
+    sets.append(("corners", *corner_set(rng), 0))
 
-    sums_lines, exp_lines, word_lines = [], [], []
-    print(f"{'set':28s} {'valid':>5s} {'w>0':>5s} {'gamma 255':>9s} {'gamma 0':>7s} {'x range':>10s}")
-    for name, sums, run_exp in sets:
-        valid = weighted = saturated = zero_gamma = 0
+    # The unit adds q0 and q1 without sign, as the model does for the non-negative
+    # powers of a real run, so a set with a floor must have no negative power
+    for name, sums, _, band in sets:
+        if band and any(sums[p][i] < 0 for p in range(1, PAIRS) for i in (0, 1)):
+            raise SystemExit(f"{name}: BAND {band} with a negative q0 or q1")
+
+    sums_lines, exp_lines, word_lines, floor_lines = [], [], [], []
+    print(f"{'set':28s} {'band':>4s} {'floor':>10s} {'valid':>5s} {'below':>5s} {'w>0':>5s} {'gamma 255':>9s} "
+          f"{'gamma 0':>7s} {'x range':>10s}")
+    for name, sums, run_exp, band in sets:
+        floor = model.power_floor(transmit_power(sums), band)
+        valid = below = weighted = saturated = zero_gamma = 0
         shifts = []
         for p in range(PAIRS):
-            word, details = model.solve_pair(sums[p], run_exp, p)
+            word, details = model.solve_pair(sums[p], run_exp, p, floor)
             sums_lines.append(packed(sums[p], 32))
             word_lines.append(f"{word:016x}")
             valid += details["valid"]
+            below += floor > 0 and sums[p][0] + sums[p][1] < floor
             weighted += any(details["w"])
             if details["valid"]:
                 saturated += details["gamma"] == 255
                 zero_gamma += details["gamma"] == 0
                 shifts.append(details["x"])
         exp_lines += [f"{value:02x}" for value in run_exp]
+        (low, low_carries), (high, high_carries) = power_ports(rng, sums)
+        floor_lines += [f"{band:x}", f"{low:07x}", f"{low_carries:x}", f"{high:07x}", f"{high_carries:x}"]
         span = f"{min(shifts)}..{max(shifts)}" if shifts else "-"
-        print(f"{name:28s} {valid:5d} {weighted:5d} {saturated:9d} {zero_gamma:7d} {span:>10s}")
+        print(f"{name:28s} {band:4d} {floor:10d} {valid:5d} {below:5d} {weighted:5d} {saturated:9d} {zero_gamma:7d} "
+              f"{span:>10s}")
 
     with open(os.path.join(out, "sums.hex"), "w") as handle:
         handle.write("\n".join(sums_lines) + "\n")
@@ -202,10 +228,12 @@ def main():
         handle.write("\n".join(exp_lines) + "\n")
     with open(os.path.join(out, "expected.hex"), "w") as handle:
         handle.write("\n".join(word_lines) + "\n")
+    with open(os.path.join(out, "floor.hex"), "w") as handle:
+        handle.write("\n".join(floor_lines) + "\n")
     with open(os.path.join(out, "sets.hex"), "w") as handle:
         handle.write(f"{len(sets):x}\n")
     with open(os.path.join(out, "names.txt"), "w") as handle:
-        handle.write("\n".join(name for name, _, _ in sets) + "\n")
+        handle.write("\n".join(name for name, _, _, _ in sets) + "\n")
 
 
 if __name__ == "__main__":

@@ -281,7 +281,7 @@ module top_smoke_tb;
     repeat (10) @(negedge hclk);
 
     transfer(1'b0, 12'h000, 32'd0, data);
-    if (data != {16'h534B, 8'h01, 8'(LANES)}) begin
+    if (data != {16'h534B, 8'h02, 8'(LANES)}) begin
       fail($sformatf("ID %h", data));
     end
     transfer(1'b1, 12'h008, 32'(frames), data);
