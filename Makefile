@@ -36,7 +36,7 @@ early: $(FLOW_DIR)/placed.def
 
 ci:
 	scripts/run_steps.sh test-model cases-check signoff-ci synth place clock_gating_placed \
-	  clock_gating_fails check_floorplan check_floorplan_fails equiv-placed early
+	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early
 
 # Everything from the sources to GDS, the whole sign-off run and the project's
 # own checks; every failure is reported, and the run fails if any did

@@ -12,17 +12,10 @@ Each also has a ``<name>_fails`` target, which builds a bad input in
 reason.
 
 Until the routed netlist and layout exist (``build/flow/final.v`` and
-``final.def``), the netlist checks run on the placed design.
-
-Release 1.2's ECO layout gets the same checks: ``make eco-checks`` runs
-``scan_shift``, ``four_state``, ``latency``, ``clock_slew``,
-``clock_gating``, ``crossing_paths`` and ``bank_read`` on
-``build/eco/flow`` with the patched RTL, design file and constraints of
-``build/eco/src`` (through ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
-``CHECK_SPEF``, ``CHECK_RTL``, ``CHECK_DESIGN`` and ``CHECK_CONSTRAINTS``),
-and ``make eco-check-floorplan`` runs the floorplan and scan check on its
-DEF. Their failing runs are those of release 1.1's checks, which test the
-check itself.
+``final.def``), the netlist checks run on the placed design. Another layout
+can be checked by pointing ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
+``CHECK_SPEF``, ``CHECK_PLACED_DEF`` and ``CHECK_CONSTRAINTS`` at it, and
+``CHECK_DIR`` moves the results out of ``build/checks``.
 
 .. list-table::
    :header-rows: 1
@@ -87,33 +80,49 @@ check itself.
        netlist, SPEF and constraints to split cell from wire delay, and fails
        unless every slack it lists equals the report's.
      - a run folder without ``timing/func/SS/setup.rpt``
-   * - ``clock_slew``
+   * - ``clock_tree_slew`` (also ``clock_slew``)
      - constraints, and the final layout with the flow's extracted
        parasitics (ASAP7 has one set of RC rules, which serves all three
        corners)
-     - Only where an SDC in ``constraints/`` sets
-       ``set_max_transition -clock_path``, the slew at every input pin of
-       the clock tree must stay within it in each mode at the SS, TT and FF
-       corners. The tree is walked from ``clk`` and ``hclk`` through every
-       cell that is not a register or macro, and the Liberty tells each pin's
-       kind (buffer or inverter input, clock gate, other logic, register or
-       macro clock pin). The output gives the count of each kind judged. On
-       release 1.1 (run record 212) these are 1049 buffer inputs, 1039 clock gates, 9090
-       register clock pins and 33 macro clock pins, with no inverter or other
-       logic on the clock nets. With ``--pins`` it also writes every pin's
-       slew and arrival, which the ECO's clock step and run record 210 read.
-       Without such a limit the check says so and passes, because there is
-       no target.
-     - a copy of the constraints with a 60 ps limit, timed on the final
-       layout in functional mode at TT, where a buffer input must be among
-       the pins over
+     - The slew at every input pin of the clock tree must stay within the
+       clock-path limit of the SDC (``set_max_transition -clock_path``, 75 ps
+       for ``clk`` and ``hclk``) in both modes at SS, TT and FF, and within
+       60 ps at TT in both modes (``CLOCK_SLEW_TT``). The tree is walked from
+       ``clk`` and ``hclk`` through every cell that is not a register or
+       macro, and the Liberty tells each pin's kind (buffer or inverter input,
+       clock gate, other logic, register or macro clock pin). Every pin is
+       judged, and each verdict line gives the count of each kind over. Each
+       timer session also writes the pins over 60 ps with their nets (see
+       below), and with ``--pins`` every pin's slew, late arrival and kind.
+       Without any limit the check says so and passes, because there is no
+       target.
+     - a copy of the constraints with a 30 ps clock-path limit, timed on the
+       final layout in functional mode at TT, where a buffer input must be
+       among the pins over
+   * - ``clock_skew``
+     - the functional SDC, and the final layout with the flow's extracted
+       parasitics
+     - The spread of the ``clk`` arrival over every register clock pin, scan
+       and spare registers alike, must be at most 44.4 ps, which is 5% of
+       the 888.9 ps period (``CLOCK_SKEW_TARGET``). The arrival is the late
+       rising one at SS in functional mode, with the derates of the SDC, as
+       the clock-tree slew walk dumps it. Clock gates and macro clock pins
+       are left out, because the macros' gates hang on the tree about 90 ps
+       ahead of the registers on purpose. The check prints the minimum,
+       maximum, mean and spread, and the three earliest and three latest
+       registers with their clock nets, and writes every arrival to
+       ``arrivals.tsv``.
+     - a copy of the final DEF in which the leaf buffer of the ``clk`` tree
+       with the most registers is a ``BUFx2_ASAP7_75t_R``, which must fail
+       with one of that leaf's registers among the latest
    * - ``clock_gating``
      - netlist, and in CI the placed netlist (``clock_gating_placed``)
      - The clock pin of every register, clock gate and macro is traced back
        through buffers, inverters and clock gates to ``clk`` or ``hclk``. A
        register behind no gate must be named in the table of ungated
-       registers in the specification (Clock gating), and every clock gate's
-       test enable must be driven by ``scan_en``. A clock
+       registers in the specification (Clock gating) or be a spare register
+       (``spare_*``), which the report counts as a class of its own, and
+       every clock gate's test enable must be driven by ``scan_en``. A clock
        pin that reaches a constant, an undriven net, another kind of cell or
        another port fails, as does an odd number of inverters.
      - every clock gate replaced by a buffer, one register's clock pin tied
@@ -135,20 +144,22 @@ level. ``ungated.txt`` beside it lists every ungated register with the pattern
 that names it, which is the starting point when a new netlist needs the table
 edited. A pattern that names no ungated register only gives a warning, because
 it lets nothing through, and so does a macro clock pin behind no gate, because
-the clock tree stage already stops on one.
+the clock tree stage already stops on one. The spare registers hang on the
+free ``clk`` tree with their inputs tied low, so a spare behind a gate is only
+a warning too.
 
-``make clock_tree_slew`` is a report on the walk of ``clock_slew``, not a check. It times
-functional mode at TT and SS on the final layout and writes
-``func_TT.over.tsv`` and ``func_SS.over.tsv`` in
-``build/checks/clock_tree_slew/``, with one line for each clock-tree pin over
-60 ps. A line gives the pin, its kind and its rise and fall slew, and then its
-net: the driver, the driver's master and output slew, the fanout and the routed
-length, summed over the centre lines of the net's DEF paths. Pins over the
-threshold do not fail it, but a run that cannot time does. Shift mode is left
-out because its clock slews are the same as in functional mode.
+Besides its verdicts, ``make clock_tree_slew`` writes ``MODE_CORNER.over.tsv``
+in ``build/checks/clock_tree_slew/`` for each mode and corner, with one line
+for each clock-tree pin over 60 ps, which the run records quote for TT and SS.
+A line gives the pin, its kind and its rise and fall slew, and then its net:
+the driver, the driver's master and output slew, the fanout and the routed
+length, summed over the centre lines of the net's DEF paths. The six timer
+sessions take about 45 s each with four threads.
 
 ``make checks`` runs the checks and ``make checks_fails`` their failing
-runs. The hand-off views have checks of their own in ``make views`` and
+runs. ``make checks`` leaves out ``clock_tree_slew``, because ``make signoff``
+runs it as a step of its own and the judgement should not run twice. The
+hand-off views have checks of their own in ``make views`` and
 ``make views_fails``: the abstract's pins on their edges and layers, each
 timing model against the routed block's own timing and die area, and the
 committed pin table against the release DEF.
@@ -368,5 +379,53 @@ What sign-off covers
    * - cell count, throughput and pass-through goals
      - ``size``, ``goals``
 
+Floorplan check
+===============
+
 The floorplan, pin, macro arrangement and chain structure targets of the placed
-design are held by ``make check_floorplan``.
+design are held by ``make check_floorplan``, which CI runs on the placed DEF.
+The same script passes on the final DEF. Each line is one target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - line
+     - what it checks
+   * - ``utilization``
+     - Cells, taps and macros, the spare cells included, cover 50 to 55% of
+       the core.
+   * - ``die aspect``, ``core aspect``
+     - Both outlines are 2.4:1 within 1%, long side east-west.
+   * - ``macros``, ``keep-outs``
+     - 21 macros on the manufacturing grid inside the core, apart, each with
+       a halo that no cell enters.
+   * - ``macro placement``
+     - The banks and accumulator macros sit on their edges in facing pairs,
+       the raw banks west of the spectra banks.
+   * - ``pins``
+     - Taps on the west edge facing the monitors on the east edge, the rest
+       on the south edge, each on its layers, supply pins on M8 and M9.
+   * - ``scan chains``
+     - Eight chains from ``scan_in`` to ``scan_out``, chains 0 to 6 on
+       ``clk`` within 1% of each other in length and chain 7 on ``hclk``,
+       every scan flop in a chain, no chain ending on a synchronizer stage,
+       and no flop without scan except the spare registers. A spare register
+       in a chain fails.
+   * - ``spare cells``
+     - The groups ``spare_<g>_*`` each hold the full set (``flop0``,
+       ``flop1``, ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``ao21``,
+       ``oa21``, ``ao22``, ``xor2``, ``adder``, ``buffer`` and ``tie``).
+       Every input but a flop's clock sits on the net of its group's tie
+       cell, which reaches no other cell and no port, no spare output drives
+       anything, and the spare flops are clocked from ``clk``. The line gives
+       the groups, the cells by kind and their area, which the utilization
+       counts.
+   * - ``routing layers``
+     - No ``set_routing_layers`` in the flow's scripts goes above M7.
+
+``make check_floorplan_fails`` moves ``tx_tap_data[0]`` to the south edge of
+a copy of the placed DEF, which must fail on the ``pins`` line.
+``make check_floorplan_spares_fails`` (in ``make checks_fails``) moves input
+``B`` of ``spare_0_nand2`` from its tie net to ``scan_en`` in another copy,
+which must fail on the ``spare cells`` line.

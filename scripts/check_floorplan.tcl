@@ -255,7 +255,8 @@ report [expr {[llength $pin_faults] == 0}] pins \
 # Each chain is traced from scan_in[i] over the SI pins (through buffers and
 # inverters) to scan_out[i]. Chains 0-6 hold clk flops and chain 7 hclk flops,
 # the six clk chains differ by at most 1% in length, every scan flop is in a
-# chain, and no chain ends on the first stage of a synchronizer.
+# chain, and no chain ends on the first stage of a synchronizer. The spare
+# flops are left out of the chains on purpose.
 proc through_buffers {net visit} {
   set found {}
   set queue [list $net]
@@ -322,7 +323,8 @@ foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
-  } elseif {[string match DFF* $master] && ![string match DFFASR* $master]} {
+  } elseif {[string match DFF* $master] && ![string match DFFASR* $master] &&
+            ![regexp {^spare_[0-9]+_flop[0-9]+$} [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
@@ -358,6 +360,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     set seen($last) $chain
+    if {[string match spare_* [$last getName]]} {
+      lappend chain_faults "the spare [$last getName] is in chain $chain"
+    }
     set clock [clock_port $last]
     if {$clock ne $want} {
       lappend chain_faults "[$last getName] in chain $chain is clocked by '$clock', wanted $want"
@@ -387,6 +392,99 @@ if {[llength $plain_flops]} {
 }
 report [expr {[llength $chain_faults] == 0}] "scan chains" \
   [expr {[llength $chain_faults] ? "[llength $chain_faults] faults, such as [lindex $chain_faults 0]" : "8 chains of $clk_lengths (clk) and $length(7) (hclk) flops"}]
+
+# Spare cells
+# Each group spare_<g>_* has its own tie cell, whose net holds every input of
+# the group except the flops' clocks. No other cell may sit on that net, no
+# spare output may drive anything, and the flops are clocked from clk. The
+# spares are ordinary cells, so the utilization above counts them.
+set spare_kinds {flop0 flop1 inv0 inv1 nand2 nor2 ao21 oa21 ao22 xor2 adder buffer tie}
+set spare_faults {}
+set spare_area 0.0
+array unset spare_group
+array unset spare_count
+foreach inst $cells {
+  if {![regexp {^spare_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+    continue
+  }
+  if {$kind ni $spare_kinds} {
+    lappend spare_faults "[$inst getName] is of no spare kind"
+    continue
+  }
+  dict set spare_group($group) $kind $inst
+  incr spare_count($kind)
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+foreach group [lsort -integer [array names spare_group]] {
+  set members $spare_group($group)
+  foreach kind $spare_kinds {
+    if {![dict exists $members $kind]} {
+      lappend spare_faults "spare_$group has no $kind"
+    }
+  }
+  if {![dict exists $members tie]} {
+    continue
+  }
+
+  set tie_net "NULL"
+  foreach iterm [[dict get $members tie] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie_net [$iterm getNet]
+    }
+  }
+  if {$tie_net eq "NULL"} {
+    lappend spare_faults "spare_${group}_tie drives no net"
+    continue
+  }
+  foreach iterm [$tie_net getITerms] {
+    if {![string match "spare_${group}_*" [[$iterm getInst] getName]]} {
+      lappend spare_faults "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [$tie_net getName]"
+    }
+  }
+  if {[llength [$tie_net getBTerms]]} {
+    lappend spare_faults "[$tie_net getName] reaches a port"
+  }
+
+  dict for {kind inst} $members {
+    if {$kind eq "tie"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+          lappend spare_faults "$pin drives [$net getName]"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {[string match flop* $kind] && [[$iterm getMTerm] getName] eq "CLK"} {
+          if {[clock_port $inst] ne "clk"} {
+            lappend spare_faults "$pin is not clocked from clk"
+          }
+        } elseif {$net eq "NULL"} {
+          lappend spare_faults "$pin is open"
+        } elseif {$net ne $tie_net} {
+          lappend spare_faults "$pin on [$net getName], not [$tie_net getName]"
+        }
+      }
+    }
+  }
+}
+if {![array size spare_group]} {
+  lappend spare_faults "no spare cells"
+}
+set spare_total [tcl::mathop::+ 0 {*}[lmap kind $spare_kinds {
+  expr {[info exists spare_count($kind)] ? $spare_count($kind) : 0}
+}]]
+set by_kind [join [lmap kind $spare_kinds {
+  format "%s %d" $kind [expr {[info exists spare_count($kind)] ? $spare_count($kind) : 0}]
+}] ", "]
+report [expr {[llength $spare_faults] == 0}] "spare cells" \
+  [expr {[llength $spare_faults] ? "[llength $spare_faults] faults, such as [lindex $spare_faults 0]" : \
+    [format "%d groups, %d cells (%s), inputs on their tie nets, outputs open, flops on clk, %.1f um2 counted in the utilization" \
+      [array size spare_group] $spare_total $by_kind $spare_area]}]
 
 # Routing layers in the flow's settings
 # Signals and clocks stop at M7, since M8 and M9 belong to the power grid.

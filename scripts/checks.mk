@@ -24,16 +24,17 @@ CHECK_SOURCES ?= .
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
   cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
-  clock_slew clock_slew_fails clock_tree_slew lanes_guard_fails paths_record paths_record_fails \
+  clock_slew clock_slew_fails clock_tree_slew clock_skew clock_skew_fails check_floorplan_spares_fails \
+  lanes_guard_fails paths_record paths_record_fails \
   clock_gating clock_gating_placed clock_gating_fails \
   macro_derates macro_derates_fails crossing_paths crossing_paths_fails bank_read bank_read_fails \
   idle_power idle_power_fails idle_power_workload
 
-checks: scan_shift four_state cell_share latency bench_lanes1 clock_slew paths_record gate_trace clock_gating bank_read \
+checks: scan_shift four_state cell_share latency bench_lanes1 clock_skew paths_record gate_trace clock_gating bank_read \
   macro_derates crossing_paths idle_power
 checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails bench_lanes1_fails clock_slew_fails \
-  lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails macro_derates_fails crossing_paths_fails \
-  bank_read_fails idle_power_fails
+  clock_skew_fails lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails check_floorplan_spares_fails \
+  macro_derates_fails crossing_paths_fails bank_read_fails idle_power_fails
 
 # $(1) check, $(2) log, $(3) command, $(4) extended regular expression that the log must hold
 define expect_failure
@@ -163,30 +164,54 @@ lanes_guard_elaborate = verilator --lint-only -Wno-lint -Wno-style -GLANES=4 --t
 lanes_guard_fails:
 	$(call expect_failure,lanes_guard,$(CHECK_DIR)/lanes_guard_bad/check.log,$(lanes_guard_elaborate),LANES must be 1 or 2.+not 4)
 
-# Clock-tree slew, where the SDC limits it
+# Clock-tree slew: every input pin of the clock tree in both modes at SS, TT and FF
+# against the SDC's clock-path limit, and at TT also against 60 ps. Each session
+# also writes the pins over 60 ps with their nets, for the run records.
+# make signoff runs it as a step of its own, so make checks leaves it out.
+CLOCK_SLEW_TT ?= 60
 
-clock_slew:
+clock_tree_slew:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_CONSTRAINTS) --def $(CHECK_FINAL_DEF) \
-	  --spef '$(CHECK_SPEF)' --out $(CHECK_DIR)/clock_slew --threads $(CHECK_THREADS)
+	  --spef '$(CHECK_SPEF)' --also TT=$(CLOCK_SLEW_TT) --over 60 --out $(CHECK_DIR)/clock_tree_slew \
+	  --threads $(CHECK_THREADS)
 
-# A copy of the constraints with a 60 ps clock-path limit, timed on the final
-# layout at TT, where the tree's own buffer inputs must be among the pins over
+clock_slew: clock_tree_slew
+
+# A copy of the constraints with a 30 ps clock-path limit, timed on the final
+# layout in functional mode at TT, where the tree's own buffer inputs must be
+# among the pins over
 clock_slew_limited = $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_DIR)/clock_slew_bad/constraints \
   --mode func=gibbon_ske_func.sdc --corner TT --def $(CHECK_FINAL_DEF) --spef '$(CHECK_SPEF)' \
   --out $(CHECK_DIR)/clock_slew_bad --threads $(CHECK_THREADS)
-clock_slew_expected = ^FAIL func +TT clk .* over \([^)]*buffer input [1-9]
+clock_slew_expected = ^FAIL func +TT clk .* against 30 ps \(SDC\).* over \([^)]*buffer input [1-9]
 
 clock_slew_fails:
-	@$(PYTHON) tests/checks/make_bad.py append $(CHECK_CONSTRAINTS) $(CHECK_DIR)/clock_slew_bad/constraints clocks_func.sdc \
-	  "set_max_transition -clock_path 60 [all_clocks]"
+	@$(PYTHON) tests/checks/make_bad.py line $(CHECK_CONSTRAINTS) $(CHECK_DIR)/clock_slew_bad/constraints clocks_func.sdc \
+	  "-clock_path [0-9.]+ " "-clock_path 30 "
 	$(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew_bad/check.log,$(clock_slew_limited),$(clock_slew_expected))
 
-# Clock-tree pins over 60 ps in functional mode at TT and SS, with their nets
-# (a report: pins over do not fail it)
-clock_tree_slew:
-	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_CONSTRAINTS) --def $(CHECK_FINAL_DEF) \
-	  --spef '$(CHECK_SPEF)' --mode func=gibbon_ske_func.sdc --corner TT --corner SS --over 60 \
-	  --out $(CHECK_DIR)/clock_tree_slew --threads $(CHECK_THREADS)
+# Clock skew: the spread of the late clk arrival over every register clock pin,
+# at SS in functional mode on the final layout, within 5% of the clk period
+CLOCK_SKEW_TARGET ?= 44.4
+clock_skew_run = $(PYTHON) scripts/clock_skew.py --sdc $(CHECK_CONSTRAINTS)/gibbon_ske_func.sdc --corner SS \
+  --spef '$(CHECK_SPEF)' --target $(CLOCK_SKEW_TARGET) --threads $(CHECK_THREADS)
+
+clock_skew:
+	@timeout $(CHECK_TIMEOUT) $(clock_skew_run) --def $(CHECK_FINAL_DEF) --out $(CHECK_DIR)/clock_skew
+
+# A copy of the final DEF whose leaf buffer with the most registers on the clk
+# tree is a BUFx2: the check must fail and name one of that leaf's registers
+# among the latest
+SKEW_BAD := $(CHECK_DIR)/clock_skew_bad
+
+clock_skew_fails:
+	@$(PYTHON) tests/checks/make_bad.py weak_leaf $(CHECK_FINAL_DEF) $(SKEW_BAD)/weak_leaf.def $(SKEW_BAD)/leaf_registers.txt
+	@timeout $(CHECK_TIMEOUT) $(clock_skew_run) --def $(SKEW_BAD)/weak_leaf.def --out $(SKEW_BAD) > $(SKEW_BAD)/check.log 2>&1; \
+	  status=$$?; cat $(SKEW_BAD)/check.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL clock_skew: spread' $(SKEW_BAD)/check.log \
+	    && grep -E '^ +latest ' $(SKEW_BAD)/check.log | grep -q -F -f $(SKEW_BAD)/leaf_registers.txt; then \
+	    echo "clock_skew fails on the weak leaf and names one of its registers, as it must"; \
+	  else echo "clock_skew did not fail on the weak leaf's registers (exit $$status)"; exit 1; fi
 
 # Worst paths of the last whole sign-off run, as a table for the run record
 
@@ -252,6 +277,19 @@ gate_trace_fails:
 	@$(PYTHON) tests/checks/make_bad.py line rtl $(GATE_TRACE_BAD)/control_open/rtl ske_sequencer.sv \
 	  "assign dropped_enable = start_req" "assign dropped_enable = 1'b1 | start_req"
 	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/control_open.log,$(gate_trace_control_open),FAIL gate_trace: u_sequencer.u_dropped_gate never closes)
+
+# Floorplan check on a copy of the placed DEF in which one input of a spare cell
+# has left its group's tie net for scan_en (the check itself is in flow/flow.mk)
+FLOORPLAN_BAD := $(CHECK_DIR)/check_floorplan_bad
+check_floorplan_spare = env FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(FLOORPLAN_BAD)/spare_input.def \
+  $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+
+check_floorplan_spares_fails:
+	@mkdir -p $(FLOORPLAN_BAD)
+	@env FLOW_HOME=$(FLOW_HOME) SPARE_DEF=$(CHECK_PLACED_DEF) SPARE_BAD_DEF=$(FLOORPLAN_BAD)/spare_input.def \
+	  $(FLOW_OPENROAD) tests/check_floorplan/spare_input.tcl > $(FLOORPLAN_BAD)/spare_input.log 2>&1 \
+	  || { tail -20 $(FLOORPLAN_BAD)/spare_input.log; exit 1; }
+	$(call expect_failure,check_floorplan,$(FLOORPLAN_BAD)/check.log,$(check_floorplan_spare),^FAIL spare cells .*spare_0_nand2/B on scan_en)
 
 # Clock gating of every register, and in CI on the placed netlist alone
 

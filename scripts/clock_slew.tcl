@@ -1,5 +1,6 @@
 # Slew at every input pin of the clock network, for one mode and one corner
-# Run in OpenROAD with SLEW_DEF, SLEW_SDC, SLEW_CORNER, SLEW_LIMITS and SLEW_SPEF or SLEW_ESTIMATE set
+# Run in OpenROAD with SLEW_DEF, SLEW_SDC, SLEW_CORNER, SLEW_LIMITS and SLEW_SPEF or SLEW_ESTIMATE set.
+# SLEW_LIMITS pairs each clock (or * for every clock) with its list of limits in ps.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(SLEW_CORNER)
@@ -153,7 +154,11 @@ if {$threshold ne ""} {
 set total_over 0
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
-  if {![info exists limit($clock_name)]} {
+  if {[info exists limit($clock_name)]} {
+    set clock_limits $limit($clock_name)
+  } elseif {[info exists limit(*)]} {
+    set clock_limits $limit(*)
+  } else {
     continue
   }
 
@@ -196,26 +201,27 @@ foreach clock [all_clocks] {
     }
   }
 
-  # Every pin's slew and arrival, for the ECO's clock records
+  # Every pin's slew, late rising arrival, net and kind (an output pin has the kind
+  # "output"), for the skew check and the run records
   if {[info exists ::env(SLEW_PINS)] && $::env(SLEW_PINS) ne ""} {
     set dump [open $::env(SLEW_PINS).$clock_name w]
     foreach name [lsort -unique $pins] {
       set pin [get_pins $name]
       set net [get_nets -of_objects $pin]
-      puts $dump [format "%s %.2f %.2f %s" $name [worst_slew $pin] \
-        [get_property $pin arrival_max_rise] [get_full_name $net]]
+      set kind [expr {[dict exists $judged $name] ? [lindex [dict get $judged $name] 0] : "output"}]
+      puts $dump [format "%s %.2f %.2f %s %s" $name [worst_slew $pin] \
+        [get_property $pin arrival_max_rise] [get_full_name $net] $kind]
     }
     close $dump
   }
 
-  # Verdict over every judged pin
+  # Verdict over every judged pin, once for each limit
   set worst 0.0
   set worst_pin ""
-  set over {}
+  set slews {}
   set reported {}
   set unreached 0
   array unset count
-  array unset over_count
   foreach name [lsort [dict keys $judged]] {
     lassign [dict get $judged $name] kind net_name
     incr count($kind)
@@ -231,32 +237,44 @@ foreach clock [all_clocks] {
       set worst $slew
       set worst_pin $name
     }
-    if {$slew > $limit($clock_name)} {
-      lappend over [list $slew $name $kind]
-      incr over_count($kind)
-    }
+    lappend slews [list $slew $name $kind]
     if {$threshold ne "" && $slew > $threshold} {
       lappend reported [list $slew $name $kind $rise $fall $net_name]
     }
   }
+  set slews [lsort -real -decreasing -index 0 $slews]
   set counts {}
-  set over_counts {}
   foreach kind $kind_order {
     if {[info exists count($kind)]} {
       lappend counts "$kind $count($kind)"
     }
-    if {[info exists over_count($kind)]} {
-      lappend over_counts "$kind $over_count($kind)"
-    }
   }
-  puts [format "SLEW clock %s pins %d worst %.1f at %s limit %g over %d unreached %d" \
-    $clock_name [dict size $judged] $worst $worst_pin $limit($clock_name) [llength $over] $unreached]
+  puts [format "SLEW clock %s pins %d worst %.1f at %s unreached %d" \
+    $clock_name [dict size $judged] $worst $worst_pin $unreached]
   puts "SLEW kinds $clock_name [join $counts {, }]"
-  puts "SLEW over-kinds $clock_name [join $over_counts {, }]"
-  foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 4] {
-    puts [format "SLEW over %s %.1f %s (%s)" $clock_name {*}$entry]
+
+  foreach value $clock_limits {
+    set over {}
+    array unset over_count
+    foreach entry $slews {
+      if {[lindex $entry 0] <= $value} {
+        break
+      }
+      lappend over $entry
+      incr over_count([lindex $entry 2])
+    }
+    set over_counts {}
+    foreach kind $kind_order {
+      if {[info exists over_count($kind)]} {
+        lappend over_counts "$kind $over_count($kind)"
+      }
+    }
+    puts "SLEW limit $clock_name $value over [llength $over] kinds [join $over_counts {, }]"
+    foreach entry [lrange $over 0 4] {
+      puts [format "SLEW over %s %g %.1f %s (%s)" $clock_name $value {*}$entry]
+    }
+    incr total_over [llength $over]
   }
-  incr total_over [llength $over]
 
   # Pins over the report threshold, with the facts of their nets
   if {$threshold ne ""} {
@@ -273,4 +291,4 @@ foreach clock [all_clocks] {
 if {$threshold ne ""} {
   close $table
 }
-puts "SLEW done, $total_over pins over their limit"
+puts "SLEW done, $total_over pins over their limits"

@@ -121,6 +121,34 @@ def tied_test_enable(netlist, copy):
     print(f"make_bad: SE of {gate.group(1).strip()} tied low (was {pin.group(1).strip()}) in {copy}")
 
 
+# The leaf buffer of the ungated clk tree with the most registers becomes a BUFx2,
+# so that its registers are clocked late; their names go to a list without DEF escapes
+def weak_leaf(definition, copy, listing):
+    text = read(definition)
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not components or not nets:
+        stop(f"no COMPONENTS or NETS in {definition}")
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components.group(1), re.M))
+    leaves = []
+    for net in re.finditer(r"^\s*-\s+(clknet_leaf_\d+_clk)(\s.*?)(?=\s\+\s|;)", nets.group(1), re.M | re.S):
+        pins = re.findall(r"\(\s*(\S+)\s+([A-Za-z]\w*)\s*\)", net.group(2))
+        drivers = [name for name, pin in pins if pin == "Y" and masters.get(name, "").startswith("BUF")]
+        registers = [name for name, pin in pins if pin == "CLK" and re.match(r"(DFF|SDF)", masters.get(name, ""))]
+        if len(drivers) == 1 and registers:
+            leaves.append((len(registers), net.group(1), drivers[0], registers))
+    if not leaves:
+        stop(f"no leaf buffer of the clk tree that drives registers in {definition}")
+    count, net, driver, registers = max(leaves, key=lambda leaf: (leaf[0], leaf[1]))
+    start = components.start(1)
+    placed = re.compile(rf"^(\s*-\s+{re.escape(driver)}\s+)(\S+)", re.M).search(text, start, components.end(1))
+    text = text[:placed.start(2)] + "BUFx2_ASAP7_75t_R" + text[placed.end(2):]
+    write(copy, text)
+    write(listing, "".join(name.replace("\\", "") + "\n" for name in registers))
+    print(f"make_bad: {driver} ({placed.group(2)}) became BUFx2_ASAP7_75t_R in {copy}; "
+          f"it drives {count} registers on {net}, listed in {listing}")
+
+
 # A copy of a source folder with exactly one line changed
 def changed_line(folder, copy, file_name, pattern, replacement):
     folder, copy = Path(folder), Path(copy)
@@ -167,8 +195,9 @@ def garbled_table(library, copy, cell):
 
 commands = {"chain": (broken_chain, 2), "slvt": (all_slvt, 2), "macros": (without_macros, 2), "ungate": (without_gates, 2),
             "clock_tie": (tied_clock, 2), "test_enable_tie": (tied_test_enable, 2), "line": (changed_line, 5),
-            "append": (added_text, 4), "garble": (garbled_table, 3)}
+            "append": (added_text, 4), "garble": (garbled_table, 3), "weak_leaf": (weak_leaf, 3)}
 if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) - 2 != commands[sys.argv[1]][1]:
     stop("usage: make_bad.py chain|slvt|ungate|clock_tie|test_enable_tie NETLIST COPY, macros DEF COPY, "
-         "line FOLDER COPY FILE PATTERN REPLACEMENT, append FOLDER COPY FILE TEXT, garble LIBERTY COPY CELL")
+         "line FOLDER COPY FILE PATTERN REPLACEMENT, append FOLDER COPY FILE TEXT, garble LIBERTY COPY CELL, "
+         "weak_leaf DEF COPY LIST")
 commands[sys.argv[1]][0](*sys.argv[2:])
