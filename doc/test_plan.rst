@@ -322,6 +322,17 @@ of bank 2, the reset value of a run exponent and bit 27 of ``num``. Their
 rows below carry ``eco`` too, with the patched RTL's line in brackets where
 it differs.
 
+The draw on the folded RTL, where the band floor is part of the design
+(``folded`` in the first column), also catches 26 of 30 and 15 of 20 in
+control. One more control mutant, the load condition of the result registers
+(``ske_sequencer.sv:365``) stuck at 1, is set aside by the check's rule and
+redrawn, because their gate opens only in ``COLLECT`` and the change shows
+only when ``scan_en`` opens it. The four survivors of all modules are the same
+as in the eco draw. Four of the five control survivors are answered by earlier
+rows, and the fifth, the floor's carry step in the solver, is new. Where the
+folded RTL's line differs from the ones given, the change column adds it as
+``folded N``.
+
 A register that the draw inverts is inverted at its output. Where the
 register holds its value through a multiplexer, the hold path takes that
 inverted output, so the bit flips on every edge of the register's clock
@@ -364,16 +375,16 @@ register is read, and a fixed inversion of the bit is a different fault.
      - Not observable. The gate is closed between reset and the first
        start, start sets the slot, and a whole frame passes before the first
        pair is in stage 0.
-   * - eco
-     - ``ske_accumulate.sv:234``, the other set's read address loaded on
-       every read
+   * - eco, folded
+     - ``ske_accumulate.sv:234`` (folded 236), the other set's read address
+       loaded on every read
      - Not observable, as the gated draw's ``ske_accumulate.sv:230``.
-   * - 1, gated, eco
+   * - 1, gated, eco, folded
      - ``ske_fit.sv:225``, zero-weight test of ``mul_y`` stuck at 0
      - Not observable. ``mul_y`` is read only by the three partial products
        of the multiplier, and ``mul_x``, loaded in the same cycle, is 0 for
        a zero weight, so every partial product stays 0.
-   * - 1, gated, eco
+   * - 1, gated, eco, folded
      - write enable of bank 2 stuck at 1 (``ske_sram_sp256x32.sv:20``)
      - Not observable. The bank-side data register is 0 for a read, so a
        read of bank 2 also clears the word it reads. An FFT stage writes
@@ -382,7 +393,7 @@ register is read, and a fixed inversion of the bit is a different fault.
        stages and lanes read it. The only word read twice in between is
        ``R(0)``, which lane 0 reads twice for bin pair 0. That pair is never
        valid and the fit never reads it.
-   * - 1, gated, eco
+   * - 1, gated, eco, folded
      - bit 5 of the reset value of a run exponent (``RE_RT`` in seed 1)
      - Not observable. Only the solver and the accumulator's update of a
        frame pair that is not the run's first read the run exponents. The
@@ -394,8 +405,9 @@ register is read, and a fixed inversion of the bit is a different fault.
        on reads of the other set
      - Not observable. A set reads only with its own enable, so the change
        reaches only the address pins of an idle macro.
-   * - 1, gated
-     - ``ske_solver.sv:131``, ``start`` ignored in the read request logic
+   * - 1, gated, folded
+     - ``ske_solver.sv:131`` (folded 138), ``start`` ignored in the read
+       request logic
      - Not observable. The sequencer never starts the solver while it runs,
        and an idle solver makes no read in the running branch either.
    * - 1, gated
@@ -460,7 +472,7 @@ register is read, and a fixed inversion of the bit is a different fault.
    * - 3
      - bit 4 of ``E_T + E_R`` stuck at 0
      - Case ``tone_full`` in ``+test=results``.
-   * - gated, eco
+   * - gated, eco, folded
      - ``ske_solver.sv:414`` (465), bit 27 of the register ``num`` inverted
      - Not observable at the ports. ``num`` loads in cycle 53 and holds
        through a multiplexer, so the mutant's bit 27 flips on every edge of
@@ -471,8 +483,8 @@ register is read, and a fixed inversion of the bit is a different fault.
        and ``PATH_DELAY2``), ``no_rotation`` and ``tone_full``
        (``RESIDUAL``) and both band runs fail on it, so these cases do not
        give the same results whatever the weights.
-   * - gated
-     - ``ske_solver.sv:118``, ``rd_valid`` stuck at 1
+   * - gated, folded
+     - ``ske_solver.sv:118`` (folded 125), ``rd_valid`` stuck at 1
      - Not observable at the ports. The accumulator takes solver reads only
        while ``solver_active`` is high. During the solve the extra reads
        return the words of the pair already being read, and a phase word
@@ -480,8 +492,18 @@ register is read, and a fixed inversion of the bit is a different fault.
        registers as they were. The solver unit bench catches it, because it
        requires exactly 256 reads per run and the solver's own assertion
        forbids a read and a write of the phase macro in one cycle.
-   * - gated
+   * - gated, folded
      - ``ske_fft.sv:210``, FFT clock enable stuck at 1
      - Power only. The gate-trace check fails on it, because the FFT gate as
        designed must close in some cycle of each run (``FAIL fft_workload:
        the unit gate never closes as designed``).
+   * - folded
+     - ``ske_solver.sv:183``, ``floor_carry`` inverted
+     - Not observable. ``transmit_total`` and ``power_floor`` then load one
+       cycle later than designed, and keep reloading in almost every later
+       cycle of the run from the totals that start and the join have
+       already set. ``power_floor`` is therefore right from cycle 5 after
+       start instead of cycle 4. The solver first compares a pair's power
+       with the floor in slot 35 of frame 1, 41 cycles after start, and that
+       pair (pair 0) is never valid anyway. Every run recomputes the floor,
+       also after a reset in mid-run.
