@@ -92,11 +92,14 @@ detailed_placement
 # balances the time behind the design's own gates and buffers, so each macro
 # gate is given a chain of buffers to its macro while the tree is built, and
 # the chain is taken out afterwards: the builder feeds the gate earlier by the
-# chain's delay, and the macro clock pin keeps that lead. The reads out of the
+# chain's delay, and the macro clock pin keeps that lead. A BUFx12f drives
+# each macro clock pin, since a macro pin loads its gate with 25 fF, which
+# even an ICGx5 brings only to 85 ps at SS. The reads out of the
 # macros start earlier too, and the writes into them are one short wire from
 # a bank-side register.
-set chain_length 3
+set chain_length 4
 set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set chains {}
 foreach gate $macro_gates {
   set gclk_net [[$gate findITerm GCLK] getNet]
@@ -117,9 +120,16 @@ foreach gate $macro_gates {
     [$buffer findITerm Y] connect $previous
     lappend cells $buffer
   }
+  set driver [odb::dbInst_create $block $driver_master macro_clock_driver_[$gate getId]]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $previous
+  set driver_net [odb::dbNet_create $block macro_clock_[$gate getId]]
+  $driver_net setSigType CLOCK
   $macro_pin disconnect
-  $macro_pin connect $previous
-  lappend chains [list $gate $macro_pin $cells]
+  $macro_pin connect $driver_net
+  [$driver findITerm Y] connect $driver_net
+  lappend chains [list $gate $driver $cells]
 }
 global_connect
 detailed_placement
@@ -207,24 +217,41 @@ clock_tree_synthesis \
 # Macro chains out
 # The macro pins go back on their gates' outputs. The lead they keep is
 # written to the report of the tree.
+# The tree may have buffered a chain's nets too, so every buffer between the
+# gate and the macro's driver goes with the chain.
+proc remove_buffers_below {net} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$load getMaster] getName]] || \
+        [string match macro_clock_driver_* [$load getName]]} {
+      continue
+    }
+    set output [[$load findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      incr removed [remove_buffers_below $output]
+      odb::dbNet_destroy $output
+    }
+    odb::dbInst_destroy $load
+    incr removed
+  }
+  return $removed
+}
 estimate_parasitics -placement
 set chain_delays {}
+set chain_cells_removed 0
 foreach chain $chains {
-  lassign $chain gate macro_pin cells
-  set pin_name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
-  lappend chain_delays [expr {[get_property [get_pins $pin_name] arrival_max_rise] - \
+  lassign $chain gate driver cells
+  lappend chain_delays [expr {[get_property [get_pins "[$driver getName]/A"] arrival_max_rise] - \
     [get_property [get_pins "[$gate getName]/GCLK"] arrival_max_rise]}]
-  $macro_pin disconnect
-  $macro_pin connect [[$gate findITerm GCLK] getNet]
-  foreach cell $cells {
-    set net [[$cell findITerm Y] getNet]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-  }
+  [$driver findITerm A] disconnect
+  set gclk_net [[$gate findITerm GCLK] getNet]
+  incr chain_cells_removed [remove_buffers_below $gclk_net]
+  [$driver findITerm A] connect $gclk_net
 }
 set chain_delays [lsort -real $chain_delays]
-puts [format "macro clock chains removed: %d, delay %.1f to %.1f ps at SS" [llength $chains] \
-  [lindex $chain_delays 0] [lindex $chain_delays end]]
+puts [format "macro clock chains removed: %d with %d buffers, delay %.1f to %.1f ps at SS" [llength $chains] \
+  $chain_cells_removed [lindex $chain_delays 0] [lindex $chain_delays end]]
 
 # Clock gates sized to their loads
 # The tree leaves a small group of registers on its gate's own output, and an
@@ -268,6 +295,19 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     set_dont_touch $inst
   }
+}
+
+# Every input of every cell must be on a net
+set open_inputs {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend open_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_inputs]} {
+  fail "[llength $open_inputs] inputs on no net after the tree, such as [lindex $open_inputs 0]"
 }
 
 # Legalize the new buffers and gates
