@@ -80,11 +80,14 @@ gds: $(FLOW_DIR)/final.gds
 signoff-run: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_DIR)
 
-# Picture of the routed layout
+# Picture of the routed layout, and a copy with the spare groups marked
 $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.def flow/layout_image.tcl
 	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(FLOW_OPENROAD) flow/layout_image.tcl > $(FLOW_DIR)/logs/layout_image.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/layout_image.log; exit 1; }
 	@echo "picture in $@"
 
+$(FLOW_DIR)/reports/layout_spares.png: $(FLOW_DIR)/reports/layout.png flow/layout_image.py
+	@python3 flow/layout_image.py $< $(FLOW_DIR)/reports/spare_places.txt $@
+
 .PHONY: layout_image
-layout_image: $(FLOW_DIR)/reports/layout.png
+layout_image: $(FLOW_DIR)/reports/layout_spares.png

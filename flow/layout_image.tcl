@@ -14,3 +14,31 @@ save_image -resolution 0.25 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} \
   $reports/layout.png
+
+# Places of the spare groups, for the marks that layout_image.py draws
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set out [open $reports/spare_places.txt w]
+puts $out "die [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]"
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[dict exists $groups $group]} {
+    lassign [dict get $groups $group] x0 y0 x1 y1
+    dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {group box} $groups {
+  lassign $box x0 y0 x1 y1
+  puts $out [format "spare %d %.3f %.3f %.3f %.3f" $group [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
+    [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
+}
+close $out
+puts "spare groups: [dict size $groups]"
