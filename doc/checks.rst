@@ -84,13 +84,16 @@ can be checked by pointing ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
      - constraints, and the final layout with the flow's extracted
        parasitics (ASAP7 has one set of RC rules, which serves all three
        corners)
-     - The slew at every input pin of the clock tree must stay within the
+     - The slew at every pin of the clock tree, each input and the output
+       that drives each tree net, must stay within the
        clock-path limit of the SDC (``set_max_transition -clock_path``, 75 ps
        for ``clk`` and ``hclk``) in both modes at SS, TT and FF, and within
        60 ps at TT in both modes (``CLOCK_SLEW_TT``). The tree is walked from
        ``clk`` and ``hclk`` through every cell that is not a register or
-       macro, and the Liberty tells each pin's kind (buffer or inverter input,
-       clock gate, other logic, register or macro clock pin). Every pin is
+       macro, and the Liberty tells each pin's kind (cell output, buffer or
+       inverter input, clock gate, other logic, register or macro clock pin).
+       An output is read in its own library's thresholds, so a macro clock
+       pin, whose library measures 20 to 80%, is also judged at its driver. Every pin is
        judged, and each verdict line gives the count of each kind over. Each
        timer session also writes the pins over 60 ps with their nets (see
        below), and with ``--pins`` every pin's slew, late arrival and kind.

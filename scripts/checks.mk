@@ -164,7 +164,8 @@ lanes_guard_elaborate = verilator --lint-only -Wno-lint -Wno-style -GLANES=4 --t
 lanes_guard_fails:
 	$(call expect_failure,lanes_guard,$(CHECK_DIR)/lanes_guard_bad/check.log,$(lanes_guard_elaborate),LANES must be 1 or 2.+not 4)
 
-# Clock-tree slew: every input pin of the clock tree in both modes at SS, TT and FF
+# Clock-tree slew: every pin of the clock tree (each input and each driving
+# output) in both modes at SS, TT and FF
 # against the SDC's clock-path limit, and at TT also against 60 ps. Each session
 # also writes the pins over 60 ps with their nets, for the run records.
 # make signoff runs it as a step of its own, so make checks leaves it out.

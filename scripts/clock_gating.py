@@ -14,7 +14,6 @@ LIST_HEADING = "Ungated registers"
 
 # Spare registers of the layout hang on the free clock tree with their inputs tied,
 # so they are a class of their own beside the specification's list
-SPARE_PATTERN = "spare_*"
 
 # Cell kinds, by the ASAP7 master name without its threshold suffix
 ASAP7 = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
@@ -361,19 +360,12 @@ def main():
                     macro_pins[clock].append((f"{name}/{pin}", len(path)))
 
     # Ungated registers against the list
-    spare = glob_regex(SPARE_PATTERN)
-    spares = Counter()
     matches = Counter()
     gated_matches = Counter()
     ungated_list = []
     unlisted = {clock: [] for clock in clocks}
     for clock in clocks:
         for name, depth in registers[clock]:
-            if spare.match(name):
-                spares["gated" if depth else "ungated"] += 1
-                if not depth:
-                    ungated_list.append(f"{clock}\t{name}\t{SPARE_PATTERN} (spare)")
-                continue
             entry = next((entry for entry in entries if entry["regex"].match(name)), None)
             if depth:
                 if entry:
@@ -403,7 +395,6 @@ def main():
     say(f"{'pattern':40s} {'ungated':>7s} {'gated':>6s}  line")
     for entry in entries:
         say(f"{entry['pattern']:40s} {matches[entry['pattern']]:7d} {gated_matches[entry['pattern']]:6d}  {entry['line']}")
-    say(f"{SPARE_PATTERN + ' (spare registers)':40s} {spares['ungated']:7d} {spares['gated']:6d}  -")
 
     # The clock tree stage already stops on an ungated macro, so here it only warns
     warnings = 0
@@ -412,11 +403,6 @@ def main():
         if free:
             say(f"WARN {clock}: {len(free)} macro clock pins behind no gate, the first {free[0]}")
             warnings += 1
-
-    # A spare behind a gate still works as a spare, but it is not where the layout puts it
-    if spares["gated"]:
-        say(f"WARN {spares['gated']} spare registers ({SPARE_PATTERN}) behind a gate")
-        warnings += 1
 
     # A pattern that names no ungated register lets nothing through, so it only warns
     for entry in entries:
@@ -444,8 +430,7 @@ def main():
     if failures:
         say(f"FAIL clock_gating: {failures} faults in {elapsed:.1f} s, every ungated register in {folder / 'ungated.txt'}")
         finish(1)
-    say(f"PASS clock_gating: every register behind a gate or in the list, {spares['ungated']} ungated spare registers "
-        f"({SPARE_PATTERN}), {warnings} warnings, {elapsed:.1f} s")
+    say(f"PASS clock_gating: every register behind a gate or in the list, {warnings} warnings, {elapsed:.1f} s")
     finish(0)
 
 

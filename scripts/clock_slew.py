@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slew at every input pin of the clock tree against the SDC's clock-path transition limit, at every mode and corner."""
+"""Slew at every pin of the clock tree against the SDC's clock-path transition limit, at every mode and corner."""
 
 import argparse
 import os
@@ -221,7 +221,7 @@ def main():
         print(f"clock_slew: tables of the pins over {args.over:g} ps written in {out}/ ({label}, "
               f"{time.time() - start:.0f} s), nothing judged")
         return
-    print(f"PASS clock_slew: every clock-tree input pin within its limits in {judged} clock, mode, corner and limit "
+    print(f"PASS clock_slew: every clock-tree pin within its limits in {judged} clock, mode, corner and limit "
           f"combinations ({label}, {time.time() - start:.0f} s)")
 
 

@@ -1,4 +1,4 @@
-# Slew at every input pin of the clock network, for one mode and one corner
+# Slew at every pin of the clock network, for one mode and one corner
 # Run in OpenROAD with SLEW_DEF, SLEW_SDC, SLEW_CORNER, SLEW_LIMITS and SLEW_SPEF or SLEW_ESTIMATE set.
 # SLEW_LIMITS pairs each clock (or * for every clock) with its list of limits in ps.
 
@@ -143,7 +143,7 @@ proc net_facts {net} {
   list $driver $driver_master $fanout [wire_length $net] $driver_slew
 }
 
-set kind_order {"buffer input" "inverter input" "clock gate" "logic input" "register clock pin" "register data pin" \
+set kind_order {"cell output" "buffer input" "inverter input" "clock gate" "logic input" "register clock pin" "register data pin" \
   "macro clock pin" "macro input"}
 array set limit $::env(SLEW_LIMITS)
 set threshold [expr {[info exists ::env(SLEW_OVER)] ? $::env(SLEW_OVER) : ""}]
@@ -186,6 +186,11 @@ foreach clock [all_clocks] {
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
       lappend pins $name
       if {![$iterm isInputSignal]} {
+        # The driving pin of every tree net past the port: a buffer's, a
+        # gate's or any cell's output, read in its own library's thresholds
+        if {[$iterm isOutputSignal]} {
+          dict set judged $name [list "cell output" [$net getName]]
+        }
         continue
       }
       lassign [pin_kind $iterm] kind through
@@ -202,7 +207,7 @@ foreach clock [all_clocks] {
   }
 
   # Every pin's slew, late rising arrival, net and kind (an output pin has the kind
-  # "output"), for the skew check and the run records
+  # "cell output"), for the skew check and the run records
   if {[info exists ::env(SLEW_PINS)] && $::env(SLEW_PINS) ne ""} {
     set dump [open $::env(SLEW_PINS).$clock_name w]
     foreach name [lsort -unique $pins] {
