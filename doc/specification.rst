@@ -267,6 +267,11 @@ synthesis appends to a register's name.
      - The start and result handshakes watch their synchronized
        acknowledge and request in every cycle, and ``busy`` falls with the
        ``clk`` reset flag in any cycle.
+   * - ``spare_*_flop0``, ``spare_*_flop1``
+     - ``clk``
+     - The spare registers of the layout (section Spare cells) are not in
+       the RTL. They hang on a free branch, because a later fix may give one
+       any enable.
 
 Data flow and schedule
 ======================
@@ -962,3 +967,153 @@ registers. Macro clock pins hang on the register tree behind their clock
 gates, so a macro and the registers that talk to it are balanced, rather than
 on a separate macro tree. ``hclk`` serves only the slave in the south-east
 corner and gets a small tree of its own.
+
+Release 2.0 layout
+==================
+
+Release 2.0 builds the block again from synthesis with the ``BAND`` floor
+(section Out-of-band pairs) in the RTL, on the same outline, macros, pins and
+``LANES`` = 2. Releases 1.2 and 1.3 carried the floor as ECOs on release
+1.1's routed database, which left clock skew at 90.6 ps, hold at +9.0 ps and
+the top net of the ``clk`` tree at 106 ps at TT. The budgets below were
+derived from the synthesized netlist and the trial placement of run record
+214 before the layout was routed.
+
+Utilization budget
+------------------
+
+The outline is fixed: a die of 30,716.2 um2 and a core of 261.144 x 108.810
+um (28,415 um2) holding 6,882 um2 of macros. The floorplan band of 50 to 55%
+therefore allows 7,326 to 8,746 um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cells
+     - um2
+     - basis
+   * - synthesized netlist with the fold
+     - 45,344
+     - 6,769.8
+     - synthesis at SS, RVT and LVT
+   * - scan flip-flops in place of plain ones
+     - 9,350
+     - +681.4
+     - ``SDFHx1`` against ``DFFHQNx1``
+   * - well taps
+     - 6,518
+     - 190.1
+     - one every 30 um along each row
+   * - scan enable tree, port buffers, repair at placement
+     - about 3,000
+     - 303
+     - stages 6 to 8
+   * - spare cells
+     - 494
+     - 64.3
+     - below
+   * - clock tree buffers and larger gates
+     - about 1,150
+     - 240
+     - the clock plan below
+   * - setup repair after the tree
+     - about 600
+     - 60
+     - release 1.1 took about the same
+   * - hold buffers
+     - about 1,900
+     - 140
+     - ``BUFx2`` only, below
+   * - total
+     - about 62,000
+     - 8,450
+     - 54.0%, 300 um2 under the band's top
+
+ECO 2 found that 1,135 of release 1.2's hold buffers met hold as ``BUFx2``,
+so the hold repair is offered the RVT ``BUFx2`` alone, the smallest cell that
+adds delay, and it buffers only the ends under its margin. The margin is 10 ps
+in every stage. A margin of 20 ps took 4,710 buffers at the clock tree stage
+against 2,323 for 10 ps, most of them on scan shift paths that already met
+hold by 10 to 20 ps, and the flow's extraction reads hold within 3 ps of
+sign-off's on register paths. Port paths read about 4 ps lower in a session
+with the fast corner alone, as sign-off times them, so they keep less of the
+margin. The macro inputs took most of the rest: each asks for 50 ps of hold,
+55 ps under the FF derate (80 ps at SS), and 1,173 of them missed hold by up
+to 57 ps before repair with the macros clocked at the registers' mean
+arrival. The clock plan therefore clocks the macros early (below).
+
+If the budget does not fit, the spare count gives first, then the setup
+margin of the repair, and the hold margin last, since the port paths keep
+only about 6 ps of it at sign-off. The outline never grows.
+
+Clock plan
+----------
+
+Both mode constraints set ``set_max_transition -clock_path 75`` on ``clk`` and
+``hclk``. A tree pin's slew is the driving cell's part, which the kit's
+buffers make 1.42 to 1.47 times slower at SS than at TT (the clock gates 1.54
+to 1.62), plus the wire's part, which is the same at every corner because
+ASAP7 has one set of RC rules. A gate-dominated pin at 75 ps at SS lands near
+51 ps at TT, and one whose wire adds 28 ps near 60 ps. The value lies under
+10% of the ``clk`` period (88.9 ps). It does not bound the wire's share, so
+the 60 ps at TT is judged on its own at every tree pin (``clock_tree_slew``).
+
+The tree is built to that limit at SS:
+
+- buffers ``BUFx4`` to ``BUFx16f`` in LVT, ``BUFx16f`` at the root, with the
+  builder aiming at 60 ps on register clock pins;
+- buffers stand at most 40 um apart (the builder's buffer distance; release
+  1.1's top net ran 211 um from one ``BUFx8`` and reached 106 ps at TT),
+  which splits the root nets;
+- sink clusters are the builder's, filled up to its fanout and span limits;
+- every clock gate whose loads see more than 50 ps at SS on the placement
+  estimate takes the next size, up to ``ICGx5``, and about 600 of the 1,080
+  gates grow this way;
+- a macro clock pin loads its driver with 25 fF, as much as 40 register
+  clock pins, which even an ``ICGx5`` brings only to 85 ps at SS, so each
+  macro gate drives its macro through a ``BUFx12f`` beside the macro's clock
+  pin.
+
+The macro clocks come ahead of the registers. While the tree is built, each
+macro gate drives its ``BUFx12f`` through a chain of four ``BUFx2`` cells,
+about 108 ps at SS. The builder balances the time behind the design's own
+cells, so it feeds the gate earlier by that much, and the chain is then taken
+out with any buffer the builder put on it. The macro clock pins then arrive
+well before the registers' mean. This removes most of the hold buffers at the
+macro inputs. Reads out of the macros start earlier too, and a write into a
+macro is a short wire from its bank-side register, so setup gives nothing
+away.
+
+Skew is measured over every ``clk`` register clock pin (the spare registers
+included, the macro clock pins and clock gates left out) as the spread of the
+late arrival at SS in functional mode on the routed layout with extracted
+parasitics. The target is 44.4 ps, 5% of the period.
+
+Spare cells
+-----------
+
+A metal-only fix on this block needs gates of the kinds its logic is made of,
+close to the logic it changes. The synthesized netlist is 21% registers, 20%
+inverters, 31% AND-OR and OR-AND cells, 9% adders and XOR cells and the rest
+simple gates, and the functional ECO of release 1.2 added 16% registers. One
+spare group therefore holds two registers (``DFFHQNx1``), two ``INVx2``, a
+``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an
+``XOR2x1``, a full adder (``FAx1``) and a ``BUFx2``, with a ``TIELOx1`` for
+their inputs: 12 cells and a tie in 1.69 um2. About 1% of the synthesized
+cells (453) gives 38 groups, placed on a 22.6 um grid over the core with the
+points inside a macro or its halo, widened by 2 um, left out. They are added
+after global placement and scan stitching, so the chains never reach them,
+and legalized with the rest.
+
+Every input of a spare cell is tied to its group's tie cell, outputs are
+open, and the gates and ties are ``dont_touch``. The spare registers take
+their clock from ``clk`` through the tree, because a ``dont_touch`` register
+stops the tree builder, and are marked ``dont_touch`` once the tree is built.
+They are the only ungated registers besides those of section Ungated
+registers, and the only flip-flops outside the scan chains. Instances are
+named ``spare_G_KIND`` (``G`` the group, ``KIND`` one of ``flop0``, ``flop1``,
+``inv0``, ``inv1``, ``nand2``, ``nor2``, ``ao21``, ``oa21``, ``ao22``,
+``xor2``, ``adder``, ``buffer``) with ``spare_G_tie`` driving net
+``spare_G_low``. A fix reconnects a spare's inputs from the tie net to the
+logic and its output to the load, on metal alone.
