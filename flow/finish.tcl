@@ -72,7 +72,8 @@ foreach corner {slow fast} {
 }
 set file $reports/13_final_timing.txt
 set out [open $file w]
-foreach {corner side} {slow max fast min} {
+# Hold at SS too, where the macros' hold check is 80 ps under the derate
+foreach {corner side} {slow max fast min slow min} {
   puts $out [format "%-5s %-4s worst %9.2f ps  total %12.2f ps" $corner $side \
     [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
 }
