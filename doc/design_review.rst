@@ -16,7 +16,11 @@ S22, a reading of the first ECO layout added S23 to S25, a reading of
 release 1.2's closure added S26 and S27, and the change of
 release 1.2 (the ``BAND`` floor, made as a functional ECO) was reviewed before its patch by one reader who had no part in it and
 worked from the statement of work, the specification's change and the ECO
-plan, which added E1 to E14. Each row gives the failing case,
+plan, which added E1 to E14. A reading of release 1.3 added S28 and S29,
+and the plan of the release 2.0 layout (specification, section Release 2.0
+layout) was reviewed before its routed closure by one reader who had no part
+in it and worked from the statement of work and that plan, which added L1 to
+L7. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
 their file under ``runs/``.
@@ -542,6 +546,86 @@ Findings
        The README lists it as open.
      - ``clock_slew`` and ``clock_slew_fails``; ``make clock_tree_slew``,
        ``eco-clock-tree-slew`` and ``eco2-clock-tree-slew``; run record 212.
+       Answered in release 2.0 by the tree built to a 75 ps clock-path limit
+       at SS (S29).
+   * - S28
+     - The recovery's power goal scaled a resized cell's whole power by
+       area, so it counted the output net's switching power, whose load
+       stays.
+     - low
+     - None: listed with its cause after three attempts. Release 2.0 sets no
+       such goal.
+     - Run record 212.
+   * - S29
+     - The ECO line ended with clock skew 90.6 ps at SS, hold +9.0 ps at FF,
+       the top ``clk`` net at 106.4 ps at TT and about 500 tree pins over
+       60 ps at SS, which no further ECO can mend.
+     - high
+     - Release 2.0 is a new layout from the RTL with the floor folded in: a
+       75 ps clock-path limit in both modes' constraints, buffers at most
+       40 um apart, gates sized to their loads, a buffer on each macro clock
+       pin, macro clocks ahead of the registers, a skew target of 44.4 ps
+       and 38 spare groups for metal-only fixes.
+     - ``clock_tree_slew``, ``clock_skew`` and the whole sign-off of release
+       2.0 (run records 215 to 217).
+   * - L1
+     - The plan sized each macro gate up to ``ICGx5``, which cannot drive a
+       25 fF macro clock pin under 75 ps at SS: the 33 gate outputs read
+       84.4 to 86.3 ps. The project's slew check judged input pins only and
+       read the macro pin in the macro library's 20 to 80% thresholds
+       (65 ps).
+     - high
+     - A ``BUFx12f`` beside each macro clock pin, inserted before the tree
+       so that the builder balances it. The slew check also judges the
+       output that drives each tree net, in its own library's thresholds.
+     - ``clock_tree_slew`` (it finds the 33 gate outputs on the layout
+       before the fix); run records 215 and 217.
+   * - L2
+     - Taking out the macro delay chains left 33 buffers that the builder
+       had put on them, with their inputs on no net.
+     - medium
+     - Every buffer between the gate and the macro's driver goes with the
+       chain, and the clock tree stage fails on any input left on no net.
+     - ``structure`` of sign-off (it failed on the layout before the fix);
+       run record 217.
+   * - L3
+     - The derivation of 75 ps at SS does not bound the wire's share of a
+       pin's slew, so it does not give 60 ps at TT at every pin: one gate
+       input read 69.2 ps at SS and 61.3 ps at TT on the placement estimate.
+     - low
+     - The plan says so, and the 60 ps at TT is judged on its own at every
+       tree pin in both modes.
+     - ``clock_tree_slew`` at TT.
+   * - L4
+     - The plan gave the macro hold check at FF as 80 ps. The derate makes it
+       55 ps at FF and 80 ps at SS, and the flow never reported hold at SS.
+     - low
+     - Text corrected. The final timing report of the flow adds hold at SS.
+     - ``13_final_timing.txt``; ``slack`` of sign-off at SS.
+   * - L5
+     - The flow reads hold within 3 ps of sign-off on register paths, but a
+       port path (``rx_tap_data[61]`` to ``u_passthrough.west_q[127]``)
+       reads 6.0 ps in a session with the fast corner alone against the
+       flow's 10.1 ps, since the port reference register is chosen over
+       both corners. A smaller hold margin would leave it near 1 ps.
+     - low
+     - The hold margin is the last item to give in the budget, and the plan
+       says so.
+     - ``slack`` of sign-off (hold at FF in each mode).
+   * - L6
+     - The budget's cell total was wrong (about 62,000 against 59,006 in its
+       rows), and five hold buffers end as ``BUFx4`` after a later repair.
+     - low
+     - Text corrected from the routed layout.
+     - Run record 216.
+   * - L7
+     - The spare registers were missing from the specification's table of
+       ungated registers, while the clock-gating check passed them by a
+       pattern of its own, wider than their names.
+     - low
+     - A row for ``spare_*_flop0`` and ``spare_*_flop1`` in the table, which
+       the check reads; its own pattern is gone.
+     - ``clock_gating`` and ``clock_gating_fails``.
    * - E1
      - One strong tone sets a floor taken from the strongest pair: 16-QAM at
        full band with a tone 8 dB under it left one pair and ``no_fit`` in 8

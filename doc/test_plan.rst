@@ -243,10 +243,11 @@ Runs
        flags and the first run's results stay until the new ones arrive.
      - R7, R8; Registers, Run control
 
-Release 1.2 runs its own copy of the testbench, patched by ``eco/tb.patch``
-(the release 1.1 bench above is locked and stays as it is). The patch reads a
-case's ``config.hex`` as the ``FRAMES`` value with ``BAND``, checks every
-``FRAMES`` read in all 32 bits and the revision 0x02 of ``ID``, and adds:
+Since release 1.2 the testbench reads a case's ``config.hex`` as the
+``FRAMES`` value with ``BAND``, checks every ``FRAMES`` read in all 32 bits
+and the revision 0x02 of ``ID``, and adds the runs below. Release 1.2 ran
+them on a patched copy of the bench; from release 2.0 they are part of the
+testbench itself.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +265,7 @@ case's ``config.hex`` as the ``FRAMES`` value with ``BAND``, checks every
        total to carry. Every result is checked against the model. The run
        prints ``FIGURE band_error``, the largest lane error against the
        injected delays over the cases inside the bound's conditions, which
-       the ECO configuration holds to 13/256 sample.
+       the sign-off configuration holds to 13/256 sample.
      - E1, E3, E14; specification, Out-of-band pairs
    * - ``+test=band``
      - ``FRAMES`` reads 3 after reset, each ``BAND`` bit written and read
@@ -274,7 +275,7 @@ case's ``config.hex`` as the ``FRAMES`` value with ``BAND``, checks every
        ``BAND`` = 0, 4 and 0, a refused write between the last two, against
        ``expect_off.hex`` and ``expect.hex``.
      - E4; Registers, Run control
-   * - ``+test=regs`` (patched)
+   * - ``+test=regs`` (since release 1.2)
      - As above, and a third run of ``low_receive`` whose last block pair
        ends exactly 81,992 cycles after the previous run's last stage-1
        start, the cycle in which a solver that never stopped would repeat
@@ -366,7 +367,7 @@ register is read, and a fixed inversion of the bit is a different fault.
        within a few units of the floor, so the lane delays change.
    * - eco
      - ``ske_solver.sv:140``, ``running`` never cleared after the last pair
-     - ``+test=regs`` (patched), third run: the solver's frame count wraps
+     - ``+test=regs`` (since release 1.2), third run: the solver's frame count wraps
        and repeats its done 65,506 cycles after the first, and a solve that
        starts in that cycle ends at once, so eight result registers are
        wrong.
