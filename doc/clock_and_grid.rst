@@ -24,9 +24,17 @@ Every macro clock pin is driven by its own integrated clock gate
 for each port of the 1R1W macros, 33 in all. The tree builder therefore meets each
 macro only as the single load of a gated branch, and it balances that branch against
 the registers of the same tree. Note that a macro clock pin driven straight from the
-tree would be collected into a separate macro tree, and the macros would then be
-clocked well before the registers that talk to them. The clock tree stage stops if a
-macro clock pin is not behind a clock gate.
+tree would be collected into a separate macro tree, with no control over how early
+it is clocked. The clock tree stage stops if a macro clock pin is not behind a clock
+gate.
+
+From release 2.0 the macro branches are built to come early on purpose. Each macro
+gate stands beside its macro's clock pin and drives it through a ``BUFx12f``,
+because the pin loads its driver with 25 fF. While the tree is built, four
+``BUFx2`` cells sit between the gate and that buffer (about 108 ps at SS), so the
+builder feeds the gate that much earlier, and the stage then takes the chain out.
+The macros are then clocked ahead of the registers, which is what their 50 ps hold
+at every input needs (specification, section Release 2.0 layout).
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +57,17 @@ macro clock pin is not behind a clock gate.
    * - slew at register pins
      - 60 ps at SS
      - the clock pin slew limit is 60 ps at the typical corner, so SS leaves margin
+   * - slew at every tree pin
+     - 75 ps at SS in both modes (``set_max_transition -clock_path``), and 60 ps at
+       TT by the project's check
+     - from release 2.0; release 1.1's top net reached 106 ps at TT
+   * - distance between buffers
+     - 40 um at most
+     - splits the root nets, which ran 211 um from one ``BUFx8`` in release 1.1
+   * - clock gates
+     - the next size, up to ``ICGx5``, for a gate whose loads see more than 50 ps
+       at SS on the placement estimate
+     - about 600 of the 1,080 gates grow; the macro gates drive a ``BUFx12f``
    * - non-default rules
      - none
      - the tree is short and the clock nets route on M4 to M7 with no crowding
@@ -83,6 +102,17 @@ setup and hold checks) in both modes at every corner.
 
 Results
 -------
+
+In release 2.0 (run records 215 to 217) the builder creates 1,201 buffers on
+``clk`` and 42 on ``hclk``, and reports an insertion delay of 406 to 422 ps
+at SS on the placement estimate with 15.7 ps of skew. On the routed layout
+every tree pin is within 52.9 ps at SS and 36.2 ps at TT, the spread of the
+``clk`` arrival over all registers at SS is 33.6 ps, and the macro clock pins
+arrive 77 to 94 ps before the registers' mean at SS. Sign-off reads a clock
+skew of 30.5 ps, a clock-pin slew of at most 31.8 ps at TT and port
+registers within 12.0 ps of the mean, and mean arrivals of 391.9, 288.1 and
+229.8 ps on ``clk`` at SS, TT and FF (162.7, 115.6 and 89.8 ps on ``hclk``).
+The figures of release 1.1 follow.
 
 The tree builder reports these figures at the slow corner on placement estimates
 (run 207). The timer's figures after routing include the 5% derates.
@@ -148,9 +178,13 @@ and the bank-read access cycle keeps 294.3 ps of slack at its farthest bank
 After the tree is built, the constraints are read again with ``::clock_tree_built``
 set, so the port budgets count from the mean arrival of the built tree. Timing repair
 then works at both corners at once: setup at SS and hold at FF, with the macro
-Liberty (typical only) loaded at both. Hold is repaired to a margin of 20 ps, because
-the macros ask for 50 ps of hold at every input (55 ps at FF with the derate below)
-and extraction takes about 10 ps of the margin that the estimates show.
+Liberty (typical only) loaded at both. Up to release 1.1 hold was repaired to a
+margin of 20 ps, because the macros ask for 50 ps of hold at every input (55 ps at
+FF with the derate below) and extraction took about 10 ps of the margin that the
+estimates showed. From release 2.0 the macro clocks come early, the repair offers
+the RVT ``BUFx2`` alone, buffers only the ends under its margin and keeps a margin
+of 10 ps at every stage (specification, section Release 2.0 layout): 2,094 hold
+buffers against the 7,163 that the old settings took on the same RTL.
 
 That loss lands mostly on the macro write pins, where the global routes overstate the
 launch clock and the data wire. So after detailed routing the block is extracted and

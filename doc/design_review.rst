@@ -742,6 +742,19 @@ the read-after-write distance between stages in natural order is at least
 three-cycle read count, and the scan plan (chains per clock, ``scan_en`` on
 the clock-gate test enables, reset bypass by ``test_mode``).
 
+The reader of the release 2.0 layout plan recomputed the utilization budget
+(8,448.6 um2 and 53.95%, against 8,438 um2 built) and found it sound, with
+the order of what gives first usable once the hold margin goes last (L5).
+The clock-path limit lies under 10% of the period, and the worked pins met
+it: a wire-dominated gate input read 52.2, 41.6 and 38.1 ps at SS, TT and
+FF, and register clock pins at most 54.3 ps at SS. Hold read positive at
+every corner and mode, including the macro inputs (+15.7 ps at FF, +56.0 ps
+at SS) with the macro clocks ahead, and setup at the macro inputs kept
++176 ps. One spare register and one spare gate, worked through the chains,
+ties, equivalence, clock gating and the tree, were found tied, out of the
+chains and equivalent. The skew target was found well defined and
+measurable.
+
 Deviation on operand banks
 ==========================
 

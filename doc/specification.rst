@@ -964,8 +964,9 @@ Clock structure
 
 ``clk`` enters on the south edge below the datapath, which holds most of its
 registers. Macro clock pins hang on the register tree behind their clock
-gates, so a macro and the registers that talk to it are balanced, rather than
-on a separate macro tree. ``hclk`` serves only the slave in the south-east
+gates rather than on a separate macro tree, and from release 2.0 their
+branches are built to reach the macros about 80 ps ahead of the registers at
+SS, for the macros' hold (section Release 2.0 layout). ``hclk`` serves only the slave in the south-east
 corner and gets a small tree of its own.
 
 Release 2.0 layout
@@ -990,49 +991,51 @@ therefore allows 7,326 to 8,746 um2 of standard cells.
    :header-rows: 1
 
    * - item
-     - cells
-     - um2
      - basis
+     - planned (um2)
+     - routed, run record 216 (cells, um2)
    * - synthesized netlist with the fold
-     - 45,344
-     - 6,769.8
      - synthesis at SS, RVT and LVT
+     - 6,769.8
+     - 45,344, 6,769.8
    * - scan flip-flops in place of plain ones
-     - 9,350
-     - +681.4
-     - ``SDFHx1`` against ``DFFHQNx1``
+     - ``SDFHx1`` against ``DFFHQNx1``, 9,350 registers
+     - 681.4
+     - (in the line above), 681.4
    * - well taps
-     - 6,518
-     - 190.1
      - one every 30 um along each row
+     - 190.1
+     - 6,518, 190.1
    * - scan enable tree, port buffers, repair at placement
-     - about 3,000
+     - stages 6 to 8 of the trial
      - 303
-     - stages 6 to 8
+     - 3,815, 303.3
    * - spare cells
-     - 494
-     - 64.3
      - below
+     - 64.3
+     - 494, 64.3
    * - clock tree buffers and larger gates
-     - about 1,150
-     - 240
      - the clock plan below
+     - 240
+     - 1,243, 253.9
    * - setup repair after the tree
-     - about 600
-     - 60
      - release 1.1 took about the same
+     - 60
+     - 217, 22.3
    * - hold buffers
-     - about 1,900
+     - ``BUFx2``, below
      - 140
-     - ``BUFx2`` only, below
+     - 2,094, 152.7
    * - total
-     - about 62,000
-     - 8,450
-     - 54.0%, 300 um2 under the band's top
+     -
+     - 8,450 (54.0%)
+     - 59,725, 8,437.8 (53.9%)
 
-ECO 2 found that 1,135 of release 1.2's hold buffers met hold as ``BUFx2``,
-so the hold repair is offered the RVT ``BUFx2`` alone, the smallest cell that
-adds delay, and it buffers only the ends under its margin. The margin is 10 ps
+The total leaves 308 um2 under the band's top. ECO 2 found that 1,135 of
+release 1.2's hold buffers met hold as ``BUFx2``, so the hold repair is
+offered the RVT ``BUFx2`` alone, the smallest cell that adds delay, and it
+buffers only the ends under its margin. Two of the 2,094 hold buffers end as
+``BUFx4`` after a later setup repair. The margin is 10 ps
 in every stage. A margin of 20 ps took 4,710 buffers at the clock tree stage
 against 2,323 for 10 ps, most of them on scan shift paths that already met
 hold by 10 to 20 ps, and the flow's extraction reads hold within 3 ps of
@@ -1084,6 +1087,10 @@ well before the registers' mean. This removes most of the hold buffers at the
 macro inputs. Reads out of the macros start earlier too, and a write into a
 macro is a short wire from its bank-side register, so setup gives nothing
 away.
+
+The tree, its gates and the registers' clock pins take 3.53 mW of the
+57.66 mW that sign-off reads at TT on the sustained workload (run record
+217), against 48.34 mW in the macros.
 
 Skew is measured over every ``clk`` register clock pin (the spare registers
 included, the macro clock pins and clock gates left out) as the spread of the

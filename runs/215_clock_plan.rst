@@ -74,11 +74,14 @@ chain is then taken out with the buffers the builder had put on it.
 The tree that was kept
 ======================
 
-The tree stage reports::
+The tree stage reports (``clk``; of its 1,201 buffers the 132 of the macro
+chains are taken out again)::
 
-  [INFO CTS-0901]  Latency 373.9 - 394.5 ps, skew 20.6 ps, largest slew at a register 60.7 ps
+  [INFO CTS-0018]     Created 1201 clock buffers.
+  [INFO CTS-0901]  Latency 406.1 - 421.8 ps, skew 15.7 ps, largest slew at a register 60.7 ps, wire 22247 um
   macro clock chains removed: 33 with 132 buffers, delay 105.6 to 109.7 ps at SS
   clock gates resized by round: 598 0
+  gates 1080, mean distance from the loads' centroid 0.4 um, largest 10.2 um
 
 The project's slew check on the tree's database (placement estimate), in
 functional mode (``build/cts_judge``)::
