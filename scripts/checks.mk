@@ -359,7 +359,7 @@ CROSS_BAD := $(CHECK_DIR)/crossing_paths_bad
 
 crossing_paths_fails:
 	@$(PYTHON) tests/checks/make_bad.py line constraints $(CROSS_BAD)/constraints crossings.sdc \
-	  "\{u_regs.frames\* u_regs.run_tag\*\}" "{u_regs.frames*}"
+	  "\{u_regs.frames\* u_regs.band\* u_regs.run_tag\*\}" "{u_regs.frames* u_regs.band*}"
 	$(call expect_failure,crossing_paths,$(CROSS_BAD)/check.log,$(call crossing_paths_run,$(CROSS_BAD)/constraints,$(CROSS_BAD)) --modes func,^func +ORDINARY max hclk->clk u_regs.run_tag)
 
 # Bank-read access cycle at SS: the worst path from each bank's macro clock to the
