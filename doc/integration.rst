@@ -20,22 +20,16 @@ throughput rule gives.
 
 The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
 for each corner, a plain SDC file for each mode, a LEF abstract and Liberty
-timing models at SS, TT and FF. Release 1.3 is the layout of the recovery
-ECO on release 1.2's: ``make eco2-views`` writes its views into
-``build/eco2/views``, and its abstract and three models are committed under
-``views/``. Release 1.2 is the layout of the functional ECO (specification,
-section Out-of-band pairs), with its views from ``make eco-views`` in
-``build/eco/views`` and committed under ``views/release_1_2/``. Release 1.1's
-layout still builds from the same sources, ``make views`` writes its views
-into ``build/views``, and its abstract and models are committed under
-``views/release_1_1/``. Sign-off's ``rebuilt`` check holds each committed
-set equal to the one just built. The database, GDS, netlist and SPEF are
-built only. Ports, pins, pin order and outline are the same in all three
-releases, so the pin table below serves them all. Release 1.3 has the same
-function and clock tree as release 1.2, and only its timing models and power
-change.
-Release 1.2's crossing bounds of the start words also name ``u_regs.band``,
-the ``BAND`` field held with ``F``.
+timing models at SS, TT and FF. ``make views`` writes them into
+``build/views`` from the routed layout of release 2.0, and the abstract and
+the three models are committed under ``views/``. Sign-off's ``rebuilt``
+check holds the committed set equal to the one just built. The database,
+GDS, netlist and SPEF are built only. Ports, pins, pin order and outline are
+those of releases 1.1 to 1.3, so the pin table below serves them all, while
+the cells, the clock tree and therefore the timing models and power are new
+in release 2.0. Earlier releases' views stay at their commits (release notes).
+The crossing bounds of the start words name ``u_regs.band``, the ``BAND``
+field held with ``F``.
 
 The SPEF is extracted the way sign-off extracts it. OpenROAD reads the
 technology, cell and macro LEF and the routed DEF, gives each via layer the
@@ -98,8 +92,8 @@ those registers.
 With the hand-off SPEF, ``make handoff-sdc-check`` holds every port slack of
 the hand-off files within 1 ps of the mode's own SDC in a like session, and
 every output port slack within 5 ps of sign-off's own report, at every
-corner. On release 1.1 (run 207) the largest differences are 0.00 ps and
-1.62 ps.
+corner. On release 2.0 the largest differences are 0.00 ps and 1.45 ps
+over 4,116 port slacks (1.62 ps on release 1.1, run 207).
 
 Pin order
 =========
@@ -165,8 +159,8 @@ block's pin plus the insertion delay that each release reports.
      - 900 ps to the fabric
 
 The port budgets count from the mean clock arrival at the block's
-registers, which in release 1.1 (run 207) is given below with the models'
-clock tree path of pin ``clk`` at the smallest input slew.
+registers, which in release 2.0 (run record 217) is given below with the
+models' clock tree path of pin ``clk`` at the smallest input slew.
 
 .. list-table::
    :header-rows: 1
@@ -176,17 +170,21 @@ clock tree path of pin ``clk`` at the smallest input slew.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 350.4 ps
-     - 258.4 ps
-     - 207.6 ps
+     - 391.9 ps
+     - 288.1 ps
+     - 229.8 ps
    * - ``clk``, the models' clock tree path
-     - 350.5 ps
-     - 262.5 ps
-     - 218.6 ps
+     - 403.4 ps
+     - 296.6 ps
+     - 238.9 ps
    * - ``hclk``, mean arrival at the registers
-     - 160.7 ps
-     - 114.6 ps
-     - 89.1 ps
+     - 162.7 ps
+     - 115.6 ps
+     - 89.8 ps
+
+The macro clock pins are clocked ahead of the registers on purpose, 77 to
+94 ps before the mean at SS, which the macros' 50 ps hold at every input
+needs. The models carry this, and no port path reaches a macro directly.
 
 ``hclk`` is asynchronous to ``clk``. ``rst_n`` may be asserted at any time
 without regard to ``clk``. It must be released cleanly, since the block
@@ -248,14 +246,14 @@ following figures.
      - slack
    * - ``rst_n`` to the block
      - at the ``main_clk`` edge
-     - 538.45 ps
-     - -226.17 ps
-     - 764.62 ps
+     - 485.49 ps
+     - -197.24 ps
+     - 682.73 ps
    * - ``hresetn`` to ``clk``
      - 900 ps after the ``fabric_clk`` edge
-     - 1,438.45 ps
-     - -113.59 ps
-     - 652.04 ps
+     - 1,385.49 ps
+     - -153.21 ps
+     - 638.70 ps
 
 The slack is what the chip's reset wiring may take on each path. The
 ``hclk`` setup and hold of ``hresetn`` are still timed, and its hold into
@@ -298,9 +296,10 @@ In shift mode both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1,
 and the eight chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 run on ``clk`` and chain 7 on ``hclk``. The scan flip-flops have only an
 inverted output, so a chain inverts its data when it has an odd number of
-flip-flops; each release reports the chain lengths. In the release, chains 0 and 3 hold
-1,257 flip-flops and invert, chains 1, 2, 4, 5 and 6 hold 1,258 and do not
-invert, and chain 7 holds 273 and inverts (``make scan_shift`` flushes each).
+flip-flops; each release reports the chain lengths. In release 2.0 chains 0,
+2 and 4 hold 1,295 flip-flops and invert, chains 1, 3, 5 and 6 hold 1,296 and
+do not invert, and chain 7 holds 281 and inverts (``make scan_shift`` flushes
+each). The 76 spare registers are on no chain.
 The two flip-flops of the ``rst_n`` synchronizer are not on a chain, and
 ``test_mode`` bypasses them through the reset mux beside them.
 
@@ -314,11 +313,29 @@ per rail at full activity, with 1.5 mW for each single-port macro and
 2.0 mW for each 1R1W macro. The chip's own drop to the block's pins comes on
 top of it.
 
-In release 1.1 (run 207) the block takes 57.0 mW at TT over the sustained
-workload, 48.3 mW of it in the macros, and its static drop is 0.18%
-(1.25 mV) of the 0.7 V supply. With no run active it takes 42.4 mW by the
-project's idle measurement, 37.5 mW of which is the specification's fixed
-macro figure.
+In release 2.0 (run record 217) the block takes 57.66 mW at TT over the
+sustained workload, 48.34 mW of it in the macros and 3.53 mW in the clock
+network, and its static drop is 0.18% (1.25 mV) of the 0.7 V supply. With
+no run active it takes 42.95 mW by the project's idle measurement, 37.5 mW
+of which is the specification's fixed macro figure.
+
+Spare cells
+===========
+
+The layout holds 38 groups of spare cells for metal-only fixes, one on each
+point of a 22.6 um grid over the standard-cell area (the layout picture
+marks them). Each group holds two ``DFFHQNx1`` registers, two ``INVx2``, a
+``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an
+``XOR2x1``, a full adder ``FAx1`` and a ``BUFx2``, all RVT, and a
+``TIELOx1``. The instances are named ``spare_G_KIND`` (``G`` from 0 to 37,
+``KIND`` one of ``flop0``, ``flop1``, ``inv0``, ``inv1``, ``nand2``,
+``nor2``, ``ao21``, ``oa21``, ``ao22``, ``xor2``, ``adder``, ``buffer``), and
+``spare_G_tie`` drives net ``spare_G_low``, which ties every input of the
+group. Outputs are open. The registers take ``clk`` from the ungated tree and
+are on no scan chain; the 494 cells (64.3 um2) count in the utilization and
+take about 0.1 mW of clock power. A fix reconnects a spare's inputs from
+its tie net and its output to the logic on metal alone, and must then keep
+the block's scan and clock-gating rules for any register it uses.
 
 Figures that rest on the macros
 ===============================
@@ -330,10 +347,11 @@ with its typical view at all three corners, scaled to the corner by the
 spread of the kit's own registers (clock trees and power grid, section Macro
 derates). At SS the macro's clock-to-output, setup and hold take a factor of
 1.60, at FF its early clock-to-output takes 0.67 and its checks 1.10, and at
-TT every figure takes 10%. With these factors release 1.1 (run 207) keeps
-18.7 ps of hold at FF at its worst macro pin (a write data pin of
-``u_bank5``, against a 55 ps check) and 294.3 ps of setup at SS in the
-bank-read access cycle, at its farthest bank (``u_bank6``). A
+TT every figure takes 10%. With these factors release 2.0 keeps 367.3 ps of
+setup at SS in the bank-read access cycle, at its tightest bank (``u_bank2``), and release
+1.1 (run 207) kept 18.7 ps of hold at FF at its worst macro pin (a write
+data pin of ``u_bank5``, against a 55 ps check) and 294.3 ps in the access
+cycle. A
 compiled memory may spread differently from the kit's registers, so these
 figures remain estimates. The macro power is the Liberty's plus the
 specification's per-macro figure, and it is two thirds of the total. The

@@ -339,3 +339,47 @@ that decided something is named after it.
      - 0
      - 8,514
      - 54.9%
+   * - 214_trial_placement
+     - 2026-12-26
+     - 163db9b (band floor folded in)
+     - release 1.1's flow: detailed placement, then the routed layout (hold buffers 7,163)
+     - 23.6
+     - 0
+     - 20.1
+     - 0
+     - 0
+     -
+     - 55.2% (placer's figure)
+   * - 215_clock_plan
+     - 2026-12-26
+     - 163db9b
+     - clock tree stage alone, trials of the clock plan; the tree kept: every pin within 75 ps at SS and 60 ps at TT on the estimate
+     - 41.4
+     - 0
+     - -63.2
+     - 0
+     -
+     -
+     - 53.4% (placer's figure)
+   * - 216_routed_closure
+     - 2026-12-26
+     - 163db9b, flow of a6b344e
+     - GDS, flow's extraction
+     - 38.9
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 8,438
+     - 53.9%
+   * - 217_release_2_0_signoff
+     - 2026-12-26
+     - 163db9b, flow of a6b344e
+     - sign-off with ``--record``, SIGNOFF PASS (29 checks)
+     - 45.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,248
+     - 53.9%
