@@ -199,7 +199,8 @@ layout, and ``make signoff`` runs one before it. The table of group worst
 slacks is ``build/views/handoff_sdc_check.rst``. On release 1.0, with one
 file per mode, the largest difference was 0.44 ps on the outputs and
 0.45 ps on the inputs. On release 1.1 (run 207) it is 0.00 ps against the
-mode SDC and 1.62 ps against sign-off, on the monitor outputs at SS.
+mode SDC and 1.62 ps against sign-off, on the monitor outputs at SS, and on
+release 2.0 (run record 217) 0.00 ps and 1.45 ps over 4,116 port slacks.
 
 ``make handoff-sdc-check_fails`` feeds it the functional file of SS with
 every reference pin removed, so that the port delays count from the ideal
@@ -349,6 +350,16 @@ pins toggle in the window, against 20.7% on release 1.0. Only 1,077 clock
 pins take the clock's own rate, those of the tree ahead of the gates; every
 pin behind a gate takes the activity of the simulation, so the gates are
 seen.
+
+Release 2.0
+-----------
+
+On the layout of run record 216 the idle interval gives 42.95 mW, of which
+5.45 mW is cells and macro Liberty; 1,353 pins of the ungated tree take the
+clock's own rate, and 2.95% of the pins toggle in the window. Against
+release 1.1's 4.91 mW from the cells, the tree now has 1,243 buffers (1,049
+in run 207), 632 gates grown from ``ICGx1``, and 76 spare registers on the
+ungated tree; the split of the 0.54 mW among them was not measured.
 
 What sign-off covers
 ====================
