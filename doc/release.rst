@@ -2,6 +2,119 @@
 Releases
 ========
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout of ``gibbon_ske`` from the RTL, on the outline,
+macros, pins and pin order of the earlier releases and at ``LANES`` = 2. The
+``BAND`` floor (specification, section Out-of-band pairs), which releases
+1.2 and 1.3 carried as ECOs on release 1.1's routed database, is part of the
+RTL, testbench and constraints, with the function of release 1.2. The layout
+follows the plan of the specification (section Release 2.0 layout): a clock
+tree built to a clock-path slew limit at SS, macro clocks ahead of the
+registers, a skew target and spare cells. Its RTL freeze is commit 163db9b.
+
+The whole sign-off of the layout gives SIGNOFF PASS with 29 checks (run
+record 217, commit a6b344e's flow in the working build), and every project
+check passes on it. ``make signoff`` in a clean clone of commit cee1e7f
+passed every step with the same figures in 73.5 minutes, and ``signoff run
+--release`` on that build passed (run record 218).
+
+Releases 1.1 to 1.3 are built and signed off from commit dd8cdcf
+(``make signoff`` and ``make release`` in a clean clone); run record 213 is
+their last clean-clone run, and their sections below are unchanged. The
+make targets, ECO document and configurations that they name are those of
+that commit.
+
+Changes from release 1.3
+------------------------
+
+For software: none. The registers are release 1.2's: ``FRAMES[19:16]`` is
+``BAND``, and ``ID[15:8]`` reads 0x02.
+
+For chip integration:
+
+- Ports, pins, pin order, outline and macro places are unchanged, and the
+  pin table equals release 1.3's. The cells and the clock tree are new.
+- New timing models and LEF abstract in ``views/``. The ``clk`` insertion
+  in the SS model is 403.41 ps (350.45 ps in release 1.1), so the chip's
+  reset bounds take the new value (integration notes, section Crossing
+  bounds at the top). The mean ``clk`` arrival at the registers is 391.9,
+  288.1 and 229.8 ps at SS, TT and FF.
+- Every clock-tree pin is within 75 ps at SS, TT and FF in both modes and
+  within 60 ps at TT, clock skew is 30.5 ps (sign-off) and the spread over
+  all ``clk`` registers 33.6 ps at SS. The macro clock pins are clocked 77
+  to 94 ps before the registers' mean at SS, on purpose.
+- Power at TT on the sustained workload is 57.66 mW (57.10 mW in release
+  1.3), 48.34 mW of it in the macros and 3.53 mW in the clock network, and
+  42.95 mW with no run active. Static drop 0.18%.
+- 38 groups of spare cells (two ``DFFHQNx1``, two ``INVx2``, ``NAND2x1``,
+  ``NOR2x1``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1``, ``FAx1`` and
+  ``BUFx2`` each, with a ``TIELOx1``) for metal-only fixes; see the
+  integration notes, section Spare cells.
+- Scan chains hold 1,295 or 1,296 flip-flops on ``clk`` and 281 on
+  ``hclk``; the 76 spare registers are on no chain.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.3
+     - release 1.1
+   * - setup slack at SS, ``func`` and ``shift``
+     - +45.8 ps, +7.39 ns
+     - +28.8 ps, +7.42 ns
+     - +41.8 ps, +7.38 ns
+   * - hold slack at FF
+     - +9.0 ps
+     - +9.0 ps
+     - +18.7 ps
+   * - clock skew, clock-pin slew at TT, worst tree pin at TT
+     - 30.5 ps, 31.8 ps, 36.2 ps
+     - 90.6 ps, 42.9 ps, 106.4 ps
+     - 31.5 ps, 40.4 ps, 103.7 ps
+   * - power at TT, sustained workload; with no run active
+     - 57.66 mW; 42.95 mW
+     - 57.097 mW; 42.42 mW
+     - 57.0 mW; 42.4 mW
+   * - cells placed (without taps), cell area, utilization
+     - 53,207, 8,247.6 um2, 53.9%
+     - 57,222, 8,514.4 um2, 54.85%
+     - 55,979, 8,358 um2, 54.3%
+   * - static drop
+     - 0.18%
+     - 0.18%
+     - 0.18%
+   * - DRC deck, router violations
+     - none on 68 of 336 windows, 122,047 markers unjudged; 0
+     - none on 68 of 336 windows, 124,291 markers unjudged; 0
+     - none on 68 of 336 windows, 121,087 markers unjudged; 0
+   * - bank-read access cycle at SS, farthest bank
+     - +367.3 ps, ``u_bank2``
+     - +291.5 ps, ``u_bank6``
+     - +294.3 ps, ``u_bank6``
+   * - coverage, mutants (all, control)
+     - 99.6%, 98.4%; 86.7%, 75.0%
+     - 99.6%, 98.4%; 86.7%, 75.0%
+     - 99.6%, 98.3%; 86.7%, 70.0%
+
+Release 1.3's figures are run record 212's, release 1.1's run record 207's.
+
+Open items
+----------
+
+- Both mutant bars are met exactly; the survivors are answered in the test
+  plan.
+- Hold at FF is +9.0 ps on a scan shift path, with the flow's 10 ps hold
+  margin.
+- Release 1.1's other items below stand (``LANES`` = 4, crossing bounds
+  outside the models, checkers outside sign-off's bench, macros with
+  typical-only views).
+
 Release 1.3
 ===========
 

@@ -383,3 +383,14 @@ that decided something is named after it.
      - 0
      - 8,248
      - 53.9%
+   * - 218_release_2_0_clean_clone
+     - 2026-12-26
+     - 163db9b, clean clone of cee1e7f
+     - ``make signoff`` (12 of 12 steps, SIGNOFF PASS, 73.5 minutes) and ``--release`` (SIGNOFF PASS, 20.5 minutes)
+     - 45.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,248
+     - 53.9%

@@ -12,67 +12,78 @@ monitor, exactly 3 cycles later. The block is flat (`gibbon_ske`), in ASAP7
 at 1.125 GHz, with 21 SRAM macros and about 45,000 standard cells at
 `LANES` = 2.
 
-![layout](runs/eco2_layout.png)
+![layout](runs/release_2_0_layout.png)
 
-Release 1.3: the routed block with the 3,701 cells that the recovery ECO
-resized or swapped to regular Vt, and the 338 hold buffers that it removed,
-in red. Macros are grey. The pictures of releases 1.2 and 1.1 are
-runs/eco_layout.png and runs/layout.png.
+Release 2.0, routed (run record 216). Macros are green, and each red square
+marks one of the 38 groups of spare cells for metal-only fixes.
 
-Release 1.3 is release 1.2's routed layout after a recovery ECO
-(`doc/eco.rst`, Recovery ECO 2): cells with slack take a smaller or
-regular-Vt cell in their own sites, and hold buffers that their paths no
-longer need are removed, with no change of function and no cell moved.
-Release 1.2 added the `BAND` floor as a functional ECO on release 1.1's
-routed database. The scripts of each earlier release are locked, and `make`
-still builds every earlier database exactly.
+Release 2.0 is a new layout from the RTL, on the outline, macros, pins and
+pin order of the earlier releases. The `BAND` floor, which releases 1.2 and
+1.3 carried as ECOs on release 1.1's routed database, is now in the RTL, and
+the layout has a clock tree built to a clock-path slew limit at SS, macro
+clocks placed ahead of the registers, a skew target and spare cells
+(specification, section Release 2.0 layout).
+
+RTL freeze for release 2.0 is commit 163db9b, where the folded RTL met
+placed timing at SS by 72.7 ps (run record 214). The RTL has not changed
+since.
 
 What is signed off:
 
-- **Release 1.3 is not signed off in full.** Every sign-off check and every
-  project check passes on it but one goal of its configuration: power is
-  57.097 mW at TT against the plan's 57.09 mW. That goal stands in
-  `signoff/pending`, so `signoff/gibbon_ske_eco2.toml` gives SIGNOFF OPEN,
-  and `--release` fails on it (run records 212 and 213).
-- **Release 1.2 is not signed off in full** either: the sign-off command gives
-  SIGNOFF PASS on it, but the project's floorplan check fails (utilization
-  55.1% against the band of 50 to 55%), so its clean-clone `make signoff`
-  ended with 18 steps passed and 1 failed (run record 211). Release 1.3
-  brings the utilization to 54.85% at its cause.
-- **Release 1.1 is signed off** (commit 4903f47, runs 207 and 208), and the
-  locked scripts still rebuild it with the same figures.
+- **Release 2.0 is signed off.** `make signoff` in a clean clone of commit
+  cee1e7f with an empty build folder gave SIGNOFF PASS (29 checks) and
+  passed all 12 steps, the project's checks and their failing runs
+  included, in 73.5 minutes; `signoff run --release` on that build passed in
+  20.5 minutes (run record 218). Later commits change documents only.
+- **Release 1.3 is not signed off in full** (its power goal, 57.097 mW
+  against 57.09, stayed open), and neither is **release 1.2** (utilization
+  55.1% over the floorplan band); **release 1.1 is signed off** (commit
+  4903f47, runs 207 and 208). Run record 213 is their last clean-clone run.
 
-The release notes are in `doc/release.rst`.
+Releases 1.1 to 1.3 are no longer built by `make` here. Commit dd8cdcf
+rebuilds and signs off all three from a clean clone:
+
+```sh
+git clone <this repository> gibbon && cd gibbon && git checkout dd8cdcf
+make signoff    # releases 1.1, 1.2 and 1.3: layouts, views, sign-off, checks
+make release    # the release bars on release 1.3's configuration
+```
+
+Release 1.1 alone builds from its own commit 4903f47 the same way. The
+release notes are in `doc/release.rst`.
 
 ## Targets and results
 
-Release 1.3's figures come from the whole sign-off of run record 212 on the
-layout of the recovery scripts of commit 19dae67, repeated by the clean-clone
-run of run record 213 on commit 0748931; release 1.2's from run record 210
-and release 1.1's from run 207, unless another source is named.
+Release 2.0's figures come from its whole sign-off with `--record` on the
+layout of commit a6b344e in the working build (run record 217), unless
+another source is named; the clean-clone run of run record 218 on commit
+cee1e7f repeated them exactly. Release 1.3's come from run record
+212 (repeated by run record 213 on commit 0748931) and release 1.1's from
+run 207 (commit 677b0a5).
 
-| target | specification | release 1.3 | release 1.2 | release 1.1 | source |
+| target | specification | release 2.0 | release 1.3 | release 1.1 | source |
 |---|---|---|---|---|---|
-| lane error on pulse-shaped lines, F = 8, SNR 20 dB, 50 to 90% of the band | at most 13/256 sample | 4/256 on the band cases | 4/256 | up to 1,253/256 | sign-off bench (`FIGURE band_error`), `model/band_trial.py` |
-| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +28.8 ps | +27.7 ps | +41.8 ps | sign-off, func |
-| hold at FF | slack >= 0 | +9.0 ps | +8.8 ps | +18.7 ps | sign-off, func and shift |
-| scan shift | 100 MHz | +7.42 ns | +7.54 ns | +7.38 ns | sign-off, shift |
-| frame-pair interval, pass-through | 5,632 cycles, at most 4 cycles | 5,632, 3 | 5,632, 3 | 5,632, 3 | sign-off bench |
-| clock-pin slew at TT | at most 60 ps | 42.9 ps | 42.9 ps | 40.4 ps | sign-off clocks |
-| slew at every pin of the clock tree at TT | 60 ps (no clock-path limit in the SDC) | 106.4 ps at 4 buffer inputs of one net: open | 107.6 ps | 103.7 ps | `make clock_tree_slew` (run record 212) |
-| port-register skew | within 5% of the period (44.4 ps at SS) | 14.6 ps on `clk`, 31.2 ps on `hclk` (limit 100 ps) | 15.0, 31.1 ps | 18.5 ps | sign-off clocks |
-| clock skew | | 90.6 ps | 91.7 ps | 31.5 ps | sign-off clocks |
-| ECO size | no start cell moved | 0 moved, 0 added, 338 removed, 3,701 resized, 6,460 nets routed again | 0 moved, 1,665 added, 84 removed, 5,687 nets | | sign-off frozen, goals |
-| standard cells | about 50,000 (bar 100,050) | 45,324 synthesized, 57,222 placed | 45,324, 57,560 | 44,226, 55,979 | sign-off size, placement |
-| utilization | floorplan band 50 to 55% | 54.85% | 55.12% (open) | 54.3% | sign-off placement, `make eco2-check-floorplan` |
-| outline, pins, pin order | unchanged | unchanged (die 30,716.2 um2) | unchanged | | sign-off frozen |
+| lane error on pulse-shaped lines, F = 8, SNR 20 dB, 50 to 90% of the band | at most 13/256 sample | 4/256 on the band cases | 4/256 | up to 1,253/256 | sign-off bench (`FIGURE band_error`), goal |
+| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +45.8 ps | +28.8 ps | +41.8 ps | sign-off, func |
+| hold at FF | slack >= 0 | +9.0 ps (+28.2 ps at SS) | +9.0 ps | +18.7 ps | sign-off, func and shift |
+| scan shift | 100 MHz | +7.39 ns | +7.42 ns | +7.38 ns | sign-off, shift |
+| frame-pair interval, pass-through | 5,632 cycles, at most 4 cycles | 5,632, 3 | 5,632, 3 | 5,632, 3 | sign-off bench, goals |
+| clock-pin slew at TT | at most 60 ps | 31.8 ps | 42.9 ps | 40.4 ps | sign-off clocks |
+| slew at every pin of the clock tree | 75 ps at SS, TT and FF in both modes (SDC), 60 ps at TT | 52.9 ps at SS, 36.2 ps at TT | 106.4 ps at TT, no limit in the SDC | 103.7 ps at TT | `make clock_tree_slew` (run records 216, 212) |
+| clock skew over all `clk` registers at SS | at most 44.4 ps (plan) | 33.6 ps | | | `make clock_skew` |
+| clock skew, sign-off's reading | | 30.5 ps | 90.6 ps | 31.5 ps | sign-off clocks |
+| port-register skew | within 5% of the period | 12.0 ps | 14.6 ps on `clk`, 31.2 ps on `hclk` | 18.5 ps | sign-off clocks |
+| standard cells | about 50,000 (bar 100,050) | 45,324 synthesized, 53,207 placed (59,725 with the well taps) | 45,324, 57,222 | 44,226, 55,979 | sign-off size, placement |
+| spare cells | about 1% of the cells | 38 groups, 494 cells, 64.3 um2 | none | none | `make check_floorplan` |
+| utilization | floorplan band 50 to 55% | 53.9% | 54.85% | 54.3% | sign-off goal, `make check_floorplan` |
+| outline, pins, pin order | fixed at RTL freeze | unchanged (die 30,716.2 um2), pin table equal to release 1.3's | unchanged | | sign-off rebuilt, `make pin-table-check` |
 | static IR drop | at most 3% per rail | 0.18% (1.25 mV) | 0.18% | 0.18% | sign-off ir |
-| power, sustained workload at TT | recovery goal at most 57.09 mW | 57.097 mW (open) | 57.114 mW | 57.0 mW | sign-off power |
-| power with no run active, TT | | 42.42 mW | 42.42 mW | 42.4 mW | `make eco2-idle-power`, `eco-idle-power`, `idle_power` |
-| DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, 124,291 markers in 13 rules left unjudged; LVS traced, macros as black boxes | same deck, 123,986 markers | 121,087 markers | sign-off drc, lvs |
+| power, sustained workload at TT | | 57.66 mW (48.34 in the macros, 3.53 in the clock network) | 57.10 mW | 57.0 mW | sign-off power |
+| power with no run active, TT | | 42.95 mW | 42.42 mW | 42.4 mW | `make idle_power` |
+| DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, 122,047 markers in 14 rules left unjudged; LVS traced, macros as black boxes | 124,291 markers | 121,087 markers | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.6%, 98.4% | 99.6%, 98.4% | 99.6%, 98.3% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% | 86.7%, 75.0% | 86.7%, 70.0% | sign-off mutants |
-| hand-off views | equal to a fresh build | LEF and models in `views/`, equal to `make eco2-views`; pin table unchanged | `views/release_1_2/` | `views/release_1_1/` | sign-off rebuilt |
+| hand-off views | equal to a fresh build | LEF and models in `views/` | at commit dd8cdcf | at commit 4903f47 | sign-off rebuilt |
 
 Figures that rest on the macros' typical-only timing views, scaled to each
 corner by the kit's register spread, and on their stated power are
@@ -80,55 +91,30 @@ estimates, as the sign-off notes say.
 
 ## Closed and open
 
-Closed:
+Closed in release 2.0:
 
-- The recovery ECO of release 1.3 (`make eco2`), planned in the ECO document
-  before its first run: 3,701 cells smaller or regular-Vt and 338 hold
-  buffers removed where a cell's paths keep 55 ps of setup and 25 ps of hold
-  slack, no cell moved or added, 76.2 um2 given back. Utilization is 54.85%,
-  inside the floorplan band, and the project's floorplan check passes on the
-  release 1.3 layout. Worst setup and hold rose to +28.8 and +9.0 ps
-  (run record 212).
-- Review row S26: README and release notes say that release 1.2 passes the
-  sign-off command but not the project's floorplan check, and so is not
-  signed off in full.
-- Review row S27: the clock-slew check judges every input pin of the clock
-  tree again, its failing run must show a buffer input over, and
-  `make clock_tree_slew` names every tree pin over 60 ps at TT and SS on
-  each release with its net, driver, fanout and routed length
-  (`runs/clock_tree/`, run record 212).
-- The idle power check runs on the ECO layouts (release 1.2 and 1.3, 42.42 mW).
-- `make signoff` builds and signs off releases 1.1, 1.2 and 1.3 and runs the
-  project's checks on each layout (run record 213).
-- Release 1.2's closure (rows S19 to S25), its clock step, case `band_strong`
-  and its mutant draw, and release 1.1, as recorded in run records 207 to 211.
+- The `BAND` floor is in the RTL, bench and constraints; the ECO line is
+  gone from `make`. The band error is 4/256 on the band cases against the
+  bound of 13/256.
+- Review row S29 (and S27): every clock-tree pin meets 75 ps at SS, TT and
+  FF in both modes and 60 ps at TT, and `make signoff` fails where one is
+  over; skew over all registers is 33.6 ps against 44.4 ps; hold buffers fell
+  from 7,163 to 2,094 with the macro clocks ahead of the registers.
+- 38 groups of spare cells, tied, `dont_touch`, out of the chains.
+- The plan's review rows L1 to L7 with their fixes and runs.
+- Utilization 53.9%, inside the band.
 
 Open:
 
-- Release 1.3's power goal: 57.097 mW against 57.09 (`signoff/pending`). The
-  plan counted a resized cell's switching power as recoverable, but that
-  power belongs to the net it drives, whose load stays. Two attempts with
-  more changes were estimated at about the same saving and lost worst slack
-  where the router moved the wires of untouched neighbouring nets, so
-  release 1.3 is the first build (run record 212).
-- Release 1.2's utilization, 55.1% (`signoff/pending`); release 1.3 is inside
-  the band.
-- The clock tree's own slew (S27). On every release the top net of the
-  ungated `clk` tree, a BUFx8 driving four buffers over 211 um, is over 60 ps
-  at TT at those four inputs (106.4 ps worst on release 1.3), and 79 ICGx1
-  gates drive their registers at 60 to 69 ps at SS. The drivers cannot grow
-  in place, and the constraints set no clock-path limit, so the project's
-  check passes. The next full layout needs `set_max_transition -clock_path`
-  and a tree built to it at SS.
-- ECO 1 moved the clock arrival of 1,334 of release 1.1's registers by more
-  than 5 ps at SS (at most 19.3 ps), and clock skew is 90.6 ps against 31.5
-  in release 1.1. Every path is timed in sign-off; hold is +9.0 ps at FF.
-- Both mutant bars are met exactly, so one more survivor fails the draw.
+- Both mutant bars are met exactly (26 of 30 and 15 of 20), so one more
+  survivor fails the draw; the survivors are answered in the test plan.
+- Hold at FF is +9.0 ps, on scan shift paths, with the 10 ps margin of the
+  flow; the budget gives the margin last.
 - `LANES` = 4 is refused at elaboration (the mirror phase would have to
   start one cycle earlier).
 - The timing models leave out the crossings' `set_max_delay -to` bounds
-  (integration notes give the SDC lines, `make integration-sdc-check` times
-  them).
+  (the integration notes give the SDC lines, `make integration-sdc-check`
+  times them).
 - The bank and pass-through checkers run in the unit benches and in
   `make latency`, not in sign-off's bench.
 - No formal proof shows that a gate closes only when its registers would
@@ -148,37 +134,27 @@ make ci
 
 It runs the model tests, regenerates the cases and compares them, runs
 `signoff run signoff/gibbon_ske.toml --only lock,design,bench,coverage,mutants`,
-applies the ECO's patches and runs the same four checks of
-`signoff/gibbon_ske_eco1.toml` on the patched copy, synthesizes, places (stopping on an unconstrained endpoint, a constraint
+synthesizes, places (stopping on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), checks that
 every register of the placed netlist is behind a clock gate or on the
-specification's list of ungated registers, checks the floorplan and scan
-settings, proves the placed netlist equal to the RTL and
-runs `signoff run --early` on the placed DEF. It ends with a line
-`N passed, M failed`. A clean clone took 15 minutes.
+specification's list of ungated registers, checks the floorplan, spare cells
+and scan settings with their failing runs, proves the placed netlist equal
+to the RTL and runs `signoff run --early` on the placed DEF. It ends with a
+line `N passed, M failed`. A clean clone of 824c945 passed all 12 steps in
+11.5 minutes with an empty HOME.
 
-`make signoff` builds release 1.1 from the sources to GDS, writes its
-hand-off views, runs its whole sign-off and the project's own checks with
-their failing runs, then builds ECO 1 (`make eco`) and the recovery ECO 2
-(`make eco2`) on it, and for each writes the views, runs its configuration's
-whole sign-off with `--record` and the project's checks on its layout, the
-clock-tree slew tables of all three layouts included, and lists every
-failure. It took 150 minutes in a clean clone of 0748931 on 8 threads
-(run record 213). `make release` runs the release bars on release 1.3's
-configuration (19 minutes there; they fail on the open power goal).
+`make signoff` builds the block from the sources to GDS, writes its hand-off
+views, runs the whole sign-off and the project's own checks with their
+failing runs, the clock-tree slew and skew checks included, and lists every
+failure. `make release` runs the release bars on the same layout. In a
+clean clone of cee1e7f on 8 threads they took 73.5 and 20.5 minutes (run
+record 218).
 
-`make eco2` runs the recovery's steps, `make eco2-views` writes release
-1.3's hand-off set into `build/eco2/views` and `make eco2-views-commit`
-copies its abstract and models into `views/`; `make eco2-survey` writes the
-before-and-after tables of power, area, flavours and slacks, and
-`make eco2-except` the removed buffers for the configuration's `[frozen]`
-table. `make eco` and `make eco-views` do the same for release 1.2, whose
-views are kept in `views/release_1_2/` (ECO 1's own commit target would
-write into `views/`, so it is no longer used), and `make views` and
-`make views-commit` for release 1.1 (`views/release_1_1/`). `make pin-table`
-writes `doc/pin_table.rst`. Other targets: `make synth`, `make place`,
-`make gds`, `make check_floorplan`, `make equiv-placed`, `make early`,
-`make checks`, `make clock_tree_slew`, `make test-model`, `make cases-check`.
+Other targets: `make synth`, `make place`, `make gds`, `make views`,
+`make views-commit` (copies the abstract and models into `views/`),
+`make layout_image`, `make check_floorplan`, `make equiv-placed`,
+`make early`, `make checks`, `make clock_tree_slew`, `make clock_skew`,
+`make pin-table`, `make test-model`, `make cases-check`.
 
 ## Tools
 
@@ -199,11 +175,10 @@ files.
 | `tests/` | model tests, generated cases, unit benches, check inputs |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, views |
+| `flow/` | floorplan, pins, power grid, scan, placement, spare cells, clock tree, routing, views, layout picture |
 | `tools/` | synthesis script, tool make include, equivalence job |
 | `scripts/` | project checks, pin table, CI step runner |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | committed LEF abstract and timing models of release 1.3 (generated by `make eco2-views`), release 1.2's in `views/release_1_2/` (`make eco-views`) and release 1.1's in `views/release_1_1/` (`make views`) |
-| `eco/` | ECO 1's patches against release 1.1's RTL, testbench, design file and constraints |
-| `runs/` | run table and records |
-| `doc/` | specification, interface, review, test plan |
+| `views/` | committed LEF abstract and timing models of release 2.0 (generated by `make views`) |
+| `runs/` | run table, records and the sign-off record |
+| `doc/` | specification, interface, integration notes, review, test plan, checks, releases |
