@@ -20,7 +20,8 @@ plan, which added E1 to E14. A reading of release 1.3 added S28 and S29,
 and the plan of the release 2.0 layout (specification, section Release 2.0
 layout) was reviewed before its routed closure by one reader who had no part
 in it and worked from the statement of work and that plan, which added L1 to
-L7. Each row gives the failing case,
+L7. Rows that name ECO targets (``make eco``, ``eco2-...``) refer to commit
+dd8cdcf, where the ECO line still stands. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
 their file under ``runs/``.
