@@ -207,12 +207,12 @@ response and the write has no effect.
    * - 0x000
      - ``ID``
      - R
-     - ``[31:16]`` 0x534B, ``[15:8]`` revision 0x02, ``[7:0]`` ``LANES``
+     - ``[31:16]`` 0x534B, ``[15:8]`` revision 0x03, ``[7:0]`` ``LANES``
    * - 0x004
      - ``CONTROL``
      - R/W
      - ``[0]`` start (write 1 starts a run, reads 0), ``[1]`` interrupt
-       enable (reset 0)
+       enable (reset 0), ``[2]`` abort interrupt enable (reset 0)
    * - 0x008
      - ``FRAMES``
      - R/W
@@ -229,7 +229,7 @@ response and the write has no effect.
    * - 0x010
      - ``IRQ``
      - R/W1C
-     - ``[0]`` done pending; write 1 to clear
+     - ``[0]`` done pending, ``[1]`` abort pending; write 1 to clear
    * - 0x020
      - ``TX_I_DELAY``
      - R
@@ -272,8 +272,14 @@ should write ``BAND = 4`` for a pulse-shaped transmit signal. A revision 0x01
 block reads ``FRAMES[19:16]`` as 0 whatever was written.
 
 All result registers (0x020 to 0x04C and the dropped count) hold the values of
-the last finished run and are 0 after ``hresetn``. ``irq`` is ``IRQ[0]`` AND
-``CONTROL[1]``.
+the last finished run and are 0 after ``hresetn``.
+
+``irq`` is ``CONTROL[1]`` AND (``IRQ[0]`` OR (``IRQ[1]`` AND ``CONTROL[2]``)).
+``IRQ[1]`` tells software that a run ended without results because the main
+side was reset (see Run control). Since ``CONTROL[2]`` resets to 0, software
+written for revision 0x02, which never sets it, sees the same ``irq`` as on
+that revision. It may read ``IRQ[1]`` as 1 and should ignore it. A revision
+0x02 block reads ``IRQ[1]`` and ``CONTROL[2]`` as 0 whatever was written.
 
 Run control
 ===========
@@ -286,6 +292,13 @@ and the main side copies ``F`` and ``BAND`` when it accepts it. The run then arm
 accumulates ``F`` frame pairs, solves, fits and returns its results. When the
 results arrive in ``hclk``, the slave writes the result registers, clears busy,
 sets done and sets ``IRQ[0]``.
+
+A run can also end by an abort. When ``rst_n`` is asserted during a run, the
+synchronized main-reset flag (``STATUS[4]``) reaches ``hclk`` and busy clears
+at the next ``hclk`` edge. ``IRQ[1]`` is set at that same edge, so that a
+driver waiting for ``irq`` is woken with ``CONTROL[1]`` and ``CONTROL[2]`` set.
+Done stays 0 and the results keep their old values. ``IRQ[1]`` is not set
+when ``rst_n`` is asserted with no run in progress, and not by ``hresetn``.
 
 The following orders are defined:
 
@@ -309,8 +322,23 @@ The following orders are defined:
      - not possible, since start is refused while busy
    * - ``rst_n`` asserted during a run
      - the main side aborts, ``STATUS[4]`` rises within 3 ``hclk`` cycles and
-       busy clears at that moment; done stays 0 and the results keep their
-       old values
+       busy clears at that moment; ``IRQ[1]`` is set at the edge at which busy
+       clears; done stays 0 and the results keep their old values
+   * - abort in the cycle of an ``IRQ`` write with bit 1 set
+     - the set wins: ``IRQ[1]`` reads 1 after the write, and a second write
+       clears it
+   * - ``IRQ`` write with bit 1 set, one cycle or more before an abort
+     - ``IRQ[1]`` clears, then is set again by the abort
+   * - abort while ``CONTROL`` is being written (wait state or last cycle)
+     - the write completes by the usual rules: with bit 0 at 0 it ends with
+       OKAY and ``CONTROL[2:1]`` take the written values at its last cycle;
+       with bit 0 at 1 it gets ERROR if busy or ``STATUS[4]`` was 1 when the
+       data was checked, and changes nothing. ``IRQ[1]`` is set by the abort
+       either way, and ``irq`` follows the enables in force in each cycle
+   * - ``hresetn`` asserted during an abort, or in the cycle in which busy
+       would clear
+     - reset wins: ``IRQ[1]`` and ``CONTROL[2]`` are 0 at the first ``hclk``
+       edge with ``hresetn`` low and stay 0 while it is low
    * - ``hresetn`` asserted during a run
      - the main side aborts the run within 3 ``clk`` cycles and drops any
        result that was on its way; the slave's registers return to reset
@@ -346,7 +374,8 @@ Resets
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles and 4 ``clk`` cycles
      - every ``hclk`` register returns to reset; the main side aborts any run
-       and drops any pending result
+       and drops any pending result. ``IRQ[1]`` and ``CONTROL[2]`` clear at
+       the first ``hclk`` edge with ``hresetn`` low
    * - both
      - the longer of the two
      - as both above
