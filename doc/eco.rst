@@ -218,8 +218,10 @@ The outputs are timed against their 900 ps budget. The closest is hold into
 ``spare_4_flop0`` from ``hresetn``, 13.8 ps at FF: the path is the
 ``hresetn`` input buffers and one NOR2, against a capture leaf that is 6 ps
 later than the slave's other registers. It stays above the flow's 10 ps hold
-margin. If routing takes it under that margin, the spare buffer of group 4
-goes in series with ``hresetn_n``, which adds about 15 ps at FF.
+margin. If routing took it under that margin, the spare buffer of group 4
+would go in series with ``hresetn_n``, which adds about 15 ps at FF. That
+buffer's output is a 33rd changed net, so the goal ``nets_rerouted`` would
+then have to rise to 33 with this reason.
 
 What the checks must show
 -------------------------
@@ -236,6 +238,17 @@ What the checks must show
        only at ``spare_4_flop0`` and ``spare_4_flop1``
    * - sign-off goals
      - cells added, removed, resized and moved 0; nets rerouted at most 32
+   * - sign-off bench, gatesim, coverage and mutants
+     - the patched testbench passes with new runs for each order of the
+       interface document that involves the abort, the ID revision and an
+       access in the first cycle after each reset; the same runs pass on
+       the fixed netlist; coverage at least 90% of lines and branches; both
+       mutant bars met, a survivor in the new logic answered by a new case
+   * - sign-off drc and lvs
+     - no violation. The deck runs on 68 of the 336 windows of 10 um, drawn by
+       a seed, so further runs with other seeds must draw every window that
+       holds new wire (columns 22 to 25 of rows 0 to 3, counted from the
+       south-west corner)
    * - clock gating
      - two more ungated ``hclk`` registers, both under the row
        ``spare_4_flop0``, ``spare_4_flop1``; two fewer spare registers on

@@ -276,10 +276,13 @@ the last finished run and are 0 after ``hresetn``.
 
 ``irq`` is ``CONTROL[1]`` AND (``IRQ[0]`` OR (``IRQ[1]`` AND ``CONTROL[2]``)).
 ``IRQ[1]`` tells software that a run ended without results because the main
-side was reset (see Run control). Since ``CONTROL[2]`` resets to 0, software
-written for revision 0x02, which never sets it, sees the same ``irq`` as on
-that revision. It may read ``IRQ[1]`` as 1 and should ignore it. A revision
-0x02 block reads ``IRQ[1]`` and ``CONTROL[2]`` as 0 whatever was written.
+side was reset (see Run control). ``CONTROL[2]`` resets to 0, so software
+written for revision 0x02 sees the same ``irq`` and results on this revision,
+provided that it writes 0 to ``CONTROL[31:2]`` and tests ``IRQ[0]`` alone.
+Such software may find ``IRQ[1]`` set after an abort, and a write of 1 to
+``IRQ[0]`` leaves it set. Software that writes ``CONTROL`` with all bits set,
+or waits for ``IRQ`` to equal 1, breaks that rule. A revision 0x02 block reads
+``IRQ[1]`` and ``CONTROL[2]`` as 0 whatever was written.
 
 Run control
 ===========

@@ -1191,7 +1191,9 @@ registers. The patched RTL writes both registers in exactly this form, on
 The read data uses the data-phase decode registers ``data_irq`` and
 ``data_control`` to select the new bits, because the metal fix can reach them
 without a new address decoder. Both load with ``data_addr`` in the same cycle
-and from reset, so each equals the decode of ``data_addr`` at all times.
+and reset with it, so each equals the decode of ``data_addr`` in every state
+reached after ``hresetn``. Before the first ``hresetn`` nothing is promised, as
+for every other register.
 
 Both registers are outside the scan chains, as every spare register is, and
 chains 0 to 7 keep their lengths. Their stuck-at faults are not seen by scan

@@ -395,12 +395,17 @@ report [expr {[llength $chain_faults] == 0}] "scan chains" \
 
 # Spare cells
 # Each group spare_<g>_* has its own tie cell, whose net holds every input of
-# the group except the flops' clocks. No other cell may sit on that net, no
-# spare output may drive anything, and the flops are clocked from clk. The
-# spares are ordinary cells, so the utilization above counts them.
+# the group's free cells except the flops' clocks. No other cell may sit on
+# that net, no free spare's output may drive anything, and free flops are
+# clocked from clk. A spare that a metal fix has used has every input off the
+# tie net and its output driving a load, and a used flop may take hclk. A
+# cell between the two is a fault. The spares are ordinary cells, so the
+# utilization above counts them.
 set spare_kinds {flop0 flop1 inv0 inv1 nand2 nor2 ao21 oa21 ao22 xor2 adder buffer tie}
 set spare_faults {}
 set spare_area 0.0
+set spare_used 0
+set spare_used_groups {}
 array unset spare_group
 array unset spare_count
 foreach inst $cells {
@@ -447,29 +452,45 @@ foreach group [lsort -integer [array names spare_group]] {
     lappend spare_faults "[$tie_net getName] reaches a port"
   }
 
+  set used_here {}
   dict for {kind inst} $members {
     if {$kind eq "tie"} {
       continue
+    }
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        set drives 1
+      }
     }
     foreach iterm [$inst getITerms] {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-          lappend spare_faults "$pin drives [$net getName]"
+        continue
+      } elseif {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match flop* $kind] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set clock [clock_port $inst]
+        if {$clock ne "clk" && !($drives && $clock eq "hclk")} {
+          lappend spare_faults "$pin is not clocked from [expr {$drives ? {clk or hclk} : {clk}}]"
         }
-      } elseif {[$iterm isInputSignal]} {
-        if {[string match flop* $kind] && [[$iterm getMTerm] getName] eq "CLK"} {
-          if {[clock_port $inst] ne "clk"} {
-            lappend spare_faults "$pin is not clocked from clk"
-          }
-        } elseif {$net eq "NULL"} {
-          lappend spare_faults "$pin is open"
-        } elseif {$net ne $tie_net} {
-          lappend spare_faults "$pin on [$net getName], not [$tie_net getName]"
-        }
+      } elseif {$net eq "NULL"} {
+        lappend spare_faults "$pin is open"
+      } elseif {$drives && $net eq $tie_net} {
+        lappend spare_faults "$pin of a used spare is still on [$tie_net getName]"
+      } elseif {!$drives && $net ne $tie_net} {
+        lappend spare_faults "$pin on [$net getName], not [$tie_net getName]"
       }
     }
+    if {$drives} {
+      lappend used_here $kind
+      incr spare_used
+    }
+  }
+  if {[llength $used_here]} {
+    lappend spare_used_groups "$group ([join [lsort $used_here] { }])"
   }
 }
 if {![array size spare_group]} {
@@ -483,8 +504,11 @@ set by_kind [join [lmap kind $spare_kinds {
 }] ", "]
 report [expr {[llength $spare_faults] == 0}] "spare cells" \
   [expr {[llength $spare_faults] ? "[llength $spare_faults] faults, such as [lindex $spare_faults 0]" : \
-    [format "%d groups, %d cells (%s), inputs on their tie nets, outputs open, flops on clk, %.1f um2 counted in the utilization" \
-      [array size spare_group] $spare_total $by_kind $spare_area]}]
+    [format "%d groups, %d cells (%s), %d used, %d free with inputs on their tie nets, outputs open, flops on clk, %.1f um2 counted in the utilization" \
+      [array size spare_group] $spare_total $by_kind $spare_used [expr {$spare_total - [array size spare_group] - $spare_used}] $spare_area]}]
+if {$spare_used} {
+  puts "spare cells used by group: [join $spare_used_groups {, }]"
+}
 
 # Routing layers in the flow's settings
 # Signals and clocks stop at M7, since M8 and M9 belong to the power grid.

@@ -169,11 +169,13 @@ lanes_guard_fails:
 # against the SDC's clock-path limit, and at TT also against 60 ps. Each session
 # also writes the pins over 60 ps with their nets, for the run records.
 # make signoff runs it as a step of its own, so make checks leaves it out.
+# CLOCK_SLEW_OVER = 0 lists every judged pin in the tables, for the run records.
 CLOCK_SLEW_TT ?= 60
+CLOCK_SLEW_OVER ?= 60
 
 clock_tree_slew:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/clock_slew.py --constraints $(CHECK_CONSTRAINTS) --def $(CHECK_FINAL_DEF) \
-	  --spef '$(CHECK_SPEF)' --also TT=$(CLOCK_SLEW_TT) --over 60 --out $(CHECK_DIR)/clock_tree_slew \
+	  --spef '$(CHECK_SPEF)' --also TT=$(CLOCK_SLEW_TT) --over $(CLOCK_SLEW_OVER) --out $(CHECK_DIR)/clock_tree_slew \
 	  --threads $(CHECK_THREADS)
 
 clock_slew: clock_tree_slew
