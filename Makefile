@@ -38,7 +38,7 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci synth place clock_gating_placed \
+	scripts/run_steps.sh test-model cases-check signoff-ci metal-eco-function synth place clock_gating_placed \
 	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early
 
 # Everything from the sources to GDS, the whole sign-off run and the project's

@@ -20,7 +20,12 @@ plan, which added E1 to E14. A reading of release 1.3 added S28 and S29,
 and the plan of the release 2.0 layout (specification, section Release 2.0
 layout) was reviewed before its routed closure by one reader who had no part
 in it and worked from the statement of work and that plan, which added L1 to
-L7. Rows that name ECO targets (``make eco``, ``eco2-...``) refer to commit
+L7. A reading of release 2.0 as a block owner's reviewer would read it added
+S30 to S32. The change of release 2.1 (an interrupt for an aborted run, made
+on metal from spare cells) was reviewed before its layout was signed off by
+one reader who had no part in it and worked from the statement of work, the
+specification's and interface document's change and the ECO plan, which
+added M1 to M5, and the testbench's writer added M6. Rows that name ECO targets (``make eco``, ``eco2-...``) refer to commit
 dd8cdcf, where the ECO line still stands. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
@@ -569,6 +574,42 @@ Findings
        and 38 spare groups for metal-only fixes.
      - ``clock_tree_slew``, ``clock_skew`` and the whole sign-off of release
        2.0 (run records 215 to 217).
+   * - S30
+     - An aborted run raises no interrupt. A driver that starts a run with
+       ``CONTROL[1]`` set and waits for ``irq`` is never woken when ``rst_n``
+       is asserted during the run, since busy clears but ``IRQ[0]`` is set
+       only by done.
+     - serious
+     - Release 2.1 adds ``IRQ[1]`` (abort pending, set at the edge at which
+       busy clears because the main side is in reset) and ``CONTROL[2]``
+       (its interrupt enable), with ``irq`` = ``CONTROL[1]`` AND
+       (``IRQ[0]`` OR (``IRQ[1]`` AND ``CONTROL[2]``)) and revision 0x03
+       (interface document, Registers and Run control). It is made on metal
+       from spare cells of release 2.0 (ECO document, Release 2.1 metal fix).
+     - ``+test=abort`` on the patched RTL; ``gatesim`` and ``equiv`` of the
+       fixed netlist in the sign-off of release 2.1 (run record 219).
+   * - S31
+     - Sign-off's DRC deck ran on 68 of the die's 336 windows, so a metal-only
+       change may lie outside that draw. At the default seed 8 of the 15
+       windows that hold the fix's wire are not drawn.
+     - medium
+     - Two more ``--only drc`` runs on the fixed layout with seeds 32 and 40,
+       each with its own folder. The report names no window, so
+       ``scripts/drc_windows.py`` reads each drawn window from the clip that
+       the run streamed and sets it on the die's grid. Seeds 0, 32 and 40
+       together draw all 15 windows, with no judged violation.
+     - Run record 220; ``drc_windows`` on the three runs, and its failing
+       run on the default seed alone.
+   * - S32
+     - The routed clock-tree tables of release 2.0 were not committed. Only
+       the tree stage's estimate was in ``runs/clock_tree/``, while the README
+       quoted routed figures.
+     - low
+     - ``make clock_tree_slew CLOCK_SLEW_OVER=0`` lists every judged pin.
+       Its tables for the routed layouts of releases 2.0 and 2.1 (functional
+       mode, SS, TT and FF) are committed.
+     - ``runs/clock_tree/release_2_0_routed_*`` and
+       ``release_2_1_routed_*`` (run record 219).
    * - L1
      - The plan sized each macro gate up to ``ICGx5``, which cannot drive a
        25 fF macro clock pin under 75 ps at SS: the 33 gate outputs read
@@ -627,6 +668,68 @@ Findings
      - A row for ``spare_*_flop0`` and ``spare_*_flop1`` in the table, which
        the check reads; its own pattern is gone.
      - ``clock_gating`` and ``clock_gating_fails``.
+   * - M1
+     - The testbench was not patched. The revision 0x02 is written into the
+       testbench, its bus checker and the idle bench, so every run would stop
+       at its first ``ID`` read, and no run set ``CONTROL[2]`` or read
+       ``IRQ[1]``. The plan's table of checks had no row for the bench,
+       coverage or mutants.
+     - blocking
+     - A testbench patch (``eco/tb.patch``) checks revision 0x03,
+       ``CONTROL`` and ``IRQ`` in all bits, and adds ``+test=abort`` for
+       every order of the interface document that involves the abort, the
+       revision and an access in the first cycle after each reset. The idle
+       bench has its own patch. The plan gains the rows. The unit benches
+       ``control_tb`` and ``top_smoke_tb`` run on release 2.0's RTL alone
+       and keep 0x02.
+     - ``+test=abort``, ``+test=regs``; ``bench``, ``coverage``,
+       ``mutants`` and ``gatesim`` of release 2.1; ``idle_power`` on the
+       fixed layout.
+   * - M2
+     - The DRC deck's default draw misses most of the fix (S31).
+     - serious
+     - As S31.
+     - Run record 220.
+   * - M3
+     - The plan's hold fallback, a spare buffer in series with
+       ``hresetn_n``, adds a 33rd changed net against the goal of 32.
+     - minor
+     - The plan says that the fallback would raise the goal to 33 with its
+       reason. It was not needed: hold into ``spare_4_flop0`` is +18.5 ps at
+       FF on the routed layout.
+     - ``goals`` and ``slack`` of release 2.1 (run record 219).
+   * - M4
+     - Software written for revision 0x02 that writes ``CONTROL`` with all
+       bits set, or waits for ``IRQ`` to equal 1, sees ``irq`` or ``IRQ``
+       change after an abort, although the 0x02 interface never said that
+       the other bits were reserved.
+     - minor
+     - The interface document states the condition, as E4 did for ``FRAMES``:
+       such software writes 0 to ``CONTROL[31:2]`` and tests ``IRQ[0]``
+       alone.
+     - ``+test=abort`` (an abort with ``CONTROL[2]`` at 0 sets ``IRQ[1]``
+       and raises no ``irq``).
+   * - M5
+     - The specification said that ``data_irq`` and ``data_control`` equal
+       the decode of ``data_addr`` at all times, which holds only after the
+       first ``hresetn``.
+     - minor
+     - Text corrected. Equivalence is unaffected, because the patched RTL
+       selects the read bits by the same two registers.
+     - ``equiv`` of release 2.1.
+   * - M6
+     - While ``hresetn`` is low the ``STATUS[4]`` synchronizer resets to
+       out of reset. With ``rst_n`` still low after ``hresetn`` is released,
+       ``STATUS[4]`` reads 0 for up to two ``hclk`` cycles, and a start
+       written then is accepted and aborted, which now sets ``IRQ[1]``. The
+       interface document also left the edge of the abort, the read timing
+       and the cycle in which a ``CONTROL`` write is checked to inference.
+     - low
+     - The behaviour is that of release 2.0 and outside a metal fix. The
+       interface document now describes the window and how software avoids
+       it, and gives the abort's edge, the read timing and the cycle of the
+       check. The window is listed as open and untested.
+     - Not covered: no run releases ``hresetn`` while ``rst_n`` stays low.
    * - E1
      - One strong tone sets a floor taken from the strongest pair: 16-QAM at
        full band with a tone 8 dB under it left one pair and ``no_fit`` in 8

@@ -191,7 +191,8 @@ Reads and most writes take no wait state. A write to ``CONTROL`` or
 the transfer with OKAY or with the two-cycle ERROR response. Every transfer is a word access at
 ``haddr[11:2]``; ``hsize``, ``hburst``, ``hprot`` and ``hmastlock`` are
 ignored. A transfer takes place when ``hsel``, ``htrans[1]`` and ``hready``
-are high in its address phase. Reads of unmapped addresses return 0 with
+are high in its address phase. A read returns the registers as they stand
+after the ``hclk`` edge that ends its address phase. Reads of unmapped addresses return 0 with
 OKAY, and writes to unmapped or read-only addresses are ignored with OKAY.
 Where this table says ERROR, the slave gives the two-cycle AHB-Lite ERROR
 response and the write has no effect.
@@ -324,9 +325,10 @@ The following orders are defined:
    * - start in the same cycle as results arriving
      - not possible, since start is refused while busy
    * - ``rst_n`` asserted during a run
-     - the main side aborts, ``STATUS[4]`` rises within 3 ``hclk`` cycles and
-       busy clears at that moment; ``IRQ[1]`` is set at the edge at which busy
-       clears; done stays 0 and the results keep their old values
+     - the main side aborts and ``STATUS[4]`` rises within 3 ``hclk`` cycles
+       of the first ``hclk`` edge with ``rst_n`` low. ``STATUS[0]`` reads 0
+       from then on. At the next ``hclk`` edge the slave's busy clears and
+       ``IRQ[1]`` is set; done stays 0 and the results keep their old values
    * - abort in the cycle of an ``IRQ`` write with bit 1 set
      - the set wins: ``IRQ[1]`` reads 1 after the write, and a second write
        clears it
@@ -335,13 +337,14 @@ The following orders are defined:
    * - abort while ``CONTROL`` is being written (wait state or last cycle)
      - the write completes by the usual rules: with bit 0 at 0 it ends with
        OKAY and ``CONTROL[2:1]`` take the written values at its last cycle;
-       with bit 0 at 1 it gets ERROR if busy or ``STATUS[4]`` was 1 when the
-       data was checked, and changes nothing. ``IRQ[1]`` is set by the abort
+       with bit 0 at 1 it gets ERROR if busy or ``STATUS[4]`` is 1 in the
+       cycle after its wait state, and changes nothing. ``IRQ[1]`` is set by the abort
        either way, and ``irq`` follows the enables in force in each cycle
    * - ``hresetn`` asserted during an abort, or in the cycle in which busy
        would clear
      - reset wins: ``IRQ[1]`` and ``CONTROL[2]`` are 0 at the first ``hclk``
-       edge with ``hresetn`` low and stay 0 while it is low
+       edge with ``hresetn`` low, stay 0 while it is low and read 0 in the
+       first transfer after it
    * - ``hresetn`` asserted during a run
      - the main side aborts the run within 3 ``clk`` cycles and drops any
        result that was on its way; the slave's registers return to reset
@@ -388,6 +391,13 @@ a transfer in the first ``hclk`` cycle after its release. After ``rst_n``,
 ``STATUS[4]`` stays 1 until the synchronized release has reached ``hclk``
 (at most 3 ``hclk`` cycles after the main side leaves reset), and start and
 ``FRAMES`` writes in that time get ERROR.
+
+While ``hresetn`` is low the ``STATUS[4]`` synchronizer holds "out of reset".
+If ``hresetn`` is released while ``rst_n`` is still low, ``STATUS[4]`` reads 0
+for up to 2 ``hclk`` cycles before it rises. A start written in those cycles
+is accepted and then aborted as in Run control, which sets ``IRQ[1]``.
+Where ``rst_n`` may still be low, software should not write a start in the
+first 3 ``hclk`` cycles after ``hresetn`` is released.
 
 Scan
 ====
