@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Marks the spare groups on the layout picture: a red square around each."""
+"""Marks the spare groups on the layout picture, a red square around each,
+and fills the spare cells that a metal fix uses in yellow."""
 
 import struct
 import sys
@@ -98,8 +99,16 @@ def main():
             image[row1 - width, col0:col1 + 1] = (230, 20, 20)
             image[row0:row1 + 1, col0 + width] = (230, 20, 20)
             image[row0:row1 + 1, col1 - width] = (230, 20, 20)
+    used = [[float(value) for value in line[2:6]] for line in lines[1:] if line[0] == "used"]
+    # a cell is under 1 um wide, so each gets a dot of 2.4 um at least
+    for x0, y0, x1, y1 in used:
+        half_x = max((x1 - x0) / 2, 1.2) * scale_x
+        half_y = max((y1 - y0) / 2, 1.2) * scale_y
+        centre_x = left + ((x0 + x1) / 2 - die[0]) * scale_x
+        centre_y = bottom - ((y0 + y1) / 2 - die[1]) * scale_y
+        image[int(centre_y - half_y):int(centre_y + half_y) + 1, int(centre_x - half_x):int(centre_x + half_x) + 1] = (250, 220, 0)
     write_png(out, image)
-    print(f"layout_image: {len(spares)} spare groups marked in {out}")
+    print(f"layout_image: {len(spares)} spare groups and {len(used)} used spare cells marked in {out}")
 
 
 if __name__ == "__main__":

@@ -40,5 +40,22 @@ dict for {group box} $groups {
   puts $out [format "spare %d %.3f %.3f %.3f %.3f" $group [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] \
     [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]]
 }
+
+# Spare cells that a metal fix has joined: their output drives a load
+set used 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *_tie [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      set box [$inst getBBox]
+      puts $out [format "used %s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / $dbu}] \
+        [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+      incr used
+    }
+  }
+}
 close $out
-puts "spare groups: [dict size $groups]"
+puts "spare groups: [dict size $groups], spare cells in use: $used"

@@ -149,3 +149,12 @@ metal-eco-handoff-sdc-check: metal-eco-views
 
 metal-eco-pin-table-check: metal-eco-views
 	@$(MAKE) --no-print-directory $(METAL_VIEWS_VARS) pin-table-check
+
+# Picture of the fixed layout with the spare groups and the used spare cells
+$(METAL_LAYOUT)/reports/layout_spares.png: $(METAL_LAYOUT)/final.def flow/layout_image.tcl flow/layout_image.py
+	@QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_BUILD=$(METAL_LAYOUT) $(FLOW_OPENROAD) flow/layout_image.tcl \
+	  > $(METAL_LAYOUT)/logs/layout_image.log 2>&1 || { tail -20 $(METAL_LAYOUT)/logs/layout_image.log; exit 1; }
+	@python3 flow/layout_image.py $(METAL_LAYOUT)/reports/layout.png $(METAL_LAYOUT)/reports/spare_places.txt $@
+
+.PHONY: metal-eco-image
+metal-eco-image: $(METAL_LAYOUT)/reports/layout_spares.png

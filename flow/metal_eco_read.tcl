@@ -4,6 +4,7 @@ set build $::env(METAL_BUILD)
 set reports $build/reports
 file mkdir $reports
 set_thread_count $::env(NUM_THREADS)
+source $platform/liberty_suppressions.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a

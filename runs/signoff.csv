@@ -17,3 +17,21 @@ gibbon_ske,setup_slack_ns,0.045768
 gibbon_ske,synth_cells,45324
 gibbon_ske,timed_endpoints,42611
 gibbon_ske,wire_length_um,402277
+gibbon_ske_metal_eco,bench_band_error,4
+gibbon_ske_metal_eco,bench_frame_pair_cycles,5632
+gibbon_ske_metal_eco,bench_lanes,2
+gibbon_ske_metal_eco,bench_passthrough_cycles,3
+gibbon_ske_metal_eco,cell_area_um2,8247.59
+gibbon_ske_metal_eco,core_area_um2,28415.1
+gibbon_ske_metal_eco,die_area_um2,30716.2
+gibbon_ske_metal_eco,excepted_endpoints,1742
+gibbon_ske_metal_eco,exceptions,15
+gibbon_ske_metal_eco,frame_pair_excess_cycles,0
+gibbon_ske_metal_eco,hold_slack_ns,0.009015
+gibbon_ske_metal_eco,max_delays_ns,26.6778
+gibbon_ske_metal_eco,period_ns,0.8889
+gibbon_ske_metal_eco,power_mw,57.6633
+gibbon_ske_metal_eco,setup_slack_ns,0.045768
+gibbon_ske_metal_eco,synth_cells,46276
+gibbon_ske_metal_eco,timed_endpoints,42615
+gibbon_ske_metal_eco,wire_length_um,402826
