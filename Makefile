@@ -47,7 +47,8 @@ signoff:
 	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
 	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check clock_tree_slew \
 	  metal-eco metal-eco-timing metal-eco-views metal-eco-signoff metal-eco-checks metal-eco-clock-tree-slew \
-	  metal-eco-check-floorplan metal-eco-handoff-sdc-check metal-eco-pin-table-check
+	  metal-eco-check-floorplan metal-eco-check-floorplan_fails metal-eco-handoff-sdc-check metal-eco-pin-table-check \
+	  metal-eco-drc-draws metal-eco-drc-windows_fails
 
 # The release bars on the layout, where nothing may be open, in a folder of
 # their own

@@ -158,3 +158,34 @@ $(METAL_LAYOUT)/reports/layout_spares.png: $(METAL_LAYOUT)/final.def flow/layout
 
 .PHONY: metal-eco-image
 metal-eco-image: $(METAL_LAYOUT)/reports/layout_spares.png
+
+# The floorplan check on a copy of the fixed layout in which input A1 of
+# spare_4_oa21, a used spare, is back on its group's tie net
+METAL_FLOORPLAN_BAD := build/checks/metal_eco/check_floorplan_bad
+
+metal-eco-check-floorplan_fails: $(METAL_LAYOUT)/final.def
+	@mkdir -p $(METAL_FLOORPLAN_BAD)
+	@env FLOW_HOME=$(FLOW_HOME) SPARE_DEF=$(METAL_LAYOUT)/final.def SPARE_BAD_DEF=$(METAL_FLOORPLAN_BAD)/used_spare.def \
+	  SPARE_INST=spare_4_oa21 SPARE_PIN=A1 SPARE_NET=spare_4_low $(FLOW_OPENROAD) tests/check_floorplan/spare_input.tcl \
+	  > $(METAL_FLOORPLAN_BAD)/used_spare.log 2>&1 || { tail -20 $(METAL_FLOORPLAN_BAD)/used_spare.log; exit 1; }
+	$(call expect_failure,check_floorplan,$(METAL_FLOORPLAN_BAD)/check.log,env FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_DEF=$(METAL_FLOORPLAN_BAD)/used_spare.def $(FLOW_OPENROAD) scripts/check_floorplan.tcl,^FAIL spare cells .*spare_4_oa21/A1 of a used spare is still on spare_4_low)
+
+# DRC draws with two more seeds, each in its own folder, and the windows that
+# hold the fix's wire against all three draws; on the whole sign-off's draw
+# alone the window check must fail
+METAL_DRC_SEEDS := 32 40
+METAL_DRC_RUNS = $(METAL_SIGNOFF_DIR) $(foreach seed,$(METAL_DRC_SEEDS),$(SIGNOFF_DIR)/metal_eco_drc_$(seed))
+drc_windows_run = $(or $(PYTHON_EXE),python3) scripts/drc_windows.py --def $(METAL_LAYOUT)/final.def --plan $(METAL_DIR)/plan/plan.json
+
+.PHONY: metal-eco-drc-draws metal-eco-drc-windows_fails metal-eco-check-floorplan_fails
+
+metal-eco-drc-draws: $(METAL_LAYOUT)/final.gds
+	@test -f $(METAL_SIGNOFF_DIR)/report.json || { echo "no $(METAL_SIGNOFF_DIR): run make metal-eco-signoff first"; exit 1; }
+	@for seed in $(METAL_DRC_SEEDS); do \
+	  signoff run $(METAL_CONFIG) --only drc --seed $$seed --out $(SIGNOFF_DIR)/metal_eco_drc_$$seed || exit 1; done
+	@$(drc_windows_run) --runs $(METAL_DRC_RUNS)
+
+metal-eco-drc-windows_fails: $(METAL_LAYOUT)/final.def
+	$(call expect_failure,drc_windows,build/checks/metal_eco/drc_windows_bad/check.log,$(drc_windows_run) \
+	  --runs $(METAL_SIGNOFF_DIR),^FAIL drc_windows: [0-9]+ of 15 windows with the fix.s wire were not drawn)

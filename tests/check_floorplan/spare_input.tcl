@@ -1,5 +1,6 @@
-# Bad input for the floorplan check: a DEF copy with input B of spare_0_nand2 moved
-# from its group's tie net to scan_en
+# Bad input for the floorplan check: a DEF copy with one spare input moved to
+# another net, by default input B of spare_0_nand2 from its group's tie net
+# to scan_en
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,11 +10,16 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t
 }
 read_def $::env(SPARE_DEF)
 
+set inst_name [expr {[info exists ::env(SPARE_INST)] ? $::env(SPARE_INST) : "spare_0_nand2"}]
+set pin_name [expr {[info exists ::env(SPARE_PIN)] ? $::env(SPARE_PIN) : "B"}]
+set net_name [expr {[info exists ::env(SPARE_NET)] ? $::env(SPARE_NET) : "scan_en"}]
+
 set block [ord::get_db_block]
-set iterm [[$block findInst spare_0_nand2] findITerm B]
-set live [$block findNet scan_en]
+set inst [$block findInst $inst_name]
+set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+set live [$block findNet $net_name]
 if {$iterm eq "NULL" || $live eq "NULL"} {
-  puts "no spare_0_nand2/B or no net scan_en in $::env(SPARE_DEF)"
+  puts "no $inst_name/$pin_name or no net $net_name in $::env(SPARE_DEF)"
   exit 1
 }
 $iterm disconnect
