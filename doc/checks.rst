@@ -361,6 +361,34 @@ release 1.1's 4.91 mW from the cells, the tree now has 1,243 buffers (1,049
 in run 207), 632 gates grown from ``ICGx1``, and 76 spare registers on the
 ungated tree; the split of the 0.54 mW among them was not measured.
 
+Release 2.1
+-----------
+
+On the fixed layout of run record 219 the idle interval gives 42.94 mW,
+0.01 mW under release 2.0. The two registers of the fix moved from the
+``clk`` tree (1.125 GHz) to ``hclk`` (500 MHz), which is of that size; the
+difference was not split further.
+
+Checks of a metal fix
+=====================
+
+``make metal-eco-checks`` runs the scan shift, four-state, latency, clock
+gating, crossing paths, bank read, clock skew and idle power checks on the
+fixed layout, with the patched RTL, testbench and constraints, and
+``make metal-eco-clock-tree-slew``, ``metal-eco-check-floorplan``,
+``metal-eco-handoff-sdc-check`` and ``metal-eco-pin-table-check`` do the rest
+(the last holds the fixed layout's pins to release 2.0's table). Their
+failing runs are release 2.0's, since the scripts are the same.
+
+Sign-off's DRC deck runs on 68 of the die's 336 windows and does not name
+them. ``scripts/drc_windows.py`` reads each window that a run drew from the
+clip it streamed (``drc/window*.gds``), takes the smallest extent of any
+layer in the clip as the window, and lists every window that holds wire of a
+net that the fix routed again, with the runs that drew it. It fails if one
+was never drawn. On the default draw alone it fails (8 of 15 windows not
+drawn), and with the draws of seeds 32 and 40 added it passes (run record
+220).
+
 What sign-off covers
 ====================
 
@@ -430,11 +458,14 @@ The same script passes on the final DEF. Each line is one target:
      - The groups ``spare_<g>_*`` each hold the full set (``flop0``,
        ``flop1``, ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``ao21``,
        ``oa21``, ``ao22``, ``xor2``, ``adder``, ``buffer`` and ``tie``).
-       Every input but a flop's clock sits on the net of its group's tie
-       cell, which reaches no other cell and no port, no spare output drives
-       anything, and the spare flops are clocked from ``clk``. The line gives
-       the groups, the cells by kind and their area, which the utilization
-       counts.
+       A free spare has every input but a flop's clock on the net of its
+       group's tie cell, which reaches no other cell and no port, drives
+       nothing, and is clocked from ``clk`` if it is a flop. A spare that a
+       metal fix uses has no input left on the tie net and drives a load,
+       and a used flop may take ``hclk``. A spare between the two fails.
+       The line gives the groups, the cells by kind, the used and free
+       counts and their area, which the utilization counts, and a second line
+       lists the used cells by group.
    * - ``routing layers``
      - No ``set_routing_layers`` in the flow's scripts goes above M7.
 

@@ -695,8 +695,9 @@ Findings
        ``hresetn_n``, adds a 33rd changed net against the goal of 32.
      - minor
      - The plan says that the fallback would raise the goal to 33 with its
-       reason. It was not needed: hold into ``spare_4_flop0`` is +18.5 ps at
-       FF on the routed layout.
+       reason. It was not needed: hold into ``spare_4_flop0`` is +17.6 ps at
+       FF on the routed layout, and sign-off's worst hold is +9.0 ps on a
+       path of release 2.0.
      - ``goals`` and ``slack`` of release 2.1 (run record 219).
    * - M4
      - Software written for revision 0x02 that writes ``CONTROL`` with all

@@ -28,6 +28,13 @@ GDS, netlist and SPEF are built only. Ports, pins, pin order and outline are
 those of releases 1.1 to 1.3, so the pin table below serves them all, while
 the cells, the clock tree and therefore the timing models and power are new
 in release 2.0. Earlier releases' views stay at their commits (release notes).
+
+Release 2.1 is a metal-only fix of release 2.0 (release notes). ``make
+metal-eco-views`` writes its views into ``build/metal_eco/views``, and its
+abstract and models are committed under ``views/release_2_1/``. Its pin
+table equals release 2.0's. In its models the ``irq`` arc also starts at
+the two new ``hclk`` registers (293.3 ps clock-to-output at SS against
+289.1 ps), and ``hrdata[1]``, ``[2]`` and ``[8]`` pass one more gate.
 The crossing bounds of the start words name ``u_regs.band``, the ``BAND``
 field held with ``F``.
 
@@ -289,6 +296,11 @@ A typical run:
    residual and ``PATHS``. Check ``no_fit`` and ``no_sep`` before using them.
 #. Clear ``IRQ[0]``.
 
+From release 2.1 a driver also sets ``CONTROL[2]`` with ``CONTROL[1]``, so
+that ``irq`` rises when ``rst_n`` aborts the run. It then finds ``IRQ[1]``
+set and done at 0, the results of the previous run unchanged, and clears
+``IRQ[1]`` by writing 2 to ``IRQ``.
+
 Test
 ====
 
@@ -299,7 +311,11 @@ inverted output, so a chain inverts its data when it has an odd number of
 flip-flops; each release reports the chain lengths. In release 2.0 chains 0,
 2 and 4 hold 1,295 flip-flops and invert, chains 1, 3, 5 and 6 hold 1,296 and
 do not invert, and chain 7 holds 281 and inverts (``make scan_shift`` flushes
-each). The 76 spare registers are on no chain.
+each). The 76 spare registers are on no chain. In release 2.1 two of them,
+``spare_4_flop0`` and ``spare_4_flop1``, hold ``IRQ[1]`` and ``CONTROL[2]``
+on ``hclk``. They stay off the chains, so scan does not see their faults,
+and in shift mode they load from the functional logic at each ``hclk``
+edge.
 The two flip-flops of the ``rst_n`` synchronizer are not on a chain, and
 ``test_mode`` bypasses them through the reset mux beside them.
 
@@ -336,6 +352,12 @@ are on no scan chain; the 494 cells (64.3 um2) count in the utilization and
 take about 0.1 mW of clock power. A fix reconnects a spare's inputs from
 its tie net and its output to the logic on metal alone, and must then keep
 the block's scan and clock-gating rules for any register it uses.
+
+Release 2.1 uses 11 of them: both registers, the AO21, OA21, NOR2 and AO22
+of group 4, the NOR2, OA21 and XOR2 of group 5 and the OA21 of groups 11 and
+12 (yellow in the layout picture of run record 219). 445 stay free, at
+least six in every group. ``make metal-eco-check-floorplan`` lists them by
+group.
 
 Figures that rest on the macros
 ===============================

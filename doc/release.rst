@@ -2,6 +2,87 @@
 Releases
 ========
 
+Release 2.1
+===========
+
+Release 2.1 adds an interrupt for a run that the main reset aborts: ``IRQ[1]``
+(abort pending), ``CONTROL[2]`` (its enable) and revision 0x03 (interface
+document, sections Registers and Run control; review row S30). The block's
+base layers were drawn, so the change is made as a metal-only fix on
+release 2.0's routed database, from 11 of its spare cells (ECO document,
+section Release 2.1 metal fix). No cell is added, removed, resized or moved,
+and only M1 to M4 and the vias V1 to V3 change.
+
+``make metal-eco`` rebuilds release 2.0's layout and applies the fix as
+scripted stages, and ``signoff/gibbon_ske_metal_eco.toml`` signs it off
+against the same limits, with the frozen table and goals of the plan. The
+whole sign-off gives SIGNOFF PASS with 30 checks (run record 219), and the
+project's checks pass on the fixed layout. Further DRC draws cover every
+window with new wire (run record 220). The clean-clone run is run record 221.
+
+Changes from release 2.0
+------------------------
+
+For software:
+
+- ``IRQ[1]`` is set at the ``hclk`` edge at which busy clears because
+  ``rst_n`` was asserted during a run, and cleared by writing 1 to it. A set
+  wins over a clear in the same cycle, and ``hresetn`` clears it.
+- ``CONTROL[2]`` enables it: ``irq`` = ``CONTROL[1]`` AND (``IRQ[0]`` OR
+  (``IRQ[1]`` AND ``CONTROL[2]``)).
+- ``ID[15:8]`` reads 0x03.
+- Software written for revision 0x02 sees the same ``irq`` and results,
+  provided that it writes 0 to ``CONTROL[31:2]`` and tests ``IRQ[0]`` alone.
+
+For chip integration:
+
+- Ports, pins, pin order, outline, cells and placement are release 2.0's,
+  and the pin table is unchanged. New timing models and abstract in
+  ``views/release_2_1/``. The ``irq`` arc now also starts at the two new
+  registers: its clock-to-output at SS is 293.3 ps (289.1 ps in release
+  2.0), and ``hrdata[1]``, ``[2]`` and ``[8]`` pass one more gate.
+- Two more ``hclk`` sinks: ``spare_4_flop0`` and ``spare_4_flop1`` moved from
+  a ``clk`` leaf to the free ``hclk`` leaf ``clknet_leaf_9_hclk``. They have
+  no reset pin and are cleared through their data input on an ``hclk`` edge
+  while ``hresetn`` is low, which the minimum ``hresetn`` length covers.
+- Both registers are ungated and on no scan chain; the chains keep their
+  lengths. Their faults are covered by the functional tests only.
+- Timing, power and skew are release 2.0's within rounding (table below).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.0
+   * - setup slack at SS, ``func`` and ``shift``
+     - +45.8 ps, +7.27 ns
+     - +45.8 ps, +7.39 ns
+   * - hold slack at FF (SS)
+     - +9.0 ps (+28.2 ps)
+     - +9.0 ps (+28.2 ps)
+   * - worst new path: setup at SS, hold at FF
+     - +327.7 ps (``hrdata[1]``), +17.6 ps (``spare_4_flop0``)
+     -
+   * - clock skew, port skew, clock-pin slew at TT
+     - 30.5 ps, 12.0 ps, 31.8 ps
+     - 30.5 ps, 12.0 ps, 31.8 ps
+   * - power at TT, sustained workload
+     - 57.66 mW (clock network 3.53 mW)
+     - 57.66 mW (3.53 mW)
+   * - cells added, removed, resized, moved; nets routed again
+     - 0, 0, 0, 0; 32
+     -
+   * - spare cells used, left
+     - 11 in groups 4, 5, 11 and 12; 445
+     - 0; 456
+   * - coverage, mutants
+     - 99.6%, 98.4%; 86.7%, 75.0%
+     - 99.6%, 98.4%; 86.7%, 75.0%
+
 Release 2.0
 ===========
 

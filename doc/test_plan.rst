@@ -283,6 +283,51 @@ testbench itself.
        count). The check depends on those two schedule figures.
      - S19
 
+Release 2.1 (the abort interrupt, a metal fix) runs on a patched copy of the
+testbench, as release 1.2 did: the patch checks revision 0x03 of ``ID``,
+reads ``CONTROL`` and ``IRQ`` in all bits, and adds the run below. The
+register run also checks that ``CONTROL`` keeps bits 2 and 1 and reads 0
+elsewhere, that ``CONTROL[2]`` alone raises no ``irq`` and that a write of
+bit 1 of ``IRQ`` leaves ``IRQ[0]`` set. The exact cycle of each order is
+reached at the ports: ``STATUS`` is read in every cycle while ``rst_n``
+falls just after an ``hclk`` edge, and the first read with ``STATUS[4]`` = 1
+gives the edge after which busy clears and ``IRQ[1]`` is set (interface
+document, Run control). The bench has 12 runs, the most that sign-off takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - run
+     - what it covers
+     - review rows, interface rules
+   * - ``+test=abort`` (release 2.1)
+     - ``rst_n`` during a run with both enables set: ``irq`` is 0 up to the
+       abort edge and 1 from it, ``IRQ`` reads 2, busy and done 0, and every
+       result register and ``RUN_CYCLES`` keep the previous run's values; a
+       write of 2 to ``IRQ`` drops ``irq``. The same with ``CONTROL[2]`` at
+       0: ``IRQ[1]`` is set at the abort edge (read in every cycle) and
+       ``irq`` stays 0 until both enables are set. ``IRQ`` clears two edges
+       and one edge before the abort edge, on it (the set wins, and a
+       second write clears) and one after. An OKAY ``CONTROL`` write with
+       the abort in its wait state and in its last cycle, and a start while
+       busy, which must get ERROR, with the abort in its wait state or an
+       ERROR cycle, ``irq`` checked in every cycle against the enables in
+       force. ``hresetn`` first low one edge before, on and after the abort
+       edge. ``rst_n`` with no run. An ``ID`` read, a ``CONTROL`` read and a
+       ``CONTROL`` write in the first ``hclk`` cycle after each reset. A
+       normal run at the end.
+     - S30, M1, M4; Registers, Run control, Resets
+
+On release 2.0's RTL every run of the patched bench stops at the ``ID``
+read, and with only the revision raised ``+test=abort`` reports eight
+errors. With single faults planted in the patched RTL it fails for a clear
+that wins over the set, ``IRQ[1]`` set one edge late or early or by any
+``rst_n``, either register not cleared by ``hresetn``, ``irq`` not gated by
+``CONTROL[1]`` and ``CONTROL[2]`` ignored. One planted fault passes: ``IRQ[1]``
+set at the first edge with ``hresetn`` low and cleared at the next, which no
+transfer can see, since the slave takes none while ``hresetn`` is low.
+
 The smoke bench ``top_smoke_tb`` in ``tests/unit`` runs the release 1.1 cases
 on release 1.1's RTL. Its ``drops`` case failed until the bench read
 ``drops.hex``; it now sends the twelve block pairs with a lone mark in each
@@ -333,6 +378,12 @@ as in the eco draw. Four of the five control survivors are answered by earlier
 rows, and the fifth, the floor's carry step in the solver, is new. Where the
 folded RTL's line differs from the ones given, the change column adds it as
 ``folded N``.
+
+The draw on release 2.1's patched RTL (run record 219) again catches 26 of
+30 and 15 of 20 in control, with the same survivors as the folded draw. It
+drew one mutant in the new logic, ``abort_enable`` stuck at 1, which
+the first run, ``+test=workload``, catches, so no survivor lies in the new
+logic.
 
 A register that the draw inverts is inverted at its output. Where the
 register holds its value through a multiplexer, the hold path takes that

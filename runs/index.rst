@@ -394,3 +394,25 @@ that decided something is named after it.
      - 0
      - 8,248
      - 53.9%
+   * - 219_release_2_1_metal_fix
+     - 2026-12-26
+     - 163db9b with ``eco/rtl.patch``, flow of cae629f
+     - metal fix on release 2.0's routed layout (11 spare cells, 32 nets on M1 to M4), sign-off with ``--record``, SIGNOFF PASS (30 checks)
+     - 45.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,248
+     - 53.9%
+   * - 220_metal_fix_drc_draws
+     - 2026-12-26
+     - as 219
+     - ``--only drc`` with seeds 0, 32 and 40 on the fixed layout; every window with new wire drawn
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -

@@ -7,15 +7,22 @@ the 2x2 widely linear cross-spectra of every mirror bin pair over a programmed
 number of frame pairs, solves each pair for the real-lane path responses and
 fits their phase slopes, leaving out the pairs whose transmit power lies under
 a programmable floor (`BAND`). Software reads the four lane delays and a fit
-residual over AHB-Lite. Both taps also pass unchanged to the performance
+residual over AHB-Lite, and gets an interrupt when a run ends or, from
+release 2.1, when the main reset aborts it. Both taps also pass unchanged to the performance
 monitor, exactly 3 cycles later. The block is flat (`gibbon_ske`), in ASAP7
 at 1.125 GHz, with 21 SRAM macros and about 45,000 standard cells at
 `LANES` = 2.
 
-![layout](runs/release_2_0_layout.png)
+![layout](runs/release_2_1_layout.png)
 
-Release 2.0, routed (run record 216). Macros are green, and each red square
-marks one of the 38 groups of spare cells for metal-only fixes.
+Release 2.1, routed (run record 219). Macros are green, each red square
+marks one of the 38 groups of spare cells, and the 11 spare cells that the
+metal fix of release 2.1 uses are yellow.
+
+Release 2.1 adds an interrupt for a run that the main reset aborts
+(`IRQ[1]`, `CONTROL[2]`, revision 0x03). It is a metal-only fix on release
+2.0's routed layout: 11 spare cells joined on M1 to M4, with no cell added,
+removed, resized or moved (ECO document, section Release 2.1 metal fix).
 
 Release 2.0 is a new layout from the RTL, on the outline, macros, pins and
 pin order of the earlier releases. The `BAND` floor, which releases 1.2 and
@@ -30,6 +37,12 @@ since.
 
 What is signed off:
 
+- **Release 2.1 is signed off in the working build**: the whole sign-off of
+  `signoff/gibbon_ske_metal_eco.toml` with `--record` gave SIGNOFF PASS (30
+  checks) on the fixed layout of commit cae629f's flow (run record 219), and
+  every project check passes on it. DRC draws with three seeds cover every
+  window with new wire (run record 220). The clean-clone run is run record
+  221.
 - **Release 2.0 is signed off.** `make signoff` in a clean clone of commit
   cee1e7f with an empty build folder gave SIGNOFF PASS (29 checks) and
   passed all 12 steps, the project's checks and their failing runs
@@ -54,42 +67,59 @@ release notes are in `doc/release.rst`.
 
 ## Targets and results
 
-Release 2.0's figures come from its whole sign-off with `--record` on the
+Release 2.1's figures come from its whole sign-off with `--record` in the
+working build (run record 219); where the table gives one figure for 2.1 and
+2.0 they agree to the digits shown. Release 2.0's figures come from its whole sign-off with `--record` on the
 layout of commit a6b344e in the working build (run record 217), unless
 another source is named; the clean-clone run of run record 218 on commit
 cee1e7f repeated them exactly. Release 1.3's come from run record
 212 (repeated by run record 213 on commit 0748931) and release 1.1's from
 run 207 (commit 677b0a5).
 
-| target | specification | release 2.0 | release 1.3 | release 1.1 | source |
-|---|---|---|---|---|---|
-| lane error on pulse-shaped lines, F = 8, SNR 20 dB, 50 to 90% of the band | at most 13/256 sample | 4/256 on the band cases | 4/256 | up to 1,253/256 | sign-off bench (`FIGURE band_error`), goal |
-| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +45.8 ps | +28.8 ps | +41.8 ps | sign-off, func |
-| hold at FF | slack >= 0 | +9.0 ps (+28.2 ps at SS) | +9.0 ps | +18.7 ps | sign-off, func and shift |
-| scan shift | 100 MHz | +7.39 ns | +7.42 ns | +7.38 ns | sign-off, shift |
-| frame-pair interval, pass-through | 5,632 cycles, at most 4 cycles | 5,632, 3 | 5,632, 3 | 5,632, 3 | sign-off bench, goals |
-| clock-pin slew at TT | at most 60 ps | 31.8 ps | 42.9 ps | 40.4 ps | sign-off clocks |
-| slew at every pin of the clock tree | 75 ps at SS, TT and FF in both modes (SDC), 60 ps at TT | 52.9 ps at SS, 36.2 ps at TT | 106.4 ps at TT, no limit in the SDC | 103.7 ps at TT | `make clock_tree_slew` (run records 216, 212) |
-| clock skew over all `clk` registers at SS | at most 44.4 ps (plan) | 33.6 ps | | | `make clock_skew` |
-| clock skew, sign-off's reading | | 30.5 ps | 90.6 ps | 31.5 ps | sign-off clocks |
-| port-register skew | within 5% of the period | 12.0 ps | 14.6 ps on `clk`, 31.2 ps on `hclk` | 18.5 ps | sign-off clocks |
-| standard cells | about 50,000 (bar 100,050) | 45,324 synthesized, 53,207 placed (59,725 with the well taps) | 45,324, 57,222 | 44,226, 55,979 | sign-off size, placement |
-| spare cells | about 1% of the cells | 38 groups, 494 cells, 64.3 um2 | none | none | `make check_floorplan` |
-| utilization | floorplan band 50 to 55% | 53.9% | 54.85% | 54.3% | sign-off goal, `make check_floorplan` |
-| outline, pins, pin order | fixed at RTL freeze | unchanged (die 30,716.2 um2), pin table equal to release 1.3's | unchanged | | sign-off rebuilt, `make pin-table-check` |
-| static IR drop | at most 3% per rail | 0.18% (1.25 mV) | 0.18% | 0.18% | sign-off ir |
-| power, sustained workload at TT | | 57.66 mW (48.34 in the macros, 3.53 in the clock network) | 57.10 mW | 57.0 mW | sign-off power |
-| power with no run active, TT | | 42.95 mW | 42.42 mW | 42.4 mW | `make idle_power` |
-| DRC, LVS | clean | no violation on the 68 of 336 windows that the deck ran on, 122,047 markers in 14 rules left unjudged; LVS traced, macros as black boxes | 124,291 markers | 121,087 markers | sign-off drc, lvs |
-| coverage | 90% of lines and branches | 99.6%, 98.4% | 99.6%, 98.4% | 99.6%, 98.3% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% | 86.7%, 75.0% | 86.7%, 70.0% | sign-off mutants |
-| hand-off views | equal to a fresh build | LEF and models in `views/` | at commit dd8cdcf | at commit 4903f47 | sign-off rebuilt |
+| target | specification | release 2.1 | release 2.0 | release 1.3 | release 1.1 | source |
+|---|---|---|---|---|---|---|
+| lane error on pulse-shaped lines, F = 8, SNR 20 dB, 50 to 90% of the band | at most 13/256 sample | 4/256 | 4/256 on the band cases | 4/256 | up to 1,253/256 | sign-off bench (`FIGURE band_error`), goal |
+| main clock, setup at SS with OCV and uncertainty | 888.9 ps, slack >= 0 | +45.8 ps | +45.8 ps | +28.8 ps | +41.8 ps | sign-off, func |
+| hold at FF | slack >= 0 | +9.0 ps (+28.2 ps at SS); new paths +17.6 ps | +9.0 ps (+28.2 ps at SS) | +9.0 ps | +18.7 ps | sign-off, func and shift |
+| scan shift | 100 MHz | +7.27 ns | +7.39 ns | +7.42 ns | +7.38 ns | sign-off, shift |
+| frame-pair interval, pass-through | 5,632 cycles, at most 4 cycles | 5,632, 3 | 5,632, 3 | 5,632, 3 | 5,632, 3 | sign-off bench, goals |
+| clock-pin slew at TT | at most 60 ps | 31.8 ps | 31.8 ps | 42.9 ps | 40.4 ps | sign-off clocks |
+| slew at every pin of the clock tree | 75 ps at SS, TT and FF in both modes (SDC), 60 ps at TT | 52.9 ps at SS, 36.2 ps at TT | 52.9 ps at SS, 36.2 ps at TT | 106.4 ps at TT, no limit in the SDC | 103.7 ps at TT | `make clock_tree_slew` (run records 219, 216, 212) |
+| clock skew over all `clk` registers at SS | at most 44.4 ps (plan) | 33.6 ps | 33.6 ps | | | `make clock_skew` |
+| clock skew, sign-off's reading | | 30.5 ps | 30.5 ps | 90.6 ps | 31.5 ps | sign-off clocks |
+| port-register skew | within 5% of the period | 12.0 ps | 12.0 ps | 14.6 ps on `clk`, 31.2 ps on `hclk` | 18.5 ps | sign-off clocks |
+| standard cells | about 50,000 (bar 100,050) | as 2.0 (0 added, removed, resized or moved) | 45,324 synthesized, 53,207 placed (59,725 with the well taps) | 45,324, 57,222 | 44,226, 55,979 | sign-off size, placement |
+| spare cells | about 1% of the cells | 11 used (groups 4, 5, 11, 12), 445 free | 38 groups, 494 cells, 64.3 um2 | none | none | `make check_floorplan` |
+| utilization | floorplan band 50 to 55% | 53.9% | 53.9% | 54.85% | 54.3% | sign-off goal, `make check_floorplan` |
+| outline, pins, pin order | fixed at RTL freeze | unchanged, pin table equal to release 2.0's | unchanged (die 30,716.2 um2), pin table equal to release 1.3's | unchanged | | sign-off rebuilt, `make pin-table-check` |
+| static IR drop | at most 3% per rail | 0.18% | 0.18% (1.25 mV) | 0.18% | 0.18% | sign-off ir |
+| power, sustained workload at TT | | 57.66 mW | 57.66 mW (48.34 in the macros, 3.53 in the clock network) | 57.10 mW | 57.0 mW | sign-off power |
+| power with no run active, TT | | 42.94 mW | 42.95 mW | 42.42 mW | 42.4 mW | `make idle_power` |
+| DRC, LVS | clean | no violation on the 140 windows of three draws, every window with new wire among them; LVS traced | no violation on the 68 of 336 windows that the deck ran on, 122,047 markers in 14 rules left unjudged; LVS traced, macros as black boxes | 124,291 markers | 121,087 markers | sign-off drc, lvs |
+| coverage | 90% of lines and branches | 99.6%, 98.4% | 99.6%, 98.4% | 99.6%, 98.4% | 99.6%, 98.3% | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% | 86.7%, 75.0% | 86.7%, 75.0% | 86.7%, 70.0% | sign-off mutants |
+| hand-off views | equal to a fresh build | LEF and models in `views/release_2_1/` | LEF and models in `views/` | at commit dd8cdcf | at commit 4903f47 | sign-off rebuilt |
 
 Figures that rest on the macros' typical-only timing views, scaled to each
 corner by the kit's register spread, and on their stated power are
 estimates, as the sign-off notes say.
 
 ## Closed and open
+
+Closed in release 2.1:
+
+- Review row S30: an aborted run now raises `irq` when `CONTROL[1]` and
+  `CONTROL[2]` are set, and sets `IRQ[1]` in any case; every order of the
+  abort in the interface document has a bench check (`+test=abort`), which
+  also passes on the fixed netlist (sign-off gatesim).
+- The fix is metal-only: 0 cells added, removed, resized or moved, 32 nets
+  routed again on M1 to M4, M5 to M7 and their vias unchanged (sign-off
+  frozen and goals).
+- Review row S31: DRC draws with seeds 0, 32 and 40 cover all 15 windows
+  that hold new wire (run record 220). Row S32: the routed clock-tree tables
+  of releases 2.0 and 2.1 are in `runs/clock_tree/`.
+- The plan's review rows M1 to M5 and the testbench writer's M6 have their
+  answers.
 
 Closed in release 2.0:
 
@@ -106,6 +136,17 @@ Closed in release 2.0:
 
 Open:
 
+- Release 2.1's clean-clone `make signoff` and `--release` run is run record
+  221.
+- Sign-off's DRC report does not name the windows it drew; the coverage of
+  the fix's windows rests on the clips that each run leaves behind.
+- The two new registers are on no scan chain, so scan does not test them;
+  the spare registers have no scan input.
+- After `hresetn` with `rst_n` still low, `STATUS[4]` reads 0 for up to two
+  `hclk` cycles, and a start then is accepted and aborted (review row M6,
+  release 2.0 behaviour, described in the interface document, not tested).
+- The unit benches `control_tb` and `top_smoke_tb` run on release 2.0's RTL
+  only.
 - Both mutant bars are met exactly (26 of 30 and 15 of 20), so one more
   survivor fails the draw; the survivors are answered in the test plan.
 - Hold at FF is +9.0 ps, on scan shift paths, with the 10 ps margin of the
@@ -143,12 +184,29 @@ to the RTL and runs `signoff run --early` on the placed DEF. It ends with a
 line `N passed, M failed`. A clean clone of 824c945 passed all 12 steps in
 11.5 minutes with an empty HOME.
 
-`make signoff` builds the block from the sources to GDS, writes its hand-off
-views, runs the whole sign-off and the project's own checks with their
-failing runs, the clock-tree slew and skew checks included, and lists every
-failure. `make release` runs the release bars on the same layout. In a
-clean clone of cee1e7f on 8 threads they took 73.5 and 20.5 minutes (run
-record 218).
+`make ci` also applies the patches of `eco/` to a copy of the sources and
+runs the design, bench, coverage and mutant checks of release 2.1's
+configuration.
+
+`make signoff` builds release 2.0 from the sources to GDS, writes its
+hand-off views, runs its whole sign-off and the project's own checks with
+their failing runs, the clock-tree slew and skew checks included; it then
+builds release 2.1 on that layout (`make metal-eco`), writes its views, runs
+its whole sign-off with `--record` and the project's checks on it, and lists
+every failure. `make release` runs the release bars on release 2.0, and
+`make metal-eco-release` on release 2.1. For release 2.0 alone, in a clean
+clone of cee1e7f on 8 threads, they took 73.5 and 20.5 minutes (run record
+218).
+
+Release 2.1's own targets: `make metal-eco-src` (the patched copy),
+`make metal-eco-synth`, `make metal-eco` (plan, connect, trim, route,
+splice, finish, GDS), `make metal-eco-estimate` and `make metal-eco-timing`
+(new paths before and after routing), `make metal-eco-signoff`,
+`make metal-eco-function`, `make metal-eco-checks`,
+`make metal-eco-clock-tree-slew`, `make metal-eco-check-floorplan`,
+`make metal-eco-views`, `make metal-eco-views-commit`,
+`make metal-eco-handoff-sdc-check`, `make metal-eco-pin-table-check`,
+`make metal-eco-image`.
 
 Other targets: `make synth`, `make place`, `make gds`, `make views`,
 `make views-commit` (copies the abstract and models into `views/`),
@@ -175,10 +233,11 @@ files.
 | `tests/` | model tests, generated cases, unit benches, check inputs |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, pins, power grid, scan, placement, spare cells, clock tree, routing, views, layout picture |
+| `flow/` | floorplan, pins, power grid, scan, placement, spare cells, clock tree, routing, views, layout picture, the metal fix of release 2.1 |
 | `tools/` | synthesis script, tool make include, equivalence job |
 | `scripts/` | project checks, pin table, CI step runner |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | committed LEF abstract and timing models of release 2.0 (generated by `make views`) |
+| `views/` | committed LEF abstract and timing models of release 2.0 (generated by `make views`), and of release 2.1 in `views/release_2_1/` (`make metal-eco-views-commit`) |
+| `eco/` | patches of release 2.1 to the RTL, testbench and design file, which make applies to a copy |
 | `runs/` | run table, records and the sign-off record |
-| `doc/` | specification, interface, integration notes, review, test plan, checks, releases |
+| `doc/` | specification, interface, integration notes, review, test plan, checks, ECO plan, releases |
