@@ -13,9 +13,12 @@ goals.
 Release 2.1 metal fix
 =====================
 
-This plan was written before the fix's first layout run. It gives the
-logic, the spare cells that carry it, the wiring and the timing that the run
-must reach, and what each check of the project must then show. The function
+This plan was written before the fix was signed off, while the layout
+stages were being written and tried. It gives the logic, the spare cells
+that carry it, the wiring and the timing that the run must reach, and what
+each check of the project must then show. The spare cells, lengths and nets
+are those that the plan step (``make metal-eco``, first step) chose, and the
+timing is estimated from placement before any wire is drawn. The function
 is in the interface document (sections Registers and Run control) and the
 registers are described in the specification, section Release 2.1 metal fix.
 
