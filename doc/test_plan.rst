@@ -383,7 +383,15 @@ The draw on release 2.1's patched RTL (run record 219) again catches 26 of
 30 and 15 of 20 in control, with the same survivors as the folded draw. It
 drew one mutant in the new logic, ``abort_enable`` stuck at 1, which
 the first run, ``+test=workload``, catches, so no survivor lies in the new
-logic.
+logic. A further draw with seed 5, run as a probe, drew one more mutant in
+the new logic, the hold multiplexer of ``abort_enable`` inverted, which
+``+test=abort`` catches. That draw caught 26 of 30 and 19 of 20 in control.
+Its five survivors lie outside the new logic and are not answered yet:
+``ske_bank_array.sv:211`` (``fft_valid_1[0]`` stuck at 1),
+``ske_sync.sv:28`` (the reset value of ``u_start_req_sync.meta`` inverted),
+``ske_fit.sv:68`` (the reset inverted in the fit's clock enable),
+``ske_solver.sv:778`` (bit 4 of ``-class_shift`` stuck at 0) and
+``ske_fit.sv:455`` (the sweep's start arm never taken).
 
 A register that the draw inverts is inverted at its output. Where the
 register holds its value through a multiplexer, the hold path takes that

@@ -147,6 +147,8 @@ Open:
   release 2.0 behaviour, described in the interface document, not tested).
 - The unit benches `control_tb` and `top_smoke_tb` run on release 2.0's RTL
   only.
+- A probe draw of mutants with seed 5 on release 2.1's RTL left five
+  survivors outside the new logic that no row of the test plan answers yet.
 - Both mutant bars are met exactly (26 of 30 and 15 of 20), so one more
   survivor fails the draw; the survivors are answered in the test plan.
 - Hold at FF is +9.0 ps, on scan shift paths, with the 10 ps margin of the
