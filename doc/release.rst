@@ -18,7 +18,12 @@ scripted stages, and ``signoff/gibbon_ske_metal_eco.toml`` signs it off
 against the same limits, with the frozen table and goals of the plan. The
 whole sign-off gives SIGNOFF PASS with 30 checks (run record 219), and the
 project's checks pass on the fixed layout. Further DRC draws cover every
-window with new wire (run record 220). The clean-clone run is run record 221.
+window with new wire (run record 220). ``make signoff`` in a clean clone of
+commit 605f578 built both releases, gave SIGNOFF PASS on both configurations
+and passed all 24 steps in 122 minutes, and ``signoff run
+signoff/gibbon_ske_metal_eco.toml --release`` on that build passed (run
+record 221). Release 2.1's commit is 605f578, and later commits change
+documents only.
 
 Changes from release 2.0
 ------------------------

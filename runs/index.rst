@@ -416,3 +416,14 @@ that decided something is named after it.
      - 0
      -
      -
+   * - 221_release_2_1_clean_clone
+     - 2026-12-26
+     - 163db9b with ``eco/rtl.patch``, clean clone of 605f578
+     - ``make signoff`` (24 of 24 steps, SIGNOFF PASS on releases 2.0 and 2.1, 122 minutes) and ``--release`` on release 2.1 (SIGNOFF PASS, 20.5 minutes)
+     - 45.8
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 8,248
+     - 53.9%

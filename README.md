@@ -37,13 +37,17 @@ since.
 
 What is signed off:
 
-- **Release 2.1 is signed off in the working build**: the whole sign-off of
-  `signoff/gibbon_ske_metal_eco.toml` with `--record` gave SIGNOFF PASS (30
-  checks) on the fixed layout of commit cae629f's flow (run record 219), and
-  every project check passes on it. DRC draws with three seeds cover every
-  window with new wire (run record 220). The clean-clone run is run record
-  221.
-- **Release 2.0 is signed off.** `make signoff` in a clean clone of commit
+- **Release 2.1 is signed off.** `make signoff` in a clean clone of commit
+  605f578 with an empty build folder built release 2.0 and release 2.1,
+  gave SIGNOFF PASS on both configurations (29 checks each there, `lock`
+  being N/A outside the workspace) and passed all 24 steps, every project
+  check on both layouts and their failing runs included, in 122 minutes;
+  `signoff run signoff/gibbon_ske_metal_eco.toml --release` on that build
+  passed in 20.5 minutes (run record 221). The figures equal the working
+  build's whole sign-off with `--record` (SIGNOFF PASS, 30 checks, run
+  record 219). DRC draws with three seeds cover every window with new wire
+  (run record 220). Later commits change documents only.
+- **Release 2.0 is signed off**, and again in run record 221. `make signoff` in a clean clone of commit
   cee1e7f with an empty build folder gave SIGNOFF PASS (29 checks) and
   passed all 12 steps, the project's checks and their failing runs
   included, in 73.5 minutes; `signoff run --release` on that build passed in
@@ -68,8 +72,10 @@ release notes are in `doc/release.rst`.
 ## Targets and results
 
 Release 2.1's figures come from its whole sign-off with `--record` in the
-working build (run record 219); where the table gives one figure for 2.1 and
-2.0 they agree to the digits shown. Release 2.0's figures come from its whole sign-off with `--record` on the
+working build on the layout of commit cae629f's flow (run record 219), which
+the clean clone of commit 605f578 repeated exactly (run record 221).
+Where release 2.1 and 2.0 show the same figure they agree to the digits
+shown. Release 2.0's figures come from its whole sign-off with `--record` on the
 layout of commit a6b344e in the working build (run record 217), unless
 another source is named; the clean-clone run of run record 218 on commit
 cee1e7f repeated them exactly. Release 1.3's come from run record
@@ -136,8 +142,6 @@ Closed in release 2.0:
 
 Open:
 
-- Release 2.1's clean-clone `make signoff` and `--release` run is run record
-  221.
 - Sign-off's DRC report does not name the windows it drew; the coverage of
   the fix's windows rests on the clips that each run leaves behind.
 - The two new registers are on no scan chain, so scan does not test them;
@@ -183,8 +187,8 @@ every register of the placed netlist is behind a clock gate or on the
 specification's list of ungated registers, checks the floorplan, spare cells
 and scan settings with their failing runs, proves the placed netlist equal
 to the RTL and runs `signoff run --early` on the placed DEF. It ends with a
-line `N passed, M failed`. A clean clone of 824c945 passed all 12 steps in
-11.5 minutes with an empty HOME.
+line `N passed, M failed`. A clean clone of 90f6142 passed all 13 steps in
+14.3 minutes with an empty HOME.
 
 `make ci` also applies the patches of `eco/` to a copy of the sources and
 runs the design, bench, coverage and mutant checks of release 2.1's
@@ -196,9 +200,9 @@ their failing runs, the clock-tree slew and skew checks included; it then
 builds release 2.1 on that layout (`make metal-eco`), writes its views, runs
 its whole sign-off with `--record` and the project's checks on it, and lists
 every failure. `make release` runs the release bars on release 2.0, and
-`make metal-eco-release` on release 2.1. For release 2.0 alone, in a clean
-clone of cee1e7f on 8 threads, they took 73.5 and 20.5 minutes (run record
-218).
+`make metal-eco-release` on release 2.1. In a clean clone of 605f578 on
+8 threads `make signoff` took 122 minutes and `make metal-eco-release-run`
+20.5 (run record 221).
 
 Release 2.1's own targets: `make metal-eco-src` (the patched copy),
 `make metal-eco-synth`, `make metal-eco` (plan, connect, trim, route,
