@@ -378,7 +378,10 @@ fixed layout, with the patched RTL, testbench and constraints, and
 ``make metal-eco-clock-tree-slew``, ``metal-eco-check-floorplan``,
 ``metal-eco-handoff-sdc-check`` and ``metal-eco-pin-table-check`` do the rest
 (the last holds the fixed layout's pins to release 2.0's table). Their
-failing runs are release 2.0's, since the scripts are the same.
+failing runs are release 2.0's, since the scripts are the same, and
+``make metal-eco-check-floorplan_fails`` adds one on the fixed layout: input
+``A1`` of ``spare_4_oa21``, a used spare, put back on its group's tie net,
+must fail the spare line.
 
 Sign-off's DRC deck runs on 68 of the die's 336 windows and does not name
 them. ``scripts/drc_windows.py`` reads each window that a run drew from the
@@ -387,7 +390,9 @@ layer in the clip as the window, and lists every window that holds wire of a
 net that the fix routed again, with the runs that drew it. It fails if one
 was never drawn. On the default draw alone it fails (8 of 15 windows not
 drawn), and with the draws of seeds 32 and 40 added it passes (run record
-220).
+220). ``make metal-eco-drc-draws`` runs those two draws and the check, and
+``make metal-eco-drc-windows_fails`` the check on the whole sign-off's draw
+alone; ``make signoff`` runs both.
 
 What sign-off covers
 ====================
