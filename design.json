@@ -68,7 +68,8 @@
       "+test=resets +reset=both",
       "+test=regs",
       "+test=results +names=band_50,band_65,band_80,band_90,band_pilot,band_floor,band_edge,band_strong",
-      "+test=band"
+      "+test=band",
+      "+test=abort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -267,12 +267,6 @@ synthesis appends to a register's name.
      - The start and result handshakes watch their synchronized
        acknowledge and request in every cycle, and ``busy`` falls with the
        ``clk`` reset flag in any cycle.
-   * - ``spare_4_flop0``, ``spare_4_flop1``
-     - ``hclk``
-     - Since release 2.1 these two spare registers hold ``IRQ[1]`` and
-       ``CONTROL[2]`` (section Release 2.1 metal fix). A spare register has no
-       reset pin and no enable, so each loads at every edge of a free
-       ``hclk`` leaf and is cleared through its data input.
    * - ``spare_*_flop0``, ``spare_*_flop1``
      - ``clk``
      - The spare registers of the layout (section Spare cells) are not in
@@ -1131,72 +1125,25 @@ named ``spare_G_KIND`` (``G`` the group, ``KIND`` one of ``flop0``, ``flop1``,
 ``spare_G_low``. A fix reconnects a spare's inputs from the tie net to the
 logic and its output to the load, on metal alone.
 
-Release 2.1 metal fix
-=====================
+Abort interrupt
+===============
 
-Release 2.1 adds an interrupt for a run that the main reset aborts (interface
-document, sections Registers and Run control). Before it, a driver that
-waited for ``irq`` after a start was never woken when ``rst_n`` was asserted
-during the run, because ``IRQ[0]`` is set only by done. The fix adds
-``IRQ[1]`` (abort pending) and ``CONTROL[2]`` (abort interrupt enable),
-makes ``irq`` = ``CONTROL[1]`` AND (``IRQ[0]`` OR (``IRQ[1]`` AND
-``CONTROL[2]``)) and raises the revision to 0x03. Ports, pin order, the other
-registers, both latencies and the frame-pair interval are those of release
-2.0.
+A run that the main reset ends sets an interrupt flag of its own (interface
+document, sections Registers and Run control). Without it, a driver that
+waits for ``irq`` after a start is never woken when ``rst_n`` is asserted
+during the run, because ``IRQ[0]`` is set only by done. ``IRQ[1]`` (abort
+pending) is set at the ``hclk`` edge at which busy clears because the main
+side is in reset (busy AND ``STATUS[4]``), and is cleared by writing 1 to it.
+A set wins over a clear in the same cycle. ``CONTROL[2]`` enables it, and
+``irq`` = ``CONTROL[1]`` AND (``IRQ[0]`` OR (``IRQ[1]`` AND ``CONTROL[2]``)).
+The revision is 0x03.
 
-The block's base layers are drawn, so the fix is built on metal alone from the
-spare groups of release 2.0 (section Spare cells). It changes masks M1 to M4
-and their vias V1 to V3, and no cell is added, removed, resized or moved. The
-gate list, the spare cells it takes and its timing are in the ECO document,
-section Release 2.1 metal fix.
+Both are ordinary slave registers. ``abort_enable`` loads with ``CONTROL[1]``
+behind the configuration gate, and ``abort_pending`` with ``IRQ[0]`` behind
+the status gate, whose enable also opens in the cycle of the set. Both reset
+synchronously with ``hresetn`` and sit in the ``hclk`` scan chain.
 
-Abort flag registers
---------------------
-
-The two new registers are spare ``DFFHQNx1`` cells, which have no reset pin,
-no enable and no scan input. Each therefore runs on a free ``hclk`` leaf
-(``clknet_leaf_9_hclk``, no clock gate above it) and loads in every cycle,
-and each is cleared through its data input:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 18 60
-
-   * - register
-     - cell
-     - next state at each ``hclk`` edge
-   * - ``abort_pending`` (``IRQ[1]``)
-     - ``spare_4_flop0``
-     - ``hresetn`` AND ((busy AND ``STATUS[4]``) OR (``abort_pending`` AND
-       NOT (``IRQ`` write AND ``hwdata[1]``)))
-   * - ``abort_enable`` (``CONTROL[2]``)
-     - ``spare_4_flop1``
-     - ``hresetn`` AND (``CONTROL`` write accepted ? ``config_data[2]`` :
-       ``abort_enable``)
-
-Here busy AND ``STATUS[4]`` is the cycle in which busy clears because the
-main side is in reset, the ``IRQ`` write is the data phase of a write to
-``IRQ``, and an accepted ``CONTROL`` write is the last cycle of one that ends
-with OKAY, the same cycle in which ``CONTROL[1]`` loads. A set wins over a
-clear in the same cycle.
-
-The clear takes one ``hclk`` edge with ``hresetn`` low, the same as every other
-``hclk`` register, whose reset is also synchronous. The minimum ``hresetn``
-length of 4 ``hclk`` cycles (section Clocks, resets and modes) covers it
-four times over, so both registers read 0 after any valid ``hresetn``. From
-power-up they are unknown until that first edge, as are the other ``hclk``
-registers. The patched RTL writes both registers in exactly this form, on
-``hclk`` with no reset branch, so that equivalence compares like with like.
-
-The read data uses the data-phase decode registers ``data_irq`` and
-``data_control`` to select the new bits, because the metal fix can reach them
-without a new address decoder. Both load with ``data_addr`` in the same cycle
-and reset with it, so each equals the decode of ``data_addr`` in every state
-reached after ``hresetn``. Before the first ``hresetn`` nothing is promised, as
-for every other register.
-
-Both registers are outside the scan chains, as every spare register is, and
-chains 0 to 7 keep their lengths. Their stuck-at faults are not seen by scan
-and are covered only by the functional tests of the interface document's
-orders. They are listed in section Ungated registers.
+Release 2.1 built the same function on metal alone from spare cells of
+release 2.0, where the two registers ran on a free ``hclk`` leaf without reset
+or scan (release notes, release 2.1). The orders at the ports are the same.
 

@@ -4,6 +4,7 @@
 // start request to clk once the synchronized acknowledge is low. Results come back through the
 // result handshake and are only taken when their tag matches the current run while busy is set.
 // The configuration, status and result registers sit behind clock gates that open for their loads.
+// A run ended by the main reset sets a second interrupt flag, with an enable of its own.
 module ske_regs #(
   parameter int LANES = 2
 ) (
@@ -183,9 +184,11 @@ module ske_regs #(
 
   // Register clock gates
   // Each gate is open in every cycle in which its group can load, and while hresetn is low. The
-  // enables come from the data-phase and handshake registers, never from hwdata or a synchronizer.
+  // enables come from the data-phase and handshake registers and from busy with the clk reset
+  // flag, never from hwdata.
   logic result_check;
   logic irq_write;
+  logic abort_set;
   logic config_enable;
   logic status_enable;
   logic result_enable;
@@ -194,8 +197,9 @@ module ske_regs #(
   logic result_clk;
 
   assign irq_write = data_phase & data_write & data_irq;
+  assign abort_set = busy & clk_in_reset;
   assign config_enable = config_end | ~hresetn;
-  assign status_enable = config_end | result_check | irq_write | ~hresetn;
+  assign status_enable = config_end | result_check | irq_write | abort_set | ~hresetn;
   assign result_enable = result_check | ~hresetn;
 
   ske_clock_gate u_config_gate (
@@ -221,6 +225,7 @@ module ske_regs #(
 
   // Configuration
   logic       irq_enable;
+  logic       abort_enable;
   logic [8:0] frames;
   logic [3:0] band;
   logic [2:0] run_tag;
@@ -228,12 +233,14 @@ module ske_regs #(
   always_ff @(posedge config_clk) begin
     if (!hresetn) begin
       irq_enable <= 1'b0;
+      abort_enable <= 1'b0;
       frames <= 9'd3;
       band <= '0;
       run_tag <= '0;
     end else begin
       if (config_ok && config_control) begin
         irq_enable <= config_data[1];
+        abort_enable <= config_data[2];
       end
       if (config_ok && config_frames) begin
         frames <= config_data;
@@ -307,6 +314,7 @@ module ske_regs #(
   logic             no_fit;
   logic             no_sep;
   logic             irq_pending;
+  logic             abort_pending;
   logic [15:0]      dropped;
   logic [3:0][15:0] lane_delay;
   logic [3:0][15:0] path_delay;
@@ -331,6 +339,7 @@ module ske_regs #(
       no_fit <= 1'b0;
       no_sep <= 1'b0;
       irq_pending <= 1'b0;
+      abort_pending <= 1'b0;
     end else begin
       if (start_write) begin
         done <= 1'b0;
@@ -346,6 +355,13 @@ module ske_regs #(
         irq_pending <= 1'b1;
       end else if (irq_write && hwdata[0]) begin
         irq_pending <= 1'b0;
+      end
+
+      // Busy cleared by the main reset during a run. The set wins over a clear in the same cycle.
+      if (abort_set) begin
+        abort_pending <= 1'b1;
+      end else if (irq_write && hwdata[1]) begin
+        abort_pending <= 1'b0;
       end
     end
   end
@@ -368,16 +384,16 @@ module ske_regs #(
     end
   end
 
-  assign irq = irq_pending & irq_enable;
+  assign irq = irq_enable & (irq_pending | (abort_pending & abort_enable));
 
   // Read data
   always_comb begin
     case (data_addr)
-      ADDR_ID:          hrdata = {16'h534B, 8'h02, 8'(LANES)};
-      ADDR_CONTROL:     hrdata = {30'd0, irq_enable, 1'b0};
+      ADDR_ID:          hrdata = {16'h534B, 8'h03, 8'(LANES)};
+      ADDR_CONTROL:     hrdata = {29'd0, abort_enable, irq_enable, 1'b0};
       ADDR_FRAMES:      hrdata = {12'd0, band, 7'd0, frames};
       ADDR_STATUS:      hrdata = {dropped, 11'd0, clk_in_reset, no_sep, no_fit, done, busy & ~clk_in_reset};
-      ADDR_IRQ:         hrdata = {31'd0, irq_pending};
+      ADDR_IRQ:         hrdata = {30'd0, abort_pending, irq_pending};
       ADDR_TX_I_DELAY:  hrdata = 32'(signed'(lane_delay[0]));
       ADDR_TX_Q_DELAY:  hrdata = 32'(signed'(lane_delay[1]));
       ADDR_RX_I_DELAY:  hrdata = 32'(signed'(lane_delay[2]));

@@ -22,7 +22,7 @@ module gibbon_ske_ahb_checker (
 
   localparam logic [9:0] WORD_ID = 10'd0;
   localparam logic [9:0] WORD_FRAMES = 10'd2;
-  localparam logic [23:0] ID_UPPER = 24'h534B02;
+  localparam logic [23:0] ID_UPPER = 24'h534B03;
   localparam logic [31:0] FRAMES_FIELDS = 32'h000F_01FF;
 
   int   phase;
