@@ -12,11 +12,8 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
-include flow/metal_eco.mk
-include tools/metal_eco_tools.mk
 
-.PHONY: all ci test-model cases-check signoff-ci early signoff release release-run metal-eco-release \
-  metal-eco-release-run
+.PHONY: all ci test-model cases-check signoff-ci early signoff release release-run
 
 all: gds views
 
@@ -38,17 +35,14 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci metal-eco-function synth place clock_gating_placed \
+	scripts/run_steps.sh test-model cases-check signoff-ci synth place clock_gating_placed \
 	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early
 
 # Everything from the sources to GDS, the whole sign-off run and the project's
 # own checks; every failure is reported, and the run fails if any did
 signoff:
 	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
-	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check clock_tree_slew \
-	  metal-eco metal-eco-timing metal-eco-views metal-eco-signoff metal-eco-checks metal-eco-clock-tree-slew \
-	  metal-eco-check-floorplan metal-eco-check-floorplan_fails metal-eco-handoff-sdc-check metal-eco-pin-table-check \
-	  metal-eco-drc-draws metal-eco-drc-windows_fails
+	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check clock_tree_slew
 
 # The release bars on the layout, where nothing may be open, in a folder of
 # their own
@@ -57,10 +51,3 @@ release:
 
 release-run:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release
-
-# The release bars on release 2.1, the metal fix
-metal-eco-release:
-	STEP_TIMEOUT=5400 scripts/run_steps.sh gds metal-eco metal-eco-views metal-eco-release-run
-
-metal-eco-release-run:
-	signoff run $(METAL_CONFIG) --release --out $(SIGNOFF_DIR)/metal_eco_release
