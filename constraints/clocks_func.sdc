@@ -1,6 +1,8 @@
 # Functional clocks
 
-create_clock -name clk -period 888.9 [get_ports clk]
+source [file dirname [info script]]/grades.sdc
+
+create_clock -name clk -period [dict get $grade clk_period] [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -1,5 +1,8 @@
 # Synthesis, placement, clock tree and repair
+# One layout serves both grades, so it is built at the 1.25 GHz grade's period
+# and budgets, which are the tighter ones.
 
+set speed_grade 1250
 set constraints [file dirname [info script]]
 source $constraints/clocks_func.sdc
 

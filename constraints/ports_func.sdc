@@ -2,15 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
-# Tap inputs and monitor outputs
+# Tap inputs and monitor outputs, at the budgets of the speed grade
 set clk_edge [at_mean_arrival clk]
 
 set tap_inputs [get_ports {tx_tap_* rx_tap_*}]
-set_input_delay {*}$clk_edge -max 400 $tap_inputs
+set_input_delay {*}$clk_edge -max [dict get $grade tap_input] $tap_inputs
 set_input_delay {*}$clk_edge -min 0 $tap_inputs
 
 set monitor_outputs [get_ports {tx_mon_* rx_mon_*}]
-set_output_delay {*}$clk_edge -max 355 $monitor_outputs
+set_output_delay {*}$clk_edge -max [dict get $grade monitor_output] $monitor_outputs
 set_output_delay {*}$clk_edge -min 0 $monitor_outputs
 
 # AHB-Lite slave and interrupt
