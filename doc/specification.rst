@@ -12,8 +12,9 @@ path's phase against frequency. Software starts a run and reads four lane
 delays and a fit residual over AHB-Lite. Both tap streams also continue
 unchanged to the performance monitor on the east edge.
 
-The block is flat, one level named ``gibbon_ske``, in ASAP7 at 1.125 GHz with
-21 SRAM macros. The ports, registers and the order of events seen from outside
+The block is flat, one level named ``gibbon_ske``, in ASAP7 with 21 SRAM
+macros. It comes in two speed grades from one layout, 1.125 GHz and 1.25 GHz
+(section Release 3.0 speed grade). The ports, registers and the order of events seen from outside
 are in the interface document. This document gives the function, the exact
 arithmetic, the schedule, the units, the memories, the clocks and the
 floorplan.
@@ -40,7 +41,7 @@ Clocks, resets and modes
      - period
      - domain
    * - ``clk``
-     - 888.9 ps (1.125 GHz)
+     - 888.9 ps (1.125 GHz) or 800 ps (1.25 GHz)
      - pass-through, capture, bank array, FFT, lanes, accumulator, solver,
        fit, sequencer
    * - ``hclk``
@@ -1147,3 +1148,256 @@ Release 2.1 built the same function on metal alone from spare cells of
 release 2.0, where the two registers ran on a free ``hclk`` leaf without reset
 or scan (release notes, release 2.1). The orders at the ports are the same.
 
+Release 3.0 speed grade
+=======================
+
+The faster grade runs ``clk`` at 1.25 GHz (800 ps), the 160 GBd line rate
+divided by 128. One layout serves both grades. It keeps release 2.1's
+outline, pins and pin order, the 21 macros, ``LANES`` = 2, the register map
+and revision 0x03, the fabric and shift clocks, the uncertainties and every
+latency. The neighbours keep their share of the cycle: the tap inputs 45.0%
+(360 ps at 800 ps, 400 ps at 888.9 ps) and the monitor outputs 39.94%
+(319.5 ps and 355 ps). Each grade has its own functional-mode constraints,
+which take the period and both budgets from one table (``grades.sdc``), and
+the scan shift mode is the same for both. The layout is built and repaired
+at 800 ps. Every register path, port path and crossing bound is shorter at
+800 ps than at 888.9 ps, so the layout that meets the faster grade meets the
+slower one too, and only hold is the same in both.
+
+A frame pair still takes 5,632 cycles, so the faster grade completes 221,946
+frame pairs a second against 199,751, and a run takes 0.889 of the time.
+
+The figures below come from a trial at 800 ps (run record 222): synthesis
+with RVT, LVT and SLVT cells offered, then the layout stages through detailed
+placement with scan flip-flops, clock gates, the 5% derates and the setup
+uncertainty of 27 ps, on release 2.1's floorplan. Placed timing is at SS on
+the placement estimate with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - figure
+   * - synthesis
+     - 44,550 cells, 9,352 registers, 6,687 um2 of standard cells; SLVT 10.1%,
+       LVT 19.1%, RVT 70.8%
+   * - detailed placement
+     - 56,795 cells with taps and spares, 8,094 um2, utilization 52.7%;
+       SLVT 1.4%, LVT 30.4%, RVT 68.2%
+   * - setup at SS, ideal clocks
+     - +66.1 ps worst, no end under +66 ps
+   * - hold at FF, ideal clocks, before any hold repair
+     - -3.9 ps
+
+Worst setup path of each unit on the trial placement (``flow/report_units.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - unit or path
+     - slack (ps)
+     - worst path
+   * - lanes
+     - +66.1
+     - ``partial_low`` to ``product``, the multiplier's last adder
+   * - FFT
+     - +67.7
+     - twiddle digits to the real product's upper half
+   * - accumulate
+     - +69.5
+     - the carry chain of the transmit power total
+   * - fit
+     - +74.7
+     - weight to the weighted sum
+   * - solver
+     - +75.2
+     - accumulator read data to the class shift
+   * - sequencer, capture
+     - +80.5, +87.8
+     - result capture, slot control
+   * - bank array requests
+     - +167.4
+     - lane read point to the bank-side address register
+   * - bank read
+     - +230.0
+     - ``u_bank2`` read data through the select to the FFT operand register
+   * - accumulator read, write
+     - +312.6, +298.6
+     - macro data out to ``acc_data``, read enable into the macro
+   * - pass-through stages
+     - +351.2
+     - west stage to middle stage
+   * - tap inputs (360 ps)
+     - +245.7
+     - ``rx_tap_data`` to the west stage
+   * - monitor outputs (319.5 ps)
+     - +144.0
+     - east stage to ``rx_mon_data``
+   * - AHB-Lite inputs, outputs
+     - +770.9, +512.1
+     - on ``hclk``, unchanged by the grade
+
+Timing budget
+-------------
+
+Release 2.0 lost 33 ps of its placed slack to the clock tree (skew and the
+derate on the unshared branches) and 13 ps more to the hold repair, and got
+10 ps back from routing and 7 ps from sign-off's extraction (run record 216).
+The same steps take the trial's +66.1 ps to about +37 ps at sign-off, so the
+budget below asks each long path for at least 40 ps at placement with ideal
+clocks, and the whole layout for at least +10 ps at sign-off at SS.
+
+Bank read access cycle. The cycle is 800 ps less 27 ps of uncertainty and
+34 ps of setup at the operand register, 739 ps. The macro's clock-to-output
+is 218 ps typical, 348.8 ps under the SS derate of 1.60. The select is two
+levels (``AO332`` and ``OR3``) with the wire to the farthest bank,
+``u_bank2``, 160 ps on the placement estimate. That leaves 230 ps for skew
+and the derate on the clock branches. The macro clocks come about 80 ps
+ahead of the registers (section Clock plan), which moves the launch earlier
+and adds to the margin. Release 2.0 read +367.3 ps at 888.9 ps on the routed
+layout, so about +278 ps is expected at 800 ps. The project's bank read check
+times the faster grade and asks at least +100 ps at SS on the routed layout
+with sign-off's extraction.
+
+Accumulator read-modify-write. A pair's six macro words are read, registered
+in ``acc_data``, aligned, added and registered, and written back, each step in
+a cycle of its own within the pair's 8/L = 4 cycles. The read (+312.6 ps)
+and the write (+298.6 ps) have room. The adders are the limit: the power
+totals' carry chain has +69.5 ps.
+
+Multipliers. The lanes' complex multiplier is split into a partial-product
+stage and a final adder stage, and the FFT's twiddle multiplier likewise.
+The final adder stages end at +66.1 ps and +67.7 ps, the worst paths of the
+block. The solver's multiply-accumulate ends at +75.2 ps on the class shift
+that follows the accumulator read.
+
+Pass-through. The three stages stand at the west edge, in the middle and at
+the east edge, so each carries about 130 um of wire. The stage-to-stage
+paths have +351.2 ps.
+
+Ports. The tap inputs leave 440 ps inside the block for the port buffer and
+the wire to the west stage, of which 194 ps are used. The monitor outputs
+leave 480.5 ps for the east stage's clock-to-output and the wire, of which
+336 ps are used (+144.0 ps). Both count from the mean clock arrival at the
+registers, so the insertion delay takes nothing from them.
+
+RTL changes
+-----------
+
+None. No unit's worst path is under +66 ps on the trial placement, and the
+budget above asks +40 ps. A stage added to a multiplier or to the
+accumulator's adder would change no latency that the specification fixes,
+but it is not needed, and the bank read's three cycles, the pass-through's
+three stages and the 5,632-cycle frame pair stay as they are.
+
+Threshold plan
+--------------
+
+Synthesis is offered RVT, LVT and SLVT cells and uses SLVT where its own
+estimate of a path misses the period otherwise (10.1% of its cells in the
+trial). Every layout repair (placement, after the tree, on the global routes
+and the hold repair on the routed layout) has SLVT barred and picks between
+RVT and LVT, so it keeps or removes SLVT cells and never adds one. In the
+trial the placement repairs re-sized about 16,000 cells and left 1.4% SLVT.
+LVT is unrestricted. The scan flip-flops of the trial are 94% RVT, and the
+clock tree's buffers are LVT (section Clock plan).
+
+The specification allows SLVT on at most 25% of all cells. Every stage that
+changes cells (detailed placement, the tree's repair, routing, the hold
+repair and the final stage) counts the SLVT cells and fails above 25%, and
+the project's cell-share check reports the SLVT, LVT and RVT shares of the
+final layout. If setup missed after routing, the next step would be to lift
+the bar in the post-route setup repair alone, under the same stage check.
+
+Hold plan
+---------
+
+LVT and SLVT cells make the short paths shorter at FF. Release 2.0 repaired
+hold to a margin of 10 ps and ended at +9.0 ps at sign-off on a shift path
+(finding S35), because sign-off's extraction and its single-corner sessions
+read up to 3 ps lower on register paths and about 4 ps lower on port paths.
+Release 3.0 therefore repairs to 14 ps in every hold repair (after the tree
+and on the routed layout), which keeps 10 ps at sign-off after those 3 to
+4 ps. The hold repair is offered RVT ``BUFx2`` alone, as before. Release 2.0
+needed 2,323 buffers at 10 ps and 4,710 at 20 ps after the tree, and 2,094
+at the end, so about 2,900 are planned at 14 ps. If sign-off still reads
+under 10 ps, the routed layout's hold repair is run again on sign-off's own
+worst ends before the release, not the margin lowered.
+
+Flat chip timing can read a block's inner hold 4 to 6 ps lower than the
+block alone. The integration notes give the block's hold figure and that
+allowance.
+
+Utilization budget
+------------------
+
+The core is 28,415 um2 with 6,882 um2 of macros, so the band of 50 to 55%
+allows 7,326 to 8,746 um2 of standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - basis
+     - planned (um2)
+   * - placed cells with taps, spares, scan and placement repair
+     - trial placement
+     - 8,094
+   * - clock tree buffers and larger gates
+     - release 2.0 (run record 216)
+     - 254
+   * - setup repair after the tree
+     - release 2.0 took 22
+     - 60
+   * - hold buffers at 14 ps
+     - about 2,900 ``BUFx2`` at 0.073 um2
+     - 212
+   * - total
+     -
+     - 8,670 (54.7%)
+
+The total leaves 76 um2 under the band's top. If it does not fit, the spare
+count gives first (64 um2 in 38 groups, down to one group in two), then the
+setup margin of the placement repair (5% of the period), and the hold margin
+last. The outline never grows.
+
+Clock plan
+----------
+
+The clock plan of release 2.0 stays. The clock-path slew limit of 75 ps is in
+every mode's constraints (both functional grades and shift), 9.4% of the
+800 ps period, and the tree is built to it at SS. The tree's cells, buffer
+distance, gate sizing and the early macro clocks are as in release 2.0.
+
+Skew for ``clk`` is measured as before, over every register clock pin at SS,
+and its target is 40.0 ps, 5% of the 800 ps period (44.4 ps at 888.9 ps).
+Release 2.0's tree read 33.6 ps, so the builder's own skew aim of 30 ps
+stays.
+
+The port budgets count from the mean clock arrival, so the block's
+insertion takes nothing from them. The chip balances the neighbours' clocks
+to that mean arrival, which release 2.0 put at 391.9 ps at SS, 288.1 ps at
+TT and 229.8 ps at FF. The faster grade keeps the mean ``clk`` arrival at
+most 420 ps at SS, under 53% of its period, so that the chip's tree reaches
+it as it did for release 2.0. The integration notes give the figures of each
+corner.
+
+Spare cells
+-----------
+
+The 38 spare groups stay as in release 2.0 (section Spare cells), for
+metal-only fixes. The spare flip-flops stay ``DFFHQNx1`` outside the chains.
+No ASAP7 scan flip-flop has a reset pin, so a spare's reset is logic in
+front of its data input in either case, which the groups' gates provide, as
+in release 2.1. A spare in a chain of ``clk`` could not serve an ``hclk``
+fix, as release 2.1's did, without putting two clocks in one chain, which
+the chains never do. A fix on a spare register is therefore covered by
+functional tests, as in release 2.1.
+
+Macro placement
+---------------
+
+The macros stay where release 2.1 has them. The bank read keeps +230 ps and
+the accumulator's macro paths about +300 ps on the trial placement, so no
+path gives a reason to move one.

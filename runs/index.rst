@@ -427,3 +427,14 @@ that decided something is named after it.
      - 0
      - 8,248
      - 53.9%
+   * - 222_trial_0_8ns
+     - 2026-12-26
+     - 118eb1f (abort interrupt folded in), 800 ps
+     - trial: synthesis with SLVT offered, detailed placement (ideal clocks)
+     - 66.1
+     - 0
+     - -3.9
+     - 0
+     - n/a
+     - 8,094
+     - 52.7%
