@@ -14,7 +14,7 @@ EQUIV_TOOL ?= eqcheck
 
 TOOL_THREADS ?= 4
 LANES ?= 2
-SYNTH_VT ?= RVT,LVT
+SYNTH_VT ?= RVT,LVT,SLVT
 
 comma := ,
 space := $(empty) $(empty)
