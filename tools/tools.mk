@@ -9,6 +9,12 @@ CTS_TOOL_OPTIONS ?= -max_skew 30 -max_slew 60
 # Option of laypnr's repair for the hold stage on the routed design: buffers
 # only at ends under the hold margin, nothing in hand at the others
 HOLD_TOOL_OPTIONS ?= -hold_missed_only
+
+# Option of laypnr's setup repair on the global routes: only cells of failing
+# paths change. Without it the repair sizes every cell for slack and area
+# together before detailed routing, and at 800 ps that pass took the worst
+# slack from +22.9 to +11.1 ps with no end failing before it (run record 223)
+ROUTE_SETUP_TOOL_OPTIONS ?= -few_cells
 SIM_TOOL ?= poppy
 EQUIV_TOOL ?= eqcheck
 
