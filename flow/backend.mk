@@ -2,6 +2,8 @@
 
 SIGNOFF_CONFIG ?= signoff/gibbon_ske.toml
 SIGNOFF_FULL_DIR ?= build/signoff/full
+SIGNOFF_1250_CONFIG ?= signoff/gibbon_ske_1250.toml
+SIGNOFF_1250_DIR ?= build/signoff/full_1250
 
 # Detailed routing starts only when setup at SS is no worse than the floor
 # (ps) on the global routes, and stops after the time limit (s).
@@ -9,8 +11,8 @@ ROUTE_SLACK_FLOOR ?= -45
 ROUTE_TIME_LIMIT ?= 3600
 
 BACKEND_ENV = $(FLOW_ENV) ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR) CTS_TOOL_OPTIONS='$(CTS_TOOL_OPTIONS)' \
-  HOLD_TOOL_OPTIONS='$(HOLD_TOOL_OPTIONS)'
-BACKEND_SETTINGS = $(FLOW_PNR) $(CTS_TOOL_OPTIONS) $(HOLD_TOOL_OPTIONS) $(FLOW_SDC) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT)
+  HOLD_TOOL_OPTIONS='$(HOLD_TOOL_OPTIONS)' ROUTE_SETUP_TOOL_OPTIONS='$(ROUTE_SETUP_TOOL_OPTIONS)'
+BACKEND_SETTINGS = $(FLOW_PNR) $(CTS_TOOL_OPTIONS) $(HOLD_TOOL_OPTIONS) $(ROUTE_SETUP_TOOL_OPTIONS) $(FLOW_SDC) $(ROUTE_SLACK_FLOOR) $(ROUTE_TIME_LIMIT)
 BACKEND_STAGES := 9_cts 10_cts_repair 11_route 12_hold_eco 13_finish 14_gds
 
 # Inputs of each stage, the stamp of the stage before included, so that a
@@ -66,7 +68,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/14_gds.sha256 | $(FLOW_DIR)/final.def
 	$(call backend_stage,14_gds,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final.def \
 	  -rd out=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 -rd report=$(FLOW_DIR)/reports/14_gds.txt)
 
-.PHONY: cts cts_repair route hold_eco final gds signoff-run
+.PHONY: cts cts_repair route hold_eco final gds signoff-run signoff-run-1250
 
 cts: $(FLOW_DIR)/9_cts.odb
 cts_repair: $(FLOW_DIR)/10_cts_repair.odb
@@ -75,10 +77,13 @@ hold_eco: $(FLOW_DIR)/12_hold_eco.odb
 final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 
-# The whole sign-off on the routed block. It takes over 20 minutes and 30 GB,
-# so only one runs at a time.
+# The whole sign-off on the routed block, one speed grade at a time. Each run
+# takes over 20 minutes and 30 GB, so only one runs at a time.
 signoff-run: $(FLOW_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_DIR)
+
+signoff-run-1250: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_1250_CONFIG) --out $(SIGNOFF_1250_DIR)
 
 # Picture of the routed layout, and a copy with the spare groups marked
 $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.def flow/layout_image.tcl

@@ -330,4 +330,5 @@ report_tns -min >> $report
 puts [exec cat $report]
 report_reset_tree $reports/9_reset_tree.txt
 
+check_slvt_share 9_cts
 write_db $build/9_cts.odb

@@ -81,12 +81,11 @@ foreach bterm [$block getBTerms] {
 puts "ports buffered: $buffered"
 
 # Repair
-# Setup first, then hold with a margin of 10 ps for what routing and
-# extraction change. A margin of 20 ps took 4,710 buffers here against 2,323,
-# most of them on scan paths that met hold by 10 to 20 ps.
+# Setup first, then hold with the platform's margin for what routing and
+# extraction change
 repair_design
 repair_timing -setup -setup_margin 5
-repair_hold 10
+repair_hold $hold_margin
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} {
@@ -99,4 +98,5 @@ report_clock_skew >> $reports/10_cts_repair_timing.txt
 puts [exec head -4 $reports/10_cts_repair_timing.txt]
 report_reset_tree $reports/10_reset_tree.txt {slow fast}
 
+check_slvt_share 10_cts_repair
 write_db $build/10_cts_repair.odb

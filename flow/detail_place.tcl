@@ -51,7 +51,6 @@ foreach inst [$block getInsts] {
   set macro_area [expr {$macro_area + ([$box dx] + [$halo xMin] + [$halo xMax]) * ([$box dy] + [$halo yMin] + [$halo yMax])}]
 }
 set free_area [expr {[$core dx] * [$core dy] - $macro_area}]
-set pitch [expr {round(sqrt($free_area / $groups_wanted))}]
 
 proc in_keepout {x y keepouts} {
   foreach box $keepouts {
@@ -63,45 +62,61 @@ proc in_keepout {x y keepouts} {
   return 0
 }
 
+proc grid_points {core pitch keepouts} {
+  set points {}
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+      if {![in_keepout $x $y $keepouts]} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  return $points
+}
+
+# The grid's phase against the macro rows decides how many points fall
+# outside them, so the pitch shrinks in steps of 0.1 um from the one that the
+# free area gives until the grid holds the groups wanted
+set pitch [expr {round(sqrt($free_area / $groups_wanted))}]
+while {[llength [grid_points $core $pitch $keepouts]] < $groups_wanted} {
+  incr pitch [expr {-round(0.1 * $dbu)}]
+}
+
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set clock_net [[$block findBTerm clk] getNet]
 set spare_cells {}
 set spare_flops {}
 set group 0
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    if {[in_keepout $x $y $keepouts]} {
-      continue
-    }
-    set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
-    set tie_net [odb::dbNet_create $block spare_${group}_low]
-    [$tie findITerm L] connect $tie_net
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    lappend spare_cells $tie
-    foreach {kind master_name} $spare_kinds {
-      set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${group}_$kind]
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $clock_net
-        } else {
-          $iterm connect $tie_net
-        }
+foreach point [grid_points $core $pitch $keepouts] {
+  lassign $point x y
+  set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
+  [$tie findITerm L] connect $tie_net
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  lappend spare_cells $tie
+  foreach {kind master_name} $spare_kinds {
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] spare_${group}_$kind]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      if {[string match flop* $kind]} {
-        lappend spare_flops $inst
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        $iterm connect $clock_net
       } else {
-        lappend spare_cells $inst
+        $iterm connect $tie_net
       }
     }
-    set_dont_touch $tie_net
-    incr group
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {[string match flop* $kind]} {
+      lappend spare_flops $inst
+    } else {
+      lappend spare_cells $inst
+    }
   }
+  set_dont_touch $tie_net
+  incr group
 }
 foreach inst $spare_cells {
   set_dont_touch $inst
@@ -172,9 +187,7 @@ foreach {label pattern} {"setup wns" {worst slack max (\S+)} "setup tns" {tns ma
 }
 close $summary
 puts [exec cat $reports/8_summary.txt]
-if {$flavour(SL) > 0.25 * $cells} {
-  fail "SLVT cells are [format %.1f [expr {100.0 * $flavour(SL) / $cells}]]% of all cells, above 25%"
-}
+check_slvt_share 8_detail_place
 
 write_db $build/placed.odb
 write_def $build/placed.def

@@ -60,6 +60,7 @@ if {$violations > 0 || $antennas > 0} {
 # Final views
 # Written before extraction, which drops the router's patches from the
 # database.
+check_slvt_share 13_finish
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER*} $build/final.v

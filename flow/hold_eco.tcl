@@ -60,8 +60,7 @@ extract_and_read
 report_stage $reports/12_before_hold_eco.txt
 puts [exec head -4 $reports/12_before_hold_eco.txt]
 
-# Ends under the margin
-set hold_margin 10
+# Ends under the platform's margin
 set ends [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin \
   -group_path_count 100000 -endpoint_path_count 1]
 set out [open $reports/12_hold_ends.txt w]
@@ -167,6 +166,7 @@ extract_and_read
 report_stage $reports/12_after_hold_eco.txt
 puts [exec head -4 $reports/12_after_hold_eco.txt]
 
+check_slvt_share 12_hold_eco
 write_db $build/12_hold_eco.odb
 if {$violations > 0 || $antennas > 0} {
   fail "$violations router violations and $antennas antenna violations left, see $reports"

@@ -115,6 +115,36 @@ proc load_stage {checkpoint} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 }
 
+# Hold margin of every hold repair, in ps
+# Sign-off's extraction and its single-corner sessions read hold up to 3 ps
+# lower on register paths and about 4 ps lower on port paths, so 14 ps here
+# keeps the 10 ps that the specification's hold plan asks at sign-off.
+set hold_margin 14
+
+# SLVT share
+# The specification allows SLVT on at most 25% of the cells. Taps, fill and
+# decaps are left out of the count, as in the project's cell-share check.
+# Every stage that changes cells calls this before it writes its database.
+proc check_slvt_share {stage} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / max($cells, 1)}]
+  puts [format "%s: SLVT %d of %d cells, %.1f%%" $stage $slvt $cells $share]
+  if {$share > 25.0} {
+    fail [format "%s: SLVT cells are %.1f%% of all cells, above 25%%" $stage $share]
+  }
+}
+
 # Hold repair
 # Hold buffers add delay and nothing else, so the smallest RVT buffer is the
 # only cell offered: on release 1.2's layout 1,135 of the hold buffers given

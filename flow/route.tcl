@@ -92,9 +92,15 @@ report_stage $reports/11_global_route_timing.txt
 puts [exec head -4 $reports/11_global_route_timing.txt]
 
 # Repair on the global routes
+# Hold first, then setup on the failing paths alone (the router's option in
+# ROUTE_SETUP_TOOL_OPTIONS), so that paths which met keep their cells
+set setup_options {}
+if {[info exists ::env(ROUTE_SETUP_TOOL_OPTIONS)]} {
+  set setup_options $::env(ROUTE_SETUP_TOOL_OPTIONS)
+}
 repair_design
-repair_timing -setup -setup_margin 5
-repair_hold 10
+repair_hold $hold_margin
+repair_timing -setup -setup_margin 5 {*}$setup_options
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} {
@@ -134,6 +140,7 @@ puts "router violations: $violations"
 set antennas [check_antennas -report_file $reports/11_antennas.rpt]
 puts "antenna violations: $antennas"
 
+check_slvt_share 11_route
 write_db $build/11_route.odb
 if {$violations > 0 || $antennas > 0} {
   fail "$violations router violations and $antennas antenna violations left, see $reports"
