@@ -13,7 +13,7 @@ include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
 
-.PHONY: all ci test-model cases-check signoff-ci early signoff release release-run
+.PHONY: all ci test-model cases-check signoff-ci signoff-ci-1250 early early-1250 signoff release release-run
 
 all: gds views
 
@@ -26,28 +26,36 @@ cases-check:
 	python3 model/make_cases.py --out build/cases
 	diff -r -q -x README.rst tests/cases build/cases
 
-# Sign-off checks that need only the sources
+# Sign-off checks that need only the sources, for each speed grade
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci
 
-# Constraints and taps on the placed design
+signoff-ci-1250:
+	signoff run $(SIGNOFF_1250_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_1250
+
+# Constraints and taps on the placed design, for each speed grade
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
 
+early-1250: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_1250_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early_1250
+
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci synth place clock_gating_placed \
-	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early
+	scripts/run_steps.sh test-model cases-check signoff-ci signoff-ci-1250 synth place clock_gating_placed \
+	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early early-1250
 
-# Everything from the sources to GDS, the whole sign-off run and the project's
-# own checks; every failure is reported, and the run fails if any did
+# Everything from the sources to GDS, the whole sign-off run of each speed
+# grade and the project's own checks; every failure is reported, and the run
+# fails if any did
 signoff:
-	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run checks checks_fails views_fails handoff-sdc-check \
-	  handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check clock_tree_slew
+	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views signoff-run-1250 signoff-run checks checks_fails views_fails \
+	  handoff-sdc-check handoff-sdc-check_fails integration-sdc-check integration-sdc-check_fails pin-table-check \
+	  clock_tree_slew
 
-# The release bars on the layout, where nothing may be open, in a folder of
-# their own
+# The release bars on the layout at the 1.25 GHz grade, where nothing may be
+# open, in a folder of their own
 release:
 	STEP_TIMEOUT=5400 scripts/run_steps.sh gds views release-run
 
 release-run:
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/release
+	signoff run $(SIGNOFF_1250_CONFIG) --release --out $(SIGNOFF_DIR)/release

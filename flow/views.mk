@@ -8,7 +8,7 @@ VIEWS_SOURCE ?= $(FLOW_DIR)
 VIEWS_CONSTRAINTS ?= constraints
 VIEWS_COMMIT_DIR ?= views
 VIEWS_CORNERS := SS TT FF
-VIEWS_MODES := func shift
+VIEWS_MODES := func func1250 shift
 VIEWS_STA ?= sta -no_init -exit
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(VIEWS_DIR) NUM_THREADS=$(TOOL_THREADS) VIEWS_DIR=$(VIEWS_DIR) \
   VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) \
@@ -127,7 +127,8 @@ $(VIEWS_DIR)/check/ports_signed_%.txt: $(VIEWS_DIR)/gibbon_ske.v $(VIEWS_SPEF) $
 handoff-sdc-check: $(VIEWS_HANDOFF_SDC)
 	@$(MAKE) --no-print-directory -j$(TOOL_THREADS) $(VIEWS_PORT_SLACKS)
 	$(call views_step,ports_table,$(VIEWS_ENV) VIEWS_STEP=ports_table VIEWS_MODES='$(VIEWS_MODES)' \
-	  VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_SIGNOFF_DIR=$(SIGNOFF_FULL_DIR) tclsh flow/views.tcl)
+	  VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_SIGNOFF_DIR=$(SIGNOFF_FULL_DIR) \
+	  VIEWS_SIGNOFF_DIR_func1250=$(SIGNOFF_1250_DIR) tclsh flow/views.tcl)
 	@tail -1 $(VIEWS_DIR)/logs/ports_table.log
 
 # The check on bad input: the functional hand-off SDC at SS with its port

@@ -689,7 +689,14 @@ switch -- $step {
       foreach corner $::env(VIEWS_CORNERS) {
         set handoff [read_port_slacks $views/check/ports_handoff_${mode}_$corner.txt]
         set signed [read_port_slacks $views/check/ports_signed_${mode}_$corner.txt]
-        set signoff [signoff_output_slacks $signoff_dir/timing/$mode/$corner/sta.tsv]
+        # A grade's own functional mode (func1250) is the mode func of that
+        # grade's sign-off run, whose folder VIEWS_SIGNOFF_DIR_<mode> gives
+        set signoff_mode [regsub {[0-9]+$} $mode ""]
+        set mode_signoff_dir $signoff_dir
+        if {[info exists ::env(VIEWS_SIGNOFF_DIR_$mode)]} {
+          set mode_signoff_dir $::env(VIEWS_SIGNOFF_DIR_$mode)
+        }
+        set signoff [signoff_output_slacks $mode_signoff_dir/timing/$signoff_mode/$corner/sta.tsv]
         if {[lsort [dict keys $handoff]] ne [lsort [dict keys $signed]]} {
           fail "hand-off SDC check: the ports of $mode at $corner differ between the two files"
         }

@@ -132,4 +132,12 @@ puts [join $lines \n]
 
 report_checks -path_delay max -from [get_pins u_bank_array.$worst_bank.u_ram/clk] -to $operands \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# The margin that the plan asks of the farthest bank
+if {[info exists ::env(BANK_MIN_SLACK)] && $::env(BANK_MIN_SLACK) ne ""} {
+  if {$worst_slack < $::env(BANK_MIN_SLACK)} {
+    fail [format "farthest %s %.1f ps under the %s ps asked" $worst_bank $worst_slack $::env(BANK_MIN_SLACK)]
+  }
+  puts [format "PASS bank_read: farthest %s %.1f ps, at least %s ps" $worst_bank $worst_slack $::env(BANK_MIN_SLACK)]
+}
 puts "BANK done"

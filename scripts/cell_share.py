@@ -45,7 +45,8 @@ def slvt_share(netlist, limit):
     with_physical = 100.0 * counts["SL"] / (total + physical)
     verdict = "PASS" if share <= limit else "FAIL"
     print(f"{verdict} slvt_share  {share:.1f}% of {total} logic cells are SLVT (limit {limit:g}%); "
-          f"RVT {counts['R']}, LVT {counts['L']}, SLVT {counts['SL']}, "
+          f"RVT {counts['R']} ({100.0 * counts['R'] / total:.1f}%), LVT {counts['L']} ({100.0 * counts['L'] / total:.1f}%), "
+          f"SLVT {counts['SL']}, "
           f"{with_physical:.1f}% with {physical} taps counted; other masters: {', '.join(sorted(others)) or 'none'}")
     return verdict == "PASS"
 

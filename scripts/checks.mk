@@ -23,15 +23,15 @@ CHECK_DESIGN ?= design.json
 CHECK_SOURCES ?= .
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
-  cell_share cell_share_fails latency latency_fails bench_lanes1 bench_lanes1_fails \
+  cell_share cell_share_fails latency latency_1250 latency_fails bench_lanes1 bench_lanes1_fails \
   clock_slew clock_slew_fails clock_tree_slew clock_skew clock_skew_fails check_floorplan_spares_fails \
-  lanes_guard_fails paths_record paths_record_fails \
+  lanes_guard_fails paths_record paths_record_1250 paths_record_fails \
   clock_gating clock_gating_placed clock_gating_fails \
   macro_derates macro_derates_fails crossing_paths crossing_paths_fails bank_read bank_read_fails \
-  idle_power idle_power_fails idle_power_workload
+  idle_power idle_power_1250 idle_power_fails idle_power_workload
 
-checks: scan_shift four_state cell_share latency bench_lanes1 clock_skew paths_record gate_trace clock_gating bank_read \
-  macro_derates crossing_paths idle_power
+checks: scan_shift four_state cell_share latency latency_1250 bench_lanes1 clock_skew paths_record paths_record_1250 \
+  gate_trace clock_gating bank_read macro_derates crossing_paths idle_power idle_power_1250
 checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails bench_lanes1_fails clock_slew_fails \
   clock_skew_fails lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails check_floorplan_spares_fails \
   macro_derates_fails crossing_paths_fails bank_read_fails idle_power_fails
@@ -98,6 +98,11 @@ cell_share_fails:
 latency:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design $(CHECK_DESIGN) \
 	  --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS)
+
+# The same at the 1.25 GHz grade's period
+latency_1250:
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design design_1250.json \
+	  --out $(CHECK_DIR)/latency_1250 --threads $(CHECK_THREADS)
 
 # Each checker message must appear: the pass-through one stage short and one
 # stage long in the top-level run, bank 2 read at two cycles and bank 5 at four
@@ -194,9 +199,10 @@ clock_slew_fails:
 	$(call expect_failure,clock_slew,$(CHECK_DIR)/clock_slew_bad/check.log,$(clock_slew_limited),$(clock_slew_expected))
 
 # Clock skew: the spread of the late clk arrival over every register clock pin,
-# at SS in functional mode on the final layout, within 5% of the clk period
-CLOCK_SKEW_TARGET ?= 44.4
-clock_skew_run = $(PYTHON) scripts/clock_skew.py --sdc $(CHECK_CONSTRAINTS)/gibbon_ske_func.sdc --corner SS \
+# at SS in functional mode on the final layout, within 5% of the 1.25 GHz
+# grade's period
+CLOCK_SKEW_TARGET ?= 40.0
+clock_skew_run = $(PYTHON) scripts/clock_skew.py --sdc $(CHECK_CONSTRAINTS)/gibbon_ske_func1250.sdc --corner SS \
   --spef '$(CHECK_SPEF)' --target $(CLOCK_SKEW_TARGET) --threads $(CHECK_THREADS)
 
 clock_skew:
@@ -222,6 +228,9 @@ PATHS_RUN ?= $(SIGNOFF_FULL_DIR)
 
 paths_record:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/paths_record.py $(PATHS_RUN) --out $(CHECK_DIR)/paths_record
+
+paths_record_1250:
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/paths_record.py $(SIGNOFF_1250_DIR) --out $(CHECK_DIR)/paths_record_1250
 
 # A copy of the run folder, linked file by file, without the setup report at SS
 # in functional mode
@@ -364,22 +373,27 @@ crossing_paths_fails:
 	  "\{u_regs.frames\* u_regs.band\* u_regs.run_tag\*\}" "{u_regs.frames* u_regs.band*}"
 	$(call expect_failure,crossing_paths,$(CROSS_BAD)/check.log,$(call crossing_paths_run,$(CROSS_BAD)/constraints,$(CROSS_BAD)) --modes func,^func +ORDINARY max hclk->clk u_regs.run_tag)
 
-# Bank-read access cycle at SS: the worst path from each bank's macro clock to the
-# operand registers, with sign-off's extraction where a whole run has left one
+# Bank-read access cycle at SS at the 1.25 GHz grade's period: the worst path
+# from each bank's macro clock to the operand registers, with sign-off's
+# extraction where a whole run has left one, at least BANK_MIN_SLACK ps
+# (specification, Timing budget of the speed grade)
 
-BANK_SPEF ?= $(firstword $(wildcard $(SIGNOFF_FULL_DIR)/parasitics/SS.spef) $(CHECK_SPEF))
+BANK_MIN_SLACK ?= 100
+BANK_SPEF ?= $(firstword $(wildcard $(SIGNOFF_1250_DIR)/parasitics/SS.spef) $(CHECK_SPEF))
 bank_read_run = env FLOW_HOME=$(FLOW_HOME) BANK_DEF=$(abspath $(CHECK_FINAL_DEF)) BANK_SPEF=$(abspath $(1)) \
-  BANK_SDC=$(abspath $(CHECK_CONSTRAINTS)/gibbon_ske_func.sdc) BANK_CORNER=SS BANK_OUT=$(abspath $(2)) \
-  openroad -no_init -exit -threads $(CHECK_THREADS) scripts/bank_read.tcl
+  BANK_SDC=$(abspath $(CHECK_CONSTRAINTS)/gibbon_ske_func1250.sdc) BANK_CORNER=SS BANK_OUT=$(abspath $(2)) \
+  BANK_MIN_SLACK=$(3) openroad -no_init -exit -threads $(CHECK_THREADS) scripts/bank_read.tcl
 
 bank_read:
 	@mkdir -p $(CHECK_DIR)/bank_read
-	@timeout $(CHECK_TIMEOUT) $(call bank_read_run,$(BANK_SPEF),$(CHECK_DIR)/bank_read) > $(CHECK_DIR)/bank_read/openroad.log 2>&1; \
-	  status=$$?; grep -E '^(#|u_bank|select|farthest|FAIL)' $(CHECK_DIR)/bank_read/openroad.log; exit $$status
+	@timeout $(CHECK_TIMEOUT) $(call bank_read_run,$(BANK_SPEF),$(CHECK_DIR)/bank_read,$(BANK_MIN_SLACK)) \
+	  > $(CHECK_DIR)/bank_read/openroad.log 2>&1; \
+	  status=$$?; grep -E '^(#|u_bank|select|farthest|PASS|FAIL)' $(CHECK_DIR)/bank_read/openroad.log; exit $$status
 
-# Parasitics that are not there
+# Parasitics that are not there, and a margin that no bank has
 bank_read_fails:
-	$(call expect_failure,bank_read,$(CHECK_DIR)/bank_read_bad/check.log,$(call bank_read_run,$(CHECK_DIR)/bank_read_bad/none.spef,$(CHECK_DIR)/bank_read_bad),^FAIL bank_read: no file at .*none.spef)
+	$(call expect_failure,bank_read,$(CHECK_DIR)/bank_read_bad/check.log,$(call bank_read_run,$(CHECK_DIR)/bank_read_bad/none.spef,$(CHECK_DIR)/bank_read_bad,$(BANK_MIN_SLACK)),^FAIL bank_read: no file at .*none.spef)
+	$(call expect_failure,bank_read,$(CHECK_DIR)/bank_read_bad/margin.log,$(call bank_read_run,$(BANK_SPEF),$(CHECK_DIR)/bank_read_bad,800),^FAIL bank_read: farthest u_bank[0-7] [-0-9.]+ ps under the 800 ps asked)
 
 # Idle power: taps streaming, bus idle, no run, over 20,000 clk cycles of the
 # final netlist at TT
@@ -390,6 +404,11 @@ idle_power_run = env GATE_POWER_SIM='$(GATE_POWER_SIM)' $(PYTHON) scripts/idle_p
 
 idle_power:
 	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --out $(CHECK_DIR)/idle_power
+
+# The same at the 1.25 GHz grade's period
+idle_power_1250:
+	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --period-ns 0.8 \
+	  --sdc $(CHECK_CONSTRAINTS)/gibbon_ske_func1250.sdc --out $(CHECK_DIR)/idle_power_1250
 
 # The same method on the sustained workload of the top-level testbench, over
 # the whole run, to set beside the power figure of sign-off

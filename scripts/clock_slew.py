@@ -135,7 +135,7 @@ def main():
                         help="also write every clock-tree pin above PS ps, with its net, to MODE_CORNER.over.tsv")
     args = parser.parse_args()
     modes = dict(entry.split("=", 1) for entry in args.mode) or \
-        {"func": "gibbon_ske_func.sdc", "shift": "gibbon_ske_shift.sdc"}
+        {"func": "gibbon_ske_func.sdc", "func1250": "gibbon_ske_func1250.sdc", "shift": "gibbon_ske_shift.sdc"}
     corners = args.corner or CORNERS
     also = {}
     for entry in args.also:

@@ -20,7 +20,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--constraints", default="constraints", help="folder of the top constraint files")
-    parser.add_argument("--modes", default="func,shift,flow", help="top files gibbon_ske_MODE.sdc, with commas")
+    parser.add_argument("--modes", default="func,func1250,shift,flow", help="top files gibbon_ske_MODE.sdc, with commas")
     parser.add_argument("--def", dest="definition", default="build/flow/final.def")
     parser.add_argument("--spef", default="build/flow/final.spef")
     parser.add_argument("--corner", default="SS")

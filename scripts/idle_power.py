@@ -23,14 +23,13 @@ OWN_MODELS = [
     "tb/models/fakeram_256x64.sv",
     "tb/models/fakeregfile_128x64.sv",
 ]
-CLK_PERIOD_NS = 0.8889
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
 
 # The idle bench opens its window at a fixed time, and the workload is counted
 # over the whole run, as sign-off counts it
 RUNS = {
     "idle": {"top": "ske_idle_tb", "files": ["tb/ske_idle_tb.sv"]},
-    "workload": {"top": "gibbon_ske_tb", "files": None, "plusargs": ["+test=workload", f"+period_ns={CLK_PERIOD_NS}"]},
+    "workload": {"top": "gibbon_ske_tb", "files": None, "plusargs": ["+test=workload"]},
 }
 
 
@@ -176,6 +175,7 @@ def main():
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--spef", default="build/flow/final.spef")
     parser.add_argument("--sdc", default="constraints/gibbon_ske_func.sdc")
+    parser.add_argument("--period-ns", type=float, default=0.8889, help="clk period of the speed grade")
     parser.add_argument("--sources", default=str(ROOT), help="folder of the bench, models and design file (an ECO's patched copy)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cycles", type=int, default=20000, help="clk cycles of the idle window")
@@ -226,11 +226,12 @@ def main():
     # Window
     if args.run == "idle":
         from_ps = int(round(args.from_ns * 1000))
-        plusargs = [f"+from_ns={args.from_ns}", f"+cycles={args.cycles}", f"+gaps={args.gaps}", f"+seed={args.seed}"]
-        expected_ns = args.cycles * CLK_PERIOD_NS
+        plusargs = [f"+from_ns={args.from_ns}", f"+cycles={args.cycles}", f"+gaps={args.gaps}", f"+seed={args.seed}",
+                    f"+period_ns={args.period_ns}"]
+        expected_ns = args.cycles * args.period_ns
     else:
         from_ps = 0
-        plusargs = run["plusargs"]
+        plusargs = run["plusargs"] + [f"+period_ns={args.period_ns}"]
         expected_ns = None
 
     # Gate-level run
@@ -246,7 +247,7 @@ def main():
     window_ns = saif_window(saif)
     if expected_ns is not None and abs(window_ns - expected_ns) > 0.01 * expected_ns:
         fail(f"the activity covers {window_ns:.1f} ns, not the window of {expected_ns:.1f} ns")
-    print(f"idle_power: activity over {window_ns:.1f} ns ({window_ns / CLK_PERIOD_NS:.0f} clk cycles)")
+    print(f"idle_power: activity over {window_ns:.1f} ns ({window_ns / args.period_ns:.0f} clk cycles)")
     plain = folder / "activity_plain.saif"
     plain_saif(saif, plain)
 

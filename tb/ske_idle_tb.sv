@@ -3,8 +3,17 @@
 
 module ske_idle_tb;
 
-  localparam real CLK_PERIOD_NS = 0.8889;
-  localparam real HCLK_PERIOD_NS = 2.0;
+  // clk period of the speed grade under measurement, 0.8889 ns unless +period_ns= gives another
+  function automatic real clk_period_from_plusargs();
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8889;
+    end
+    return period_ns;
+  endfunction
+
+  real clk_period_ns = clk_period_from_plusargs();
+  localparam real Hclk_period_ns = 2.0;
   localparam real HCLK_OFFSET_NS = 0.37;
   localparam real DRIVE_SKEW_NS = 0.05;
 
@@ -108,7 +117,7 @@ module ske_idle_tb;
     clk = 1'b0;
     edge_ns = 0.0;
     forever begin
-      edge_ns += CLK_PERIOD_NS / 2.0;
+      edge_ns += clk_period_ns / 2.0;
       #(edge_ns - $realtime);
       clk = ~clk;
     end
@@ -117,7 +126,7 @@ module ske_idle_tb;
   initial begin
     hclk = 1'b0;
     #(HCLK_OFFSET_NS);
-    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+    forever #(Hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
   int errors;
@@ -261,7 +270,7 @@ module ske_idle_tb;
     @(posedge hclk);
     #(DRIVE_SKEW_NS);
     hresetn = 1'b1;
-    #(0.3 * CLK_PERIOD_NS);
+    #(0.3 * clk_period_ns);
     rst_n = 1'b1;
     for (int attempt = 0; attempt < 40; attempt++) begin
       read_register(ADDRESS_STATUS, data);
@@ -294,7 +303,7 @@ module ske_idle_tb;
     irq_watch = 1'b1;
     repeat (PASSTHROUGH_CYCLES + 1) @(posedge clk);
     compare_on = 1'b1;
-    if ($realtime + 100 * CLK_PERIOD_NS > window_from_ns) begin
+    if ($realtime + 100 * clk_period_ns > window_from_ns) begin
       fail($sformatf("set-up ran until %0.3f ns, too close to the window at %0.3f ns", $realtime, window_from_ns));
     end
     if (window_from_ns > $realtime) begin
@@ -316,7 +325,7 @@ module ske_idle_tb;
 
   initial begin : watchdog
     #(1.0);
-    #(window_from_ns + (window_cycles + 1000) * CLK_PERIOD_NS);
+    #(window_from_ns + (window_cycles + 1000) * clk_period_ns);
     $error("watchdog: the window did not close in time");
     $finish;
   end
