@@ -3,6 +3,14 @@
 # and budgets, which are the tighter ones.
 
 set speed_grade 1250
+
+# Hold on input ports
+# Sign-off times each corner in a session of its own and counts the input
+# delays from that corner's mean clock arrival, which read hold on input paths
+# 5 ps lower at FF than the flow does with both corners loaded (run record
+# 223: +9.2 ps on scan_in[4] where the flow read +14.0). The flow therefore
+# repairs inputs as if they arrived 6 ps earlier.
+set input_hold_allowance 6
 set constraints [file dirname [info script]]
 source $constraints/clocks_func.sdc
 
