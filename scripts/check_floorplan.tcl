@@ -496,6 +496,12 @@ foreach group [lsort -integer [array names spare_group]] {
 if {![array size spare_group]} {
   lappend spare_faults "no spare cells"
 }
+
+# Group count of the specification's spare plan, 38 on this outline
+set spare_groups_wanted [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : 38}]
+if {[array size spare_group] && [array size spare_group] < $spare_groups_wanted} {
+  lappend spare_faults "[array size spare_group] spare groups, fewer than the $spare_groups_wanted planned"
+}
 set spare_total [tcl::mathop::+ 0 {*}[lmap kind $spare_kinds {
   expr {[info exists spare_count($kind)] ? $spare_count($kind) : 0}
 }]]
