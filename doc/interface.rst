@@ -26,7 +26,7 @@ Ports
      - 1
      -
      - south
-     - main clock, 888.9 ps
+     - main clock, 888.9 ps (1.125 GHz grade) or 800 ps (1.25 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -116,9 +116,28 @@ Ports
 
 Every input is specified as driven by ``BUFx2_ASAP7_75t_R`` and every output
 drives 4 fF. Input and output budgets in functional mode, counted from the
-mean clock arrival at the registers, are 400 ps for the tap inputs, 355 ps for
-the monitor outputs and 900 ps each way for the AHB-Lite ports, ``hresetn`` and
-``irq``.
+mean clock arrival at the registers, are 45.0% of the ``clk`` period for the
+tap inputs and 39.94% for the monitor outputs, and 900 ps each way for the
+AHB-Lite ports, ``hresetn`` and ``irq``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - tap inputs
+     - monitor outputs
+   * - 1.125 GHz
+     - 888.9 ps
+     - 400 ps
+     - 355 ps
+   * - 1.25 GHz
+     - 800 ps
+     - 360 ps
+     - 319.5 ps
+
+Both grades are the same block, with the same ports, registers and orders.
+Only the time of a run and the budgets above differ.
 
 Tap streams
 ===========
@@ -372,7 +391,8 @@ Resets
      - minimum length
      - effect
    * - ``rst_n`` alone
-     - 10 ``clk`` cycles and 4 ``hclk`` cycles (8.9 ns at the nominal clocks)
+     - 10 ``clk`` cycles and 4 ``hclk`` cycles (8.9 ns at 1.125 GHz, 8.0 ns at
+       1.25 GHz, where both counts take the same time)
      - every ``clk`` register except the pass-through returns to reset;
        capture disarms, the run is lost, the handshakes return to idle;
        ``hclk`` sees ``STATUS[4]`` = 1 and clears busy. The monitor outputs

@@ -65,7 +65,8 @@ Minimum reset lengths are derived from the slowest crossing each reset must
 clear. ``rst_n`` must hold for the ``clk`` synchronizer (2 cycles), the
 pass-through flush (3 cycles) and the ``hclk`` flag, which needs 2 ``hclk``
 cycles to set and one more for the slave to clear busy and withdraw the start
-request: 10 ``clk`` cycles and 4 ``hclk`` cycles, 8.9 ns at nominal clocks.
+request: 10 ``clk`` cycles and 4 ``hclk`` cycles, 8.9 ns at 1.125 GHz and
+8.0 ns at 1.25 GHz.
 ``hresetn`` must hold for its ``clk`` synchronizer (2 ``clk`` cycles) and for
 the main side to drop its acknowledges: 4 ``hclk`` cycles and 4 ``clk``
 cycles. After ``rst_n`` the main side accepts a start only once it has seen the
@@ -887,19 +888,25 @@ register. The access cycle carries:
    :header-rows: 1
 
    * - item
-     - ps
+     - ps at 1.125 GHz
+     - ps at 1.25 GHz
    * - macro clock to output, 218 ps typical derated by 1.60 at SS
+     - 349
      - 349
    * - setup of the operand register, two select levels, OCV on unshared
        clock branches
      - 130
+     - 130
    * - clock uncertainty
+     - 27
      - 27
    * - wire to the farthest bank (about 110 um) and skew between the macro
        and the register
      - 383
+     - 294
    * - period
      - 889
+     - 800
 
 Floorplan
 =========
@@ -1165,7 +1172,7 @@ at 800 ps. Every register path, port path and crossing bound is shorter at
 slower one too, and only hold is the same in both.
 
 A frame pair still takes 5,632 cycles, so the faster grade completes 221,946
-frame pairs a second against 199,751, and a run takes 0.889 of the time.
+frame pairs a second against 199,751, and a run takes 0.9 of the time.
 
 The figures below come from a trial at 800 ps (run record 222): synthesis
 with RVT, LVT and SLVT cells offered, then the layout stages through detailed
