@@ -237,12 +237,15 @@ INTEG_SDC_STA = $(VIEWS_STA) -no_splash -threads 1 scripts/integration_sdc.tcl
 INTEG_SDC_DOC := doc/integration.rst
 INTEG_SDC_MODEL := $(VIEWS_COMMIT_DIR)/gibbon_ske_SS.lib
 
+# Both grades' main clock, one session each
 integration-sdc-check:
-	@mkdir -p $(INTEG_SDC_DIR)
-	@INTEG_DOC=$(INTEG_SDC_DOC) INTEG_MODEL=$(INTEG_SDC_MODEL) INTEG_OUT=$(INTEG_SDC_DIR) \
-	  timeout $(CHECK_TIMEOUT) $(INTEG_SDC_STA) > $(INTEG_SDC_DIR)/check.log 2>&1; status=$$?; \
-	  cat $(INTEG_SDC_DIR)/check.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^integration SDC check: PASS' $(INTEG_SDC_DIR)/check.log; then exit 1; fi
+	@for period in 888.9 800; do \
+	  mkdir -p $(INTEG_SDC_DIR)/$$period; \
+	  INTEG_DOC=$(INTEG_SDC_DOC) INTEG_MODEL=$(INTEG_SDC_MODEL) INTEG_OUT=$(INTEG_SDC_DIR)/$$period INTEG_MAIN_PERIOD=$$period \
+	    timeout $(CHECK_TIMEOUT) $(INTEG_SDC_STA) > $(INTEG_SDC_DIR)/$$period/check.log 2>&1; status=$$?; \
+	  echo "main clock $$period ps:"; cat $(INTEG_SDC_DIR)/$$period/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^integration SDC check: PASS' $(INTEG_SDC_DIR)/$$period/check.log; then exit 1; fi; \
+	done
 
 # The check on bad input: the notes with the insertion of an older model
 # (219.99 ps), the notes with another instance name, so that the lines find

@@ -840,7 +840,9 @@ endmodule
     read_verilog $wrapper
     link_design views_check
 
-    # The block's own clocks, derates and output load
+    # The block's own clocks, derates and output load, at the grade of the
+    # models' constraints (gibbon_ske_func.sdc); the arcs do not depend on it
+    set speed_grade 1125
     foreach part {clocks_func derates boundary} {
       source $views/model_sdc/$part.sdc
     }

@@ -4,7 +4,8 @@ set doc_file [expr {[info exists env(INTEG_DOC)] ? $env(INTEG_DOC) : "doc/integr
 set model_file [expr {[info exists env(INTEG_MODEL)] ? $env(INTEG_MODEL) : "views/release_1_1/gibbon_ske_SS.lib"}]
 set out_dir [expr {[info exists env(INTEG_OUT)] ? $env(INTEG_OUT) : "build/views/integration_sdc"}]
 
-set main_period 888.9
+# The main clock of the speed grade under check
+set main_period [expr {[info exists env(INTEG_MAIN_PERIOD)] ? $env(INTEG_MAIN_PERIOD) : 888.9}]
 set fabric_period 2000.0
 set fabric_input_delay 900.0
 
