@@ -106,9 +106,10 @@ can be checked by pointing ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
      - the functional SDC, and the final layout with the flow's extracted
        parasitics
      - The spread of the ``clk`` arrival over every register clock pin, scan
-       and spare registers alike, must be at most 44.4 ps, which is 5% of
-       the 888.9 ps period (``CLOCK_SKEW_TARGET``). The arrival is the late
-       rising one at SS in functional mode, with the derates of the SDC, as
+       and spare registers alike, must be at most 40.0 ps, which is 5% of
+       the 800 ps period of the 1.25 GHz grade (``CLOCK_SKEW_TARGET``). The
+       arrival is the late rising one at SS in functional mode of that
+       grade, with the derates of the SDC, as
        the clock-tree slew walk dumps it. Clock gates and macro clock pins
        are left out, because the macros' gates hang on the tree about 90 ps
        ahead of the registers on purpose. The check prints the minimum,
@@ -369,30 +370,22 @@ On the fixed layout of run record 219 the idle interval gives 42.94 mW,
 ``clk`` tree (1.125 GHz) to ``hclk`` (500 MHz), which is of that size; the
 difference was not split further.
 
-Checks of a metal fix
-=====================
+Speed grades
+============
 
-``make metal-eco-checks`` runs the scan shift, four-state, latency, clock
-gating, crossing paths, bank read, clock skew and idle power checks on the
-fixed layout, with the patched RTL, testbench and constraints, and
-``make metal-eco-clock-tree-slew``, ``metal-eco-check-floorplan``,
-``metal-eco-handoff-sdc-check`` and ``metal-eco-pin-table-check`` do the rest
-(the last holds the fixed layout's pins to release 2.0's table). Their
-failing runs are release 2.0's, since the scripts are the same, and
-``make metal-eco-check-floorplan_fails`` adds one on the fixed layout: input
-``A1`` of ``spare_4_oa21``, a used spare, put back on its group's tie net,
-must fail the spare line.
-
-Sign-off's DRC deck runs on 68 of the die's 336 windows and does not name
-them. ``scripts/drc_windows.py`` reads each window that a run drew from the
-clip it streamed (``drc/window*.gds``), takes the smallest extent of any
-layer in the clip as the window, and lists every window that holds wire of a
-net that the fix routed again, with the runs that drew it. It fails if one
-was never drawn. On the default draw alone it fails (8 of 15 windows not
-drawn), and with the draws of seeds 32 and 40 added it passes (run record
-220). ``make metal-eco-drc-draws`` runs those two draws and the check, and
-``make metal-eco-drc-windows_fails`` the check on the whole sign-off's draw
-alone; ``make signoff`` runs both.
+One layout serves both grades, so each check runs at the grade that it bears
+on. ``latency`` and ``idle_power`` run at both periods (``latency_1250`` and
+``idle_power_1250`` take ``design_1250.json`` and ``+period_ns=0.8``).
+``crossing_paths`` and ``clock_tree_slew`` read every mode's top file, the
+1.25 GHz grade's ``func1250`` among them. ``bank_read`` and ``clock_skew``
+time the faster grade, whose period is the shorter, and
+``integration-sdc-check`` times the integration notes' lines with the chip's
+main clock at 888.9 ps and at 800 ps. ``bank_read`` fails when the farthest bank
+keeps less than the plan's 100 ps at SS (``BANK_MIN_SLACK``), and its failing
+runs give it no parasitics and a floor of 800 ps. ``paths_record`` and
+``paths_record_1250`` write the path tables of each grade's whole sign-off
+run. The checks of release 2.1's metal fix (``make metal-eco-checks`` and
+the DRC window reading) are those of commit 605f578.
 
 What sign-off covers
 ====================
@@ -467,7 +460,8 @@ The same script passes on the final DEF. Each line is one target:
        group's tie cell, which reaches no other cell and no port, drives
        nothing, and is clocked from ``clk`` if it is a flop. A spare that a
        metal fix uses has no input left on the tie net and drives a load,
-       and a used flop may take ``hclk``. A spare between the two fails.
+       and a used flop may take ``hclk``. A spare between the two fails, and
+       so do fewer than the plan's 38 groups (``SPARE_GROUPS``).
        The line gives the groups, the cells by kind, the used and free
        counts and their area, which the utilization counts, and a second line
        lists the used cells by group.
@@ -478,4 +472,5 @@ The same script passes on the final DEF. Each line is one target:
 a copy of the placed DEF, which must fail on the ``pins`` line.
 ``make check_floorplan_spares_fails`` (in ``make checks_fails``) moves input
 ``B`` of ``spare_0_nand2`` from its tie net to ``scan_en`` in another copy,
-which must fail on the ``spare cells`` line.
+which must fail on the ``spare cells`` line, and runs the check on the placed
+DEF against 39 groups, one more than it holds, which must fail there too.

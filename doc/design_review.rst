@@ -25,7 +25,12 @@ S30 to S32. The change of release 2.1 (an interrupt for an aborted run, made
 on metal from spare cells) was reviewed before its layout was signed off by
 one reader who had no part in it and worked from the statement of work, the
 specification's and interface document's change and the ECO plan, which
-added M1 to M5, and the testbench's writer added M6. Rows that name ECO targets (``make eco``, ``eco2-...``) refer to commit
+added M1 to M5, and the testbench's writer added M6. A reading of release 2.1
+added S33 to S36. The plan of the 1.25 GHz speed grade (specification,
+section Release 3.0 speed grade) was reviewed by one reader who had no part
+in it and worked from the statement of work, the faster grade's limits and
+that section, and who also timed the first layout routed at 800 ps, which
+added T1 to T8. Rows that name ECO targets (``make eco``, ``eco2-...``) refer to commit
 dd8cdcf, where the ECO line still stands. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
@@ -836,6 +841,94 @@ Findings
      - low
      - ``band_floor`` runs ``BAND = 1`` at F = 4, with the floor among the band's own pairs; ``band_pilot`` adds a tone.
      - ``+test=results`` band run; mutants of the ECO configuration.
+   * - S35
+     - Hold at FF ended at +9.0 ps on a shift path in release 2.0, under the
+       repair's own margin of 10 ps, and chip-level flat timing can read a
+       block's inner hold a few ps lower.
+     - low
+     - Every hold repair keeps 14 ps, and the flow repairs input ports as if
+       they arrived 6 ps earlier (T3), so that sign-off keeps 10 ps
+       (specification, Hold plan). The integration notes give the block's
+       figure with the 4 to 6 ps that flat timing may take.
+     - Sign-off hold at FF of both grades (run record 223).
+   * - T1
+     - The plan asked each long path for +40 ps at placement, from release
+       2.0's net loss of 29 ps to sign-off. On the first routed layout at
+       800 ps the solver lost 50 ps from its placed slack, the FFT and the
+       fit 42 ps and the lanes 35 ps, and the worst path ended at +24.7 ps
+       on the flow's extraction against about +37 ps foreseen. A path that
+       just met +40 ps would miss.
+     - serious
+     - The ask is +60 ps at placement, derived from the measured loss
+       (specification, Timing budget). The trial's +66.1 ps meets it, so no
+       RTL change follows.
+     - ``flow/report_units.tcl`` on the trial placement (run record 222);
+       sign-off ``slack`` of both grades (run record 223).
+   * - T2
+     - The plan said the insertion takes nothing from the port budgets. The
+       routed tap inputs read +142.6 ps against +245.7 ps placed: 57 ps of
+       spread between the reference register and the port register, and
+       569 hold buffers on the 132 tap inputs for the minimum delay of 0 ps.
+     - low
+     - The plan's port paragraph gives both causes and the routed figure.
+       Nothing fails, and the slower grade reads about 49 ps more.
+     - Sign-off ``slack`` of both grades, port rows in run record 223;
+       ``make handoff-sdc-check`` at ``func`` and ``func1250``.
+   * - T3
+     - The 14 ps hold margin was to keep 10 ps at sign-off, but input ports
+       read 5 to 6 ps lower there: ``scan_in[4]`` to
+       ``u_solver.power_floor[17]/SI`` read +9.2 ps at sign-off and +7.9 ps
+       in a session with FF alone, where the flow read +14.1 ps. Each
+       single-corner session picks its own reference register for the
+       budgets.
+     - serious
+     - The flow's constraints repair the inputs as if they arrived 6 ps
+       earlier (``input_hold_allowance``); sign-off's minimum input delay
+       stays 0 ps.
+     - Sign-off hold at FF of both grades (run record 223).
+   * - T4
+     - The utilization table summed to 8,670 um2 where its rows give 8,620,
+       and its hold-buffer count had no traceable basis.
+     - low
+     - Sum corrected, with the spare groups of T5 added (8,642 um2,
+       54.6%), and the basis named; the routed layout holds 2,201 hold cells
+       and 54.2% on the first routed layout.
+     - Sign-off ``goals`` (``utilisation_pct``); ``make check_floorplan``.
+   * - T5
+     - The trial placed 25 spare groups, not the 38 that the plan keeps:
+       with 44,549 synthesized cells the grid's pitch moved to 22.9 um and
+       its points fell inside the macro keep-outs. No check caught it.
+     - low
+     - The pitch shrinks in 0.1 um steps until the grid holds the groups
+       wanted (38 at 22.7 um), and the floorplan check fails on fewer than
+       38 groups, with a failing run.
+     - ``make check_floorplan`` and ``check_floorplan_spares_fails``.
+   * - T6
+     - The interface document gave ``clk`` at 888.9 ps, budgets of 400 and
+       355 ps and a minimum ``rst_n`` of 8.9 ns only. At 800 ps the minimum
+       is 8.0 ns, where 10 ``clk`` and 4 ``hclk`` cycles take the same time.
+       The integration notes' chip-level check is timed at 888.9 ps only.
+     - serious
+     - The interface document gives both grades' period, budgets and reset
+       length; the integration check runs at both periods.
+     - The bench's reset runs at ``+period_ns=0.8`` in the 1.25 GHz
+       configuration; ``make integration-sdc-check``.
+   * - T7
+     - The access-cycle table of section Latencies still summed to 889 ps,
+       and the plan said a run takes 0.889 of the time, where 800/888.9 is
+       0.9.
+     - low
+     - Both corrected: the table gives both periods (294 ps for wire and
+       skew at 800 ps).
+     - None beyond this reading.
+   * - T8
+     - The clock plan said a write into a macro gives no setup away. The
+       accumulator's read address fans out to six macros from one register
+       and reads +144.1 ps on the routed layout at 800 ps, against +298.6 ps
+       placed.
+     - low
+     - The sentence is corrected. Nothing fails, so the register stays.
+     - Sign-off ``slack`` (run record 223).
 
 Items found sound
 =================

@@ -5,10 +5,16 @@ Gibbon-SKE ECOs
 A change to a released layout is made as a script on its routed database, so
 that ``make`` rebuilds the release and the change from committed files. The
 released RTL, testbench and constraints stay as they are, and a change to any
-of them is a patch in ``eco/`` that make applies to a copy under
-``build/metal_eco/src``. Each ECO has its own sign-off configuration with the
-same limits, a frozen table that names what must not change, and its own
-goals.
+of them is a patch in ``eco/`` that make applies to a copy. Each ECO has its
+own sign-off configuration with the same limits, a frozen table that names
+what must not change, and its own goals.
+
+Release 3.0 is a new layout from RTL with release 2.1's function in it, so it
+carries no ECO. The metal fix of release 2.1 below, with its patches, stages
+and configuration, is built from commit 605f578 (release notes), and the make
+targets and paths that this document names are those of that commit. Release
+3.0 keeps the 38 spare groups for the next metal-only fix (specification,
+section Release 3.0 speed grade).
 
 Release 2.1 metal fix
 =====================
@@ -20,7 +26,8 @@ each check of the project must then show. The spare cells, lengths and nets
 are those that the plan step (``make metal-eco``, first step) chose, and the
 timing is estimated from placement before any wire is drawn. The function
 is in the interface document (sections Registers and Run control) and the
-registers are described in the specification, section Release 2.1 metal fix.
+registers are described in the specification of commit 605f578, section
+Release 2.1 metal fix.
 
 Logic
 -----

@@ -1093,8 +1093,10 @@ cells, so it feeds the gate earlier by that much, and the chain is then taken
 out with any buffer the builder put on it. The macro clock pins then arrive
 well before the registers' mean. This removes most of the hold buffers at the
 macro inputs. Reads out of the macros start earlier too, and a write into a
-macro is a short wire from its bank-side register, so setup gives nothing
-away.
+bank macro is a short wire from its bank-side register. The accumulator's
+read address fans out to six macros from one register, so at 800 ps its
+path into the early macro clock keeps +144 ps on the routed layout rather
+than the +299 ps of the placement (review row T8).
 
 The tree, its gates and the registers' clock pins take 3.53 mW of the
 57.66 mW that sign-off reads at TT on the sustained workload (run record
@@ -1251,9 +1253,12 @@ Timing budget
 Release 2.0 lost 33 ps of its placed slack to the clock tree (skew and the
 derate on the unshared branches) and 13 ps more to the hold repair, and got
 10 ps back from routing and 7 ps from sign-off's extraction (run record 216).
-The same steps take the trial's +66.1 ps to about +37 ps at sign-off, so the
-budget below asks each long path for at least 40 ps at placement with ideal
-clocks, and the whole layout for at least +10 ps at sign-off at SS.
+At 800 ps the units lose more: on the first routed layout the solver lost
+50 ps from its placed slack, the FFT and the fit 42 ps and the lanes 35 ps,
+and the tree and its repair together took 42 ps (review row T1). The budget
+therefore asks each long path for at least 60 ps at placement with ideal
+clocks (50 ps lost, 7 ps won back at sign-off, 10 ps kept), and the whole
+layout for at least +10 ps at sign-off at SS. The trial's +66.1 ps meets it.
 
 Bank read access cycle. The cycle is 800 ps less 27 ps of uncertainty and
 34 ps of setup at the operand register, 739 ps. The macro's clock-to-output
@@ -1284,10 +1289,16 @@ the east edge, so each carries about 130 um of wire. The stage-to-stage
 paths have +351.2 ps.
 
 Ports. The tap inputs leave 440 ps inside the block for the port buffer and
-the wire to the west stage, of which 194 ps are used. The monitor outputs
-leave 480.5 ps for the east stage's clock-to-output and the wire, of which
-336 ps are used (+144.0 ps). Both count from the mean clock arrival at the
-registers, so the insertion delay takes nothing from them.
+the wire to the west stage, of which 194 ps are used on the placement. The
+monitor outputs leave 480.5 ps for the east stage's clock-to-output and the
+wire, of which 336 ps are used (+144.0 ps). Both count from the mean clock
+arrival at the registers, so the insertion itself takes nothing from them,
+but the spread between the reference register and the port register does
+(57 ps on the first routed layout), and the minimum input delay of 0 ps
+puts about four hold buffers on each tap input, 170 ps at SS. The routed
+tap inputs read about +140 ps (review row T2). The slower grade gains the
+difference of the budgets, 48.9 ps on the tap inputs and 53.4 ps on the
+monitor outputs.
 
 RTL changes
 -----------
@@ -1324,11 +1335,17 @@ LVT and SLVT cells make the short paths shorter at FF. Release 2.0 repaired
 hold to a margin of 10 ps and ended at +9.0 ps at sign-off on a shift path
 (finding S35), because sign-off's extraction and its single-corner sessions
 read up to 3 ps lower on register paths and about 4 ps lower on port paths.
-Release 3.0 therefore repairs to 14 ps in every hold repair (after the tree
-and on the routed layout), which keeps 10 ps at sign-off after those 3 to
-4 ps. The hold repair is offered RVT ``BUFx2`` alone, as before. Release 2.0
-needed 2,323 buffers at 10 ps and 4,710 at 20 ps after the tree, and 2,094
-at the end, so about 2,900 are planned at 14 ps. If sign-off still reads
+Release 3.0 therefore repairs to 14 ps in every hold repair (after the tree,
+on the global routes and on the routed layout), which keeps 10 ps at
+sign-off after those 3 to 4 ps. Input ports lost 5 to 6 ps on the first
+routed layout (+9.2 ps at sign-off on ``scan_in[4]`` against +14.0 ps in the
+flow, review row T3), because each single-corner session picks its own
+reference register for the budgets. The flow's constraints therefore repair
+the inputs as if they arrived 6 ps earlier, and sign-off keeps their minimum
+delay of 0 ps. The hold repair is offered RVT ``BUFx2`` alone, as before. Release 2.0's tree
+stage took 2,323 buffers at 10 ps and 4,710 at 20 ps (section Utilization
+budget of release 2.0), so about 2,900 are planned at 14 ps. The first
+routed layout at 800 ps held 2,201 (review row T4). If sign-off still reads
 under 10 ps, the routed layout's hold repair is run again on sign-off's own
 worst ends before the release, not the margin lowered.
 
@@ -1349,8 +1366,9 @@ allows 7,326 to 8,746 um2 of standard cells.
      - basis
      - planned (um2)
    * - placed cells with taps, spares, scan and placement repair
-     - trial placement
-     - 8,094
+     - trial placement, with the 13 spare groups that its grid had dropped
+       (review row T5)
+     - 8,116
    * - clock tree buffers and larger gates
      - release 2.0 (run record 216)
      - 254
@@ -1362,9 +1380,9 @@ allows 7,326 to 8,746 um2 of standard cells.
      - 212
    * - total
      -
-     - 8,670 (54.7%)
+     - 8,642 (54.6%)
 
-The total leaves 76 um2 under the band's top. If it does not fit, the spare
+The total leaves 104 um2 under the band's top. If it does not fit, the spare
 count gives first (64 um2 in 38 groups, down to one group in two), then the
 setup margin of the placement repair (5% of the period), and the hold margin
 last. The outline never grows.
@@ -1394,7 +1412,10 @@ Spare cells
 -----------
 
 The 38 spare groups stay as in release 2.0 (section Spare cells), for
-metal-only fixes. The spare flip-flops stay ``DFFHQNx1`` outside the chains.
+metal-only fixes. The grid's pitch shrinks from the one that the free area
+gives until it holds them, because the grid's phase against the macro rows
+decides how many points fall outside the macros, and the floorplan check
+fails on fewer than 38 groups. The spare flip-flops stay ``DFFHQNx1`` outside the chains.
 No ASAP7 scan flip-flop has a reset pin, so a spare's reset is logic in
 front of its data input in either case, which the groups' gates provide, as
 in release 2.1. A spare in a chain of ``clk`` could not serve an ``hclk``
