@@ -22,6 +22,12 @@ source $constraints/ports_func.sdc
 source $constraints/scan.sdc
 source $constraints/crossings.sdc
 
+# Output slew
+# A port's driver is sized for the neighbour's 4 fF and the wire to the pin.
+# Without a limit repair left an INVx1 at hrdata[0] with 132 ps at SS, whose
+# arc the timing model missed by 7 ps.
+set_max_transition 60 [all_outputs]
+
 # Test controls bounded by the shift period
 # scan_en and test_mode are held in functional operation and change only while
 # shifting, at 100 MHz. Their paths are bounded by the shift period less the
