@@ -334,6 +334,25 @@ on release 1.1's RTL. Its ``drops`` case failed until the bench read
 listed one, as the testbench's ``drops`` run does, and checks the dropped
 count and the run cycles (S20).
 
+Since release 3.0 ``control_tb`` and ``top_smoke_tb`` check revision 0x03
+and the abort interrupt. Each writes ``CONTROL[2]``, aborts a run with
+``rst_n`` while ``IRQ[0]`` is pending, so that ``IRQ`` reads 3, clears the
+two bits one at a time (a write of 1 or 0 leaves ``IRQ[1]`` set), compares
+``irq`` with ``CONTROL[1] & (IRQ[0] | IRQ[1] & CONTROL[2])`` for each pair of
+enables, and moves an ``IRQ[1]`` clear over five cycles around the abort
+edge. Where the clear meets the abort edge the set must win, and both
+benches find that edge inside the slave. ``control_tb`` also expects
+``IRQ[1]`` after an ``rst_n`` that drops a returning result, none after an
+``rst_n`` with no run, and both new bits cleared by ``hresetn``. Copies of
+the RTL in which the clear wins, any ``IRQ`` write clears ``IRQ[1]``, or
+``irq`` ignores ``CONTROL[2]`` fail in both benches. Both run in about 30 s
+together, built and run with the gates as designed and held open:
+
+.. code-block:: sh
+
+   tests/unit/gate_trace_control.sh control +seed=1
+   tests/unit/gate_trace_control.sh top +case=frames_min
+
 The design is signed off at ``LANES`` = 2, and the runs above see only that
 build. ``make bench_lanes1`` builds the testbench, with the unit checkers, on
 a copy of the RTL whose ``LANES`` default is 1, since the testbench passes no
@@ -341,6 +360,101 @@ parameter to the design. Its ``workload`` run must pass and print ``FIGURE
 lanes 1`` and ``FIGURE frame_pair_cycles`` equal to 6,656 (4,608 + 2,048,
 against 5,632 at two lanes). The bench prints the interval with two decimals,
 as ``6656.00``.
+
+Corner bench
+============
+
+The testbench already holds the twelve runs that sign-off takes, so the cases
+below stand in a bench of their own, ``gibbon_ske_corner_tb`` in
+``tests/bench``. It keeps the testbench's rules: it drives ``gibbon_ske`` at
+its ports only, 50 ps after the clock edge of each input's domain, reuses the
+AHB-Lite and monitor checkers and the cases of ``tests/cases``, has a
+watchdog for every step and ends with ``BENCH PASS``. It takes
+``+period_ns`` for ``clk`` and runs at both speed grades (0.8889 and 0.8 ns),
+with ``hclk`` at 2.0 ns. Sign-off counts it for coverage and mutants as an
+extra bench, which the release bars leave out. Its five runs take about 2 s
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - run
+     - what it covers
+     - review rows, interface rules
+   * - ``+test=window``
+     - Both resets low, then ``hresetn`` released with ``rst_n`` falling at
+       one of eleven times, from 20 ns before the release to 6 ns after it.
+       Each timing runs twice from the same ``hclk`` phase, once with
+       ``STATUS`` read in every cycle from the first cycle after the
+       release, and once with a start (``CONTROL`` 7, then 3) in that first
+       cycle and ``IRQ`` read in every cycle after it. ``STATUS[4]`` must
+       read 0 until its synchronizer can have seen ``rst_n`` low, in at most
+       two transfers when ``rst_n`` was already low, and then rise and stay.
+       The start must get ERROR if the reads showed ``STATUS[4]`` at 1 in the
+       cycle after its wait state, and otherwise be taken and aborted:
+       ``IRQ[1]`` set at the edge after ``STATUS[4]`` rises, ``irq`` high
+       from then on with both enables and low with ``CONTROL[2]`` at 0,
+       busy and done 0 and every result at its reset value. No run may start
+       after ``rst_n``.
+     - M6; Resets, Run control
+   * - ``+test=flags``
+     - ``frames_min`` twice, leaving ``IRQ[0]`` pending, then a third run
+       aborted by ``rst_n`` with both enables. ``IRQ`` reads 3, a write of 1
+       leaves ``IRQ[1]`` set and ``irq`` high, a write of 0 clears nothing,
+       ``irq`` follows each pair of enables, a write of 2 clears the rest,
+       and the results of the second run stay.
+     - Registers
+   * - ``+test=request``
+     - A start, then an ``rst_n`` pulse of 50 ps in the ``hclk`` cycle in
+       which the start request rises, so that the main side is reset with the
+       request high and ``hclk`` never samples the reset. The case's block
+       pairs follow, and no result may arrive within 40,000 cycles of the
+       last one. A full ``rst_n`` then ends the stalled run and a normal run
+       follows.
+     - Run control
+   * - ``+test=fit_abort``
+     - ``tone_full``, then twice a run of it cut by ``rst_n`` 100 and 150
+       ``clk`` cycles before the clean run's ``irq``, each followed by a
+       clean run that must give the model's results. Both resets land in the
+       error sweep of the QQ path, with the sweep counter near 213 and 161.
+     - Resets
+   * - ``+test=weak_line``
+     - A line that the bench makes itself (below), ``F`` = 8, which must give
+       every result 0, ``PATHS`` 0 and both flags set, as the reference model
+       does.
+     - specification, Solver
+
+The pulse of ``+test=request`` is far below the minimum length of ``rst_n``,
+but only such a pulse lets the main side leave reset with the request still
+high, which is the case that the rule "a request that was high when
+``rst_n`` fell cannot start a run after it" is there for. The request's
+synchronizer resets to high, so the main side never sees the request low and
+the run stalls with busy set until a full reset ends it.
+
+The weak line is made from a 32-bit xorshift from seed 2, one word per
+sample, with levels of -127, -43, 42 and 127 for a loud stream and -1, -1, 0
+and 1 for a quiet one. Blocks 0 to 3 carry a loud transmit and a quiet
+receive tap, blocks 5 to 8 the other way round, and block 4 is quiet on
+both, so each frame pair has one loud stream. The run exponents come out at
+12, 7 and 12 (TT, RT, RR), the class shift of the valid pairs lies between
+-16 and -11, and every coherence rounds to 0, so no pair gets a weight.
+``python3 tests/bench/weak_line.py`` prints the model's registers for this
+line and a checksum of its beats, which the bench compares with its own
+before the run.
+
+The window run found that the documents leave the outcome of a start in the
+window open. With ``rst_n`` already low when ``hresetn`` is released, or
+falling before the first edge that samples ``hresetn`` high, ``STATUS[4]``
+reads 0 in the first transfer only, and a start in that transfer gets ERROR,
+because ``STATUS[4]`` is 1 in the cycle after its wait state. Only when
+``rst_n`` falls between that edge and the next does ``STATUS[4]`` read 0 in
+two transfers, and a start in the first is then taken and aborted. The
+interface document's Resets section said that a start in the window is taken
+and aborted, which holds for the second case alone, and now gives both cases
+(review row S34). The bench holds the start to the rule of Run control, with
+the ``STATUS[4]`` that the same timing gives, and prints the outcome of each
+timing.
 
 Mutants
 =======
@@ -386,12 +500,22 @@ the first run, ``+test=workload``, catches, so no survivor lies in the new
 logic. A further draw with seed 5, run as a probe, drew one more mutant in
 the new logic, the hold multiplexer of ``abort_enable`` inverted, which
 ``+test=abort`` catches. That draw caught 26 of 30 and 19 of 20 in control.
-Its five survivors lie outside the new logic and are not answered yet:
-``ske_bank_array.sv:211`` (``fft_valid_1[0]`` stuck at 1),
-``ske_sync.sv:28`` (the reset value of ``u_start_req_sync.meta`` inverted),
-``ske_fit.sv:68`` (the reset inverted in the fit's clock enable),
-``ske_solver.sv:778`` (bit 4 of ``-class_shift`` stuck at 0) and
-``ske_fit.sv:455`` (the sweep's start arm never taken).
+Its five survivors lie outside the new logic: ``ske_bank_array.sv:211``
+(``fft_valid_1[0]`` stuck at 1), ``ske_sync.sv:28`` (the reset value of
+``u_start_req_sync.meta`` inverted), ``ske_fit.sv:68`` (the reset inverted in
+the fit's clock enable), ``ske_solver.sv:778`` (bit 4 of ``-class_shift``
+stuck at 0) and ``ske_fit.sv:455`` (the sweep's start arm never taken). The
+rows with ``5`` in the first column answer them.
+
+On release 3.0's RTL, where the abort interrupt is part of the slave, the
+testbench alone catches 26 of 30 and 15 of 20 in control in the default
+draw, with the survivors of the folded draw. The seed-5 draw catches 25 of
+30, under the bar, and 19 of 20 in control. The five survivors of release
+2.1 stand, and one more lies in the new logic: ``ske_regs.sv:363``, where
+every ``IRQ`` write clears ``IRQ[1]`` whatever its bit 1. With the corner
+bench added, the default draw is unchanged, and the seed-5 draw catches 28
+of 30 and 20 of 20 in control at both speed grades. The two that remain, in
+the bank array and in the fit's clock enable, cannot be seen at the ports.
 
 A register that the draw inverts is inverted at its output. Where the
 register holds its value through a multiplexer, the hold path takes that
@@ -406,6 +530,59 @@ register is read, and a fixed inversion of the bit is a different fault.
    * - draw
      - change
      - answer
+   * - 5
+     - ``ske_regs.sv:363``, ``hwdata[1]`` stuck at 1 in the clear of
+       ``IRQ[1]``, so that every ``IRQ`` write clears it
+     - ``+test=flags`` of the corner bench. After an abort with ``IRQ[0]``
+       pending, a write of 1 to ``IRQ`` must leave ``IRQ[1]`` set (interface
+       document, Registers).
+   * - 5
+     - ``ske_sync.sv:28``, the reset value of ``u_start_req_sync.meta``
+       inverted
+     - ``+test=request`` of the corner bench. After the short ``rst_n`` the
+       synchronizer passes the 0 of its first stage for one cycle, so the
+       main side sees the request low and then high and takes the request
+       that was high when ``rst_n`` fell as a new one. The run's results
+       then arrive.
+   * - 5
+     - ``ske_solver.sv:778``, bit 4 of ``-class_shift`` stuck at 0
+     - ``+test=weak_line`` of the corner bench. Six valid pairs fold in a
+       class shift of -16, so their numerator is shifted by 0 instead of 16,
+       ``gamma`` saturates at 255 and all four paths gain weight: ``PATHS``
+       reads 0xF and every result changes. In the cases of ``tests/cases``
+       the run exponents differ by 2 at most, and the class shift of a
+       valid pair stays between -4 and 1.
+   * - 5
+     - ``ske_fit.sv:455``, ``sweep_cycle`` not cleared when the fit starts
+     - ``+test=fit_abort`` of the corner bench. The sweep counter has no
+       reset, so ``rst_n`` in a sweep leaves it where it was, and the next
+       weight sweep starts there and misses the pairs before it. In
+       ``tone_full`` the QI path (weight 33) stays out only while the largest
+       total exceeds 16 times its weight, which needs the sweep to start
+       before pair 137. With the counter left near 213 or 161, QI becomes valid
+       and every lane delay changes.
+   * - 5
+     - ``ske_bank_array.sv:211``, ``fft_valid_1[0]`` stuck at 1
+     - Not observable. Port A's second select register and operand register
+       then load in every cycle instead of behind the registered valid. The
+       FFT uses the operand register only in the third cycle after a
+       request, directly or through ``raw_hold``, which copies it in that
+       cycle for the odd slots of stage 1. In that cycle the valid is 1 in
+       both designs, so both registers hold the same values. The rule that
+       sets changes of a RAM's pins aside does not cover it, because the
+       registers lie beside the macros.
+   * - 5
+     - ``ske_fit.sv:68``, the reset inverted in the fit's clock enable
+     - Not observable. The gate is then closed while ``rst_n`` is low, so the
+       fit keeps its state instead of returning to ``IDLE``, and open in
+       every other cycle, which the fit's gate-trace check shows to change no
+       output. After the release the fit finishes the run it was in within
+       about 3,000 cycles. The accumulator ignores its reads without
+       ``fit_active``, and the sequencer ignores its ``done`` outside
+       ``FIT``. The next fit starts at least three frame-pair intervals and
+       a solve (about 33,000 cycles) after the release, from ``IDLE``, clears
+       its totals and writes every path result again. A state left from
+       power-up ends the same way.
    * - eco
      - ``ske_accumulate.sv:563``, the carries between the parts of the high
        total taken in every cycle, not only with a pair's power

@@ -20,6 +20,15 @@ gds = "build/flow/final.gds"
 
 # Own models: the 1R1W macro's shipped model has other pins, and the
 # single-port models OR a write into the old word
+# Cases that the testbench's twelve runs have no room for: the reset window
+# after hresetn, the abort flag's clears, a start request across a short
+# rst_n, a fit cut by rst_n and a line too weak to fit (test plan, Corner
+# bench)
+[[extra_bench]]
+top = "gibbon_ske_corner_tb"
+files = ["tb/gibbon_ske_ahb_checker.sv", "tb/gibbon_ske_monitor_checker.sv", "tests/bench/gibbon_ske_corner_tb.sv"]
+plusargs = ["+test=window", "+test=flags", "+test=request", "+test=fit_abort", "+test=weak_line"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]

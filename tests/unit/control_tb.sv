@@ -598,7 +598,7 @@ module control_tb;
     bus_idle();
   endtask
 
-  // Run helpers
+  // Run tasks
   logic [31:0] status;
   int          cycles;
 
@@ -662,6 +662,31 @@ module control_tb;
     end
   endtask
 
+  // irq = CONTROL[1] & (IRQ[0] | IRQ[1] & CONTROL[2]), from a read of both registers
+  task automatic check_irq(input string what);
+    logic [31:0] control;
+    logic [31:0] pending;
+    read(CONTROL, control);
+    read(IRQ, pending);
+    @(negedge hclk);
+    if (irq !== (control[1] & (pending[0] | pending[1] & control[2]))) begin
+      fail($sformatf("%s: irq %b with CONTROL %h and IRQ %h", what, irq, control, pending));
+    end
+  endtask
+
+  // Edges at which the abort sets IRQ[1] and an IRQ write with bit 1 clears it
+  longint abort_edge = -1;
+  longint abort_clear_edge = -1;
+
+  always @(posedge hclk) begin
+    if (u_regs.abort_set) begin
+      abort_edge = hclk_cycle;
+    end
+    if (u_regs.irq_write && hwdata[1]) begin
+      abort_clear_edge = hclk_cycle;
+    end
+  end
+
   // rst_n asserted asynchronously, by default for its minimum length, in steps of 10 ps
   task automatic main_reset(input real offset, input real length = 10.0 * 0.889);
     repeat (int'(offset * 100.0)) #0.01;
@@ -706,6 +731,7 @@ module control_tb;
     int previous_run;
     int armed_before;
     int drops_before;
+    int set_wins;
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -731,7 +757,7 @@ module control_tb;
     read_expect(FRAMES, 32'd77, "first access");
     fabric_reset();
     check_reset_values("power-up");
-    read_expect(ID, {16'h534B, 8'h02, 8'(LANES)}, "ID");
+    read_expect(ID, {16'h534B, 8'h03, 8'(LANES)}, "ID");
     read_expect(STATUS, 32'd0, "STATUS after reset");
 
     // Registers
@@ -765,7 +791,7 @@ module control_tb;
     read_expect(CONTROL, 32'd0, "CONTROL after a write to its alias");
     read_expect(FRAMES, 32'd3, "FRAMES after a write to its alias");
     read_expect(STATUS, 32'd0, "STATUS after a write to an alias of CONTROL");
-    read_expect(ID, {16'h534B, 8'h02, 8'(LANES)}, "ID after write");
+    read_expect(ID, {16'h534B, 8'h03, 8'(LANES)}, "ID after write");
     read_expect(12'h100, 32'd0, "unmapped");
     read_expect(12'h03C, 32'd0, "unmapped");
     read_expect(12'hFFC, 32'd0, "unmapped");
@@ -1019,6 +1045,83 @@ module control_tb;
     end
     fabric_reset();
 
+    // Abort interrupt: CONTROL[2], IRQ[1] and irq
+    $display("case abort interrupt");
+    write_expect(CONTROL, 32'hFFFF_FFF6, 1'b0);
+    read_expect(CONTROL, 32'h6, "CONTROL keeps bits 2 and 1");
+    write_expect(CONTROL, 32'h4, 1'b0);
+    read_expect(CONTROL, 32'h4, "CONTROL[2] alone");
+    check_irq("CONTROL[2] alone");
+    write_expect(FRAMES, 32'd3, 1'b0);
+    write_expect(CONTROL, 32'h7, 1'b0);
+    wait_done(40000);
+    check_results(fit_runs, 3, 0, 1'b1, "run with both enables");
+    read_expect(IRQ, 32'h1, "IRQ after a run with both enables");
+    previous_run = fit_runs;
+    write_expect(CONTROL, 32'h7, 1'b0);
+    repeat (1000) @(posedge hclk);
+    main_reset(0.13);
+    wait_clk_ready();
+    read_expect(IRQ, 32'h3, "IRQ after an abort with IRQ[0] pending");
+    read_expect(STATUS, 32'h0, "STATUS after the abort");
+    check_results(previous_run, 0, 0, 1'b0, "after the abort");
+    check_irq("both pending");
+    write_expect(IRQ, 32'h1, 1'b0);
+    read_expect(IRQ, 32'h2, "IRQ[1] after clearing IRQ[0]");
+    check_irq("IRQ[1] with both enables");
+    write_expect(IRQ, 32'h0, 1'b0);
+    read_expect(IRQ, 32'h2, "IRQ[1] after a write of 0");
+    for (int control = 0; control < 8; control += 2) begin
+      write_expect(CONTROL, 32'(control), 1'b0);
+      check_irq($sformatf("IRQ[1] with CONTROL %0d", control));
+    end
+    write_expect(IRQ, 32'h2, 1'b0);
+    read_expect(IRQ, 32'h0, "IRQ[1] cleared");
+    check_irq("IRQ cleared");
+    if (abort_edge < 0) begin
+      fail("abort edge never seen");
+    end
+
+    // An IRQ[1] clear around the abort edge: the set wins in the same cycle
+    set_wins = 0;
+    for (int offset = 0; offset < 5; offset++) begin
+      $display("case IRQ[1] clear at offset %0d of the abort", offset);
+      write_expect(CONTROL, 32'h7, 1'b0);
+      repeat (100) @(posedge hclk);
+      fork
+        main_reset(0.13);
+        begin
+          repeat (offset) @(negedge hclk);
+          write_expect(IRQ, 32'h2, 1'b0);
+        end
+      join
+      wait_clk_ready();
+      read_expect(IRQ, (abort_edge >= abort_clear_edge) ? 32'h2 : 32'h0,
+                  $sformatf("IRQ with the abort at edge %0d and the clear at %0d", abort_edge, abort_clear_edge));
+      if (abort_edge == abort_clear_edge) begin
+        set_wins++;
+        write_expect(IRQ, 32'h2, 1'b0);
+        read_expect(IRQ, 32'h0, "IRQ after a second clear");
+      end
+      check_irq("after the clear around the abort");
+      write_expect(IRQ, 32'h2, 1'b0);
+    end
+    if (set_wins == 0) begin
+      fail("no IRQ clear met the abort edge");
+    end
+
+    // No IRQ[1] from rst_n without a run, and hresetn clears both new bits
+    main_reset(0.2);
+    wait_clk_ready();
+    read_expect(IRQ, 32'h0, "IRQ after rst_n with no run");
+    write_expect(CONTROL, 32'h7, 1'b0);
+    repeat (100) @(posedge hclk);
+    main_reset(0.13);
+    wait_clk_ready();
+    read_expect(IRQ, 32'h2, "IRQ before hresetn");
+    fabric_reset();
+    check_reset_values("hresetn after an abort");
+
     // Both resets together
     $display("case both resets");
     start_run(3);
@@ -1038,7 +1141,7 @@ module control_tb;
     previous_run = fit_runs;
     for (int offset = 0; offset < 8; offset++) begin
       $display("case rst_n during the result return, offset %0d", offset);
-      write_expect(IRQ, 32'h1, 1'b0);
+      write_expect(IRQ, 32'h3, 1'b0);
       start_run(3);
       @(posedge result_req);
       repeat (offset) @(posedge hclk);
@@ -1051,9 +1154,10 @@ module control_tb;
       if (status[1]) begin
         previous_run = fit_runs;
         check_results(fit_runs, 0, 0, 1'b1, "results taken before rst_n");
+        read_expect(IRQ, 32'h1, "IRQ after results taken before rst_n");
       end else begin
         check_results(previous_run, 0, 0, 1'b0, "results dropped by rst_n");
-        read_expect(IRQ, 32'h0, "IRQ after dropped results");
+        read_expect(IRQ, 32'h2, "IRQ after dropped results");
       end
     end
 

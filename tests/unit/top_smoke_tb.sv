@@ -189,6 +189,55 @@ module top_smoke_tb;
     read_data = hrdata;
   endtask
 
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    transfer(1'b0, address, 32'd0, data);
+    if (data !== value) begin
+      fail($sformatf("%s: %h reads %h, expected %h", what, address, data, value));
+    end
+  endtask
+
+  // irq = CONTROL[1] & (IRQ[0] | IRQ[1] & CONTROL[2]), from a read of both registers
+  task automatic check_irq(input string what);
+    logic [31:0] control;
+    logic [31:0] pending;
+    transfer(1'b0, 12'h004, 32'd0, control);
+    transfer(1'b0, 12'h010, 32'd0, pending);
+    @(negedge hclk);
+    if (irq !== (control[1] & (pending[0] | pending[1] & control[2]))) begin
+      fail($sformatf("%s: irq %b with CONTROL %h and IRQ %h", what, irq, control, pending));
+    end
+  endtask
+
+  // rst_n for 10 clk cycles, then until STATUS[4] reads 0
+  task automatic main_reset();
+    logic [31:0] data;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      transfer(1'b0, 12'h00C, 32'd0, data);
+      if (!data[4]) begin
+        return;
+      end
+    end
+    fail("STATUS[4] stays 1 after rst_n");
+  endtask
+
+  // Edges at which the abort sets IRQ[1] and an IRQ write with bit 1 clears it
+  longint abort_edge = -1;
+  longint abort_clear_edge = -1;
+
+  always @(posedge hclk) begin
+    if (dut.u_regs.abort_set) begin
+      abort_edge = hclk_cycle;
+    end
+    if (dut.u_regs.irq_write && hwdata[1]) begin
+      abort_clear_edge = hclk_cycle;
+    end
+  end
+
   // Case files
   logic [63:0] tx_beats [MAX_BEATS];
   logic [63:0] rx_beats [MAX_BEATS];
@@ -207,6 +256,7 @@ module top_smoke_tb;
     int formed;
     int last_block;
     bit previous_held;
+    int set_wins;
     logic [31:0] data;
     logic [31:0] flags;
     logic [11:0] result_address [10];
@@ -281,7 +331,7 @@ module top_smoke_tb;
     repeat (10) @(negedge hclk);
 
     transfer(1'b0, 12'h000, 32'd0, data);
-    if (data != {16'h534B, 8'h02, 8'(LANES)}) begin
+    if (data != {16'h534B, 8'h03, 8'(LANES)}) begin
       fail($sformatf("ID %h", data));
     end
     transfer(1'b1, 12'h008, 32'(frames), data);
@@ -333,6 +383,57 @@ module top_smoke_tb;
     $display("RUN_CYCLES %0d, %0d per block interval", data, data / 32'(last_block - 1));
     if (data != 32'((last_block - 1) * P)) begin
       fail($sformatf("RUN_CYCLES %0d, expected %0d", data, (last_block - 1) * P));
+    end
+
+    // Abort interrupt: rst_n during a second run sets IRQ[1] beside the pending IRQ[0], each bit
+    // clears only by its own bit and the results of the first run stay
+    expect_read(12'h004, 32'h2, "CONTROL after the run");
+    expect_read(12'h010, 32'h1, "IRQ after the run");
+    transfer(1'b1, 12'h004, 32'h7, data);
+    repeat (200) @(negedge clk);
+    main_reset();
+    expect_read(12'h010, 32'h3, "IRQ after the abort");
+    expect_read(12'h00C, {16'(drops), 16'h0000}, "STATUS after the abort");
+    check_irq("both pending");
+    transfer(1'b1, 12'h010, 32'h1, data);
+    expect_read(12'h010, 32'h2, "IRQ[1] after clearing IRQ[0]");
+    transfer(1'b1, 12'h010, 32'h0, data);
+    expect_read(12'h010, 32'h2, "IRQ[1] after a write of 0");
+    for (int control = 0; control < 8; control += 2) begin
+      transfer(1'b1, 12'h004, 32'(control), data);
+      check_irq($sformatf("IRQ[1] with CONTROL %0d", control));
+    end
+    transfer(1'b1, 12'h010, 32'h2, data);
+    expect_read(12'h010, 32'h0, "IRQ cleared");
+    check_irq("IRQ cleared");
+
+    // An IRQ[1] clear around the abort edge: the set wins in the same cycle
+    set_wins = 0;
+    for (int offset = 0; offset < 5; offset++) begin
+      transfer(1'b1, 12'h004, 32'h7, data);
+      repeat (50) @(posedge hclk);
+      fork
+        main_reset();
+        begin
+          repeat (offset) @(negedge hclk);
+          transfer(1'b1, 12'h010, 32'h2, data);
+        end
+      join
+      expect_read(12'h010, (abort_edge >= abort_clear_edge) ? 32'h2 : 32'h0,
+                  $sformatf("IRQ with the abort at edge %0d and the clear at %0d", abort_edge, abort_clear_edge));
+      if (abort_edge == abort_clear_edge) begin
+        set_wins++;
+      end
+      transfer(1'b1, 12'h010, 32'h2, data);
+      expect_read(12'h010, 32'h0, "IRQ after the second clear");
+    end
+    if (set_wins == 0) begin
+      fail("no IRQ clear met the abort edge");
+    end
+    main_reset();
+    expect_read(12'h010, 32'h0, "IRQ after rst_n with no run");
+    for (int i = 0; i < 10; i++) begin
+      expect_read(result_address[i], expected[i], "results after the aborts");
     end
 
     report_gates();
