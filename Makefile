@@ -13,7 +13,7 @@ include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
 
-.PHONY: all ci test-model cases-check signoff-ci signoff-ci-1250 early early-1250 signoff release release-run
+.PHONY: all ci test-model cases-check unit-control signoff-ci signoff-ci-1250 early early-1250 signoff release release-run
 
 all: gds views
 
@@ -33,6 +33,12 @@ signoff-ci:
 signoff-ci-1250:
 	signoff run $(SIGNOFF_1250_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_1250
 
+# Unit benches of the slave and of the whole block on the control path, with
+# the abort interrupt, each with its clock gates as built and forced open
+unit-control:
+	tests/unit/gate_trace_control.sh control --out build/unit_control/control +seed=1
+	tests/unit/gate_trace_control.sh top --out build/unit_control/top +case=frames_min
+
 # Constraints and taps on the placed design, for each speed grade
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early
@@ -41,7 +47,7 @@ early-1250: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_1250_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early_1250
 
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci signoff-ci-1250 synth place clock_gating_placed \
+	scripts/run_steps.sh test-model cases-check signoff-ci signoff-ci-1250 unit-control synth place clock_gating_placed \
 	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early early-1250
 
 # Everything from the sources to GDS, the whole sign-off run of each speed

@@ -685,8 +685,8 @@ Findings
        every order of the interface document that involves the abort, the
        revision and an access in the first cycle after each reset. The idle
        bench has its own patch. The plan gains the rows. The unit benches
-       ``control_tb`` and ``top_smoke_tb`` run on release 2.0's RTL alone
-       and keep 0x02.
+       ``control_tb`` and ``top_smoke_tb`` ran on release 2.0's RTL alone
+       and kept 0x02 until release 3.0 (S36).
      - ``+test=abort``, ``+test=regs``; ``bench``, ``coverage``,
        ``mutants`` and ``gatesim`` of release 2.1; ``idle_power`` on the
        fixed layout.
@@ -735,7 +735,7 @@ Findings
        interface document now describes the window and how software avoids
        it, and gives the abort's edge, the read timing and the cycle of the
        check. The window is listed as open and untested.
-     - Not covered: no run releases ``hresetn`` while ``rst_n`` stays low.
+     - ``+test=window`` of the corner bench, from release 3.0 (S34).
    * - E1
      - One strong tone sets a floor taken from the strongest pair: 16-QAM at
        full band with a tone 8 dB under it left one pair and ``no_fit`` in 8
@@ -841,7 +841,38 @@ Findings
      - low
      - ``band_floor`` runs ``BAND = 1`` at F = 4, with the floor among the band's own pairs; ``band_pilot`` adds a tone.
      - ``+test=results`` band run; mutants of the ECO configuration.
-   * - S35
+   * - S33
+     - A probe draw of mutants with seed 5 on release 2.1's RTL left five
+       survivors outside the new logic, and the default draw met both bars
+       with no mutant to spare (26 of 30, 15 of 20). On release 3.0's RTL
+       the same draw leaves six (one more in the slave: any ``IRQ`` write
+       clears ``IRQ[1]``) and catches 25 of 30, under the bar.
+     - medium
+     - A bench of its own (``gibbon_ske_corner_tb``, listed in both
+       configurations) with a case for each survivor that the ports can
+       show: ``+test=flags`` (the ``IRQ`` write), ``+test=request`` (the
+       start request synchronizer's reset value), ``+test=weak_line`` (bit 4
+       of the solver's class shift) and ``+test=fit_abort`` (the fit's sweep
+       start). Each fails with its mutant applied by hand at both grades.
+       The other two (``fft_valid_1[0]`` stuck at 1 and the reset in the
+       fit's clock enable) change no output, for the reasons in the test
+       plan.
+     - ``mutants`` with seed 5 at both grades: 28 of 30 and 20 of 20; the
+       default draw 26 of 30 and 15 of 20 (test plan, Mutants).
+   * - S34
+     - Review row M6, the window after ``hresetn`` with ``rst_n`` still
+       low, had no run.
+     - low
+     - Kept as specified, with no RTL change, because a fix would hold
+       writes off in the first cycles after every ``hresetn``, which the
+       interface document promises to take. The corner bench's
+       ``+test=window`` releases ``hresetn`` against ``rst_n`` falling at
+       eleven times and checks ``STATUS[4]``, the start's response, ``IRQ[1]``
+       and ``irq``. It found that a start in the window is accepted only when
+       ``rst_n`` falls after the first edge that samples ``hresetn`` high,
+       and gets ERROR otherwise, which the interface document's Resets
+       section now states.
+     - ``+test=window`` at both grades.
      - Hold at FF ended at +9.0 ps on a shift path in release 2.0, under the
        repair's own margin of 10 ps, and chip-level flat timing can read a
        block's inner hold a few ps lower.
@@ -851,6 +882,15 @@ Findings
        (specification, Hold plan). The integration notes give the block's
        figure with the 4 to 6 ps that flat timing may take.
      - Sign-off hold at FF of both grades (run record 223).
+   * - S36
+     - The unit benches ``control_tb`` and ``top_smoke_tb`` ran only on
+       release 2.0's RTL and expected revision 0x02.
+     - low
+     - Both check revision 0x03, ``CONTROL[2]``, the set, clear and
+       set-wins order of ``IRQ[1]`` and the ``irq`` formula for each pair of
+       enables, and fail on copies of the RTL where the clear wins, any
+       ``IRQ`` write clears ``IRQ[1]`` or ``irq`` ignores ``CONTROL[2]``.
+     - ``make unit-control`` in CI.
    * - T1
      - The plan asked each long path for +40 ps at placement, from release
        2.0's net loss of 29 ps to sign-off. On the first routed layout at

@@ -414,8 +414,13 @@ a transfer in the first ``hclk`` cycle after its release. After ``rst_n``,
 
 While ``hresetn`` is low the ``STATUS[4]`` synchronizer holds "out of reset".
 If ``hresetn`` is released while ``rst_n`` is still low, ``STATUS[4]`` reads 0
-for up to 2 ``hclk`` cycles before it rises. A start written in those cycles
-is accepted and then aborted as in Run control, which sets ``IRQ[1]``.
+in at most two transfers before it rises. With ``rst_n`` already low at the
+first ``hclk`` edge that samples ``hresetn`` high, it reads 0 in the first
+transfer only, and a start written in that transfer gets ERROR, because
+``STATUS[4]`` is 1 in the cycle after its wait state (Run control). When
+``rst_n`` falls between that edge and the next, ``STATUS[4]`` reads 0 in two
+transfers, and a start written in the first is accepted and then aborted as
+in Run control, which sets ``IRQ[1]``.
 Where ``rst_n`` may still be low, software should not write a start in the
 first 3 ``hclk`` cycles after ``hresetn`` is released.
 
