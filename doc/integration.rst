@@ -221,7 +221,7 @@ every corner::
 
     # clk insertion at SS from the release's gibbon_ske_SS.lib
     # (max_clock_tree_path of pin clk)
-    set ske_clk_insertion 403.41
+    set ske_clk_insertion 363.78
     set ske_ahb_input_delay 900
 
     # rst_n is asserted asynchronously into the reset synchronizer
