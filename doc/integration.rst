@@ -11,7 +11,9 @@ Parameters and views
 ====================
 
 The block is built with ``LANES`` = 2, which gives a frame pair every 5,632
-``clk`` cycles (5.0 us at 1.125 GHz). ``ID[7:0]`` reports it, so software never
+``clk`` cycles (4.5 us at 1.25 GHz, 5.0 us at 1.125 GHz). One layout serves
+both speed grades, with the same views; only the constraints of the
+functional mode differ. ``ID[7:0]`` reports it, so software never
 assumes the value. The supported values are 1 and 2. ``LANES`` = 1 gives a
 frame pair every 6,656 cycles and about 42,000 cells. Elaboration stops with
 the message ``LANES must be 1 or 2`` for any other value, because at 4 the
@@ -21,22 +23,13 @@ throughput rule gives.
 The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
 for each corner, a plain SDC file for each mode, a LEF abstract and Liberty
 timing models at SS, TT and FF. ``make views`` writes them into
-``build/views`` from the routed layout of release 2.0, and the abstract and
+``build/views`` from the routed layout of release 3.0, and the abstract and
 the three models are committed under ``views/``. Sign-off's ``rebuilt``
 check holds the committed set equal to the one just built. The database,
 GDS, netlist and SPEF are built only. Ports, pins, pin order and outline are
-those of releases 1.1 to 1.3, so the pin table below serves them all, while
+those of releases 1.1 to 2.1, so the pin table below serves them all, while
 the cells, the clock tree and therefore the timing models and power are new
-in release 2.0. Earlier releases' views stay at their commits (release notes).
-
-Release 2.1 is a metal-only fix of release 2.0 (release notes). ``make
-metal-eco-views`` writes its views into ``build/metal_eco/views``, and its
-abstract and models are committed under ``views/release_2_1/``. Its pin
-table equals release 2.0's. In its models the ``irq`` arc also starts at
-the two new ``hclk`` registers (293.3 ps clock-to-output at SS against
-289.1 ps), and ``hrdata[1]``, ``[2]`` and ``[8]`` pass one more gate.
-The crossing bounds of the start words name ``u_regs.band``, the ``BAND``
-field held with ``F``.
+in release 3.0. Earlier releases' views stay at their commits (release notes).
 
 The SPEF is extracted the way sign-off extracts it. OpenROAD reads the
 technology, cell and macro LEF and the routed DEF, gives each via layer the
@@ -68,8 +61,9 @@ release 1.1.
 The constraints in ``constraints/`` take their port budgets from the mean
 clock arrival at the registers through a Tcl procedure file of the sign-off
 installation, which is not part of the hand-off. The hand-off SDC files
-(``build/views/gibbon_ske_<mode>_<corner>.sdc``, six in all, for ``func`` and
-``shift`` at SS, TT and FF) therefore hold the constraints as the timer
+(``build/views/gibbon_ske_<mode>_<corner>.sdc``, nine in all, for ``func``
+of the 1.125 GHz grade, ``func1250`` of the 1.25 GHz grade and ``shift`` at
+SS, TT and FF) therefore hold the constraints as the timer
 resolved them on the routed layout. Each is read once in an OpenSTA session
 with the routed netlist and that corner's SPEF and Liberty, and written back
 with ``write_sdc``. The files contain SDC commands alone, in ps and fF, with
@@ -99,8 +93,7 @@ those registers.
 With the hand-off SPEF, ``make handoff-sdc-check`` holds every port slack of
 the hand-off files within 1 ps of the mode's own SDC in a like session, and
 every output port slack within 5 ps of sign-off's own report, at every
-corner. On release 2.0 the largest differences are 0.00 ps and 1.45 ps
-over 4,116 port slacks (1.62 ps on release 1.1, run 207).
+corner. @@HANDOFF@@
 
 Pin order
 =========
@@ -154,10 +147,11 @@ block's pin plus the insertion delay that each release reports.
      - the block takes (input) or leaves (output)
    * - ``tx_tap_*``, ``rx_tap_*``
      - ``clk``
-     - 400 ps of the period to the neighbor
+     - 360 ps (1.25 GHz) or 400 ps (1.125 GHz) of the period to the
+       neighbor
    * - ``tx_mon_*``, ``rx_mon_*``
      - ``clk``
-     - 355 ps to the neighbor
+     - 319.5 ps (1.25 GHz) or 355 ps (1.125 GHz) to the neighbor
    * - AHB-Lite inputs, ``hresetn``
      - ``hclk``
      - 900 ps to the fabric
@@ -166,8 +160,9 @@ block's pin plus the insertion delay that each release reports.
      - 900 ps to the fabric
 
 The port budgets count from the mean clock arrival at the block's
-registers, which in release 2.0 (run record 217) is given below with the
-models' clock tree path of pin ``clk`` at the smallest input slew.
+registers, which in release 3.0 (run record 223) is given below with the
+models' clock tree path of pin ``clk`` at the smallest input slew. It is the
+same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -177,17 +172,17 @@ models' clock tree path of pin ``clk`` at the smallest input slew.
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 391.9 ps
-     - 288.1 ps
-     - 229.8 ps
+     - 350.6 ps
+     - 258.1 ps
+     - 206.1 ps
    * - ``clk``, the models' clock tree path
-     - 403.4 ps
-     - 296.6 ps
-     - 238.9 ps
+     - 363.8 ps
+     - 268.4 ps
+     - 215.4 ps
    * - ``hclk``, mean arrival at the registers
-     - 162.7 ps
-     - 115.6 ps
-     - 89.8 ps
+     - 152.7 ps
+     - 109.9 ps
+     - 86.2 ps
 
 The macro clock pins are clocked ahead of the registers on purpose, 77 to
 94 ps before the mean at SS, which the macros' 50 ps hold at every input
@@ -237,8 +232,8 @@ every corner::
 ``make integration-sdc-check`` takes these lines from this section as they
 stand and times them on the committed SS model, instantiated as
 ``u_gibbon_ske`` in a chip wrapper whose ports connect straight to the
-block's. The chip's clocks are propagated, with ``main_clk`` at 888.9 ps and
-``fabric_clk`` at 2,000 ps. The check also holds ``ske_clk_insertion`` equal
+block's. The chip's clocks are propagated, with ``main_clk`` at 800 ps and
+at 888.9 ps in two sessions and ``fabric_clk`` at 2,000 ps. The check also holds ``ske_clk_insertion`` equal
 to the model's ``clk`` clock tree path at the smallest slew. On the release
 models OpenSTA reads the lines without a warning, and the check reports the
 following figures.
@@ -248,19 +243,19 @@ following figures.
 
    * - path
      - arrival at the chip port
-     - bound
+     - bound at 800 ps (888.9 ps)
      - model's setup arc
-     - slack
+     - slack at 800 ps (888.9 ps)
    * - ``rst_n`` to the block
      - at the ``main_clk`` edge
-     - 485.49 ps
-     - -197.24 ps
-     - 682.73 ps
+     - 436.22 ps (525.12 ps)
+     - -177.54 ps
+     - 613.76 ps (702.66 ps)
    * - ``hresetn`` to ``clk``
      - 900 ps after the ``fabric_clk`` edge
-     - 1,385.49 ps
-     - -153.21 ps
-     - 638.70 ps
+     - 1,336.22 ps (1,425.12 ps)
+     - -85.28 ps
+     - 521.50 ps (610.40 ps)
 
 The slack is what the chip's reset wiring may take on each path. The
 ``hclk`` setup and hold of ``hresetn`` are still timed, and its hold into
@@ -278,7 +273,8 @@ Reset and start-up
 ==================
 
 Both resets must be held for their minimum lengths (interface document,
-section Resets): ``rst_n`` for 10 ``clk`` cycles and 4 ``hclk`` cycles,
+section Resets): ``rst_n`` for 10 ``clk`` cycles and 4 ``hclk`` cycles
+(8.0 ns at 1.25 GHz),
 ``hresetn`` for 4 cycles of each clock. They may be released in either order.
 Software should wait for ``STATUS[4]`` to read 0 before it writes ``FRAMES``
 or a start, because both are refused with ERROR while the main clock is in
@@ -296,7 +292,7 @@ A typical run:
    residual and ``PATHS``. Check ``no_fit`` and ``no_sep`` before using them.
 #. Clear ``IRQ[0]``.
 
-From release 2.1 a driver also sets ``CONTROL[2]`` with ``CONTROL[1]``, so
+Since release 2.1 a driver also sets ``CONTROL[2]`` with ``CONTROL[1]``, so
 that ``irq`` rises when ``rst_n`` aborts the run. It then finds ``IRQ[1]``
 set and done at 0, the results of the previous run unchanged, and clears
 ``IRQ[1]`` by writing 2 to ``IRQ``.
@@ -308,14 +304,11 @@ In shift mode both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1,
 and the eight chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 run on ``clk`` and chain 7 on ``hclk``. The scan flip-flops have only an
 inverted output, so a chain inverts its data when it has an odd number of
-flip-flops; each release reports the chain lengths. In release 2.0 chains 0,
-2 and 4 hold 1,295 flip-flops and invert, chains 1, 3, 5 and 6 hold 1,296 and
-do not invert, and chain 7 holds 281 and inverts (``make scan_shift`` flushes
-each). The 76 spare registers are on no chain. In release 2.1 two of them,
-``spare_4_flop0`` and ``spare_4_flop1``, hold ``IRQ[1]`` and ``CONTROL[2]``
-on ``hclk``. They stay off the chains, so scan does not see their faults,
-and in shift mode they load from the functional logic at each ``hclk``
-edge.
+flip-flops; each release reports the chain lengths. In release 3.0 chains 0,
+1, 2, 4 and 5 hold 1,295 flip-flops and invert, chains 3 and 6 hold 1,296 and
+do not invert, and chain 7 holds 283, the two abort registers among them,
+and inverts (``make scan_shift`` flushes each). The 76 spare registers are
+on no chain.
 The two flip-flops of the ``rst_n`` synchronizer are not on a chain, and
 ``test_mode`` bypasses them through the reset mux beside them.
 
@@ -329,17 +322,23 @@ per rail at full activity, with 1.5 mW for each single-port macro and
 2.0 mW for each 1R1W macro. The chip's own drop to the block's pins comes on
 top of it.
 
-In release 2.0 (run record 217) the block takes 57.66 mW at TT over the
-sustained workload, 48.34 mW of it in the macros and 3.53 mW in the clock
-network, and its static drop is 0.18% (1.25 mV) of the 0.7 V supply. With
-no run active it takes 42.95 mW by the project's idle measurement, 37.5 mW
-of which is the specification's fixed macro figure.
+In release 3.0 (run record 223) the block takes 59.94 mW at TT over the
+sustained workload at 1.25 GHz, 49.25 mW of it in the macros and 4.21 mW in
+the clock network, and 57.98 mW at 1.125 GHz. Leakage is 2.74 mW in both.
+The static drop is 0.22% (1.52 mV) of the 0.7 V supply at 1.25 GHz. With no
+run active it takes 43.25 mW (1.25 GHz) and 42.96 mW (1.125 GHz) by the
+project's idle measurement, 37.5 mW of which is the specification's fixed
+macro figure.
+
+Hold at FF inside the block is +13.1 ps at sign-off. Flat chip timing can
+read a block's inner hold 4 to 6 ps lower than the block alone, which this
+leaves room for.
 
 Spare cells
 ===========
 
 The layout holds 38 groups of spare cells for metal-only fixes, one on each
-point of a 22.6 um grid over the standard-cell area (the layout picture
+point of a 22.7 um grid over the standard-cell area (the layout picture
 marks them). Each group holds two ``DFFHQNx1`` registers, two ``INVx2``, a
 ``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an
 ``XOR2x1``, a full adder ``FAx1`` and a ``BUFx2``, all RVT, and a
@@ -353,11 +352,8 @@ take about 0.1 mW of clock power. A fix reconnects a spare's inputs from
 its tie net and its output to the logic on metal alone, and must then keep
 the block's scan and clock-gating rules for any register it uses.
 
-Release 2.1 uses 11 of them: both registers, the AO21, OA21, NOR2 and AO22
-of group 4, the NOR2, OA21 and XOR2 of group 5 and the OA21 of groups 11 and
-12 (yellow in the layout picture of run record 219). 445 stay free, at
-least six in every group. ``make metal-eco-check-floorplan`` lists them by
-group.
+In release 3.0 all 38 groups are free; ``make check_floorplan`` counts them
+and lists any used spare by group.
 
 Figures that rest on the macros
 ===============================
@@ -369,8 +365,9 @@ with its typical view at all three corners, scaled to the corner by the
 spread of the kit's own registers (clock trees and power grid, section Macro
 derates). At SS the macro's clock-to-output, setup and hold take a factor of
 1.60, at FF its early clock-to-output takes 0.67 and its checks 1.10, and at
-TT every figure takes 10%. With these factors release 2.0 keeps 367.3 ps of
-setup at SS in the bank-read access cycle, at its tightest bank (``u_bank2``), and release
+TT every figure takes 10%. With these factors release 3.0 keeps 275.0 ps of
+setup at SS at 800 ps in the bank-read access cycle, at its tightest bank
+(``u_bank0``; release 2.0 kept 367.3 ps at 888.9 ps), and release
 1.1 (run 207) kept 18.7 ps of hold at FF at its worst macro pin (a write
 data pin of ``u_bank5``, against a 55 ps check) and 294.3 ps in the access
 cycle. A

@@ -2,6 +2,124 @@
 Releases
 ========
 
+Release 3.0
+===========
+
+Release 3.0 is a new layout of ``gibbon_ske`` from the RTL that serves two
+speed grades: 1.25 GHz (``clk`` at 800 ps, 160 GBd divided by 128) and
+1.125 GHz (888.9 ps). The layout is built at 800 ps and signed off on
+``signoff/gibbon_ske_1250.toml`` and, on the same layout with its own
+constraints, on ``signoff/gibbon_ske.toml`` (specification, section Release
+3.0 speed grade). Release 2.1's abort interrupt is in the RTL as ordinary
+slave registers. Its RTL freeze is commit 118eb1f.
+
+Both whole sign-off runs give SIGNOFF PASS with 29 checks (run record 223,
+working build), and every project check passes on the layout.
+@@CLEAN@@
+
+Releases 2.0 and 2.1 are built and signed off from commit 605f578
+(``make signoff`` and ``make metal-eco-release`` in a clean clone); run record
+221 is their clean-clone run, and their sections below are unchanged. The
+make targets, patches, views and configurations that they name are those of
+that commit.
+
+Changes from release 2.1
+------------------------
+
+For software: nothing but the time of a run. The register map, the orders
+of the interface document and revision 0x03 are release 2.1's, in both
+grades. A frame pair still takes 5,632 ``clk`` cycles, so a run takes 0.9
+of its time at 1.25 GHz (4.5 us a frame pair, 221,946 frame pairs a second
+against 199,751).
+
+For chip integration:
+
+- One block for both grades: ports, pins, pin order, outline and macro
+  places are release 2.1's, and the pin table is unchanged. The cells, the
+  clock tree and the timing models are new.
+- The 1.25 GHz grade's port budgets keep the neighbours' share of the cycle:
+  360 ps for the tap inputs and 319.5 ps for the monitor outputs (45.0% and
+  39.94%). The AHB-Lite and ``irq`` budgets and the fabric clock are
+  unchanged.
+- The ``clk`` insertion in the SS model is 363.78 ps (403.41 ps in release
+  2.0 and 2.1), which the chip's reset bounds take (integration notes,
+  section Crossing bounds at the top). The mean ``clk`` arrival at the
+  registers is 350.6, 258.1 and 206.1 ps at SS, TT and FF.
+- Hand-off SDC files for both grades' functional mode and the shared shift
+  mode at each corner; one set of LEF and timing models serves both grades.
+- Power at TT on the sustained workload is 59.94 mW at 1.25 GHz and
+  57.98 mW at 1.125 GHz (57.66 mW in release 2.1), and with no run active
+  43.25 and 42.96 mW. Leakage is 2.74 mW, with 1.4% of the cells SLVT.
+  Static drop 0.22%.
+- Hold at FF is +13.1 ps at sign-off, so the block keeps 3 to 7 ps after the
+  4 to 6 ps that flat chip timing can take from a block's inner hold.
+- The two abort registers are ordinary gated, resettable and scanned slave
+  registers: chain 7 holds 283 flip-flops (281 in release 2.1) and the spare
+  registers are all free again. 38 spare groups remain for metal-only fixes.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0, 1.25 GHz
+     - release 3.0, 1.125 GHz
+     - release 2.1
+   * - setup slack at SS, ``func`` and ``shift``
+     - +31.9 ps, +7.38 ns
+     - +120.8 ps, +7.38 ns
+     - +45.8 ps, +7.27 ns
+   * - hold slack at FF (SS)
+     - +13.1 ps (+27.8 ps)
+     - +13.1 ps (+27.8 ps)
+     - +9.0 ps (+28.2 ps)
+   * - clock skew, port skew, clock-pin slew at TT
+     - 34.2 ps, 11.5 ps, 35.6 ps
+     - the same
+     - 30.5 ps, 12.0 ps, 31.8 ps
+   * - clock skew over all ``clk`` registers at SS (target 40.0 ps)
+     - 35.9 ps
+     - the same
+     - 33.6 ps (target 44.4 ps)
+   * - worst clock-tree pin at SS, TT, FF
+     - 55.9, 42.8, 38.2 ps
+     - the same
+     - 52.9, 36.2, 32.6 ps
+   * - hold buffers
+     - 2,683
+     - the same
+     - 2,094
+   * - SLVT, LVT, RVT
+     - 1.4%, 28.2%, 70.4%
+     - the same
+     - 0%
+   * - cells synthesized, placed; utilization
+     - 44,529; 54,686; 54.4%
+     - the same
+     - 45,324; 53,207; 53.9%
+   * - power at TT, sustained workload; with no run active
+     - 59.94 mW; 43.25 mW
+     - 57.98 mW; 42.96 mW
+     - 57.66 mW; 42.94 mW
+   * - static drop
+     - 0.22%
+     - 0.20%
+     - 0.18%
+   * - bank read margin at SS (farthest bank)
+     - +275.0 ps (``u_bank0``)
+     - 
+     - +367.3 ps (``u_bank2``)
+   * - coverage; mutants (all, control)
+     - 99.6%, 98.4%; 86.7%, 75.0%
+     - the same
+     - 99.6%, 98.4%; 86.7%, 75.0%
+   * - frame pairs a second
+     - 221,946
+     - 199,751
+     - 199,751
+
 Release 2.1
 ===========
 

@@ -438,3 +438,14 @@ that decided something is named after it.
      - n/a
      - 8,094
      - 52.7%
+   * - 223_release_3_0_closure
+     - 2026-12-26
+     - 118eb1f, flow of 2a2bc50, 800 ps
+     - GDS, sign-off at both grades with ``--record``, SIGNOFF PASS (29 checks each)
+     - 31.9
+     - 0
+     - 13.1
+     - 0
+     - 0
+     - 8,386
+     - 54.4%
