@@ -1119,7 +1119,8 @@ spare group therefore holds two registers (``DFFHQNx1``), two ``INVx2``, a
 ``XOR2x1``, a full adder (``FAx1``) and a ``BUFx2``, with a ``TIELOx1`` for
 their inputs: 12 cells and a tie in 1.69 um2. About 1% of the synthesized
 cells (453) gives 38 groups, placed on a 22.6 um grid over the core with the
-points inside a macro or its halo, widened by 2 um, left out. They are added
+points inside a macro or its halo, widened by 2 um, left out (22.7 um in
+release 3.0, section Release 3.0 speed grade). They are added
 after global placement and scan stitching, so the chains never reach them,
 and legalized with the rest.
 
