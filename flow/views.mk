@@ -19,7 +19,7 @@ VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/gibbon_ske.,odb def gds v)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).spef)
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(corner).lib)
 VIEWS_HANDOFF_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/gibbon_ske_$(mode)_$(corner).sdc))
-VIEWS_COMMITTED := $(VIEWS_COMMIT_DIR)/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,$(VIEWS_COMMIT_DIR)/%,$(VIEWS_MODELS))
+VIEWS_COMMITTED := $(VIEWS_COMMIT_DIR)/gibbon_ske.lef $(patsubst $(VIEWS_DIR)/%,$(VIEWS_COMMIT_DIR)/%,$(VIEWS_MODELS) $(VIEWS_HANDOFF_SDC))
 
 .PHONY: views views_fails views-commit pin-table pin-table-check handoff-sdc-check handoff-sdc-check_fails \
   integration-sdc-check integration-sdc-check_fails
@@ -165,10 +165,11 @@ handoff-sdc-check_fails: $(VIEWS_DIR)/gibbon_ske_func_SS.sdc $(VIEWS_DIR)/check/
 	$(call expect_failure,hand-off SDC check,$(HANDOFF_BAD_DIR)/sourcing.log,env $(HANDOFF_BAD_ENV) \
 	  $(call port_slacks_run,handoff,func_SS,$(HANDOFF_BAD_DIR)/sourcing.sdc),is not plain SDC. line 2 runs source)
 
-# Committed views: the abstract and the models, once the model check passed
-views-commit: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_DIR)/check/models_passed
+# Committed views: the abstract, the models and the hand-off SDC of every
+# mode and corner, once the model check passed
+views-commit: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_HANDOFF_SDC) $(VIEWS_DIR)/check/models_passed
 	@mkdir -p $(VIEWS_COMMIT_DIR)
-	@cp $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_COMMIT_DIR)/
+	@cp $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_HANDOFF_SDC) $(VIEWS_COMMIT_DIR)/
 	@echo "copied into $(VIEWS_COMMIT_DIR)/: $(notdir $(VIEWS_COMMITTED))"
 
 # Pin table of the release DEF, for the neighbors

@@ -117,5 +117,9 @@ committed = "views/gibbon_ske_*.lib"
 built = "build/views/gibbon_ske_*.lib"
 
 [[rebuilt]]
+committed = "views/gibbon_ske_*.sdc"
+built = "build/views/gibbon_ske_*.sdc"
+
+[[rebuilt]]
 committed = "doc/pin_table.rst"
 built = "build/views/pin_table.rst"
