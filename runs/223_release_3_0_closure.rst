@@ -120,6 +120,22 @@ signoff/gibbon_ske.toml --record`` on the same layout::
      - no violation on the 68 windows drawn, 121,920 markers in the stock rules
      - the same
      -
+   * - power with no run active (``make idle_power``, ``idle_power_1250``)
+     - 43.25 mW
+     - 42.96 mW
+     - 42.94 mW
+   * - bank read margin at SS (``make bank_read``)
+     - +275.0 ps (``u_bank0``)
+     -
+     - +367.3 ps (``u_bank2``)
+   * - hold buffers; SLVT, LVT, RVT
+     - 2,683; 1.4%, 28.2%, 70.4%
+     - the same
+     - 2,094; 0%, LVT and RVT
+   * - frame pairs a second
+     - 221,946
+     - 199,751
+     - 199,751
 
 The worst setup paths at SS at 1.25 GHz, by the unit that ends them, from
 sign-off's own table (ps; placed slack of the trial in run record 222)::
