@@ -873,6 +873,7 @@ Findings
        and gets ERROR otherwise, which the interface document's Resets
        section now states.
      - ``+test=window`` at both grades.
+   * - S35
      - Hold at FF ended at +9.0 ps on a shift path in release 2.0, under the
        repair's own margin of 10 ps, and chip-level flat timing can read a
        block's inner hold a few ps lower.

@@ -1,6 +1,6 @@
-=================================================================
+======================================================================
 223: release 3.0, the layout at 800 ps and its sign-off at both grades
-=================================================================
+======================================================================
 
 The layout of release 3.0 was built from the RTL of commit 118eb1f with the
 flow of commit 2a2bc50 at 800 ps, on 8 threads in the working build, and
