@@ -93,7 +93,8 @@ those registers.
 With the hand-off SPEF, ``make handoff-sdc-check`` holds every port slack of
 the hand-off files within 1 ps of the mode's own SDC in a like session, and
 every output port slack within 5 ps of sign-off's own report, at every
-corner. @@HANDOFF@@
+corner. On release 3.0 the largest differences are 0.00 ps and 2.68 ps
+over 6,174 port slacks of both grades (run record 224).
 
 Pin order
 =========

@@ -15,7 +15,12 @@ slave registers. Its RTL freeze is commit 118eb1f.
 
 Both whole sign-off runs give SIGNOFF PASS with 29 checks (run record 223,
 working build), and every project check passes on the layout.
-@@CLEAN@@
+``make signoff`` in a clean clone of
+commit 45bd890 rebuilt the layout byte for byte and passed every step with the
+same figures in 96.4 minutes, both configurations giving SIGNOFF PASS, and
+``signoff run signoff/gibbon_ske_1250.toml --release`` on that build passed
+(run record 224). Release 3.0's commit is 45bd890, and later commits change
+documents only.
 
 Releases 2.0 and 2.1 are built and signed off from commit 605f578
 (``make signoff`` and ``make metal-eco-release`` in a clean clone); run record

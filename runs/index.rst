@@ -449,3 +449,14 @@ that decided something is named after it.
      - 0
      - 8,386
      - 54.4%
+   * - 224_release_3_0_clean_clone
+     - 2026-12-26
+     - 118eb1f, clean clone of 45bd890
+     - ``make signoff`` (13 of 13 steps, SIGNOFF PASS at both grades, 96.4 minutes) and ``--release`` at 1.25 GHz (SIGNOFF PASS, 19.1 minutes)
+     - 31.9
+     - 0
+     - 13.1
+     - 0
+     - 0
+     - 8,386
+     - 54.4%

@@ -39,7 +39,14 @@ What is signed off:
   `signoff/gibbon_ske_1250.toml` (1.25 GHz) and on `signoff/gibbon_ske.toml`
   (1.125 GHz), 29 checks each with `--record`, and every project check and
   its failing run passed (run record 223, layout of commit 2a2bc50's flow).
-  @@CLEAN@@
+  `make signoff` in a clean clone of commit 45bd890 with an empty build
+  folder rebuilt the same layout byte for byte, gave SIGNOFF PASS on both
+  configurations (29 checks each, the record compared 20 of 20, `lock`
+  being N/A outside the workspace) and passed all 13 steps, every project
+  check and its failing run and the hand-off SDC check of both grades
+  included, in 96.4 minutes; `signoff run signoff/gibbon_ske_1250.toml
+  --release` on that build passed in 19.1 minutes (run record 224). Later
+  commits change documents only.
 - **Release 2.1 and release 2.0 are signed off** from commit 605f578:
   `make signoff` in a clean clone gave SIGNOFF PASS on both and passed all
   24 steps in 122 minutes, and `--release` on release 2.1 passed (run record
@@ -66,7 +73,8 @@ Releases 1.1 to 1.3 build the same way from commit dd8cdcf (`make signoff`,
 
 Release 3.0's figures come from its whole sign-off runs with `--record` in
 the working build on the layout of commit 2a2bc50's flow (run record 223)
-and the project's checks on that build; @@REPEAT@@ Release 2.1's come from
+and the project's checks on that build; the clean clone of commit 45bd890
+repeated them exactly (run record 224). Release 2.1's come from
 run record 219 (commit 605f578, repeated by run record 221).
 
 | target | specification | release 3.0 at 1.25 GHz | release 3.0 at 1.125 GHz | release 2.1 | source |
@@ -176,6 +184,8 @@ hand-off views, runs the whole sign-off of the 1.25 GHz grade and then of the
 1.125 GHz grade on the same layout, and the project's own checks with their
 failing runs, the clock-tree slew and skew checks included, and lists every
 failure. `make release` runs the release bars on the 1.25 GHz configuration.
+In a clean clone of 45bd890 `make signoff` took 96.4 minutes and
+`make release-run` 19.1 (run record 224).
 
 Other targets: `make synth`, `make place`, `make gds`, `make views`,
 `make views-commit` (copies the abstract and models into `views/`),
