@@ -176,8 +176,8 @@ behind a clock gate or on the specification's list of ungated registers,
 checks the floorplan, spare cells and scan settings with their failing runs,
 proves the placed netlist equal to the RTL and runs `signoff run --early` on
 the placed DEF for both grades. It ends with a line `N passed, M failed`.
-A clean clone of 2a2bc50 passed all 15 steps in 14.6 minutes with an empty
-HOME, beside another build on the same machine.
+A clean clone of c7723f1 passed all 15 steps in 15.0 minutes with an empty
+HOME (and one of 2a2bc50 in 14.6 minutes).
 
 `make signoff` builds release 3.0 from the sources to GDS, writes its
 hand-off views, runs the whole sign-off of the 1.25 GHz grade and then of the
