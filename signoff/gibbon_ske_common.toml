@@ -1,5 +1,5 @@
-# Implementation settings shared by both speed grades' configurations: the
-# layout, its views, the macros' models, the allowed structure and the crossings
+# Settings of both parts and both speed grades: the project's goals, the
+# corner bench, the macros' models, the allowed structure and the crossings
 
 # The band floor's error bound on the band-limited cases (specification,
 # "Out-of-band pairs"), in 1/256 sample
@@ -13,13 +13,6 @@ figure = "utilisation_pct"
 min = 50
 max = 55
 
-[files]
-synth = "build/synth/gibbon_ske.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
-
-# Own models: the 1R1W macro's shipped model has other pins, and the
-# single-port models OR a write into the old word
 # Cases that the testbench's twelve runs have no room for: the reset window
 # after hresetn, the abort flag's clears, a start request across a short
 # rst_n, a fit cut by rst_n and a line too weak to fit (test plan, Corner
@@ -29,6 +22,8 @@ top = "gibbon_ske_corner_tb"
 files = ["tb/gibbon_ske_ahb_checker.sv", "tb/gibbon_ske_monitor_checker.sv", "tests/bench/gibbon_ske_corner_tb.sv"]
 plusargs = ["+test=window", "+test=flags", "+test=request", "+test=fit_abort", "+test=weak_line"]
 
+# Own models: the 1R1W macro's shipped model has other pins, and the
+# single-port models OR a write into the old word
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
@@ -105,21 +100,3 @@ reason = "held by the slave while the start request is high; the sequencer copie
 scheme = "qualified"
 from = ["u_sequencer.result_*"]
 reason = "held by the sequencer while the result request is high; the slave takes them after its synchronizer has seen the request"
-
-# Committed hand-off views and pin table, as make views writes them from the
-# routed layout
-[[rebuilt]]
-committed = "views/gibbon_ske.lef"
-built = "build/views/gibbon_ske.lef"
-
-[[rebuilt]]
-committed = "views/gibbon_ske_*.lib"
-built = "build/views/gibbon_ske_*.lib"
-
-[[rebuilt]]
-committed = "views/gibbon_ske_*.sdc"
-built = "build/views/gibbon_ske_*.sdc"
-
-[[rebuilt]]
-committed = "doc/pin_table.rst"
-built = "build/views/pin_table.rst"
