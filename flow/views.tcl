@@ -1,4 +1,15 @@
 # Hand-off views of the routed block and their checks
+
+# Read the whole file with source, and end the session there. The layout tool
+# and the timer read a script one command at a time as they run it, so an edit
+# saved over this file during a run would otherwise hand them the new text from
+# the old offset.
+if {![info exists ::views_script_read]} {
+  set ::views_script_read 1
+  source [info script]
+  exit
+}
+
 set views $::env(VIEWS_DIR)
 set step $::env(VIEWS_STEP)
 set top gibbon_ske
