@@ -52,7 +52,7 @@ endef
 
 # Synthesis
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/gibbon_ske.v
 SYNTH_INPUTS = $(SYNTH_SOURCES) $(sort $(wildcard constraints/*.sdc)) tools/synth.tcl tools/tools.mk
 
@@ -71,9 +71,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Equivalence against the RTL. eqcheck refuses paths through links and inputs in its
 # working folder, so it runs in the real build folder with its inputs in in/.
 
-EQCHECK_DIR := $(shell readlink -f build)/eqcheck
+EQCHECK_DIR := $(shell mkdir -p $(BUILD_DIR) && readlink -f $(BUILD_DIR))/eqcheck
 EQCHECK_BUDGET_S ?= 3600
-EQCHECK_PLACED_NETLIST ?= build/flow/placed.v
+EQCHECK_PLACED_NETLIST ?= $(FLOW_DIR)/placed.v
 
 # $(1) folder, $(2) netlist, $(3) outputs that the netlist lacks, $(4) constants
 define eqcheck_recipe
