@@ -4,8 +4,9 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-SIGNOFF_CONFIG := signoff/gibbon_ske.toml
-SIGNOFF_DIR := build/signoff
+include flow/parts.mk
+
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
 
 include tools/tools.mk
 include flow/flow.mk

@@ -1,9 +1,7 @@
 # Clock trees, repair, routing, fill, GDS and the whole sign-off run, after flow/flow.mk
 
-SIGNOFF_CONFIG ?= signoff/gibbon_ske.toml
-SIGNOFF_FULL_DIR ?= build/signoff/full
-SIGNOFF_1250_CONFIG ?= signoff/gibbon_ske_1250.toml
-SIGNOFF_1250_DIR ?= build/signoff/full_1250
+SIGNOFF_FULL_DIR ?= $(BUILD_DIR)/signoff/full
+SIGNOFF_1250_DIR ?= $(BUILD_DIR)/signoff/full_1250
 
 # Detailed routing starts only when setup at SS is no worse than the floor
 # (ps) on the global routes, and stops after the time limit (s).

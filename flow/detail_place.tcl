@@ -8,10 +8,15 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Setup repair on the stitched chains
 # Each QN now also drives the next SI, and the scan enable tree is in. We aim
-# 5% of the period beyond zero, about what skew and the derates on the
-# unshared clock branches will take once the tree is built.
+# a share of the period beyond zero (FLOW_PLACE_MARGIN_PCT, 5% by default),
+# about what skew, the derates on the unshared clock branches and the later
+# stages will take. Each part sets its own from its plan.
 estimate_parasitics -placement
-set setup_margin [expr {0.05 * [get_property [get_clocks clk] period]}]
+set margin_pct 5.0
+if {[info exists ::env(FLOW_PLACE_MARGIN_PCT)] && $::env(FLOW_PLACE_MARGIN_PCT) ne ""} {
+  set margin_pct $::env(FLOW_PLACE_MARGIN_PCT)
+}
+set setup_margin [expr {$margin_pct / 100.0 * [get_property [get_clocks clk] period]}]
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 

@@ -1,14 +1,10 @@
 # Floorplan, power grid, scan and placement
 
-FLOW_DIR := build/flow
-FLOW_NETLIST ?= build/synth/gibbon_ske.v
+FLOW_DIR := $(BUILD_DIR)/flow
+FLOW_NETLIST ?= $(BUILD_DIR)/synth/gibbon_ske.v
 FLOW_SDC ?= constraints/gibbon_ske_flow.sdc
 FLOW_HOME ?= /opt/orfs/flow
 NUM_THREADS ?= 8
-
-# Outline fixed at RTL freeze: 52% of the placed cell area of run 007 (7,927 um2)
-# and the macros (6,882 um2) gives 28,479 um2 of core, 403 rows at 2.4:1
-FLOW_CORE_ROWS ?= 403
 
 # The stages run under the place-and-route tool named in PNR_TOOL, which takes
 # OpenROAD's commands. Pictures and checks always run in OpenROAD.
@@ -16,7 +12,8 @@ FLOW_PNR = $(or $(PNR_TOOL),openroad) -no_init -exit
 FLOW_OPENROAD ?= openroad -no_init -exit
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) \
-  FLOW_SDC=$(FLOW_SDC) FLOW_CORE_ROWS=$(FLOW_CORE_ROWS) NUM_THREADS=$(NUM_THREADS)
+  FLOW_SDC=$(FLOW_SDC) FLOW_CORE_ROWS=$(FLOW_CORE_ROWS) FLOW_REGIONS='$(FLOW_REGIONS)' \
+  FLOW_PLACE_MARGIN_PCT=$(FLOW_PLACE_MARGIN_PCT) NUM_THREADS=$(NUM_THREADS)
 
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_pdn 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
 flow_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
@@ -38,7 +35,7 @@ flow_inputs.8_detail_place := flow/detail_place.tcl $(FLOW_DIR)/7_scan_stitch.sh
 $(FLOW_DIR)/%.sha256: FORCE
 	@mkdir -p $(@D)/logs
 	@sums=$$(sha256sum flow/platform.tcl $(flow_inputs.$*)) && \
-	  printf '%s\n%s\n' "$$sums" '$(FLOW_PNR) $(FLOW_SDC) $(FLOW_CORE_ROWS)' | sha256sum > $@.next
+	  printf '%s\n%s\n' "$$sums" '$(FLOW_PNR) $(FLOW_SDC) $(FLOW_CORE_ROWS) $(FLOW_REGIONS) $(FLOW_PLACE_MARGIN_PCT)' | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 
 # Each stage reads the checkpoint of the one before and writes its own. The

@@ -233,13 +233,12 @@ set core [$block getCoreArea]
 set core_x0 [$core xMin]
 set core_height [expr {[$core dy] / $dbu}]
 set scale [expr {[$core dx] / $dbu / 266.4}]
-set regions {
-  west_strip          0.0  15.0 25
-  bank_field         15.0  65.0 20
-  datapath           65.0 130.0 57
-  accumulator_field 130.0 205.0 35
-  east_strip        205.0 266.4 30
-}
+set regions [list \
+  west_strip        $region_west $region_bank 25 \
+  bank_field        $region_bank $region_datapath 20 \
+  datapath          $region_datapath $region_accumulator 57 \
+  accumulator_field $region_accumulator $region_east 35 \
+  east_strip        $region_east $region_end 30]
 set bounds {}
 foreach {name from to planned} $regions {
   lappend bounds $name [expr {$core_x0 + $from * $scale * $dbu}] [expr {$core_x0 + $to * $scale * $dbu}]

@@ -31,11 +31,9 @@ if {[array size bank] != 8 || [array size acc] != 12 || ![info exists phase]} {
   fail "expected u_bank0-7, u_acc0-11 and u_phase"
 }
 
-# Regions from west to east
-# Given for a core 266.4 um wide and scaled to the real one: bank field
-# 15-65 um, datapath 65-130 um, accumulator field 130-205 um, east strip from
-# 205 um to the east edge.
-set nominal_width 266.4
+# Regions from west to east, given for a core 266.4 um wide (platform.tcl)
+# and scaled to the real one
+set nominal_width $region_end
 set scale [expr {$core_width / $nominal_width}]
 proc region_x {x} {
   return [expr {$::core_x0 + $x * $::scale}]
@@ -100,7 +98,7 @@ proc pair_centres {x_west x_east pairs macro_width anchor} {
 # Bank field
 # Raw banks 4-7 in the west half and spectra banks 0-3 in the east half.
 # Banks 0, 1, 4 and 5 sit on the north edge, 2, 3, 6 and 7 on the south edge.
-lassign [pair_centres [region_x 15] [region_x 65] 2 $bank_width east] raw_centre spectra_centre
+lassign [pair_centres [region_x $region_bank] [region_x $region_datapath] 2 $bank_width east] raw_centre spectra_centre
 place_pair $bank(4) $bank(5) $raw_centre north
 place_pair $bank(6) $bank(7) $raw_centre south
 place_pair $bank(0) $bank(1) $spectra_centre north
@@ -108,7 +106,7 @@ place_pair $bank(2) $bank(3) $spectra_centre south
 
 # Accumulator field
 # Set 0 (u_acc0-5) on the north edge and set 1 (u_acc6-11) on the south edge.
-set acc_centres [pair_centres [region_x 130] [region_x 205] 3 $acc_width west]
+set acc_centres [pair_centres [region_x $region_accumulator] [region_x $region_east] 3 $acc_width west]
 foreach centre $acc_centres first {0 2 4} {
   place_pair $acc($first) $acc([expr {$first + 1}]) $centre north
   place_pair $acc([expr {$first + 6}]) $acc([expr {$first + 7}]) $centre south
@@ -164,7 +162,7 @@ tapcell \
 
 set summary [open $reports/2_macros.txt w]
 puts $summary [format "scale %.4f, bank field %.2f-%.2f um, accumulator field %.2f-%.2f um" \
-  $scale [region_x 15] [region_x 65] [region_x 130] [region_x 205]]
+  $scale [region_x $region_bank] [region_x $region_datapath] [region_x $region_accumulator] [region_x $region_east]]
 foreach {name box} $boxes {
   set inst [$block findInst $name]
   lassign $box x0 y0 x1 y1

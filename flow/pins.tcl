@@ -56,9 +56,8 @@ place_row [lreverse $taps] west M4 $tap_bottom $tap_top
 place_row [lreverse $monitors] east M4 $tap_bottom $tap_top
 
 # Main clock and reset
-# South edge under the middle of the datapath, which spans 65-130 um of a
-# 266.4 um core.
-set datapath_middle [expr {$core_x0 + 97.5 * $core_width / 266.4}]
+# South edge under the middle of the datapath region
+set datapath_middle [expr {$core_x0 + ($region_datapath + $region_accumulator) / 2 * $core_width / $region_end}]
 place_row clk south M7 [expr {$datapath_middle - 0.5}] [expr {$datapath_middle + 0.5}]
 place_row rst_n south M5 [expr {$datapath_middle + 0.5}] [expr {$datapath_middle + 1.5}]
 

@@ -5,6 +5,19 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 file mkdir $reports
 
+# Floorplan regions from west to east, as x boundaries in um of a core 266.4 um
+# wide, scaled to the real core: west strip, bank field, datapath,
+# accumulator field and east strip. Each part sets its own (FLOW_REGIONS).
+set region_edges {0.0 15.0 65.0 130.0 205.0 266.4}
+if {[info exists ::env(FLOW_REGIONS)] && $::env(FLOW_REGIONS) ne ""} {
+  set region_edges [concat 0.0 $::env(FLOW_REGIONS) 266.4]
+}
+if {[llength $region_edges] != 6} {
+  puts "FLOW-ERROR: FLOW_REGIONS needs four boundaries, not '$::env(FLOW_REGIONS)'"
+  exit 1
+}
+lassign $region_edges region_west region_bank region_datapath region_accumulator region_east region_end
+
 set_thread_count $::env(NUM_THREADS)
 source $platform/liberty_suppressions.tcl
 

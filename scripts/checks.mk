@@ -3,23 +3,23 @@
 include tools/checks_tools.mk
 
 PYTHON ?= python3
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_THREADS ?= $(or $(TOOL_THREADS),4)
 CHECK_TIMEOUT ?= 1800
 
 # The routed netlist once it exists, the placed one until then
-CHECK_NETLIST ?= $(firstword $(wildcard build/flow/final.v) build/flow/placed.v)
-CHECK_PLACED_DEF ?= build/flow/placed.def
-CHECK_FINAL_DEF ?= build/flow/final.def
-CHECK_PLACED_NETLIST ?= build/flow/placed.v
+CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/placed.v)
+CHECK_PLACED_DEF ?= $(FLOW_DIR)/placed.def
+CHECK_FINAL_DEF ?= $(FLOW_DIR)/final.def
+CHECK_PLACED_NETLIST ?= $(FLOW_DIR)/placed.v
 
 # ASAP7 has one set of RC rules, so the flow's own extraction serves all three corners
-CHECK_SPEF ?= build/flow/final.spef
+CHECK_SPEF ?= $(FLOW_DIR)/final.spef
 
 # Sources of the design under check
 CHECK_CONSTRAINTS ?= constraints
 CHECK_RTL ?= rtl
-CHECK_DESIGN ?= design.json
+CHECK_DESIGN ?= $(PART_DESIGN)
 CHECK_SOURCES ?= .
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
@@ -101,7 +101,7 @@ latency:
 
 # The same at the 1.25 GHz grade's period
 latency_1250:
-	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design design_1250.json \
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design $(PART_DESIGN_1250) \
 	  --out $(CHECK_DIR)/latency_1250 --threads $(CHECK_THREADS)
 
 # Each checker message must appear: the pass-through one stage short and one
