@@ -25,11 +25,13 @@ Sizing parameter
 ``LANES`` (``L``) is the number of product lanes. A bin pair takes ``8/L``
 cycles in the mirror phase, so a frame pair takes ``P = 4608 + 2048/L``
 cycles. ``L`` is set to 2 from the cell count of the first synthesis (see the
-run records). The design supports 1 and 2, and elaboration stops with the
-message ``LANES must be 1 or 2`` for any other value. At 4 the last lane read
-of a mirror phase meets the next frame pair's first spectra write at the bank
-array, so that value needs the mirror phase to start one cycle earlier and is
-not built.
+run records), and the four-lane part sets it to 4. The top takes its default
+from the define ``SKE_LANES``, which is 2 when it is not given. The design
+supports 1, 2 and 4, and elaboration stops with the message ``LANES must be 1,
+2 or 4`` for any other value (at 3, ``8/L`` is not whole). At 4 every cycle of
+the mirror phase carries a lane read, so the phase starts one cycle earlier
+than at 1 and 2 to keep clear of the next frame pair's first spectra write
+(section Mirror phase boundary).
 
 Clocks, resets and modes
 ========================
@@ -325,9 +327,13 @@ phase is a sequence of ``256/L`` slot frames of 8 cycles, and frame ``n`` serves
 pairs ``nL`` to ``nL + L - 1``. Lane ``j`` reads ``T(k)`` and ``R(k)`` in cycle
 ``2j`` of the frame and ``T(m)`` and ``R(m)`` in cycle ``2j + 1``, because ``k``
 and ``m`` can share a bank. Each cycle therefore carries at most one transmit
-and one receive read, and no bank sees two reads in a cycle. Each lane has
-one pipelined complex multiplier and uses 7 of its 8 cycles (see
-Arithmetic).
+and one receive read, and no bank sees two reads in a cycle. At one and two
+lanes the last ``8 - 2L`` cycles of a slot frame carry no read, and at four
+lanes every cycle carries one. Each lane has one pipelined complex multiplier
+and uses 7 of its 8 cycles (see Arithmetic). A lane presents the fourteen
+products of its ``n``-th pair in cycle ``G + 16 + 8n + 2j``, where ``G`` is
+the start of the mirror phase (section Throughput), and holds them for two
+cycles.
 
 Accumulator
 -----------
@@ -340,24 +346,164 @@ of a run writes without reading. The two receive powers of pair ``p`` are
 summed the same way in word ``p`` of the phase macro (``q[12]`` in bits 31:0,
 ``q[13]`` in bits 63:32), which is otherwise idle until the solve.
 
+The accumulator starts with the lanes, in cycle ``G`` (section Throughput).
+Pair ``p = nL + j`` has its read request at ``G + 13 + 8n + 2j``, three
+cycles ahead of the lane's products, is aligned and added in its two halves
+at ``G + 16 + 8n + 2j`` and ``G + 17 + 8n + 2j``, and has its write request at
+``G + 18 + 8n + 2j``. At four lanes ``8n + 2j = 2p``, so a pair comes every
+two cycles and the aligners work in every cycle. Reads then fall at odd
+offsets from ``G`` and writes at even ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - phase macro
+     - set 0 (``p`` even)
+     - set 1 (``p`` odd)
+   * - ``G + 13``
+     - read of pair 0
+     - read of pair 0
+     -
+   * - ``G + 15``
+     - read of pair 1
+     -
+     - read of pair 1
+   * - ``G + 17``
+     - read of pair 2
+     - read of pair 2
+     -
+   * - ``G + 18``
+     - write of pair 0
+     - write of pair 0
+     -
+   * - ``G + 19``
+     - read of pair 3
+     -
+     - read of pair 3
+   * - ``G + 20``
+     - write of pair 1
+     -
+     - write of pair 1
+   * - ``G + 13 + 2p``, ``G + 18 + 2p``
+     - read, write of pair ``p``
+     - every fourth cycle each
+     - every fourth cycle each
+   * - ``G + 523``
+     - read of pair 255
+     -
+     - read of pair 255
+   * - ``G + 528``
+     - write of pair 255
+     -
+     - write of pair 255
+
+From ``G + 18`` to ``G + 523`` the single-port phase macro takes one request
+in every cycle, a read in each odd one and a write in each even one, so the
+two never meet. Set 0 of the 1R1W macros reads at ``G + 13 + 4i`` and writes
+at ``G + 18 + 4i``, and set 1 two cycles later, so each set takes one request
+every two cycles. A pair's word is read again only in the next frame pair,
+``P`` cycles after its write. At one and two lanes the same offsets hold with
+idle cycles between the pairs. The first frame pair of a run issues the writes
+alone.
+
 Throughput
 ----------
 
 Let ``S`` be the cycle of the first stage-1 read request of a frame pair. The
-FFT reads from ``S`` to ``S + 4607`` and its last write request is at
-``S + 4607 + D``. A lane read needs one transmit and one receive bank in the
-same cycle, and every FFT write cycle holds both banks of one stream, so the
-mirror phase cannot share cycles with the write tail. It starts at
-``M = S + 4608 + D`` and lasts ``2048/L`` cycles. The next frame pair's stage 1
-starts at the later of ``S + P`` and the cycle after its block pair is
-completely written. Its reads use banks 4 to 7 only, and its first write to
-banks 0 to 3 comes at ``S + P + D``, after the last mirror read, so stage 1 and
-the mirror phase overlap by ``D`` cycles and successive stage-1 starts are
-exactly ``P`` cycles apart when blocks arrive in time. A frame pair's stage 1
-starts only once its block pair is completely written, so a late block pair
-delays it. The capture of the next block pair may start at any time after
-stage 1 of the current frame pair. Block acceptance and drops are given in
-the interface document.
+FFT reads from ``S`` to ``S + 4607``. Its last two write requests are the
+stage-9 results of the transmit stream at ``S + 4606 + D`` (banks 0 and 1)
+and of the receive stream at ``S + 4607 + D`` (banks 2 and 3). A lane read
+needs one transmit and one receive bank in the same cycle, and every FFT
+write cycle holds both banks of one stream, so the mirror phase cannot share
+cycles with the write tail.
+
+The FFT's ``mirror_go`` starts the lanes and the accumulator in cycle ``G``,
+and the lanes present their first read request in ``M = G + 1``. At one and
+two lanes ``G = S + 4608 + D``, the cycle after the last write request. At
+four lanes ``G = S + 4607 + D``, the cycle of the last write request, so the
+first read comes in the first free cycle ``M = S + 4608 + D``. The mirror
+phase is the ``2048/L`` cycles from ``M``, and its last read is lane
+``L - 1``'s mirror read at ``M + 2048/L + 2L - 9``.
+
+The next frame pair's stage 1 starts at the later of ``S + P`` and the cycle
+after its block pair is completely written. Its reads use banks 4 to 7 only,
+and its first write to banks 0 to 3 comes at ``S + P + D``. The last lane read
+comes before it, at ``S + P + D - 1`` at four lanes, ``S + P + D - 4`` at two
+and ``S + P + D - 6`` at one. Stage 1 and the mirror phase therefore overlap
+by ``D`` cycles at four lanes (``D + 1`` at one and two lanes, whose last
+cycles carry no read), and successive stage-1 starts are exactly ``P`` cycles
+apart when blocks arrive in time. A frame pair's stage 1 starts only once its
+block pair is completely written, so a late block pair delays it. The capture
+of the next block pair may start at any time after stage 1 of the current
+frame pair. Block acceptance and drops are given in the interface document.
+
+Mirror phase boundary
+---------------------
+
+At four lanes the mirror phase has no idle cycle, and the boundary has no
+spare cycle either. The table gives the cycles with ``D = 9`` and
+``P = 5120``. A pair ``p`` has near bin ``k = p`` and mirror bin
+``m = (512 - p) mod 512``, and the lane reads point ``bitrev9`` of the bin in bank
+``parity`` of each spectrum (banks 0 and 1 transmit, 2 and 3 receive).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - FFT
+     - lanes
+     - banks 0 to 3
+   * - ``S + 4615``
+     - stage-9 write, transmit
+     -
+     - write 0 and 1
+   * - ``S + 4616`` (``G``)
+     - stage-9 write, receive; ``mirror_go``
+     - start
+     - write 2 and 3
+   * - ``S + 4617`` (``M``)
+     -
+     - lane 0, ``T(0)`` and ``R(0)``
+     - read 0 and 2
+   * - ``S + 4618``
+     -
+     - lane 0, ``T(0)`` and ``R(0)`` (``m = 0``)
+     - read 0 and 2
+   * - ``S + 4619``
+     -
+     - lane 1, ``T(1)`` and ``R(1)``
+     - read 1 and 3
+   * - ``S + 5120`` (``S + P``)
+     - next stage 1, first read (banks 4 to 7)
+     - lane 3, ``T(261)`` and ``R(261)`` (pair 251)
+     - read 1 and 3
+   * - ``S + 5127``
+     -
+     - lane 3, ``T(255)`` and ``R(255)``
+     - read 0 and 2
+   * - ``S + 5128``
+     - stage-1 read
+     - lane 3, ``T(257)`` and ``R(257)``, last read
+     - read 0 and 2
+   * - ``S + 5129`` (``S + P + D``)
+     - stage-1 write, transmit
+     -
+     - write 0 and 1
+   * - ``S + 5130``
+     - stage-1 write, receive
+     -
+     - write 2 and 3
+
+No bank sees two requests in any of these cycles. Stage 1 reads a raw word
+pair in two cycles of every four. The first lane read follows the receive
+stream's last write to bank 2 by one cycle, which the bank array allows
+(section Bank array timing). If the mirror phase started at
+``G = S + 4608 + D`` as at two lanes, every read would move one cycle later,
+and the last one would meet the first stage-1 write at bank 0 in
+``S + 5129``. It cannot start earlier than ``G = S + 4607 + D`` either,
+because ``M`` would then fall on the receive stream's last write. The
+interval ``P`` is unchanged, since only ``mirror_go`` moves.
 
 Solve and fit
 -------------
@@ -826,9 +972,11 @@ The requesters are the capture (writes to banks 4 to 7), the FFT (two read
 ports over all eight banks, two write ports over banks 0 to 3) and the lanes
 (one port each, a point address that selects the same word in a transmit and
 a receive spectrum bank). The schedule guarantees at most one request per
-bank per cycle. A checker bound to the bank array in every testbench
-(``tb/``) counts the requests to each bank in each cycle and keeps a shadow of
-the banks against which it checks every read at ``t + 3``.
+bank per cycle. At four lanes exactly one lane requests in each cycle of the
+mirror phase, and its reads take the same three cycles as the FFT's. A
+checker bound to the bank array in every testbench (``tb/``) counts the
+requests to each bank in each cycle and keeps a shadow of the banks against
+which it checks every read at ``t + 3``.
 
 The accumulator's macros follow the same pattern: a request presented in
 cycle ``t`` is registered next to the macro, captured by it at the end of
