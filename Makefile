@@ -14,7 +14,7 @@ include flow/backend.mk
 include flow/views.mk
 include scripts/checks.mk
 
-.PHONY: all ci test-model cases-check unit-control signoff-ci signoff-ci-1250 early early-1250 signoff release release-run
+.PHONY: all ci test-model cases-check unit-control signoff-ci signoff-ci-1250 signoff-ci-lanes2 signoff-ci-lanes2-1250 early early-1250 signoff release release-run
 
 all: gds views
 
@@ -27,12 +27,19 @@ cases-check:
 	python3 model/make_cases.py --out build/cases
 	diff -r -q -x README.rst tests/cases build/cases
 
-# Sign-off checks that need only the sources, for each speed grade
+# Sign-off checks that need only the sources, for each speed grade of the
+# part, and the design and bench of the two-lane part
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci
 
 signoff-ci-1250:
 	signoff run $(SIGNOFF_1250_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_1250
+
+signoff-ci-lanes2:
+	signoff run signoff/gibbon_ske.toml --only design,bench --out build/signoff/ci_lanes2
+
+signoff-ci-lanes2-1250:
+	signoff run signoff/gibbon_ske_1250.toml --only design,bench --out build/signoff/ci_lanes2_1250
 
 # Unit benches of the slave and of the whole block on the control path, with
 # the abort interrupt, each with its clock gates as built and forced open
@@ -48,7 +55,8 @@ early-1250: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_1250_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early_1250
 
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci signoff-ci-1250 unit-control synth place clock_gating_placed \
+	scripts/run_steps.sh test-model cases-check signoff-ci signoff-ci-1250 signoff-ci-lanes2 signoff-ci-lanes2-1250 \
+	  unit-control synth place clock_gating_placed \
 	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early early-1250
 
 # Everything from the sources to GDS, the whole sign-off run of each speed

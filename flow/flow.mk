@@ -73,14 +73,14 @@ placement_image: $(FLOW_DIR)/reports/placement.png
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(FLOW_DIR)/placed.odb
-	@$(FLOW_ENV) FLOW_DEF=$(FLOW_DIR)/placed.def $(FLOW_OPENROAD) scripts/check_floorplan.tcl
+	@$(FLOW_ENV) FLOW_DEF=$(FLOW_DIR)/placed.def SPARE_GROUPS=$(SPARE_GROUPS) $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 # The same check on a copy with one tap pin moved to the south edge must fail,
 # and on that pin, not for some other reason
 check_floorplan_fails: $(FLOW_DIR)/placed.odb
 	@$(FLOW_ENV) $(FLOW_OPENROAD) tests/check_floorplan/moved_pin.tcl > $(FLOW_DIR)/logs/moved_pin.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/moved_pin.log; exit 1; }
-	@$(FLOW_ENV) FLOW_DEF=$(FLOW_DIR)/moved_pin.def $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	@$(FLOW_ENV) FLOW_DEF=$(FLOW_DIR)/moved_pin.def SPARE_GROUPS=$(SPARE_GROUPS) $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(FLOW_DIR)/logs/check_moved_pin.log 2>&1; status=$$?; \
 	  grep "^FAIL" $(FLOW_DIR)/logs/check_moved_pin.log; \
 	  if [ $$status -ne 0 ] && grep -q "^FAIL pins .*tx_tap_data\[0\] on the south edge" $(FLOW_DIR)/logs/check_moved_pin.log; then \

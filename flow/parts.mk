@@ -19,6 +19,7 @@ PART_DESIGN_1250 := design_1250.json
 FLOW_CORE_ROWS := 403
 FLOW_REGIONS := 15.0 65.0 130.0 205.0
 FLOW_PLACE_MARGIN_PCT := 5
+SPARE_GROUPS := 38
 
 else ifeq ($(PART),lanes4)
 LANES := 4
@@ -32,6 +33,7 @@ PART_DESIGN_1250 := design_lanes4_1250.json
 FLOW_CORE_ROWS := 441
 FLOW_REGIONS := 15.0 65.0 145.0 215.0
 FLOW_PLACE_MARGIN_PCT := 8
+SPARE_GROUPS := 46
 
 else
 $(error PART is lanes2 or lanes4, not $(PART))

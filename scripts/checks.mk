@@ -291,10 +291,10 @@ gate_trace_fails:
 	$(call expect_failure,gate_trace,$(GATE_TRACE_BAD)/control_open.log,$(gate_trace_control_open),FAIL gate_trace: u_sequencer.u_dropped_gate never closes)
 
 # Floorplan check on a copy of the placed DEF in which one input of a spare cell
-# has left its group's tie net for scan_en, and on the placed DEF against one
-# group more than it holds (the check itself is in flow/flow.mk)
+# has left its group's tie net for scan_en, and on the placed DEF against far
+# more groups than it holds (the check itself is in flow/flow.mk)
 FLOORPLAN_BAD := $(CHECK_DIR)/check_floorplan_bad
-check_floorplan_spare = env FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(FLOORPLAN_BAD)/spare_input.def \
+check_floorplan_spare = env FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(FLOORPLAN_BAD)/spare_input.def SPARE_GROUPS=$(SPARE_GROUPS) \
   $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 check_floorplan_spares_fails:
@@ -304,7 +304,7 @@ check_floorplan_spares_fails:
 	  || { tail -20 $(FLOORPLAN_BAD)/spare_input.log; exit 1; }
 	$(call expect_failure,check_floorplan,$(FLOORPLAN_BAD)/check.log,$(check_floorplan_spare),^FAIL spare cells .*spare_0_nand2/B on scan_en)
 	$(call expect_failure,check_floorplan,$(FLOORPLAN_BAD)/groups.log,env FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(CHECK_PLACED_DEF) \
-	  SPARE_GROUPS=39 $(FLOW_OPENROAD) scripts/check_floorplan.tcl,^FAIL spare cells .*38 spare groups, fewer than the 39 planned)
+	  SPARE_GROUPS=1000 $(FLOW_OPENROAD) scripts/check_floorplan.tcl,^FAIL spare cells .* spare groups, fewer than the 1000 planned)
 
 # Clock gating of every register, and in CI on the placed netlist alone
 
