@@ -28,13 +28,13 @@ CHECK_SOURCES ?= .
   lanes_guard_fails paths_record paths_record_1250 paths_record_fails \
   clock_gating clock_gating_placed clock_gating_fails \
   macro_derates macro_derates_fails crossing_paths crossing_paths_fails bank_read bank_read_fails \
-  idle_power idle_power_1250 idle_power_fails idle_power_workload
+  idle_power idle_power_1250 idle_power_fails idle_power_workload pin_order pin_order_fails
 
 checks: scan_shift four_state cell_share latency latency_1250 bench_lanes1 clock_skew paths_record paths_record_1250 \
-  gate_trace clock_gating bank_read macro_derates crossing_paths idle_power idle_power_1250
+  gate_trace clock_gating bank_read macro_derates crossing_paths idle_power idle_power_1250 pin_order
 checks_fails: scan_shift_fails four_state_fails cell_share_fails latency_fails bench_lanes1_fails clock_slew_fails \
   clock_skew_fails lanes_guard_fails paths_record_fails gate_trace_fails clock_gating_fails check_floorplan_spares_fails \
-  macro_derates_fails crossing_paths_fails bank_read_fails idle_power_fails
+  macro_derates_fails crossing_paths_fails bank_read_fails idle_power_fails pin_order_fails
 
 # $(1) check, $(2) log, $(3) command, $(4) extended regular expression that the log must hold
 define expect_failure
@@ -423,3 +423,18 @@ idle_power_workload:
 idle_power_fails:
 	$(call expect_failure,idle_power,$(CHECK_DIR)/idle_power_bad/check.log,$(idle_power_run) --cycles 2000 \
 	  --read-scope gibbon_ske_tb/dut --out $(CHECK_DIR)/idle_power_bad,^FAIL idle_power: only .* of the pins have activity)
+
+# Pin order of the routed layout against release 3.0's pin table: the same
+# edges, order, directions and layers at any positions, so the neighbors'
+# pin order is unchanged. The bad input swaps the places of two tap pins.
+PIN_ORDER_TABLE ?= doc/pin_table.rst
+PIN_ORDER_BAD := $(CHECK_DIR)/pin_order_bad
+
+pin_order:
+	@$(PYTHON) scripts/pin_table.py --def $(CHECK_FINAL_DEF) --order $(PIN_ORDER_TABLE)
+
+pin_order_fails:
+	@mkdir -p $(PIN_ORDER_BAD)
+	@$(PYTHON) tests/checks/make_bad.py swap_pins $(CHECK_FINAL_DEF) $(PIN_ORDER_BAD)/swapped.def tx_tap_data[0] tx_tap_data[1]
+	$(call expect_failure,pin_order,$(PIN_ORDER_BAD)/check.log,$(PYTHON) scripts/pin_table.py \
+	  --def $(PIN_ORDER_BAD)/swapped.def --order $(PIN_ORDER_TABLE),^FAIL pin order: west edge differs)

@@ -166,12 +166,30 @@ def pin_table(die, pins):
     return "\n".join(out) + "\n"
 
 
+def edge_sequences(text):
+    """Each edge's pins in table order, with direction and layer."""
+    sequences = {}
+    edge = None
+    for line in text.splitlines():
+        title = re.fullmatch(r"(West|East|South|North) edge \(\d+ pins\)", line)
+        if title:
+            edge = title.group(1).lower()
+            sequences[edge] = []
+            continue
+        row = re.match(r"``(\S+)``\s+(\S+)\s+(\S+)\s", line)
+        if row and edge:
+            sequences[edge].append(row.groups())
+    return sequences
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the release")
     action = parser.add_mutually_exclusive_group(required=True)
     action.add_argument("--out", help="table to write")
     action.add_argument("--check", help="committed table that must equal a fresh one")
+    action.add_argument("--order", help="committed table whose edges, order, directions and layers "
+                                        "a fresh one must keep, at any positions")
     args = parser.parse_args()
 
     try:
@@ -185,6 +203,30 @@ def main():
         Path(args.out).write_text(text)
         print(f"pin table: {text.count('``') // 2} pins into {args.out}")
         return 0
+
+    if args.order:
+        reference_path = Path(args.order)
+        if not reference_path.is_file():
+            print(f"FAIL {args.order} is missing")
+            return 1
+        reference = edge_sequences(reference_path.read_text())
+        fresh = edge_sequences(text)
+        if not reference:
+            print(f"FAIL {args.order} holds no edge table")
+            return 1
+        faults = 0
+        for edge in EDGE_ORDER:
+            old, new = reference.get(edge, []), fresh.get(edge, [])
+            if old == new:
+                print(f"pin order: {edge} edge, {len(new)} pins in the order of {args.order}")
+                continue
+            faults += 1
+            first = next((index for index, (a, b) in enumerate(zip(old, new)) if a != b), min(len(old), len(new)))
+            seen = new[first] if first < len(new) else ("none",)
+            wanted = old[first] if first < len(old) else ("none",)
+            print(f"FAIL pin order: {edge} edge differs at place {first + 1}: {' '.join(seen)} "
+                  f"where {args.order} has {' '.join(wanted)} ({len(new)} pins against {len(old)})")
+        return 1 if faults else 0
 
     committed_path = Path(args.check)
     if not committed_path.is_file():

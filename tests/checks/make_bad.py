@@ -193,11 +193,30 @@ def garbled_table(library, copy, cell):
     print(f"make_bad: {value.group(1)} became 1.2.3 in the first table of {cell} in {copy}")
 
 
+def swapped_pins(definition, copy, first, second):
+    text = read(definition)
+    places = {}
+    for name in (first, second):
+        pin = re.compile(r"^    - " + re.escape(name) + r" .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", re.M | re.S)
+        match = pin.search(text)
+        if not match:
+            stop(f"no placed pin {name} in {definition}")
+        places[name] = match
+    a, b = places[first], places[second]
+    if a.start() > b.start():
+        a, b = b, a
+    swapped = (text[:a.start(1)] + b.group(1) + " " + b.group(2) + text[a.end(2):b.start(1)]
+               + a.group(1) + " " + a.group(2) + text[b.end(2):])
+    write(copy, swapped)
+    print(f"make_bad: {first} and {second} swapped places in {copy}")
+
+
 commands = {"chain": (broken_chain, 2), "slvt": (all_slvt, 2), "macros": (without_macros, 2), "ungate": (without_gates, 2),
             "clock_tie": (tied_clock, 2), "test_enable_tie": (tied_test_enable, 2), "line": (changed_line, 5),
-            "append": (added_text, 4), "garble": (garbled_table, 3), "weak_leaf": (weak_leaf, 3)}
+            "append": (added_text, 4), "garble": (garbled_table, 3), "weak_leaf": (weak_leaf, 3),
+            "swap_pins": (swapped_pins, 4)}
 if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) - 2 != commands[sys.argv[1]][1]:
     stop("usage: make_bad.py chain|slvt|ungate|clock_tie|test_enable_tie NETLIST COPY, macros DEF COPY, "
          "line FOLDER COPY FILE PATTERN REPLACEMENT, append FOLDER COPY FILE TEXT, garble LIBERTY COPY CELL, "
-         "weak_leaf DEF COPY LIST")
+         "weak_leaf DEF COPY LIST, swap_pins DEF COPY PIN PIN")
 commands[sys.argv[1]][0](*sys.argv[2:])
