@@ -35,6 +35,10 @@ FLOW_REGIONS := 15.0 65.0 145.0 215.0
 FLOW_PLACE_MARGIN_PCT := 8
 SPARE_GROUPS := 46
 
+# Hand-off views and pin table, kept apart from release 3.0's
+VIEWS_COMMIT_DIR := views/lanes4
+PIN_TABLE := doc/pin_table_lanes4.rst
+
 else
 $(error PART is lanes2 or lanes4, not $(PART))
 endif

@@ -1,6 +1,6 @@
 # Hand-off views of the routed block, after flow/flow.mk and flow/backend.mk
 
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD_DIR)/views
 
 # Where the routed layout comes from, the constraints it was signed off with,
 # and the folder of the committed views
@@ -173,7 +173,7 @@ views-commit: $(VIEWS_DIR)/gibbon_ske.lef $(VIEWS_MODELS) $(VIEWS_HANDOFF_SDC) $
 	@echo "copied into $(VIEWS_COMMIT_DIR)/: $(notdir $(VIEWS_COMMITTED))"
 
 # Pin table of the release DEF, for the neighbors
-PIN_TABLE := doc/pin_table.rst
+PIN_TABLE ?= doc/pin_table.rst
 
 $(VIEWS_DIR)/pin_table.rst: $(VIEWS_DIR)/gibbon_ske.def scripts/pin_table.py
 	@python3 scripts/pin_table.py --def $< --out $@
