@@ -48,7 +48,7 @@ define content_stamp
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
 endef
 
-.PHONY: synth equiv-synth equiv-placed tools-stamp
+.PHONY: synth equiv-synth equiv-placed equiv-release3 tools-stamp
 
 # Synthesis
 
@@ -75,13 +75,14 @@ EQCHECK_DIR := $(shell mkdir -p $(BUILD_DIR) && readlink -f $(BUILD_DIR))/eqchec
 EQCHECK_BUDGET_S ?= 3600
 EQCHECK_PLACED_NETLIST ?= $(FLOW_DIR)/placed.v
 
-# $(1) folder, $(2) netlist, $(3) outputs that the netlist lacks, $(4) constants
+# $(1) folder, $(2) netlist, $(3) outputs that the netlist lacks, $(4) constants,
+# $(5) reference RTL if not the checkout's
 define eqcheck_recipe
 	@rm -rf $(1)/in $(1)/report.json $(1)/eqcheck.log
 	@mkdir -p $(1)/in
 	@$(SYNTH_TOOL) ref --top gibbon_ske -G LANES=$(LANES) --threads $(TOOL_THREADS) \
 	  $(addprefix --lib ,$(EQCHECK_LIBERTY)) $(addprefix --remove-port ,$(3)) \
-	  -o $(1)/in/reference.v --findings $(1)/reference.findings $(SYNTH_SOURCES) \
+	  -o $(1)/in/reference.v --findings $(1)/reference.findings $(or $(5),$(SYNTH_SOURCES)) \
 	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	@if [ -n "$(3)" ]; then tclsh tools/remove_port.tcl $(2) gibbon_ske $(1)/in/netlist.v $(3); \
 	  else cp $(2) $(1)/in/netlist.v; fi
@@ -113,5 +114,19 @@ $(EQCHECK_DIR)/placed/verdict: $(EQCHECK_DIR)/placed/inputs.sha256
 	@rm -f $@
 	$(call eqcheck_recipe,$(EQCHECK_DIR)/placed,$(EQCHECK_PLACED_NETLIST),scan_out,scan_en: 0)
 	@cp $(EQCHECK_DIR)/placed/eqcheck.out $@
+
+# The two-lane part's synthesized netlist of this RTL against release 3.0's
+# RTL (RTL freeze 118eb1f), which has no four-lane schedule: make PART=lanes2
+# equiv-release3. The reference files come out of the repository's history.
+RELEASE3_COMMIT ?= 118eb1f
+RELEASE3_RTL := $(EQCHECK_DIR)/release3/rtl
+release3_sources = $(patsubst $(SYNTH_RTL_DIR)/%,$(RELEASE3_RTL)/%,$(SYNTH_SOURCES))
+
+equiv-release3: tools-stamp $(SYNTH_NETLIST)
+	@test "$(LANES)" = 2 || { echo "equiv-release3 compares the two-lane part: make PART=lanes2 equiv-release3"; exit 1; }
+	@rm -rf $(RELEASE3_RTL) && mkdir -p $(RELEASE3_RTL)
+	@git archive $(RELEASE3_COMMIT) rtl | tar -x -C $(RELEASE3_RTL) --strip-components=1
+	@echo "release 3.0 RTL from $$(git rev-parse --short $(RELEASE3_COMMIT)): $$(ls $(RELEASE3_RTL) | wc -l) files"
+	$(call eqcheck_recipe,$(EQCHECK_DIR)/release3,$(SYNTH_NETLIST),,,$(release3_sources))
 
 tools-stamp:
