@@ -1,6 +1,11 @@
 // Gibbon-SKE top level: reset synchronizers, crossings and unit instances
+
+`ifndef SKE_LANES
+`define SKE_LANES 2
+`endif
+
 module gibbon_ske #(
-  parameter int LANES = 2
+  parameter int LANES = `SKE_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -46,9 +51,9 @@ module gibbon_ske #(
   output logic [7:0]  scan_out
 );
 
-  // Only one and two lanes fit the bank array's schedule
-  if (LANES != 1 && LANES != 2) begin : g_lanes_unsupported
-    $fatal(1, "gibbon_ske: LANES must be 1 or 2, not %0d", LANES);
+  // A slot frame of 8 cycles holds a whole number of pairs at 1, 2 and 4 lanes
+  if (LANES != 1 && LANES != 2 && LANES != 4) begin : g_lanes_unsupported
+    $fatal(1, "gibbon_ske: LANES must be 1, 2 or 4, not %0d", LANES);
   end
 
   // Scan chains are stitched after synthesis
@@ -195,7 +200,7 @@ module gibbon_ske #(
     .lane_rx_data  (lane_rx_data)
   );
 
-  ske_fft u_fft (
+  ske_fft #(.LANES(LANES)) u_fft (
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),

@@ -16,7 +16,7 @@ module ske_accumulate #(
   input  logic                    scan_en,
 
   // frame pair control
-  input  logic                    start,       // pulse in cycle M with the frame's exponents
+  input  logic                    start,       // pulse in cycle G with the frame's exponents
   input  logic                    first,       // held with start: first frame pair of the run
   input  logic [4:0]              exp_tx,
   input  logic [4:0]              exp_rx,

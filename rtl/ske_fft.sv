@@ -4,7 +4,9 @@
 // nine cycles (FFT_LATENCY) after its read, in the other stream's read cycles.
 // Stage 1 reads one raw word of each slot for two butterflies, and every
 // stage takes its shift from the largest output of the stage two back.
-module ske_fft (
+module ske_fft #(
+  parameter int LANES = 2
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -13,7 +15,7 @@ module ske_fft (
   input  logic              old_slot,     // held from start to stage1_done
   output logic              stage1_start, // pulse: first stage-1 read request
   output logic              stage1_done,  // pulse: last stage-1 read request
-  output logic              mirror_go,    // pulse in cycle S + 4608 + D: spectra complete
+  output logic              mirror_go,    // pulse in cycle S + 4608 + D, at four lanes a cycle earlier
   output logic              busy,         // from start until the last write request
   output logic [4:0]        exp_tx,       // block exponents, valid from mirror_go until next start
   output logic [4:0]        exp_rx,
@@ -555,9 +557,13 @@ module ske_fft (
   end
 
   // Frame status
+  // At four lanes the last mirror read would meet the next frame pair's first write, so
+  // mirror_go comes with the last write request and the lanes read from the cycle after it.
   logic last_write;
+  logic spectra_done;
 
   assign last_write = slot_valid[9] && slot[9] == LAST_SLOT;
+  assign spectra_done = (LANES == 4) ? slot_valid[8] && slot[8] == LAST_SLOT : last_write;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -566,13 +572,13 @@ module ske_fft (
       exp_tx <= '0;
       exp_rx <= '0;
     end else begin
-      mirror_go <= last_write;
+      mirror_go <= spectra_done;
       if (start) begin
         busy <= 1'b1;
       end else if (last_write) begin
         busy <= 1'b0;
       end
-      if (last_write) begin
+      if (spectra_done) begin
         exp_tx <= exponent[0];
         exp_rx <= exponent[1];
       end

@@ -12,7 +12,7 @@ module ske_lane #(
   input  logic              rst_n,
   input  logic              scan_en,
 
-  input  logic              start,       // pulse in cycle M: mirror phase begins
+  input  logic              start,       // pulse in cycle G: reads begin next cycle
   output logic              rd_valid,    // to the bank array, registered
   output logic [8:0]        rd_point,
   input  logic [31:0]       tx_data,
