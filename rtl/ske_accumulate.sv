@@ -593,8 +593,17 @@ module ske_accumulate #(
   );
 
   // Schedule checks
+  // Each waits for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(start && !idle)) else $error("accumulate: start while a frame pair is in flight");
       assert (!(running && (solver_active || fit_active)))
         else $error("accumulate: port active during accumulation");

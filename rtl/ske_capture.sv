@@ -197,8 +197,17 @@ module ske_capture (
   end
 
   // Checks
+  // Each waits for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(stage1_start && !pair_ready && arm))
         else $error("capture: stage 1 started without a complete frame pair");
       assert (!(|wr_valid && reading))

@@ -585,8 +585,18 @@ module ske_fft #(
     end
   end
 
+  // Checks
+  // Each waits for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(start && busy))
         else $error("FFT start while a frame pair is in progress");
     end

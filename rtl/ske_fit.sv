@@ -583,8 +583,17 @@ module ske_fit (
   end
 
   // Checks
+  // Each waits for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       if ((state == FORM_N || state == FORM_A) && step == 6'd28) begin
         assert (mac_result[68:58] == {11{mac_result[58]}}) else $error("fit: N or A exceeds 59 bits");
         if (state == FORM_A) begin

@@ -68,8 +68,17 @@ module ske_lane #(
     end
   end
 
+  // Checks wait for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(start && reading)) else $error("lane %0d: start during a mirror phase", INDEX);
     end
   end
@@ -293,7 +302,7 @@ module ske_lane #(
   // The accumulator reads result_q over two cycles, so no hold register may load while a
   // result is presented.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(result_valid && product_valid))
         else $error("lane %0d: result changes under result_valid", INDEX);
     end

@@ -410,8 +410,17 @@ module ske_regs #(
   end
 
   // Checks
+  // Each waits for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge hclk) begin
-    if (hresetn) begin
+    if (!hresetn) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hresetn && reset_seen) begin
       assert (!(result_req_sync && !$past(result_req_sync) && result_ack))
         else $error("regs: result request raised while the acknowledge is high");
       if (start_req && $past(start_req)) begin

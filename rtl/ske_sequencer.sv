@@ -375,8 +375,17 @@ module ske_sequencer
   end
 
   // Checks
+  // Each waits for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(request_seen_low && start_req && !$past(start_req) && start_ack))
         else $error("sequencer: start request raised while the acknowledge is high");
       assert (!(fft_start && fft_busy))

@@ -852,9 +852,17 @@ module ske_solver (
   end
 
   // Checks
+  // Each waits for the first reset, so that random start values raise no false alarm
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(rd_valid && wr_valid)) else $error("solver: phase macro read and write in one cycle");
       if (stage0_live && (slot == 6'd10 || (slot >= 6'd13 && slot <= 6'd34 && (slot - 6'd13) % 3 == 0))) begin
         assert (mac[51:32] == {20{mac[32]}}) else $error("solver: adjugate part or det exceeds 33 bits");
