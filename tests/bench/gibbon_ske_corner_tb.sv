@@ -423,11 +423,16 @@ module gibbon_ske_corner_tb;
     if (seen[31:8] !== 24'h534B03) begin
       fail_now($sformatf("ID reads 0x%08h, expected 0x534B03LL", seen));
     end
-    lanes = int'(seen[7:0]);
-    if (lanes != 1 && lanes != 2) begin
+    take_lanes(seen);
+  endtask
+
+  task automatic take_lanes(input logic [31:0] id);
+    lanes = int'(id[7:0]);
+    if (lanes != 1 && lanes != 2 && lanes != 4) begin
       fail_now($sformatf("ID gives LANES = %0d", lanes));
     end
     frame_pair_cycles = 4608 + 2048 / lanes;
+    $display("LANES = %0d, frame pair of %0d clk cycles", lanes, frame_pair_cycles);
   endtask
 
   task automatic wait_main_side(input string what);
@@ -1028,6 +1033,77 @@ module gibbon_ske_corner_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Random start: the run's plusargs make the simulator start every state
+  // variable of the design at a random value, and both resets then hold for
+  // their minimum lengths from time 0 (interface document, Resets)
+  // ---------------------------------------------------------------------------
+
+  localparam int HRESETN_EDGES = 4;
+
+  logic [131:0] start_monitor;
+
+  function automatic logic [131:0] monitor_word();
+    return {tx_mon_data, tx_mon_valid, tx_mon_frame, rx_mon_data, rx_mon_valid, rx_mon_frame};
+  endfunction
+
+  task automatic check_reset_values(input string what);
+    logic [31:0] seen;
+    read_register(ADDRESS_ID, seen);
+    if (seen[31:8] !== 24'h534B03) begin
+      fail_now($sformatf("%s: ID reads 0x%08h, expected 0x534B03LL", what, seen));
+    end
+    take_lanes(seen);
+    expect_register(ADDRESS_CONTROL, 32'd0, {what, ", CONTROL"});
+    expect_register(ADDRESS_FRAMES, 32'd3, {what, ", FRAMES"});
+    expect_register(ADDRESS_STATUS, 32'd0, {what, ", STATUS"});
+    expect_register(ADDRESS_IRQ, 32'd0, {what, ", IRQ"});
+    for (int index = 0; index < RESULT_COUNT; index++) begin
+      expect_register(result_address(index), 32'd0, {what, ", results"});
+    end
+    expect_register(ADDRESS_RUN_CYCLES, 32'd0, {what, ", RUN_CYCLES"});
+    if (irq !== 1'b0) begin
+      fail($sformatf("%s: irq is %b", what, irq));
+    end
+  endtask
+
+  // rst_n is low from time 0 for its minimum length, and hresetn is sampled
+  // low by exactly four hclk edges. The main side leaves reset two clk cycles
+  // after rst_n rises and STATUS[4] clears at most three hclk cycles later, so
+  // the first register read waits that long. The pass-through has no reset,
+  // so its random values at the monitor outputs show that the start is random.
+  task automatic cold_power_up();
+    step("random start: resets", 200);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(DRIVE_SKEW_NS);
+    start_monitor = monitor_word();
+    $display("monitor outputs at time 0: %h", start_monitor);
+    if ($isunknown(start_monitor) || start_monitor == '0 || start_monitor == '1) begin
+      fail_now("random start: the monitor outputs do not start random, so neither does the design");
+    end
+    fork
+      begin
+        repeat (HRESETN_EDGES) hclk_step();
+        hresetn = 1'b1;
+      end
+      begin
+        #(rst_n_length_ns - $realtime);
+        rst_n = 1'b1;
+      end
+    join
+    $display("rst_n released at %0.3f ns, hresetn after %0d hclk edges", rst_n_length_ns, HRESETN_EDGES);
+    repeat (4) clk_step();
+    repeat (3) hclk_step();
+    check_reset_values("random start");
+  endtask
+
+  task automatic test_random_start();
+    int latency;
+    load_case("frames_min");
+    run_case("random start: frames_min", latency);
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   initial begin : main
     rst_n = 1'b0;
@@ -1069,7 +1145,11 @@ module gibbon_ske_corner_tb;
       fail_now("no +test=NAME given");
     end
 
-    power_up();
+    if (test_name == "random_start") begin
+      cold_power_up();
+    end else begin
+      power_up();
+    end
     step(test_name, 4000);
     case (test_name)
       "window": test_window();
@@ -1077,6 +1157,7 @@ module gibbon_ske_corner_tb;
       "request": test_request();
       "fit_abort": test_fit_abort();
       "weak_line": test_weak_line();
+      "random_start": test_random_start();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 
