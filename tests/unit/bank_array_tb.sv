@@ -1,7 +1,7 @@
 // Unit testbench of the bank array: every word of every bank through every port
 module bank_array_tb;
 
-  localparam int LANES = 2;
+  parameter int LANES = 2;
   localparam int LATENCY = 3;
   localparam int MAX_CYCLES = 16384;
 

@@ -3,10 +3,18 @@ module fft_tb;
 
   import ske_pkg::*;
 
-  localparam int LANES = 2;
+  parameter int LANES = 2;
   localparam int D = FFT_LATENCY;
   localparam int P = frame_pair_cycles(LANES);
   localparam int MIRROR = mirror_cycles(LANES);
+
+  // mirror_go comes with the last write request at four lanes, after it at one and two
+  localparam int GO = (LANES == 4) ? 4607 + D : 4608 + D;
+
+  // Every cycle of a four-lane mirror phase carries a lane read, so bin 256 (point 1) is
+  // read only at one and two lanes, in a spare slot
+  localparam bit SPARE_SLOT = LANES < 4;
+  localparam int POINTS = SPARE_SLOT ? 512 : 511;
   localparam int FRAMES = 2;
   localparam int BLOCKS = FRAMES + 1;
   localparam int BEATS = 64;
@@ -66,7 +74,7 @@ module fft_tb;
 
   bind ske_bank_array ske_bank_array_checker #(.LANES(LANES)) u_checker (.*);
 
-  ske_fft u_fft (
+  ske_fft #(.LANES(LANES)) u_fft (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
@@ -213,7 +221,7 @@ module fft_tb;
       if (busy != (offset >= 0 && offset <= 4607 + D)) begin
         fail($sformatf("busy %0d at %0d cycles after stage 1 start", busy, offset));
       end
-      if (mirror_go != (offset == 4608 + D)) begin
+      if (mirror_go != (offset == GO)) begin
         fail($sformatf("mirror_go %0d at %0d cycles after stage 1 start", mirror_go, offset));
       end
       if (fft_wr_valid != {2{offset >= D && offset <= 4607 + D}}) begin
@@ -342,6 +350,9 @@ module fft_tb;
     int mismatches;
     mismatches = 0;
     for (int point_index = 0; point_index < 512; point_index++) begin
+      if (!SPARE_SLOT && point_index == 1) begin
+        continue;
+      end
       if (!read_done[point_index]) begin
         fail($sformatf("frame %0d point %0d never read", frame, point_index));
       end
@@ -355,7 +366,7 @@ module fft_tb;
         end
       end
     end
-    $display("frame %0d: %0d of 1024 points differ", frame, mismatches);
+    $display("frame %0d: %0d of %0d points differ", frame, mismatches, 2 * POINTS);
   endtask
 
   always @(negedge clk) begin
@@ -396,7 +407,7 @@ module fft_tb;
         bin = (slot % 2 == 0) ? 9'(pair) : 9'((512 - pair) % 512);
         lane_rd_valid[lane] = 1'b1;
         lane_rd_point[lane] = bitrev9(bin);
-      end else if (offset == 4) begin
+      end else if (SPARE_SLOT && offset == 4) begin
         lane_rd_valid[0] = 1'b1;
         lane_rd_point[0] = bitrev9(9'd256);
       end
@@ -522,13 +533,13 @@ module fft_tb;
     end
     start_frame(~first_old_slot, 1, 1'b1);
 
-    // Frame pair 1 again P cycles later, unread, and once more from the cycle
-    // of its mirror_go, which is the first cycle without busy
+    // Frame pair 1 again P cycles later, unread, and once more from the first
+    // cycle without busy, which is also that of mirror_go at one and two lanes
     wait_until(first_start + 2 * P - 1);
     start_frame(~first_old_slot, 1, 1'b0);
     wait_until(first_start + 2 * P + 4608 + D);
-    if (busy || !mirror_go) begin
-      fail("no mirror_go without busy at the end of the transform");
+    if (busy || (mirror_go != (GO == 4608 + D))) begin
+      fail($sformatf("busy %0d and mirror_go %0d in the first cycle after the last write", busy, mirror_go));
     end
     start_frame(~first_old_slot, 1, 1'b1);
     next_start = first_start + 2 * P + 4608 + D + 1;
@@ -563,10 +574,10 @@ module fft_tb;
       $fclose(trace_file);
     end
 
-    $display("case %s: D = %0d, P = %0d, %0d points checked, closest read after write %0d cycles, exponents %0d %0d",
-             folder, D, P, points_checked, closest, exp_tx, exp_rx);
+    $display("case %s: LANES = %0d, D = %0d, P = %0d, %0d points checked, closest read after write %0d cycles, exponents %0d %0d",
+             folder, LANES, D, P, points_checked, closest, exp_tx, exp_rx);
     $display("unit gate open for %0d of %0d edges", gated_edges, cycle);
-    if (errors == 0 && points_checked == 4 * 1024) begin
+    if (errors == 0 && points_checked == 4 * 2 * POINTS) begin
       $display("PASS fft_tb");
       $finish;
     end else begin

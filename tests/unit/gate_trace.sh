@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Clock gate transparency of the product lanes and the accumulator
 #
-#   tests/unit/gate_trace.sh [--rtl DIR] [--out DIR] [--lanes "1 2"] [--only lane|accumulate]
+#   tests/unit/gate_trace.sh [--rtl DIR] [--out DIR] [--lanes "1 2 4"] [--only lane|accumulate]
 #   tests/unit/gate_trace.sh --fails [--out DIR]
 #
 # Each bench runs twice, with the unit clock gates as built and with their enables forced
@@ -15,7 +15,7 @@ cd "$(dirname "$0")/../.."
 
 rtl=rtl
 out=build/unit_gate_trace
-lane_counts="1 2"
+lane_counts="1 2 4"
 only=""
 fails=0
 threads=${TOOL_THREADS:-4}
