@@ -20,6 +20,7 @@ CHECK_SPEF ?= $(FLOW_DIR)/final.spef
 CHECK_CONSTRAINTS ?= constraints
 CHECK_RTL ?= rtl
 CHECK_DESIGN ?= $(PART_DESIGN)
+CHECK_DESIGN_1250 ?= $(PART_DESIGN_1250)
 CHECK_SOURCES ?= .
 
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
@@ -67,15 +68,21 @@ scan_shift_fails:
 
 four_state:
 	@FOUR_STATE_SIM='$(FOUR_STATE_SIM)' timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/four_state.py --rtl $(CHECK_RTL) \
-	  --out $(CHECK_DIR)/four_state
+	  --design $(CHECK_DESIGN) --out $(CHECK_DIR)/four_state
 
-# The pending interrupt flag loses its reset, so irq is unknown once software enables it
-four_state_bad = env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/four_state.py \
+# The pending interrupt flag loses its reset, so irq is unknown once software
+# enables it. A lane count that the design refuses shows that the design file's
+# defines reach the simulator.
+four_state_bad = env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/four_state.py --design $(CHECK_DESIGN) \
   --rtl $(CHECK_DIR)/four_state_bad/rtl --out $(CHECK_DIR)/four_state_bad
+four_state_lanes3 = env FOUR_STATE_SIM='$(FOUR_STATE_SIM)' $(PYTHON) scripts/four_state.py --design $(CHECK_DESIGN) \
+  --define SKE_LANES=3 --rtl $(CHECK_RTL) --out $(CHECK_DIR)/four_state_bad/lanes3
+lanes_refused = LANES must be 1, 2 or 4, not 3
 
 four_state_fails:
 	@$(PYTHON) tests/checks/make_bad.py line rtl $(CHECK_DIR)/four_state_bad/rtl ske_regs.sv "^      irq_pending <= 1'b0;$$" ""
 	$(call expect_failure,four_state,$(CHECK_DIR)/four_state_bad/check.log,$(four_state_bad),irq is unknown)
+	$(call expect_failure,four_state,$(CHECK_DIR)/four_state_bad/lanes3.log,$(four_state_lanes3),$(lanes_refused))
 
 # SLVT share and utilization
 
@@ -95,21 +102,26 @@ cell_share_fails:
 # Pass-through and bank read latency, with the unit checkers bound in the bank
 # array bench and in every run of the top-level bench
 
+# The workload run must also show the part's lane count and its frame pair
+# of 4608 + 2048 / LANES cycles.
+FRAME_PAIR_CYCLES := $(shell echo $$((4608 + 2048 / $(LANES))))
+latency_figures = --figure lanes=$(LANES) --figure frame_pair_cycles=$(FRAME_PAIR_CYCLES)
+
 latency:
 	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design $(CHECK_DESIGN) \
-	  --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS)
+	  $(latency_figures) --out $(CHECK_DIR)/latency --threads $(CHECK_THREADS)
 
 # The same at the 1.25 GHz grade's period
 latency_1250:
-	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design $(PART_DESIGN_1250) \
-	  --out $(CHECK_DIR)/latency_1250 --threads $(CHECK_THREADS)
+	@timeout $(CHECK_TIMEOUT) $(PYTHON) scripts/latency.py --rtl $(CHECK_RTL) --design $(CHECK_DESIGN_1250) \
+	  $(latency_figures) --out $(CHECK_DIR)/latency_1250 --threads $(CHECK_THREADS)
 
 # Each checker message must appear: the pass-through one stage short and one
 # stage long in the top-level run, bank 2 read at two cycles and bank 5 at four
 # in the bank array bench, and the bench's own double request on bank 5
 LATENCY_BAD := $(CHECK_DIR)/latency_bad
-latency_bad_top = $(PYTHON) scripts/latency.py --only top --plusargs +test=regs --rtl $(LATENCY_BAD)/$(1)/rtl \
-  --out $(LATENCY_BAD)/$(1) --threads $(CHECK_THREADS)
+latency_bad_top = $(PYTHON) scripts/latency.py --only top --plusargs +test=regs --design $(CHECK_DESIGN) \
+  --rtl $(LATENCY_BAD)/$(1)/rtl --out $(LATENCY_BAD)/$(1) --threads $(CHECK_THREADS)
 latency_bad_bank = $(PYTHON) scripts/latency.py --only bank_array --rtl $(LATENCY_BAD)/$(1)/rtl \
   --out $(LATENCY_BAD)/$(1) --threads $(CHECK_THREADS)
 latency_conflict = $(PYTHON) scripts/latency.py --only bank_array --bank-plusargs +conflict \
@@ -145,29 +157,27 @@ latency_fails:
 	$(call expect_failure,latency,$(LATENCY_BAD)/late.log,$(call latency_bad_bank,late),bank read latency: FFT port [01] holds)
 	$(call expect_failure,latency,$(LATENCY_BAD)/conflict.log,$(latency_conflict),bank conflict: bank 5 has 2 requests in one cycle)
 
-# Top-level bench with the design at one lane, from a copy of the RTL whose
-# LANES default is 1, because the bench passes no parameter to the design.
+# Top-level bench with the design at one lane, through the define that sets
+# the top's LANES default, because the bench passes no parameter to the design.
 # P is then 4608 + 2048 cycles.
 LANES1_DIR := $(CHECK_DIR)/bench_lanes1
-bench_lanes1_run = $(PYTHON) scripts/latency.py --only top --plusargs +test=workload \
-  --figure lanes=1 --figure frame_pair_cycles=6656 --threads $(CHECK_THREADS)
+bench_lanes1_run = $(PYTHON) scripts/latency.py --only top --plusargs +test=workload --design $(CHECK_DESIGN) \
+  --rtl $(CHECK_RTL) --figure lanes=1 --figure frame_pair_cycles=6656 --threads $(CHECK_THREADS)
 
 bench_lanes1:
-	@$(PYTHON) tests/checks/make_bad.py line rtl $(LANES1_DIR)/rtl gibbon_ske.sv \
-	  "parameter int LANES = 2$$" "parameter int LANES = 1"
-	@timeout $(CHECK_TIMEOUT) $(bench_lanes1_run) --rtl $(LANES1_DIR)/rtl --out $(LANES1_DIR)
+	@timeout $(CHECK_TIMEOUT) $(bench_lanes1_run) --define SKE_LANES=1 --out $(LANES1_DIR)
 
-# The same requirements on the design at its default of two lanes
+# The same requirements on the design at the part's own lane count
 bench_lanes1_fails:
-	$(call expect_failure,bench_lanes1,$(CHECK_DIR)/bench_lanes1_bad/check.log,$(bench_lanes1_run) --rtl rtl \
-	  --out $(CHECK_DIR)/bench_lanes1_bad,FIGURE lanes 2. expected 1)
+	$(call expect_failure,bench_lanes1,$(CHECK_DIR)/bench_lanes1_bad/check.log,$(bench_lanes1_run) \
+	  --out $(CHECK_DIR)/bench_lanes1_bad,FIGURE lanes $(LANES). expected 1)
 
-# Elaboration at four lanes must stop at the design's own parameter check
-lanes_guard_elaborate = verilator --lint-only -Wno-lint -Wno-style -GLANES=4 --top-module gibbon_ske \
+# Elaboration at three lanes must stop at the design's own parameter check
+lanes_guard_elaborate = verilator --lint-only -Wno-lint -Wno-style -GLANES=3 --top-module gibbon_ske \
   $(sort $(wildcard tb/models/*.sv)) $(SYNTH_SOURCES)
 
 lanes_guard_fails:
-	$(call expect_failure,lanes_guard,$(CHECK_DIR)/lanes_guard_bad/check.log,$(lanes_guard_elaborate),LANES must be 1 or 2.+not 4)
+	$(call expect_failure,lanes_guard,$(CHECK_DIR)/lanes_guard_bad/check.log,$(lanes_guard_elaborate),$(lanes_refused))
 
 # Clock-tree slew: every pin of the clock tree (each input and each driving
 # output) in both modes at SS, TT and FF

@@ -34,6 +34,9 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl", help="folder that replaces rtl/ in the design's file list")
+    parser.add_argument("--design", default="design.json", help="design file, for its sources and defines")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define in place of the design file's")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -42,7 +45,13 @@ def main():
     template = os.environ.get("FOUR_STATE_SIM", "").strip()
     if not template or "{filelist}" not in template:
         fail("FOUR_STATE_SIM is not set to a command with {filelist}")
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / args.design).read_text())
+    defines = dict(design.get("defines", {}))
+    for define in args.define:
+        name, _, value = define.partition("=")
+        if not name or not value:
+            fail(f"--define {define} is not NAME=VALUE")
+        defines[name] = value
     rtl = Path(args.rtl).resolve()
     sources = [rtl / Path(name).relative_to("rtl") for name in design["files"]]
     sources += [ROOT / name for name in MODELS + [BENCH]]
@@ -53,9 +62,11 @@ def main():
     folder = Path(args.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     filelist = folder / "sources.f"
-    filelist.write_text("".join(f"{path}\n" for path in sources))
+    filelist.write_text("".join(f"+define+{name}={value}\n" for name, value in defines.items())
+                        + "".join(f"{path}\n" for path in sources))
     command = shlex.split(template.format(filelist=filelist, top="reset_x_tb", out=folder))
-    print(f"four_state: RTL from {rtl}, {len(sources)} files")
+    shown = ", ".join(f"{name}={value}" for name, value in defines.items()) or "none"
+    print(f"four_state: RTL from {rtl}, {len(sources)} files, design file {args.design}, defines {shown}")
     print(f"four_state: {' '.join(command)}")
 
     try:
@@ -76,6 +87,9 @@ def main():
         print(f"PASS four_state: {verdicts[0].split(': ', 1)[1]}, {elapsed:.0f} s")
         return
     if not verdicts:
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()]
+        for line in errors[:3]:
+            print(f"  {line}")
         fail(f"the simulation gave no verdict (exit {result.returncode}), see {log}")
     fail(f"{verdicts[-1].split(': ', 1)[-1]} (exit {result.returncode}), see {log}")
 

@@ -41,13 +41,14 @@ def run(command, log, timeout):
     return result.returncode, result.stdout + result.stderr
 
 
-def verilate(name, top, sources, folder, timeout, threads):
+def verilate(name, top, sources, folder, timeout, threads, defines=None):
     missing = [str(path) for path in sources if not path.exists()]
     if missing:
         return None, f"missing {', '.join(missing)}"
     build = folder / name
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-j", str(threads), "--top-module", top, "--Mdir", str(build)] + \
+              [f"+define+{macro}={value}" for macro, value in (defines or {}).items()] + \
               [str(path) for path in sources]
     status, _ = run(command, folder / f"{name}.build.log", timeout)
     if status != 0:
@@ -77,73 +78,84 @@ def bank_array(rtl, folder, timeout, threads, plusargs):
     return True, f"every word of the eight banks read back in exactly the third cycle, {checked}"
 
 
-def top_level(rtl, folder, timeout, threads, runs, figures, design_file):
-    design = json.loads((ROOT / design_file).read_text())
+def top_level(rtl, folder, timeout, threads, runs, figures, design, defines):
     sources = [rtl / Path(name).relative_to("rtl") if name.startswith("rtl/") else ROOT / name
                for name in design["files"]]
     sources += [ROOT / path for path in MODELS + design["bench"]["files"] + CHECKER_FILES]
     start = time.time()
-    binary, problem = verilate("bench", design["bench"]["top"], sources, folder, timeout, threads)
+    binary, problem = verilate("bench", design["bench"]["top"], sources, folder, timeout, threads, defines)
     if binary is None:
         return [(False, "bench build", problem, time.time() - start)]
     print(f"latency: top-level bench built in {time.time() - start:.0f} s")
     period = design["clocks"][0]["period_ns"]
     results = []
+    shown = set()
     for plusargs in runs or design["bench"]["plusargs"]:
         start = time.time()
         name = plusargs.replace("+", "").replace(" ", ",")
         status, output = run([str(binary)] + plusargs.split() + [f"+period_ns={period}"],
                              folder / f"bench.{name}.log", timeout)
-        passed, detail = judge(status, output, figures, timeout)
+        passed, detail, printed = judge(status, output, figures, timeout)
+        shown.update(printed)
         results.append((passed, plusargs, detail, time.time() - start))
+
+    # A figure that only some runs print (the workload's) must come from at least one
+    unseen = [name for name, _ in figures if name not in shown]
+    if unseen and all(passed for passed, *_ in results):
+        results.append((False, "figures", f"no run printed FIGURE {', '.join(unseen)}", 0.0))
     return results
 
 
 def judge(status, output, figures, timeout):
-    """Verdict and detail of one top-level run."""
+    """Verdict, detail and the asked figures that one top-level run printed."""
     if status is None:
-        return False, f"no end within {timeout} s"
+        return False, f"no end within {timeout} s", []
     lines = output.splitlines()
     messages = fired(output)
     if messages:
-        return False, f"a checker fired: {messages[0]}"
+        return False, f"a checker fired: {messages[0]}", []
     verdict = [line.strip() for line in lines if line.startswith("BENCH ")]
     if status != 0 or not verdict or verdict[-1] != "BENCH PASS":
-        return False, f"exit {status}, {verdict[-1] if verdict else 'no BENCH verdict'}"
+        return False, f"exit {status}, {verdict[-1] if verdict else 'no BENCH verdict'}", []
 
     printed = {}
     for line in lines:
         words = line.split()
         if len(words) == 3 and words[0] == "FIGURE":
             printed[words[1]] = words[2]
+    if "passthrough_cycles" not in printed:
+        return False, "no FIGURE passthrough_cycles printed", []
     for name, value in [("passthrough_cycles", "3")] + figures:
         if name not in printed:
-            return False, f"no FIGURE {name} printed"
+            continue
         try:
             same = float(printed[name]) == float(value)
         except ValueError:
-            return False, f"FIGURE {name} {printed[name]} is no number"
+            return False, f"FIGURE {name} {printed[name]} is no number", []
         if not same:
-            return False, f"FIGURE {name} {printed[name]}, expected {value}"
+            return False, f"FIGURE {name} {printed[name]}, expected {value}", []
 
     checked = [report(output, checker) for checker in ("bank array checker", "pass-through checker")]
     if None in checked:
-        return False, "a bound checker did not report"
-    shown = "".join(f", FIGURE {name} {printed[name]}" for name, _ in figures)
-    return True, f"pass-through of 3 cycles{shown}, {'; '.join(checked)}"
+        return False, "a bound checker did not report", []
+    found = [name for name, _ in figures if name in printed]
+    shown = "".join(f", FIGURE {name} {printed[name]}" for name in found)
+    return True, f"pass-through of 3 cycles{shown}, {'; '.join(checked)}", found
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--design", default="design.json", help="design file whose bench runs")
+    parser.add_argument("--design", default="design.json", help="design file whose bench runs, with its defines")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the top-level runs, in place of the design file's")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", choices=["bank_array", "top"], default=None)
     parser.add_argument("--plusargs", action="append", default=[],
-                        help="one top-level run; default: every run of the bench in design.json")
+                        help="one top-level run; default: every run of the design file's bench")
     parser.add_argument("--bank-plusargs", default="", help="of the bank array bench")
     parser.add_argument("--figure", action="append", default=[], metavar="NAME=VALUE",
-                        help="a figure that every top-level run must print")
+                        help="a figure of the top-level runs: every run that prints it must show VALUE, and one must print it")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -153,10 +165,18 @@ def main():
         if not name or not value:
             parser.error(f"--figure {figure} is not NAME=VALUE")
         figures.append((name, value))
+    design = json.loads((ROOT / args.design).read_text())
+    defines = dict(design.get("defines", {}))
+    for define in args.define:
+        name, _, value = define.partition("=")
+        if not name or not value:
+            parser.error(f"--define {define} is not NAME=VALUE")
+        defines[name] = value
     rtl = Path(args.rtl).resolve()
     folder = Path(args.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
-    print(f"latency: RTL from {rtl}")
+    shown = ", ".join(f"{name}={value}" for name, value in defines.items()) or "none"
+    print(f"latency: RTL from {rtl}, design file {args.design}, defines {shown}")
 
     results = []
     if args.only in (None, "bank_array"):
@@ -164,7 +184,7 @@ def main():
         passed, detail = bank_array(rtl, folder, args.timeout, args.threads, args.bank_plusargs)
         results.append((passed, "bank array", detail, time.time() - start))
     if args.only in (None, "top"):
-        results += top_level(rtl, folder, args.timeout, args.threads, args.plusargs, figures, args.design)
+        results += top_level(rtl, folder, args.timeout, args.threads, args.plusargs, figures, design, defines)
     for passed, name, detail, seconds in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail} ({seconds:.0f} s)")
     failures = sum(not passed for passed, *_ in results)
