@@ -14,7 +14,8 @@ unchanged to the performance monitor on the east edge.
 
 The block is flat, one level named ``gibbon_ske``, in ASAP7 with 21 SRAM
 macros. It comes in two speed grades from one layout, 1.125 GHz and 1.25 GHz
-(section Release 3.0 speed grade). The ports, registers and the order of events seen from outside
+(section Release 3.0 speed grade), and in a two-lane and a four-lane part,
+each with a layout of its own (section Release 4.0 four-lane part). The ports, registers and the order of events seen from outside
 are in the interface document. This document gives the function, the exact
 arithmetic, the schedule, the units, the memories, the clocks and the
 floorplan.
@@ -1578,3 +1579,346 @@ Macro placement
 The macros stay where release 2.1 has them. The bank read keeps +230 ps and
 the accumulator's macro paths about +300 ps on the trial placement, so no
 path gives a reason to move one.
+
+Release 4.0 four-lane part
+==========================
+
+The four-lane part is the same RTL at ``LANES`` = 4. A bin pair takes 2
+cycles, so a frame pair takes 4,608 + 512 = 5,120 cycles, and the part
+completes 219,727 frame pairs a second at 1.125 GHz and 244,141 at 1.25 GHz
+(199,751 and 221,946 with two lanes). The register map, the interrupts,
+revision 0x03, every latency, the clocks, the uncertainties and the port
+budgets of both grades are those of release 3.0, and the identification
+register reports 4. The only change of function is the four-lane schedule
+of section Throughput. The two-lane part keeps its layout (release 3.0), and
+make builds either part (``PART=lanes2`` or ``PART=lanes4``).
+
+The four-lane part has a layout and an outline of its own. One layout serves
+both grades, built and repaired at 800 ps as in release 3.0. It keeps the pin
+sides and the pin order of release 3.0 on every edge, the 21 macros and the
+floorplan's regions in their west-to-east order.
+
+Trial
+-----
+
+The figures below come from a trial at 800 ps (run record 225): synthesis at
+``LANES`` = 4 with RVT, LVT and SLVT cells offered, then the layout stages
+through detailed placement with scan flip-flops, clock gates, the 5% derates
+and the setup uncertainty of 27 ps, on a trial outline of 441 rows and the
+floorplan below. The trial took release 3.0's RTL with the four-lane
+schedule not yet in it, which moves no path, and ran with the placement
+repair's setup margin at release 3.0's 5% of the period and at 8%. The last
+column is the frozen RTL on the fixed outline of 440 rows at 8%. Placed
+timing is at SS on the placement estimate with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - trial
+     - margin 5%
+     - margin 8%
+     - RTL freeze, 440 rows, 8%
+   * - synthesis
+     - 55,419 cells, 11,573 registers, 8,412 um2 of standard cells; SLVT 10.6%, LVT 20.9%, RVT 68.4%
+     - as at 5%
+     - 55,350 cells, 11,571 registers, 8,405 um2; SLVT 10.4%, LVT 21.2%, RVT 68.4%
+   * - detailed placement
+     - 67,666 cells with taps and spares, 9,970 um2, utilization 49.5%; SLVT 1.5%, LVT 35.6%
+     - 69,731 cells, 10,202 um2, 50.2%; SLVT 1.2%, LVT 38.2%
+     - 69,150 cells, 10,132 um2, 50.2%; SLVT 1.2%, LVT 39.3%
+   * - setup at SS, ideal clocks
+     - +55.9 ps
+     - +78.3 ps
+     - +74.8 ps
+   * - congestion estimate
+     - no overflow
+     - no overflow
+     - no overflow, 12.8% of the routing resource
+
+Worst setup path of each unit on the trial placements
+(``flow/report_units.tcl``), with release 3.0's trial (run record 222) beside
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - unit or path (ps)
+     - release 3.0 trial
+     - 5%
+     - 8%
+     - RTL freeze
+   * - lanes
+     - +66.1
+     - +59.1
+     - +80.4
+     - +88.2
+   * - FFT
+     - +67.7
+     - +57.6
+     - +82.1
+     - +91.9
+   * - accumulate
+     - +69.5
+     - +62.5
+     - +86.0
+     - +98.6
+   * - solver
+     - +75.2
+     - +57.3
+     - +78.3
+     - +82.3
+   * - fit
+     - +74.7
+     - +55.9
+     - +79.5
+     - +74.8
+   * - sequencer
+     - +80.5
+     - +63.2
+     - +81.5
+     - +96.0
+   * - capture
+     - +87.8
+     - +130.9
+     - +151.9
+     - +147.6
+   * - bank array requests
+     - +167.4
+     - +150.6
+     - +195.7
+     - +162.1
+   * - bank read
+     - +230.0
+     - +203.9
+     - +206.0
+     - +207.1
+   * - accumulator read, write
+     - +312.6, +298.6
+     - +320.7, +280.2
+     - +320.7, +300.1
+     - +301.0, +314.8
+   * - pass-through stages
+     - +351.2
+     - +318.6
+     - +318.6
+     - +365.2
+   * - tap inputs (360 ps)
+     - +245.7
+     - +281.4
+     - +281.4
+     - +290.6
+   * - monitor outputs (319.5 ps)
+     - +144.0
+     - +94.7
+     - +107.5
+     - +110.4
+   * - AHB-Lite inputs, outputs
+     - +770.9, +512.1
+     - +770.5, +510.8
+     - +770.5, +514.4
+     - +771.6, +509.0
+
+The same multipliers bind as in release 3.0 (the fit's regression products,
+the solver's multiply-accumulate and angle steps, the FFT's twiddle product
+and the lanes' partial products). At the 5% margin they all end within 7 ps
+of each other, 7 to 19 ps below release 3.0's trial, because the placement
+repair stops at its margin of 40 ps and nothing pushed these paths further.
+At 8% the repair lifts every unit above +78 ps for 232 um2 of larger cells,
+2.3% of the placed area. The bank read loses 23 ps to the four lanes' loads
+(below), and the monitor outputs 30 to 50 ps to the longer die.
+
+Timing budget
+-------------
+
+Release 3.0 lost 31.8 ps from its placed slack to sign-off (+63.7 ps placed,
++31.9 ps at sign-off at SS, run records 223 and 224), inside the 50 ps that
+its budget allowed. The four-lane die is 9% wider and 10% taller, with 24%
+more registers, so the tree is longer and the hold repair larger. The budget
+of release 3.0 therefore stays: every long path at least +60 ps at placement
+with ideal clocks, and the whole layout at least +10 ps at sign-off at SS.
+The placement repair aims at 8% of the period (64 ps), so that the repair
+itself holds every path above the ask. The frozen RTL on the fixed outline
+meets it with +74.8 ps.
+
+Bank read access cycle. The four lanes' operand registers read banks 0 to 3,
+so each spectra bank's read data now drives the FFT's select and four lane
+selects, 23.3 fF on the trial against about 16 fF at two lanes. The cycle is
+800 ps less 27 ps of uncertainty and 32 ps of setup, 741 ps. The macro's
+clock-to-output is 348.8 ps at that load under the SS derate, and the two
+select levels with the wire to the farthest bank take 188 ps, which leaves
++207.1 ps at RTL freeze (+230.0 ps in release 3.0's trial). The macro clocks come about 80 ps ahead
+of the registers (section Clock plan of release 2.0), which adds to it. The
+project's bank read check asks at least +100 ps at SS on the routed layout
+with sign-off's extraction.
+
+Accumulator read-modify-write. A pair arrives every 2 cycles and the sets
+alternate by ``p mod 2``, so each set's six macros take one read and one
+write every 4 cycles, and the phase macro an access in every cycle (section
+Accumulator gives the slots). A pair's word is read, aligned, added and
+written back, each step in a cycle of its own, and the same word is not read
+again before the next frame pair, 5,120 cycles later. The macro read
+(+301.0 ps) and write (+314.8 ps) have room, and the adders end at +98.6 ps.
+
+Pass-through. The three stages stand at the west edge, in the middle and at
+the east edge of a core 285.1 um wide, so each carries about 143 um of wire
+(130 um in release 3.0). The stage-to-stage paths have +365.2 ps, and the
+monitor outputs +110.4 ps against their 319.5 ps budget at 800 ps.
+
+Ports. The tap inputs keep +290.6 ps. The AHB-Lite ports are on ``hclk`` and
+unchanged.
+
+RTL changes and RTL freeze
+--------------------------
+
+The four-lane schedule (section Mirror phase boundary) and the assertions'
+hold-off until their domain's reset has acted once. No pipeline stage is
+added. No unit's worst path is under +74 ps on the frozen RTL's placement,
+and the bank read's three cycles, the pass-through's three stages and the
+5,120-cycle frame pair stay as they are. The four-lane RTL is frozen at the
+commit that added the assertions' hold-off, with the outline below.
+
+Outline
+-------
+
+The outline is a rectangle of 2.4:1 with its long side east-west, sized for
+52% utilization: standard cells, hold buffers, spare groups and macros over
+the core. It comes from the frozen RTL placed on the trial outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - basis
+     - planned (um2)
+   * - placed cells with taps, spares, scan and placement repair at 8%
+     - frozen RTL on the trial outline of 441 rows
+     - 10,085
+   * - clock tree buffers and larger gates
+     - release 3.0's 254 um2, times 1.24 for the registers
+     - 315
+   * - setup repair after the tree
+     - release 3.0's 60 um2, times 1.24
+     - 75
+   * - hold buffers at 14 ps
+     - release 3.0's 2,683 ``BUFx2`` times 1.24, about 3,320 at 0.073 um2
+     - 242
+   * - standard cells in all
+     -
+     - 10,717
+   * - macros
+     - 8 + 12 + 1
+     - 6,882
+
+The core is (10,717 + 6,882) / 0.52 = 33,844 um2, 118.75 um high at 2.4:1,
+or 439.8 rows of 0.27 um. It takes 440 rows: 118.800 x 285.120 um, 33,872
+um2. With the margins of 2.16 um north and south and 5.184 um east and west
+the die is 295.488 x 123.120 um, 36,380.5 um2, and it never grows after RTL
+freeze. The frozen RTL placed on it takes 10,132 um2 (50.2%), and with the
+tree and the repairs the plan reads 52.1%. The band of 50 to 55% allows
+10,054 to 11,748 um2 of standard cells, 984 um2 above the plan. If the plan
+does not fit, the spare count gives first, then the placement repair's
+margin, and the hold margin last.
+
+Floorplan
+---------
+
+The regions keep release 3.0's order from west to east. The datapath takes
+the two added lanes and grows from 65 to 80 um of the nominal 266.4 um core,
+so the accumulator field and the east strip move east. The scripts give the
+regions at the nominal width (``FLOW_REGIONS``) and scale them to the core
+(a factor of 1.0703):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - nominal x (um)
+     - x on the core (um)
+     - contents
+   * - west strip
+     - 0 to 15
+     - 0 to 16.1
+     - tap input registers, capture, first pass-through stage
+   * - bank field
+     - 15 to 65
+     - 16.1 to 69.6
+     - raw banks 4 to 7 west, spectra banks 0 to 3 east, facing pairs
+   * - datapath
+     - 65 to 145
+     - 69.6 to 155.2
+     - FFT engine, the four lanes, operand registers, middle pass-through stage
+   * - accumulator field
+     - 145 to 215
+     - 155.2 to 230.1
+     - sets 0 and 1 in three facing pairs each, accumulate adders, solver
+   * - east strip
+     - 215 to 266.4
+     - 230.1 to 285.1
+     - phase macro, fit, sequencer, slave and crossings, last pass-through stage
+
+The lanes sit between the spectra banks that feed them and the accumulator
+field that they write, so each lane's operand bus runs east from banks 0 to 3
+and its twelve sums run east into the accumulate adders. The macros are
+placed as in release 3.0, from the data flow: facing pairs with their pin
+edges towards an 8 um channel for the bank-side registers, 1.08 um halos,
+the raw banks west of the spectra banks, set 0 on the north edge and set 1
+on the south edge, and the phase macro on the north edge one channel east of
+the accumulator field, pins facing it. The band between the north and south
+rows carries the capture writes and the pass-through. On the fixed outline
+the spectra banks' channel lies at x = 57.4 to 65.4 um, the accumulator
+macros from 160.9 to 237.2 um and the phase macro from 245.2 to 261.9 um (die
+coordinates).
+
+The regions place the macros. The cells are placed by the placer's own
+density target over the whole core, so on the frozen RTL's placement the
+densities read 23% in the west strip, 47% in the bank field (the bank-side
+registers and the operand selects), 38% in the datapath, 52% in the
+accumulator field and 33% in the east strip, after global placement.
+
+The pins keep their sides and their order from release 3.0 (interface
+document, pin table). The tap inputs and the monitor outputs span the middle
+half of the west and east edges at the same heights. ``clk`` and ``rst_n``
+enter on the south edge under the middle of the datapath region, and
+``hresetn``, the AHB-Lite, ``irq`` and scan pins on the south edge of the
+east strip, from 2 um east of the last south macro to 2 um short of the core
+corner. Only the positions change with the outline.
+
+Threshold plan
+--------------
+
+As in release 3.0: synthesis is offered SLVT and uses it where its estimate
+misses otherwise (10.6% of its cells at four lanes), every layout repair has
+SLVT barred, every stage that changes cells fails above 25% SLVT, and the
+project's cell-share check reports the final shares. The frozen RTL's
+placement left 1.2% SLVT and 39.3% LVT, since the 8% margin swaps more
+cells to LVT.
+
+Hold plan
+---------
+
+The hold margin stays 14 ps in every hold repair, and the inputs are repaired
+as if they arrived 6 ps earlier, as in release 3.0, which kept +13.1 ps at
+FF at sign-off. About 3,320 ``BUFx2`` hold buffers are planned. The margin is
+kept to sign-off: if sign-off reads under 10 ps, the routed layout's hold
+repair is run again on sign-off's worst ends, not the margin lowered.
+
+Clock plan
+----------
+
+Release 3.0's clock plan stays: the clock-path slew limit of 75 ps in every
+mode's constraints, built to at SS, the tree's cells, buffer distance and
+gate sizing, and the early macro clocks. Skew over every ``clk`` register
+clock pin at SS has the target 40.0 ps (5% of 800 ps). The mean ``clk``
+arrival at SS stays at most 420 ps. Release 3.0 read 350.6 ps. The wider
+die and the added registers are expected to add one buffer level on the
+longest branches, about 25 ps, so about 375 ps is expected.
+
+Spare cells
+-----------
+
+The spare groups of release 3.0 stay, at about 1% of the synthesized cells:
+553 cells of 55,349 give 46 groups of twelve cells and a tie. The grid's
+pitch shrinks until it holds them (48 groups at 22.8 um on the fixed
+outline), and the floorplan check fails on fewer than 46.

@@ -29,8 +29,11 @@ SIGNOFF_1250_CONFIG := signoff/gibbon_ske_lanes4_1250.toml
 PART_DESIGN := design_lanes4.json
 PART_DESIGN_1250 := design_lanes4_1250.json
 
-# Trial outline, until RTL freeze fixes it
-FLOW_CORE_ROWS := 441
+# Outline fixed at RTL freeze: 52% of the placed cells at RTL freeze
+# (10,085 um2), the clock tree, setup and hold repairs (632 um2) and the
+# macros (6,882 um2) gives 33,844 um2 of core, 440 rows at 2.4:1
+# (specification, section Release 4.0 four-lane part)
+FLOW_CORE_ROWS := 440
 FLOW_REGIONS := 15.0 65.0 145.0 215.0
 FLOW_PLACE_MARGIN_PCT := 8
 SPARE_GROUPS := 46
