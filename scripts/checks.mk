@@ -23,6 +23,10 @@ CHECK_DESIGN ?= $(PART_DESIGN)
 CHECK_DESIGN_1250 ?= $(PART_DESIGN_1250)
 CHECK_SOURCES ?= .
 
+# Sign-off limits of the part, for the specified macro power
+CHECK_LIMITS ?= $(SIGNOFF_CONFIG:.toml=.limits.toml)
+CHECK_LIMITS_1250 ?= $(SIGNOFF_1250_CONFIG:.toml=.limits.toml)
+
 .PHONY: checks checks_fails scan_shift scan_shift_fails four_state four_state_fails \
   cell_share cell_share_fails latency latency_1250 latency_fails bench_lanes1 bench_lanes1_fails \
   clock_slew clock_slew_fails clock_tree_slew clock_skew clock_skew_fails check_floorplan_spares_fails \
@@ -416,23 +420,25 @@ idle_power_run = env GATE_POWER_SIM='$(GATE_POWER_SIM)' $(PYTHON) scripts/idle_p
   --spef $(CHECK_SPEF) --sources $(CHECK_SOURCES) --threads $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
 idle_power:
-	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --out $(CHECK_DIR)/idle_power
+	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --limits $(CHECK_LIMITS) \
+	  --out $(CHECK_DIR)/idle_power
 
 # The same at the 1.25 GHz grade's period
 idle_power_1250:
-	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --period-ns 0.8 \
+	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --cycles $(IDLE_POWER_CYCLES) --period-ns 0.8 --limits $(CHECK_LIMITS_1250) \
 	  --sdc $(CHECK_CONSTRAINTS)/gibbon_ske_func1250.sdc --out $(CHECK_DIR)/idle_power_1250
 
 # The same method on the sustained workload of the top-level testbench, over
 # the whole run, to set beside the power figure of sign-off
 idle_power_workload:
-	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --run workload --out $(CHECK_DIR)/idle_power_workload
+	@timeout $(CHECK_TIMEOUT) $(idle_power_run) --run workload --design $(CHECK_DESIGN) --limits $(CHECK_LIMITS) \
+	  --out $(CHECK_DIR)/idle_power_workload
 
 # A short idle run whose activity is read at the top-level testbench's scope,
 # where no pin of this run is found
 idle_power_fails:
 	$(call expect_failure,idle_power,$(CHECK_DIR)/idle_power_bad/check.log,$(idle_power_run) --cycles 2000 \
-	  --read-scope gibbon_ske_tb/dut --out $(CHECK_DIR)/idle_power_bad,^FAIL idle_power: only .* of the pins have activity)
+	  --limits $(CHECK_LIMITS) --read-scope gibbon_ske_tb/dut --out $(CHECK_DIR)/idle_power_bad,^FAIL idle_power: only .* of the pins have activity)
 
 # Pin order of the routed layout against release 3.0's pin table: the same
 # edges, order, directions and layers at any positions, so the neighbors'

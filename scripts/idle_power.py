@@ -15,7 +15,6 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIBERTY_DIR = FLOW_HOME / "platforms/asap7/lib/NLDM"
-LIMITS = ROOT / "signoff/gibbon_ske.limits.toml"
 MACRO_MASTERS = ["fakeram7_256x32", "fakeregfile_128x64", "fakeram_256x64"]
 OWN_MODELS = [
     "tb/models/ICGx1_ASAP7_75t_R.sv",
@@ -172,11 +171,13 @@ def simulate(template, args, run, folder, filelist, saif, scope, from_ps, plusar
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", choices=sorted(RUNS), default="idle")
-    parser.add_argument("--netlist", default="build/flow/final.v")
-    parser.add_argument("--spef", default="build/flow/final.spef")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--spef", required=True)
     parser.add_argument("--sdc", default="constraints/gibbon_ske_func.sdc")
     parser.add_argument("--period-ns", type=float, default=0.8889, help="clk period of the speed grade")
     parser.add_argument("--sources", default=str(ROOT), help="folder of the bench, models and design file (an ECO's patched copy)")
+    parser.add_argument("--design", default="design.json", help="design file in that folder, for the workload's bench")
+    parser.add_argument("--limits", required=True, help="sign-off limits of the part, for the macro power")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cycles", type=int, default=20000, help="clk cycles of the idle window")
     parser.add_argument("--from-ns", type=float, default=2000.0, help="start of the idle window")
@@ -192,7 +193,8 @@ def main():
 
     run = RUNS[args.run]
     netlist = Path(args.netlist).resolve()
-    for path in (netlist, Path(args.spef), Path(args.sdc), LIMITS):
+    limits = Path(args.limits)
+    for path in (netlist, Path(args.spef), Path(args.sdc), limits):
         if not path.exists():
             fail(f"no {path}")
     template = os.environ.get("GATE_POWER_SIM", "").strip()
@@ -216,7 +218,7 @@ def main():
     modelled.update(re.findall(r"^module\s+(\w+)", "".join(path.read_text() for path in own_models), re.M))
     stubs = write_physical_stubs(netlist_text, modelled, folder)
     if run["files"] is None:
-        bench = json.loads((sources_root / "design.json").read_text())["bench"]["files"]
+        bench = json.loads((sources_root / args.design).read_text())["bench"]["files"]
     else:
         bench = run["files"]
     sources = [models, stubs] + own_models + [netlist] + [sources_root / name for name in bench]
@@ -282,7 +284,7 @@ def main():
     toggling_pct = 100.0 * toggling / pins
 
     # Macro power of the specification, added to each instance as sign-off adds it
-    macro_mw = tomllib.loads(LIMITS.read_text()).get("power", {}).get("macro_mw", {})
+    macro_mw = tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw", {})
     counts = {master: int(count) for master, count in re.findall(r"^POWER macro (\w+) (\d+)$", text, re.M)}
     if not counts:
         fail(f"the power report lists no macros, see {log}")
