@@ -7,15 +7,25 @@ block, but it does not trace scan chains, look for unknown values after reset,
 count threshold voltages or measure the power while no run is active. The project covers those targets with the short
 checks below. Each one is a make target in ``scripts/checks.mk``, prints what
 it checked and exits non-zero when a target is missed or when it cannot run.
-Each also has a ``<name>_fails`` target, which builds a bad input in
-``build/checks/`` and passes only when the check rejects it for the expected
+Each also has a ``<name>_fails`` target, which builds a bad input in the
+part's check folder and passes only when the check rejects it for the expected
 reason.
 
-Until the routed netlist and layout exist (``build/flow/final.v`` and
-``final.def``), the netlist checks run on the placed design. Another layout
-can be checked by pointing ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
-``CHECK_SPEF``, ``CHECK_PLACED_DEF`` and ``CHECK_CONSTRAINTS`` at it, and
-``CHECK_DIR`` moves the results out of ``build/checks``.
+Both parts are checked from the one RTL. ``make PART=lanes4`` (the default,
+release 4.0) and ``make PART=lanes2`` (release 3.0) give every check the
+part's design file, layout and sign-off limits, and the results go to
+``build/lanes4/checks`` or ``build/checks``. The design files of the four-lane
+part (``design_lanes4.json`` and ``design_lanes4_1250.json``) define
+``SKE_LANES`` as 4, and the checks that elaborate the RTL pass a design file's
+defines to the simulator, since the top takes its ``LANES`` default from that
+define and the testbench sets no parameter. Without the define the top has
+two lanes.
+
+Until the routed netlist and layout exist (``final.v`` and ``final.def`` in
+the part's ``flow`` folder), the netlist checks run on the placed design.
+Another layout can be checked by pointing ``CHECK_NETLIST``,
+``CHECK_FINAL_DEF``, ``CHECK_SPEF``, ``CHECK_PLACED_DEF`` and
+``CHECK_CONSTRAINTS`` at it, and ``CHECK_DIR`` moves the results elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -37,14 +47,15 @@ can be checked by pointing ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
      - one flop with its scan input tied low, which must break exactly one
        chain
    * - ``four_state``
-     - RTL, in the four-state simulator
+     - RTL with the design file's defines, in the four-state simulator
      - From an unknown start, both resets are held for their minimum length
        (10 ``clk`` and 4 ``hclk`` cycles) and software then polls
        ``STATUS``, reads ``ID`` and writes ``FRAMES`` and ``CONTROL``.
        ``hreadyout``, ``hresp``, ``irq`` and ``scan_out`` must never be
        unknown after reset, nor the monitor valid and frame bits after the
        third ``clk`` edge.
-     - the pending interrupt flag without its reset
+     - the pending interrupt flag without its reset, and the design at
+       ``SKE_LANES`` = 3, which must stop at the design's own lane check
    * - ``cell_share``
      - netlist, and the placed DEF
      - At most 25% of the logic cells are SLVT, counted from cell names
@@ -52,29 +63,34 @@ can be checked by pointing ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
        of the core, which is the box around the rows.
      - every RVT cell renamed to SLVT, and the DEF without its macros
    * - ``latency``
-     - RTL, in Verilator, with the checkers of ``tb/`` bound to the bank
-       array and the pass-through
-     - The bank array bench and all nine top-level runs pass while the
-       checkers compare every FFT and lane operand with a shadow of the banks
-       three cycles after its read, count the requests to each bank in each
-       cycle, and compare every monitor beat with the tap beat of three cycles
-       before. A run fails unless each checker reports what it judged.
+     - RTL with the design file's defines, in Verilator, with the checkers of
+       ``tb/`` bound to the bank array and the pass-through
+     - The bank array bench and every top-level run of the design file pass
+       while the checkers compare every FFT and lane operand with a shadow of
+       the banks three cycles after its read, count the requests to each bank
+       in each cycle, and compare every monitor beat with the tap beat of
+       three cycles before. A run fails unless each checker reports what it
+       judged. The ``workload`` run must also print the part's lane count and
+       a frame pair of 4608 + 2048 / ``LANES`` cycles (5,120 at four lanes,
+       5,632 at two).
      - the pass-through one stage short and one stage long, bank 2 accessed
        one cycle early, bank 5 read through one more register, and the bank
        bench's double request on bank 5; each must print its checker's own
        message
    * - ``bench_lanes1``
-     - RTL with ``LANES`` = 1, in Verilator
+     - RTL with ``SKE_LANES`` = 1 in place of the design file's value, in
+       Verilator
      - The testbench's ``workload`` run must pass and print
        ``FIGURE frame_pair_cycles 6656`` and ``FIGURE lanes 1``.
-     - the same build at two lanes
+     - the same build at the part's own lane count
    * - ``lanes_guard_fails``
-     - RTL with ``LANES`` = 4
+     - RTL with ``LANES`` = 3
      - (failing run only) Elaboration must stop with
-       ``LANES must be 1 or 2``.
-     - the value 4 itself
+       ``LANES must be 1, 2 or 4``.
+     - the value 3 itself
    * - ``paths_record``
-     - the last whole sign-off run (``build/signoff/full``)
+     - the last whole sign-off run of the part (``SIGNOFF_FULL_DIR``,
+       ``signoff/full`` in its build folder)
      - Writes the table of the worst setup and hold paths of the run record.
        It picks the paths from the sign-off reports and re-times the run's own
        netlist, SPEF and constraints to split cell from wire delay, and fails
@@ -141,7 +157,7 @@ can be checked by pointing ``CHECK_NETLIST``, ``CHECK_FINAL_DEF``,
      - a short idle run whose activity is read at the scope of the top-level
        testbench, where none of its pins is found
 
-The clock-gating report (``build/checks/clock_gating/report.txt``) gives for
+The clock-gating report (``clock_gating/report.txt`` in the check folder) gives for
 each clock the registers, how many sit behind at least one gate, the ungated
 ones that the table names and those it does not, and the gates at each nesting
 level. ``ungated.txt`` beside it lists every ungated register with the pattern
@@ -153,7 +169,7 @@ free ``clk`` tree with their inputs tied low, so a spare behind a gate is only
 a warning too.
 
 Besides its verdicts, ``make clock_tree_slew`` writes ``MODE_CORNER.over.tsv``
-in ``build/checks/clock_tree_slew/`` for each mode and corner, with one line
+in ``clock_tree_slew/`` of the check folder for each mode and corner, with one line
 for each clock-tree pin over 60 ps, which the run records quote for TT and SS.
 A line gives the pin, its kind and its rise and fall slew, and then its net:
 the driver, the driver's master and output slew, the fanout and the routed
@@ -281,8 +297,13 @@ the total both with and without it.
 
 ``make idle_power_workload`` runs the same method on the top-level testbench's
 workload over the whole run, which is the interval of sign-off's power figure.
-The results are in ``build/checks/idle_power`` and ``idle_power_workload``
-(``figures.json``, ``power.log``).
+The results are in ``idle_power`` and ``idle_power_workload`` of the check
+folder (``figures.json``, ``power.log``). The specified macro power comes from
+the part's sign-off limits.
+
+Note that the idle testbench accepts an ``ID`` of one or two lanes only and
+fails on any other value, so ``idle_power`` cannot pass on the four-lane part
+until the testbench also takes four lanes and their frame-pair interval.
 
 Release 1.0
 -----------
@@ -374,8 +395,9 @@ Speed grades
 ============
 
 One layout serves both grades, so each check runs at the grade that it bears
-on. ``latency`` and ``idle_power`` run at both periods (``latency_1250`` and
-``idle_power_1250`` take ``design_1250.json`` and ``+period_ns=0.8``).
+on. ``latency`` and ``idle_power`` run at both periods. ``latency_1250``
+takes the part's design file of the 1.25 GHz grade, and ``idle_power_1250``
+the 800 ps period with that grade's constraints and limits.
 ``crossing_paths`` and ``clock_tree_slew`` read every mode's top file, the
 1.25 GHz grade's ``func1250`` among them. ``bank_read`` and ``clock_skew``
 time the faster grade, whose period is the shorter, and
@@ -461,7 +483,8 @@ The same script passes on the final DEF. Each line is one target:
        nothing, and is clocked from ``clk`` if it is a flop. A spare that a
        metal fix uses has no input left on the tie net and drives a load,
        and a used flop may take ``hclk``. A spare between the two fails, and
-       so do fewer than the plan's 38 groups (``SPARE_GROUPS``).
+       so do fewer groups than the plan's (``SPARE_GROUPS``, 38 at two lanes
+       and 46 at four).
        The line gives the groups, the cells by kind, the used and free
        counts and their area, which the utilization counts, and a second line
        lists the used cells by group.
@@ -473,4 +496,4 @@ a copy of the placed DEF, which must fail on the ``pins`` line.
 ``make check_floorplan_spares_fails`` (in ``make checks_fails``) moves input
 ``B`` of ``spare_0_nand2`` from its tie net to ``scan_en`` in another copy,
 which must fail on the ``spare cells`` line, and runs the check on the placed
-DEF against 39 groups, one more than it holds, which must fail there too.
+DEF against 1,000 groups, far more than it holds, which must fail there too.
