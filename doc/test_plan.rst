@@ -353,10 +353,14 @@ together, built and run with the gates as designed and held open:
    tests/unit/gate_trace_control.sh control +seed=1
    tests/unit/gate_trace_control.sh top +case=frames_min
 
-The design is signed off at ``LANES`` = 2, and the runs above see only that
-build. ``make bench_lanes1`` builds the testbench, with the unit checkers, on
-a copy of the RTL whose ``LANES`` default is 1, since the testbench passes no
-parameter to the design. Its ``workload`` run must pass and print ``FIGURE
+Each part is signed off at its own ``LANES``, 2 for the two-lane part and 4
+for the four-lane part, which its design file sets through the define
+``SKE_LANES``. The runs above are the same for both, and the four-lane build
+prints ``FIGURE lanes 4`` and ``FIGURE frame_pair_cycles`` equal to 5,120
+(4,608 + 512). ``make bench_lanes1`` builds the testbench, with the unit
+checkers, on the RTL with the define ``SKE_LANES`` set to 1, which sets the
+top's ``LANES`` default, since the testbench passes no parameter to the
+design. Its ``workload`` run must pass and print ``FIGURE
 lanes 1`` and ``FIGURE frame_pair_cycles`` equal to 6,656 (4,608 + 2,048,
 against 5,632 at two lanes). The bench prints the interval with two decimals,
 as ``6656.00``.
@@ -371,8 +375,11 @@ its ports only, 50 ps after the clock edge of each input's domain, reuses the
 AHB-Lite and monitor checkers and the cases of ``tests/cases``, has a
 watchdog for every step and ends with ``BENCH PASS``. It takes
 ``+period_ns`` for ``clk`` and runs at both speed grades (0.8889 and 0.8 ns),
-with ``hclk`` at 2.0 ns. Sign-off counts it for coverage and mutants as an
-extra bench, which the release bars leave out. Its five runs take about 2 s
+with ``hclk`` at 2.0 ns. Like the testbench it reads ``LANES`` from ``ID``
+and takes ``P = 4608 + 2048/L`` from it, so the same runs serve both parts
+(5,632 cycles at two lanes, 5,120 at four). It accepts 1, 2 and 4 lanes and
+fails on any other value. Sign-off counts it for coverage and mutants as an
+extra bench, which the release bars leave out. Its six runs take about 2 s
 together.
 
 .. list-table::
@@ -424,6 +431,16 @@ together.
        every result 0, ``PATHS`` 0 and both flags set, as the reference model
        does.
      - specification, Solver
+   * - ``+test=random_start``
+     - Every register and memory of the design starts at a random value.
+       ``rst_n`` is low from time 0 for its minimum length (8.9 ns at
+       1.125 GHz, 8.0 ns at 1.25 GHz) and ``hresetn`` for four ``hclk``
+       edges. Once ``STATUS[4]`` can have cleared, every register must read
+       its reset value (``FRAMES`` 3, the rest 0 but ``ID``) with ``irq``
+       low, and a run of ``frames_min`` must give the model's results. The
+       monitor outputs at time 0 must be neither all 0 nor all 1, or the run
+       fails, because the start was then not random.
+     - S37; Resets
 
 The pulse of ``+test=request`` is far below the minimum length of ``rst_n``,
 but only such a pulse lets the main side leave reset with the request still
@@ -442,6 +459,30 @@ both, so each frame pair has one loud stream. The run exponents come out at
 ``python3 tests/bench/weak_line.py`` prints the model's registers for this
 line and a checksum of its beats, which the bench compares with its own
 before the run.
+
+The random start comes from the simulator. Sign-off builds every bench with
+unique initial values for variables that have no initializer, and the run's
+plusargs ``+verilator+rand+reset+2 +verilator+seed+7`` make them random with
+seed 7. These options act in the order given and the last one wins, so the
+mutant check's second pass of each run, which asks for all ones before the
+run's own plusargs, starts from the same random values. Every register and
+memory of the design is random at time 0, the macro models' words included,
+as a probe that printed registers of the FFT and the slave, the reset
+synchronizer and words of a bank, an accumulator macro and the phase macro
+before the reset showed. What is not random are the variables that are set
+where they are declared: the bench's clocks, its clock enable and the RTL
+checks' flags that record the first reset. The pass-through has no reset, so
+its random start values appear at the monitor outputs and the bench can see
+them. The monitor checker judges only from the fourth cycle on.
+
+Before the RTL checks waited for their domain's first reset, this run stopped
+at time 0 with ``FFT start while a frame pair is in progress`` (the FFT's
+check that no start comes while it is busy), at both parts and both grades
+(the RTL of commit 4aa5ab0 at two lanes and of 6d1da49 at four). Seeds 1 to
+60 on the RTL of 4aa5ab0 stopped 15 times at time 0, each on one check of the
+lane, capture, accumulator, solver, FFT or sequencer. With commit d5708b6
+all 60 seeds pass at both parts and both grades, and every run of the
+corner bench passes from zeros and from all ones as before.
 
 The window run found that the documents leave the outcome of a start in the
 window open. With ``rst_n`` already low when ``hresetn`` is released, or
