@@ -404,9 +404,9 @@ in every cycle, a read in each odd one and a write in each even one, so the
 two never meet. Set 0 of the 1R1W macros reads at ``G + 13 + 4i`` and writes
 at ``G + 18 + 4i``, and set 1 two cycles later, so each set takes one request
 every two cycles. A pair's word is read again only in the next frame pair,
-``P`` cycles after its write. At one and two lanes the same offsets hold with
-idle cycles between the pairs. The first frame pair of a run issues the writes
-alone.
+at least ``P - 5`` cycles after its write. At one and two lanes the same
+offsets hold with idle cycles between the pairs. The first frame pair of a
+run issues the writes alone.
 
 Throughput
 ----------
@@ -1694,7 +1694,7 @@ them:
      - +203.9
      - +206.0
      - +207.1
-   * - accumulator read, write
+   * - accumulator read, read enable
      - +312.6, +298.6
      - +320.7, +280.2
      - +320.7, +300.1
@@ -1734,7 +1734,8 @@ Timing budget
 
 Release 3.0 lost 31.8 ps from its placed slack to sign-off (+63.7 ps placed,
 +31.9 ps at sign-off at SS, run records 223 and 224), inside the 50 ps that
-its budget allowed. The four-lane die is 9% wider and 10% taller, with 24%
+its budget allowed. The four-lane die is 8.8% wider and 8.8% taller than
+release 3.0's (295.488 x 123.120 um against 271.512 x 113.130 um), with 24%
 more registers, so the tree is longer and the hold repair larger. The budget
 of release 3.0 therefore stays: every long path at least +60 ps at placement
 with ideal clocks, and the whole layout at least +10 ps at sign-off at SS.
@@ -1747,9 +1748,12 @@ so each spectra bank's read data now drives the FFT's select and four lane
 selects, 23.3 fF on the trial against about 16 fF at two lanes. The cycle is
 800 ps less 27 ps of uncertainty and 32 ps of setup, 741 ps. The macro's
 clock-to-output is 348.8 ps at that load under the SS derate, and the two
-select levels with the wire to the farthest bank take 188 ps, which leaves
-+207.1 ps at RTL freeze (+230.0 ps in release 3.0's trial). The macro clocks come about 80 ps ahead
-of the registers (section Clock plan of release 2.0), which adds to it. The
+select levels with their wire take about 185 ps, which leaves +207.1 ps at
+RTL freeze (+230.0 ps in release 3.0's trial). The worst bank read measured
+(run record 225) runs from ``u_bank3``, whose read data carries 22.16 fF,
+into the FFT's operand register, so it is neither the farthest bank's path
+nor a lane's. The macro clocks come about 80 ps ahead of the registers
+(section Clock plan of release 2.0), which adds to it. The
 project's bank read check asks at least +100 ps at SS on the routed layout
 with sign-off's extraction.
 
@@ -1757,16 +1761,26 @@ Accumulator read-modify-write. A pair arrives every 2 cycles and the sets
 alternate by ``p mod 2``, so each set's six macros take one read and one
 write every 4 cycles, and the phase macro an access in every cycle (section
 Accumulator gives the slots). A pair's word is read, aligned, added and
-written back, each step in a cycle of its own, and the same word is not read
-again before the next frame pair, 5,120 cycles later. The macro read
-(+301.0 ps) and write (+314.8 ps) have room, and the adders end at +98.6 ps.
+written back, each step in a cycle of its own, and the same word is read
+again only in the next frame pair, ``P - 5`` = 5,115 cycles after its write
+when the blocks arrive in time. The macro's read data (+301.0 ps) and its
+read enable (+314.8 ps) have room, and the adders end at +98.6 ps.
 
-Pass-through. The three stages stand at the west edge, in the middle and at
-the east edge of a core 285.1 um wide, so each carries about 143 um of wire
-(130 um in release 3.0). The stage-to-stage paths have +365.2 ps, and the
-monitor outputs +110.4 ps against their 319.5 ps budget at 800 ps.
+Pass-through. The three stages are placed where the placer puts them, not at
+the west edge, the middle and the east edge of the core. On the frozen RTL's
+placement their registers sit at a median x of 7.5, 62.9 and 157.8 um, much
+as release 3.0's did (8.5, 130.2 and 171.2 um), so the last stage drives the
+longest wire, to the monitor outputs on the east edge. The timing holds
+wherever they stand: the stage-to-stage paths have +365.2 ps, and the
+monitor outputs +110.4 ps against their 319.5 ps budget at 800 ps, both at
+placement. No placement constraint is added for them.
 
-Ports. The tap inputs keep +290.6 ps. The AHB-Lite ports are on ``hclk`` and
+Ports. The tap inputs read +290.6 ps at placement and +88.9 ps on the first
+routed layout at 800 ps, with 7 ``BUFx2`` hold buffers on them (run record
+225). As in release 3.0 (review row T2), the clock insertion takes the
+difference. The budget counts from a reference register's arrival, the tap
+registers' own clock differs from it, and the minimum input delay of 0 ps
+puts the hold buffers on the inputs. The AHB-Lite ports are on ``hclk`` and
 unchanged.
 
 RTL changes and RTL freeze
@@ -1796,10 +1810,10 @@ the core. It comes from the frozen RTL placed on the trial outline.
      - frozen RTL on the trial outline of 441 rows
      - 10,085
    * - clock tree buffers and larger gates
-     - release 3.0's 254 um2, times 1.24 for the registers
+     - release 2.0's 254 um2 (run record 216), times 1.24 for the registers
      - 315
    * - setup repair after the tree
-     - release 3.0's 60 um2, times 1.24
+     - release 3.0's planned 60 um2, times 1.24
      - 75
    * - hold buffers at 14 ps
      - release 3.0's 2,683 ``BUFx2`` times 1.24, about 3,320 at 0.073 um2
@@ -1815,11 +1829,19 @@ The core is (10,717 + 6,882) / 0.52 = 33,844 um2, 118.75 um high at 2.4:1,
 or 439.8 rows of 0.27 um. It takes 440 rows: 118.800 x 285.120 um, 33,872
 um2. With the margins of 2.16 um north and south and 5.184 um east and west
 the die is 295.488 x 123.120 um, 36,380.5 um2, and it never grows after RTL
-freeze. The frozen RTL placed on it takes 10,132 um2 (50.2%), and with the
-tree and the repairs the plan reads 52.1%. The band of 50 to 55% allows
-10,054 to 11,748 um2 of standard cells, 984 um2 above the plan. If the plan
-does not fit, the spare count gives first, then the placement repair's
-margin, and the hold margin last.
+freeze. The band of 50 to 55% allows 10,054 to 11,748 um2 of standard cells,
+and the floorplan check holds it on the placed and on the routed layout. The
+frozen RTL placed on the outline takes 10,131.8 um2 (50.2%), only 77 um2
+above the floor. At the placement repair's 5% margin the same RTL placed at
+50.0% (10,061.8 um2, +64.3 ps), 8 um2 above it. With the tree and the
+repairs the plan reads 52.1% at the end, 984 um2 under the top, and the
+first routed layout read 51.99% (run record 225).
+
+Every fallback lowers the area, so the fallbacks apply to a routed layout
+over 55% alone: the spare count gives first, then the placement repair's
+margin, and the hold margin last, and none of them takes the layout under
+50%. Only the outline could answer a placement under the floor, and the
+outline is fixed, so nothing that lowers the area is taken for it.
 
 Floorplan
 ---------
@@ -1828,7 +1850,9 @@ The regions keep release 3.0's order from west to east. The datapath takes
 the two added lanes and grows from 65 to 80 um of the nominal 266.4 um core,
 so the accumulator field and the east strip move east. The scripts give the
 regions at the nominal width (``FLOW_REGIONS``) and scale them to the core
-(a factor of 1.0703):
+(a factor of 1.0703). The regions place the macros only. The last column
+names the logic that the data flow puts near each region, and the placer
+decides where it goes:
 
 .. list-table::
    :header-rows: 1
@@ -1836,27 +1860,33 @@ regions at the nominal width (``FLOW_REGIONS``) and scale them to the core
    * - region
      - nominal x (um)
      - x on the core (um)
-     - contents
+     - macros
+     - logic near it
    * - west strip
      - 0 to 15
      - 0 to 16.1
+     - none
      - tap input registers, capture, first pass-through stage
    * - bank field
      - 15 to 65
      - 16.1 to 69.6
      - raw banks 4 to 7 west, spectra banks 0 to 3 east, facing pairs
+     - bank-side registers, operand selects, most of the FFT's registers
    * - datapath
      - 65 to 145
      - 69.6 to 155.2
-     - FFT engine, the four lanes, operand registers, middle pass-through stage
+     - none
+     - the four lanes, operand registers
    * - accumulator field
      - 145 to 215
      - 155.2 to 230.1
-     - sets 0 and 1 in three facing pairs each, accumulate adders, solver
+     - sets 0 and 1 in three facing pairs each
+     - accumulate adders, solver
    * - east strip
      - 215 to 266.4
      - 230.1 to 285.1
-     - phase macro, fit, sequencer, slave and crossings, last pass-through stage
+     - phase macro
+     - fit, sequencer, slave and crossings
 
 The lanes sit between the spectra banks that feed them and the accumulator
 field that they write, so each lane's operand bus runs east from banks 0 to 3
@@ -1871,19 +1901,21 @@ the spectra banks' channel lies at x = 57.4 to 65.4 um, the accumulator
 macros from 160.9 to 237.2 um and the phase macro from 245.2 to 261.9 um (die
 coordinates).
 
-The regions place the macros. The cells are placed by the placer's own
-density target over the whole core, so on the frozen RTL's placement the
-densities read 23% in the west strip, 47% in the bank field (the bank-side
-registers and the operand selects), 38% in the datapath, 52% in the
-accumulator field and 33% in the east strip, after global placement.
+The cells are placed by the placer's own density target over the whole
+core, so on the frozen RTL's placement the densities read 23% in the west
+strip, 47% in the bank field (the bank-side registers, the operand selects
+and the FFT's registers), 38% in the datapath, 52% in the accumulator field
+and 33% in the east strip, after global placement. 77% of the FFT's
+registers are placed in the bank field, at the banks that they read and
+write, rather than in the datapath.
 
 The pins keep their sides and their order from release 3.0 (interface
 document, pin table). The tap inputs and the monitor outputs span the middle
 half of the west and east edges at the same heights. ``clk`` and ``rst_n``
 enter on the south edge under the middle of the datapath region, and
-``hresetn``, the AHB-Lite, ``irq`` and scan pins on the south edge of the
-east strip, from 2 um east of the last south macro to 2 um short of the core
-corner. Only the positions change with the outline.
+``hclk``, ``hresetn``, the AHB-Lite, ``irq`` and scan pins on the south edge
+of the east strip, from 2 um east of the last south macro to 2 um short of
+the core corner. Only the positions change with the outline.
 
 Threshold plan
 --------------
@@ -1910,15 +1942,23 @@ Clock plan
 Release 3.0's clock plan stays: the clock-path slew limit of 75 ps in every
 mode's constraints, built to at SS, the tree's cells, buffer distance and
 gate sizing, and the early macro clocks. Skew over every ``clk`` register
-clock pin at SS has the target 40.0 ps (5% of 800 ps). The mean ``clk``
-arrival at SS stays at most 420 ps. Release 3.0 read 350.6 ps. The wider
-die and the added registers are expected to add one buffer level on the
-longest branches, about 25 ps, so about 375 ps is expected.
+clock pin at SS has the target 40.0 ps (5% of 800 ps). The first routed
+layout at four lanes read a spread of 38.7 ps, only 1.3 ps under the target
+(run record 225).
+
+The mean ``clk`` arrival at SS stays at most 420 ps, against 350.6 ps in
+release 3.0. One buffer level more on the longest branches, about 25 ps,
+was expected, for a mean of about 375 ps. The first routed layout read
+about 420.2 ps, on the bar, and its worst register latency was 480 ps on a
+branch of 17 levels (run record 225). The longer die and the added
+registers add more than one level on the longest branches. The bar stays
+420 ps, and the closure must shorten the tree before sign-off, with fewer
+levels on the longest branches. Sign-off's figure judges it.
 
 Spare cells
 -----------
 
 The spare groups of release 3.0 stay, at about 1% of the synthesized cells:
-553 cells of 55,349 give 46 groups of twelve cells and a tie. The grid's
+553 cells of 55,350 give 46 groups of twelve cells and a tie. The grid's
 pitch shrinks until it holds them (48 groups at 22.8 um on the fixed
 outline), and the floorplan check fails on fewer than 46.
