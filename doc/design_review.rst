@@ -30,7 +30,14 @@ added S33 to S36. The plan of the 1.25 GHz speed grade (specification,
 section Release 3.0 speed grade) was reviewed by one reader who had no part
 in it and worked from the statement of work, the faster grade's limits and
 that section, and who also timed the first layout routed at 800 ps, which
-added T1 to T8. Rows that name ECO targets (``make eco``, ``eco2-...``) refer to commit
+added T1 to T8. The plan of the four-lane part (specification, section
+Release 4.0 four-lane part) was reviewed by one reader who had no part in it
+and worked from the statement of work, the four-lane limits (a cell goal of
+73,600 and a bar of 110,400, with no outline goal yet) and that section, and
+who also read the first layout routed at four lanes at 800 ps, which added
+D1 to D6. Their figures are at SS and 800 ps, from the four-lane part's
+first full pass (run record 225). A reading of release 3.0 added S37 and
+S38. Rows that name ECO targets (``make eco``, ``eco2-...``) refer to commit
 dd8cdcf, where the ECO line still stands. Each row gives the failing case,
 its severity, the change made and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg (see the test plan), and run records by
@@ -892,6 +899,34 @@ Findings
        enables, and fail on copies of the RTL where the clear wins, any
        ``IRQ`` write clears ``IRQ[1]`` or ``irq`` ignores ``CONTROL[2]``.
      - ``make unit-control`` in CI.
+   * - S37
+     - From fully random start values the FFT's RTL check ``start && busy``
+       fired at time 0, before the reset had acted, so a random-start run of
+       the corner bench on the RTL stopped on an error that no specified
+       state reaches.
+     - low
+     - Every RTL check waits until its domain's reset has acted once, through
+       a flag that only the checks read (commit d5708b6). No logic changes.
+     - ``+test=random_start`` of the corner bench (test plan, section Corner
+       bench). It failed at time 0 on the RTL before the change (commits
+       4aa5ab0 at two lanes and 6d1da49 at four) and passes after, at both
+       parts and both grades. Seeds 1 to 60 stopped 15 times before, and all
+       60 pass after.
+   * - S38
+     - One ``make views`` run failed with a Tcl "ambiguous command name"
+       error in the extraction step and passed when run again. The timer and
+       the layout tool read a script one command at a time, so an edit saved
+       over ``flow/views.tcl`` while ``make views`` ran fed them text from
+       the old offset. The error (``Ambiguous command name "e"`` after
+       extraction) was reproduced exactly that way.
+     - low
+     - The views script is read whole before it runs (commit 9c92a0f). With
+       the change the same edit during a run leaves the SPEF as before. The
+       other timer and layout scripts are still read one command at a time,
+       so an edit during a run can still disturb them. That exposure stays,
+       and the rule is that no script is edited while a build runs.
+     - The reproduction (an edit during a run) before and after the change;
+       ``make views`` in the release runs (run record 225).
    * - T1
      - The plan asked each long path for +40 ps at placement, from release
        2.0's net loss of 29 ps to sign-off. On the first routed layout at
@@ -970,6 +1005,86 @@ Findings
      - low
      - The sentence is corrected. Nothing fails, so the register stays.
      - Sign-off ``slack`` (run record 223).
+   * - D1
+     - The frozen RTL's placement reads 50.2% (10,131.8 um2), only 77 um2
+       above the floorplan check's floor of 50% (10,054 um2). Both of the
+       plan's fallbacks, the spare count and then the placement repair's
+       margin, lower the area and would break the floor. At the 5% margin
+       the same RTL placed at 50.0% (10,061.8 um2, +64.3 ps), 8 um2 above
+       it.
+     - serious
+     - The plan gives the band at placement and on the routed layout, and
+       takes the fallbacks only for a routed layout over 55%, never below
+       50%. Only the outline could answer a placement under the floor, and
+       it is fixed, so nothing that lowers the area is taken for it.
+     - ``make check_floorplan`` on the placed and the routed layout (51.99%
+       routed on the first pass, run record 225).
+   * - D2
+     - The plan expected a mean ``clk`` arrival of about 375 ps at SS, from
+       one buffer level of about 25 ps more, against a bar of 420 ps. The
+       first routed layout reads about 420.2 ps, on the bar, and its worst
+       register latency is 480 ps on a branch of 17 levels. Its skew of
+       38.7 ps leaves 1.3 ps under the 40.0 ps target.
+     - serious
+     - The clock plan gives the measured mean and its cause (the longer die
+       and the added registers add more than one level on the longest
+       branches) and both skew figures. The bar stays 420 ps, and the
+       closure must shorten the tree, with fewer levels on the longest
+       branches, before sign-off, whose figure judges it.
+     - Sign-off's ``clocks`` (the tree and its skew) and the project's
+       ``clock_skew`` check on the routed layout (run record 225).
+   * - D3
+     - The plan said the tap inputs keep +290.6 ps. On the routed layout they
+       read +88.9 ps, with 7 ``BUFx2`` hold buffers on them.
+     - minor
+     - The port paragraph gives the routed figure and the cause: the clock
+       insertion takes the budget, as in release 3.0 (T2).
+     - Sign-off ``slack``, port rows (run record 225).
+   * - D4
+     - The plan put the three pass-through stages at the west edge, in the
+       middle and at the east edge. The placer put them at a median x of
+       7.5, 62.9 and 157.8 um, and release 3.0's stood much the same way
+       (8.5, 130.2 and 171.2 um).
+     - minor
+     - The pass-through paragraph says where the stages are placed and that
+       the timing holds there (+365.2 ps stage to stage, +110.4 ps at the
+       monitor outputs, at placement). No placement constraint is added.
+     - Stage positions in the placed DEF (run record 225).
+   * - D5
+     - The bank read's terms did not add up: 741 ps less 348.8 and 188 ps
+       leaves 204.2 ps, not the +207.1 ps stated. The worst bank read path
+       runs from ``u_bank3`` into the FFT's read data at 22.16 fF, neither
+       from the farthest bank nor into a lane.
+     - minor
+     - The paragraph gives about 185 ps for the two select levels and their
+       wire, which adds up to the measured +207.1 ps, and names the worst
+       path as measured.
+     - The project's bank read check on the routed layout (``make
+       PART=lanes4 checks``), at least +100 ps at SS.
+   * - D6
+     - 77% of the FFT's registers are placed in the bank field, while the
+       floorplan table named the datapath region for the FFT engine.
+     - minor
+     - The floorplan table and text say that the regions place the macros
+       only, and that the FFT's registers sit at the banks that they read
+       and write.
+     - None beyond this reading.
+
+The same reader noted smaller errors, which were corrected in the text
+without rows of their own:
+
+- The four-lane die is 8.8% wider and 8.8% taller than release 3.0's, not
+  9% and 10%.
+- The outline table's bases named release 3.0 for the clock tree's 254 um2,
+  which is release 2.0's routed figure, and gave the 60 um2 of setup repair
+  as a measured figure where it is release 3.0's plan.
+- The unit table's second accumulator figure (+314.8 ps) is the read enable
+  into the macro, not a write.
+- A pair's accumulator word is read again ``P - 5`` cycles after its write,
+  not ``P`` (section Accumulator).
+- ``hclk`` was missing from the pins on the south edge of the east strip.
+- The spare-cell paragraph gave 55,349 synthesized cells where the trial
+  table gives 55,350.
 
 Items found sound
 =================
