@@ -558,6 +558,60 @@ bench added, the default draw is unchanged, and the seed-5 draw catches 28
 of 30 and 20 of 20 in control at both speed grades. The two that remain, in
 the bank array and in the fit's clock enable, cannot be seen at the ports.
 
+Release 4.0's RTL (frozen at commit d5708b6) moves the default draw at both
+parts (``4.0`` in the first column). The FFT now loads its block exponents
+under a condition of their own, ``spectra_done``, the cycle before
+``mirror_go``. At four lanes it comes a cycle ahead of ``last_write``, and at
+one and two lanes it is ``last_write``. The draw takes a mutant in that line
+at both parts. With the testbench and the corner bench, the default draw
+catches 25 of 30, one under the bar, and 15 of 20 in control, in each of
+these runs on commit 75227fa:
+
+.. code-block:: sh
+
+   signoff run signoff/gibbon_ske_lanes4.toml --only design,bench,coverage,mutants
+   signoff run signoff/gibbon_ske_lanes4_1250.toml --only design,bench,coverage,mutants
+   signoff run signoff/gibbon_ske.toml --only design,bench,coverage,mutants
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part, speed grade
+     - caught, all modules
+     - caught, control
+   * - four lanes, 1.125 GHz
+     - 25 of 30
+     - 15 of 20
+   * - four lanes, 1.25 GHz
+     - 25 of 30
+     - 15 of 20
+   * - two lanes, 1.125 GHz
+     - 25 of 30
+     - 15 of 20
+
+The survivors are the same ten in the three runs. Four of those in all
+modules and the five in control are the folded draw's, and their rows below
+carry ``4.0`` too, with release 4.0's line in brackets where it moved. The
+fifth in all modules, ``exp_rx`` loaded in every cycle but the one of
+``spectra_done``, is new. None of the ten can be seen at the ports, for the
+reasons in the rows, so no case was added to either bench for them. The
+mutant check therefore fails at both parts on this draw, with 25 of 30
+against the 26 that the bar asks, and no test at the ports can close it.
+
+We checked on commit 75227fa that none of the ten changes an output in the
+runs we have. Each was made by hand in a scratch copy of release 4.0's RTL,
+the reset value of the run exponent in each of the three classes and the
+read address in each accumulator set, and both benches were built on each
+copy without the RTL's assertions, as the mutant check simulates. A probe
+bound to the top recorded every change of ``hrdata``, ``hreadyout``,
+``hresp``, ``irq`` and ``scan_out`` in the eighteen runs of the two benches,
+at two and at four lanes. Every record equals the one of the unchanged copy,
+and every run passes. The random-start run is judged by its pass alone,
+because its start values follow the build. As a check of the method, a fixed
+inversion of bit 27 of ``num`` in the same copy changes ``RESIDUAL`` and
+``PATH_DELAY2`` in ``tone``.
+
 A register that the draw inverts is inverted at its output. Where the
 register holds its value through a multiplexer, the hold path takes that
 inverted output, so the bit flips on every edge of the register's clock
@@ -653,16 +707,16 @@ register is read, and a fixed inversion of the bit is a different fault.
      - Not observable. The gate is closed between reset and the first
        start, start sets the slot, and a whole frame passes before the first
        pair is in stage 0.
-   * - eco, folded
+   * - eco, folded, 4.0
      - ``ske_accumulate.sv:234`` (folded 236), the other set's read address
        loaded on every read
      - Not observable, as the gated draw's ``ske_accumulate.sv:230``.
-   * - 1, gated, eco, folded
+   * - 1, gated, eco, folded, 4.0
      - ``ske_fit.sv:225``, zero-weight test of ``mul_y`` stuck at 0
      - Not observable. ``mul_y`` is read only by the three partial products
        of the multiplier, and ``mul_x``, loaded in the same cycle, is 0 for
        a zero weight, so every partial product stays 0.
-   * - 1, gated, eco, folded
+   * - 1, gated, eco, folded, 4.0
      - write enable of bank 2 stuck at 1 (``ske_sram_sp256x32.sv:20``)
      - Not observable. The bank-side data register is 0 for a read, so a
        read of bank 2 also clears the word it reads. An FFT stage writes
@@ -670,8 +724,11 @@ register is read, and a fixed inversion of the bit is a different fault.
        stage 1 of the next frame pair rewrites every point before the
        stages and lanes read it. The only word read twice in between is
        ``R(0)``, which lane 0 reads twice for bin pair 0. That pair is never
-       valid and the fit never reads it.
-   * - 1, gated, eco, folded
+       valid and the fit never reads it. At four lanes the last lane read
+       of a frame pair reaches the banks a cycle ahead of the next frame
+       pair's first spectra write, so every word that a lane clears is still
+       rewritten before it is read again.
+   * - 1, gated, eco, folded, 4.0
      - bit 5 of the reset value of a run exponent (``RE_RT`` in seed 1)
      - Not observable. Only the solver and the accumulator's update of a
        frame pair that is not the run's first read the run exponents. The
@@ -683,7 +740,7 @@ register is read, and a fixed inversion of the bit is a different fault.
        on reads of the other set
      - Not observable. A set reads only with its own enable, so the change
        reaches only the address pins of an idle macro.
-   * - 1, gated, folded
+   * - 1, gated, folded, 4.0
      - ``ske_solver.sv:131`` (folded 138), ``start`` ignored in the read
        request logic
      - Not observable. The sequencer never starts the solver while it runs,
@@ -750,7 +807,7 @@ register is read, and a fixed inversion of the bit is a different fault.
    * - 3
      - bit 4 of ``E_T + E_R`` stuck at 0
      - Case ``tone_full`` in ``+test=results``.
-   * - gated, eco, folded
+   * - gated, eco, folded, 4.0
      - ``ske_solver.sv:414`` (465), bit 27 of the register ``num`` inverted
      - Not observable at the ports. ``num`` loads in cycle 53 and holds
        through a multiplexer, so the mutant's bit 27 flips on every edge of
@@ -761,7 +818,7 @@ register is read, and a fixed inversion of the bit is a different fault.
        and ``PATH_DELAY2``), ``no_rotation`` and ``tone_full``
        (``RESIDUAL``) and both band runs fail on it, so these cases do not
        give the same results whatever the weights.
-   * - gated, folded
+   * - gated, folded, 4.0
      - ``ske_solver.sv:118`` (folded 125), ``rd_valid`` stuck at 1
      - Not observable at the ports. The accumulator takes solver reads only
        while ``solver_active`` is high. During the solve the extra reads
@@ -769,13 +826,16 @@ register is read, and a fixed inversion of the bit is a different fault.
        write wins over a read in the same cycle and leaves the read data
        registers as they were. The solver unit bench catches it, because it
        requires exactly 256 reads per run and the solver's own assertion
-       forbids a read and a write of the phase macro in one cycle.
-   * - gated, folded
-     - ``ske_fft.sv:210``, FFT clock enable stuck at 1
+       forbids a read and a write of the phase macro in one cycle. In an RTL
+       simulation with the assertions on, the accumulator's check
+       ``accumulate: solver request while inactive`` stops every run of
+       both benches on it, but the mutant check simulates without them.
+   * - gated, folded, 4.0
+     - ``ske_fft.sv:210`` (212 in 4.0), FFT clock enable stuck at 1
      - Power only. The gate-trace check fails on it, because the FFT gate as
        designed must close in some cycle of each run (``FAIL fft_workload:
        the unit gate never closes as designed``).
-   * - folded
+   * - folded, 4.0
      - ``ske_solver.sv:183``, ``floor_carry`` inverted
      - Not observable. ``transmit_total`` and ``power_floor`` then load one
        cycle later than designed, and keep reloading in almost every later
@@ -785,3 +845,18 @@ register is read, and a fixed inversion of the bit is a different fault.
        with the floor in slot 35 of frame 1, 41 cycles after start, and that
        pair (pair 0) is never valid anyway. Every run recomputes the floor,
        also after a reset in mid-run.
+   * - 4.0
+     - ``ske_fft.sv:581``, ``spectra_done`` inverted in the load of
+       ``exp_rx``, so that it loads in every cycle but that one
+     - Not observable. ``exp_rx`` then follows the receive exponent one
+       cycle behind and holds in the cycle of ``spectra_done``. The
+       accumulator takes the block exponents only with its start, in the
+       next cycle, where ``mirror_go`` is high. There the design holds the
+       exponent of the cycle of ``spectra_done`` and the mutant that of the
+       cycle before, and the two are equal: the exponent last changes with
+       the block scaling of stage 7, about 1,000 cycles earlier, and next at
+       the FFT's following start, at least ``P`` cycles after the one
+       before. From that start on the mutant's ``exp_rx`` follows the new
+       frame pair's exponent as it builds up, but nothing reads it before
+       the next ``mirror_go``, where the two agree again. A reset clears it
+       in both.
