@@ -1017,12 +1017,13 @@ Findings
        takes the fallbacks only for a routed layout over 55%, never below
        50%. Only the outline could answer a placement under the floor, and
        it is fixed, so nothing that lowers the area is taken for it.
-     - ``make check_floorplan`` on the placed and the routed layout (51.99%
-       routed on the first pass, run record 225).
+     - ``make check_floorplan`` on the placement and sign-off's
+       utilization goal on the routed layout (51.99% on the first pass, run
+       record 225).
    * - D2
      - The plan expected a mean ``clk`` arrival of about 375 ps at SS, from
        one buffer level of about 25 ps more, against a bar of 420 ps. The
-       first routed layout reads about 420.2 ps, on the bar, and its worst
+       first routed layout reads 418.7 ps at sign-off, at the bar, and its worst
        register latency is 480 ps on a branch of 17 levels. Its skew of
        38.7 ps leaves 1.3 ps under the 40.0 ps target.
      - serious
@@ -1035,11 +1036,14 @@ Findings
        ``clock_skew`` check on the routed layout (run record 225).
    * - D3
      - The plan said the tap inputs keep +290.6 ps. On the routed layout they
-       read +88.9 ps, with 7 ``BUFx2`` hold buffers on them.
+       read +86.3 ps, and each of the 130 tap inputs runs through 6 to 8
+       buffers in series (980 in all, the input buffer and the hold
+       repair's).
      - minor
      - The port paragraph gives the routed figure and the cause: the clock
        insertion takes the budget, as in release 3.0 (T2).
-     - Sign-off ``slack``, port rows (run record 225).
+     - ``flow/report_units.tcl`` on the routed database with propagated
+       clocks (run record 225).
    * - D4
      - The plan put the three pass-through stages at the west edge, in the
        middle and at the east edge. The placer put them at a median x of

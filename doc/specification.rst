@@ -1775,9 +1775,10 @@ wherever they stand: the stage-to-stage paths have +365.2 ps, and the
 monitor outputs +110.4 ps against their 319.5 ps budget at 800 ps, both at
 placement. No placement constraint is added for them.
 
-Ports. The tap inputs read +290.6 ps at placement and +88.9 ps on the first
-routed layout at 800 ps, with 7 ``BUFx2`` hold buffers on them (run record
-225). As in release 3.0 (review row T2), the clock insertion takes the
+Ports. The tap inputs read +290.6 ps at placement and +86.3 ps on the first
+routed layout at 800 ps, where each of the 130 tap inputs runs through 6 to
+8 buffers in series, 980 in all, the input buffer and the hold repair's (run
+record 225). As in release 3.0 (review row T2), the clock insertion takes the
 difference. The budget counts from a reference register's arrival, the tap
 registers' own clock differs from it, and the minimum input delay of 0 ps
 puts the hold buffers on the inputs. The AHB-Lite ports are on ``hclk`` and
@@ -1949,7 +1950,7 @@ layout at four lanes read a spread of 38.7 ps, only 1.3 ps under the target
 The mean ``clk`` arrival at SS stays at most 420 ps, against 350.6 ps in
 release 3.0. One buffer level more on the longest branches, about 25 ps,
 was expected, for a mean of about 375 ps. The first routed layout read
-about 420.2 ps, on the bar, and its worst register latency was 480 ps on a
+418.7 ps at sign-off, at the bar, and its worst register latency was 480 ps on a
 branch of 17 levels (run record 225). The longer die and the added
 registers add more than one level on the longest branches. The bar stays
 420 ps, and the closure must shorten the tree before sign-off, with fewer
