@@ -54,9 +54,11 @@ early: $(FLOW_DIR)/placed.def
 early-1250: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_1250_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/early_1250
 
+# The sign-off runs on the sources and synthesis share no stage, so they run
+# side by side
 ci:
-	scripts/run_steps.sh test-model cases-check signoff-ci signoff-ci-1250 signoff-ci-lanes2 signoff-ci-lanes2-1250 \
-	  unit-control synth place clock_gating_placed \
+	scripts/run_steps.sh test-model cases-check \
+	  signoff-ci+signoff-ci-1250+signoff-ci-lanes2+signoff-ci-lanes2-1250+unit-control+synth place clock_gating_placed \
 	  clock_gating_fails check_floorplan check_floorplan_fails check_floorplan_spares_fails equiv-placed early early-1250
 
 # Everything from the sources to GDS, the whole sign-off run of each speed
