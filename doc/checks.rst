@@ -301,9 +301,9 @@ The results are in ``idle_power`` and ``idle_power_workload`` of the check
 folder (``figures.json``, ``power.log``). The specified macro power comes from
 the part's sign-off limits.
 
-Note that the idle testbench accepts an ``ID`` of one or two lanes only and
-fails on any other value, so ``idle_power`` cannot pass on the four-lane part
-until the testbench also takes four lanes and their frame-pair interval.
+The idle testbench reads ``LANES`` from ``ID`` and takes the frame-pair
+interval 4,608 + 2,048/``LANES`` from it. It accepts 1, 2 and 4 lanes and
+fails on any other value.
 
 Release 1.0
 -----------

@@ -286,7 +286,7 @@ module ske_idle_tb;
       fail($sformatf("ID reads 0x%08h", data));
     end
     lanes = int'(data[7:0]);
-    if (lanes != 1 && lanes != 2) begin
+    if (lanes != 1 && lanes != 2 && lanes != 4) begin
       fail($sformatf("ID reports %0d lanes", lanes));
       lanes = 2;
     end
