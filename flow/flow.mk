@@ -1,6 +1,5 @@
 # Floorplan, power grid, scan and placement
 
-FLOW_DIR := $(BUILD_DIR)/flow
 FLOW_NETLIST ?= $(BUILD_DIR)/synth/gibbon_ske.v
 FLOW_SDC ?= constraints/gibbon_ske_flow.sdc
 FLOW_HOME ?= /opt/orfs/flow

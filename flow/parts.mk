@@ -45,3 +45,7 @@ PIN_TABLE := doc/pin_table_lanes4.rst
 else
 $(error PART is lanes2 or lanes4, not $(PART))
 endif
+
+# Layout folder of the part, named here because the tool include reads it
+# before the flow include
+FLOW_DIR := $(BUILD_DIR)/flow
