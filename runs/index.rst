@@ -460,3 +460,47 @@ that decided something is named after it.
      - 0
      - 8,386
      - 54.4%
+   * - 225_release_4_0_first_pass
+     - 2026-12-26
+     - 118eb1f at ``LANES`` = 4, four-lane schedule not yet in
+     - trial: detailed placement on 441 rows, repair margin 5% (ideal clocks)
+     - 55.9
+     - 0
+     - not kept
+     - 0
+     - n/a
+     - 9,970
+     - 49.5%
+   * - 225_release_4_0_first_pass
+     - 2026-12-26
+     - 118eb1f at ``LANES`` = 4, four-lane schedule not yet in
+     - trial: detailed placement on 441 rows, repair margin 8% (ideal clocks)
+     - 78.3
+     - 0
+     - not kept
+     - 0
+     - n/a
+     - 10,202
+     - 50.2%
+   * - 225_release_4_0_first_pass
+     - 2026-12-26
+     - d5708b6 (RTL freeze), ``LANES`` = 4
+     - detailed placement on the fixed outline of 440 rows, margin 8% (ideal clocks)
+     - 74.8
+     - 0
+     - -10.8
+     - 0
+     - n/a
+     - 10,132
+     - 50.2%
+   * - 225_release_4_0_first_pass
+     - 2026-12-27
+     - d5708b6, ``LANES`` = 4, flow of 0900916
+     - GDS, sign-off at both grades (SIGNOFF FAIL, 27 checks passed, ``mutants`` failed)
+     - 32.7
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - 10,521
+     - 52.0%

@@ -35,6 +35,42 @@ gibbon_ske_1250,setup_slack_ns,0.031928
 gibbon_ske_1250,synth_cells,44529
 gibbon_ske_1250,timed_endpoints,42611
 gibbon_ske_1250,wire_length_um,406704
+gibbon_ske_lanes4,bench_band_error,4
+gibbon_ske_lanes4,bench_frame_pair_cycles,5120
+gibbon_ske_lanes4,bench_lanes,4
+gibbon_ske_lanes4,bench_passthrough_cycles,3
+gibbon_ske_lanes4,cell_area_um2,10521.1
+gibbon_ske_lanes4,core_area_um2,33872.3
+gibbon_ske_lanes4,die_area_um2,36380.5
+gibbon_ske_lanes4,excepted_endpoints,1886
+gibbon_ske_lanes4,exceptions,15
+gibbon_ske_lanes4,frame_pair_excess_cycles,0
+gibbon_ske_lanes4,hold_slack_ns,0.012711
+gibbon_ske_lanes4,max_delays_ns,26.6778
+gibbon_ske_lanes4,period_ns,0.8889
+gibbon_ske_lanes4,power_mw,59.4131
+gibbon_ske_lanes4,setup_slack_ns,0.121582
+gibbon_ske_lanes4,synth_cells,55329
+gibbon_ske_lanes4,timed_endpoints,52203
+gibbon_ske_lanes4,wire_length_um,483004
+gibbon_ske_lanes4_1250,bench_band_error,4
+gibbon_ske_lanes4_1250,bench_frame_pair_cycles,5120
+gibbon_ske_lanes4_1250,bench_lanes,4
+gibbon_ske_lanes4_1250,bench_passthrough_cycles,3
+gibbon_ske_lanes4_1250,cell_area_um2,10521.1
+gibbon_ske_lanes4_1250,core_area_um2,33872.3
+gibbon_ske_lanes4_1250,die_area_um2,36380.5
+gibbon_ske_lanes4_1250,excepted_endpoints,1886
+gibbon_ske_lanes4_1250,exceptions,15
+gibbon_ske_lanes4_1250,frame_pair_excess_cycles,0
+gibbon_ske_lanes4_1250,hold_slack_ns,0.012711
+gibbon_ske_lanes4_1250,max_delays_ns,26.5
+gibbon_ske_lanes4_1250,period_ns,0.8
+gibbon_ske_lanes4_1250,power_mw,61.5267
+gibbon_ske_lanes4_1250,setup_slack_ns,0.032682
+gibbon_ske_lanes4_1250,synth_cells,55329
+gibbon_ske_lanes4_1250,timed_endpoints,52203
+gibbon_ske_lanes4_1250,wire_length_um,483004
 gibbon_ske_metal_eco,bench_band_error,4
 gibbon_ske_metal_eco,bench_frame_pair_cycles,5632
 gibbon_ske_metal_eco,bench_lanes,2
