@@ -2,6 +2,20 @@
 Releases
 ========
 
+Release 4.0, in progress
+========================
+
+Release 4.0 is the four-lane part: the same RTL at ``LANES`` = 4, with a
+frame pair every 5,120 cycles, on an outline of its own that keeps release
+3.0's pins, pin order and macros (specification, section Release 4.0
+four-lane part). Its first full pass is routed to GDS and judged by both
+four-lane configurations, ``signoff/gibbon_ske_lanes4_1250.toml`` and
+``signoff/gibbon_ske_lanes4.toml`` (run record 225). It is not released:
+the mutant draw over the whole design misses its bar by one, and closure
+follows once the outline's die-area goal has joined the limits. The
+register map, revision 0x03 and every latency are release 3.0's, and
+``ID`` reports 4 lanes.
+
 Release 3.0
 ===========
 
@@ -19,8 +33,11 @@ working build), and every project check passes on the layout.
 commit 45bd890 rebuilt the layout byte for byte and passed every step with the
 same figures in 96.4 minutes, both configurations giving SIGNOFF PASS, and
 ``signoff run signoff/gibbon_ske_1250.toml --release`` on that build passed
-(run record 224). Release 3.0's commit is 45bd890, and later commits change
-documents only.
+(run record 224). Release 3.0's commit is 45bd890. Later commits add the
+four-lane part, and at ``LANES`` = 2 they build the same netlist, layout and
+GDS byte for byte (``make PART=lanes2 gds``, run record 225). Their
+two-lane mutant draw catches 25 of 30, not 26, because it takes one more
+line of the RTL, so release 3.0's sign-off stands on commit 45bd890.
 
 Releases 2.0 and 2.1 are built and signed off from commit 605f578
 (``make signoff`` and ``make metal-eco-release`` in a clean clone); run record
