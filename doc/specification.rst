@@ -1749,10 +1749,10 @@ selects, 23.3 fF on the trial against about 16 fF at two lanes. The cycle is
 800 ps less 27 ps of uncertainty and 32 ps of setup, 741 ps. The macro's
 clock-to-output is 348.8 ps at that load under the SS derate, and the two
 select levels with their wire take about 185 ps, which leaves +207.1 ps at
-RTL freeze (+230.0 ps in release 3.0's trial). The worst bank read measured
-(run record 225) runs from ``u_bank3``, whose read data carries 22.16 fF,
-into the FFT's operand register, so it is neither the farthest bank's path
-nor a lane's. The macro clocks come about 80 ps ahead of the registers
+RTL freeze (+230.0 ps in release 3.0's trial). The worst bank read runs from ``u_bank3``, whose read data carries
+22.16 fF, into the FFT's operand register, so it is neither the farthest
+bank's path nor a lane's. On the first routed layout it keeps +255.7 ps
+(run record 225). The macro clocks come about 80 ps ahead of the registers
 (section Clock plan of release 2.0), which adds to it. The
 project's bank read check asks at least +100 ps at SS on the routed layout
 with sign-off's extraction.
@@ -1831,7 +1831,8 @@ or 439.8 rows of 0.27 um. It takes 440 rows: 118.800 x 285.120 um, 33,872
 um2. With the margins of 2.16 um north and south and 5.184 um east and west
 the die is 295.488 x 123.120 um, 36,380.5 um2, and it never grows after RTL
 freeze. The band of 50 to 55% allows 10,054 to 11,748 um2 of standard cells,
-and the floorplan check holds it on the placed and on the routed layout. The
+and the floorplan check holds the placed layout to it, sign-off's
+utilization goal the routed one. The
 frozen RTL placed on the outline takes 10,131.8 um2 (50.2%), only 77 um2
 above the floor. At the placement repair's 5% margin the same RTL placed at
 50.0% (10,061.8 um2, +64.3 ps), 8 um2 above it. With the tree and the
