@@ -233,9 +233,12 @@ What was not run or not met
 - The mean ``clk`` arrival at SS is 418.7 ps against the plan's bar of 420
   ps, and the skew 38.7 ps against the target of 40.0 ps (review row D2).
   Both pass, with little left for closure.
-- ``make views``, the hand-off SDC checks, the integration SDC check and
-  the pin table check on views were not run on the four-lane layout, so
-  release 4.0 has no hand-off views yet.
+- ``make PART=lanes4 views`` on 8 threads built the four-lane views in the
+  working build, every step passing, and its model check put each of 33
+  figures within tolerance (``clk`` insertion at SS 419.51 ps in the model,
+  419.60 ps in the block). The views are not committed, and sign-off has no
+  ``[[rebuilt]]`` entry for them yet. The hand-off and integration SDC
+  checks and the pin table check on the views were not run.
 - Sign-off's DRC deck ran on 78 of the die's 390 windows, and 146,775 markers
   in 17 stock rules were not judged.
 - The macros' timing views are typical only, so every path that touches a

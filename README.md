@@ -120,7 +120,7 @@ record 224). "Open" marks a figure that misses its target.
 | DRC, LVS | clean | no violation on the 78 of 390 windows drawn, 146,775 markers in 17 stock rules left unjudged; LVS traced, macros as black boxes | the same | 68 of 336 windows, 121,920 markers | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | 99.6%, 98.4% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (open), 75.0% | 83.3% (open), 75.0% | 86.7%, 75.0% | sign-off mutants |
-| hand-off views | equal to a fresh build | not built for release 4.0 | | LEF and models in `views/` | sign-off rebuilt |
+| hand-off views | equal to a fresh build | built in the working build, model check 33 of 33 within tolerance; not committed | | LEF and models in `views/` | sign-off rebuilt |
 
 Figures that rest on the macros' typical-only timing views, scaled to each
 corner by the kit's register spread, and on their stated power are
@@ -163,7 +163,7 @@ Open:
   the locked limits, the mean `clk` arrival (418.7 ps) is at the plan's bar
   of 420 ps and skew (38.7 ps) 1.3 ps under its target (review row D2), the
   tap inputs keep +86.3 ps at 800 ps (D3), and release 4.0's hand-off views
-  are not built yet.
+  are built but not committed or checked against a fresh build.
 - Two survivors of the seed-5 draw (`fft_valid_1[0]` stuck at 1, and the
   reset in the fit's clock enable) have no catching case, because no port
   shows them (test plan).
@@ -202,6 +202,8 @@ behind a clock gate or on the specification's list of ungated registers,
 checks the floorplan, spare cells and scan settings with their failing runs,
 proves the placed netlist equal to the RTL and runs `signoff run --early` on
 the placed DEF for both grades. It ends with a line `N passed, M failed`.
+A clean clone of 05a78ad passed all 17 steps in 17.5 minutes with an empty
+HOME.
 The four-lane `mutants` miss (Closed and open) is on the pending list, so
 those runs end open, not failed.
 
