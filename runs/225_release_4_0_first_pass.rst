@@ -177,7 +177,12 @@ The project's checks
 ====================
 
 On the same build (``make -k PART=lanes4 checks``, ``checks_fails``,
-``check_floorplan``, ``pin_order`` and ``clock_tree_slew``)::
+``check_floorplan``, ``pin_order`` and ``clock_tree_slew``). The first run of
+``make checks`` failed three checks. ``paths_record`` ran before the
+1.125 GHz sign-off had written its reports, and both ``idle_power`` runs
+stopped because the idle testbench took one or two lanes only. That
+testbench now takes four (commit 822d0cf), and the three passed when run
+again::
 
   PASS scan_shift: 8 chains, 11569 flops, 11862 shift cycles
   PASS four_state: no control output unknown after 168 clk and 74 hclk edges
