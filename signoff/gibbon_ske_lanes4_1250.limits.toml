@@ -1,6 +1,6 @@
 # Gibbon-SKE four-lane part (LANES = 4) at 1.25 GHz (160 GBd divided by
-# 128). Everything but the size is as in the two-lane part's 1.25 GHz
-# grade. The outline joins these limits at this part's RTL freeze
+# 128). Everything but the size and the outline is as in the two-lane
+# part's 1.25 GHz grade.
 kind = "block"
 kit = "asap7"
 
@@ -89,3 +89,9 @@ max = 0
 [[goal]]
 figure = "bench_passthrough_cycles"
 max = 4
+
+# Outline fixed at the four-lane RTL freeze: 2.4:1 at 52% utilization, a die
+# of 295.488 x 123.120 um. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 36380.5
