@@ -84,7 +84,7 @@ foreach gate $macro_gates {
 detailed_placement
 
 # Macro clocks ahead of the registers
-# Every macro input asks for 50 ps of hold, 80 ps at FF with the derate, and
+# Every macro input asks for 50 ps of hold, 55 ps at FF with the derate, and
 # with the macros clocked at the registers' mean arrival 1,173 of their inputs
 # missed hold before repair, by up to 57 ps, so that repair put one or two
 # buffers on each (5,137 hold buffers in all, 54.7% utilization). The macro

@@ -73,7 +73,8 @@ foreach corner {slow fast} {
 }
 set file $reports/13_final_timing.txt
 set out [open $file w]
-# Hold at SS too, where the macros' hold check is 80 ps under the derate
+# Hold at SS too. With both corners loaded the macros' hold check takes FF's
+# derate (55 ps) here as well, so SS's 80 ps check is read only at sign-off
 foreach {corner side} {slow max fast min slow min} {
   puts $out [format "%-5s %-4s worst %9.2f ps  total %12.2f ps" $corner $side \
     [worst_slack -$side -scene $corner] [total_negative_slack -$side -scene $corner]]
