@@ -15,13 +15,15 @@ max = 55
 
 # Cases that the testbench's twelve runs have no room for: the reset window
 # after hresetn, the abort flag's clears, a start request across a short
-# rst_n, a fit cut by rst_n, a line too weak to fit and a run from random
-# start values through both resets at their minimum lengths (test plan,
-# Corner bench)
+# rst_n, a fit cut by rst_n, a line too weak to fit, a run from random
+# start values through both resets at their minimum lengths, a start right
+# after hresetn in a frame pair and in the solve while block pairs keep
+# coming, and marks after a run's last block pair while it waits for stage 1
+# (test plan, Corner bench)
 [[extra_bench]]
 top = "gibbon_ske_corner_tb"
 files = ["tb/gibbon_ske_ahb_checker.sv", "tb/gibbon_ske_monitor_checker.sv", "tests/bench/gibbon_ske_corner_tb.sv"]
-plusargs = ["+test=window", "+test=flags", "+test=request", "+test=fit_abort", "+test=weak_line", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"]
+plusargs = ["+test=window", "+test=flags", "+test=request", "+test=fit_abort", "+test=weak_line", "+test=random_start +verilator+rand+reset+2 +verilator+seed+7", "+test=abort_start", "+test=last_pair"]
 
 # Own models: the 1R1W macro's shipped model has other pins, and the
 # single-port models OR a write into the old word

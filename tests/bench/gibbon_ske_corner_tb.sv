@@ -562,14 +562,31 @@ module gibbon_ske_corner_tb;
     drive_idle_beat();
   endtask
 
-  // One block pair every P cycles, the first 64 clk cycles from now
-  task automatic deliver_case(output int last_completion);
-    int first;
-    clk_step();
-    first = clk_count + 64;
+  // One block pair every P cycles, the first from clk edge first
+  task automatic deliver_case_at(input int first, output int last_completion);
     for (int block = 0; block < case_blocks; block++) begin
       send_pair(first + block * frame_pair_cycles, block, last_completion);
     end
+  endtask
+
+  // The same, the first 64 clk cycles from now
+  task automatic deliver_case(output int last_completion);
+    clk_step();
+    deliver_case_at(clk_count + 64, last_completion);
+  endtask
+
+  // One valid beat with a frame mark on one stream alone, sampled at clk
+  // edge target
+  task automatic send_lone_mark(input int target, input bit receive);
+    while (clk_count < target) begin
+      clk_step();
+    end
+    tx_tap_valid = !receive;
+    tx_tap_frame = !receive;
+    rx_tap_valid = receive;
+    rx_tap_frame = receive;
+    clk_step();
+    drive_idle_beat();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -609,9 +626,7 @@ module gibbon_ske_corner_tb;
     end
   endtask
 
-  // Result registers and RUN_CYCLES against the loaded case, delivered by
-  // deliver_case
-  task automatic check_result_registers(input string what);
+  task automatic check_result_values(input string what);
     logic [31:0] seen;
     for (int index = 0; index < RESULT_COUNT; index++) begin
       read_register(result_address(index), seen);
@@ -620,6 +635,13 @@ module gibbon_ske_corner_tb;
                        case_expect[index]));
       end
     end
+  endtask
+
+  // Result registers and RUN_CYCLES against the loaded case, delivered by
+  // deliver_case
+  task automatic check_result_registers(input string what);
+    logic [31:0] seen;
+    check_result_values(what);
     read_register(ADDRESS_RUN_CYCLES, seen);
     if (seen !== 32'((case_blocks - 2) * frame_pair_cycles)) begin
       fail($sformatf("%s: RUN_CYCLES reads %0d, expected %0d", what, seen, (case_blocks - 2) * frame_pair_cycles));
@@ -1104,6 +1126,191 @@ module gibbon_ske_corner_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Block acceptance after an hresetn abort (interface document, Run control):
+  // the main side finishes the frame pair, solve or fit in flight before it
+  // takes the new start, so the new run may neither take nor count a block
+  // pair that comes earlier
+  // ---------------------------------------------------------------------------
+
+  localparam int FRAME_ABORT_DELAY = 64;
+  localparam int SOLVE_ABORT_DELAY = 2000;
+  localparam int ACCEPT_MARGIN = 512;
+
+  bit stream_stop;
+
+  // hresetn low for four hclk edges, then FRAMES, CONTROL 2 and a start from
+  // the first cycle after the release
+  task automatic fabric_reset_and_start(input string what);
+    hclk_step();
+    hresetn = 1'b0;
+    repeat (4) hclk_step();
+    hresetn = 1'b1;
+    bus_clear();
+    bus_add(1'b1, ADDRESS_FRAMES, case_frames_value);
+    bus_add(1'b1, ADDRESS_CONTROL, CONTROL_IRQ_ENABLE);
+    bus_add(1'b1, ADDRESS_CONTROL, CONTROL_START | CONTROL_IRQ_ENABLE);
+    bus_add(1'b0, ADDRESS_STATUS, '0);
+    bus_run();
+    if (bus_error[0] || bus_error[1] || bus_error[2]) begin
+      fail_now($sformatf("%s: FRAMES, CONTROL or start write after hresetn got ERROR", what));
+    end
+    if (bus_rdata[3][1:0] !== 2'b01) begin
+      fail($sformatf("%s: STATUS reads 0x%08h after the start", what, bus_rdata[3]));
+    end
+  endtask
+
+  // One block pair every P cycles from clk edge first until stream_stop.
+  // Pair n carries case block n - offset, modulo the case's blocks.
+  task automatic stream_pairs(input int first, input int offset);
+    int completion;
+    int block;
+    for (int pair = 0; !stream_stop; pair++) begin
+      while (clk_count < first + pair * frame_pair_cycles && !stream_stop) begin
+        clk_step();
+      end
+      if (stream_stop) begin
+        break;
+      end
+      block = ((pair - offset) % case_blocks + case_blocks) % case_blocks;
+      send_pair(first + pair * frame_pair_cycles, block, completion);
+    end
+  endtask
+
+  // For a run whose stage-1 starts were P apart: the dropped count and
+  // RUN_CYCLES first, then the flags and results
+  task automatic check_run_without_drops(input string what);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    int expected_cycles;
+    expected_cycles = (case_blocks - 2) * frame_pair_cycles;
+    read_register(ADDRESS_STATUS, status);
+    read_register(ADDRESS_RUN_CYCLES, cycles);
+    if (status[31:16] !== 16'd0 || cycles !== 32'(expected_cycles)) begin
+      fail($sformatf("%s: %0d dropped pairs and RUN_CYCLES %0d, expected 0 and %0d", what, status[31:16], cycles,
+                     expected_cycles));
+    end
+    if (status[3:0] !== {case_expect[10][3:2], 2'b10}) begin
+      fail($sformatf("%s: STATUS reads 0x%08h, expected flags 0x%h with done", what, status, case_expect[10]));
+    end
+    check_result_values(what);
+    write_register(ADDRESS_IRQ, 32'h1, 1'b0, what);
+  endtask
+
+  task automatic test_abort_start();
+    int start_edge;
+    int first;
+    int completion;
+    int stage1_start;
+    int last_completion;
+    int latency;
+    int accept;
+    int taken;
+    string what;
+    load_case("frames_min");
+
+    // hresetn just after the first frame pair's stage 1 starts, and a block
+    // pair right behind the new start, while that stage 1 reads the raw blocks
+    what = "abort_start, hresetn in a frame pair";
+    step({what, ": first run"}, 3 * frame_pair_cycles);
+    start_run(CONTROL_IRQ_ENABLE, start_edge);
+    clk_step();
+    first = clk_count + 64;
+    send_pair(first, 0, completion);
+    send_pair(first + frame_pair_cycles, 1, stage1_start);
+    while (clk_count < stage1_start + FRAME_ABORT_DELAY) begin
+      clk_step();
+    end
+    fabric_reset_and_start(what);
+    send_pair(clk_count + 32, 2, completion);
+
+    // The frame pair in flight ends within P of its stage-1 start, and the
+    // case's pairs follow as early as the bench sends them
+    step({what, ": new run"}, 5 * frame_pair_cycles + RESULT_BOUND);
+    deliver_case_at(stage1_start + frame_pair_cycles + 1024, last_completion);
+    wait_irq(what);
+    latency = clk_count - last_completion;
+    step({what, ": check"}, 4000);
+    check_run_without_drops(what);
+
+    // hresetn in the solve while the DSP sends a block pair every P cycles.
+    // The new run is accepted when the old fit ends, where the run above gave
+    // its irq, so the bench knows the pair it starts with and sends the case
+    // from there.
+    what = "abort_start, hresetn in the solve";
+    step({what, ": first run"}, 2000);
+    start_run(CONTROL_IRQ_ENABLE, start_edge);
+    clk_step();
+    first = clk_count + 64;
+    accept = first + 3 * frame_pair_cycles + BLOCK_BEATS - 1 + latency;
+    taken = (accept - first) / frame_pair_cycles + 1;
+    if (first + taken * frame_pair_cycles - accept < ACCEPT_MARGIN ||
+        accept - (first + (taken - 1) * frame_pair_cycles + BLOCK_BEATS - 1) < ACCEPT_MARGIN) begin
+      fail_now($sformatf("bench: the new run is accepted about %0d clk cycles after block pair %0d starts",
+                         accept - first - (taken - 1) * frame_pair_cycles, taken - 1));
+    end
+    $display("%s: latency %0d clk cycles, the new run starts with block pair %0d", what, latency, taken);
+    stream_stop = 1'b0;
+    step({what, ": first run"}, 5 * frame_pair_cycles + SOLVE_ABORT_DELAY);
+    fork
+      stream_pairs(first, taken);
+      begin
+        while (clk_count < first + 4 * frame_pair_cycles + BLOCK_BEATS - 1 + SOLVE_ABORT_DELAY) begin
+          clk_step();
+        end
+        fabric_reset_and_start(what);
+        step({what, ": new run"}, taken * frame_pair_cycles + RESULT_BOUND);
+        while (clk_count <= first + (taken + 3) * frame_pair_cycles + BLOCK_BEATS) begin
+          clk_step();
+        end
+        wait_irq(what);
+        stream_stop = 1'b1;
+      end
+    join
+    step({what, ": check"}, 4000);
+    check_run_without_drops(what);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Marks after a run's last block pair (interface document, Capture and
+  // block acceptance). The last pair comes 640 cycles after the third, past
+  // its frame pair's stage-1 window, and waits for its stage 1 until P after
+  // the one before. Capture is disarmed once that pair is complete, so a lone
+  // transmit mark, a whole block pair and a lone receive mark while it waits
+  // must not count.
+  // ---------------------------------------------------------------------------
+
+  localparam int LAST_PAIR_DELAY = 640;
+  localparam int LATE_TRANSMIT_MARK = 100;
+  localparam int LATE_PAIR = 3000;
+  localparam int LATE_RECEIVE_MARK = 4500;
+
+  task automatic test_last_pair();
+    int start_edge;
+    int first;
+    int completion;
+    int last_completion;
+    load_case("frames_min");
+    step("last_pair: start", 2000);
+    start_run(CONTROL_IRQ_ENABLE, start_edge);
+
+    step("last_pair: blocks", (case_blocks + 1) * frame_pair_cycles);
+    clk_step();
+    first = clk_count + 64;
+    for (int block = 0; block < case_blocks - 1; block++) begin
+      send_pair(first + block * frame_pair_cycles, block, completion);
+    end
+    send_pair(completion + LAST_PAIR_DELAY, case_blocks - 1, last_completion);
+    send_lone_mark(last_completion + LATE_TRANSMIT_MARK, 1'b0);
+    send_pair(last_completion + LATE_PAIR, 0, completion);
+    send_lone_mark(last_completion + LATE_RECEIVE_MARK, 1'b1);
+
+    step("last_pair: results", RESULT_BOUND + frame_pair_cycles);
+    wait_irq("last_pair");
+    step("last_pair: check", 4000);
+    check_run_without_drops("last_pair");
+  endtask
+
+  // ---------------------------------------------------------------------------
 
   initial begin : main
     rst_n = 1'b0;
@@ -1158,6 +1365,8 @@ module gibbon_ske_corner_tb;
       "fit_abort": test_fit_abort();
       "weak_line": test_weak_line();
       "random_start": test_random_start();
+      "abort_start": test_abort_start();
+      "last_pair": test_last_pair();
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
 
