@@ -9,7 +9,7 @@ The arithmetic behind the results is in the specification, section
 Ports
 =====
 
-``L`` below is the module parameter ``LANES`` (1 or 2, default 2).
+``L`` below is the module parameter ``LANES`` (1, 2 or 4, default 2).
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +149,7 @@ complement. Sample 0 is the first in time.
 A block is 64 consecutive valid beats (256 samples) of one stream, and its
 first beat has the frame mark set. Beats with valid low carry nothing and may
 appear anywhere, also inside a block. The frame mark is ignored when valid is
-low.
+low. Valid beats without a frame mark outside a block are ignored.
 
 The two streams form block pairs. Both frame marks of a pair must come in the
 same beat, with both valid signals high. A frame mark on one stream without a
@@ -158,9 +158,10 @@ blocks may arrive with different valid patterns, and the pair is complete
 when both blocks have their 64 beats.
 
 The DSP sends block pairs in signal order, one block pair per frame-pair
-interval ``P = 4608 + 2048/L`` cycles (5,632 at ``L`` = 2). A frame of a stream
-is the previous block followed by the new one (512 samples), so a run of ``F``
-frame pairs needs ``F + 1`` contiguous block pairs.
+interval ``P = 4608 + 2048/L`` cycles (5,632 at ``L`` = 2, 5,120 at ``L`` =
+4). A frame of a stream is the previous block followed by the new one (512
+samples), so a run of ``F`` frame pairs needs ``F + 1`` contiguous block
+pairs.
 
 Monitor outputs
 ===============
@@ -180,11 +181,16 @@ While armed, a block pair starts on a beat in which both streams carry a
 valid frame mark. The following cases apply, and each is counted once in the
 dropped-pair count:
 
-* A lone mark. Any pair in progress is abandoned.
+* A lone mark. Any pair in progress is abandoned, also in the beat that
+  would complete it, even when it is the run's last pair.
 * A new pair starting before the pair in progress is complete. The pair in
   progress is abandoned and the new one is dropped as well (one count for
   both).
-* A pair starting while stage 1 of the FFT reads the raw blocks.
+* A pair starting while stage 1 of the FFT reads the raw blocks. When stage 1
+  of a frame pair starts on its block pair's completion, a pair whose frame
+  marks come 512 or fewer cycles after that block pair's last beat is
+  dropped, and one at 513 or more is taken. When stage 1 waits for ``P``,
+  both figures grow by the wait.
 * A pair starting when no raw slot is free, which happens when a complete
   pair is still waiting for stage 1.
 
@@ -207,14 +213,16 @@ Registers
 Reads and most writes take no wait state. A write to ``CONTROL`` or
 ``FRAMES`` takes one, because its response depends on the written data:
 ``hreadyout`` is low in the first data-phase cycle, and the slave then ends
-the transfer with OKAY or with the two-cycle ERROR response. Every transfer is a word access at
-``haddr[11:2]``; ``hsize``, ``hburst``, ``hprot`` and ``hmastlock`` are
+the transfer with OKAY or with the two-cycle ERROR response. A write takes
+effect at the ``hclk`` edge that ends the transfer. Every transfer is a word
+access at ``haddr[11:2]``; ``hsize``, ``hburst``, ``hprot`` and ``hmastlock`` are
 ignored. A transfer takes place when ``hsel``, ``htrans[1]`` and ``hready``
 are high in its address phase. A read returns the registers as they stand
 after the ``hclk`` edge that ends its address phase. Reads of unmapped addresses return 0 with
 OKAY, and writes to unmapped or read-only addresses are ignored with OKAY.
 Where this table says ERROR, the slave gives the two-cycle AHB-Lite ERROR
-response and the write has no effect.
+response and the write has no effect. Bits that the table does not list read 0
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +247,7 @@ response and the write has no effect.
      - ``[8:0]`` frame-pair count ``F``, 3 to 256 (reset 3), and ``[19:16]``
        ``BAND``, the out-of-band floor (reset 0). A write sets both fields. One
        whose bits 8:0 lie outside the range of ``F`` gets ERROR and changes
-       neither. The other bits are ignored and read 0.
+       neither.
    * - 0x00C
      - ``STATUS``
      - R
@@ -249,7 +257,8 @@ response and the write has no effect.
    * - 0x010
      - ``IRQ``
      - R/W1C
-     - ``[0]`` done pending, ``[1]`` abort pending; write 1 to clear
+     - ``[0]`` done pending, ``[1]`` abort pending; write 1 to clear. For
+       both bits a set wins over a clear in the same cycle.
    * - 0x020
      - ``TX_I_DELAY``
      - R
@@ -273,7 +282,8 @@ response and the write has no effect.
    * - 0x034
      - ``PATHS``
      - R
-     - ``[3:0]`` valid path fits, in the order II, QI, IQ, QQ
+     - ``[3:0]`` valid path fits, bit ``n`` is path ``n``: bit 0 II, 1 QI,
+       2 IQ, 3 QQ
    * - 0x038
      - ``RUN_CYCLES``
      - R
@@ -285,11 +295,12 @@ response and the write has no effect.
      - path delays of II, QI, IQ and QQ, signed, 1/256 sample, sign-extended
 
 ``BAND = n`` drops from the fit every bin pair whose transmit power lies more
-than ``3n`` dB under the strongest pair of the run (specification, "Out-of-band
-pairs"). Its reset value 0 keeps the function of revision 0x01 exactly, so
-that software written for that revision reads the same results. Software
-should write ``BAND = 4`` for a pulse-shaped transmit signal. A revision 0x01
-block reads ``FRAMES[19:16]`` as 0 whatever was written.
+than ``3n`` dB under the mean transmit power of the run's bin pairs
+(specification, "Out-of-band pairs"). Its reset value 0 keeps the function of
+revision 0x01 exactly, so that software written for that revision reads the
+same results. Software should write ``BAND = 4`` for a pulse-shaped transmit
+signal. A revision 0x01 block reads ``FRAMES[19:16]`` as 0 whatever was
+written.
 
 All result registers (0x020 to 0x04C and the dropped count) hold the values of
 the last finished run and are 0 after ``hresetn``.
@@ -341,8 +352,13 @@ The following orders are defined:
      - accepted, OKAY
    * - status read during a run
      - busy 1, done 0; results of the previous run until the new ones arrive
-   * - start in the same cycle as results arriving
-     - not possible, since start is refused while busy
+   * - start or ``FRAMES`` written as the results arrive
+     - busy is judged in the cycle after the wait state. If the results are
+       taken in that cycle, busy is still 1, so the write gets ERROR and the
+       results are taken as usual
+   * - results arriving while ``STATUS[4]`` is 1
+     - the results are not taken and the run ends as an abort: busy clears,
+       ``IRQ[1]`` is set, done stays 0 and the results keep their old values
    * - ``rst_n`` asserted during a run
      - the main side aborts and ``STATUS[4]`` rises within 3 ``hclk`` cycles
        of the first ``hclk`` edge with ``rst_n`` low. ``STATUS[0]`` reads 0
@@ -355,10 +371,10 @@ The following orders are defined:
      - ``IRQ[1]`` clears, then is set again by the abort
    * - abort while ``CONTROL`` is being written (wait state or last cycle)
      - the write completes by the usual rules: with bit 0 at 0 it ends with
-       OKAY and ``CONTROL[2:1]`` take the written values at its last cycle;
-       with bit 0 at 1 it gets ERROR if busy or ``STATUS[4]`` is 1 in the
-       cycle after its wait state, and changes nothing. ``IRQ[1]`` is set by the abort
-       either way, and ``irq`` follows the enables in force in each cycle
+       OKAY and sets ``CONTROL[2:1]``; with bit 0 at 1 it gets ERROR if busy
+       or ``STATUS[4]`` is 1 in the cycle after its wait state, and changes
+       nothing. ``IRQ[1]`` is set by the abort either way, and ``irq``
+       follows the enables in force in each cycle
    * - ``hresetn`` asserted during an abort, or in the cycle in which busy
        would clear
      - reset wins: ``IRQ[1]`` and ``CONTROL[2]`` are 0 at the first ``hclk``
@@ -370,11 +386,16 @@ The following orders are defined:
        values
 
 The main side accepts a start within 4 ``hclk`` and 4 ``clk`` cycles of the
-write and arms capture in the next cycle, so a block pair whose frame marks
-arrive 32 ``clk`` cycles after the write is always taken. After an ``hresetn``
-abort it first lets the frame pair, solve or fit in flight finish, which takes
-up to ``P`` cycles for a frame pair and about 20,000 cycles for a solve and
-fit.
+``hclk`` edge that ends the write and arms capture in the next cycle, so a
+block pair whose frame marks arrive 32 ``clk`` cycles after the write is
+always taken. The exception is a start after an ``hresetn`` abort. It is
+accepted only once the frame pair, solve or fit left over from the aborted run
+has finished, which takes up to ``P`` cycles for a frame pair, 16,500 for a
+solve and 3,000 for a fit.
+
+The results reach ``hclk`` at most 25,300 ``clk`` cycles after the stage-1
+start of the run's last frame pair at two lanes, and at most 24,800 at four
+lanes. Most of this is the solve (16,486 cycles) and the fit (up to 2,988).
 
 A run never starts by itself. After ``rst_n`` the main side accepts a start
 only once it has seen the synchronized request low, so a request that was
