@@ -10,26 +10,39 @@ neighbors and the chip need to know beyond the interface document.
 Parameters and views
 ====================
 
-The block is built with ``LANES`` = 2, which gives a frame pair every 5,632
-``clk`` cycles (4.5 us at 1.25 GHz, 5.0 us at 1.125 GHz). One layout serves
-both speed grades, with the same views; only the constraints of the
-functional mode differ. ``ID[7:0]`` reports it, so software never
-assumes the value. The supported values are 1 and 2. ``LANES`` = 1 gives a
-frame pair every 6,656 cycles and about 42,000 cells. Elaboration stops with
-the message ``LANES must be 1 or 2`` for any other value, because at 4 the
-mirror phase would have to start one cycle earlier than the specification's
-throughput rule gives.
+The block comes in two parts from one RTL, set by ``LANES``. The four-lane
+part (``LANES`` = 4, release 4.0) takes a frame pair every 5,120 ``clk``
+cycles (4.1 us at 1.25 GHz, 4.6 us at 1.125 GHz), and the two-lane part
+(``LANES`` = 2, release 3.0) every 5,632 cycles (4.5 us and 5.0 us).
+``make`` builds the four-lane part by default and the two-lane part with
+``PART=lanes2``. Without the define ``SKE_LANES`` the RTL takes 2. Each part
+has one layout that serves both speed grades, with the same views; only the
+constraints of the functional mode differ. ``ID[7:0]`` reports the value, so
+software never assumes it. ``LANES`` = 1 gives a frame pair every 6,656
+cycles and about 42,000 cells, and has no layout. For any other value
+elaboration stops with the message ``gibbon_ske: LANES must be 1, 2 or 4, not
+N``, where ``N`` is the value given.
+
+Figures in these notes are the two-lane part's (release 3.0) unless they name
+the four-lane part. The four-lane figures come from its first full pass
+(run record 225), which is not signed off.
 
 The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
 for each corner, a plain SDC file for each mode, a LEF abstract and Liberty
-timing models at SS, TT and FF. ``make views`` writes them into
-``build/views`` from the routed layout of release 3.0, and the abstract and
-the three models are committed under ``views/``. Sign-off's ``rebuilt``
-check holds the committed set equal to the one just built. The database,
-GDS, netlist and SPEF are built only. Ports, pins, pin order and outline are
-those of releases 1.1 to 2.1, so the pin table below serves them all, while
-the cells, the clock tree and therefore the timing models and power are new
-in release 3.0. Earlier releases' views stay at their commits (release notes).
+timing models at SS, TT and FF. ``make PART=lanes2 views`` writes the
+two-lane part's views into ``build/views`` from the routed layout of release
+3.0, and the abstract, the three models and the hand-off SDC files are
+committed under ``views/``. Sign-off's ``rebuilt`` check holds the committed
+set equal to the one just built. The database, GDS, netlist and SPEF are
+built only. The two-lane part's ports, pins, pin order and outline are those
+of releases 1.1 to 2.1, so the pin table below serves them all, while the
+cells, the clock tree and therefore the timing models and power are new in
+release 3.0. Earlier releases' views stay at their commits (release notes).
+
+``make views`` builds the four-lane part's views in ``build/lanes4/views``,
+and their model check put all 33 figures within tolerance (run record 225).
+These views are not committed, and neither the ``rebuilt`` check nor the
+hand-off SDC, integration SDC and pin table checks have run on them.
 
 The SPEF is extracted the way sign-off extracts it. OpenROAD reads the
 technology, cell and macro LEF and the routed DEF, gives each via layer the
@@ -46,7 +59,8 @@ Each model is written in a session that holds only its own corner's
 Liberty, after that corner's SPEF, from the functional constraints without
 the driving cell at the inputs, because the chip puts its own drivers there.
 Its area is the die area of the routed layout (271.512 by 113.130 um, or
-30,716.2 um2) rather than the area of the cells inside, so that the chip's
+30,716.2 um2, at two lanes and 295.488 by 123.120 um, or 36,380.5 um2, at
+four) rather than the area of the cells inside, so that the chip's
 floorplan and utilization count the whole footprint.
 ``make views`` then checks the views against the block. Every signal pin of
 the abstract must lie on the edge and layer given below, with VDD and VSS on
@@ -90,11 +104,11 @@ that times ``shift`` through the block must read a copy of that Liberty
 without the condition, as the project's hand-off sessions do. Sign-off times
 those registers.
 
-With the hand-off SPEF, ``make handoff-sdc-check`` holds every port slack of
-the hand-off files within 1 ps of the mode's own SDC in a like session, and
-every output port slack within 5 ps of sign-off's own report, at every
-corner. On release 3.0 the largest differences are 0.00 ps and 2.68 ps
-over 6,174 port slacks of both grades (run record 224).
+With the hand-off SPEF, ``make PART=lanes2 handoff-sdc-check`` holds every
+port slack of the hand-off files within 1 ps of the mode's own SDC in a like
+session, and every output port slack within 5 ps of sign-off's own report, at
+every corner. On release 3.0's views the largest differences are 0.00 ps and
+2.68 ps over 6,174 port slacks of both grades (run record 224).
 
 Pin order
 =========
@@ -128,9 +142,14 @@ Pin order
 
 The monitor's bit ``i`` leaves at the height at which the tap's bit ``i``
 enters, so two blocks or a block and the monitor abut without crossing
-wires. The exact layer and position of every pin of the release is in the
-pin table (``doc/pin_table.rst``), which ``make pin-table`` writes from the
-release DEF and ``make pin-table-check`` compares with it.
+wires. Both parts keep this order, edges and layers, and the four-lane part
+places them on its own larger die, so its pin positions differ. The exact
+layer and position of every pin of the two-lane part is in the pin table
+(``doc/pin_table.rst``), which ``make PART=lanes2 pin-table`` writes from the
+release DEF and ``make PART=lanes2 pin-table-check`` compares with it. The
+four-lane part has no pin table yet, and ``make PART=lanes4 pin_order`` found
+its 132 west, 132 east and 117 south pins in the order of release 3.0's pin
+table (run record 225).
 
 Boundary timing
 ===============
@@ -161,9 +180,9 @@ block's pin plus the insertion delay that each release reports.
      - 900 ps to the fabric
 
 The port budgets count from the mean clock arrival at the block's
-registers, which in release 3.0 (run record 223) is given below with the
-models' clock tree path of pin ``clk`` at the smallest input slew. It is the
-same at both grades.
+registers, which for the two-lane part (release 3.0, run record 223) is
+given below with the models' clock tree path of pin ``clk`` at the smallest
+input slew. It is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +204,13 @@ same at both grades.
      - 109.9 ps
      - 86.2 ps
 
-The macro clock pins are clocked ahead of the registers on purpose, 77 to
-94 ps before the mean at SS, which the macros' 50 ps hold at every input
-needs. The models carry this, and no port path reaches a macro directly.
+In the four-lane part the mean ``clk`` arrival at the registers is 418.7,
+305.5 and 242.3 ps at SS, TT and FF (run record 225).
+
+The macro clock pins are clocked ahead of the registers on purpose, in the
+two-lane part 77 to 94 ps before the mean at SS, which the macros' 50 ps hold
+at every input needs. The models carry this, and no port path reaches a
+macro directly.
 
 ``hclk`` is asynchronous to ``clk``. ``rst_n`` may be asserted at any time
 without regard to ``clk``. It must be released cleanly, since the block
@@ -207,7 +230,9 @@ clocks. The chip must therefore add these lines to its functional SDC, with
 its own instance and clock names. The insertion delay is taken off the bound
 because the model's setup arc already counts the data path less the clock's
 arrival at the register. The SS figure is the largest, so the bound holds at
-every corner::
+every corner. The lines below carry the two-lane part's figure. A chip with
+the four-lane part takes 419.51 ps, the ``clk`` clock tree path of that
+part's SS model (run record 225)::
 
     # Gibbon-SKE instance and the chip's clocks at its clk and hclk pins
     set ske u_gibbon_ske
@@ -230,8 +255,9 @@ every corner::
       -ignore_clock_latency -from $ske_hclk -through [get_pins $ske/hresetn] -to $ske_clk
     set_false_path -hold -from $ske_hclk -through [get_pins $ske/hresetn] -to $ske_clk
 
-``make integration-sdc-check`` takes these lines from this section as they
-stand and times them on the committed SS model, instantiated as
+``make PART=lanes2 integration-sdc-check`` takes these lines from this
+section as they stand and times them on the two-lane part's committed SS
+model, instantiated as
 ``u_gibbon_ske`` in a chip wrapper whose ports connect straight to the
 block's. The chip's clocks are propagated, with ``main_clk`` at 800 ps and
 at 888.9 ps in two sessions and ``fabric_clk`` at 2,000 ps. The check also holds ``ske_clk_insertion`` equal
@@ -308,8 +334,9 @@ inverted output, so a chain inverts its data when it has an odd number of
 flip-flops; each release reports the chain lengths. In release 3.0 chains 0,
 1, 2, 4 and 5 hold 1,295 flip-flops and invert, chains 3 and 6 hold 1,296 and
 do not invert, and chain 7 holds 283, the two abort registers among them,
-and inverts (``make scan_shift`` flushes each). The 76 spare registers are
-on no chain.
+and inverts (``make scan_shift`` flushes each). In the four-lane part the
+eight chains hold 11,569 flip-flops (run record 225). The spare registers
+are on no chain.
 The two flip-flops of the ``rst_n`` synchronizer are not on a chain, and
 ``test_mode`` bypasses them through the reset mux beside them.
 
@@ -323,37 +350,58 @@ per rail at full activity, with 1.5 mW for each single-port macro and
 2.0 mW for each 1R1W macro. The chip's own drop to the block's pins comes on
 top of it.
 
-In release 3.0 (run record 223) the block takes 59.94 mW at TT over the
-sustained workload at 1.25 GHz, 49.25 mW of it in the macros and 4.21 mW in
-the clock network, and 57.98 mW at 1.125 GHz. Leakage is 2.74 mW in both.
-The static drop is 0.22% (1.52 mV) of the 0.7 V supply at 1.25 GHz. With no
-run active it takes 43.25 mW (1.25 GHz) and 42.96 mW (1.125 GHz) by the
-project's idle measurement, 37.5 mW of which is the specification's fixed
-macro figure.
+The table gives the power at TT over the sustained workload, with no run
+active by the project's idle measurement (37.5 mW of which is the
+specification's fixed macro figure), and the static drop of the 0.7 V
+supply.
 
-Hold at FF inside the block is +13.1 ps at sign-off. Flat chip timing can
-read a block's inner hold 4 to 6 ps lower than the block alone, which this
-leaves room for.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - two-lane part, release 3.0 (run record 223)
+     - four-lane part, release 4.0 first pass (run record 225)
+   * - workload at 1.25 GHz
+     - 59.94 mW (macros 49.25 mW, clock network 4.21 mW)
+     - 61.53 mW (macros 49.96 mW, clock network 4.62 mW)
+   * - workload at 1.125 GHz
+     - 57.98 mW
+     - 59.41 mW
+   * - leakage
+     - 2.74 mW
+     - 2.75 mW
+   * - no run active, 1.25 GHz and 1.125 GHz
+     - 43.25 mW and 42.96 mW
+     - 43.88 mW and 43.53 mW
+   * - static drop, 1.25 GHz
+     - 0.22% (1.52 mV)
+     - 0.19% (0.18% at 1.125 GHz)
+
+Hold at FF inside the block is +13.1 ps at sign-off in the two-lane part and
++12.7 ps in the four-lane part. Flat chip timing can read a block's inner
+hold 4 to 6 ps lower than the block alone, which this leaves room for.
 
 Spare cells
 ===========
 
-The layout holds 38 groups of spare cells for metal-only fixes, one on each
-point of a 22.7 um grid over the standard-cell area (the layout picture
-marks them). Each group holds two ``DFFHQNx1`` registers, two ``INVx2``, a
-``NAND2x1``, a ``NOR2x1``, an ``AO21x1``, an ``OA21x2``, an ``AO22x1``, an
-``XOR2x1``, a full adder ``FAx1`` and a ``BUFx2``, all RVT, and a
-``TIELOx1``. The instances are named ``spare_G_KIND`` (``G`` from 0 to 37,
+The two-lane layout holds 38 groups of spare cells for metal-only fixes, one
+on each point of a 22.7 um grid over the standard-cell area (the layout
+picture marks them), and the four-lane layout 48. Each group holds two
+``DFFHQNx1`` registers, two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an
+``AO21x1``, an ``OA21x2``, an ``AO22x1``, an ``XOR2x1``, a full adder
+``FAx1`` and a ``BUFx2``, all RVT, and a ``TIELOx1``. The instances are
+named ``spare_G_KIND`` (``G`` from 0 to 37 at two lanes and to 47 at four,
 ``KIND`` one of ``flop0``, ``flop1``, ``inv0``, ``inv1``, ``nand2``,
 ``nor2``, ``ao21``, ``oa21``, ``ao22``, ``xor2``, ``adder``, ``buffer``), and
 ``spare_G_tie`` drives net ``spare_G_low``, which ties every input of the
 group. Outputs are open. The registers take ``clk`` from the ungated tree and
-are on no scan chain; the 494 cells (64.3 um2) count in the utilization and
-take about 0.1 mW of clock power. A fix reconnects a spare's inputs from
-its tie net and its output to the logic on metal alone, and must then keep
-the block's scan and clock-gating rules for any register it uses.
+are on no scan chain. At two lanes the 494 cells (64.3 um2) count in the
+utilization and take about 0.1 mW of clock power, and at four lanes the
+groups hold 624 cells (run record 225). A fix reconnects a spare's inputs from its tie net and its output to the logic
+on metal alone, and must then keep the block's scan and clock-gating rules
+for any register it uses.
 
-In release 3.0 all 38 groups are free; ``make check_floorplan`` counts them
+No spare is used in either part. ``make check_floorplan`` counts the groups
 and lists any used spare by group.
 
 Figures that rest on the macros
@@ -368,7 +416,8 @@ derates). At SS the macro's clock-to-output, setup and hold take a factor of
 1.60, at FF its early clock-to-output takes 0.67 and its checks 1.10, and at
 TT every figure takes 10%. With these factors release 3.0 keeps 275.0 ps of
 setup at SS at 800 ps in the bank-read access cycle, at its tightest bank
-(``u_bank0``; release 2.0 kept 367.3 ps at 888.9 ps), and release
+(``u_bank0``; release 2.0 kept 367.3 ps at 888.9 ps), the four-lane part
+255.7 ps at ``u_bank3`` (run record 225), and release
 1.1 (run 207) kept 18.7 ps of hold at FF at its worst macro pin (a write
 data pin of ``u_bank5``, against a 55 ps check) and 294.3 ps in the access
 cycle. A
