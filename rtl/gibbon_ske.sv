@@ -130,6 +130,7 @@ module gibbon_ske #(
 
   // Capture
   logic              capture_arm;
+  logic              capture_last;
   logic              pair_ready;
   logic              old_slot;
   logic              drop;
@@ -150,6 +151,7 @@ module gibbon_ske #(
     .rx_valid     (west[130]),
     .rx_frame     (west[131]),
     .arm          (capture_arm),
+    .last_pair    (capture_last),
     .stage1_start (stage1_start),
     .stage1_done  (stage1_done),
     .pair_ready   (pair_ready),
@@ -387,6 +389,7 @@ module gibbon_ske #(
     .result_dropped    (result_dropped),
     .result_run_cycles (result_run_cycles),
     .capture_arm       (capture_arm),
+    .capture_last      (capture_last),
     .pair_ready        (pair_ready),
     .drop              (drop),
     .fft_start         (fft_start),

@@ -3,6 +3,7 @@
 // when both blocks have 64 beats. The first complete pair after arming (or after a drop) only
 // becomes the previous block, and every later contiguous pair is a frame pair that waits in
 // the slots for stage 1. Lone marks, early marks and pairs that find no free slot are dropped.
+// Once the run's last frame pair is complete, capture ignores every beat until it is armed again.
 module ske_capture (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +19,7 @@ module ske_capture (
 
   // sequencer
   input  logic        arm,            // level: capture blocks for the run
+  input  logic        last_pair,      // level: the next frame pair is the run's last
   input  logic        stage1_start,   // pulse: FFT begins stage 1 on the ready pair
   input  logic        stage1_done,    // pulse: last stage-1 read issued
   output logic        pair_ready,     // a complete frame pair waits in the slots
@@ -31,6 +33,7 @@ module ske_capture (
 );
 
   logic       filling;
+  logic       blocks_done;
   logic       have_previous;
   logic       reading;
   logic       contiguity_lost;
@@ -59,6 +62,7 @@ module ske_capture (
   logic both_marks;
   logic lone_mark;
   logic slots_taken;
+  logic armed;
   logic accept;
   logic dropped;
 
@@ -67,8 +71,9 @@ module ske_capture (
   assign both_marks = tx_mark & rx_mark;
   assign lone_mark = tx_mark ^ rx_mark;
   assign slots_taken = pair_ready | reading;
-  assign accept = arm & both_marks & ~filling & ~slots_taken;
-  assign dropped = arm & (lone_mark | (both_marks & (filling | slots_taken)));
+  assign armed = arm & ~blocks_done;
+  assign accept = armed & both_marks & ~filling & ~slots_taken;
+  assign dropped = armed & (lone_mark | (both_marks & (filling | slots_taken)));
 
   // Beat counts
   logic       tx_beat;
@@ -92,11 +97,13 @@ module ske_capture (
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       filling <= 1'b0;
+      blocks_done <= 1'b0;
       pair_ready <= 1'b0;
       have_previous <= 1'b0;
       contiguity_lost <= 1'b0;
     end else if (!arm) begin
       filling <= 1'b0;
+      blocks_done <= 1'b0;
       pair_ready <= 1'b0;
       have_previous <= 1'b0;
       contiguity_lost <= 1'b0;
@@ -105,6 +112,10 @@ module ske_capture (
         filling <= 1'b1;
       end else if (dropped || completed) begin
         filling <= 1'b0;
+      end
+
+      if (completed && have_previous && last_pair) begin
+        blocks_done <= 1'b1;
       end
 
       if (completed && have_previous) begin
@@ -214,6 +225,8 @@ module ske_capture (
         else $error("capture: raw slot written while stage 1 reads it");
       assert (!(stage1_start && reading))
         else $error("capture: stage 1 started while the previous one still reads");
+      assert (!(blocks_done && (filling || drop)))
+        else $error("capture: block taken or dropped after the run's last frame pair");
     end
   end
 

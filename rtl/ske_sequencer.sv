@@ -1,9 +1,9 @@
 // Run control on clk. An accepted start copies the frame count, band and tag and arms the
 // capture, and each frame pair's stage 1 starts once its block pair is ready and P cycles after
 // the previous one. After the last frame pair the solver and the fit run, and the results go back
-// to hclk with the run's tag. A low hreset_n aborts the run at once, and the next run keeps clear
-// of any frame pair, solve or fit that is still under way. Between runs only the start
-// acceptance is clocked, and the other registers sit behind clock gates.
+// to hclk with the run's tag. A low hreset_n aborts the run at once, and the next start is
+// accepted only once any frame pair, solve or fit left over from it has finished. Between runs
+// only the start acceptance is clocked, and the other registers sit behind clock gates.
 module ske_sequencer
   import ske_pkg::*;
 #(
@@ -36,6 +36,7 @@ module ske_sequencer
 
   // capture
   output logic              capture_arm,
+  output logic              capture_last,  // the next frame pair is the run's last
   input  logic              pair_ready,
   input  logic              drop,
 
@@ -137,9 +138,13 @@ module ske_sequencer
   );
 
   // Start acceptance
+  // After an abort the state is IDLE at once, but a frame pair, solve or fit of the old run may
+  // still hold the raw slots, the FFT or the accumulator. The start waits until all have finished,
+  // so that the new run's first block pair meets free slots.
   logic accept;
 
-  assign accept = (state == IDLE) & start_req & ~start_ack & request_seen_low & hreset_n;
+  assign accept = (state == IDLE) & start_req & ~start_ack & request_seen_low & hreset_n
+                & ~fft_pending & ~solver_active & ~fit_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,14 +171,13 @@ module ske_sequencer
 
   // Frame-pair launch
   // The interval counter also runs across an abort, so the first frame pair of the next run
-  // keeps P cycles from one that is still in the FFT. A solve or fit left over from an aborted
-  // run holds the accumulator's port, so no frame pair starts before it has finished.
+  // keeps P cycles from the last one of the aborted run.
   logic launch;
   logic last_launch;
 
-  assign launch = (state == CAPTURE) & hreset_n & pair_ready & (interval == 13'd0)
-                & ~solver_active & ~fit_active;
-  assign last_launch = launch & (frames_left == 9'd1);
+  assign launch = (state == CAPTURE) & hreset_n & pair_ready & (interval == 13'd0);
+  assign capture_last = frames_left == 9'd1;
+  assign last_launch = launch & capture_last;
 
   always_ff @(posedge launch_clk) begin
     if (!rst_n) begin
@@ -396,6 +400,8 @@ module ske_sequencer
         else $error("sequencer: accumulator idle in the cycle after its start");
       assert (!(solver_active && fit_active))
         else $error("sequencer: solver and fit active together");
+      assert (!(state == CAPTURE && (solver_active || fit_active)))
+        else $error("sequencer: solve or fit active during capture");
       if (result_req && $past(result_req)) begin
         assert (result_tag == $past(result_tag)
                 && result_lane_delay == $past(result_lane_delay)

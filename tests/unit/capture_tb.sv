@@ -35,6 +35,7 @@ module capture_tb;
     .rx_valid     (rx_valid),
     .rx_frame     (rx_frame),
     .arm          (arm),
+    .last_pair    (1'b0),
     .stage1_start (stage1_start),
     .stage1_done  (stage1_done),
     .pair_ready   (pair_ready),

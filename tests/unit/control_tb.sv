@@ -181,6 +181,7 @@ module control_tb;
     .result_dropped    (result_dropped),
     .result_run_cycles (result_run_cycles),
     .capture_arm       (capture_arm),
+    .capture_last      (),
     .pair_ready        (pair_ready),
     .drop              (drop),
     .fft_start         (fft_start),
