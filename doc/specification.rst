@@ -191,7 +191,8 @@ of its own, and they keep their own enables behind it.
      - ``state == COLLECT``
 
 A run is accepted in the cycle in which the synchronized start request
-arrives, so ``start_req`` opens the sequencer's gates directly. The held
+arrives, unless an aborted run's work is still under way, so ``start_req``
+opens the sequencer's gates directly. The held
 results have no reset and load only in ``COLLECT``. They start the crossing
 bound into ``hclk``, and synthesis leaves the enable of a register that an
 exception names as a multiplexer, so they get a gate in the RTL. The interval
@@ -293,6 +294,12 @@ stream has two 128-word raw slots, the previous block and the next one. Word
 banks 6 and 7 the same way. Addresses 128 to 255 of these banks are unused.
 The two slots map words to banks the opposite way, so stage 1 reads word
 ``w`` of both slots in one cycle from two different banks.
+
+The sequencer arms the capture when it accepts a run and tells it with
+``capture_last`` when the next frame pair is the run's last (its frame count
+at 1). Once that frame pair is complete, the capture takes no further block
+and counts no drop, while the complete pair waits for its stage 1. The
+sequencer drops ``arm`` at the last launch, which clears the capture's state.
 
 FFT
 ---
@@ -891,8 +898,12 @@ A reset on either side returns its half of both handshakes to idle. The
 ``clk`` reset reaches the slave as the flag ``STATUS[4]``, which clears busy
 and withdraws the start request. ``hresetn`` reaches the sequencer through its
 own synchronizer and aborts the run: capture disarms, the result request
-drops and the sequencer returns to idle. After its own reset the sequencer
-accepts a start only once it has seen the synchronized request low.
+drops and the sequencer returns to idle. A frame pair, solve or fit of the
+aborted run still runs to its end, and the sequencer accepts the next start
+only once ``fft_pending``, ``solver_active`` and ``fit_active`` are all clear,
+so that the new run's first block pair finds the raw slots free and no frame
+pair waits for the accumulator. After its own reset the sequencer accepts a
+start only once it has seen the synchronized request low.
 
 Units
 =====
