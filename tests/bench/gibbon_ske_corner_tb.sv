@@ -1134,7 +1134,13 @@ module gibbon_ske_corner_tb;
 
   localparam int FRAME_ABORT_DELAY = 64;
   localparam int SOLVE_ABORT_DELAY = 2000;
-  localparam int ACCEPT_MARGIN = 512;
+  localparam int SOLVE_CYCLES = 16486;
+
+  // The solve starts a few tens of cycles more than P after the last
+  // stage-1 start, so no block pair may start this close to the expected
+  // acceptance, P + SOLVE_CYCLES after it
+  localparam int ACCEPT_EARLY = 64;
+  localparam int ACCEPT_LATE = 256;
 
   bit stream_stop;
 
@@ -1205,6 +1211,7 @@ module gibbon_ske_corner_tb;
     int latency;
     int accept;
     int taken;
+    int last_taken;
     string what;
     load_case("frames_min");
 
@@ -1224,7 +1231,7 @@ module gibbon_ske_corner_tb;
     send_pair(clk_count + 32, 2, completion);
 
     // The frame pair in flight ends within P of its stage-1 start, and the
-    // case's pairs follow as early as the bench sends them
+    // case follows 1,024 cycles later, as early as the bench sends its pairs
     step({what, ": new run"}, 5 * frame_pair_cycles + RESULT_BOUND);
     deliver_case_at(stage1_start + frame_pair_cycles + 1024, last_completion);
     wait_irq(what);
@@ -1233,22 +1240,21 @@ module gibbon_ske_corner_tb;
     check_run_without_drops(what);
 
     // hresetn in the solve while the DSP sends a block pair every P cycles.
-    // The new run is accepted when the old fit ends, where the run above gave
-    // its irq, so the bench knows the pair it starts with and sends the case
-    // from there.
+    // The new run is accepted once that solve has ended, so the bench knows
+    // the first pair it takes and sends the case from there.
     what = "abort_start, hresetn in the solve";
     step({what, ": first run"}, 2000);
     start_run(CONTROL_IRQ_ENABLE, start_edge);
     clk_step();
     first = clk_count + 64;
-    accept = first + 3 * frame_pair_cycles + BLOCK_BEATS - 1 + latency;
-    taken = (accept - first) / frame_pair_cycles + 1;
-    if (first + taken * frame_pair_cycles - accept < ACCEPT_MARGIN ||
-        accept - (first + (taken - 1) * frame_pair_cycles + BLOCK_BEATS - 1) < ACCEPT_MARGIN) begin
-      fail_now($sformatf("bench: the new run is accepted about %0d clk cycles after block pair %0d starts",
-                         accept - first - (taken - 1) * frame_pair_cycles, taken - 1));
+    accept = first + 4 * frame_pair_cycles + BLOCK_BEATS - 1 + SOLVE_CYCLES;
+    taken = (accept + ACCEPT_LATE - first) / frame_pair_cycles + 1;
+    if (first + (taken - 1) * frame_pair_cycles >= accept - ACCEPT_EARLY) begin
+      fail_now($sformatf("bench: block pair %0d starts %0d clk cycles after the expected acceptance", taken - 1,
+                         first + (taken - 1) * frame_pair_cycles - accept));
     end
-    $display("%s: latency %0d clk cycles, the new run starts with block pair %0d", what, latency, taken);
+    $display("%s: the new run should start with block pair %0d, %0d clk cycles after the solve ends", what, taken,
+             first + taken * frame_pair_cycles - accept);
     stream_stop = 1'b0;
     step({what, ": first run"}, 5 * frame_pair_cycles + SOLVE_ABORT_DELAY);
     fork
@@ -1266,6 +1272,14 @@ module gibbon_ske_corner_tb;
         stream_stop = 1'b1;
       end
     join
+
+    // The clean run above gives the latency from the last block pair to irq,
+    // and so the pair with which this run ended
+    last_taken = (clk_count - latency - first - BLOCK_BEATS + 1 + frame_pair_cycles / 2) / frame_pair_cycles;
+    if (last_taken != taken + 3) begin
+      fail($sformatf("%s: irq comes %0d clk cycles after block pair %0d, so the run ended with that pair, not %0d",
+                     what, latency, last_taken, taken + 3));
+    end
     step({what, ": check"}, 4000);
     check_run_without_drops(what);
   endtask
