@@ -379,8 +379,8 @@ with ``hclk`` at 2.0 ns. Like the testbench it reads ``LANES`` from ``ID``
 and takes ``P = 4608 + 2048/L`` from it, so the same runs serve both parts
 (5,632 cycles at two lanes, 5,120 at four). It accepts 1, 2 and 4 lanes and
 fails on any other value. Sign-off counts it for coverage and mutants as an
-extra bench, which the release bars leave out. Its six runs take about 2 s
-together.
+extra bench, which the release bars leave out. Its eight runs take about
+3 s together.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +441,45 @@ together.
        monitor outputs at time 0 must be neither all 0 nor all 1, or the run
        fails, because the start was then not random.
      - S37; Resets
+   * - ``+test=abort_start``
+     - ``frames_min`` cut twice by ``hresetn`` (4 ``hclk`` cycles), each time
+       followed by ``FRAMES``, ``CONTROL`` 2 and a start from the first cycle
+       after the release. The first ``hresetn`` comes 64 cycles after the
+       run's second block pair is complete, once its first frame pair's stage
+       1 has started, and a block pair follows 32 cycles after the start,
+       while that stage 1 reads the raw blocks. The case is sent ``P`` + 1,024
+       cycles after that stage-1 start. For the second, the DSP sends a block
+       pair every ``P`` cycles without a break, and ``hresetn`` comes ``P`` +
+       2,000 cycles after the run's last block pair, in the solve. The new run
+       is then accepted when that solve ends, so the bench sends the case from
+       the first pair that starts after it. Each new run must report 0 dropped
+       pairs, ``RUN_CYCLES`` of exactly ``(F - 1) P`` and the model's results,
+       and the second must give its ``irq`` with the latency of the first,
+       counted from the block pair it should end with.
+     - Run control; Capture and block acceptance
+   * - ``+test=last_pair``
+     - ``frames_min`` with its last block pair 640 cycles after the third,
+       past that frame pair's stage-1 window, so that it waits about
+       ``P`` - 700 cycles for its stage 1. A lone transmit mark, a whole
+       block pair and a lone receive mark come 100, 3,000 and 4,500 cycles
+       after its last beat. Capture is disarmed once the last pair is
+       complete, so the dropped count must read 0, ``RUN_CYCLES`` exactly
+       ``(F - 1) P`` and the results the model's.
+     - Capture and block acceptance
+
+The second part of ``+test=abort_start`` depends on one schedule figure of
+the interface document, the 16,486 cycles of a solve. A solve starts a few
+tens of cycles more than ``P`` after the last stage-1 start, so the bench
+expects the new run to be accepted ``P`` + 16,486 cycles after that start and
+fails with a ``bench:`` message if a block pair starts from 64 cycles before
+that time to 256 cycles after it. The case then begins with block pair 7 at
+two lanes (347 cycles after that time) and with pair 8 at four lanes (3,931
+cycles after). A design that takes the start at once after ``hresetn``
+drops a pair in both parts of the run, and in the second reads
+``RUN_CYCLES`` of 17,279 at two lanes and 14,204 at four. One that keeps
+capture armed until the last stage-1 start counts 3 drops in
+``+test=last_pair`` at two lanes and 2 at four, where the receive mark comes
+just after that start.
 
 The pulse of ``+test=request`` is far below the minimum length of ``rst_n``,
 but only such a pulse lets the main side leave reset with the request still
