@@ -221,10 +221,10 @@ Runs
        a write and its read back in the first cycle after the release, every
        register at its reset value, and after ``hresetn`` in mid-run a run of 3 frame pairs
        with the right results, which fails if the old run took its blocks.
-       After ``hresetn`` in the solve or the fit, the next run starts only
-       once the clean run would have returned its result, because the main
-       side finishes the aborted solve or fit before a new frame pair can
-       use the accumulator.
+       After ``hresetn`` in the solve or the fit, the bench writes the next
+       start only once the clean run would have returned its result, since
+       the main side accepts it only after the aborted solve or fit has
+       finished.
      - R5, R6, S4; Resets
    * - ``+test=resets +reset=both``
      - Both resets together for the longer length. The first transfer after
