@@ -231,8 +231,8 @@ its own instance and clock names. The insertion delay is taken off the bound
 because the model's setup arc already counts the data path less the clock's
 arrival at the register. The SS figure is the largest, so the bound holds at
 every corner. The lines below carry the two-lane part's figure. A chip with
-the four-lane part takes 419.51 ps, the ``clk`` clock tree path of that
-part's SS model (run record 225)::
+the four-lane part takes 379.03 ps, the ``clk`` clock tree path of that
+part's SS model (``views/lanes4``)::
 
     # Gibbon-SKE instance and the chip's clocks at its clk and hclk pins
     set ske u_gibbon_ske
@@ -242,7 +242,7 @@ part's SS model (run record 225)::
 
     # clk insertion at SS from the release's gibbon_ske_SS.lib
     # (max_clock_tree_path of pin clk)
-    set ske_clk_insertion 363.78
+    set ske_clk_insertion 376.88
     set ske_ahb_input_delay 900
 
     # rst_n is asserted asynchronously into the reset synchronizer
@@ -275,14 +275,14 @@ following figures.
      - slack at 800 ps (888.9 ps)
    * - ``rst_n`` to the block
      - at the ``main_clk`` edge
-     - 436.22 ps (525.12 ps)
-     - -177.54 ps
-     - 613.76 ps (702.66 ps)
+     - 423.12 ps (512.02 ps)
+     - -196.59 ps
+     - 619.71 ps (708.61 ps)
    * - ``hresetn`` to ``clk``
      - 900 ps after the ``fabric_clk`` edge
-     - 1,336.22 ps (1,425.12 ps)
-     - -85.28 ps
-     - 521.50 ps (610.40 ps)
+     - 1,323.12 ps (1,412.02 ps)
+     - -138.08 ps
+     - 561.20 ps (650.10 ps)
 
 The slack is what the chip's reset wiring may take on each path. The
 ``hclk`` setup and hold of ``hresetn`` are still timed, and its hold into
