@@ -12,7 +12,7 @@ part's check folder and passes only when the check rejects it for the expected
 reason.
 
 Both parts are checked from the one RTL. ``make PART=lanes4`` (the default,
-release 4.0) and ``make PART=lanes2`` (release 3.0) give every check the
+release 4.0) and ``make PART=lanes2`` (release 3.1) give every check the
 part's design file, layout and sign-off limits, and the results go to
 ``build/lanes4/checks`` or ``build/checks``. The design files of the four-lane
 part (``design_lanes4.json`` and ``design_lanes4_1250.json``) define

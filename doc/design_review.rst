@@ -1031,9 +1031,11 @@ Findings
        and the added registers add more than one level on the longest
        branches) and both skew figures. The bar stays 420 ps, and the
        closure must shorten the tree, with fewer levels on the longest
-       branches, before sign-off, whose figure judges it.
+       branches, before sign-off, whose figure judges it. The layout of the
+       mended RTL, with the same flow, reads a mean of 365.4 ps and a
+       spread of 35.2 ps (run record 226).
      - Sign-off's ``clocks`` (the tree and its skew) and the project's
-       ``clock_skew`` check on the routed layout (run record 225).
+       ``clock_skew`` check on the routed layouts (run records 225 and 226).
    * - D3
      - The plan said the tap inputs keep +290.6 ps. On the routed layout they
        read +86.3 ps, and each of the 130 tap inputs runs through 6 to 8

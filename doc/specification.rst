@@ -1601,8 +1601,9 @@ completes 219,727 frame pairs a second at 1.125 GHz and 244,141 at 1.25 GHz
 revision 0x03, every latency, the clocks, the uncertainties and the port
 budgets of both grades are those of release 3.0, and the identification
 register reports 4. The only change of function is the four-lane schedule
-of section Throughput. The two-lane part keeps its layout (release 3.0), and
-make builds either part (``PART=lanes2`` or ``PART=lanes4``).
+of section Throughput. The two-lane part keeps release 3.0's outline and
+pins, and its layout of the same RTL is release 3.1. make builds either part
+(``PART=lanes2`` or ``PART=lanes4``).
 
 The four-lane part has a layout and an outline of its own. One layout serves
 both grades, built and repaired at 800 ps as in release 3.0. It keeps the pin
@@ -1789,7 +1790,8 @@ placement. No placement constraint is added for them.
 Ports. The tap inputs read +290.6 ps at placement and +86.3 ps on the first
 routed layout at 800 ps, where each of the 130 tap inputs runs through 6 to
 8 buffers in series, 980 in all, the input buffer and the hold repair's (run
-record 225). As in release 3.0 (review row T2), the clock insertion takes the
+record 225). The figure was not measured again on the layout of the mended
+RTL, whose port budgets pass at sign-off (run record 226). As in release 3.0 (review row T2), the clock insertion takes the
 difference. The budget counts from a reference register's arrival, the tap
 registers' own clock differs from it, and the minimum input delay of 0 ps
 puts the hold buffers on the inputs. The AHB-Lite ports are on ``hclk`` and
@@ -1956,17 +1958,16 @@ Release 3.0's clock plan stays: the clock-path slew limit of 75 ps in every
 mode's constraints, built to at SS, the tree's cells, buffer distance and
 gate sizing, and the early macro clocks. Skew over every ``clk`` register
 clock pin at SS has the target 40.0 ps (5% of 800 ps). The first routed
-layout at four lanes read a spread of 38.7 ps, only 1.3 ps under the target
-(run record 225).
+layout at four lanes read a spread of 38.7 ps (run record 225), and the
+layout of the mended RTL reads 35.2 ps (run record 226).
 
 The mean ``clk`` arrival at SS stays at most 420 ps, against 350.6 ps in
 release 3.0. One buffer level more on the longest branches, about 25 ps,
 was expected, for a mean of about 375 ps. The first routed layout read
 418.7 ps at sign-off, at the bar, and its worst register latency was 480 ps on a
-branch of 17 levels (run record 225). The longer die and the added
-registers add more than one level on the longest branches. The bar stays
-420 ps, and the closure must shorten the tree before sign-off, with fewer
-levels on the longest branches. Sign-off's figure judges it.
+branch of 17 levels (run record 225). The layout of the mended RTL, with the
+same flow and tree settings, reads 365.4 ps at sign-off (run record 226).
+The bar stays 420 ps, and sign-off's figure judges it.
 
 Spare cells
 -----------
