@@ -115,9 +115,11 @@ $(EQCHECK_DIR)/placed/verdict: $(EQCHECK_DIR)/placed/inputs.sha256
 	$(call eqcheck_recipe,$(EQCHECK_DIR)/placed,$(EQCHECK_PLACED_NETLIST),scan_out,scan_en: 0)
 	@cp $(EQCHECK_DIR)/placed/eqcheck.out $@
 
-# The two-lane part's synthesized netlist of this RTL against release 3.0's
-# RTL (RTL freeze 118eb1f), which has no four-lane schedule: make PART=lanes2
-# equiv-release3. The reference files come out of the repository's history.
+# The two-lane part's synthesized netlist against release 3.0's RTL (RTL
+# freeze 118eb1f): make PART=lanes2 equiv-release3. It proved them equal up to
+# commit 6644e73. The run-control mend of commit 6cf8f84 changes the two-lane
+# function, so from there on the two are not equal, and the target is kept for
+# the earlier commits. The reference files come out of the repository's history.
 RELEASE3_COMMIT ?= 118eb1f
 RELEASE3_RTL := $(EQCHECK_DIR)/release3/rtl
 release3_sources = $(patsubst $(SYNTH_RTL_DIR)/%,$(RELEASE3_RTL)/%,$(SYNTH_SOURCES))
