@@ -13,7 +13,7 @@ Parameters and views
 The block comes in two parts from one RTL, set by ``LANES``. The four-lane
 part (``LANES`` = 4, release 4.0) takes a frame pair every 5,120 ``clk``
 cycles (4.1 us at 1.25 GHz, 4.6 us at 1.125 GHz), and the two-lane part
-(``LANES`` = 2, release 3.0) every 5,632 cycles (4.5 us and 5.0 us).
+(``LANES`` = 2, release 3.1) every 5,632 cycles (4.5 us and 5.0 us).
 ``make`` builds the four-lane part by default and the two-lane part with
 ``PART=lanes2``. Without the define ``SKE_LANES`` the RTL takes 2. Each part
 has one layout that serves both speed grades, with the same views; only the
@@ -23,26 +23,25 @@ cycles and about 42,000 cells, and has no layout. For any other value
 elaboration stops with the message ``gibbon_ske: LANES must be 1, 2 or 4, not
 N``, where ``N`` is the value given.
 
-Figures in these notes are the two-lane part's (release 3.0) unless they name
-the four-lane part. The four-lane figures come from its first full pass
-(run record 225), which is not signed off.
+Figures in these notes are the two-lane part's (release 3.1) unless they name
+the four-lane part (release 4.0). Where no other run is named, they come from
+both parts' layouts on the same RTL and the sign-off runs and checks on them
+(run record 226). Neither part is signed off yet. Each of the four sign-off
+runs passes 28 checks and leaves only the mutant draw (25 of 30 caught) open.
 
 The hand-off views are the routed database and DEF, the GDS, the netlist, SPEF
 for each corner, a plain SDC file for each mode, a LEF abstract and Liberty
-timing models at SS, TT and FF. ``make PART=lanes2 views`` writes the
-two-lane part's views into ``build/views`` from the routed layout of release
-3.0, and the abstract, the three models and the hand-off SDC files are
-committed under ``views/``. Sign-off's ``rebuilt`` check holds the committed
-set equal to the one just built. The database, GDS, netlist and SPEF are
-built only. The two-lane part's ports, pins, pin order and outline are those
-of releases 1.1 to 2.1, so the pin table below serves them all, while the
-cells, the clock tree and therefore the timing models and power are new in
-release 3.0. Earlier releases' views stay at their commits (release notes).
-
-``make views`` builds the four-lane part's views in ``build/lanes4/views``,
-and their model check put all 33 figures within tolerance (run record 225).
-These views are not committed, and neither the ``rebuilt`` check nor the
-hand-off SDC, integration SDC and pin table checks have run on them.
+timing models at SS, TT and FF. ``make views`` writes the four-lane part's
+views into ``build/lanes4/views`` and ``make PART=lanes2 views`` the
+two-lane part's into ``build/views``, each from its routed layout. The
+abstract, the three models and the hand-off SDC files are committed under
+``views/lanes4/`` and ``views/``. Sign-off's ``rebuilt`` check holds each
+committed set and the part's pin table equal to the ones just built. The
+database, GDS, netlist and SPEF are built only. The two-lane part's ports,
+pins, pin order and outline are those of releases 1.1 to 3.0, so its pin
+table serves them all, while the cells, the clock tree and therefore the
+timing models and power are new in release 3.1. Earlier releases' views stay
+at their commits (release notes).
 
 The SPEF is extracted the way sign-off extracts it. OpenROAD reads the
 technology, cell and macro LEF and the routed DEF, gives each via layer the
@@ -69,8 +68,9 @@ block's own figure on the routed netlist with that corner's SPEF for a tap
 input's setup and hold, a monitor output's and ``hrdata``'s
 clock-to-output and the ``clk`` insertion delay, and its area must equal the
 die area within 0.1 um2. The table of that comparison is
-``build/views/model_check.rst``, and run record 207 quotes it for
-release 1.1.
+``model_check.rst`` in ``build/views`` or ``build/lanes4/views``, and on
+the layouts of run record 226 all 33 figures of each part are within
+tolerance.
 
 The constraints in ``constraints/`` take their port budgets from the mean
 clock arrival at the registers through a Tcl procedure file of the sign-off
@@ -104,11 +104,13 @@ that times ``shift`` through the block must read a copy of that Liberty
 without the condition, as the project's hand-off sessions do. Sign-off times
 those registers.
 
-With the hand-off SPEF, ``make PART=lanes2 handoff-sdc-check`` holds every
-port slack of the hand-off files within 1 ps of the mode's own SDC in a like
-session, and every output port slack within 5 ps of sign-off's own report, at
-every corner. On release 3.0's views the largest differences are 0.00 ps and
-2.68 ps over 6,174 port slacks of both grades (run record 224).
+With the hand-off SPEF, ``make handoff-sdc-check`` holds every port slack of
+the hand-off files within 1 ps of the mode's own SDC in a like session, and
+every output port slack within 5 ps of sign-off's own report, at every
+corner (``PART=lanes2`` for the two-lane part). Over the 6,174 port slacks
+of both grades the largest differences are 0.00 ps and 2.25 ps on the
+two-lane views and 0.00 ps and 4.73 ps on the four-lane views (run record
+226).
 
 Pin order
 =========
@@ -144,12 +146,13 @@ The monitor's bit ``i`` leaves at the height at which the tap's bit ``i``
 enters, so two blocks or a block and the monitor abut without crossing
 wires. Both parts keep this order, edges and layers, and the four-lane part
 places them on its own larger die, so its pin positions differ. The exact
-layer and position of every pin of the two-lane part is in the pin table
-(``doc/pin_table.rst``), which ``make PART=lanes2 pin-table`` writes from the
-release DEF and ``make PART=lanes2 pin-table-check`` compares with it. The
-four-lane part has no pin table yet, and ``make PART=lanes4 pin_order`` found
-its 132 west, 132 east and 117 south pins in the order of release 3.0's pin
-table (run record 225).
+layer and position of every pin is in the part's pin table
+(``doc/pin_table.rst`` for two lanes, ``doc/pin_table_lanes4.rst`` for
+four), which ``make pin-table`` writes from the release DEF and ``make
+pin-table-check`` compares with it (with ``PART=lanes2`` for the two-lane
+part). The four-lane part's 132 west, 132 east and 117 south pins are in the
+order of the two-lane table (``make PART=lanes4 pin_order``, run record
+226).
 
 Boundary timing
 ===============
@@ -180,37 +183,55 @@ block's pin plus the insertion delay that each release reports.
      - 900 ps to the fabric
 
 The port budgets count from the mean clock arrival at the block's
-registers, which for the two-lane part (release 3.0, run record 223) is
-given below with the models' clock tree path of pin ``clk`` at the smallest
-input slew. It is the same at both grades.
+registers, given below for both parts (run record 226) with the models'
+clock tree path of pin ``clk`` at the smallest input slew. The arrivals are
+the same at both grades.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - figure
+     - part
      - SS
      - TT
      - FF
    * - ``clk``, mean arrival at the registers
-     - 350.6 ps
-     - 258.1 ps
-     - 206.1 ps
+     - two lanes
+     - 378.5 ps
+     - 275.4 ps
+     - 217.8 ps
    * - ``clk``, the models' clock tree path
-     - 363.8 ps
-     - 268.4 ps
-     - 215.4 ps
+     - two lanes
+     - 376.9 ps
+     - 276.4 ps
+     - 221.1 ps
    * - ``hclk``, mean arrival at the registers
-     - 152.7 ps
-     - 109.9 ps
-     - 86.2 ps
+     - two lanes
+     - 155.9 ps
+     - 111.7 ps
+     - 87.2 ps
+   * - ``clk``, mean arrival at the registers
+     - four lanes
+     - 365.4 ps
+     - 269.4 ps
+     - 215.6 ps
+   * - ``clk``, the models' clock tree path
+     - four lanes
+     - 379.0 ps
+     - 277.9 ps
+     - 223.8 ps
+   * - ``hclk``, mean arrival at the registers
+     - four lanes
+     - 175.2 ps
+     - 125.1 ps
+     - 97.6 ps
 
-In the four-lane part the mean ``clk`` arrival at the registers is 418.7,
-305.5 and 242.3 ps at SS, TT and FF (run record 225).
-
-The macro clock pins are clocked ahead of the registers on purpose, in the
-two-lane part 77 to 94 ps before the mean at SS, which the macros' 50 ps hold
-at every input needs. The models carry this, and no port path reaches a
-macro directly.
+The macro clock pins are clocked ahead of the registers on purpose, which
+the macros' 50 ps hold at every input needs. At SS, with the derates of the
+constraints, the clock pins of the eight banks arrive 77 to 95 ps before the
+registers' mean in the two-lane part and 78 to 91 ps before it in the
+four-lane part (bank-read and clock skew checks, run record 226). The models
+carry this, and no port path reaches a macro directly.
 
 ``hclk`` is asynchronous to ``clk``. ``rst_n`` may be asserted at any time
 without regard to ``clk``. It must be released cleanly, since the block
@@ -257,7 +278,7 @@ part's SS model (``views/lanes4``)::
 
 ``make PART=lanes2 integration-sdc-check`` takes these lines from this
 section as they stand and times them on the two-lane part's committed SS
-model, instantiated as
+model (it has not been run on the four-lane model), instantiated as
 ``u_gibbon_ske`` in a chip wrapper whose ports connect straight to the
 block's. The chip's clocks are propagated, with ``main_clk`` at 800 ps and
 at 888.9 ps in two sessions and ``fabric_clk`` at 2,000 ps. The check also holds ``ske_clk_insertion`` equal
@@ -331,12 +352,12 @@ In shift mode both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1,
 and the eight chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 run on ``clk`` and chain 7 on ``hclk``. The scan flip-flops have only an
 inverted output, so a chain inverts its data when it has an odd number of
-flip-flops; each release reports the chain lengths. In release 3.0 chains 0,
-1, 2, 4 and 5 hold 1,295 flip-flops and invert, chains 3 and 6 hold 1,296 and
-do not invert, and chain 7 holds 283, the two abort registers among them,
-and inverts (``make scan_shift`` flushes each). In the four-lane part the
-eight chains hold 11,569 flip-flops (run record 225). The spare registers
-are on no chain.
+flip-flops; each release reports the chain lengths. In release 3.1 chains 0,
+1, 3 and 5 hold 1,295 flip-flops and invert, and chains 2, 4 and 6 hold 1,296
+and do not invert. In release 4.0 chains 0 and 3 hold 1,612 and do not
+invert, and chains 1, 2, 4, 5 and 6 hold 1,613 and invert. In both parts
+chain 7 holds 283, the two abort registers among them, and inverts (``make
+scan_shift`` flushes each, run record 226). The spare registers are on no chain.
 The two flip-flops of the ``rst_n`` synchronizer are not on a chain, and
 ``test_mode`` bypasses them through the reset mux beside them.
 
@@ -353,33 +374,34 @@ top of it.
 The table gives the power at TT over the sustained workload, with no run
 active by the project's idle measurement (37.5 mW of which is the
 specification's fixed macro figure), and the static drop of the 0.7 V
-supply.
+supply, from the sign-off runs and the project's checks of run record 226.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - two-lane part, release 3.0 (run record 223)
-     - four-lane part, release 4.0 first pass (run record 225)
+     - two-lane part, release 3.1
+     - four-lane part, release 4.0
    * - workload at 1.25 GHz
-     - 59.94 mW (macros 49.25 mW, clock network 4.21 mW)
-     - 61.53 mW (macros 49.96 mW, clock network 4.62 mW)
+     - 59.62 mW (macros 49.24 mW, clock network 3.90 mW)
+     - 61.23 mW (macros 49.97 mW, clock network 4.31 mW)
    * - workload at 1.125 GHz
-     - 57.98 mW
-     - 59.41 mW
+     - 57.69 mW
+     - 59.14 mW
    * - leakage
      - 2.74 mW
      - 2.75 mW
    * - no run active, 1.25 GHz and 1.125 GHz
      - 43.25 mW and 42.96 mW
-     - 43.88 mW and 43.53 mW
-   * - static drop, 1.25 GHz
-     - 0.22% (1.52 mV)
-     - 0.19% (0.18% at 1.125 GHz)
+     - 43.52 mW and 43.21 mW
+   * - static drop, 1.25 GHz and 1.125 GHz
+     - 0.19% (1.34 mV) and 0.18% (1.25 mV)
+     - 0.19% (1.35 mV) and 0.18% (1.27 mV)
 
-Hold at FF inside the block is +13.1 ps at sign-off in the two-lane part and
-+12.7 ps in the four-lane part. Flat chip timing can read a block's inner
-hold 4 to 6 ps lower than the block alone, which this leaves room for.
+Hold at FF inside the block is +12.7 ps at sign-off in the two-lane part and
++12.6 ps in the four-lane part, at both grades. Flat chip timing can read a
+block's inner hold 4 to 6 ps lower than the block alone, which this leaves
+room for.
 
 Spare cells
 ===========
@@ -395,11 +417,12 @@ named ``spare_G_KIND`` (``G`` from 0 to 37 at two lanes and to 47 at four,
 ``nor2``, ``ao21``, ``oa21``, ``ao22``, ``xor2``, ``adder``, ``buffer``), and
 ``spare_G_tie`` drives net ``spare_G_low``, which ties every input of the
 group. Outputs are open. The registers take ``clk`` from the ungated tree and
-are on no scan chain. At two lanes the 494 cells (64.3 um2) count in the
-utilization and take about 0.1 mW of clock power, and at four lanes the
-groups hold 624 cells (run record 225). A fix reconnects a spare's inputs from its tie net and its output to the logic
-on metal alone, and must then keep the block's scan and clock-gating rules
-for any register it uses.
+are on no scan chain. The cells count in the utilization, 494 cells
+(64.3 um2) at two lanes and 624 (81.2 um2) at four (run record 226). Their
+share of the clock power was not measured on these layouts. A fix reconnects
+a spare's inputs from its tie net and its output to the logic on metal
+alone, and must then keep the block's scan and clock-gating rules for any
+register it uses.
 
 No spare is used in either part. ``make check_floorplan`` counts the groups
 and lists any used spare by group.
@@ -414,14 +437,14 @@ with its typical view at all three corners, scaled to the corner by the
 spread of the kit's own registers (clock trees and power grid, section Macro
 derates). At SS the macro's clock-to-output, setup and hold take a factor of
 1.60, at FF its early clock-to-output takes 0.67 and its checks 1.10, and at
-TT every figure takes 10%. With these factors release 3.0 keeps 275.0 ps of
-setup at SS at 800 ps in the bank-read access cycle, at its tightest bank
-(``u_bank0``; release 2.0 kept 367.3 ps at 888.9 ps), the four-lane part
-255.7 ps at ``u_bank3`` (run record 225), and release
-1.1 (run 207) kept 18.7 ps of hold at FF at its worst macro pin (a write
-data pin of ``u_bank5``, against a 55 ps check) and 294.3 ps in the access
-cycle. A
-compiled memory may spread differently from the kit's registers, so these
-figures remain estimates. The macro power is the Liberty's plus the
-specification's per-macro figure, and it is two thirds of the total. The
-models and the model check inherit all of this.
+TT every figure takes 10%. With these factors the two-lane part keeps
+284.4 ps of setup at SS at 800 ps in the bank-read access cycle, at its
+tightest bank (``u_bank0``), and the four-lane part 242.0 ps at ``u_bank3``
+(run record 226). The hold at the macro pins alone was last reported for
+release 1.1 (run 207), 18.7 ps at FF at its worst pin (a write data pin of
+``u_bank5``, against a 55 ps check), and was not measured on the present
+layouts. A compiled memory may spread differently from the kit's registers,
+so these figures remain estimates. The macro power is the Liberty's plus
+the specification's per-macro figure, and it is about four fifths of the
+workload power in both parts. The models and the model check inherit all of
+this.
