@@ -2,19 +2,91 @@
 Releases
 ========
 
-Release 4.0, in progress
-========================
+Release 4.0, not signed off
+===========================
 
-Release 4.0 is the four-lane part: the same RTL at ``LANES`` = 4, with a
-frame pair every 5,120 cycles, on an outline of its own that keeps release
-3.0's pins, pin order and macros (specification, section Release 4.0
-four-lane part). Its first full pass is routed to GDS and judged by both
-four-lane configurations, ``signoff/gibbon_ske_lanes4_1250.toml`` and
-``signoff/gibbon_ske_lanes4.toml`` (run record 225). It is not released:
-the mutant draw over the whole design misses its bar by one, and closure
-follows once the outline's die-area goal has joined the limits. The
-register map, revision 0x03 and every latency are release 3.0's, and
-``ID`` reports 4 lanes.
+Release 4.0 is the four-lane part: the RTL at ``LANES`` = 4, with a frame
+pair every 5,120 cycles, on an outline of its own (die 295.488 x 123.120
+um) that keeps release 3.0's pins, pin order and macros (specification,
+section Release 4.0 four-lane part). It is laid out from the RTL with the
+run-control mend (commit 6cf8f84) and judged by
+``signoff/gibbon_ske_lanes4_1250.toml`` and ``signoff/gibbon_ske_lanes4.toml``
+(run record 226). Both give SIGNOFF OPEN: 28 checks pass, and the mutant
+draw over the whole design catches 25 of 30 where 26 are needed, which
+stands on the pending list. The register map, revision 0x03 and every
+latency are release 3.0's, and ``ID`` reports 4 lanes. The hand-off views
+are in ``views/lanes4/`` with the pin table ``doc/pin_table_lanes4.rst``.
+
+Release 3.1, not signed off
+===========================
+
+Release 3.1 is the two-lane part laid out from the same RTL on release
+3.0's outline, with release 3.0's pins and pin table and new views in
+``views/``. Both configurations, ``signoff/gibbon_ske_1250.toml`` and
+``signoff/gibbon_ske.toml``, give SIGNOFF OPEN for the same mutant miss
+(run record 226).
+
+Changes from release 3.0, in both parts
+---------------------------------------
+
+For software: two cases of block acceptance now behave as the interface
+document says (Capture and block acceptance, Run control).
+
+- A start written right after an ``hresetn`` abort is accepted only once
+  the aborted run's frame pair, solve or fit has finished. Release 3.0
+  accepted it at once, and the new run then dropped a block pair and
+  reported it in ``STATUS[31:16]``, with a longer ``RUN_CYCLES``.
+- Capture takes no block once the run's last block pair is complete. In
+  release 3.0 a frame mark or block pair that came while that pair waited
+  for its stage 1 was counted as a drop.
+
+The results of a run were right in release 3.0 in both cases. Nothing else
+changes for software.
+
+For chip integration: new cells, clock tree and timing models in both
+parts, with the same ports, pins and pin order. The ``clk`` insertion of
+the SS model is 376.88 ps at two lanes (363.78 ps in release 3.0) and
+379.03 ps at four, which the chip's reset bounds take (integration notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 4.0, 1.25 GHz (1.125 GHz)
+     - release 3.1, 1.25 GHz (1.125 GHz)
+     - release 3.0, 1.25 GHz
+   * - setup slack at SS, ``func`` and ``shift``
+     - +25.0 ps (+113.9 ps), +7.41 ns
+     - +27.3 ps (+116.2 ps), +7.35 ns
+     - +31.9 ps, +7.38 ns
+   * - hold slack at FF (SS)
+     - +12.6 ps (+31.2 ps)
+     - +12.7 ps (+29.4 ps)
+     - +13.1 ps (+27.8 ps)
+   * - clock skew, port skew, clock-pin slew at TT
+     - 29.8 ps, 13.1 ps, 42.2 ps
+     - 31.3 ps, 11.7 ps, 32.8 ps
+     - 34.2 ps, 11.5 ps, 35.6 ps
+   * - mean ``clk`` arrival at SS, TT, FF
+     - 365.4, 269.4, 215.6 ps
+     - 378.5, 275.4, 217.8 ps
+     - 350.6, 258.1, 206.1 ps
+   * - power at TT, sustained workload
+     - 61.23 mW (59.14 mW)
+     - 59.62 mW (57.69 mW)
+     - 59.94 mW
+   * - leakage; static drop
+     - 2.75 mW; 0.19%
+     - 2.74 mW; 0.19%
+     - 2.74 mW; 0.22%
+   * - cells synthesized, placed; utilization
+     - 55,496; 66,125; 51.71%
+     - 44,585; 53,997; 54.07%
+     - 44,529; 54,686; 54.4%
+   * - frame pairs a second
+     - 244,141 (219,727)
+     - 221,946 (199,751)
+     - 221,946
 
 Release 3.0
 ===========
@@ -33,11 +105,8 @@ working build), and every project check passes on the layout.
 commit 45bd890 rebuilt the layout byte for byte and passed every step with the
 same figures in 96.4 minutes, both configurations giving SIGNOFF PASS, and
 ``signoff run signoff/gibbon_ske_1250.toml --release`` on that build passed
-(run record 224). Release 3.0's commit is 45bd890. Later commits add the
-four-lane part, and at ``LANES`` = 2 they build the same netlist, layout and
-GDS byte for byte (``make PART=lanes2 gds``, run record 225). Their
-two-lane mutant draw catches 25 of 30, not 26, because it takes one more
-line of the RTL, so release 3.0's sign-off stands on commit 45bd890.
+(run record 224). Release 3.0's commit is 45bd890, and its RTL has the two
+faults in block acceptance that release 3.1 mends.
 
 Releases 2.0 and 2.1 are built and signed off from commit 605f578
 (``make signoff`` and ``make metal-eco-release`` in a clean clone); run record

@@ -504,3 +504,25 @@ that decided something is named after it.
      - 0
      - 10,521
      - 52.0%
+   * - 226_run_control_mend
+     - 2026-12-27
+     - 6cf8f84 (run-control mend), ``LANES`` = 4
+     - GDS, sign-off at both grades (SIGNOFF OPEN, 28 checks passed, ``mutants`` on the pending list)
+     - 25.0
+     - 0
+     - 12.6
+     - 0
+     - 0
+     - 10,427
+     - 51.7%
+   * - 226_run_control_mend
+     - 2026-12-27
+     - 6cf8f84 (run-control mend), ``LANES`` = 2
+     - GDS, sign-off at both grades (SIGNOFF OPEN, 28 checks passed, ``mutants`` on the pending list)
+     - 27.3
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - 8,292
+     - 54.1%

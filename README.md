@@ -12,47 +12,44 @@ reset aborts it. Both taps also pass unchanged to the performance monitor,
 exactly 3 cycles later. The block is flat (`gibbon_ske`), in ASAP7, with 21
 SRAM macros. One RTL gives two parts through its sizing parameter `LANES`:
 the four-lane part (release 4.0, about 55,400 synthesized cells, a frame
-pair every 5,120 cycles) and the two-lane part (release 3.0, about 44,500
+pair every 5,120 cycles) and the two-lane part (release 3.1, about 44,600
 cells, 5,632 cycles). Each part has one layout that serves two speed grades:
 1.25 GHz (160 GBd / 128) and 1.125 GHz (144 GBd / 128).
 
-![layout](runs/release_4_0_first_pass.png)
+![layout](runs/release_4_0_layout.png)
 
-Release 4.0, the four-lane part, on its first full pass routed at 800 ps
-(run record 225). Macros are green, and each red square marks one of the 48
-groups of spare cells kept for metal-only fixes.
+Release 4.0, the four-lane part, routed at 800 ps (run record 226). Macros
+are green, and each red square marks one of the 48 groups of spare cells
+kept for metal-only fixes.
 
 ## Status
 
-Figures of release 4.0 come from the working build of commit 0900916's
-sources (run record 225). Later commits change documents, checks, CI and one
-make variable's place, and no input of the layout.
+Figures of both parts come from one working build (run record 226). Its
+layouts are those of commit 6cf8f84's sources, and the four sign-off runs
+with `--record` and the project's checks ran at commits cf6558f to
+a791303. The commits between change documents, the corner bench, the
+committed views and the sign-off record, and no input of a layout.
 
-- **Release 4.0 (four lanes) has had its first full pass and is not signed
-  off.** The RTL at `LANES` = 4 passes the locked testbench at both periods
-  with 5,120 cycles a frame pair (244,141 frame pairs a second at 1.25 GHz,
-  219,727 at 1.125 GHz). The frozen RTL (commit d5708b6) on its own outline
-  of 440 rows (die 295.488 x 123.120 um) was taken through scan, the clock
-  tree, routing and GDS. Both four-lane configurations pass 27 checks
-  and miss `mutants` (25 of 30 caught over the whole design, 26 needed),
-  which stands in `signoff/pending`. The 1.125 GHz run with `--record`,
-  made before the list held the miss, gave SIGNOFF FAIL on it alone, and
-  the 1.25 GHz run with `--record` gave SIGNOFF OPEN. Setup at SS is +32.7 ps at 1.25 GHz and +121.6 ps
-  at 1.125 GHz, and hold at FF is +12.7 ps. Every timing, layout, power and
-  deck check passes. The outline's
-  die-area goal is not yet among the locked limits, so closure and the
-  release follow.
+- **Release 4.0 (four lanes) and release 3.1 (two lanes) are laid out from
+  the mended RTL and are not signed off.** Both faults in block acceptance
+  are mended at their cause (commit 6cf8f84): a start after an `hresetn`
+  abort is accepted only once the aborted run's frame pair, solve or fit
+  has finished, and capture takes no block once the run's last block pair
+  is complete. The corner bench's `abort_start` and `last_pair` runs failed
+  on the RTL before the mend and pass on it at both parts and periods. All
+  four sign-off runs give SIGNOFF OPEN: 28 checks pass, the committed views
+  of both parts included, and `mutants` (25 of 30 over the whole design, 26
+  needed) stands in `signoff/pending`. Release 4.0 keeps its fixed outline,
+  now a locked goal (die 36,380.5 um2, met), and release 3.1 release 3.0's
+  outline, pins and pin table. Setup at SS is +25.0 ps (four lanes) and
+  +27.3 ps (two lanes) at 1.25 GHz, +113.9 and +116.2 ps at 1.125 GHz, and
+  hold at FF +12.6 and +12.7 ps.
 - **Release 3.0 (two lanes) is signed off at both grades** from commit
-  45bd890 (run records 223 and 224). Its function at `LANES` = 1 and 2 is
-  unchanged here. The equivalence tool proved the two-lane synthesized
-  netlist equal to release 3.0's RTL (commit 118eb1f), EQUIVALENT in 28 s
-  (`make PART=lanes2 equiv-release3`, verdict in `tools/logs/`). The
-  synthesized netlist, placed and routed DEF, routed netlist and GDS that
-  `make PART=lanes2 gds` builds here are byte for byte those that commit
-  45bd890 builds (run record 225). On the RTL of this commit the two-lane
-  configurations' default mutant draw takes one more line, the four-lane
-  schedule's condition in the FFT, and catches 25 of 30, so release 3.0's
-  sign-off stands on commit 45bd890, not on this one.
+  45bd890 (run records 223 and 224), and carries both faults. The mend
+  changes the two-lane function, so the two-lane netlist no longer equals
+  release 3.0's RTL: `make PART=lanes2 equiv-release3` proved that equality
+  up to commit 6644e73 (EQUIVALENT in 28 s, verdict in `tools/logs/`), and
+  stays in the tree for that commit.
 - **Release 2.1 and release 2.0 are signed off** from commit 605f578:
   `make signoff` in a clean clone gave SIGNOFF PASS on both and passed all
   24 steps in 122 minutes, and `--release` on release 2.1 passed (run record
@@ -87,41 +84,43 @@ Releases 1.1 to 1.3 build the same way from commit dd8cdcf (`make signoff`,
 
 ## Targets and results
 
-Release 4.0's figures come from its first full pass: the whole sign-off of
-both four-lane configurations on one layout in the working build, the
-1.125 GHz run with `--record`, and the project's checks on that build (run
-record 225). Release 3.0's come from its sign-off with `--record` (run
-record 223), which the clean clone of commit 45bd890 repeated exactly (run
-record 224). "Open" marks a figure that misses its target.
+The figures of releases 4.0 and 3.1 come from the whole sign-off of all
+four configurations with `--record` on the two layouts in the working build
+and the project's checks on them (run record 226); release 3.0's from its
+sign-off with `--record` (run record 223), which the clean clone of commit
+45bd890 repeated exactly (run record 224). "Open" marks a figure that misses
+its target.
 
-| target | specification | release 4.0 at 1.25 GHz | release 4.0 at 1.125 GHz | release 3.0 at 1.25 GHz | source |
+| target | specification | release 4.0 at 1.25 GHz (1.125 GHz) | release 3.1 at 1.25 GHz (1.125 GHz) | release 3.0 at 1.25 GHz | source |
 |---|---|---|---|---|---|
-| main clock, setup at SS with OCV and uncertainty | 800 ps or 888.9 ps, slack >= 0 | +32.7 ps | +121.6 ps | +31.9 ps (+120.8 ps at 1.125 GHz) | sign-off, func |
-| hold at FF (SS) | slack >= 0 | +12.7 ps (+28.1 ps) | +12.7 ps (+28.1 ps) | +13.1 ps (+27.8 ps) | sign-off, func and shift |
-| scan shift | 100 MHz | +7.39 ns | +7.39 ns | +7.38 ns | sign-off, shift |
-| tap input and monitor output budgets | 45.0% and 39.94% of the period | 360 ps, 319.5 ps, met | 400 ps, 355 ps, met | 360 ps, 319.5 ps, met | sign-off slack, constraints |
-| frame-pair interval, pass-through | 4,608 + 2,048/L cycles, at most 4 cycles | 5,120, 3 | 5,120, 3 | 5,632, 3 | sign-off bench, goals |
-| frame pairs a second | | 244,141 | 219,727 | 221,946 | the interval at the clock |
+| main clock, setup at SS with OCV and uncertainty | 800 ps or 888.9 ps, slack >= 0 | +25.0 ps (+113.9 ps) | +27.3 ps (+116.2 ps) | +31.9 ps (+120.8 ps at 1.125 GHz) | sign-off, func |
+| hold at FF (SS) | slack >= 0 | +12.6 ps (+31.2 ps) | +12.7 ps (+29.4 ps) | +13.1 ps (+27.8 ps) | sign-off, func and shift |
+| scan shift | 100 MHz | +7.41 ns | +7.35 ns | +7.38 ns | sign-off, shift |
+| tap input and monitor output budgets | 45.0% and 39.94% of the period | 360 ps, 319.5 ps, met (400 ps, 355 ps) | the same | 360 ps, 319.5 ps, met | sign-off slack, constraints |
+| frame-pair interval, pass-through | 4,608 + 2,048/L cycles, at most 4 cycles | 5,120, 3 | 5,632, 3 | 5,632, 3 | sign-off bench, goals |
+| frame pairs a second | | 244,141 (219,727) | 221,946 (199,751) | 221,946 | the interval at the clock |
 | lane error on pulse-shaped lines, F = 8, SNR 20 dB | at most 13/256 sample | 4/256 | 4/256 | 4/256 | sign-off bench, goal |
-| bank read, access cycle at SS | 3 cycles, every bank | +255.7 ps (`u_bank3`) at 800 ps | | +275.0 ps (`u_bank0`) | `make bank_read` |
-| clock skew over all `clk` registers at SS | at most 40.0 ps (5% of 800 ps) | 38.7 ps | 38.7 ps | 35.9 ps | `make clock_skew` |
-| clock skew, sign-off's reading; port-register skew | within 5% of the period | 35.5 ps; 17.5 ps | 35.5 ps; 17.5 ps | 34.2 ps; 11.5 ps | sign-off clocks |
-| slew at every clock-tree pin | 75 ps at SS, TT, FF in every mode (SDC), 60 ps at TT | 58.7 ps at SS, 40.3 ps at TT, 33.9 ps at FF | the same | 55.9 ps at SS, 42.8 ps at TT, 38.2 ps at FF | `make clock_tree_slew` |
-| clock-pin slew at TT | at most 60 ps | 39.5 ps | 39.5 ps | 35.6 ps | sign-off clocks |
-| mean `clk` arrival at SS (insertion) | at most 420 ps (plan) | 418.7 ps | 418.7 ps | 350.6 ps | sign-off clocks |
-| SLVT, LVT, RVT | SLVT at most 25% | 1.0%, 33.4%, 65.6% | the same | 1.4%, 28.2%, 70.4% | `make cell_share`, every stage |
-| standard cells | 73,600 at four lanes (bar 110,400); about 50,000 at two (bar 100,050) | 55,329 synthesized, 67,142 placed | the same | 44,529, 54,686 | sign-off size, placement |
-| hold buffers | | 3,503 | the same | 2,683 | final DEF |
-| utilization | floorplan band 50 to 55% | 51.99% routed, 50.2% placed | the same | 54.4% | sign-off goal, `make check_floorplan` |
-| spare cells | about 1% of the cells | 48 groups, 624 cells, 576 free | the same | 38 groups, 456 cells free | `make check_floorplan` |
-| outline, pins, pin order | fixed at RTL freeze; release 3.0's pin order | 440 rows, die 295.488 x 123.120 um; every edge in release 3.0's order | the same | release 2.1's outline and pin table | specification, `make pin_order` |
-| static IR drop | at most 3% per rail | 0.19% | 0.18% | 0.22% | sign-off ir |
-| power, sustained workload at TT | | 61.53 mW (macros 49.96, clock network 4.62, leakage 2.75) | 59.41 mW | 59.94 mW | sign-off power |
-| power with no run active, TT | | 43.88 mW | 43.53 mW | 43.25 mW | `make idle_power`, `idle_power_1250` |
-| DRC, LVS | clean | no violation on the 78 of 390 windows drawn, 146,775 markers in 17 stock rules left unjudged; LVS traced, macros as black boxes | the same | 68 of 336 windows, 121,920 markers | sign-off drc, lvs |
+| dropped pairs after an `hresetn` abort and after a run's last block pair | none while the DSP keeps its pace (interface document) | 0 | 0 | not met: 1 to 3 | corner bench `abort_start`, `last_pair` |
+| bank read, access cycle at SS | 3 cycles, every bank | +242.0 ps (`u_bank3`) at 800 ps | +284.4 ps (`u_bank0`) | +275.0 ps (`u_bank0`) | `make bank_read` |
+| clock skew over all `clk` registers at SS | at most 40.0 ps (5% of 800 ps) | 35.2 ps | 35.3 ps | 35.9 ps | `make clock_skew` |
+| clock skew, sign-off's reading; port-register skew | within 5% of the period | 29.8 ps; 13.1 ps | 31.3 ps; 11.7 ps | 34.2 ps; 11.5 ps | sign-off clocks |
+| slew at every clock-tree pin | 75 ps at SS, TT, FF in every mode (SDC), 60 ps at TT | 57.1 ps at SS, 43.6 ps at TT, 37.2 ps at FF | 53.2 ps at SS, 34.3 ps at TT, 31.2 ps at FF | 55.9 ps at SS, 42.8 ps at TT, 38.2 ps at FF | `make clock_tree_slew` |
+| clock-pin slew at TT | at most 60 ps | 42.2 ps | 32.8 ps | 35.6 ps | sign-off clocks |
+| mean `clk` arrival at SS (insertion) | at most 420 ps at four lanes (plan) | 365.4 ps | 378.5 ps | 350.6 ps | sign-off clocks |
+| SLVT, LVT, RVT | SLVT at most 25% | 1.2%, 34.4%, 64.4% | 1.6%, 30.0%, 68.4% | 1.4%, 28.2%, 70.4% | `make cell_share`, every stage |
+| standard cells | 73,600 at four lanes (bar 110,400); about 50,000 at two (bar 100,050) | 55,496 synthesized, 66,125 placed | 44,585, 53,997 | 44,529, 54,686 | sign-off size, placement |
+| hold buffers | | 3,111 | 2,756 | 2,683 | final DEF |
+| utilization | floorplan band 50 to 55% | 51.71% routed, 50.1% placed | 54.07% routed, 52.6% placed | 54.4% | sign-off goal, `make check_floorplan` |
+| die area | at most 36,380.5 um2 at four lanes (goal) | 36,380.5 um2, met | 30,716.2 um2 | 30,716.2 um2 | sign-off goals |
+| spare cells | about 1% of the cells | 48 groups, 624 cells, 576 free | 38 groups, 494 cells, 456 free | 38 groups, 456 cells free | `make check_floorplan` |
+| outline, pins, pin order | fixed at RTL freeze; release 3.0's pin order | 440 rows, die 295.488 x 123.120 um; every edge in release 3.0's order | release 3.0's outline and pin table | release 2.1's outline and pin table | specification, `make pin_order`, `pin-table-check` |
+| static IR drop | at most 3% per rail | 0.19% (0.18%) | 0.19% (0.18%) | 0.22% | sign-off ir |
+| power, sustained workload at TT | | 61.23 mW (59.14 mW); macros 49.97, clock network 4.31, leakage 2.75 | 59.62 mW (57.69 mW); macros 49.24, clock network 3.90, leakage 2.74 | 59.94 mW | sign-off power |
+| power with no run active, TT | | 43.52 mW (43.21 mW) | 43.25 mW (42.96 mW) | 43.25 mW | `make idle_power`, `idle_power_1250` |
+| DRC, LVS | clean | no violation on the 78 of 390 windows drawn, 148,491 markers in 14 stock rules left unjudged; LVS traced, macros as black boxes | no violation on 68 of 336 windows, 122,246 markers | 68 of 336 windows, 121,920 markers | sign-off drc, lvs |
 | coverage | 90% of lines and branches | 99.6%, 98.9% | 99.6%, 98.9% | 99.6%, 98.4% | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (open), 75.0% | 83.3% (open), 75.0% | 86.7%, 75.0% | sign-off mutants |
-| hand-off views | equal to a fresh build | built in the working build, model check 33 of 33 within tolerance; not committed | | LEF and models in `views/` | sign-off rebuilt |
+| hand-off views | equal to a fresh build | LEF, models and SDC in `views/lanes4/`, model check 33 of 33, hand-off SDC check passed | in `views/`, model check 33 of 33, hand-off SDC check passed | LEF and models at commit 45bd890 | sign-off rebuilt, `make views`, `handoff-sdc-check` |
 
 Figures that rest on the macros' typical-only timing views, scaled to each
 corner by the kit's register spread, and on their stated power are
@@ -129,48 +128,51 @@ estimates, as the sign-off notes say.
 
 ## Closed and open
 
-Closed in release 4.0's first half:
+Closed:
 
-- Four lanes: at `LANES` = 4 the FFT raises `mirror_go` one cycle earlier,
-  so the last lane read of a frame pair stays a cycle ahead of the next
-  frame pair's first spectra write and a frame pair takes 5,120 cycles
-  (specification, sections Throughput and Mirror phase boundary). The
-  elaboration accepts 1, 2 or 4 lanes, and refuses 3. The locked testbench
-  passes its runs at both periods at four lanes, the latency check holds
-  both latencies constant for every bank and word, and the corner bench and
-  the unit benches run at four lanes.
-- The two-lane part keeps its function, proved equal to release 3.0's RTL.
-- The plan's section Release 4.0 four-lane part with its trial, outline of
-  440 rows, floorplan, budget, threshold, hold, clock and spare plans, and
-  its review rows D1 to D6, each with its fix and run. RTL freeze is commit
-  d5708b6.
-- The first full pass to GDS with both four-lane sign-off runs and the
-  project's checks at four lanes (run record 225).
-- S37: the RTL checks wait for their domain's first reset, and the corner
-  bench passes from random start values with both resets at their minimum
-  length. S38: the views script is read whole before it runs, since the
-  tools read a script a command at a time and an edit during a run caused
-  the error (reproduced). Other flow scripts are still read that way, so no
-  script may be edited while a build runs.
+- Run control: a start after an `hresetn` abort waits for the aborted run's
+  frame pair, solve or fit, and capture disarms once the run's last block
+  pair is complete, so neither case counts a drop (specification, Capture
+  and Control; interface document, Capture and block acceptance and Run
+  control). Each has a corner-bench run that failed before the mend (run
+  record 226).
+- Both parts laid out from the mended RTL with the flow unchanged, and all
+  four configurations signed off as far as the pending list allows, with
+  the project's checks and their failing runs at both parts (run record
+  226). The four-lane outline is a locked goal and is met.
+- Both parts' hand-off views and pin tables are committed and held equal to
+  a fresh build by sign-off's `rebuilt`.
+- Four lanes (release 4.0's first half): at `LANES` = 4 the FFT raises
+  `mirror_go` one cycle earlier and a frame pair takes 5,120 cycles
+  (specification, sections Throughput and Mirror phase boundary), with the
+  plan's section Release 4.0 four-lane part and its review rows D1 to D6
+  (run record 225).
+- The mean `clk` arrival at four lanes is 365.4 ps at SS, under the plan's
+  420 ps, and the skew over all `clk` registers 35.2 ps (review row D2).
+- The interface document and the integration notes name both parts and the
+  outcomes of the orders that a driver has to know.
 
 Open:
 
 - `mutants` over the whole design catches 25 of 30 at both parts and both
-  grades on this RTL (26 needed). None of the five survivors changes an
-  output at the ports, as the test plan shows for each, so no port test can
-  close the gap. All four configurations list it in `signoff/pending`.
-  The control draw meets its bar exactly (15 of 20).
-- Release 4.0 is a first pass: the outline's die-area goal is not yet among
-  the locked limits, the mean `clk` arrival (418.7 ps) is at the plan's bar
-  of 420 ps and skew (38.7 ps) 1.3 ps under its target (review row D2), the
-  tap inputs keep +86.3 ps at 800 ps (D3), and release 4.0's hand-off views
-  are built but not committed or checked against a fresh build.
+  grades (26 needed). None of the five survivors changes an output at the
+  ports: each was made by hand on the mended RTL and run in all 20 runs of
+  both benches at two and four lanes with every port recorded, equal to the
+  design's (run record 226). All four configurations list it in
+  `signoff/pending`, so none is signed off. The control draw meets its bar
+  (15 of 20).
+- The tap inputs' unit slack (+86.3 ps on the first pass, review row D3)
+  was not measured again on the new layout; sign-off's port budgets pass.
+- `make PART=lanes4 integration-sdc-check` does not run: the notes' SDC
+  lines carry the two-lane insertion and give the four-lane one in their
+  text.
 - Two survivors of the seed-5 draw (`fft_valid_1[0]` stuck at 1, and the
   reset in the fit's clock enable) have no catching case, because no port
   shows them (test plan).
 - `+test=request` of the corner bench uses a 50 ps `rst_n` pulse, far under
   the minimum length, to reach the start request's reset value.
-- Sign-off's DRC deck runs on 78 of the four-lane die's 390 windows.
+- Sign-off's DRC deck runs on 78 of the four-lane die's 390 windows and 68
+  of the two-lane die's 336.
 - The timing models leave out the crossings' `set_max_delay -to` bounds
   (the integration notes give the SDC lines, `make integration-sdc-check`
   times them at both grades).
@@ -178,6 +180,8 @@ Open:
   `make latency`, not in sign-off's bench.
 - No formal proof shows that a gate closes only when its registers would
   hold.
+- Other flow scripts than the views script are read a command at a time,
+  so no script may be edited while a build runs (review row S38).
 - The macros have no layout in the kit and typical-only views.
 
 The design is flat, so no flat-timing script across levels is needed.
@@ -203,10 +207,10 @@ behind a clock gate or on the specification's list of ungated registers,
 checks the floorplan, spare cells and scan settings with their failing runs,
 proves the placed netlist equal to the RTL and runs `signoff run --early` on
 the placed DEF for both grades. It ends with a line `N passed, M failed`.
-A clean clone of 05a78ad passed all 17 steps in 17.5 minutes with an empty
+A clean clone of a791303 passed all 17 steps in 17.3 minutes with an empty
 HOME.
-The four-lane `mutants` miss (Closed and open) is on the pending list, so
-those runs end open, not failed.
+The `mutants` miss (Closed and open) is on the pending list, so those runs
+end open, not failed.
 
 `make signoff` builds the part from the sources to GDS (`PART=lanes4` by
 default), writes its hand-off views, runs the whole sign-off of the 1.25 GHz
@@ -218,7 +222,7 @@ two-lane part. In a clean clone of 45bd890, release 3.0's `make signoff`
 took 96.4 minutes and `make release-run` 19.1 (run record 224).
 
 Other targets: `make synth`, `make place`, `make gds`, `make views`,
-`make views-commit` (copies the abstract and models into `views/`),
+`make views-commit` (copies the abstract, models and hand-off SDC into `views/` or `views/lanes4/`),
 `make layout_image`, `make check_floorplan`, `make equiv-placed`,
 `make early`, `make early-1250`, `make checks`, `make checks_fails`,
 `make clock_tree_slew`, `make clock_skew`, `make pin-table`, `make pin_order`,
@@ -248,6 +252,6 @@ files.
 | `tools/` | synthesis script, tool make include, equivalence job |
 | `scripts/` | project checks, pin table, CI step runner |
 | `signoff/` | sign-off configurations of both parts and grades, their shared settings and layouts, the locked limits and the pending list |
-| `views/` | committed LEF abstract and timing models of release 3.0 (generated by `make views`) |
+| `views/` | committed LEF abstract, timing models and hand-off SDC of the two-lane part, and of the four-lane part in `views/lanes4/` (generated by `make views`) |
 | `runs/` | run table, records and the sign-off record |
 | `doc/` | specification, interface, integration notes, review, test plan, checks, ECO plan, releases |
