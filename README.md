@@ -11,7 +11,7 @@ residual over AHB-Lite, and gets an interrupt when a run ends or when the main
 reset aborts it. Both taps also pass unchanged to the performance monitor,
 exactly 3 cycles later. The block is flat (`gibbon_ske`), in ASAP7, with 21
 SRAM macros. One RTL gives two parts through its sizing parameter `LANES`:
-the four-lane part (release 4.0, about 55,400 synthesized cells, a frame
+the four-lane part (release 4.0, about 55,500 synthesized cells, a frame
 pair every 5,120 cycles) and the two-lane part (release 3.1, about 44,600
 cells, 5,632 cycles). Each part has one layout that serves two speed grades:
 1.25 GHz (160 GBd / 128) and 1.125 GHz (144 GBd / 128).
