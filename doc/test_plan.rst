@@ -651,6 +651,14 @@ because its start values follow the build. As a check of the method, a fixed
 inversion of bit 27 of ``num`` in the same copy changes ``RESIDUAL`` and
 ``PATH_DELAY2`` in ``tone``.
 
+On the RTL with the run-control mend (commit 6cf8f84) the draw and its
+survivors are unchanged at both parts and grades. The five in all modules
+were made by hand again and run in all twenty runs of the two benches, the
+corner bench's ``abort_start`` and ``last_pair`` included, at two and four
+lanes, with every output port recorded at each edge. Every record equals the
+unchanged design's, the random-start run's included, and every run passes
+(run record 226).
+
 A register that the draw inverts is inverted at its output. Where the
 register holds its value through a multiplexer, the hold path takes that
 inverted output, so the bit flips on every edge of the register's clock
