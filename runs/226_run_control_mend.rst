@@ -251,4 +251,5 @@ CI
 A clean clone of commit a791303 ran ``.ci/run`` with an empty ``HOME``: 17
 of 17 steps passed in 17.3 minutes, the four sign-off runs on the sources
 (with the new corner-bench runs in the mutant and coverage runs) ending
-open on the pending list.
+open on the pending list. A clean clone of commit d445a05, after the
+documents' last changes, passed the same 17 steps in 13.1 minutes.

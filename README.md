@@ -207,8 +207,8 @@ behind a clock gate or on the specification's list of ungated registers,
 checks the floorplan, spare cells and scan settings with their failing runs,
 proves the placed netlist equal to the RTL and runs `signoff run --early` on
 the placed DEF for both grades. It ends with a line `N passed, M failed`.
-A clean clone of a791303 passed all 17 steps in 17.3 minutes with an empty
-HOME.
+A clean clone of d445a05 passed all 17 steps in 13.1 minutes with an empty
+HOME (run record 226).
 The `mutants` miss (Closed and open) is on the pending list, so those runs
 end open, not failed.
 
